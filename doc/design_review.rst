@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review of the plan and its coverage
+.. ----------------------------------------------------------------------
+
+=======================================
+MURRE-LLR Design Review
+=======================================
+
+The plan was reviewed against the requirements before design work began. Each finding below gives the failing case,
+its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument. Findings that need a layout are covered by the whole sign-off runs of
+the first full pass, and the table says so while those runs are outstanding.
+
+1 First review
+==============
+
+The first review read the plan in three independent passes. Its findings are listed below.
+
+=====  ==================================================  ========  ==================================  ==========================
+Id     Failing case                                        Severity  Fix                                 Covered by
+=====  ==================================================  ========  ==================================  ==========================
+R1     Write-first banking with a write every other        high      Two-word write buffer; the read     ``acknak`` (gapped
+       cycle holds the reader at half rate, so replays               goes first while the buffer has     ingress during a replay),
+       reach the MAC at 64% of line rate                             room                                ``workload`` figures,
+                                                                                                         pipeline model
+R2     Back-to-back frame after a replay's last eop was    high      Source decided per frame at its     ``acknak`` (frames across
+       half sent to the store, so it left without sop                sop; live only with no replay and   the end of a replay)
+                                                                     an empty read pipeline
+R3     Throughput figure counted ingress only, over        medium    Two figures over one replay span,   ``workload``, goals
+       mismatched cycles                                             at ``sw_*`` and at ``mac_tx_*``     ``bench_replay_*``
+R4     Kit SRAM model ORs writes and starts unknown, so    medium    Own macro model, overwrite on       ``acknak`` (replays past a
+       replays after a store wrap are corrupt                        write, unknown output without       store wrap), four-state
+                                                                     ``ce_in``                           run
+R5     Walk of a frame still arriving loses the credit of  high      Walker frees stored words; ingress  ``timeout`` (288-word
+       its remaining words                                           drops the rest and returns one      frame walked mid-arrival,
+                                                                     credit each                         credit balance), message
+                                                                                                         model
+R6     Core reset alone restarts one FIFO end, which then  high      Either domain's reset flushes both  ``reset_core``,
+       reads stale ACKs                                              ends of each FIFO                   ``reset_rx``,
+                                                                                                         ``reset_min``
+R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Whole sign-off run in
+       35,000 hold buffers at FF                                     timed together                      ``shift``, both levels
+                                                                                                         (first full pass)
+R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
+       configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
+                                                                     reset                               check timeout and
+                                                                                                         read-back)
+R9     ACK of the replayed frame at its last issued word   medium    Valid and cut bits on reads in      ``acknak`` (ACK at every
+       sends eop, error, two stray words and eop                     flight; marker only if the eop was  word position), pipeline
+                                                                     not sent                            model
+R10    Bank select from the capture enable shows the       high      Select flag registered when the     Every replay of every run,
+       other bank's old word                                         capture register loads              word by word
+R11    8-entry transmit FIFO is shorter than the replay    medium    16 entries, derived in the          ``workload``,
+       loop                                                          specification, section 3.4          ``replay_tx_words_per_cycle``
+R12    One-cycle ACK path crosses the partition from       medium    Receive FIFO register and reader    Placed SS timing of
+       south to north                                                address register beside the window  ``llr_port`` (run record)
+R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Skew script on the final
+       skew window                                                                                       slice layout (first full
+                                                                                                         pass)
+R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Whole sign-off run in
+       FF in shift                                                   ``shift``                           ``shift`` (first full
+                                                                                                         pass)
+=====  ==================================================  ========  ==================================  ==========================
+
+2 Second review
+===============
+
+The second review worked cases through the plan without running anything. Every case held for the plan, and each
+was settled by a design decision of the specification, section 5.
+
+=====  ==================================================  ========  ==================================  ==========================
+Id     Failing case                                        Severity  Fix                                 Covered by
+=====  ==================================================  ========  ==================================  ==========================
+S1     After a timeout the peer cannot tell frames given   high      D1, ``mac_tx_first_seq`` on every   ``review`` (lost frame and
+       up from lost ones, so the port stops delivering               frame                               lost NAK, then timeout)
+S2     An ACK still on the link across a core reset        high      D2, restart request and             ``reset_core``, ``review``
+       retires a new frame of the same number                        confirmation before admission
+S3     Asynchronous assertion of another domain's reset    medium    D3, synchronized assertion and      ``review``, ``reset_min``;
+       leaves the MAC with a frame open and no marker                pointers held until the other end   crossings check
+                                                                     has stopped
+S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, no restart while the reader     ``review``, message model
+       and restarts s without end                                    has not read the eop of s
+S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``review`` (``mac_tx_ready``
+       FIFO                                                          never wait for a FIFO slot          low 20 cycles), RTL
+                                                                                                         latency assertion
+S6     A live frame still arriving at a NAK either hangs   high      D6, the frame becomes a store frame ``review``, ``acknak``
+       the port or mixes with replayed words
+=====  ==================================================  ========  ==================================  ==========================

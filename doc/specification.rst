@@ -1,0 +1,255 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Design specification of the retry slice
+.. ----------------------------------------------------------------------
+
+=======================================
+MURRE-LLR Design Specification
+=======================================
+
+MURRE-LLR is the link-level retry slice of a scale-up Ethernet switch die. The die carries 32 slices for 256 ports.
+One slice serves eight 200G ports. Each port has a hardened partition, ``llr_port``, which stamps a 12-bit link
+sequence number on every egress frame, sends it toward the MAC, keeps a copy in two store banks at the top, and
+replays or gives up frames as the peer's ACK, NAK and timeout require. The top, ``llr_slice``, holds the sixteen
+store SRAMs with their read-capture registers, the shared timeout timer and the APB3 register block. The design is
+built in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
+
+The behaviour at the ports and registers is specified in the interface specification, which this document does not
+repeat. The sizes below are estimates until the layout confirms them.
+
+1 Levels and units
+==================
+
+1.1 Levels
+----------
+
+The design has two levels. The partition is placed eight times and abuts its neighbours in one row.
+
+==========  =============  ======  =============  =====================================================
+Level       Module         Copies  Planned cells  Macros
+==========  =============  ======  =============  =====================================================
+Partition   ``llr_port``   8       26,000         none
+Top         ``llr_slice``  1       15,000 own     16 ``fakeram7_256x256``, 8 ``llr_port``
+==========  =============  ======  =============  =====================================================
+
+1.2 Units
+---------
+
+Each unit is one module in one file under ``rtl/``. The partition's units are listed in data-flow order.
+
+=====================  =========  ========  ==================================================================
+Unit                   Level      Clock     Function
+=====================  =========  ========  ==================================================================
+``llr_ingress``        port       core      Stream register, frame checks, sequence stamp, admission, drop
+``llr_window``         port       core      Descriptors, ACK and NAK resolution, replay cut, walker
+``llr_store_ctrl``     port       core      Bank interleave, write buffer, bank arbitration, ``st_*`` registers
+``llr_replay``         port       core      Replay reader, read pipeline tags, replay queue
+``llr_tx_mux``         port       core      Live or replay source, error markers, transmit FIFO write
+``llr_async_fifo``     port       two       Gray-coded FIFO with flush by either end's reset
+``llr_tx_side``        port       tx        MAC transmit register, frame-open tracking, marker on flush
+``llr_rx_side``        port       rx        MAC receive register, control word to the receive FIFO
+``llr_timeout``        port       core      Peer timeout in shared ticks
+``llr_port_status``    port       core      Event counters
+``llr_port``           port       all       Partition top
+``llr_store_bank``     slice      core      Wrapper of ``fakeram7_256x256``
+``llr_read_capture``   slice      core      Capture registers of a bank pair and the bank select
+``llr_timer``          slice      core      Shared timeout tick
+``llr_apb_regs``       slice      apb       APB3 register block
+``llr_config_sync``    slice      two       Configuration transfer from APB to core
+``llr_status_sync``    slice      two       Counter snapshot transfer from core to APB
+``llr_slice``          slice      all       Slice top
+``llr_clock_gate``     both       any       Wrapper of ``ICGx1_ASAP7_75t_R``
+``llr_sync``           both       any       Two-stage synchronizer
+``llr_reset_sync``     both       any       Reset synchronizer, asynchronous assertion
+=====================  =========  ========  ==================================================================
+
+1.3 Shared unit interfaces
+--------------------------
+
+The wrappers and the FIFO are used by several units. Their ports are fixed as follows. Every reset input named
+``rst_n`` is a synchronized, active-low reset of the module's own domain, used as a synchronous reset, unless stated.
+
+``llr_sync #(WIDTH = 1, RESET_VALUE = 0)``: ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. Two flip-flops
+per bit. The first stage takes nothing but ``d``, and the second feeds nothing but ``q``. Both stages load
+``RESET_VALUE`` while ``rst_n`` is 0.
+
+``llr_reset_sync``: ``clk``, ``rst_n_in`` (asynchronous port), ``test_mode``, ``rst_n_out``. Two flip-flops with
+asynchronous clear, released synchronously. In test mode ``rst_n_out`` follows ``rst_n_in``, so that the tester
+controls the resets. These are the only flip-flops with an asynchronous reset, and they are not scanned.
+
+``llr_clock_gate``: ``clk``, ``enable``, ``scan_en``, ``gated_clk``. An instance of ``ICGx1_ASAP7_75t_R`` (``CLK``,
+``ENA``, ``SE``, ``GCLK``), with ``scan_en`` on ``SE``.
+
+``llr_async_fifo #(WIDTH, DEPTH_LOG2)``: write side ``wr_clk``, ``wr_rst_n``, ``wr_valid``, ``wr_data``, ``wr_full``,
+``wr_free[DEPTH_LOG2:0]`` (free entries as the write side sees them), ``wr_flush`` (1 while the write end is held);
+read side ``rd_clk``, ``rd_rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_flush`` (1 while the read end is
+held); ``scan_en``. ``rd_data`` comes from a register. Each end is held while its own reset is asserted or while its
+own synchronizer of the other end's reset shows that reset. A held end accepts nothing and offers nothing.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+Every clock is asynchronous to every other and has its own tree. The core tree of the top is built as a trunk along
+the north strip with one drop down each store channel to the partition's ``core_clk`` pin. The SRAM clock pins are
+scheduled 15 to 30 ps early, inside the 100 ps core skew limit, which includes them. The MAC clocks enter at the
+south edge directly below their partition with one buffer at the top.
+
+=========  ==========  ============================  ==================  =================
+Clock      Period      Uncertainty, setup / hold     Insertion limit     Skew limit
+=========  ==========  ============================  ==================  =================
+core       1.000 ns    30 / 8 ps                     595 ps to the       80 ps in a
+                                                     partition flop      partition, 100 ps
+                                                                         across levels
+tx, rx     1.280 ns    40 / 8 ps                     350 ps              80 ps
+apb        10.000 ns   300 / 8 ps                    none                none
+scan       10.000 ns   300 / 8 ps                    none                none
+=========  ==========  ============================  ==================  =================
+
+2.2 Modes
+---------
+
+The design has two modes. In ``func`` the clocks are asynchronous and every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. In ``shift`` the tester drives one 100 MHz
+waveform onto every clock port. The shift constraints define it on each clock port as a clock of its own
+(``scan_clk`` on ``core_clk``, ``scan_clk_tx_P``, ``scan_clk_rx_P`` and ``scan_clk_apb`` at the slice, ``scan_clk_tx``
+and ``scan_clk_rx`` in the partition), timed together with no clock groups. Each interface then keeps the mean
+arrival of its own tree, and chain hops between domains are timed as synchronous. The crossing exceptions of
+``func`` stand in ``shift``, because a scan flop captures its scan input and not D while ``scan_en`` is 1. In
+``shift`` ``test_mode`` and ``scan_en`` are 1, and in ``func`` both are 0.
+
+2.3 Reset structure
+-------------------
+
+Each domain's reset port enters a reset synchronizer in every partition and at the top. Functional flip-flops use
+the synchronizer's output as a synchronous reset. A reset taken from another domain passes through a plain
+``llr_sync`` of the other domain's synchronized reset, so its assertion is synchronous too. A running domain never
+sees another domain's reset arrive between two of its own edges.
+
+An asynchronous FIFO end that enters reset keeps its outgoing Gray pointer unchanged until its synchronizer of the
+other end's reset shows the other end held as well, and clears it only then. The other end therefore never sees
+the pointer jump while it runs. Neither end moves until both are out of reset. The minimum reset lengths of the
+interface specification follow from this handshake.
+
+3 Data flow and pipeline
+========================
+
+3.1 Ingress and store
+---------------------
+
+The core stream enters a register in ``llr_ingress``. A sop word takes the next descriptor and sequence number and
+decides the frame's source. The store holds 512 words per port, and frames are stored contiguously in a circular
+buffer. Word address A lies in bank A[0] at row A[8:1]. One write bus, ``st_wdata``, serves both banks, since at
+most one is written per cycle.
+
+Writes pass through a two-word write buffer in ``llr_store_ctrl``. When a write and a replay read want the same bank,
+the read goes first while the buffer has room, and the write goes first when it is full. A buffered write drains in
+the next cycle whose bank differs or that brings no new word. With consecutive addresses the write stream alternates
+banks, so the buffer never overflows and ingress is never stalled by a bank conflict. The replay reader never reads
+a word that is still in the write buffer. It waits for that word's write instead.
+
+3.2 Descriptor window
+---------------------
+
+The window holds ``WINDOW_DEPTH`` descriptors in flip-flops, used as a circular list from the oldest held frame. A
+descriptor holds the frame's start address (9 bits), its length in words (9 bits), its ``bytes`` field, whether its
+eop has been admitted, and whether a walk has taken it. Its sequence is the oldest frame's sequence plus its
+position. Lookups do not rely on a power of two.
+
+ACK(s) and NAK(s) are resolved in one core cycle from the receive FIFO's core-side register: the position of s, the
+store space freed, and whether the reader's current frame is retired. The result ends at the reader's address
+register, which sits beside the window, and at the window's own registers. No read of freed space is issued after
+that edge. Reads already issued, at most three (the ``st_*`` stage, the SRAM and the capture register), carry a valid
+bit and a cut bit to the replay queue, which discards cut words. New credit reaches the core one cycle after the edge
+and the earliest new write reaches an SRAM four cycles later, so freed words are not overwritten before those reads
+complete. This path fans in from every descriptor and is the partition's main timing risk.
+
+3.3 Replay
+----------
+
+A replay starts from the start address of frame s and reads the store one word per cycle to the newest frame. It
+follows a store frame that is still being written word by word. Returned words enter a replay queue of 6 entries
+ahead of the transmit mux. A read is issued only while queue entries and reads in flight together number fewer than
+6, so the first read after a NAK never waits for a transmit FIFO slot. A new replay start flushes the queue and marks
+reads in flight as cut.
+
+The NAK latency is budgeted in core cycles below, against the limit of 6 cycles from the NAK's arrival in the core
+domain to its first replay read capture.
+
+======  ==========================================================================
+Edge    Event
+======  ==========================================================================
+0       NAK registered at the core side of the receive FIFO
+1       Descriptor of s resolved, start address in the reader's address register
+2       ``st_addr_b`` and ``st_ce_b`` registered at the partition output
+3       SRAM samples the address, read data 218 ps later
+4       Read-capture register at the top samples ``rd_out``
+5       Spare for a read delayed one cycle by a write to the same bank
+6       Limit
+======  ==========================================================================
+
+3.4 Transmit path
+-----------------
+
+``llr_tx_mux`` writes the transmit FIFO from the live ingress word, the replay queue, or an error marker. It keeps a
+frame-open flag from the words that it has written. The FIFO word is 288 bits: data (256), sop, eop, bytes (5),
+error, sequence (12) and first sequence (12).
+
+The FIFO depth follows from the replay loop. A slot freed at the MAC side reaches the core side after the two
+synchronizer stages and a register, about 3 core cycles. The mux writes a queued word in the next cycle, and that
+word reaches the MAC side after two tx synchronizer stages and a register, about 3 MAC cycles. The loop is about
+3 ns + 1 ns + 3.84 ns, or 6.2 MAC cycles. Without the replay queue the reads would be in the loop too (reader,
+``st_addr``, SRAM, capture, FIFO write), about 10.8 ns or 8.5 MAC cycles. The FIFO must cover the longer loop with
+margin for the Gray code's power of two, so it has 16 entries. The receive control FIFO has 8 entries of 14 bits
+(restart, NAK and sequence).
+
+3.5 Timeout walk
+----------------
+
+The walker in ``llr_window`` snapshots the held frames and visits one per cycle, oldest first. A frame that is still
+arriving can be walked. The ingress then drops its remaining words and returns one credit for each. The walk of a
+full window takes ``WINDOW_DEPTH`` cycles plus at most 2 cycles to start, inside the limit of ``WINDOW_DEPTH`` + 8.
+
+4 Memories
+==========
+
+Each port owns two ``fakeram7_256x256`` banks (33.25 x 84 um, single port, pins on M4 at the west edge, 218 ps clock
+to output, 50 ps setup and hold, typical view only). Every timing figure that rests on this model is an estimate.
+
+The kit's simulation model of the macro ORs each write into the old contents. Every simulation of the project uses
+its own model, ``tb/fakeram7_256x256.sv``, which overwrites on a write and drives an unknown read output in any cycle
+in which ``ce_in`` is low. Each bank's capture register is enabled only in the cycle after a read of that bank. The
+bank select that forms ``st_rdata`` is a flag registered when that capture register loads, so ``st_rdata`` always
+shows the word just captured and no unknown reaches a control output.
+
+5 Design decisions
+==================
+
+The decisions below settle cases that the first plan left open. Each has a testbench case.
+
+=====  ============================================================================================
+Id     Decision
+=====  ============================================================================================
+D1     Every frame carries ``mac_tx_first_seq``, the oldest sequence still held and not given up, so
+       the peer can tell frames abandoned by a timeout walk from lost ones.
+D2     After a core reset the port and the peer exchange a restart request and confirmation before any
+       frame is admitted, and every control word before the confirmation is dropped.
+D3     A reset taken from another domain is synchronized on assertion as well as release, and a FIFO
+       end keeps its pointer until the other end has stopped.
+D4     A NAK of a frame that the running replay has not yet finished reading does not restart it.
+D5     Replay reads do not wait for a transmit FIFO slot. A 6-entry replay queue holds their words.
+D6     An open live frame becomes a store frame when a NAK starts a replay.
+D7     ``sw_nak`` is driven by the timeout walk alone. Peer NAKs are answered by the replay.
+D8     Credit from every source in one cycle is summed into one ``sw_credit_words`` value.
+=====  ============================================================================================
+
+6 Scan
+======
+
+Every functional flip-flop is a scan flip-flop in the placed netlist. Scan flops are ``SDFH`` cells, which have only
+QN, so chains invert at each flop. Each partition has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The slice
+chain i runs through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops. Chains are
+stitched by location and grouped by domain, with a lockup latch (``DLLx1_ASAP7_75t_R``) at each change of domain.
+No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The reset
+synchronizers are not scanned.
