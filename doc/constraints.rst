@@ -1,0 +1,218 @@
+..
+   ----------------------------------------------------------------------
+   constraints.rst    Timing constraints of the partition and the slice
+   ----------------------------------------------------------------------
+
+===========
+Constraints
+===========
+
+The partition ``llr_port`` and the slice ``llr_slice`` each have one SDC file
+for the functional mode and one for scan shift, in ``constraints/``. Times are
+in ps and capacitances in fF. At the slice the eight partitions are hardened
+blocks, timed through their Liberty views.
+
+1 Clocks
+========
+
+Every clock is asynchronous to every other in the functional mode. In shift
+the tester drives one 100 MHz waveform onto every clock port, and each port
+still gets a clock of its own, so that each interface counts from the mean
+arrival of its own tree. The shift clocks are timed together, with no clock
+groups, so chain hops between domains are timed as synchronous. The clocks
+are listed below.
+
+============  ===================================  =========================  ===========  =================
+Mode          Clock                                Port                       Period (ps)  Setup / hold (ps)
+============  ===================================  =========================  ===========  =================
+func          ``core_clk``                         ``core_clk``               1000         30 / 8
+func          ``tx_clk`` (``tx_clk_P``)            ``tx_clk`` (``tx_clk_P``)  1280         40 / 8
+func          ``rx_clk`` (``rx_clk_P``)            ``rx_clk`` (``rx_clk_P``)  1280         40 / 8
+func, slice   ``apb_clk``                          ``apb_clk``                10000        300 / 8
+shift         ``scan_clk``                         ``core_clk``               10000        300 / 8
+shift         ``scan_clk_tx`` (``scan_clk_tx_P``)  ``tx_clk`` (``tx_clk_P``)  10000        300 / 8
+shift         ``scan_clk_rx`` (``scan_clk_rx_P``)  ``rx_clk`` (``rx_clk_P``)  10000        300 / 8
+shift, slice  ``scan_clk_apb``                     ``apb_clk``                10000        300 / 8
+============  ===================================  =========================  ===========  =================
+
+The names in parentheses are those of the slice, where P runs from 0 to 7.
+
+Cell and net delays are derated by 5% early and late in both modes. The
+``fakeram7_256x256`` macros have only a typical view and take 10% on their
+cell delays. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis, and in ``shift`` both are held at 1.
+
+2 Port drivers and loads
+========================
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``, which stands
+for the port buffer or channel repeater in front of the pin. The output loads
+are given below.
+
+==========  ================================  ==========  =====================================
+Level       Ports                             Load (fF)   Reason
+==========  ================================  ==========  =====================================
+Partition   ``sw_*`` outputs                  20          About 105 um of wire to the north strip
+Partition   ``st_*`` outputs                  20          Two macro pins of 5 fF and channel wire
+Partition   ``stat_*``                        10          Wire to a repeater in the store channel
+Partition   ``mac_tx_*``, ``scan_out``        5           South strip buffer or the next partition
+Slice       every output                      10          Wire and a buffer beyond the slice edge
+==========  ================================  ==========  =====================================
+
+3 Port budgets
+==============
+
+Every budget counts from the mean clock arrival at the registers of its
+level, through ``at_mean_arrival``. The minimum input and output delay is 0
+unless stated.
+
+3.1 Slice
+---------
+
+The slice budgets are fixed by the specification.
+
+==============  ==========  =========  ==========
+Interface       Clock       Input      Output
+==============  ==========  =========  ==========
+``sw_*``        core        450        500
+``mac_tx_*``    tx          576        640
+``mac_rx_*``    rx          512
+``apb_p*``      apb         4500       4500
+``scan_*``      core        400        400
+==============  ==========  =========  ==========
+
+The ``scan_*`` budgets are 4000 in ``shift``. The other interfaces keep their
+functional budgets in ``shift``, against the shift clock of their port.
+
+3.2 Partition
+-------------
+
+A partition port sits directly under its slice pin or beside the store
+channel. Its budget is the slice budget plus an allowance for the path that the
+top adds between the slice pin and the partition pin. Ports that meet only the
+top's own registers take a budget from the path estimate alone, with room for
+the skew between the top's registers and the partition's. The allowances
+assume that the top's core registers are balanced to the partition registers,
+as the clock plan requires, so that both levels count from the same mean
+arrival. The derivation is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Slice
+     - Path at the top (SS, with derate)
+     - Input
+     - Output
+   * - ``sw_*``
+     - 450 / 500
+     - Strip buffer and about 105 um on M5 to M7, 55 ps
+     - 520
+     - 570
+   * - ``mac_tx_*``
+     - 576 / 640
+     - Strip buffer and up to 10 um, 25 ps
+     - 616
+     - 680
+   * - ``mac_rx_*``
+     - 512
+     - Strip buffer and up to 10 um, 25 ps
+     - 552
+     -
+   * - ``st_*`` outputs
+     -
+     - Channel wire 60 ps, macro setup 55 ps, early macro clock 30 ps, uncertainty 30 ps
+     -
+     - 300
+   * - ``st_rdata``
+     -
+     - Capture register and bank select 70 ps, channel wire 60 ps
+     - 250
+     -
+   * - ``cfg_*``, ``timer_tick``
+     -
+     - Centre of the slice to the far column, 200 ps
+     - 500
+     -
+   * - ``stat_*``
+     -
+     - Far column to the centre of the slice, 200 ps
+     -
+     - 500
+   * - ``scan_*``
+     -
+     - Abutting partition or a top register nearby
+     - 400
+     - 400
+
+The ``sw_*`` and ``mac_*`` allowances are 70 and 40 ps, against the estimates
+of 55 and 25 ps. The ``st_*`` output budget leaves 125 ps beyond the 175 ps
+that the top needs, because the macro clock schedule is not final. The
+``st_*`` outputs also carry a minimum of -30 ps, so that the partition holds
+each word 30 ps past its edge. The macros need 50 ps of hold at a clock pin
+that runs at least 15 ps early, and the channel wire gives at least 5 ps at FF.
+The ``st_rdata``, ``cfg_*``, ``timer_tick`` and ``stat_*`` budgets leave about
+100 ps for skew between the top's registers and the partition's. In ``shift``
+the ``scan_*`` budgets are 4000.
+
+4 Exceptions
+============
+
+Every crossing and every asynchronous input keeps a bound, set by
+``set_max_delay -ignore_clock_latency`` together with ``set_false_path
+-hold``. The bound is one period of the faster clock. No clock groups and no
+full false paths are used. The exceptions are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Mode
+     - Bound (ps)
+     - Reason
+   * - ``core_clk`` and ``tx_clk``, both ways
+     - func
+     - 1000
+     - Transmit FIFO Gray pointers and reset levels pass two-stage synchronizers, and FIFO words are read only behind the pointer that covers them.
+   * - ``core_clk`` and ``rx_clk``, both ways
+     - func
+     - 1000
+     - Receive control FIFO, as above.
+   * - ``tx_clk`` and ``rx_clk``, both ways
+     - func
+     - 1280
+     - No function crosses. Scan chains do, through a lockup latch, and the SI check stays in force while ``scan_en`` is 0.
+   * - ``core_clk`` and ``apb_clk``, both ways
+     - func
+     - 1000
+     - Configuration and status handshakes at the slice and their reset levels.
+   * - The functional pairs above, to D pins only
+     - shift
+     - as in func
+     - A scan flop captures SI and not D while ``scan_en`` is 1, so the functional crossings keep their bound. SI pins are left out, so chain hops keep their setup and hold checks.
+   * - Reset ports
+     - both
+     - one period of the port's clock
+     - Assertion is asynchronous, and release passes ``llr_reset_sync`` (or the ``test_mode`` bypass in shift).
+
+At the slice only ``core_clk`` and ``apb_clk`` reach the top's own registers.
+The MAC clocks reach only the partition pins, and every crossing between them
+lies inside a partition.
+
+5 Scan chains
+=============
+
+The constraints assume that every chain, in each partition and at the top,
+starts and ends on a ``core_clk`` register. The scan ports and the hops between
+partitions are then timed against the core clock in both modes. Lockup latches
+are clocked by the launching domain, so that a hop between domains ends on an
+SI pin and never on a D pin.
+
+6 Use in the flow
+=================
+
+The files are read again after clock tree synthesis with ``::clock_tree_built``
+set to 1. Clocks are then propagated, and each port delay refers to the
+register nearest the mean arrival of its clock. Timing views of the partition
+are written with the drivers removed (``set_drive 0`` on every input), because
+``write_timing_model`` counts the clock port's driver into every arc.

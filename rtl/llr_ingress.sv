@@ -1,0 +1,206 @@
+// ----------------------------------------------------------------------
+// llr_ingress.sv    Core stream register, admission and drop
+// ----------------------------------------------------------------------
+
+module llr_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Core stream
+  input  logic         sw_valid,
+  output logic         sw_ready,
+  input  logic [255:0] sw_data,
+  input  logic         sw_sop,
+  input  logic         sw_eop,
+  input  logic [4:0]   sw_bytes,
+
+  // Admission conditions
+  input  logic         cfg_enable,
+  input  logic         restart_wait,
+  input  logic [7:0]   free_count,
+  input  logic         live_mode,
+  input  logic         live_next,
+  input  logic         replay_start,
+  input  logic [4:0]   fifo_free,
+  input  logic         fifo_flush,
+  input  logic         marker_owed,
+
+  // Window
+  input  logic [11:0]  next_seq,
+  input  logic         visit_valid,
+  input  logic [11:0]  head_seq,
+
+  // Processed word
+  output logic [255:0] word_data,
+  output logic         word_sop,
+  output logic         word_eop,
+  output logic [4:0]   word_bytes,
+  output logic [11:0]  word_seq,
+  output logic         live_write,
+  output logic         commit,
+  output logic         commit_start,
+  output logic         commit_eop,
+  output logic [8:0]   commit_offset,
+  output logic         frame_end,
+  output logic         drop,
+
+  // State seen by the replay end
+  output logic         accept,
+  output logic         busy
+);
+
+  // ======================================================================
+  // Acceptance
+  // ======================================================================
+  // The frame state here runs one word ahead of the processing stage, so
+  // that sw_ready can come from a register.
+
+  logic accept_open;
+  logic accept_live;
+  logic accept_start;
+  logic accept_open_next;
+  logic accept_live_next;
+
+  logic        in_valid;
+  logic        in_start;
+  logic        in_eop;
+  logic [4:0]  in_bytes;
+  logic        in_live;
+
+  logic        current_open;
+  logic [11:0] current_seq;
+  logic        current_drop;
+  logic [8:0]  current_length;
+  logic        visited;
+
+  assign accept       = sw_valid && sw_ready;
+  assign accept_start = sw_sop && !accept_open;
+
+  // A walk of the open frame ends its live sending. A replay start or a
+  // flushed transmit FIFO ends it for a frame accepted on the same edge too.
+  always_comb begin
+    accept_open_next = accept_open;
+    accept_live_next = accept_live && !visited;
+    if (accept) begin
+      accept_open_next = (accept_open || sw_sop) && !sw_eop;
+      if (accept_start) begin
+        accept_live_next = live_mode;
+      end
+    end
+    if (replay_start || fifo_flush) begin
+      accept_live_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_open <= 1'b0;
+      accept_live <= 1'b0;
+    end else begin
+      accept_open <= accept_open_next;
+      accept_live <= accept_live_next;
+    end
+  end
+
+  // ======================================================================
+  // Ready
+  // ======================================================================
+  // A live word reaches the FIFO three edges after sw_ready is decided, with
+  // up to three words already on their way, hence four free entries. Enough
+  // descriptors are left for a sop in the register and one being accepted.
+
+  logic       fifo_room;
+  logic [8:0] descriptors_needed;
+  logic       descriptor_room;
+  logic       boundary_ready;
+  logic       frame_ready;
+
+  assign fifo_room          = (fifo_free >= 5'd4);
+  assign descriptors_needed = 9'd1 + {8'd0, in_valid && in_start} + {8'd0, accept && accept_start};
+  assign descriptor_room    = ({1'b0, free_count} >= descriptors_needed);
+
+  assign boundary_ready = cfg_enable && !restart_wait && descriptor_room
+                          && (!live_next || (fifo_room && !fifo_flush && !marker_owed));
+  assign frame_ready    = !accept_live_next || fifo_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sw_ready <= 1'b0;
+    end else begin
+      sw_ready <= accept_open_next ? frame_ready : boundary_ready;
+    end
+  end
+
+  // ======================================================================
+  // Stream register
+  // ======================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_start  <= accept_start;
+    in_eop    <= sw_eop;
+    in_bytes  <= sw_bytes;
+    in_live   <= accept_live_next;
+    word_data <= sw_data;
+  end
+
+  // ======================================================================
+  // Processing
+  // ======================================================================
+
+  logic is_start;
+  logic is_continue;
+  logic is_stray;
+
+  assign visited     = visit_valid && current_open && (head_seq == current_seq);
+  assign is_start    = in_valid && in_start;
+  assign is_continue = in_valid && !in_start && current_open;
+  assign is_stray    = in_valid && !in_start && !current_open;
+
+  // A word in the register when its frame is visited is still stored, and
+  // the visit frees it with the rest. Dropping starts with the next word.
+  assign commit        = is_start || (is_continue && !current_drop);
+  assign commit_start  = is_start;
+  assign commit_eop    = commit && in_eop;
+  assign commit_offset = is_start ? 9'd0 : current_length;
+  assign frame_end     = (is_start || is_continue) && in_eop;
+  assign drop          = is_stray || (is_continue && current_drop);
+  assign live_write    = commit && in_live;
+
+  assign word_sop   = is_start;
+  assign word_eop   = in_eop;
+  assign word_bytes = in_bytes;
+  assign word_seq   = is_start ? next_seq : current_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_open <= 1'b0;
+      current_drop <= 1'b0;
+    end else if (is_start) begin
+      current_open <= !in_eop;
+      current_drop <= 1'b0;
+    end else begin
+      current_open <= current_open && !(is_continue && in_eop);
+      current_drop <= (current_drop || visited) && !(is_continue && in_eop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (is_start) begin
+      current_seq    <= next_seq;
+      current_length <= 9'd1;
+    end else if (commit) begin
+      current_length <= current_length + 9'd1;
+    end
+  end
+
+  assign busy = in_valid || accept_open;
+
+endmodule

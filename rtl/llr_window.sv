@@ -1,0 +1,476 @@
+// ----------------------------------------------------------------------
+// llr_window.sv    Descriptor window and ACK resolution
+// ----------------------------------------------------------------------
+
+module llr_window #(
+  parameter int WINDOW_DEPTH = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+
+  // Control word from the receive FIFO register
+  input  logic                    rx_valid,
+  input  logic                    rx_restart,
+  input  logic                    rx_nak,
+  input  logic [11:0]             rx_seq,
+
+  // Words processed at the ingress
+  input  logic                    commit,
+  input  logic                    commit_start,
+  input  logic                    commit_eop,
+  input  logic [8:0]              commit_offset,
+  input  logic [4:0]              commit_bytes,
+  input  logic                    frame_end,
+  input  logic                    ingress_drop,
+
+  // Reader position and its descriptor
+  input  logic                    replay_active,
+  input  logic [11:0]             read_seq,
+  input  logic [WINDOW_DEPTH-1:0] read_slot,
+  input  logic [8:0]              read_offset,
+  output logic                    read_last,
+  output logic [4:0]              read_bytes,
+
+  // Resolution result for the reader
+  output logic                    resolve_cut,
+  output logic                    resolve_restart,
+  output logic [9:0]              resolve_addr,
+  output logic [11:0]             resolve_seq,
+  output logic [WINDOW_DEPTH-1:0] resolve_slot,
+
+  // Peer timeout
+  input  logic                    timeout_expire,
+  output logic                    timeout_clear,
+  output logic                    timeout_busy,
+
+  // Window state
+  output logic [9:0]              alloc_addr,
+  output logic [11:0]             next_seq,
+  output logic [WINDOW_DEPTH-1:0] alloc_slot,
+  output logic [7:0]              free_count,
+  output logic [11:0]             head_seq,
+  output logic [9:0]              tail_addr,
+  output logic                    walk_start,
+  output logic [11:0]             first_base,
+  output logic                    visit_valid,
+
+  // Credits and given-up frames to the core
+  output logic                    sw_credit_valid,
+  output logic [9:0]              sw_credit_words,
+  output logic                    sw_nak_valid,
+  output logic [11:0]             sw_nak_seq,
+
+  // Restart handshake
+  output logic                    restart_wait,
+  output logic                    restart_request,
+
+  // Counter events
+  output logic                    frame_event,
+  output logic                    replay_event,
+  output logic                    timeout_event,
+  output logic                    drop_event
+);
+
+  localparam int DEPTH      = WINDOW_DEPTH;
+  localparam int KEY_BITS   = $clog2(DEPTH);
+  localparam int ARM_CYCLES = 15;
+
+  // Sequence a lies before b, for spans under half the sequence space
+  function automatic logic seq_before(input logic [11:0] a, input logic [11:0] b);
+    return 12'(a - b) >= 12'h800;
+  endfunction
+
+  // ======================================================================
+  // Descriptor storage
+  // ======================================================================
+  // A slot keeps the low sequence bits of its frame as the lookup key. The
+  // last DEPTH sequence numbers given out occupy the DEPTH slots, one each,
+  // so the key is unique without a valid bit. The reset keys continue that
+  // pattern below sequence 0.
+
+  logic [DEPTH-1:0]          head_slot;
+  logic [DEPTH-1:0]          newest_slot;
+  logic [DEPTH-1:0]          word_slot;
+  logic [DEPTH*KEY_BITS-1:0] key_flat;
+  logic [DEPTH*10-1:0]       start_flat;
+  logic [DEPTH*5-1:0]        bytes_flat;
+  logic [DEPTH-1:0]          last_flat;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_rotate
+    assign newest_slot[i] = alloc_slot[(i + 1) % DEPTH];
+  end
+
+  assign word_slot = commit_start ? alloc_slot : newest_slot;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    localparam logic [KEY_BITS-1:0] KEY_RESET = KEY_BITS'(i - DEPTH);
+
+    logic                load_start;
+    logic                load_end;
+    logic                start_clk;
+    logic                end_clk;
+    logic [KEY_BITS-1:0] key;
+    logic [9:0]          start;
+    logic [8:0]          last_offset;
+    logic [4:0]          bytes;
+    logic                eop;
+
+    assign load_start = !rst_n || (commit_start && alloc_slot[i]);
+    assign load_end   = commit && (commit_start || commit_eop) && word_slot[i];
+
+    llr_clock_gate u_start_gate (
+      .clk       (clk),
+      .enable    (load_start),
+      .scan_en   (scan_en),
+      .gated_clk (start_clk)
+    );
+
+    llr_clock_gate u_end_gate (
+      .clk       (clk),
+      .enable    (load_end),
+      .scan_en   (scan_en),
+      .gated_clk (end_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      if (!rst_n) begin
+        key <= KEY_RESET;
+      end else begin
+        key <= next_seq[KEY_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge start_clk) begin
+      start <= alloc_addr;
+    end
+
+    always_ff @(posedge end_clk) begin
+      last_offset <= commit_offset;
+      bytes       <= commit_bytes;
+      eop         <= commit_eop;
+    end
+
+    // The reader's offset is compared in every slot, so that only one bit
+    // is selected by the reader's slot on its path.
+    assign key_flat[i*KEY_BITS +: KEY_BITS] = key;
+    assign start_flat[i*10 +: 10]           = start;
+    assign bytes_flat[i*5 +: 5]             = bytes;
+    assign last_flat[i]                     = eop && (last_offset == read_offset);
+  end
+
+  // ======================================================================
+  // Descriptor of the reader's frame
+  // ======================================================================
+
+  always_comb begin
+    read_bytes = '0;
+    read_last  = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      read_bytes = read_bytes | ({5{read_slot[i]}} & bytes_flat[i*5 +: 5]);
+      read_last  = read_last | (read_slot[i] & last_flat[i]);
+    end
+  end
+
+  // ======================================================================
+  // ACK and NAK resolution
+  // ======================================================================
+  // One cycle from the receive FIFO register to the window, tail and reader
+  // registers. The key match and the start address select run in parallel
+  // with the sequence compares, which only gate the result.
+
+  logic [11:0]      done_seq;
+  logic             walk_active;
+  logic [11:0]      walk_end_seq;
+  logic [DEPTH-1:0] key_match;
+  logic [DEPTH-1:0] select_slot;
+  logic [9:0]       select_start;
+  logic [11:0]      seq_plus;
+  logic             in_window;
+  logic             seq_is_last;
+  logic             reader_not_past;
+  logic             reader_before;
+  logic             reader_retired;
+  logic             control_word;
+  logic             acted;
+  logic             confirm;
+  logic             dropped;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_match
+    assign key_match[i] = (key_flat[i*KEY_BITS +: KEY_BITS] == rx_seq[KEY_BITS-1:0]);
+  end
+
+  // An ACK frees up to the start of the frame after s
+  for (genvar i = 0; i < DEPTH; i++) begin : g_select
+    assign select_slot[i] = rx_nak ? key_match[i] : key_match[(i + DEPTH - 1) % DEPTH];
+  end
+
+  always_comb begin
+    select_start = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      select_start = select_start | ({10{select_slot[i]}} & start_flat[i*10 +: 10]);
+    end
+  end
+
+  // Window span tests use the sign of 12-bit differences
+  assign seq_plus    = rx_seq + 12'd1;
+  assign in_window   = !seq_before(rx_seq, head_seq)
+                       && (rx_nak ? seq_before(rx_seq, next_seq) : seq_before(rx_seq, done_seq));
+  assign seq_is_last = (seq_plus == next_seq);
+
+  assign reader_not_past = !seq_before(rx_seq, read_seq);
+  assign reader_before   = reader_not_past && (rx_seq != read_seq);
+  assign reader_retired  = rx_nak ? reader_before : reader_not_past;
+
+  assign control_word = rx_valid && !rx_restart;
+  assign acted        = control_word && in_window && !restart_wait && !walk_active && !timeout_expire;
+  assign confirm      = rx_valid && rx_restart && restart_wait && restart_request;
+  assign dropped      = rx_valid && !acted && !confirm;
+
+  assign resolve_restart = acted && rx_nak && !(replay_active && reader_not_past);
+  assign resolve_cut     = resolve_restart || (acted && replay_active && reader_retired);
+  assign resolve_addr    = (!rx_nak && seq_is_last) ? alloc_addr : select_start;
+  assign resolve_seq     = rx_nak ? rx_seq : seq_plus;
+  assign resolve_slot    = select_slot;
+
+  // ======================================================================
+  // Timeout walk
+  // ======================================================================
+  // The walker frees the oldest held frame each cycle, so the frame that it
+  // visits is always the head.
+
+  logic [DEPTH-1:0] head_next_slot;
+  logic [9:0]       visit_end;
+  logic [11:0]      head_plus;
+  logic             head_is_last;
+
+  assign walk_start  = timeout_expire;
+  assign visit_valid = walk_active && (head_seq != walk_end_seq);
+  assign head_plus   = head_seq + 12'd1;
+  assign head_is_last = (head_plus == next_seq);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head_next
+    assign head_next_slot[i] = head_slot[(i + DEPTH - 1) % DEPTH];
+  end
+
+  always_comb begin
+    visit_end = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      visit_end = visit_end | ({10{head_next_slot[i]}} & start_flat[i*10 +: 10]);
+    end
+    if (head_is_last) begin
+      visit_end = alloc_addr + {9'd0, commit && !commit_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+    end else if (walk_start) begin
+      walk_active <= 1'b1;
+    end else if (walk_active && (!visit_valid || (head_plus == walk_end_seq))) begin
+      walk_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_end_seq <= next_seq;
+    end
+  end
+
+  assign first_base = walk_active ? walk_end_seq : head_seq;
+
+  // ======================================================================
+  // Head, tail and allocation
+  // ======================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_seq  <= '0;
+      head_slot <= DEPTH'(1);
+      tail_addr <= '0;
+    end else if (acted) begin
+      head_seq  <= resolve_seq;
+      head_slot <= select_slot;
+      tail_addr <= resolve_addr;
+    end else if (visit_valid) begin
+      head_seq  <= head_plus;
+      head_slot <= head_next_slot;
+      tail_addr <= visit_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_seq   <= '0;
+      alloc_slot <= DEPTH'(1);
+    end else if (commit_start) begin
+      next_seq   <= next_seq + 12'd1;
+      alloc_slot <= {alloc_slot[DEPTH-2:0], alloc_slot[DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_addr <= '0;
+    end else if (commit) begin
+      alloc_addr <= alloc_addr + 10'd1;
+    end
+  end
+
+  // Sequence after the last frame whose eop has passed the ingress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_seq <= '0;
+    end else if (frame_end) begin
+      done_seq <= commit_start ? (next_seq + 12'd1) : next_seq;
+    end
+  end
+
+  // Admission sees a freed descriptor one cycle after the head moves, so
+  // that it is never reused before the given-up pulse of its frame
+  logic [11:0] held_count;
+  logic [11:0] head_seq_last;
+  logic [7:0]  admit_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_seq_last <= '0;
+    end else begin
+      head_seq_last <= head_seq;
+    end
+  end
+
+  assign held_count  = next_seq - head_seq;
+  assign admit_count = 8'(next_seq - head_seq_last);
+  assign free_count  = 8'(DEPTH) - admit_count;
+
+  // ======================================================================
+  // Credit return
+  // ======================================================================
+  // Every source of freed space moves the tail, so the credit is the tail's
+  // movement over the last edge plus a dropped ingress word.
+
+  logic [9:0] tail_last;
+  logic       drop_last;
+  logic [9:0] credit_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_last <= '0;
+      drop_last <= 1'b0;
+    end else begin
+      tail_last <= tail_addr;
+      drop_last <= ingress_drop;
+    end
+  end
+
+  assign credit_sum = tail_addr - tail_last + {9'd0, drop_last};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sw_credit_valid <= 1'b0;
+      sw_credit_words <= '0;
+    end else begin
+      sw_credit_valid <= (credit_sum != '0);
+      sw_credit_words <= credit_sum;
+    end
+  end
+
+  // Given-up frames
+  // The pulse waits one stage so that it leaves with the credit of its
+  // frame, which follows the tail's movement.
+  logic        visit_last;
+  logic [11:0] visit_seq_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_last     <= 1'b0;
+      visit_seq_last <= '0;
+      sw_nak_valid   <= 1'b0;
+      sw_nak_seq     <= '0;
+    end else begin
+      visit_last     <= visit_valid;
+      visit_seq_last <= head_seq;
+      sw_nak_valid   <= visit_last;
+      sw_nak_seq     <= visit_seq_last;
+    end
+  end
+
+  // ======================================================================
+  // Restart handshake
+  // ======================================================================
+  // The request rises a few cycles after the core reset ends, so that the
+  // receive FIFO has left its flush before the confirmation can arrive.
+
+  logic [3:0] arm_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_count <= '0;
+    end else if (arm_count != 4'(ARM_CYCLES)) begin
+      arm_count <= arm_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_wait    <= 1'b1;
+      restart_request <= 1'b0;
+    end else begin
+      restart_wait    <= restart_wait && !confirm;
+      restart_request <= restart_wait && !confirm && (arm_count == 4'(ARM_CYCLES));
+    end
+  end
+
+  // ======================================================================
+  // Timeout control and events
+  // ======================================================================
+
+  logic frames_outside;
+
+  assign frames_outside = (next_seq != first_base);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_clear <= 1'b1;
+      frame_event   <= 1'b0;
+      replay_event  <= 1'b0;
+      timeout_event <= 1'b0;
+      drop_event    <= 1'b0;
+    end else begin
+      timeout_clear <= acted || !frames_outside;
+      frame_event   <= commit_start;
+      replay_event  <= resolve_restart;
+      timeout_event <= walk_start;
+      drop_event    <= dropped;
+    end
+  end
+
+  assign timeout_busy = walk_active;
+
+  // ======================================================================
+  // Assertions
+  // ======================================================================
+
+  // The walk length counter serves the check alone
+  logic [7:0] walk_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      walk_cycles <= '0;
+    end else if (walk_active && (walk_cycles != 8'hFF)) begin
+      walk_cycles <= walk_cycles + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      walk_time: assert (!walk_active || (walk_cycles <= 8'(DEPTH + 8)));
+      held_within_depth: assert (held_count <= 12'(DEPTH));
+      walk_not_restarted: assert (!(walk_start && walk_active));
+    end
+  end
+
+endmodule

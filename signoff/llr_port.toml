@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# llr_port.toml    Port partition sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/llr_port.limits.toml"
+design  = "designs/llr_port.json"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/llr_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/llr_port.shift.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name      = "sw_*"
+input_ns  = [0.0, 0.52]
+output_ns = [0.0, 0.57]
+load_ff   = 20
+
+[[timing.port]]
+name      = "st_*"
+input_ns  = [0.0, 0.25]
+output_ns = [-0.03, 0.30]
+load_ff   = 20
+
+[[timing.port]]
+name     = "cfg_*"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "timer_tick"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "stat_*"
+output_ns = [0.0, 0.5]
+load_ff   = 10
+
+[[timing.port]]
+name      = "mac_tx_*"
+input_ns  = [0.0, 0.616]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name     = "mac_rx_*"
+input_ns = [0.0, 0.552]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow, after synthesis"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*wr_gray_q*", "*rd_gray_q*"]
+reason = "Gray-coded FIFO pointers, each into a two-stage llr_sync of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*wr_request_q*", "*rd_request_q*", "*rd_ack_q*"]
+reason = "four-phase flush handshake of each FIFO, each flag into a two-stage llr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*storage*"]
+reason = "FIFO words are read only behind the synchronized write pointer that covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*reset_sync*stage_second*"]
+reason = "a reset taken from another domain passes a two-stage llr_sync, on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each into its own llr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset port directly"
+
+# ======================================================================
+# Files written by the flow
+# ======================================================================
+
+[files]
+synth = "build/flow/llr_port/results/asap7/llr_port/base/1_2_yosys.v"
+odb   = "build/flow/llr_port/results/asap7/llr_port/base/6_final.odb"
+gds   = "build/flow/llr_port/results/asap7/llr_port/base/6_final.gds"

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------
+# llr_slice.toml    Slice top sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/llr_slice.limits.toml"
+design  = "design.json"
+
+# ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/llr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/llr_slice.shift.sdc"]
+
+# ======================================================================
+# Port budgets
+# ======================================================================
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "sw_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "mac_tx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.576]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name     = "mac_rx_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.512]
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# ======================================================================
+# Macros
+# ======================================================================
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "llr_port"
+lef  = "build/flow/llr_port/results/asap7/llr_port/base/llr_port.lef"
+gds  = "build/flow/llr_port/results/asap7/llr_port/base/6_final.gds"
+lib  = { slow = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_slow.lib", typical = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_typical.lib", fast = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_fast.lib" }
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added in the layout flow, after synthesis"
+
+# ======================================================================
+# Crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*config_sync*toggle*", "*status_sync*toggle*"]
+reason = "handshake toggles of the configuration and status transfers, each into a two-stage llr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*config_sync*held*", "*status_sync*held*"]
+reason = "held words are loaded only after the synchronized toggle that covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*reset_sync*stage_second*"]
+reason = "each transfer end takes the other domain's synchronized reset through a two-stage llr_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each into its own llr_reset_sync at the top or in a partition"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset port directly"
+
+# ======================================================================
+# Files written by the flow
+# ======================================================================
+
+[files]
+synth = "build/flow/llr_slice/results/asap7/llr_slice/base/1_2_yosys.v"
+odb   = "build/flow/llr_slice/results/asap7/llr_slice/base/6_final.odb"
+gds   = "build/flow/llr_slice/results/asap7/llr_slice/base/6_final.gds"
