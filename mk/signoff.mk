@@ -16,7 +16,7 @@ test-function-%:
 check-four-state:
 	scripts/check_four_state.sh $(BUILD)/four_state/good
 
-# The same run on a copy of the RTL whose transmit valid flop has lost its reset
+# The same run on a copy of the RTL whose framing flags have lost their reset
 check-four-state-fails:
 	rm -rf $(BUILD)/four_state/bad_rtl
 	mkdir -p $(BUILD)/four_state/bad_rtl

@@ -47,22 +47,33 @@ module llr_tx_side (
     end
   end
 
+  // Framing flags are reset, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mac_tx_sop   <= 1'b0;
+      mac_tx_eop   <= 1'b0;
+      mac_tx_error <= 1'b0;
+    end else if (load_word) begin
+      mac_tx_sop   <= fifo_data[256];
+      mac_tx_eop   <= fifo_data[257];
+      mac_tx_error <= fifo_data[263];
+    end else if (load_marker) begin
+      mac_tx_sop   <= 1'b0;
+      mac_tx_eop   <= 1'b1;
+      mac_tx_error <= 1'b1;
+    end
+  end
+
   // A held FIFO end offers nothing, so a word and a marker never load together
   always_ff @(posedge clk) begin
     if (load_word) begin
       mac_tx_data      <= fifo_data[255:0];
-      mac_tx_sop       <= fifo_data[256];
-      mac_tx_eop       <= fifo_data[257];
       mac_tx_bytes     <= fifo_data[262:258];
-      mac_tx_error     <= fifo_data[263];
       mac_tx_seq       <= fifo_data[275:264];
       mac_tx_first_seq <= fifo_data[287:276];
     end else if (load_marker) begin
       mac_tx_data      <= '0;
-      mac_tx_sop       <= 1'b0;
-      mac_tx_eop       <= 1'b1;
       mac_tx_bytes     <= '0;
-      mac_tx_error     <= 1'b1;
       mac_tx_seq       <= open_seq;
       mac_tx_first_seq <= open_first_seq;
     end

@@ -66,7 +66,7 @@ module four_state_tb;
             mac_tx_error, mac_tx_restart, apb_pready, apb_pslverr} === 1'bx) begin
         unknown_cycles = unknown_cycles + 1;
         if (unknown_cycles < 5) begin
-          $display("unknown control output at %0t ns: sw_ready=%b credit=%b nak=%b tx_valid=%b sop=%b eop=%b error=%b restart=%b pready=%b pslverr=%b",
+          $display("unknown control output at %0t: sw_ready=%b credit=%b nak=%b tx_valid=%b sop=%b eop=%b error=%b restart=%b pready=%b pslverr=%b",
                    $time, sw_ready, sw_credit_valid, sw_nak_valid, mac_tx_valid, mac_tx_sop, mac_tx_eop,
                    mac_tx_error, mac_tx_restart, apb_pready, apb_pslverr);
         end
