@@ -253,3 +253,32 @@ chain i runs through chain i of ``u_port_0`` to ``u_port_7`` and then through th
 stitched by location and grouped by domain, with a lockup latch (``DLLx1_ASAP7_75t_R``) at each change of domain.
 No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The reset
 synchronizers are not scanned.
+
+7 Findings of the protocol models
+=================================
+
+The protocol models of the retry rules found the cases below. Their traces are listed as testbench cases in the
+protocol model document. The design follows the first group. The second group changes the link protocol, and it
+stays open until the peer's side of the protocol is agreed.
+
+=====  =====================================================================================  ==============
+Id     Rule                                                                                   State
+=====  =====================================================================================  ==============
+F1     Without D4, a NAK of the frame being replayed restarts it without end.                 In the design
+F2     Frames of a walk's snapshot count as given up from the walk's start. The order of      In the design
+       their ``sw_nak`` against the sending of later frames is free.
+F5     When a walk ends a replay, the frame on the wire gets its error marker at the walk's   In the design
+       start, before any new live frame.
+F7     A live word and a NAK at one edge: the word already in the ingress register is         In the design
+       written to the FIFO before the marker.
+F8     The NAK latency limit holds for a frame still held when its first read is issued. The  In the design
+       worst case is 5 cycles, with a full write buffer on the first read's bank.
+F3     A duplicate restart confirmation from an earlier restart can end a later one. The      Open
+       model passes when the port puts a restart count of at least 4 values on
+       ``mac_tx_seq`` during the request and accepts only a confirmation that returns it.
+F4     Repeated walks with every frame lost let the sequence run half the space ahead of the  Open
+       peer, and a stale ACK then retires a new frame. The model passes when a sop is
+       admitted only while its sequence is less than 2048 ahead of the last ACK plus 1.
+F6     A sop taken on the edge where a walk starts must join the snapshot, or it has no       Open
+       transmit slot or is never sent.
+=====  =====================================================================================  ==============
