@@ -184,6 +184,28 @@ module llr_port #(
   logic             marker_owed;
 
   // ======================================================================
+  // Configuration input registers
+  // ======================================================================
+  // The configuration and the tick come from the top's centre, up to half a
+  // slice away, so they are registered at the partition edge before use.
+
+  logic             cfg_enable_q;
+  logic [15:0]      cfg_timeout_q;
+  logic             timer_tick_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      cfg_enable_q  <= 1'b0;
+      cfg_timeout_q <= '0;
+      timer_tick_q  <= 1'b0;
+    end else begin
+      cfg_enable_q  <= cfg_enable;
+      cfg_timeout_q <= cfg_timeout;
+      timer_tick_q  <= timer_tick;
+    end
+  end
+
+  // ======================================================================
   // Core-domain units
   // ======================================================================
 
@@ -196,7 +218,7 @@ module llr_port #(
     .sw_sop         (sw_sop),
     .sw_eop         (sw_eop),
     .sw_bytes       (sw_bytes),
-    .cfg_enable     (cfg_enable),
+    .cfg_enable     (cfg_enable_q),
     .restart_wait   (restart_wait),
     .free_count     (free_count),
     .live_mode      (!replay_active),
@@ -369,8 +391,8 @@ module llr_port #(
   llr_timeout u_timeout (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .timer_tick   (timer_tick),
-    .cfg_timeout  (cfg_timeout),
+    .timer_tick   (timer_tick_q),
+    .cfg_timeout  (cfg_timeout_q),
     .clear        (timeout_clear),
     .busy         (timeout_busy),
     .expire       (timeout_expire)

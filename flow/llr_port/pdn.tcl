@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# pdn.tcl    Partition grid: rails, M5 and M6 straps, M6 supply pins
+# ----------------------------------------------------------------------
+# The slice feeds the partition from M7 through the M6 straps, which are
+# the block's supply pins. M6 straps run east to west across the whole
+# outline, so every copy in the row meets the same M7 straps.
+
+# Global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name partition -voltage_domains CORE -pins $::env(LLR_SUPPLY_PIN_LAYER)
+
+add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid partition -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_connect -grid partition -layers {M1 M2}
+add_pdn_connect -grid partition -layers {M2 M5}
+add_pdn_connect -grid partition -layers {M5 M6}

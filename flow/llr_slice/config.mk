@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# config.mk    Slice top llr_slice, ORFS design configuration
+# ----------------------------------------------------------------------
+LLR_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME           = llr_slice
+LLR_DESIGN_JSON              = $(LLR_LEVEL_DIR)/../../design.json
+LLR_BLOCK_SOURCES            = $(LLR_REPO_DIR)/rtl/llr_port.sv
+include $(LLR_LEVEL_DIR)/../common.mk
+
+LLR_SLICE_SDC               ?= $(LLR_REPO_DIR)/constraints/llr_slice.func.sdc
+export LLR_FUNC_SDC          = $(LLR_SLICE_SDC)
+export SDC_FILE              = $(LLR_LEVEL_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------
+# Hardened partition and store banks
+# ----------------------------------------------------------------------
+# The partition's views come from its own run (LLR_PORT_VIEWS), written
+# one corner a session. Synthesis keeps llr_port a black box: its RTL top
+# is left out, so the Liberty cell stands for it.
+LLR_PORT_VIEWS              ?= $(LLR_REPO_DIR)/build/flow/llr_port/results/asap7/llr_port/base
+export LLR_BANK_MASTER       = fakeram7_256x256
+export SYNTH_BLACKBOXES      = llr_port
+export ADDITIONAL_LEFS       = $(LLR_BANK_LEF) $(LLR_PORT_VIEWS)/llr_port.lef
+export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_slow.lib
+export LLR_SLOW_LIBS         = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_slow.lib
+export LLR_FAST_LIBS         = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_fast.lib
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Least widths of the strips; each is rounded up to the row and M4 grid
+# and must stay at most 10 um.
+export LLR_SOUTH_STRIP       = 8.0
+export LLR_STORE_CHANNEL     = 6.0
+export LLR_NORTH_STRIP       = 6.0
+export MACRO_PLACEMENT_TCL   = $(LLR_LEVEL_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export LLR_MACRO_HALO        = $(MACRO_ROWS_HALO_X)
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+export LLR_SUPPLY_PIN_LAYER  = M9
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7

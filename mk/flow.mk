@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# flow.mk    OpenROAD-flow-scripts stages of the partition and the slice
+# ----------------------------------------------------------------------
+# Each stage is a file rule on the ORFS result that it writes, with the
+# project's scripts among its prerequisites, so that a changed hook reruns
+# its stage. The ORFS do- targets then run the stage without ORFS's own
+# dependency checks.
+
+NUM_CORES          ?= 4
+FLOW_HOME          ?= /opt/orfs/flow
+OPENROAD           ?= openroad
+FLOW_BUILD         := $(CURDIR)/build/flow
+
+LLR_PORT_SDC       ?= $(CURDIR)/constraints/llr_port.func.sdc
+LLR_SLICE_SDC      ?= $(CURDIR)/constraints/llr_slice.func.sdc
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must be
+# given here: the platform assigns DONT_USE_CELLS after the design config.
+LLR_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Stage of the partition that its abstract is written from: 3_place for
+# trial placement of the slice, 6_final once the partition is routed.
+PORT_ABSTRACT_FROM ?= 3_place
+
+FLOW_RTL           := $(wildcard rtl/*.sv) design.json designs/llr_port.json
+FLOW_FLOORPLAN_TCL := flow/tcl/scan_lib.tcl flow/tcl/scan_swap.tcl flow/tcl/outline_lib.tcl
+FLOW_PLACE_TCL     := flow/tcl/scan_lib.tcl flow/tcl/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# ORFS invocation
+# ----------------------------------------------------------------------
+# $(1) level, $(2) ORFS targets, $(3) further variables
+define orfs
+	mkdir -p $(FLOW_BUILD)/$(1)
+	cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$(FLOW_BUILD)/$(1) \
+	    NUM_CORES=$(NUM_CORES) \
+	    DONT_USE_CELLS='$(LLR_DONT_USE)' \
+	    LLR_PORT_SDC=$(LLR_PORT_SDC) \
+	    LLR_SLICE_SDC=$(LLR_SLICE_SDC) \
+	    LLR_PORT_VIEWS=$(PORT_RESULTS) \
+	    $(3) $(2)
+endef
+
+# Project checks run in ORFS's session set-up of a level: $(1) level,
+# $(2) script, $(3) log name
+define orfs_run
+	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3))
+endef
+
+PORT_RESULTS       := $(FLOW_BUILD)/llr_port/results/asap7/llr_port/base
+SLICE_RESULTS      := $(FLOW_BUILD)/llr_slice/results/asap7/llr_slice/base
+
+.PHONY: synth-port floorplan-port place-port abstract-port check-setup-port check-floorplan-port
+.PHONY: report-port images-port
+.PHONY: synth-slice floorplan-slice place-slice check-setup-slice check-floorplan-slice
+.PHONY: report-slice images-slice
+
+# Pictures of a placed level: $(1) level, $(2) database
+define flow_images
+	mkdir -p $(FLOW_BUILD)/images
+	LLR_IMAGE_ODB=$(2) LLR_IMAGE_STEM=$(FLOW_BUILD)/images/$(1) \
+	    xvfb-run -a $(OPENROAD) -no_init -no_splash -exit scripts/flow_images.tcl
+endef
+
+# ----------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------
+synth-port: $(PORT_RESULTS)/1_synth.odb
+floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
+place-port: $(PORT_RESULTS)/3_place.odb check-setup-port
+abstract-port: $(PORT_RESULTS)/llr_port.lef
+
+$(PORT_RESULTS)/1_synth.odb: $(FLOW_RTL) $(LLR_PORT_SDC) flow/common.mk flow/llr_port/config.mk \
+    flow/llr_port/flow.sdc
+	rm -f $(PORT_RESULTS)/1_*
+	$(call orfs,llr_port,synth)
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_TCL) flow/llr_port/floorplan.tcl \
+    flow/llr_port/pdn.tcl
+	$(call orfs,llr_port,do-floorplan)
+
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(FLOW_PLACE_TCL) flow/tcl/supply_connect.tcl \
+    flow/llr_port/pins.tcl
+	$(call orfs,llr_port,do-place)
+
+check-setup-port: $(PORT_RESULTS)/3_place.odb
+	$(call orfs_run,llr_port,scripts/flow_check_setup.tcl,3_9_check_setup)
+
+report-port: $(PORT_RESULTS)/3_place.odb
+	$(call orfs_run,llr_port,scripts/flow_place_report.tcl,3_9_place_report)
+
+images-port: $(PORT_RESULTS)/3_place.odb
+	$(call flow_images,llr_port,$<)
+
+# One corner a session: with several loaded, the fast view would carry the
+# slow corner's clock-to-output. The typical view is for sign-off's power.
+$(PORT_RESULTS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb
+	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=fast)
+	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
+	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=slow)
+
+check-floorplan-port: $(PORT_RESULTS)/3_place.odb
+	$(call orfs_run,llr_port,scripts/check_floorplan.py,3_9_check_floorplan)
+
+# ----------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------
+synth-slice: $(SLICE_RESULTS)/1_synth.odb
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb check-setup-slice
+
+$(SLICE_RESULTS)/1_synth.odb: $(FLOW_RTL) $(LLR_SLICE_SDC) flow/common.mk flow/llr_slice/config.mk \
+    flow/llr_slice/flow.sdc $(PORT_RESULTS)/llr_port.lef
+	rm -f $(SLICE_RESULTS)/1_*
+	$(call orfs,llr_slice,synth)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_TCL) flow/llr_slice/floorplan.tcl flow/llr_slice/macros.tcl \
+    flow/llr_slice/pdn.tcl
+	$(call orfs,llr_slice,do-floorplan)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(FLOW_PLACE_TCL) flow/tcl/supply_connect.tcl \
+    flow/llr_slice/pins.tcl
+	$(call orfs,llr_slice,do-place)
+
+check-setup-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call orfs_run,llr_slice,scripts/flow_check_setup.tcl,3_9_check_setup)
+
+report-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call orfs_run,llr_slice,scripts/flow_place_report.tcl,3_9_place_report)
+
+images-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call flow_images,llr_slice,$<)
+
+check-floorplan-slice: $(SLICE_RESULTS)/3_place.odb
+	$(call orfs_run,llr_slice,scripts/check_floorplan.py,3_9_check_floorplan)
