@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------
+# test.mk    The test command: function, early checks and placed partition
+# ----------------------------------------------------------------------
+
+PORT_PLACED      = $(PORT_RESULTS)/3_place.odb
+SLICE_NETLIST    = $(SLICE_RESULTS)/1_2_yosys.v
+BAD_PIN_ODB      := $(CURDIR)/$(BUILD)/checks/llr_port_pin_north.odb
+
+.PHONY: test test-flow early-port early-slice check-floorplan-fails
+
+test: check-four-state check-four-state-fails test-function test-flow
+
+# Partition through placement, with its checks; slice synthesized
+test-flow: place-port check-floorplan-port check-floorplan-fails early-port early-slice
+
+early-port: $(PORT_PLACED)
+	signoff run signoff/llr_port.toml -j $(NUM_CORES) --out $(BUILD)/signoff/llr_port.early --early $(PORT_PLACED)
+
+early-slice: synth-slice
+	signoff run signoff/llr_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/llr_slice.early --early $(SLICE_NETLIST)
+
+# The floorplan check must reject a partition with a MAC pin on the north edge
+check-floorplan-fails: $(PORT_PLACED)
+	mkdir -p $(BUILD)/checks
+	LLR_MOVE_IN=$(PORT_PLACED) LLR_MOVE_OUT=$(BAD_PIN_ODB) \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/move_pin_north.tcl > $(BUILD)/checks/move_pin.log 2>&1
+	! LLR_CHECK_ODB=$(BAD_PIN_ODB) $(MAKE) --no-print-directory check-floorplan-port > $(BUILD)/checks/bad_pin.log 2>&1
+	grep -q "FAULT: pin mac_tx_valid is on the north edge" $(BUILD)/checks/bad_pin.log
+	@echo "floorplan check rejects the moved pin"
