@@ -72,12 +72,10 @@
       "+test=acknak",
       "+test=timeout",
       "+test=reset_core",
-      "+test=reset_tx",
-      "+test=reset_rx",
-      "+test=reset_apb",
-      "+test=reset_min",
-      "+test=registers",
-      "+test=review"
+      "+test=reset_port",
+      "+test=reset_sweep_fifo",
+      "+test=reset_sweep_config",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,8 +36,8 @@ R5     Walk of a frame still arriving loses the credit of  high      Walker free
                                                                      credit each                         credit balance), message
                                                                                                          model
 R6     Core reset alone restarts one FIFO end, which then  high      Either domain's reset flushes both  ``reset_core``,
-       reads stale ACKs                                              ends of each FIFO                   ``reset_rx``,
-                                                                                                         ``reset_min``
+       reads stale ACKs                                              ends of each FIFO                   ``reset_port``,
+                                                                                                         ``reset_sweep_fifo``
 R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Whole sign-off run in
        35,000 hold buffers at FF                                     timed together                      ``shift``, both levels
                                                                                                          (first full pass)
@@ -71,18 +71,18 @@ was settled by a design decision of the specification, section 5.
 =====  ==================================================  ========  ==================================  ==========================
 Id     Failing case                                        Severity  Fix                                 Covered by
 =====  ==================================================  ========  ==================================  ==========================
-S1     After a timeout the peer cannot tell frames given   high      D1, ``mac_tx_first_seq`` on every   ``review`` (lost frame and
-       up from lost ones, so the port stops delivering               frame                               lost NAK, then timeout)
-S2     An ACK still on the link across a core reset        high      D2, restart request and             ``reset_core``, ``review``
-       retires a new frame of the same number                        confirmation before admission
-S3     Asynchronous assertion of another domain's reset    medium    D3, synchronized assertion and      ``review``, ``reset_min``;
-       leaves the MAC with a frame open and no marker                pointers held until the other end   crossings check
-                                                                     has stopped
-S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, no restart while the reader     ``review``, message model
+S1     After a timeout the peer cannot tell frames given   high      D1, ``mac_tx_first_seq`` on every   ``timeout`` (lost ACKs and
+       up from lost ones, so the port stops delivering               frame                               a lost frame, then walk)
+S2     An ACK still on the link across a core reset        high      D2, restart request and             ``reset_core`` (old ACKs
+       retires a new frame of the same number                        confirmation before admission       ahead of the confirmation)
+S3     Asynchronous assertion of another domain's reset    medium    D3, synchronized assertion and      ``reset_core``,
+       leaves the MAC with a frame open and no marker                pointers held until the other end   ``reset_sweep_fifo``;
+                                                                     has stopped                         crossings check
+S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, no restart while the reader     ``acknak``, message model
        and restarts s without end                                    has not read the eop of s
-S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``review`` (``mac_tx_ready``
+S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``acknak`` (``mac_tx_ready``
        FIFO                                                          never wait for a FIFO slot          low 20 cycles), RTL
                                                                                                          latency assertion
-S6     A live frame still arriving at a NAK either hangs   high      D6, the frame becomes a store frame ``review``, ``acknak``
-       the port or mixes with replayed words
+S6     A live frame still arriving at a NAK either hangs   high      D6, the frame becomes a store       ``acknak``
+       the port or mixes with replayed words                         frame
 =====  ==================================================  ========  ==================================  ==========================
