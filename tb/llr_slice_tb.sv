@@ -426,6 +426,17 @@ module llr_slice_tb;
   // Waits are built from fixed steps. A delay of variable length, or a wait on
   // a variable, makes Verilator evaluate the whole design in its active
   // region, at half the speed.
+  // Parallel cases run under join_none and are counted off here. Verilator
+  // splits a long initial block between a fork's join and its sync flag when
+  // it builds with split functions, so the bench uses no fork-join.
+  int branches_left = 0;
+
+  task automatic wait_branches();
+    while (branches_left > 0) begin
+      #1.0;
+    end
+  endtask
+
   task automatic wait_ns(real length);
     int picoseconds;
     picoseconds = (length > 0.0) ? int'(length * 1000.0) : 0;
@@ -1137,16 +1148,42 @@ module llr_slice_tb;
   endtask
 
   task automatic run_acknak();
+    branches_left = 8;
     fork
-      case_ack_during_replay(0);
-      case_nak_of_replayed_frame(1);
-      case_back_to_back(2);
-      case_gapped_ingress(3);
-      case_store_wrap(4);
-      case_nak_with_ready_low(5);
-      case_nak_during_live_frame(6);
-      case_random(7);
-    join
+      begin
+        case_ack_during_replay(0);
+        branches_left--;
+      end
+      begin
+        case_nak_of_replayed_frame(1);
+        branches_left--;
+      end
+      begin
+        case_back_to_back(2);
+        branches_left--;
+      end
+      begin
+        case_gapped_ingress(3);
+        branches_left--;
+      end
+      begin
+        case_store_wrap(4);
+        branches_left--;
+      end
+      begin
+        case_nak_with_ready_low(5);
+        branches_left--;
+      end
+      begin
+        case_nak_during_live_frame(6);
+        branches_left--;
+      end
+      begin
+        case_random(7);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
     settle_and_count();
   endtask
 
@@ -1384,16 +1421,42 @@ module llr_slice_tb;
       reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'(timeouts[p]));
     end
     #(250.0);
+    branches_left = 8;
     fork
-      case_walk_arriving_frame(0, timeouts[0]);
-      case_walk_full_window(1, timeouts[1]);
-      case_timeout_disabled(2);
-      case_timeout_cleared(3, timeouts[3]);
-      case_walk_during_replay(4);
-      case_lost_acks(5);
-      case_enable(6);
-      case_walk_random(7);
-    join
+      begin
+        case_walk_arriving_frame(0, timeouts[0]);
+        branches_left--;
+      end
+      begin
+        case_walk_full_window(1, timeouts[1]);
+        branches_left--;
+      end
+      begin
+        case_timeout_disabled(2);
+        branches_left--;
+      end
+      begin
+        case_timeout_cleared(3, timeouts[3]);
+        branches_left--;
+      end
+      begin
+        case_walk_during_replay(4);
+        branches_left--;
+      end
+      begin
+        case_lost_acks(5);
+        branches_left--;
+      end
+      begin
+        case_enable(6);
+        branches_left--;
+      end
+      begin
+        case_walk_random(7);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
     settle_and_count();
   endtask
 
@@ -1516,28 +1579,46 @@ module llr_slice_tb;
     #(250.0);
     random_traffic(0);
     #(600.0);
+    branches_left = 8;
     fork
-      tx_reset_mid_traffic(0, 0.41, 50.0);
-      tx_reset_mid_traffic(1, 137.7, 50.37);
-      tx_reset_mid_traffic(2, 275.1, 50.74);
-      tx_reset_mid_traffic(3, 412.9, 51.11);
+      begin
+        tx_reset_mid_traffic(0, 0.41, 50.0);
+        branches_left--;
+      end
+      begin
+        tx_reset_mid_traffic(1, 137.7, 50.37);
+        branches_left--;
+      end
+      begin
+        tx_reset_mid_traffic(2, 275.1, 50.74);
+        branches_left--;
+      end
+      begin
+        tx_reset_mid_traffic(3, 412.9, 51.11);
+        branches_left--;
+      end
       begin
         #(0.29);
         rx_reset_with_first_word(4, 50.0);
+        branches_left--;
       end
       begin
         #(151.9);
         rx_reset_with_first_word(5, 50.23);
+        branches_left--;
       end
       begin
         #(303.4);
         rx_reset_with_first_word(6, 50.46);
+        branches_left--;
       end
       begin
         #(455.3);
         rx_reset_with_first_word(7, 50.69);
+        branches_left--;
       end
-    join
+    join_none
+    wait_branches();
     wait_ns(600.0 * scale);
 
     // APB reset alone, with an access in its first cycle
@@ -1607,49 +1688,107 @@ module llr_slice_tb;
     if (round == 2) begin
       offsets = '{30.0, 20.0, 10.0, 0.0};
     end
+    branches_left = 4;
     fork
       begin
         wait_ns(offsets[0]);
         pulse_core_reset(100.0);
+        branches_left--;
       end
       begin
         wait_ns(offsets[1]);
         pulse_apb_reset(200.0);
+        branches_left--;
       end
       begin
         wait_ns(offsets[2]);
         pulse_port_resets(1, 0, 50.0);
+        branches_left--;
       end
       begin
         wait_ns(offsets[3]);
         pulse_port_resets(0, 1, 50.0);
+        branches_left--;
       end
-    join
+    join_none
+    wait_branches();
     wait_handshakes(3000.0);
   endtask
 
   task automatic run_reset_sweep_fifo();
     int counts [PORTS];
+    branches_left = 8;
     fork
-      sweep_tx_reset(0);
-      sweep_tx_reset(1);
-      sweep_tx_reset(2);
-      sweep_tx_reset(3);
-      sweep_tx_reset(4);
-      sweep_tx_reset(5);
-      sweep_tx_reset(6);
-      sweep_tx_reset(7);
-    join
+      begin
+        sweep_tx_reset(0);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(1);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(2);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(3);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(4);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(5);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(6);
+        branches_left--;
+      end
+      begin
+        sweep_tx_reset(7);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
+    branches_left = 8;
     fork
-      sweep_rx_reset(0);
-      sweep_rx_reset(1);
-      sweep_rx_reset(2);
-      sweep_rx_reset(3);
-      sweep_rx_reset(4);
-      sweep_rx_reset(5);
-      sweep_rx_reset(6);
-      sweep_rx_reset(7);
-    join
+      begin
+        sweep_rx_reset(0);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(1);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(2);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(3);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(4);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(5);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(6);
+        branches_left--;
+      end
+      begin
+        sweep_rx_reset(7);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
 
     // All resets together from a random traffic state
     for (int round = 0; round < 3; round++) begin
@@ -1817,11 +1956,22 @@ module llr_slice_tb;
 
   task automatic start_up();
     #(0.2);
+    branches_left = 3;
     fork
-      pulse_core_reset(100.0);
-      pulse_apb_reset(200.0);
-      pulse_port_resets(1, 1, 50.0);
-    join
+      begin
+        pulse_core_reset(100.0);
+        branches_left--;
+      end
+      begin
+        pulse_apb_reset(200.0);
+        branches_left--;
+      end
+      begin
+        pulse_port_resets(1, 1, 50.0);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
     wait_handshakes(3000.0);
   endtask
 
@@ -1838,6 +1988,13 @@ module llr_slice_tb;
     end
     $finish;
   endtask
+
+  // Watchdog, started once the main block has set its length at time 0
+  initial begin
+    #1.0;
+    wait_ns(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns + 1.0));
+  end
 
   initial begin
     core_rst_n  = 1'b1;
@@ -1873,12 +2030,6 @@ module llr_slice_tb;
     endcase
     watchdog_ns = watchdog_ns * (scale > 1.0 ? scale : 1.0);
     bench_ready = 1;
-    fork
-      begin
-        wait_ns(watchdog_ns);
-        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, watchdog_ns));
-      end
-    join_none
 
     start_up();
     case (test_name)
