@@ -22,4 +22,6 @@ check-four-state-fails:
 	mkdir -p $(BUILD)/four_state/bad_rtl
 	cp rtl/*.sv $(BUILD)/four_state/bad_rtl/
 	patch -d $(BUILD)/four_state/bad_rtl -p1 < tests/cases/four_state_bad.patch
-	! scripts/check_four_state.sh $(BUILD)/four_state/bad $(BUILD)/four_state/bad_rtl
+	! scripts/check_four_state.sh $(BUILD)/four_state/bad $(BUILD)/four_state/bad_rtl > $(BUILD)/four_state/bad.log 2>&1
+	grep -q "unknown control output" $(BUILD)/four_state/bad.log
+	@echo "four-state check rejects the RTL without the reset"
