@@ -172,8 +172,7 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 
 # No function passes between tx_clk and rx_clk. Scan chains do, through a
 # lockup latch, and the SI check stays in force while scan_en is 0, so the hop
-# is bounded to one MAC period.
-set_max_delay 1280 -ignore_clock_latency -from [get_clocks tx_clk] -to [get_clocks rx_clk]
+# is bounded to one MAC period. The chains take the smaller MAC domain first,
+# so they pass from rx_clk to tx_clk only, and no path runs the other way.
 set_max_delay 1280 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]

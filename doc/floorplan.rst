@@ -30,11 +30,11 @@ The following table gives the outline of the current netlist.
 ==============================  ==================
 Item                            Value
 ==============================  ==================
-Scan netlist cell area          6,084 um2
-Core rows                       482 of 0.27 um
-Core                            76.464 x 130.14 um
-Outline                         76.464 x 131.22 um
-Utilization when placed         61.9%, taps included
+Scan netlist cell area          6,121.6 um2
+Core rows                       486 of 0.27 um
+Core                            76.464 x 131.22 um
+Outline                         76.464 x 132.30 um
+Utilization when placed         61.5%, taps included
 ==============================  ==================
 
 The partition holds no macro. Its routing uses M2 to M6.
@@ -55,13 +55,13 @@ The following table gives the bands from south to north.
 Band                Height (um)  Contents
 ==================  ===========  ========================================================================
 South strip         8.640        ``mac_*`` port buffers, ``tx_clk_P`` and ``rx_clk_P`` entry
-Partition row       131.220      ``u_port_0`` to ``u_port_7``, abutting
-Store channel       7.020        Fan-out of ``st_*``, ``cfg_*`` and ``timer_tick``
+Partition row       132.300      ``u_port_0`` to ``u_port_7``, abutting
+Store channel       8.100        Fan-out of ``st_*``, ``cfg_*`` and ``timer_tick``
 Store row           84.000       Bank pairs, with the capture registers in each bank channel
 North strip         6.720        ``sw_*`` port buffers, APB block, timer and synchronizers at the centre
 ==================  ===========  ========================================================================
 
-The slice is 611.712 um wide (eight partitions, no east or west strip) and 237.600 um high. Every strip and
+The slice is 611.712 um wide (eight partitions, no east or west strip) and 239.760 um high. Every strip and
 channel is at most 10 um. Rows are cut 2 um around each macro and partition.
 
 3 Pin plan
@@ -146,3 +146,20 @@ eight chains reaching their ``scan_out`` with a lockup at each change of domain,
 gate on ``scan_en``, and the routing and supply layers of the limits files. ``scripts/flow_check_setup.tcl`` fails
 the placed level on an unconstrained endpoint, an SDC name that matches nothing, a misplaced macro or an
 unconnected supply pin.
+
+7 Partition views
+=================
+
+The slice places each partition by its abstract LEF and its Liberty views, which ``make abstract-port`` writes from
+the placed partition for trial placement of the slice, and from the routed one later. Each view is written in a
+session with one corner loaded, since with several loaded the fast view takes the slow clock-to-output. Inputs are
+given no driver there (``set_drive 0``), because ``write_timing_model`` would count the port's driving cell into
+every arc, and the slice adds its own.
+
+Two edits follow in ``flow/tcl/abstract_views.tcl``. The reset pins ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n``
+reach only the asynchronous clear of the ``llr_reset_sync`` flops, and the views would carry that recovery check as
+a setup check, which check_setup at the slice counts as unconstrained (the reset ports there have no clocked
+arrival). The check is renamed to ``recovery_rising`` with its value kept. Views written before the partition's
+clock tree also leave out the clock tree paths, which were measured through unbuffered clock-gate nets while the
+checks were taken with ideal clocks, so that both levels have ideal clocks at placement.
+

@@ -96,11 +96,21 @@ images-port: $(PORT_RESULTS)/3_place.odb
 
 # One corner a session: with several loaded, the fast view would carry the
 # slow corner's clock-to-output. The typical view is for sign-off's power.
-$(PORT_RESULTS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb
-	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=fast)
-	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=typical \
+# abstract_views.tcl then marks the reset pins' checks as recovery checks,
+# and leaves the clock tree paths out of views written before the tree.
+PORT_RESET_PINS    := core_rst_n tx_rst_n rx_rst_n
+PORT_IDEAL_VIEWS   := $(if $(filter 1_% 2_% 3_%,$(PORT_ABSTRACT_FROM)),1,0)
+PORT_ABSTRACT_RUN  := RUN_SCRIPT=$(CURDIR)/scripts/flow_abstract.tcl ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM)
+
+$(PORT_RESULTS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/flow_abstract.tcl \
+    flow/tcl/abstract_views.tcl
+	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_fast CORNERS=fast)
+	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_typical CORNERS=typical \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
-	$(call orfs,llr_port,do-generate_abstract,ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM) CORNERS=slow)
+	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_slow CORNERS=slow)
+	LLR_ABSTRACT_LIBS="$(foreach corner,slow typical fast,$(PORT_RESULTS)/llr_port_$(corner).lib)" \
+	LLR_RESET_PINS="$(PORT_RESET_PINS)" LLR_IDEAL_CLOCK_VIEWS=$(PORT_IDEAL_VIEWS) \
+	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $@; exit 1; }
 
 check-floorplan-port: $(PORT_RESULTS)/3_place.odb
 	$(call orfs_run,llr_port,scripts/check_floorplan.py,3_9_check_floorplan)

@@ -52,3 +52,14 @@ foreach {label value} $rows {
 }
 report_design_area
 close $handle
+
+# Worst paths, one an endpoint, sorted over all path groups
+set paths $::env(REPORTS_DIR)/place_paths.txt
+file delete $paths
+foreach {corner delay} {slow max fast min} {
+  set handle [open $paths a]
+  puts $handle "$corner corner, [expr { $delay eq "max" ? "setup" : "hold" }]"
+  close $handle
+  report_checks -path_delay $delay -scene $corner -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack -format summary -digits 1 -no_line_splits >> $paths
+}

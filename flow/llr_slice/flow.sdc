@@ -15,3 +15,11 @@ unset_case_analysis [get_ports scan_en]
 
 set_input_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min   0 [get_ports scan_en]
+
+# Scan enable changes only between modes, with the clocks stopped or at the
+# 100 MHz shift rate, so its fan-out is given ten periods for setup. The
+# hold multicycle counts capture periods (-end), as the setup one does, and
+# puts the hold check back on the launch edge, so that shift-path hold is
+# still repaired on the MAC clocks too.
+set_multicycle_path 10 -setup      -from [get_ports scan_en]
+set_multicycle_path  9 -hold  -end -from [get_ports scan_en]

@@ -1,0 +1,34 @@
+.. ----------------------------------------------------------------------
+.. runs.rst    Table of flow runs of both levels
+.. ----------------------------------------------------------------------
+
+=====================================
+Flow runs
+=====================================
+
+Each run of the flow that decided something is listed below, with its record where one was written. Slack is read
+at placement with placement parasitics: setup at the slow corner and hold at the fast corner, with ideal clocks.
+Overflow is the share of global placement's tiles that its routability estimate found overflowed (GPL-0042).
+DRC counts come from detailed routing, which no run has reached yet. Cell area and cells leave out tap cells, and
+at the slice they leave out the partitions and banks. Figures that the first runs' reports no longer hold are
+marked as not recorded.
+
+The following table lists the runs.
+
+=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
+Run                Level      Stage reached   WNS (ps)  TNS (ps)      Hold (ps)     Overflow      DRC count  Cell area (um2)  Cells         Commit
+=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
+llr_port_place_1   llr_port   placement       -82.6     not recorded  not recorded  not recorded  not run    not recorded     not recorded  uncommitted
+llr_port_place_2   llr_port   placement       -103.4    -11,959.7     -0.2          not recorded  not run    6,107.0          32,488        uncommitted
+llr_port_place_3   llr_port   placement       +52.3     0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
+llr_port_place_4   llr_port   placement       +52.3     0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
+llr_slice_place_1  llr_slice  placement [1]_  -1,565.4  -3,371,091.5  -1,108.5      6.58%         not run    3,978.9          26,009        uncommitted
+llr_slice_place_2  llr_slice  placement       -1,139.5  -2,897,683.3  -2,090.3      2.43%         not run    3,796.5          24,960        uncommitted
+llr_slice_place_3  llr_slice  placement       +14.7     0.0           +15.3         3.56%         not run    3,424.3          22,557        uncommitted
+llr_slice_place_4  llr_slice  placement       +45.3     0.0           +15.3         3.54%         not run    3,428.0          22,578        uncommitted
+=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
+
+.. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
+
+A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
+level have none.
