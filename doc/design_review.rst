@@ -53,7 +53,9 @@ R10    Bank select from the capture enable shows the       high      Select flag
 R11    8-entry transmit FIFO is shorter than the replay    medium    16 entries, derived in the          ``workload``,
        loop                                                          specification, section 3.4          ``replay_tx_words_per_cycle``
 R12    One-cycle ACK path crosses the partition from       medium    Receive FIFO register and reader    Placed SS timing of
-       south to north                                                address register beside the window  ``llr_port`` (run record)
+       south to north                                                address register beside the window  ``llr_port``, run
+                                                                                                         ``llr_port_place_4``:
+                                                                                                         +215.7 ps
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Skew script on the final
        skew window                                                                                       slice layout (first full
                                                                                                          pass)

@@ -48,6 +48,14 @@ Hold WNS, fast (ps)             -0.1         -0.1
 Early exceptions check          FAIL         PASS
 ==============================  ===========  ===========
 
+2.1 ACK resolution path
+-----------------------
+
+The one-cycle ACK and NAK resolution, from the receive FIFO's core-side register through the descriptor compare to
+the reader's address register, was reported on this database at the slow corner with placement parasitics. It has
+215.7 ps of slack (``u_rx_fifo.rd_data[0]`` to ``u_replay.read_addr[1]``, nine stages, 731 ps of arrival). Their
+placement was left to the placer, and their positions were not read.
+
 3 Views
 =======
 

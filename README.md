@@ -10,7 +10,7 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 ![Placed slice](doc/images/llr_slice_placement.png)
 
 The picture shows the placed slice: the bank pairs above their partitions, which are hardened blocks here
-(run `llr_slice_place_3`).
+(run `llr_slice_place_4`).
 
 ## Status
 
@@ -23,7 +23,7 @@ placed runs rest on placement parasitics and on the SRAM's typical-only model, a
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup at SS with OCV and uncertainty | 1.000 ns, WNS at least -50 ps at placement | partition +52.3 ps, slice +14.7 ps | `llr_port_place_4`, `llr_slice_place_3` |
+| Core clock, placed setup at SS with OCV and uncertainty | 1.000 ns, WNS at least -50 ps at placement | partition +52.3 ps, slice +45.3 ps | `llr_port_place_4`, `llr_slice_place_4` |
 | Hold at FF | no violation | not measured: no clock tree yet (placed, ideal clocks: partition -0.1 ps, slice +15.3 ps) | same |
 | Replay throughput at `sw_*` | at least 1.0 word per cycle | 1.0000 | bench `workload`, commit `724089c` |
 | Replay throughput at `mac_tx_*` | at least 1.0 word per MAC cycle with ready | 1.0000 | bench `workload`, commit `724089c` |
@@ -31,8 +31,8 @@ placed runs rest on placement parasitics and on the SRAM's typical-only model, a
 | Full window walk | at most 64 + 8 cycles | 65 cycles (first `sw_nak` 2 cycles after the start) | partition notes, bench `timeout` |
 | Partition utilization | 62% | 61.5% (cells and taps over the core, placed) | `llr_port_place_4` |
 | Partition size | about 26,000 cells | 32,718 cells at synthesis, 32,563 placed, depth 64 (open, see `runs/llr_port_synth_1.rst`) | `llr_port_synth_1` |
-| Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 7.02 and 8.64 um | `llr_slice_place_3` |
-| SLVT share | at most 35% per level | partition 6.7%, slice 1.3% (placed) | `llr_port_place_4`, `llr_slice_place_2` |
+| Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 7.02 and 8.64 um | `llr_slice_place_4` |
+| SLVT share | at most 35% per level | partition 6.7%, slice 1.5% (placed) | `llr_port_place_4`, `llr_slice_place_4` |
 | Hold buffers | under 8% partition, 10% top | not measured: no clock tree or hold repair yet | none |
 | Clock skew and insertion | 80 / 100 ps skew, 350 / 595 ps insertion | not measured: no clock tree yet | none |
 | Static IR drop | 0.5% partition, 2.5% top | not measured: no routed layout | none |
