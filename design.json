@@ -224,7 +224,8 @@
       "+test=reset_port",
       "+test=reset_sweep_fifo",
       "+test=reset_sweep_config",
-      "+test=registers"
+      "+test=registers",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -122,9 +122,14 @@ Run                           Cases                                             
                               a configuration transfer.
 ``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7 us      3.3 s
                               unmapped addresses, writes during a configuration transfer, TICK.
+``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   6 us      3.3 s
+                              is used about ten times and the sequence passes 600. A NAK every    D6, D8
+                              11 to 15 frames, four ACKs that cut a replay, two walks of 46
+                              frames with TIMEOUT at 100 to 107 ticks of one cycle, starting
+                              at descriptors 0 and 24, with a 288-word frame arriving.
 ============================  ==================================================================  ========  ========  =====
 
-The runs together take about 30 s of wall time on the project's machine, measured one after another. Each run
+The runs together take about 37 s of wall time on the project's machine, measured one after another. Each run
 ends with ``BENCH PASS`` as its last line only when every check passed.
 
 4 Throughput figures

@@ -1461,6 +1461,164 @@ module llr_slice_tb;
   endtask
 
   // ====================================================================
+  // Window: every descriptor and sequence bit, walks of many frames
+  // ====================================================================
+
+  // Short frames with a NAK every few frames, until the port has admitted
+  // the given number of frames
+  task automatic window_traffic(int p, int until_idx, int corrupt_every, int idle_permille, real holdoff);
+    start_traffic(p, 1, 3);
+    env[p].gap_mode       = 2;
+    env[p].idle_permille  = idle_permille;
+    env[p].corrupt_every  = corrupt_every;
+    env[p].ack_holdoff_ns = holdoff;
+    while (env[p].next_idx < until_idx) begin
+      #(20.0);
+    end
+    env[p].traffic_on    = 0;
+    env[p].corrupt_every = 0;
+    wait_quiet(p, 5000.0);
+  endtask
+
+  // ACK of the frame being replayed, some MAC cycles after its NAK
+  task automatic window_ack_cut(int p, int delay_cycles, int length);
+    int       a;
+    llr_frame b;
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    a = env[p].next_idx;
+    env[p].queued_lengths.push_back(length);
+    env[p].queued_lengths.push_back(3);
+    wait_delivered(p, a + 1, 2000.0);
+    env[p].inject(1, a, 0.0, 0);
+    env[p].inject(0, a, real'(delay_cycles) * MAC_NS, 0);
+    #(100.0);
+    env[p].inject(0, a + 1, 0.0, 0);
+    wait_quiet(p, 2000.0);
+    b = env[p].frame(a + 1);
+    if (b.mac_sops != 2) begin
+      fail($sformatf("port %0d: frame %0d sent %0d times, an ACK that cut the replay must move on to it", p,
+                     seq_of(a + 1), b.mac_sops));
+    end
+    env[p].auto_ack = 1;
+    env[p].auto_nak = 1;
+  endtask
+
+  // Walk of 45 one-word frames and a long frame still arriving, the first
+  // of them in the given descriptor
+  task automatic window_walk(int p, int timeout_cycles, int first_slot);
+    int       base;
+    int       walk;
+    real      delay;
+    llr_frame f;
+    while (env[p].next_idx % WINDOW_DEPTH != first_slot) begin
+      env[p].queued_lengths.push_back(1);
+      wait_sops(p, env[p].next_idx, 1, 2000.0);
+    end
+    wait_quiet(p, 3000.0);
+
+    env[p].auto_ack          = 0;
+    env[p].walk_credit_exact = 1;
+    env[p].gap_mode          = 0;
+    walk = env[p].walk_first_times.size();
+    base = env[p].next_idx;
+    for (int i = 0; i < 45; i++) begin
+      env[p].queued_lengths.push_back(1);
+    end
+    env[p].queued_lengths.push_back(FRAME_WORDS);
+    wait_walks(p, walk + 1, 3000.0);
+    if (env[p].walk_sizes.size() <= walk) begin
+      return;
+    end
+    delay = cycles_between(env[p].frame(base).t_sop_in, env[p].walk_first_times[walk]);
+    if (delay < real'(timeout_cycles - 2) || delay > real'(timeout_cycles + 12)) begin
+      fail($sformatf("port %0d: walk began %0.0f cycles after the first frame, TIMEOUT is %0d ticks of one cycle", p,
+                     delay, timeout_cycles));
+    end
+    if (env[p].walk_sizes[walk] != 46) begin
+      fail($sformatf("port %0d: walk gave up %0d frames, 46 were held", p, env[p].walk_sizes[walk]));
+    end
+    while (env[p].drv_in_frame || env[p].queued_lengths.size() > 0) begin
+      @(posedge core_clk);
+    end
+    f = env[p].frame(base + 45);
+    if (f.credit_at_walk < 20 || f.credit_at_walk > 150) begin
+      fail($sformatf("port %0d: the long frame had %0d words when walked, the case needs it part way", p,
+                     f.credit_at_walk));
+    end
+
+    env[p].walk_credit_exact = 0;
+    env[p].auto_ack          = 1;
+    for (int i = 0; i < 4; i++) begin
+      env[p].queued_lengths.push_back(2);
+    end
+    wait_delivered(p, base + 49, 3000.0);
+    wait_quiet(p, 3000.0);
+  endtask
+
+  task automatic case_window(int p, int timeout_cycles);
+    window_traffic(p, 260, 11 + 2 * (p % 3), 80 + 30 * (p % 4), 15.0 + 10.0 * (p % 4));
+    window_ack_cut(p, 1 + p, 2);
+    window_ack_cut(p, 3 + p, 7);
+    window_walk(p, timeout_cycles, 0);
+    window_traffic(p, 560, 15 - 2 * (p % 3), 170 - 30 * (p % 4), 45.0 - 10.0 * (p % 4));
+    window_ack_cut(p, 2 + p, 7);
+    window_ack_cut(p, 5 + p, 2);
+    window_walk(p, timeout_cycles, 24);
+  endtask
+
+  task automatic run_window();
+    int timeouts [PORTS];
+    reg_write(ADDR_TICK, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      timeouts[p] = 100 + p;
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'(timeouts[p]));
+    end
+    #(250.0);
+    branches_left = 8;
+    fork
+      begin
+        case_window(0, timeouts[0]);
+        branches_left--;
+      end
+      begin
+        case_window(1, timeouts[1]);
+        branches_left--;
+      end
+      begin
+        case_window(2, timeouts[2]);
+        branches_left--;
+      end
+      begin
+        case_window(3, timeouts[3]);
+        branches_left--;
+      end
+      begin
+        case_window(4, timeouts[4]);
+        branches_left--;
+      end
+      begin
+        case_window(5, timeouts[5]);
+        branches_left--;
+      end
+      begin
+        case_window(6, timeouts[6]);
+        branches_left--;
+      end
+      begin
+        case_window(7, timeouts[7]);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("port %0d: %0d frames, %0d walks, %0d replayed sops", p, env[p].next_idx, env[p].walks,
+                     env[p].replay_sops));
+    end
+    settle_and_count();
+  endtask
+
+  // ====================================================================
   // Each reset alone in mid-traffic
   // ====================================================================
 
@@ -2041,6 +2199,7 @@ module llr_slice_tb;
       "reset_sweep_fifo":   run_reset_sweep_fifo();
       "reset_sweep_config": run_reset_sweep_config();
       "registers":          run_registers();
+      "window":             run_window();
       default:              fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
