@@ -178,3 +178,27 @@ an open frame, and it holds each word until it is taken. Control word outcomes n
 by bounds, because their exact cycle is free. The scan inputs stay at 0, and the scan chains are checked by the
 scan shift simulation, not by this bench. Verilator simulates two states, so the unknown checks act only in the
 four-state simulation.
+
+7 Surviving mutants
+===================
+
+The sign-off mutant check of commit ``42e134a`` passed at both levels. The mutants that survived it are listed
+below, since each still wants a better test. A survivor at the slice lies in one port's copy only.
+
+=======  ========  ==================================================================================
+Level    Draw      Survivor
+=======  ========  ==================================================================================
+port     all       ``llr_tx_mux``: live write enable with the flush and marker terms stuck at 1
+port     all       ``llr_tx_side``: bit 2 of the open frame's first sequence stuck at 0
+port     all       ``llr_window``: eop flag of descriptor 35 stuck at 1
+port     all       ``llr_async_fifo``: read-side pending flag of the receive FIFO stuck at 0
+port     control   ``llr_tx_mux``: the flush term of the wire-open flag stuck at 0
+slice    all       ``llr_ingress``: the walk-visited term of the live decision stuck at 1 (port 6)
+slice    all       ``llr_port_status``: bit 5 of the timeout counter stuck at 0 (port 0)
+slice    all       ``llr_reset_sync``: first stage of the transmit reset not reset (port 3)
+slice    all       ``llr_read_capture``: bank 0 capture enable taken on writes too (port 3)
+slice    control   ``llr_window``: eop flag of descriptor 6 stuck at 1 (port 0)
+slice    control   ``llr_async_fifo``: full flag of the transmit FIFO not set on its last entry (port 5)
+slice    control   ``llr_async_fifo``: one bit of the receive FIFO's flush state (port 1)
+=======  ========  ==================================================================================
+

@@ -36,7 +36,7 @@ placed runs rest on placement parasitics and on the SRAM's typical-only model, a
 | Hold buffers | under 8% partition, 10% top | not measured: no clock tree or hold repair yet | none |
 | Clock skew and insertion | 80 / 100 ps skew, 350 / 595 ps insertion | not measured: no clock tree yet | none |
 | Static IR drop | 0.5% partition, 2.5% top | not measured: no routed layout | none |
-| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition passed; slice 20 of 30 (66.7%), open | `make test-function`, commit `724089c` |
+| Mutants (sign-off) | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; slice 26 of 30 and 17 of 20 | `make test`, commit `42e134a` |
 | Whole sign-off run, both modes | SIGNOFF PASS at every level | not run | none |
 
 What is open is listed in `signoff/pending` (sign-off items) and in the design specification (open protocol
