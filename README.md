@@ -42,6 +42,24 @@ placed runs rest on placement parasitics and on the SRAM's typical-only model, a
 What is open is listed in `signoff/pending` (sign-off items) and in the design specification (open protocol
 items F3, F4 and F6 from the models).
 
+## Known weaknesses
+
+These were found by reasoning or in runs, and are not covered by a failing check yet.
+
+- A receive reset that loses the restart confirmation leaves the port waiting until the next core reset, since the
+  request is not repeated. This joins open protocol item F3.
+- The ingress does not check frame length. A frame over 511 words, which the core must never send, wraps its
+  descriptor's offset.
+- `apb_pready` stays 0 for one cycle after the APB reset's release. The interface specification allows no wait
+  states once out of reset, and the bench accepts wait states only within 60 ns of the release.
+- At the slice the MAC clocks reach no register of the top's own, so their port budgets count from the clock edge
+  at the port. Hold on `mac_rx_*_P` and `mac_tx_ready_P` at FF may then be short by the partition's tree delay.
+- The slice's scan chains make one hop of about 500 um, from `u_port_7` back to the capture registers of column 0.
+- The top's grid drops 32 vias between M6 and M7 where two M7 straps cross bank halo edges (PDN-0110).
+- The bench's nine runs take about 37 s together when run alone, close to the 40 s that sign-off aims at.
+- Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
+  short frame.
+
 ## Tools
 
 The project needs the machine's tools on the PATH: `signoff` (the sign-off command, which judges every level),
