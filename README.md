@@ -71,7 +71,7 @@ and the pictures need `xvfb` and `imagemagick`.
 
 The test command, which CI runs, is
 
-    make test NUM_CORES=4
+    make -j3 test NUM_CORES=4
 
 It runs the four-state check of the slice and its failing case, `signoff run --only lock,design,bench,mutants` at
 both levels, the partition flow through placement with the floorplan and scan check (and its failing case) and the
