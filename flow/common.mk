@@ -60,3 +60,31 @@ export IO_PLACER_V           = $(LLR_PIN_LAYERS)
 export POST_GLOBAL_PLACE_TCL = $(LLR_FLOW_TCL)/scan_stitch.tcl
 export LLR_SCAN_ORDER_FILE   = $(REPORTS_DIR)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(LLR_FLOW_TCL)/supply_connect.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Timing repair after the tree runs in the POST hook, once the SDC has
+# put the port budgets on the built tree.
+export PRE_CTS_TCL           = $(LLR_FLOW_TCL)/cts_pre.tcl
+export POST_CTS_TCL          = $(LLR_FLOW_TCL)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Keep the number of levels equal across clock gates, or gated and free
+# branches end up to 180 ps apart.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -balance_levels
+
+# Flat timing reads hold inside a block a few ps worse than the block
+# alone, so repair keeps this margin (ps).
+export HOLD_SLACK_MARGIN    ?= 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(LLR_FLOW_TCL)/grt_pre.tcl
+export LLR_GRT_RESERVE       = 0.15
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(LLR_FLOW_TCL)/final_pre.tcl

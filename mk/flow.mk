@@ -7,6 +7,10 @@
 # dependency checks.
 
 NUM_CORES          ?= 4
+
+# Threads of every flow run, fixed, since results repeat exactly only at
+# one thread count
+FLOW_CORES         := 8
 FLOW_HOME          ?= /opt/orfs/flow
 OPENROAD           ?= openroad
 FLOW_BUILD         := $(CURDIR)/build/flow
@@ -18,13 +22,12 @@ LLR_SLICE_SDC      ?= $(CURDIR)/constraints/llr_slice.func.sdc
 # given here: the platform assigns DONT_USE_CELLS after the design config.
 LLR_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Stage of the partition that its abstract is written from: 3_place for
-# trial placement of the slice, 6_final once the partition is routed.
-PORT_ABSTRACT_FROM ?= 3_place
+# Stage of the partition that its views are written from. The slice's
+# layout takes them from the routed partition; the test command's early
+# check of the synthesized slice takes them from the placed one, in a
+# folder of their own.
+PORT_ABSTRACT_FROM ?= 6_final
 
-FLOW_RTL           := $(wildcard rtl/*.sv) design.json designs/llr_port.json
-FLOW_FLOORPLAN_TCL := flow/tcl/scan_lib.tcl flow/tcl/scan_swap.tcl flow/tcl/outline_lib.tcl
-FLOW_PLACE_TCL     := flow/tcl/scan_lib.tcl flow/tcl/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
 # ORFS invocation
@@ -35,11 +38,11 @@ define orfs
 	cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	    WORK_HOME=$(FLOW_BUILD)/$(1) \
-	    NUM_CORES=$(NUM_CORES) \
+	    NUM_CORES=$(FLOW_CORES) \
 	    DONT_USE_CELLS='$(LLR_DONT_USE)' \
 	    LLR_PORT_SDC=$(LLR_PORT_SDC) \
 	    LLR_SLICE_SDC=$(LLR_SLICE_SDC) \
-	    LLR_PORT_VIEWS=$(PORT_RESULTS) \
+	    LLR_PORT_VIEWS=$(PORT_VIEWS) \
 	    $(3) $(2)
 endef
 
@@ -51,11 +54,29 @@ endef
 
 PORT_RESULTS       := $(FLOW_BUILD)/llr_port/results/asap7/llr_port/base
 SLICE_RESULTS      := $(FLOW_BUILD)/llr_slice/results/asap7/llr_slice/base
+PORT_VIEWS         := $(PORT_RESULTS)$(if $(filter 6_final,$(PORT_ABSTRACT_FROM)),,/views_$(PORT_ABSTRACT_FROM))
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+# A stage depends on its level's stamp, which flow_stamp.py rewrites only
+# when the variables and project files that the stage reads have changed,
+# so that a stage reruns on content and not on dates.
+FLOW_STAGES        := synth floorplan place cts grt route final
+PORT_STAMPS        := $(FLOW_BUILD)/llr_port/stamps
+SLICE_STAMPS       := $(FLOW_BUILD)/llr_slice/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/%/stamps/$(stage).sha): scripts/flow_stamp.py FORCE
+	$(call orfs,$*,vars) > /dev/null
+	python3 scripts/flow_stamp.py $(FLOW_BUILD)/$*/objects/asap7/$*/base/vars.sh $(FLOW_BUILD)/$*/stamps
 
 .PHONY: synth-port floorplan-port place-port abstract-port check-setup-port check-floorplan-port
-.PHONY: report-port images-port
+.PHONY: report-port images-port cts-port grt-port route-port final-port gds-port
 .PHONY: synth-slice floorplan-slice place-slice check-setup-slice check-floorplan-slice
-.PHONY: report-slice images-slice
+.PHONY: report-slice images-slice cts-slice grt-slice route-slice final-slice gds-slice
 
 # Pictures of a placed level: $(1) level, $(2) database
 define flow_images
@@ -70,20 +91,39 @@ endef
 synth-port: $(PORT_RESULTS)/1_synth.odb
 floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
 place-port: $(PORT_RESULTS)/3_place.odb check-setup-port
-abstract-port: $(PORT_RESULTS)/llr_port.lef
+abstract-port: $(PORT_VIEWS)/llr_port.lef
 
-$(PORT_RESULTS)/1_synth.odb: $(FLOW_RTL) $(LLR_PORT_SDC) flow/common.mk flow/llr_port/config.mk \
-    flow/llr_port/flow.sdc
+$(PORT_RESULTS)/1_synth.odb: $(PORT_STAMPS)/synth.sha
 	rm -f $(PORT_RESULTS)/1_*
 	$(call orfs,llr_port,synth)
 
-$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_TCL) flow/llr_port/floorplan.tcl \
-    flow/llr_port/pdn.tcl
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_synth.odb $(PORT_STAMPS)/floorplan.sha
 	$(call orfs,llr_port,do-floorplan)
 
-$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(FLOW_PLACE_TCL) flow/tcl/supply_connect.tcl \
-    flow/llr_port/pins.tcl
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STAMPS)/place.sha
 	$(call orfs,llr_port,do-place)
+
+
+cts-port: $(PORT_RESULTS)/4_cts.odb
+grt-port: $(PORT_RESULTS)/5_1_grt.odb
+route-port: $(PORT_RESULTS)/5_route.odb
+final-port: $(PORT_RESULTS)/6_final.odb
+gds-port: $(PORT_RESULTS)/6_final.gds
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_STAMPS)/cts.sha
+	$(call orfs,llr_port,do-cts)
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
+	$(call orfs,llr_port,do-grt)
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
+	$(call orfs,llr_port,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/final.sha
+	$(call orfs,llr_port,do-finish)
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/6_final.odb
+	$(call orfs,llr_port,do-gds)
 
 check-setup-port: $(PORT_RESULTS)/3_place.odb
 	$(call orfs_run,llr_port,scripts/flow_check_setup.tcl,3_9_check_setup)
@@ -102,13 +142,20 @@ PORT_RESET_PINS    := core_rst_n tx_rst_n rx_rst_n
 PORT_IDEAL_VIEWS   := $(if $(filter 1_% 2_% 3_%,$(PORT_ABSTRACT_FROM)),1,0)
 PORT_ABSTRACT_RUN  := RUN_SCRIPT=$(CURDIR)/scripts/flow_abstract.tcl ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM)
 
-$(PORT_RESULTS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/flow_abstract.tcl \
+PORT_VIEW_FILES    := llr_port.lef llr_port_views.sdc $(foreach corner,slow typical fast,llr_port_$(corner).lib)
+
+$(PORT_VIEWS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/flow_abstract.tcl \
     flow/tcl/abstract_views.tcl
 	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_fast CORNERS=fast)
 	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_typical CORNERS=typical \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
 	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_slow CORNERS=slow)
-	LLR_ABSTRACT_LIBS="$(foreach corner,slow typical fast,$(PORT_RESULTS)/llr_port_$(corner).lib)" \
+	mkdir -p $(PORT_VIEWS)
+	$(if $(filter $(PORT_RESULTS),$(PORT_VIEWS)),,cd $(PORT_RESULTS) && mv $(PORT_VIEW_FILES) $(PORT_VIEWS)/)
+	if [ $(PORT_IDEAL_VIEWS) = 0 ]; then \
+	    cd $(PORT_RESULTS) && cat $(foreach corner,slow typical fast,llr_port_latency_$(corner).tcl) \
+	        > $(PORT_VIEWS)/llr_port_latency.tcl; fi
+	LLR_ABSTRACT_LIBS="$(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_$(corner).lib)" \
 	LLR_RESET_PINS="$(PORT_RESET_PINS)" LLR_IDEAL_CLOCK_VIEWS=$(PORT_IDEAL_VIEWS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $@; exit 1; }
 
@@ -122,18 +169,36 @@ synth-slice: $(SLICE_RESULTS)/1_synth.odb
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb check-setup-slice
 
-$(SLICE_RESULTS)/1_synth.odb: $(FLOW_RTL) $(LLR_SLICE_SDC) flow/common.mk flow/llr_slice/config.mk \
-    flow/llr_slice/flow.sdc $(PORT_RESULTS)/llr_port.lef
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sha $(PORT_VIEWS)/llr_port.lef
 	rm -f $(SLICE_RESULTS)/1_*
 	$(call orfs,llr_slice,synth)
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_TCL) flow/llr_slice/floorplan.tcl flow/llr_slice/macros.tcl \
-    flow/llr_slice/pdn.tcl
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan.sha
 	$(call orfs,llr_slice,do-floorplan)
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(FLOW_PLACE_TCL) flow/tcl/supply_connect.tcl \
-    flow/llr_slice/pins.tcl
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place.sha
 	$(call orfs,llr_slice,do-place)
+
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.odb
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sha
+	$(call orfs,llr_slice,do-cts)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha
+	$(call orfs,llr_slice,do-grt)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha
+	$(call orfs,llr_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final.sha
+	$(call orfs,llr_slice,do-finish)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds
+	$(call orfs,llr_slice,do-gds)
 
 check-setup-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call orfs_run,llr_slice,scripts/flow_check_setup.tcl,3_9_check_setup)

@@ -16,8 +16,13 @@ test-flow: place-port check-floorplan-port check-floorplan-fails early-port earl
 early-port: $(PORT_PLACED)
 	signoff run signoff/llr_port.toml -j $(NUM_CORES) --out $(BUILD)/signoff/llr_port.early --early $(PORT_PLACED)
 
-early-slice: synth-slice
-	signoff run signoff/llr_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/llr_slice.early --early $(SLICE_NETLIST)
+# The slice is synthesized against the placed partition's views
+EARLY_VIEWS      := $(PORT_RESULTS)/views_3_place
+
+early-slice: $(PORT_PLACED)
+	$(MAKE) --no-print-directory synth-slice PORT_ABSTRACT_FROM=3_place
+	signoff run signoff/llr_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/llr_slice.early \
+	    -D port_views=$(EARLY_VIEWS) --early $(SLICE_NETLIST)
 
 # The floorplan check must reject a partition with a MAC pin on the north edge
 check-floorplan-fails: $(PORT_PLACED)

@@ -32,6 +32,26 @@ if { $stage >= 4 } {
 # Source latency is the top's
 set_clock_latency -source 0 [all_clocks]
 
+# Mean clock latency at the registers, which the slice's clock balance
+# adds to the arrival at the partition's pins
+if { $stage >= 4 } {
+  source /opt/signoff/sdc.tcl
+  set handle [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_latency_$::env(CORNERS).tcl w]
+  dict for {clock registers} [::clock_arrival::latencies] {
+    set sums {}
+    dict for {pin corners} $registers {
+      dict for {corner seconds} $corners {
+        dict lappend sums $corner $seconds
+      }
+    }
+    dict for {corner values} $sums {
+      set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] * 1e12 }]
+      puts $handle [format "set ::%s_latency(%s,%s) %.1f" $::env(DESIGN_NAME) $clock $corner $mean]
+    }
+  }
+  close $handle
+}
+
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 }

@@ -2,8 +2,13 @@
 # llr_slice.toml    Slice top sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/llr_slice.limits.toml"
+include = ["signoff/llr_slice.limits.toml", "signoff/llr_slice.bumps.toml"]
 design  = "design.json"
+
+# The partition's views: from its routed layout, or from its placement
+# for the early check of the synthesized slice
+[vars]
+port_views = "build/flow/llr_port/results/asap7/llr_port/base"
 
 # ======================================================================
 # Modes
@@ -71,9 +76,9 @@ model = ["tb/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "llr_port"
-lef  = "build/flow/llr_port/results/asap7/llr_port/base/llr_port.lef"
+lef  = "$port_views/llr_port.lef"
 gds  = "build/flow/llr_port/results/asap7/llr_port/base/6_final.gds"
-lib  = { slow = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_slow.lib", typical = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_typical.lib", fast = "build/flow/llr_port/results/asap7/llr_port/base/llr_port_fast.lib" }
+lib  = { slow = "$port_views/llr_port_slow.lib", typical = "$port_views/llr_port_typical.lib", fast = "$port_views/llr_port_fast.lib" }
 
 # ======================================================================
 # Scan

@@ -10,6 +10,7 @@ include $(LLR_LEVEL_DIR)/../common.mk
 LLR_PORT_SDC                ?= $(LLR_REPO_DIR)/constraints/llr_port.func.sdc
 export LLR_FUNC_SDC          = $(LLR_PORT_SDC)
 export SDC_FILE              = $(LLR_LEVEL_DIR)/flow.sdc
+export LLR_FLOW_SDC          = $(LLR_LEVEL_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ----------------------------------------------------------------------

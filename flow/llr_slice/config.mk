@@ -11,6 +11,7 @@ include $(LLR_LEVEL_DIR)/../common.mk
 LLR_SLICE_SDC               ?= $(LLR_REPO_DIR)/constraints/llr_slice.func.sdc
 export LLR_FUNC_SDC          = $(LLR_SLICE_SDC)
 export SDC_FILE              = $(LLR_LEVEL_DIR)/flow.sdc
+export LLR_FLOW_SDC          = $(LLR_LEVEL_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # ----------------------------------------------------------------------
@@ -23,6 +24,7 @@ LLR_PORT_VIEWS              ?= $(LLR_REPO_DIR)/build/flow/llr_port/results/asap7
 export LLR_BANK_MASTER       = fakeram7_256x256
 export SYNTH_BLACKBOXES      = llr_port
 export ADDITIONAL_LEFS       = $(LLR_BANK_LEF) $(LLR_PORT_VIEWS)/llr_port.lef
+export ADDITIONAL_GDS        = $(LLR_REPO_DIR)/build/flow/llr_port/results/asap7/llr_port/base/6_final.gds
 export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_slow.lib
 export LLR_SLOW_LIBS         = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_slow.lib
 export LLR_FAST_LIBS         = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_fast.lib
@@ -49,6 +51,20 @@ export LLR_SUPPLY_PIN_LAYER  = M9
 # Placement
 # ----------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Own core trunk and column branches ahead of the tree builder, then
+# padding of the branches to the partitions' flops (LLR_BANK_LEAD ps
+# earlier at the bank clock pins).
+export PRE_CTS_TCL           = $(LLR_LEVEL_DIR)/clock_tree.tcl
+export POST_CTS_TCL          = $(LLR_LEVEL_DIR)/clock_balance.tcl
+export LLR_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
+export LLR_BRANCH_BUFFER     = BUFx4_ASAP7_75t_L
+export LLR_BANK_LEAD         = 20
+export LLR_PAD_LIMIT         = 16
+export LLR_PORT_LATENCY_FILE = $(LLR_PORT_VIEWS)/llr_port_latency.tcl
 
 # ----------------------------------------------------------------------
 # Routing

@@ -17,9 +17,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min   0 [get_ports scan_en]
 
 # Scan enable changes only between modes, with the clocks stopped or at the
-# 100 MHz shift rate, so its fan-out is given ten periods for setup. The
-# hold multicycle counts capture periods (-end), as the setup one does, and
-# puts the hold check back on the launch edge, so that shift-path hold is
-# still repaired on the MAC clocks too.
-set_multicycle_path 10 -setup      -from [get_ports scan_en]
-set_multicycle_path  9 -hold  -end -from [get_ports scan_en]
+# 100 MHz shift rate, so its fan-out is given half a shift period. The
+# bound from the port is more specific than the crossing bounds between
+# clocks, which would otherwise hold the enable of the MAC-clock flops to
+# one core period. Hold keeps the default check.
+set_max_delay 5000 -from [get_ports scan_en]

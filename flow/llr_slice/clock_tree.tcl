@@ -1,0 +1,230 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl    Core trunk, column drops and MAC clock entry
+# ----------------------------------------------------------------------
+# The core clock runs from its north pin through a balanced trunk in the
+# north strip to one tap above each column's bank channel. Each tap
+# drives three branches: a drop to the partition's core_clk pin, the
+# column's own registers and clock gates, and the two bank clock pins.
+# The tree builder then builds only the register branches and the gated
+# nets below them, so it neither buffers the trunk again nor puts banks
+# and partitions on a macro tree of its own. cts_balance.tcl pads the
+# branches to the partition's flops after the tree.
+
+source $::env(LLR_FLOW_TCL)/cts_pre.tcl
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set trunk_master  [$db findMaster $::env(LLR_TRUNK_BUFFER)]
+set branch_master [$db findMaster $::env(LLR_BRANCH_BUFFER)]
+
+# Bands from the placed partitions and banks
+set partition_top 0
+set bank_bottom   [[$block getDieArea] yMax]
+set bank_top      0
+set columns       0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { [[$inst getMaster] getName] eq "llr_port" } {
+    set partition_top [expr { max($partition_top, [$box yMax]) }]
+    set port_bottom   [$box yMin]
+    set width         [$box getDX]
+    incr columns
+  } elseif { [[$inst getMaster] getName] eq $::env(LLR_BANK_MASTER) } {
+    set bank_bottom [expr { min($bank_bottom, [$box yMin]) }]
+    set bank_top    [expr { max($bank_top, [$box yMax]) }]
+  }
+}
+set trunk_y   [expr { ($bank_top + [[$block getDieArea] yMax]) / 2 }]
+set channel_y [expr { ($partition_top + $bank_bottom) / 2 }]
+set south_y   [expr { $port_bottom / 2 }]
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
+proc clock_buffer { name master x y } {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net { name } {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Buffer input and output pins
+proc buffer_pins { master } {
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } {
+      set input [$mterm getName]
+    } else {
+      set output [$mterm getName]
+    }
+  }
+  return [list $input $output]
+}
+
+lassign [buffer_pins $trunk_master] trunk_in trunk_out
+lassign [buffer_pins $branch_master] branch_in branch_out
+
+# Buffer that takes its input from net 'from' and drives a new net
+proc drive_net { name master from x y } {
+  lassign [buffer_pins $master] input output
+  set inst [clock_buffer $name $master $x $y]
+  [$inst findITerm $input] connect $from
+  set net [clock_net $name]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+# ----------------------------------------------------------------------
+# Core clock sinks by column
+# ----------------------------------------------------------------------
+set core_net [$block findNet core_clk]
+set north_sinks {}
+for { set column 0 } { $column < $columns } { incr column } {
+  set port_pin($column)   ""
+  set bank_pins($column)  {}
+  set store_sinks($column) {}
+}
+
+foreach iterm [$core_net getITerms] {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [pin_centre $iterm] x y
+  set column [expr { min($columns - 1, max(0, $x / $width)) }]
+  if { [$master getName] eq "llr_port" } {
+    regexp {([0-9]+)$} [$inst getName] -> column
+    set port_pin($column) $iterm
+  } elseif { [$master getName] eq $::env(LLR_BANK_MASTER) } {
+    lappend bank_pins($column) $iterm
+  } elseif { $y >= $bank_top } {
+    lappend north_sinks $iterm
+  } else {
+    lappend store_sinks($column) $iterm
+  }
+}
+
+for { set column 0 } { $column < $columns } { incr column } {
+  if { $port_pin($column) eq "" || [llength $bank_pins($column)] != 2 } {
+    utl::error FLW 950 "column $column: core clock reaches [llength $bank_pins($column)] bank pins and\
+      [expr { $port_pin($column) eq "" ? "no" : "one" }] partition pin"
+  }
+}
+
+foreach iterm [$core_net getITerms] {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------
+# Each level halves the taps, and the buffer sits at their midpoint, so
+# every tap is reached through the same number of stages and wire length.
+proc trunk_level { name master from taps y } {
+  set xs {}
+  foreach tap $taps {
+    lappend xs [lindex $tap 1]
+  }
+  set x   [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set net [drive_net $name $master $from $x $y]
+  if { [llength $taps] == 1 } {
+    return [list [list [lindex $taps 0 0] $net]]
+  }
+  set half [expr { [llength $taps] / 2 }]
+  return [concat \
+    [trunk_level ${name}_0 $master $net [lrange $taps 0 [expr { $half - 1 }]] $y] \
+    [trunk_level ${name}_1 $master $net [lrange $taps $half end] $y]]
+}
+
+set taps {}
+for { set column 0 } { $column < $columns } { incr column } {
+  lappend taps [list $column [lindex [pin_centre $port_pin($column)] 0]]
+}
+set tap_nets [dict create {*}[concat {*}[trunk_level core_clock_trunk $trunk_master $core_net $taps $trunk_y]]]
+
+# ----------------------------------------------------------------------
+# Column branches
+# ----------------------------------------------------------------------
+set register_nets {}
+dict for {column tap} $tap_nets {
+  lassign [pin_centre $port_pin($column)] x pin_y
+
+  # Drop to the partition, buffered in the store channel
+  set net [drive_net core_clock_port_$column $trunk_master $tap $x $channel_y]
+  $port_pin($column) connect $net
+
+  # Bank clock pins, fed from the channel between the pair
+  set net [drive_net core_clock_bank_$column $branch_master $tap $x $channel_y]
+  foreach iterm $bank_pins($column) {
+    $iterm connect $net
+  }
+
+  # Capture registers and their clock gates
+  set net [drive_net core_clock_store_$column $branch_master $tap $x $channel_y]
+  foreach iterm $store_sinks($column) {
+    $iterm connect $net
+  }
+  lappend register_nets [$net getName]
+}
+
+# North strip registers, fed from the trunk's root
+set root_x [[[lindex [$core_net getBTerms] 0] getBBox] xMin]
+set net [drive_net core_clock_north $branch_master $core_net $root_x $trunk_y]
+foreach iterm $north_sinks {
+  $iterm connect $net
+}
+lappend register_nets [$net getName]
+
+# ----------------------------------------------------------------------
+# MAC clocks
+# ----------------------------------------------------------------------
+# One buffer in the south strip below each partition's clock pin
+foreach term [$block getBTerms] {
+  if { ![regexp {^(tx|rx)_clk_([0-9]+)$} [$term getName] -> side column] } {
+    continue
+  }
+  set net  [$term getNet]
+  set pins [$net getITerms]
+  if { [llength $pins] != 1 } {
+    utl::error FLW 951 "[$term getName] reaches [llength $pins] pins, expected the partition's alone"
+  }
+  set pin [lindex $pins 0]
+  lassign [pin_centre $pin] x y
+  $pin disconnect
+  set entry [drive_net [$term getName]_entry $trunk_master $net $x $south_y]
+  $pin connect $entry
+}
+
+# ----------------------------------------------------------------------
+# Nets for the tree builder
+# ----------------------------------------------------------------------
+# The register branches, the gated nets below them, and the APB clock
+proc gated_nets { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![string match ICG* [$master getName]] || ![$iterm isInputSignal] } {
+      continue
+    }
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if { $gated ne "NULL" } {
+      lappend found [$gated getName]
+    }
+  }
+  return $found
+}
+
+set tree_nets {}
+foreach name [concat $register_nets apb_clk] {
+  lappend tree_nets $name {*}[gated_nets [$block findNet $name]]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+utl::info FLW 952 "core trunk to $columns columns; tree builder on [llength $tree_nets] nets"

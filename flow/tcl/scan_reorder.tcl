@@ -1,0 +1,221 @@
+# ----------------------------------------------------------------------
+# scan_reorder.tcl    Reorder each chain's domain runs by clock leaf
+# ----------------------------------------------------------------------
+# Chains are stitched by location before the tree exists, so neighbours
+# in a chain often hang on different branches, and at the fast corner
+# such a shift path misses hold by the skew and the derate on the
+# unshared clock path. After the tree, each run of one domain's flops
+# between lockups is reordered so that flops on the same leaf net follow
+# each other, leaves in nearest-neighbour order from the run's entry.
+# Chain membership, lengths, domains and lockups stay as stitched.
+
+source $::env(LLR_FLOW_TCL)/scan_lib.tcl
+
+set block [ord::get_db_block]
+
+# Next element of a chain behind a net: a flop's SI, a lockup's D, a
+# hardened block's scan_in, the scan_out port, or a buffer that leads to
+# one of them
+proc chain_next { net bit { depth 0 } } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if { [[$inst getMaster] isBlock] && $pin eq "scan_in\[$bit\]" } {
+      return [list block $iterm]
+    }
+    if { $pin eq "SI" && [scan_is_flop $inst] } {
+      return [list flop $iterm]
+    }
+    if { $pin eq "D" && [string match "scan_lockup_*" [$inst getName]] } {
+      return [list lockup $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] eq "OUTPUT" } {
+      return [list port $bterm]
+    }
+  }
+  if { $depth < 4 } {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set beyond [[$iterm getInst] findITerm Y]
+      if { [$beyond getNet] ne "NULL" && [lindex [chain_next [$beyond getNet] $bit [expr { $depth + 1 }]] 0] ne "end" } {
+        return [list buffer $iterm]
+      }
+    }
+  }
+  return [list end ""]
+}
+
+proc output_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc box_centre { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc centre { inst } {
+  return [box_centre [$inst getBBox]]
+}
+
+# Nearest-neighbour order of items {point payload} from a start point
+proc nearest_order { items start } {
+  set ordered {}
+  set here $start
+  while { [llength $items] > 0 } {
+    set best 0
+    set best_distance [distance $here [lindex $items 0 0]]
+    for { set index 1 } { $index < [llength $items] } { incr index } {
+      set gap [distance $here [lindex $items $index 0]]
+      if { $gap < $best_distance } {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    lappend ordered [lindex $items $best 1]
+    set here  [lindex $items $best 0]
+    set items [lreplace $items $best $best]
+  }
+  return $ordered
+}
+
+# Flops of a run, grouped by the net at their clock pin
+proc leaf_order { flops start } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set items {}
+  dict for {leaf members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [centre $flop] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    set count [llength $members]
+    lappend items [list [list [expr { $x / $count }] [expr { $y / $count }]] $members]
+  }
+  set ordered {}
+  set here $start
+  foreach members [nearest_order $items $start] {
+    set points {}
+    foreach flop $members {
+      lappend points [list [centre $flop] $flop]
+    }
+    set run [nearest_order $points $here]
+    lappend ordered {*}$run
+    set here [centre [lindex $run end]]
+  }
+  return $ordered
+}
+
+proc leaf_changes { flops } {
+  set changes 0
+  for { set index 1 } { $index < [llength $flops] } { incr index } {
+    set previous [lindex $flops [expr { $index - 1 }]]
+    if { [[[lindex $flops $index] findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet] } {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+set links_before 0
+set links_after  0
+foreach scan_in [scan_bus_ports $block scan_in] {
+  regexp {\[([0-9]+)\]} [$scan_in getName] -> bit
+  set net         [$scan_in getNet]
+  set entry_net   $net
+  set entry_point [box_centre [$scan_in getBBox]]
+  set run {}
+  while { 1 } {
+    lassign [chain_next $net $bit] kind item
+    if { $kind eq "flop" } {
+      set inst [$item getInst]
+      if { [llength $run] > 0 && [scan_clock_root $inst] ne [scan_clock_root [lindex $run end]] } {
+        utl::error FLW 971 "chain $bit changes domain at [$inst getName] without a lockup"
+      }
+      lappend run $inst
+      set net [output_net $inst QN]
+      continue
+    }
+    if { $kind eq "end" } {
+      utl::error FLW 972 "chain $bit ends at net [$net getName] without reaching a port"
+    }
+
+    # A run ends at a lockup, a port buffer or the port: rewire its flops
+    # in leaf order between its entry net and the element that follows
+    if { [llength $run] > 1 } {
+      set ordered [leaf_order $run $entry_point]
+      if { $kind ne "lockup" && [scan_is_first_stage [lindex $ordered end]] } {
+        for { set index [expr { [llength $ordered] - 2 }] } { $index >= 0 } { incr index -1 } {
+          if { ![scan_is_first_stage [lindex $ordered $index]] } {
+            break
+          }
+        }
+        if { $index < 0 } {
+          utl::error FLW 973 "chain $bit can only end on a synchronizer's first stage"
+        }
+        set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+      }
+      incr links_before [leaf_changes $run]
+      incr links_after  [leaf_changes $ordered]
+      foreach flop $run {
+        [$flop findITerm SI] disconnect
+      }
+      $item disconnect
+      set head $entry_net
+      foreach flop $ordered {
+        [$flop findITerm SI] connect $head
+        set head [output_net $flop QN]
+      }
+      $item connect $head
+    }
+    set run {}
+
+    # Past a hardened block, a lockup or a buffer, the next run starts at
+    # its output
+    switch $kind {
+      port {
+        break
+      }
+      block {
+        set next [[$item getInst] findITerm "scan_out\[$bit\]"]
+        set net  [$next getNet]
+        set entry_point [box_centre [$next getBBox]]
+      }
+      lockup {
+        set net [output_net [$item getInst] Q]
+        set entry_point [centre [$item getInst]]
+      }
+      buffer {
+        set net [output_net [$item getInst] Y]
+        set entry_point [centre [$item getInst]]
+      }
+    }
+    set entry_net $net
+  }
+}
+
+utl::info FLW 970 "scan reorder: links between clock leaves $links_before before, $links_after after"

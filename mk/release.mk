@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# release.mk    Full sign-off of both levels and the hand-off views
+# ----------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+SIGNOFF_CORES   ?= 8
+
+.PHONY: signoff signoff-port signoff-slice handoff handoff-port handoff-slice
+
+# Each level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. The partition runs first, since the slice's
+# levels check reads the partition's report.
+signoff: signoff-port signoff-slice project-checks
+
+signoff-port: $(PORT_RESULTS)/6_final.gds
+	signoff run signoff/llr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/llr_port
+
+signoff-slice: $(SLICE_RESULTS)/6_final.gds signoff-port
+	signoff run signoff/llr_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/llr_slice
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and both
+# modes' SDC of each level. The slice's own views are written as the
+# partition's are, one corner a session.
+SLICE_VIEW_RUN  := RUN_SCRIPT=$(CURDIR)/scripts/flow_abstract.tcl ABSTRACT_SOURCE=6_final
+
+handoff: handoff-port handoff-slice
+
+handoff-port: $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/llr_port.lef
+	mkdir -p $(HANDOFF)/llr_port
+	cp $(PORT_RESULTS)/6_final.gds $(HANDOFF)/llr_port/llr_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(HANDOFF)/llr_port/llr_port.v
+	cp $(PORT_RESULTS)/6_final.spef $(HANDOFF)/llr_port/llr_port.spef
+	cp $(foreach file,$(PORT_VIEW_FILES),$(PORT_VIEWS)/$(file)) $(HANDOFF)/llr_port/
+	cp constraints/llr_port.func.sdc constraints/llr_port.shift.sdc $(HANDOFF)/llr_port/
+
+handoff-slice: $(SLICE_RESULTS)/6_final.gds
+	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_fast CORNERS=fast)
+	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_typical CORNERS=typical \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PORT_VIEWS)/llr_port_typical.lib')
+	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_slow CORNERS=slow)
+	mkdir -p $(HANDOFF)/llr_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/llr_slice/llr_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/llr_slice/llr_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/llr_slice/llr_slice.spef
+	cd $(SLICE_RESULTS) && cp llr_slice.lef llr_slice_slow.lib llr_slice_typical.lib llr_slice_fast.lib \
+	    $(CURDIR)/$(HANDOFF)/llr_slice/
+	cp constraints/llr_slice.func.sdc constraints/llr_slice.shift.sdc $(HANDOFF)/llr_slice/
