@@ -96,6 +96,21 @@ the north strip with one drop down each store channel to the partition's ``core_
 scheduled 15 to 30 ps early, inside the 100 ps core skew limit, which includes them. The MAC clocks enter at the
 south edge directly below their partition with one buffer at the top.
 
+Inside the partition the tree builder builds each domain's tree with the number of levels kept equal across the
+clock gates. Gated and free branches otherwise end up to 180 ps apart at the slow corner.
+
+At the slice the trunk is built by script before the tree builder runs (``flow/llr_slice/clock_tree.tcl``). It is a
+binary tree of ``BUFx24`` buffers in the north strip. Each level halves the columns and sits at their midpoint, so
+every column's tap is reached through the same number of stages and the same wire length. Each tap drives three
+branches: a buffer in the store channel that drives the partition's ``core_clk`` pin, a branch to the two bank clock
+pins, and a branch to the column's capture registers and their clock gates. The north strip's own registers hang on
+a branch from the root. The tree builder then builds only the register branches and the gated nets below them.
+
+After the tree, ``flow/llr_slice/clock_balance.tcl`` pads each branch with buffers in series until its mean arrival
+matches its target at the slow corner. The target of a column's capture registers is the arrival at its partition
+pin plus the partition's own mean insertion delay, which the partition's run measures and writes beside its views.
+The bank clock pins are padded to 20 ps before that, and the north registers to the mean of the columns.
+
 =========  ==========  ============================  ==================  =================
 Clock      Period      Uncertainty, setup / hold     Insertion limit     Skew limit
 =========  ==========  ============================  ==================  =================
@@ -251,7 +266,10 @@ Every functional flip-flop is a scan flip-flop in the placed netlist. Scan flops
 QN, so chains invert at each flop. Each partition has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The slice
 chain i runs through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops. Chains are
 stitched by location and grouped by domain, with a lockup latch (``DLLx1_ASAP7_75t_R``) at each change of domain.
-No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The reset
+No chain ends on a synchronizer's first stage. After the clock tree is built, the flops of each run of one domain
+between lockups are reordered so that flops on the same clock leaf follow each other. A shift path between two leaves
+sees their skew and the derate on the unshared clock path, and at the fast corner most such paths missed hold
+without a buffer. Clock gates take ``scan_en`` on their test enable. The reset
 synchronizers are not scanned.
 
 7 Findings of the protocol models

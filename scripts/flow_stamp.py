@@ -57,7 +57,18 @@ def stage_map():
         listed = entry.get("stages") if isinstance(entry, dict) else None
         if listed and "All stages" not in listed:
             stages[name] = set(listed)
-    return stages
+    return stages, set(table)
+
+
+# Variables that the level's own configuration sets
+def config_names(values):
+    names = set()
+    config = values.get("DESIGN_CONFIG", "")
+    for path in [config, os.path.join(os.path.dirname(config), "..", "common.mk")]:
+        if os.path.isfile(path):
+            with open(path) as handle:
+                names.update(re.findall(r"^export\s+([A-Z0-9_]+)", handle.read(), re.MULTILINE))
+    return names
 
 
 def project_files(value, root):
@@ -106,16 +117,19 @@ def main():
     values = read_vars(sys.argv[1])
     stamp_dir = sys.argv[2]
     root = os.path.realpath(os.getcwd())
-    stages = stage_map()
+    stages, known = stage_map()
+    known |= config_names(values)
     extra = hashlib.sha256()
     for path in sys.argv[3:]:
         with open(path, "rb") as handle:
             extra.update(path.encode() + b"\n" + handle.read())
     os.makedirs(stamp_dir, exist_ok=True)
 
-    # Project variables count only where a stage's files read them
+    # Only the flow's own variables and those of the level's configuration
+# count, and project variables only where a stage's files read them
     for stage in STAGES:
-        names = [name for name in values if stage in stages.get(name, {stage}) and not name.startswith("LLR_")]
+        names = [name for name in values
+                 if name in known and stage in stages.get(name, {stage}) and not name.startswith("LLR_")]
         stage_digest, count = digest(names, values, root)
         stage_digest = hashlib.sha256((extra.hexdigest() + stage_digest).encode()).hexdigest()
         path = os.path.join(stamp_dir, f"{stage}.sha")

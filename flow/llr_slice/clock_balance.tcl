@@ -77,41 +77,54 @@ proc mean_arrival { iterms } {
 # ----------------------------------------------------------------------
 # Padding
 # ----------------------------------------------------------------------
-# Insert buffers ahead of the branch's driver until the sinks' mean
-# arrival is within half a buffer of the target
-proc pad_branch { driver_name target } {
+# Pads are buffers in series ahead of a branch's driver. All branches are
+# padded together in a few rounds, since each round re-estimates the
+# whole slice: one pad each to measure a pad's delay, then the count that
+# the remaining gap asks for, then single pads added or taken out.
+proc add_pad { driver_name } {
   set block  [ord::get_db_block]
   set driver [$block findInst $driver_name]
   set input  [signal_pin $driver INPUT]
-  set output [signal_pin $driver OUTPUT]
-  set sinks  [branch_sinks [$output getNet]]
-  set arrival [mean_arrival $sinks]
-  set step    0.0
-  set count   0
-  while { $target - $arrival > $step / 2 && $count < $::env(LLR_PAD_LIMIT) } {
-    set location [$driver getLocation]
-    set pad  [odb::dbInst_create $block $::llr_pad_master ${driver_name}_pad_$count]
-    $pad setLocation {*}$location
-    $pad setPlacementStatus PLACED
-    set net  [odb::dbNet_create $block ${driver_name}_pad_$count]
-    set from [$input getNet]
-    $input disconnect
-    [signal_pin $pad INPUT] connect $from
-    [signal_pin $pad OUTPUT] connect $net
-    $input connect $net
-    estimate_parasitics -placement
-    set before  $arrival
-    set arrival [mean_arrival $sinks]
-    set step    [expr { $arrival - $before }]
-    incr count
+  set count  [llength $::llr_pads($driver_name)]
+  set name   ${driver_name}_pad_$count
+  while { [$block findInst $name] ne "NULL" } {
+    append name _next
   }
-  utl::info FLW 961 [format "%s: %d pads, sinks at %.1f ps against %.1f ps" $driver_name $count \
-    [expr { $arrival * 1e12 }] [expr { $target * 1e12 }]]
-  return $arrival
+  set pad [odb::dbInst_create $block $::llr_pad_master $name]
+  $pad setLocation {*}[$driver getLocation]
+  $pad setPlacementStatus PLACED
+  set net  [odb::dbNet_create $block $name]
+  set from [$input getNet]
+  $input disconnect
+  [signal_pin $pad INPUT] connect $from
+  [signal_pin $pad OUTPUT] connect $net
+  $input connect $net
+  lappend ::llr_pads($driver_name) $pad
+}
+
+proc remove_pad { driver_name } {
+  set block  [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  set input  [signal_pin $driver INPUT]
+  set pad    [lindex $::llr_pads($driver_name) end]
+  set from   [[signal_pin $pad INPUT] getNet]
+  set net    [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $from
+  set ::llr_pads($driver_name) [lrange $::llr_pads($driver_name) 0 end-1]
+}
+
+proc measure_branches { } {
+  estimate_parasitics -placement
+  foreach driver_name [array names ::llr_targets] {
+    set ::llr_arrival($driver_name) [mean_arrival $::llr_sinks($driver_name)]
+  }
 }
 
 # ----------------------------------------------------------------------
-# Columns, then the north registers
+# Targets: each column's partition flops, the north registers at the mean
 # ----------------------------------------------------------------------
 set targets {}
 foreach inst [$block getInsts] {
@@ -120,11 +133,62 @@ foreach inst [$block getInsts] {
   }
   set target [expr { [core_arrival [signal_pin $inst OUTPUT]] + $port_latency }]
   lappend targets $target
-  pad_branch core_clock_store_$column $target
-  pad_branch core_clock_bank_$column [expr { $target - $bank_lead }]
+  set ::llr_targets(core_clock_store_$column) $target
+  set ::llr_targets(core_clock_bank_$column)  [expr { $target - $bank_lead }]
 }
-set north_target [expr { [tcl::mathfunc::max {*}$targets] / 2 + [tcl::mathfunc::min {*}$targets] / 2 }]
-pad_branch core_clock_north $north_target
+set ::llr_targets(core_clock_north) [expr { ([tcl::mathfunc::max {*}$targets] + [tcl::mathfunc::min {*}$targets]) / 2 }]
+
+foreach driver_name [array names ::llr_targets] {
+  set driver [$block findInst $driver_name]
+  set ::llr_sinks($driver_name) [branch_sinks [[signal_pin $driver OUTPUT] getNet]]
+  set ::llr_pads($driver_name) {}
+}
+
+# ----------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------
+measure_branches
+foreach driver_name [array names ::llr_targets] {
+  set before($driver_name) $::llr_arrival($driver_name)
+  if { $::llr_targets($driver_name) > $::llr_arrival($driver_name) } {
+    add_pad $driver_name
+  }
+}
+measure_branches
+
+foreach driver_name [array names ::llr_targets] {
+  set step($driver_name) [expr { max(5e-12, $::llr_arrival($driver_name) - $before($driver_name)) }]
+  set gap [expr { $::llr_targets($driver_name) - $::llr_arrival($driver_name) }]
+  set more [expr { min($::env(LLR_PAD_LIMIT), max(0, int(round($gap / $step($driver_name))))) }]
+  for { set index 0 } { $index < $more } { incr index } {
+    add_pad $driver_name
+  }
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  measure_branches
+  set changed 0
+  foreach driver_name [array names ::llr_targets] {
+    set gap [expr { $::llr_targets($driver_name) - $::llr_arrival($driver_name) }]
+    if { $gap > $step($driver_name) / 2 && [llength $::llr_pads($driver_name)] < $::env(LLR_PAD_LIMIT) } {
+      add_pad $driver_name
+      incr changed
+    } elseif { $gap < -$step($driver_name) / 2 && [llength $::llr_pads($driver_name)] > 0 } {
+      remove_pad $driver_name
+      incr changed
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+}
+measure_branches
+
+foreach driver_name [lsort [array names ::llr_targets]] {
+  utl::info FLW 961 [format "%s: %d pads, sinks at %.1f ps against %.1f ps" $driver_name \
+    [llength $::llr_pads($driver_name)] [expr { $::llr_arrival($driver_name) * 1e12 }] \
+    [expr { $::llr_targets($driver_name) * 1e12 }]]
+}
 
 detailed_placement
 

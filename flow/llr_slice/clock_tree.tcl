@@ -226,5 +226,7 @@ set tree_nets {}
 foreach name [concat $register_nets apb_clk] {
   lappend tree_nets $name {*}[gated_nets [$block findNet $name]]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+# No long-wire repair: it buffered the trunk's first level again, one
+# buffer more on the west side than on the east.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels -clk_nets [join $tree_nets " "]]
 utl::info FLW 952 "core trunk to $columns columns; tree builder on [llength $tree_nets] nets"

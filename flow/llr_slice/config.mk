@@ -63,7 +63,7 @@ export POST_CTS_TCL          = $(LLR_LEVEL_DIR)/clock_balance.tcl
 export LLR_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
 export LLR_BRANCH_BUFFER     = BUFx4_ASAP7_75t_L
 export LLR_BANK_LEAD         = 20
-export LLR_PAD_LIMIT         = 16
+export LLR_PAD_LIMIT         = 40
 export LLR_PORT_LATENCY_FILE = $(LLR_PORT_VIEWS)/llr_port_latency.tcl
 
 # ----------------------------------------------------------------------

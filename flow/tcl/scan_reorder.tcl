@@ -38,7 +38,7 @@ proc chain_next { net bit { depth 0 } } {
       return [list port $bterm]
     }
   }
-  if { $depth < 4 } {
+  if { $depth < 16 } {
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] || ![string match "BUF*" [[[$iterm getInst] getMaster] getName]] } {
         continue
