@@ -122,6 +122,15 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester holds each reset port directly"
 
 # ======================================================================
+# Coverage
+# ======================================================================
+
+[[coverage.exclude]]
+module = "llr_reset_sync"
+text   = ["test_mode ? rst_n_in : stage_second"]
+reason = "the test_mode arm hands the reset port straight to the scan tester, and test_mode is a test pin held at 0 in every functional run"
+
+# ======================================================================
 # Files written by the flow
 # ======================================================================
 

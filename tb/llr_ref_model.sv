@@ -287,6 +287,8 @@ package llr_ref_pkg;
     bit        watch_store_after_nak = 0;
     real       store_rate_from = NEVER;
     int        store_rate_idx  = -1;
+    real       walked_rate_from = NEVER;
+    int        walked_rate_idx  = -1;
 
     // ------------------------------------------------------------------
     // Timeout walks
@@ -595,6 +597,7 @@ package llr_ref_pkg;
       span_active         = 0;
       measure_hold        = 0;
       marker_nak_uses     = 0;
+      walked_rate_idx     = -1;
       prepare_word();
     endfunction
 
@@ -691,6 +694,14 @@ package llr_ref_pkg;
       if (!core_reset && watch_store_after_nak && drv_valid && !drv_sop && !drv_stray && drv_idx == store_rate_idx &&
           now > store_rate_from && ready !== 1'b1) begin
         fail($sformatf("%s word %0d of frame %0d not taken after a NAK made it a store frame", tag(), drv_word,
+                       seq_of(drv_idx)));
+      end
+
+      // The rest of a walked frame is dropped one word per cycle, whatever the
+      // transmit path is doing
+      if (!core_reset && drv_valid && !drv_sop && !drv_stray && drv_idx == walked_rate_idx && now > walked_rate_from &&
+          ready !== 1'b1) begin
+        fail($sformatf("%s word %0d of frame %0d not taken after the walk gave the frame up", tag(), drv_word,
                        seq_of(drv_idx)));
       end
       if (core_reset) begin
@@ -961,6 +972,10 @@ package llr_ref_pkg;
       f.given_up       = 1;
       f.t_given_up     = now;
       f.credit_at_walk = f.words_in;
+      if (drv_in_frame && drv_idx == idx) begin
+        walked_rate_idx  = idx;
+        walked_rate_from = now + 2.0;
+      end
       make_freeable(f);
       if (!f.delivered) begin
         resolved++;
@@ -1207,6 +1222,10 @@ package llr_ref_pkg;
         end
         if (seq != seq_of(open_idx)) begin
           fail($sformatf("%s error marker carries sequence %0d, open frame is %0d", tag(), seq, seq_of(open_idx)));
+        end
+        if (first_seq != open_first) begin
+          fail($sformatf("%s error marker of frame %0d carries mac_tx_first_seq %0d, the frame carried %0d", tag(),
+                         seq, first_seq, open_first));
         end
         open = 0;
         if (mac_epoch == epoch) begin

@@ -1414,6 +1414,66 @@ module llr_slice_tb;
     env[p].traffic_on = 0;
   endtask
 
+  // Walk of a live frame stalled by mac_tx_ready, so that the transmit FIFO
+  // is full when the walk gives the frame up
+  task automatic case_walk_stalled_frame(int p);
+    int       base;
+    int       walk;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    env[p].auto_ack   = 0;
+    env[p].gap_mode   = 0;
+    env[p].ready_hold = 250;
+    walk = env[p].walk_sizes.size();
+    base = env[p].next_idx;
+    env[p].queued_lengths.push_back(FRAME_WORDS);
+    wait_walks(p, walk + 1, 3000.0);
+    if (env[p].walk_sizes.size() <= walk) begin
+      return;
+    end
+    if (env[p].ready_hold == 0) begin
+      fail($sformatf("port %0d: mac_tx_ready was high again before the walk, the case needs it low", p));
+    end
+    if (env[p].walk_sizes[walk] != 1) begin
+      fail($sformatf("port %0d: walk gave up %0d frames, one was held", p, env[p].walk_sizes[walk]));
+    end
+    while (env[p].drv_in_frame) begin
+      @(posedge core_clk);
+    end
+    f = env[p].frame(base);
+    if (!f.given_up || f.credit_at_walk >= FRAME_WORDS / 2) begin
+      fail($sformatf("port %0d: the stalled frame was not walked part way (%0d words in)", p, f.credit_at_walk));
+    end
+    env[p].auto_ack = 1;
+    for (int i = 0; i < 3; i++) begin
+      env[p].queued_lengths.push_back(4);
+    end
+    wait_delivered(p, base + 3, 3000.0);
+    wait_quiet(p, 3000.0);
+  endtask
+
+  // One-frame walks in a row, which TIMEOUTS must count exactly
+  task automatic case_walk_count(int p, int count);
+    int  walks;
+    real start;
+    wait_quiet(p, 3000.0);
+    env[p].auto_ack = 0;
+    for (int i = 0; i < count; i++) begin
+      walks = env[p].walks;
+      start = $realtime;
+      env[p].queued_lengths.push_back(1);
+      while (env[p].walks == walks) begin
+        if ($realtime - start > 1000.0) begin
+          fail($sformatf("port %0d: walk %0d of %0d not seen within 1000 ns", p, i + 1, count));
+          break;
+        end
+        @(posedge core_clk);
+      end
+    end
+    env[p].auto_ack = 1;
+    wait_quiet(p, 3000.0);
+  endtask
+
   task automatic run_timeout();
     int timeouts [PORTS] = '{400, 300, 0, 250, 600, 500, 20000, 700};
     reg_write(ADDR_TICK, 32'h0);
@@ -1456,6 +1516,40 @@ module llr_slice_tb;
         branches_left--;
       end
     join_none
+    wait_branches();
+    settle_and_count();
+
+    // Every port: a walk of a stalled live frame at TIMEOUT 40, then 63
+    // one-frame walks at TIMEOUT 12
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd40);
+    end
+    #(250.0);
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          case_walk_stalled_frame(q);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd12);
+    end
+    #(250.0);
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          case_walk_count(q, 63);
+          branches_left--;
+        end
+      join_none
+    end
     wait_branches();
     settle_and_count();
   endtask
@@ -1567,8 +1661,42 @@ module llr_slice_tb;
     window_walk(p, timeout_cycles, 24);
   endtask
 
+  // NAK of a live frame still arriving, once in every descriptor, so that
+  // the replay reads each descriptor's first word before its eop is in
+  task automatic window_nak_each_slot(int p);
+    int a;
+    env[p].gap_mode              = 3;
+    env[p].slow_period           = 4;
+    env[p].ack_holdoff_ns        = 10.0;
+    env[p].watch_store_after_nak = 1;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      a = env[p].next_idx;
+      env[p].queued_lengths.push_back(8);
+      while (env[p].next_idx == a) begin
+        @(posedge core_clk);
+      end
+      env[p].inject(1, a, 0.0, 0);
+      wait_quiet(p, 2000.0);
+      if (env[p].frame(a).mac_sops < 2) begin
+        fail($sformatf("port %0d: frame %0d was not replayed after a NAK while it arrived", p, seq_of(a)));
+      end
+    end
+    env[p].watch_store_after_nak = 0;
+    env[p].gap_mode              = 0;
+  endtask
+
+  // Quiet port whose next sequence has its four low bits set
+  task automatic window_before_open_frame(int p);
+    while (env[p].next_idx % 16 != 15) begin
+      env[p].queued_lengths.push_back(1);
+      wait_sops(p, env[p].next_idx, 1, 2000.0);
+    end
+    wait_quiet(p, 3000.0);
+  endtask
+
   task automatic run_window();
     int timeouts [PORTS];
+    int open_frames [PORTS];
     reg_write(ADDR_TICK, 32'h0);
     for (int p = 0; p < PORTS; p++) begin
       timeouts[p] = 100 + p;
@@ -1615,6 +1743,41 @@ module llr_slice_tb;
       note($sformatf("port %0d: %0d frames, %0d walks, %0d replayed sops", p, env[p].next_idx, env[p].walks,
                      env[p].replay_sops));
     end
+
+    // The timeout is off, so that no walk meets the NAK cases
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
+    end
+    #(250.0);
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          window_nak_each_slot(q);
+          window_before_open_frame(q);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+
+    // Core reset with a long frame open at the MAC on every port. The
+    // transmit side ends it with a marker of its own, which mac_tx_ready
+    // holds back for a few cycles.
+    for (int p = 0; p < PORTS; p++) begin
+      open_frames[p] = env[p].next_idx;
+      env[p].queued_lengths.push_back(FRAME_WORDS);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_sops(p, open_frames[p], 1, 1000.0);
+    end
+    #(10.3);
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].ready_hold = 16;
+    end
+    pulse_core_reset(100.0);
+    wait_handshakes(3000.0);
     settle_and_count();
   endtask
 
@@ -1838,6 +2001,108 @@ module llr_slice_tb;
     end
   endtask
 
+  // Transmit reset inside a live frame, then inside a replayed one, with
+  // nothing sent after it until the peer's NAK brings the frame back
+  task automatic tx_reset_then_idle(int p);
+    int a;
+    for (int form = 0; form < 2; form++) begin
+      wait_quiet(p, 4000.0);
+      a = env[p].next_idx;
+      if (form == 1) begin
+        env[p].corrupt_next = 1;
+        env[p].queued_lengths.push_back(2);
+        a++;
+      end
+      env[p].queued_lengths.push_back(60);
+      wait_sops(p, a, form + 1, 3000.0);
+      wait_ns(12.3 + 1.7 * real'(p));
+      env[p].live_sop_forbidden = 1;
+      pulse_tx_reset(p, 50.0);
+      env[p].live_sop_forbidden = 0;
+      wait_quiet(p, 4000.0);
+      if (env[p].frame(a).mac_sops < form + 2) begin
+        fail($sformatf("port %0d: frame %0d cut by a transmit reset was not sent again", p, seq_of(a)));
+      end
+    end
+  endtask
+
+  // Both resets of a port twice in a row, the second 2 to 10 ns after the
+  // first ends, so that it meets each FIFO end leaving its flush
+  task automatic double_port_resets(int p);
+    real gap;
+    start_traffic(p, 1, 40);
+    for (int i = 0; i < 6; i++) begin
+      wait_ns(150.0 + 3.1 * real'(p));
+      gap = 2.0 + 1.4 * real'(i) + 0.17 * real'(p);
+      for (int k = 0; k < 2; k++) begin
+        tx_rst_n[p] = 1'b0;
+        rx_rst_n[p] = 1'b0;
+        env[p].on_tx_reset_assert();
+        env[p].on_rx_reset_assert();
+        wait_ns(50.0);
+        tx_rst_n[p] = 1'b1;
+        rx_rst_n[p] = 1'b1;
+        env[p].on_tx_reset_release();
+        env[p].on_rx_reset_release();
+        if (k == 0) begin
+          wait_ns(gap);
+        end
+      end
+    end
+    env[p].traffic_on = 0;
+    wait_quiet(p, 4000.0);
+  endtask
+
+  // Receive resets with no control word near them. Each flush must leave
+  // DROPS as it was, so the count is compared exactly. Words near either
+  // read may or may not be in its snapshot, so they leave the count unchecked.
+  task automatic quiet_rx_resets(int p);
+    int  count_before;
+    int  count_after;
+    int  drops;
+    int  unsure;
+    real t_quiet;
+    real t_start;
+    real t_end;
+    real t;
+    wait_quiet(p, 4000.0);
+    t_quiet = $realtime;
+    #(450.0);
+    read_counter(p, DROPS, count_before);
+    t_start = $realtime;
+    for (int i = 0; i < 6; i++) begin
+      env[p].queued_lengths.push_back(1 + i);
+      wait_quiet(p, 3000.0);
+      wait_ns(40.0 + 0.41 * real'(i) + 0.23 * real'(p));
+      pulse_rx_reset(p, 50.0);
+      wait_ns(60.0);
+    end
+    wait_quiet(p, 3000.0);
+    t_end = $realtime;
+    #(450.0);
+    read_counter(p, DROPS, count_after);
+    env[p].classify_words($realtime - 100.0);
+    drops  = 0;
+    unsure = 0;
+    foreach (env[p].words[i]) begin
+      t = env[p].words[i].t_present;
+      if (t <= t_quiet || env[p].words[i].fate == FATE_LOST) begin
+        continue;
+      end
+      if (t <= t_start || t > t_end) begin
+        unsure++;
+      end else if (env[p].words[i].fate == FATE_DROP) begin
+        drops++;
+      end else if (env[p].words[i].fate != FATE_ACT) begin
+        unsure++;
+      end
+    end
+    if (unsure == 0 && ((count_after - count_before) & 16'hFFFF) != drops) begin
+      fail($sformatf("port %0d: DROPS rose by %0d across receive resets of a quiet link, %0d words were dropped", p,
+                     (count_after - count_before) & 16'hFFFF, drops));
+    end
+  endtask
+
   task automatic all_resets_together(int round);
     real offsets [4];
     for (int i = 0; i < 4; i++) begin
@@ -1946,6 +2211,19 @@ module llr_slice_tb;
         branches_left--;
       end
     join_none
+    wait_branches();
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          tx_reset_then_idle(q);
+          double_port_resets(q);
+          quiet_rx_resets(q);
+          branches_left--;
+        end
+      join_none
+    end
     wait_branches();
 
     // All resets together from a random traffic state
