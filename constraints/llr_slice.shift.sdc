@@ -135,11 +135,14 @@ set_output_delay {*}$apb -min    0 $apb_out
 # ======================================================================
 
 # Resets assert asynchronously and, with test_mode high, bypass their
-# synchronizers. Each is bounded to one period of its functional clock, and
-# hold is left to the synchronizer.
-set_max_delay  1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# synchronizers. In shift every clock runs at the 100 MHz shift rate and
+# the tester changes a reset only between shifts, so each is bounded to
+# one shift period, and hold is left to the synchronizer. One core period
+# here left the reset port and the partition's bypass 158 ps short in
+# flat timing, though each level met its own bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay  1280 -ignore_clock_latency -from [get_ports {tx_rst_n_* rx_rst_n_*}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {tx_rst_n_* rx_rst_n_*}]
 set_false_path -hold -from [get_ports {tx_rst_n_* rx_rst_n_*}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]

@@ -191,9 +191,13 @@ full false paths are used. The exceptions are listed below.
      - as in func
      - A scan flop captures SI and not D while ``scan_en`` is 1, so the functional crossings keep their bound. SI pins are left out, so chain hops keep their setup and hold checks.
    * - Reset ports
-     - both
+     - func
      - one period of the port's clock
-     - Assertion is asynchronous, and release passes ``llr_reset_sync`` (or the ``test_mode`` bypass in shift).
+     - Assertion is asynchronous, and release passes ``llr_reset_sync``.
+   * - Reset ports
+     - shift
+     - 10000
+     - The ``test_mode`` bypass takes the port straight to the flops, and the tester changes a reset only between shifts at 100 MHz. One functional period left the slice's reset port and a partition's bypass 158 ps short in flat timing of the placed levels.
 
 At the slice only ``core_clk`` and ``apb_clk`` reach the top's own registers.
 The MAC clocks reach only the partition pins, and every crossing between them

@@ -66,7 +66,8 @@ Check                          Rule
 Delivery                       Every word at ``mac_tx_*`` matches the frame, word, bytes and sequence sent by the
                                core. Every frame admitted is delivered to the peer or given up by ``sw_nak``.
 Stream form                    Frames start with sop and end with eop or a marker. A marker has eop and error,
-                               zero data and bytes, and the open frame's sequence. A held word stays unchanged.
+                               zero data and bytes, and the open frame's sequence and ``mac_tx_first_seq``. A
+                               held word stays unchanged.
 Marker cause                   Each marker follows a NAK, an ACK of that frame, its walk or a core reset.
 Order                          Frames go out in sequence. The stream goes back only to a NAKed frame, or to the
                                oldest held frame after ACKs cut that replay, and skips only retired, walked or
@@ -78,6 +79,8 @@ Credit                         Credit returned never exceeds credit spent, nor t
 Window                         No sop is taken while 64 frames surely hold descriptors.
 Walk                           Pulses in sequence order, the oldest held frame first, every frame held at its
                                start included, N frames within N + 8 cycles, credit of each frame in its cycle.
+                               A frame still arriving when it is walked has each later word taken in the cycle
+                               it is offered.
 Resets                         ``sw_ready``, credit, ``sw_nak``, ``mac_tx_valid`` and ``apb_pready`` are 0 while
                                their domain is held. ``sw_ready`` stays 0 until the restart confirmation.
                                ``mac_tx_restart`` is 0 during a core reset and rises once after it.
@@ -97,7 +100,7 @@ revision.
 ============================  ==================================================================  ========  ========  =====
 Run                           Cases                                                               Covers    Sim time  Wall
 ============================  ==================================================================  ========  ========  =====
-``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9 us      5.2 s
+``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9 us      5.0 s
                               gapped and paused ingress, ``mac_tx_ready`` gaps. Prints the        R10, R11
                               throughput figures and gives the activity for power.
 ``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5 us      2.9 s
@@ -105,32 +108,41 @@ Run                           Cases                                             
                               frames across replay ends, gapped ingress, replays across the       R10, D4,
                               store wrap, NAK with ``mac_tx_ready`` low 20 cycles, NAK during a   D5, D6
                               live frame, loss and corruption.
-``test=timeout``              Walk of 51 frames with a 288-word frame arriving and control        R5, D1    6 us      3.3 s
+``test=timeout``              Walk of 51 frames with a 288-word frame arriving and control        R5, D1    9 us      4.1 s
                               words during it, full window, TIMEOUT 0, ACKs holding off the
                               timeout, walk during a replay, lost ACKs and recovery through
                               ``mac_tx_first_seq``, a lost frame, ``ENABLE`` in mid-traffic.
-``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   7 us      3.0 s
+                              Then on every port a walk of a live frame that ``mac_tx_ready``
+                              has stalled, and 63 one-frame walks that ``TIMEOUTS`` must count.
+``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   7 us      3.3 s
                               confirmation, TICK, TIMEOUT and ENABLE written before it and        D2, D3
                               checked after it, read-back, a second core reset.
-``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7 us      3.2 s
+``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7 us      3.4 s
                               ports with a word in the first cycle after it, APB reset alone
                               with an access in its first cycle.
-``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    8 us      4.2 s
-                              points across a FIFO transfer, all resets together from traffic
-                              three times.
-``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9 us      4.7 s
+``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    13 us     6.8 s
+                              points across a FIFO transfer. A transmit reset inside a live and
+                              inside a replayed frame with the link idle after it. Both port
+                              resets twice in a row, 2 to 10 ns apart, in traffic. Receive
+                              resets of a quiet link with ``DROPS`` compared exactly. All
+                              resets together from traffic three times.
+``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9 us      4.4 s
                               a configuration transfer.
-``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7 us      3.3 s
+``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7 us      3.1 s
                               unmapped addresses, writes during a configuration transfer, TICK.
-``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   6 us      3.3 s
+``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   11 us     6.0 s
                               is used about ten times and the sequence passes 600. A NAK every    D6, D8
                               11 to 15 frames, four ACKs that cut a replay, two walks of 46
                               frames with TIMEOUT at 100 to 107 ticks of one cycle, starting
-                              at descriptors 0 and 24, with a 288-word frame arriving.
+                              at descriptors 0 and 24, with a 288-word frame arriving. A NAK
+                              of a live frame still arriving in each of the 64 descriptors. A
+                              core reset with a 288-word frame open at the MAC, its marker
+                              held back by ``mac_tx_ready``.
 ============================  ==================================================================  ========  ========  =====
 
-The runs together take about 37 s of wall time on the project's machine, measured one after another. Each run
-ends with ``BENCH PASS`` as its last line only when every check passed.
+The wall times are each run's best of three, run one after another on a shared machine. The runs together take
+about 39 s measured this way, where the bench of commit ``42e134a`` takes 34 s. Each run ends with ``BENCH PASS``
+as its last line only when every check passed.
 
 4 Throughput figures
 ====================
@@ -179,26 +191,110 @@ by bounds, because their exact cycle is free. The scan inputs stay at 0, and the
 scan shift simulation, not by this bench. Verilator simulates two states, so the unknown checks act only in the
 four-state simulation.
 
-7 Surviving mutants
-===================
+7 Coverage and mutants
+======================
 
-The sign-off mutant check of commit ``42e134a`` passed at both levels. The mutants that survived it are listed
-below, since each still wants a better test. A survivor at the slice lies in one port's copy only.
+Both checks below were run on this working tree, whose bench changes are not committed yet. The partition is
+counted where it stands in the slice. At the partition level a mutant sits in every copy of ``llr_port``, and at
+the slice it sits in one port's copy only.
 
-=======  ========  ==================================================================================
-Level    Draw      Survivor
-=======  ========  ==================================================================================
-port     all       ``llr_tx_mux``: live write enable with the flush and marker terms stuck at 1
-port     all       ``llr_tx_side``: bit 2 of the open frame's first sequence stuck at 0
-port     all       ``llr_window``: eop flag of descriptor 35 stuck at 1
-port     all       ``llr_async_fifo``: read-side pending flag of the receive FIFO stuck at 0
-port     control   ``llr_tx_mux``: the flush term of the wire-open flag stuck at 0
-slice    all       ``llr_ingress``: the walk-visited term of the live decision stuck at 1 (port 6)
-slice    all       ``llr_port_status``: bit 5 of the timeout counter stuck at 0 (port 0)
-slice    all       ``llr_reset_sync``: first stage of the transmit reset not reset (port 3)
-slice    all       ``llr_read_capture``: bank 0 capture enable taken on writes too (port 3)
-slice    control   ``llr_window``: eop flag of descriptor 6 stuck at 1 (port 0)
-slice    control   ``llr_async_fifo``: full flag of the transmit FIFO not set on its last entry (port 5)
-slice    control   ``llr_async_fifo``: one bit of the receive FIFO's flush state (port 1)
-=======  ========  ==================================================================================
+7.1 Coverage
+------------
 
+The sign-off coverage check was run by ``signoff run signoff/llr_slice.toml -j 3 --only coverage`` and by the same
+command on ``signoff/llr_port.toml``. The table below compares the bench of commit ``42e134a`` with this working
+tree. The limit is 90% of lines and of branches at each level.
+
+=========  ======================  ======================  ======================  ======================
+Level      Lines, ``42e134a``      Branches, ``42e134a``   Lines, working tree     Branches, working tree
+=========  ======================  ======================  ======================  ======================
+slice      99.71% (681 of 683)     99.26% (269 of 271)     100% (682 of 682)       100% (269 of 269)
+port       99.64% (557 of 559)     99.07% (214 of 216)     100% (558 of 558)       100% (214 of 214)
+=========  ======================  ======================  ======================  ======================
+
+The bench of commit ``42e134a`` missed two places. The write end of a FIFO that meets a new reset while it waits
+for the acknowledge to fall (``llr_async_fifo``, lines 160 and 161) is now reached by the port resets given twice
+in a row in ``test=reset_sweep_fifo``. The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight
+to the scan tester and is reached only through the test pins, so both configurations exclude it with that reason.
+
+7.2 Mutants
+-----------
+
+The sign-off mutant check was run by ``signoff run signoff/llr_port.toml -j 3 --only bench,mutants`` and by the same
+command on ``signoff/llr_slice.toml``. Both passed. The counts are given below against those of commit ``42e134a``.
+
+=======  ========  ====================  ===========================================  ==============
+Level    Draw      ``42e134a``           Working tree                                 Bar
+=======  ========  ====================  ===========================================  ==============
+port     all       26 of 30              28 of 30, one more set aside and redrawn     85%
+port     control   19 of 20              20 of 20                                     70%
+slice    all       26 of 30              28 of 30, one more proved equal and redrawn  85%
+slice    control   17 of 20              18 of 20                                     70%
+=======  ========  ====================  ===========================================  ==============
+
+The survivors of commit ``42e134a`` are listed below with the case that catches each now.
+
+=======  ========  ==================================================================  ==============================
+Level    Draw      Survivor                                                            Caught by
+=======  ========  ==================================================================  ==============================
+port     all       ``llr_tx_mux``: live write enable with the flush and marker terms   survives, see below
+                   stuck at 1
+port     all       ``llr_tx_side``: bit 2 of the open frame's first sequence stuck     marker's first sequence, core
+                   at 0                                                                reset of ``test=window``
+port     all       ``llr_window``: eop flag of descriptor 35 stuck at 1                NAK in every descriptor,
+                                                                                       ``test=window``
+port     all       ``llr_async_fifo``: read-side pending flag of the receive FIFO      survives, see below
+                   stuck at 0
+port     control   ``llr_tx_mux``: the flush term of the wire-open flag stuck at 0     transmit reset with an idle
+                                                                                       link, ``test=reset_sweep_fifo``
+slice    all       ``llr_ingress``: the walk-visited term of the live decision stuck   walked frame taken every
+                   at 1 (port 6)                                                       cycle, ``test=timeout``
+slice    all       ``llr_port_status``: bit 5 of the timeout counter stuck at 0        63 walks and ``TIMEOUTS``,
+                   (port 0)                                                            ``test=timeout``
+slice    all       ``llr_reset_sync``: first stage of the transmit reset not reset     survives, see below
+                   (port 3)
+slice    all       ``llr_read_capture``: bank 0 capture enable taken on writes too     survives, see below
+                   (port 3)
+slice    control   ``llr_window``: eop flag of descriptor 6 stuck at 1 (port 0)        NAK in every descriptor,
+                                                                                       ``test=window``
+slice    control   ``llr_async_fifo``: full flag of the transmit FIFO not set on its   survives, see below
+                   last entry (port 5)
+slice    control   ``llr_async_fifo``: one bit of the receive FIFO's flush state       survives, see below
+                   (port 1)
+=======  ========  ==================================================================  ==============================
+
+The survivors that remain are listed below as the tool prints them, each with the reason that no check at the slice
+ports can see it. None of them changes behaviour that the interface specification defines, so each stays until
+the bars need it.
+
+=======  ==========================================================  ============================================
+Level    Survivor as printed                                         Reason
+=======  ==========================================================  ============================================
+port     ``rtl/llr_tx_mux.sv:91: '!fifo_flush && !marker_owed'``     A live word never meets an owed marker, as
+         ``stuck at 1 in '!fifo_flush && !marker_owed &&``           the RTL assertion ``live_word_room`` shows
+         ``live_write', in the logic of u_tx_mux.write_live``        in every run built with assertions. A word
+                                                                     loaded during a flush is refused by the held
+                                                                     FIFO end, whose flush lasts many cycles.
+port     ``rtl/llr_async_fifo.sv:241: u_rx_fifo.rd_pending_q``       The flag holds the request after a read-end
+         ``stuck at 0``                                              reset shorter than the flush handshake. The
+                                                                     receive FIFO's read end is reset by the
+                                                                     core reset, whose 100 ns minimum outlasts
+                                                                     the handshake many times over.
+slice    ``rtl/llr_reset_sync.sv:15:``                               The transmit reset is released one MAC
+         ``u_port_3.u_tx_reset.stage_first is never reset``          cycle earlier. The release latency is free.
+slice    ``rtl/llr_read_capture.sv:37: u_port_3.u_store_ctrl.``      Bank 0 also captures after its writes, but
+         ``st_we_0 stuck at 0 in '!st_we_0', in the logic of``       the select flag follows the last read, and
+         ``g_store[3].u_capture.read_done_0``                        the port takes ``st_rdata`` only in the
+                                                                     cycle after a read is captured.
+slice    ``rtl/llr_async_fifo.sv:200: 'wr_room == '0' stuck at``     The full flag of the transmit FIFO only
+         ``0 in 'if (wr_push) begin', in the logic of``              gates the push, and the mux writes only
+         ``u_port_5.u_tx_fifo.wr_full_q``                            into an entry that its own count shows free.
+slice    ``rtl/llr_async_fifo.sv:153: bit 0 of the value after``     The write end falls back from its flush
+         ``'wr_state_next = W_DONE;' stuck at 0, in the logic of``   state until it sees the acknowledge, so its
+         ``u_port_1.u_rx_fifo.wr_state_next (Yosys's $mux, pin``     request toggles. The read end can load a
+         ``Y, bit 0 of 2)``                                          stale word in a gap, but the request is back
+                                                                     a cycle later and the flush masks the word
+                                                                     before it leaves the FIFO. The quiet-link
+                                                                     receive resets would catch a word that got
+                                                                     out.
+=======  ==========================================================  ============================================

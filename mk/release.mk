@@ -5,7 +5,7 @@
 HANDOFF         := $(BUILD)/handoff
 SIGNOFF_CORES   ?= 8
 
-.PHONY: signoff signoff-port signoff-slice handoff handoff-port handoff-slice
+.PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice
 
 # Each level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. The partition runs first, since the slice's
@@ -48,3 +48,13 @@ handoff-slice: $(SLICE_RESULTS)/6_final.gds
 	cd $(SLICE_RESULTS) && cp llr_slice.lef llr_slice_slow.lib llr_slice_typical.lib llr_slice_fast.lib \
 	    $(CURDIR)/$(HANDOFF)/llr_slice/
 	cp constraints/llr_slice.func.sdc constraints/llr_slice.shift.sdc $(HANDOFF)/llr_slice/
+
+# ----------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------
+# What the sign-off command does not measure: scan shift through every
+# chain, the four-state run, flat timing, the clock plan's skew and
+# insertion, hold buffers, SLVT, utilization, channels and the IR drop of
+# both levels together. The IR line reads both levels' sign-off reports,
+# so 'make signoff' runs the levels first.
+project-checks: check-scan check-four-state check-four-state-fails check-budgets check-budgets-fails
