@@ -74,9 +74,9 @@ $(foreach stage,$(FLOW_STAGES),$(FLOW_BUILD)/%/stamps/$(stage).sha): scripts/flo
 	python3 scripts/flow_stamp.py $(FLOW_BUILD)/$*/objects/asap7/$*/base/vars.sh $(FLOW_BUILD)/$*/stamps
 
 .PHONY: synth-port floorplan-port place-port abstract-port check-setup-port check-floorplan-port
-.PHONY: report-port images-port cts-port grt-port route-port final-port gds-port
+.PHONY: report-port images-port images-port-final cts-port grt-port route-port final-port gds-port
 .PHONY: synth-slice floorplan-slice place-slice check-setup-slice check-floorplan-slice
-.PHONY: report-slice images-slice cts-slice grt-slice route-slice final-slice gds-slice
+.PHONY: report-slice images-slice images-slice-final cts-slice grt-slice route-slice final-slice gds-slice
 
 # Pictures of a placed level: $(1) level, $(2) database
 define flow_images
@@ -133,6 +133,9 @@ report-port: $(PORT_RESULTS)/3_place.odb
 
 images-port: $(PORT_RESULTS)/3_place.odb
 	$(call flow_images,llr_port,$<)
+
+images-port-final: $(PORT_RESULTS)/6_final.odb
+	$(call flow_images,llr_port_final,$<)
 
 # One corner a session: with several loaded, the fast view would carry the
 # slow corner's clock-to-output. The typical view is for sign-off's power.
@@ -208,6 +211,9 @@ report-slice: $(SLICE_RESULTS)/3_place.odb
 
 images-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call flow_images,llr_slice,$<)
+
+images-slice-final: $(SLICE_RESULTS)/6_final.odb
+	$(call flow_images,llr_slice_final,$<)
 
 check-floorplan-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call orfs_run,llr_slice,scripts/check_floorplan.py,3_9_check_floorplan)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow_images.tcl    Placement and congestion pictures of a placed level
+# flow_images.tcl    Pictures of a placed or routed level
 # ----------------------------------------------------------------------
 # openroad -gui under xvfb-run: LLR_IMAGE_ODB names the database and
 # LLR_IMAGE_STEM the file stem of the pictures. The GUI draws only once it
@@ -42,6 +42,12 @@ proc save_views { stem } {
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -resolution $resolution ${stem}_density.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  # Wires and cells together
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -resolution $resolution ${stem}_layout.png
 }
 
 gui::show "save_views $::env(LLR_IMAGE_STEM)" false
