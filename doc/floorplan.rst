@@ -68,7 +68,8 @@ channel is at most 10 um. Rows are cut 2 um around each macro and partition.
 ==========
 
 Pins lie on M3 and M5, the vertical layers that reach a north or a south edge. ``place_pins`` orders them within
-the regions below by the placed cells.
+the regions below by the placed cells. No partition pin lies within 4 um of a corner. With the core stream's pins
+1 um from the north-west corner, global routing overflowed there (run ``llr_port_grt_2``).
 
 The following table gives the partition's regions, with x from the west edge of the 76.464 um outline.
 
@@ -77,12 +78,12 @@ Edge         x (um)           Pins
 ===========  ===============  ==================================================================
 North        38.2             ``core_clk``
 North        22.2 to 54.2     ``st_*`` (under the bank channel)
-North        1.0 to 22.2      ``sw_valid``, ``sw_ready``, ``sw_data``, ``sw_sop``, ``sw_eop``, ``sw_bytes``
-North        54.2 to 75.5     ``sw_credit_*``, ``sw_nak_*``, ``cfg_*``, ``stat_*``, ``timer_tick``,
+North        4.0 to 22.2      ``sw_valid``, ``sw_ready``, ``sw_data``, ``sw_sop``, ``sw_eop``, ``sw_bytes``
+North        54.2 to 72.5     ``sw_credit_*``, ``sw_nak_*``, ``cfg_*``, ``stat_*``, ``timer_tick``,
                               ``core_rst_n``, ``scan_*``, ``test_mode``
 South        35.2 to 36.2     ``tx_clk``
 South        40.2 to 41.2     ``rx_clk``
-South        1.0 to 75.5      ``mac_tx_*``, ``mac_rx_*``, ``tx_rst_n``, ``rx_rst_n``
+South        4.0 to 72.5      ``mac_tx_*``, ``mac_rx_*``, ``tx_rst_n``, ``rx_rst_n``
 ===========  ===============  ==================================================================
 
 The following table gives the slice's regions. Column P spans the outline of ``u_port_P``.

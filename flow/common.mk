@@ -82,7 +82,6 @@ export HOLD_SLACK_MARGIN    ?= 10
 # Routing
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(LLR_FLOW_TCL)/grt_pre.tcl
-export LLR_GRT_RESERVE       = 0.10
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -35,3 +35,15 @@ export PLACE_DENSITY         = 0.70
 # ----------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
+
+# Share of each layer's tracks kept from global routing. A flat quarter
+# overflowed the north-west corner, and a flat 10% left detailed routing
+# stuck near 10,000 violations on M2 to M5 while M6 carried 3% of the
+# wire. Lower layers keep more, so that long wires go up.
+export LLR_GRT_RESERVE       = M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05
+
+# Detailed routing stops after two passes. At 72% utilization after the
+# tree and hold repair it was still near 9,000 violations after three
+# passes of 25 to 40 minutes each, so this layout carries its markers
+# to sign-off, where they are listed.
+export DETAILED_ROUTE_END_ITERATION = 2

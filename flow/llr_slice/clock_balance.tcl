@@ -93,7 +93,7 @@ proc add_pad { driver_name } {
   set pad [odb::dbInst_create $block $::llr_pad_master $name]
   $pad setLocation {*}[$driver getLocation]
   $pad setPlacementStatus PLACED
-  set net  [odb::dbNet_create $block $name]
+  set net  [odb::dbNet_create $block ${name}_net]
   set from [$input getNet]
   $input disconnect
   [signal_pin $pad INPUT] connect $from
@@ -189,6 +189,9 @@ foreach driver_name [lsort [array names ::llr_targets]] {
     [llength $::llr_pads($driver_name)] [expr { $::llr_arrival($driver_name) * 1e12 }] \
     [expr { $::llr_targets($driver_name) * 1e12 }]]
 }
+
+# Scan outputs and the test mode net, which the flow's repair passes by
+source $::env(LLR_FLOW_TCL)/port_repair.tcl
 
 detailed_placement
 

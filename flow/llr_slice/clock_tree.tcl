@@ -74,12 +74,14 @@ proc buffer_pins { master } {
 lassign [buffer_pins $trunk_master] trunk_in trunk_out
 lassign [buffer_pins $branch_master] branch_in branch_out
 
-# Buffer that takes its input from net 'from' and drives a new net
+# Buffer that takes its input from net 'from' and drives a new net. The
+# net must not share the buffer's name: parasitics written for such nets
+# were not read back at sign-off.
 proc drive_net { name master from x y } {
   lassign [buffer_pins $master] input output
   set inst [clock_buffer $name $master $x $y]
   [$inst findITerm $input] connect $from
-  set net [clock_net $name]
+  set net [clock_net ${name}_net]
   [$inst findITerm $output] connect $net
   return $net
 }

@@ -64,6 +64,7 @@ export LLR_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
 export LLR_BRANCH_BUFFER     = BUFx4_ASAP7_75t_L
 export LLR_BANK_LEAD         = 20
 export LLR_PAD_LIMIT         = 40
+export LLR_PORT_BUFFER       = BUFx4_ASAP7_75t_L
 export LLR_PORT_LATENCY_FILE = $(LLR_PORT_VIEWS)/llr_port_latency.tcl
 
 # ----------------------------------------------------------------------
@@ -71,3 +72,6 @@ export LLR_PORT_LATENCY_FILE = $(LLR_PORT_VIEWS)/llr_port_latency.tcl
 # ----------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+
+# Share of each layer's tracks kept from global routing
+export LLR_GRT_RESERVE       = M2-M7 0.10
