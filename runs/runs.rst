@@ -26,9 +26,22 @@ llr_slice_place_1  llr_slice  placement [1]_  -1,565.4  -3,371,091.5  -1,108.5  
 llr_slice_place_2  llr_slice  placement       -1,139.5  -2,897,683.3  -2,090.3      2.43%         not run    3,796.5          24,960        uncommitted
 llr_slice_place_3  llr_slice  placement       +14.7     0.0           +15.3         3.56%         not run    3,424.3          22,557        uncommitted
 llr_slice_place_4  llr_slice  placement       +45.3     0.0           +15.3         3.54%         not run    3,428.0          22,578        uncommitted
+llr_port_cts_3     llr_port   clock tree      >= 0      0.0           +10.0 (flow)  not recorded  not run    6,861 + 4.8%     not recorded  68ac237
+llr_port_grt_2     llr_port   global route    not rec.  not recorded  not recorded  0 edges       not run    not recorded     39,477        fbf6462
+llr_port_route_1   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       9,512      not recorded     not recorded  d11c49e
+llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
+.. [2] Sign-off timing (``signoff run --only ...timing and layout groups``, output ``build/signoff/llr_slice.layout1``)
+   on the routed slice, timed with partition views from the partition's global routing. Cells and area are the
+   slice's own standard cells with hold buffers.
+
+Runs of this session: the partition's clock tree, global routing and detailed routing are recorded in
+``llr_port_cts_3.rst`` and ``llr_port_grt_2.rst``. Detailed routing of the partition did not converge (about 10,000
+markers after each of passes 1 to 3 at 25 to 40 minutes a pass); the run with a per-layer routing reserve stopped
+after passes 0 to 2 with 9,512 markers and has no final database or GDS yet. The slice's runs are in
+``llr_slice_route_1.rst``.
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.

@@ -143,3 +143,13 @@ reason = "the test_mode arm hands the reset port straight to the scan tester, an
 synth = "build/flow/llr_port/results/asap7/llr_port/base/1_2_yosys.v"
 odb   = "build/flow/llr_port/results/asap7/llr_port/base/6_final.odb"
 gds   = "build/flow/llr_port/results/asap7/llr_port/base/6_final.gds"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches DLLx1 of the scan chains, one at each change of clock domain"
+

@@ -96,13 +96,20 @@ reason = "scan flops, chains and lockup latches are added in the layout flow, af
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*config_sync*toggle*", "*status_sync*toggle*"]
-reason = "handshake toggles of the configuration and status transfers, each into a two-stage llr_sync"
+from   = ["u_config_sync.request_q", "u_config_sync.ack_q", "u_config_sync.core_wants_q",
+          "u_status_sync.request_q", "u_status_sync.ack_q"]
+reason = "four-phase handshake flags of the configuration and status transfers, each into a two-stage llr_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*config_sync*held*", "*status_sync*held*"]
-reason = "held words are loaded only after the synchronized toggle that covers them"
+from   = ["u_config_sync.config_hold*", "u_status_sync.snapshot*"]
+reason = "the held word is loaded only after the synchronized request that covers it, and stays unchanged until the acknowledge returns"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+to     = ["u_port_*"]
+reason = "each partition takes its reset ports into its own llr_reset_sync, judged at the partition's level"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -138,3 +145,23 @@ reason = "the test_mode arm hands the reset port straight to the scan tester, an
 synth = "build/flow/llr_slice/results/asap7/llr_slice/base/1_2_yosys.v"
 odb   = "build/flow/llr_slice/results/asap7/llr_slice/base/6_final.odb"
 gds   = "build/flow/llr_slice/results/asap7/llr_slice/base/6_final.gds"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches DLLx1 of the scan chains, one at each change of clock domain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata*"]
+reason = "no register is wider than the bits that these read-data bits leave out, and unused bits read as 0 (interface specification, APB section)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata*"]
+reason = "write-data bits above every register's width are not stored (interface specification, APB section)"
+
