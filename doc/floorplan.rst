@@ -106,15 +106,19 @@ The partition exposes its supply on M6 straps that run across its whole width, s
 straps of the slice. The slice lands M7 on them, and on M6 straps that it lays over each bank across M5 straps on
 the bank's M4 supply bars. M8 and M9 carry supply only, and M9 holds the slice's supply pins.
 
-The following table lists the straps (width, spacing between the VDD and VSS strap of a pair, and pitch of the
-pair, in um).
+The partition's M5 and M6 straps repeat at the pitch of the slice's M7. Closer straps raise a via stack from the
+rails at every second um of the block, and detailed routing then left its densest violations along them. The
+following table lists the straps (width, spacing between the VDD and VSS strap of a pair, and pitch of the pair, in
+um).
 
 =======  ===============  ======  =========  =====  ===============================================
 Layer    Level            Width   Spacing    Pitch  Use
 =======  ===============  ======  =========  =====  ===============================================
 M1, M2   both             0.018   rails      0.54   Cell rails
-M5       both             0.120   0.072      5.4    Rails to M6, and across each bank's M4 bars
-M6       both             0.288   0.096      5.4    Partition supply pins, strips, over the banks
+M5       partition        0.120   0.072      10.8   Rails to M6
+M6       partition        0.288   0.096      10.8   Supply pins
+M5       slice            0.120   0.072      5.4    Rails to M6, and across each bank's M4 bars
+M6       slice            0.288   0.096      5.4    Strips, over the banks
 M7       slice            0.544   1.0        10.8   Over everything, onto M6
 M8       slice            1.6     1.2        21.6   Supply only
 M9       slice            1.6     1.2        21.6   Supply only, supply pins

@@ -96,8 +96,10 @@ the north strip with one drop down each store channel to the partition's ``core_
 scheduled 15 to 30 ps early, inside the 100 ps core skew limit, which includes them. The MAC clocks enter at the
 south edge directly below their partition with one buffer at the top.
 
-Inside the partition the tree builder builds each domain's tree with the number of levels kept equal across the
-clock gates. Gated and free branches otherwise end up to 180 ps apart at the slow corner.
+Inside the partition the tree builder builds each domain's tree from ``BUFx8`` leaves and ``BUFx12f`` branches
+under a ``BUFx24`` root, with leaf clusters of up to 16 registers within 60 um, which holds one row of a clock-gated
+array under one leaf. With the library's largest buffer at every level the tree took 6% of the core, and its
+clusters at the clock gates could not be routed.
 
 At the slice the trunk is built by script before the tree builder runs (``flow/llr_slice/clock_tree.tcl``). It is a
 binary tree of ``BUFx24`` buffers in the north strip. Each level halves the columns and sits at their midpoint, so

@@ -70,9 +70,6 @@ export PRE_CTS_TCL           = $(LLR_FLOW_TCL)/cts_pre.tcl
 export POST_CTS_TCL          = $(LLR_FLOW_TCL)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Keep the number of levels equal across clock gates, or gated and free
-# branches end up to 180 ps apart.
-export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -balance_levels
 
 # Flat timing reads hold inside a block a few ps worse than the block
 # alone, so repair keeps this margin (ps).

@@ -106,8 +106,14 @@ reason = "four-phase flush handshake of each FIFO, each flag into a two-stage ll
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*storage*"]
+from   = ["u_tx_fifo.g_row[*].row_data", "u_rx_fifo.g_row[*].row_data"]
+to     = ["u_tx_fifo.rd_data", "u_rx_fifo.rd_data"]
 reason = "FIFO words are read only behind the synchronized write pointer that covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_window.restart_request"]
+reason = "restart request, held until the peer confirms it, into a two-stage llr_sync of tx_clk"
 
 [[crossing]]
 scheme = "synchroniser"

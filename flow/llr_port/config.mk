@@ -28,7 +28,25 @@ export LLR_SUPPLY_PIN_LAYER  = M6
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-export PLACE_DENSITY         = 0.70
+# A few points over the scan netlist's 62.7%, so that cells spread evenly
+# and the tree and hold buffers find room where they land. At 0.70 the
+# placer left the edges empty and the middle reached 90 to 100% after the
+# tree.
+export PLACE_DENSITY         = 0.66
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+export POST_CTS_TCL          = $(LLR_LEVEL_DIR)/clock_post.tcl
+export LLR_PORT_BUFFER       = BUFx4_ASAP7_75t_L
+
+# With the library's largest buffer alone the tree took 1,350 BUFx24
+# (590 um2, 6% of the core). Leaves use BUFx8, one cluster of up to 16
+# registers, which holds one row of a clock-gated array.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
+                               -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                               -root_buf BUFx24_ASAP7_75t_L \
+                               -sink_clustering_size 16 -sink_clustering_max_diameter 60
 
 # ----------------------------------------------------------------------
 # Routing

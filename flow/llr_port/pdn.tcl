@@ -17,8 +17,12 @@ define_pdn_grid -name partition -voltage_domains CORE -pins $::env(LLR_SUPPLY_PI
 
 add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid partition -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Straps every 10.8 um, the pitch of the slice's M7. At 5.4 um the via
+# stacks from the rails up to M5 took M3 and M4 tracks at every second
+# um of the block, and detailed routing left 2.3 times the usual density
+# of violations along them. The drop inside the block was 0.35% at 5.4 um.
+add_pdn_stripe -grid partition -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}
