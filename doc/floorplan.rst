@@ -107,7 +107,8 @@ straps of the slice. The slice lands M7 on them, and on M6 straps that it lays o
 the bank's M4 supply bars. M8 and M9 carry supply only, and M9 holds the slice's supply pins.
 
 The partition's M5 and M6 straps repeat at the pitch of the slice's M7. Closer straps raise a via stack from the
-rails at every second um of the block, and detailed routing then left its densest violations along them. The
+rails at every second um of the block, and detailed routing then left its densest violations along them. At 10.8 um
+the block's own static drop is 0.86%, over its share of 0.5% (0.35% at 5.4 um), so the pitch is not settled. The
 following table lists the straps (width, spacing between the VDD and VSS strap of a pair, and pitch of the pair, in
 um).
 

@@ -9,7 +9,7 @@ Flow runs
 Each run of the flow that decided something is listed below, with its record where one was written. Slack is read
 at placement with placement parasitics: setup at the slow corner and hold at the fast corner, with ideal clocks.
 Overflow is the share of global placement's tiles that its routability estimate found overflowed (GPL-0042).
-DRC counts come from detailed routing, which no run has reached yet. Cell area and cells leave out tap cells, and
+DRC counts are the markers that detailed routing left. Cell area and cells leave out tap cells, and
 at the slice they leave out the partitions and banks. Figures that the first runs' reports no longer hold are
 marked as not recorded.
 
@@ -28,7 +28,9 @@ llr_slice_place_3  llr_slice  placement       +14.7     0.0           +15.3     
 llr_slice_place_4  llr_slice  placement       +45.3     0.0           +15.3         3.54%         not run    3,428.0          22,578        uncommitted
 llr_port_cts_3     llr_port   clock tree      >= 0      0.0           +10.0 (flow)  not recorded  not run    6,861 + 4.8%     not recorded  68ac237
 llr_port_grt_2     llr_port   global route    not rec.  not recorded  not recorded  0 edges       not run    not recorded     39,477        fbf6462
-llr_port_route_1   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       9,512      not recorded     not recorded  d11c49e
+llr_port_route_1   llr_port   sign-off [3]_   +33.0     0.0           +4.5          0 edges       9,512      7,166            not recorded  d11c49e
+llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
+llr_port_route_3   llr_port   final report    +24.1     0.0           +2.5          0 edges       7,357      6,893            40,480        294a091
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
@@ -36,12 +38,13 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
 .. [2] Sign-off timing (``signoff run --only ...timing and layout groups``, output ``build/signoff/llr_slice.layout1``)
    on the routed slice, timed with partition views from the partition's global routing. Cells and area are the
    slice's own standard cells with hold buffers.
+.. [3] Whole ``signoff run`` on the routed layout (record ``llr_port_route_1.rst``): slack over both modes and corners,
+   cell area from the sign-off figures.
 
-Runs of this session: the partition's clock tree, global routing and detailed routing are recorded in
-``llr_port_cts_3.rst`` and ``llr_port_grt_2.rst``. Detailed routing of the partition did not converge (about 10,000
-markers after each of passes 1 to 3 at 25 to 40 minutes a pass); the run with a per-layer routing reserve stopped
-after passes 0 to 2 with 9,512 markers and has no final database or GDS yet. The slice's runs are in
-``llr_slice_route_1.rst``.
+The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
+2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
+placement and straps at twice the pitch, which left 7,357 markers, three quarters of them in two patches
+(``llr_port_route_2.rst``). Figures of run 3 are the final report's, in the flow's view.
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.

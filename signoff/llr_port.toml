@@ -116,11 +116,6 @@ from   = ["u_window.restart_request"]
 reason = "restart request, held until the peer confirms it, into a two-stage llr_sync of tx_clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["*reset_sync*stage_second*"]
-reason = "a reset taken from another domain passes a two-stage llr_sync, on assertion and release"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
 modes  = ["func"]

@@ -118,9 +118,9 @@ reason = "each transfer end takes the other domain's synchronized reset through 
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "apb_rst_n", "tx_rst_n_*", "rx_rst_n_*"]
+from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, each into its own llr_reset_sync at the top or in a partition"
+reason = "asynchronous reset ports, each into its own llr_reset_sync at the top"
 
 [[crossing]]
 scheme = "other"

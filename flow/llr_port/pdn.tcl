@@ -20,7 +20,9 @@ add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fol
 # Straps every 10.8 um, the pitch of the slice's M7. At 5.4 um the via
 # stacks from the rails up to M5 took M3 and M4 tracks at every second
 # um of the block, and detailed routing left 2.3 times the usual density
-# of violations along them. The drop inside the block was 0.35% at 5.4 um.
+# of violations along them. The drop inside the block was 0.35% at 5.4 um
+# and is 0.86% at 10.8 um, over the block's share of 0.5%, so the pitch is
+# still to be settled between the two.
 add_pdn_stripe -grid partition -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
