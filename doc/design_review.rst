@@ -38,9 +38,11 @@ R5     Walk of a frame still arriving loses the credit of  high      Walker free
 R6     Core reset alone restarts one FIFO end, which then  high      Either domain's reset flushes both  ``reset_core``,
        reads stale ACKs                                              ends of each FIFO                   ``reset_port``,
                                                                                                          ``reset_sweep_fifo``
-R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Whole sign-off run in
-       35,000 hold buffers at FF                                     timed together                      ``shift``, both levels
-                                                                                                         (first full pass)
+R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Sign-off in ``shift``:
+       35,000 hold buffers at FF                                     timed together                      partition passes
+                                                                                                         (``llr_port_route_3``),
+                                                                                                         slice -13.7 ps at FF
+                                                                                                         (``llr_slice_route_2``)
 R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
        configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
                                                                      reset                               check timeout and
@@ -52,16 +54,20 @@ R10    Bank select from the capture enable shows the       high      Select flag
        other bank's old word                                         capture register loads              word by word
 R11    8-entry transmit FIFO is shorter than the replay    medium    16 entries, derived in the          ``workload``,
        loop                                                          specification, section 3.4          ``replay_tx_words_per_cycle``
-R12    One-cycle ACK path crosses the partition from       medium    Receive FIFO register and reader    Placed SS timing of
-       south to north                                                address register beside the window  ``llr_port``, run
-                                                                                                         ``llr_port_place_4``:
-                                                                                                         +215.7 ps
-R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Skew script on the final
-       skew window                                                                                       slice layout (first full
-                                                                                                         pass)
-R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Whole sign-off run in
-       FF in shift                                                   ``shift``                           ``shift`` (first full
-                                                                                                         pass)
+R12    One-cycle ACK path crosses the partition from       medium    Receive FIFO register and reader    Placed SS timing
+       south to north                                                address register beside the window  (``llr_port_place_4``,
+                                                                                                         +215.7 ps); routed
+                                                                                                         sign-off setup +25.1 ps
+                                                                                                         (``llr_port_route_3``)
+R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
+       skew window                                                                                       the final layouts: core
+                                                                                                         skew 301.9 ps at SS
+                                                                                                         (miss,
+                                                                                                         ``llr_slice_route_2``)
+R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
+       FF in shift                                                   ``shift``                           ``shift`` passes in the
+                                                                                                         partition
+                                                                                                         (``llr_port_route_3``)
 =====  ==================================================  ========  ==================================  ==========================
 
 2 Second review

@@ -71,6 +71,13 @@ passes 0 to 2 in 1 h 29 min:
 The layout then went through fill, the final report, the GDS merge and the views, one corner a session. The final
 report gave setup +24.1 ps and hold +2.5 ps in the flow's view, 6,893 um2 of cells and 68.7% utilization.
 
+A whole ``signoff run`` on this layout (output ``build/signoff/llr_port``, 57 minutes at 4 cores) passed 20 groups,
+with setup +25.1 ps and hold +5.1 ps over both modes and corners and 11.9 mW. The static drop failed at 0.81% (VDD)
+and 0.86% (VSS) against the block's share of 0.5%, so the wider strap pitch costs more drop than it may. Open are
+the gate-level bench (the FIFO start state of the README's status), two synchronizer stages that feed a lockup
+latch, routing (7,357 markers), DRC (246 judged markers), LVS (217 shorts at markers) and slew (59 pins at SS, worst
+0.3449 ns). The clock budget script read core skew of 76.5 ps at SS (limit 80) and 49.1 ps at FF.
+
 The following table compares the runs.
 
 ===============================  ==============  ==============  ==============

@@ -30,7 +30,8 @@ llr_port_cts_3     llr_port   clock tree      >= 0      0.0           +10.0 (flo
 llr_port_grt_2     llr_port   global route    not rec.  not recorded  not recorded  0 edges       not run    not recorded     39,477        fbf6462
 llr_port_route_1   llr_port   sign-off [3]_   +33.0     0.0           +4.5          0 edges       9,512      7,166            not recorded  d11c49e
 llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
-llr_port_route_3   llr_port   final report    +24.1     0.0           +2.5          0 edges       7,357      6,893            40,480        294a091
+llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
+llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
@@ -40,11 +41,14 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
    slice's own standard cells with hold buffers.
 .. [3] Whole ``signoff run`` on the routed layout (record ``llr_port_route_1.rst``): slack over both modes and corners,
    cell area from the sign-off figures.
+.. [4] Whole ``signoff run`` on the routed layout (record ``llr_port_route_2.rst``); cell area from the final report.
+.. [5] ``signoff run`` on the routed slice, not finished at the time of this table: slack over both modes and
+   corners (record ``llr_slice_route_2.rst``).
 
 The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
 placement and straps at twice the pitch, which left 7,357 markers, three quarters of them in two patches
-(``llr_port_route_2.rst``). Figures of run 3 are the final report's, in the flow's view.
+(``llr_port_route_2.rst``). The slice of run ``llr_slice_route_2`` was built on run 3's views and routed clean.
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.
