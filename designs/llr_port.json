@@ -76,7 +76,8 @@
       "+test=reset_sweep_fifo",
       "+test=reset_sweep_config",
       "+test=registers",
-      "+test=window"
+      "+test=window",
+      "+test=reset_core +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -138,6 +138,10 @@ Run                           Cases                                             
                               of a live frame still arriving in each of the 64 descriptors. A
                               core reset with a 288-word frame open at the MAC, its marker
                               held back by ``mac_tx_ready``.
+``test=reset_core``,          The core reset run with every register and memory bit of the        R6        7 us      not
+``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
+                              its write pointer in ``W_DONE``, the state in which it could
+                              power up.
 ============================  ==================================================================  ========  ========  =====
 
 The wall times are each run's best of three, run one after another on a shared machine. The runs together take

@@ -139,7 +139,9 @@ module llr_async_fifo #(
 
   assign wr_stop  = !wr_rst_n || rd_request_seen;
   assign wr_flush = (wr_state != W_RUN) || wr_stop;
-  assign wr_clear = (wr_state == W_FLUSH) && rd_ack_seen;
+  // The state carries no reset and can power up in W_DONE, which would skip
+  // the clear in W_FLUSH. Clear in W_DONE too, where nothing is written.
+  assign wr_clear = ((wr_state == W_FLUSH) || (wr_state == W_DONE)) && rd_ack_seen;
 
   // Write state
   always_comb begin
