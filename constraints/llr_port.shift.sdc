@@ -83,6 +83,16 @@ set_input_delay  {*}$core -min    0 $scan_in
 set_output_delay {*}$core -max 4000 $scan_out
 set_output_delay {*}$core -min    0 $scan_out
 
+# The core inputs from the slice (sw_, st_, cfg_, timer_tick) are launched
+# by registers: the slice's store capture and configuration registers, and
+# past the slice's ports the switch core's. The least clock-to-output of
+# such a register at FF is 26 ps (DFFHQNx1, LVT, lightest load), 25 ps
+# under the early derate, so 20 ps of it is budgeted here as the inputs'
+# minimum delay. The slice meets it against the partition's timing views,
+# and flat timing checks the whole path. With 0 ps, hold repair put 1,320
+# buffers behind these pins (run llr_port_route_3), most of them in the
+# north-west corner where the core stream enters.
+
 # ----------------------------------------------------------------------
 # scan_clk: core stream
 # ----------------------------------------------------------------------
@@ -91,7 +101,7 @@ set sw_in  [get_ports {sw_valid sw_data* sw_sop sw_eop sw_bytes*}]
 set sw_out [get_ports {sw_ready sw_credit_* sw_nak_*}]
 
 set_input_delay  {*}$core -max 520 $sw_in
-set_input_delay  {*}$core -min   0 $sw_in
+set_input_delay  {*}$core -min  20 $sw_in
 set_output_delay {*}$core -max 570 $sw_out
 set_output_delay {*}$core -min   0 $sw_out
 
@@ -105,7 +115,7 @@ set st_in  [get_ports st_rdata*]
 set_output_delay {*}$core -max 300 $st_out
 set_output_delay {*}$core -min -30 $st_out
 set_input_delay  {*}$core -max 250 $st_in
-set_input_delay  {*}$core -min   0 $st_in
+set_input_delay  {*}$core -min  20 $st_in
 
 # ----------------------------------------------------------------------
 # scan_clk: configuration, timer and status
@@ -115,7 +125,7 @@ set cfg_in   [get_ports {cfg_* timer_tick}]
 set stat_out [get_ports stat_*]
 
 set_input_delay  {*}$core -max 500 $cfg_in
-set_input_delay  {*}$core -min   0 $cfg_in
+set_input_delay  {*}$core -min  20 $cfg_in
 set_output_delay {*}$core -max 500 $stat_out
 set_output_delay {*}$core -min   0 $stat_out
 

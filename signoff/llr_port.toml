@@ -28,23 +28,23 @@ load_ff = 5
 
 [[timing.port]]
 name      = "sw_*"
-input_ns  = [0.0, 0.52]
+input_ns  = [0.02, 0.52]
 output_ns = [0.0, 0.57]
 load_ff   = 20
 
 [[timing.port]]
 name      = "st_*"
-input_ns  = [0.0, 0.25]
+input_ns  = [0.02, 0.25]
 output_ns = [-0.03, 0.30]
 load_ff   = 20
 
 [[timing.port]]
 name     = "cfg_*"
-input_ns = [0.0, 0.5]
+input_ns = [0.02, 0.5]
 
 [[timing.port]]
 name     = "timer_tick"
-input_ns = [0.0, 0.5]
+input_ns = [0.02, 0.5]
 
 [[timing.port]]
 name      = "stat_*"

@@ -165,10 +165,16 @@ foreach scan_in [scan_bus_ports $block scan_in] {
     }
 
     # A run ends at a lockup, a port buffer or the port: rewire its flops
-    # in leaf order between its entry net and the element that follows
+    # in leaf order between its entry net and the element that follows.
+    # No run ends on a synchronizer's first stage, before a lockup either:
+    # that stage would then drive the lockup latch besides its second
+    # stage, which the crossing check fails (run llr_port_route_3).
+    if { [llength $run] == 1 && [scan_is_first_stage [lindex $run 0]] } {
+      utl::error FLW 974 "chain $bit has a run of one synchronizer first stage, [[lindex $run 0] getName]"
+    }
     if { [llength $run] > 1 } {
       set ordered [leaf_order $run $entry_point]
-      if { $kind ne "lockup" && [scan_is_first_stage [lindex $ordered end]] } {
+      if { [scan_is_first_stage [lindex $ordered end]] } {
         for { set index [expr { [llength $ordered] - 2 }] } { $index >= 0 } { incr index -1 } {
           if { ![scan_is_first_stage [lindex $ordered $index]] } {
             break
