@@ -79,6 +79,7 @@ export HOLD_SLACK_MARGIN    ?= 10
 # Routing
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(LLR_FLOW_TCL)/grt_pre.tcl
+export LLR_GRT_LIMIT_MARGIN = 10
 
 # ----------------------------------------------------------------------
 # Finishing

@@ -211,11 +211,14 @@ proc sink_latencies {pin} {
     return $found
 }
 
-# {clock {pin latency}} over every register and macro clock pin
-proc clock_sinks {} {
+# {clock {pin latency}} over every flop and macro clock pin
+# The limits name flops: the scan chains' lockup latches, which are
+# level-sensitive and sit between domains to take up their skew, are left
+# out (kind level_sensitive lists them for the report).
+proc clock_sinks {{kind edge_triggered}} {
     sta::worst_slack_cmd max
     set found {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -$kind -clock_pins] {
         dict for {clock latency} [sink_latencies $pin] {
             dict set found $clock [get_full_name $pin] $latency
         }

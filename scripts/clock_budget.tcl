@@ -64,6 +64,7 @@ source $sdc
 # Sinks
 # ----------------------------------------------------------------------
 set sinks [clock_sinks]
+set latches [clock_sinks level_sensitive]
 
 # {count least greatest least_pin greatest_pin} of the sinks of a clock
 # whose names begin with prefix
@@ -173,6 +174,15 @@ if {$scope eq "partition"} {
     judge "$corner skew core_clk across the hierarchy" [ps [expr {$greatest - $least}]] \
         "at most [ps $limit(core_skew)]" [expr {$count > 0 && $greatest - $least <= $limit(core_skew)}]
     puts "    $count sinks ($memory_pins store clock pins), [ps $least] at $least_pin to [ps $greatest] at $greatest_pin"
+}
+
+# ----------------------------------------------------------------------
+# Lockup latches, reported and not judged
+# ----------------------------------------------------------------------
+dict for {clock pins} $latches {
+    set values [lsort -real [dict values $pins]]
+    puts [format "%s lockup latches on %s (not judged): %d, insertion %s to %s" $corner $clock \
+        [llength $values] [ps [lindex $values 0]] [ps [lindex $values end]]]
 }
 
 # ----------------------------------------------------------------------

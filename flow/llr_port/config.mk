@@ -60,8 +60,10 @@ export MAX_ROUTING_LAYER     = M6
 # wire. Lower layers keep more, so that long wires go up.
 export LLR_GRT_RESERVE       = M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05
 
-# Detailed routing stops after its passes 0 to 2. At 72% utilization
+# Detailed routing stops after its passes 0 and 1. At 72% utilization
 # after the tree and hold repair it was still near 9,000 violations after
-# four passes of 25 to 40 minutes each, so this layout carries its markers
-# to sign-off, where they are listed.
-export DETAILED_ROUTE_END_ITERATION = 2
+# four passes of 25 to 40 minutes each (run llr_port_route_1), and pass 2
+# of run llr_port_route_3 went from 7,302 to 7,357, so a third pass costs
+# half an hour for nothing. The layout carries its markers to sign-off,
+# where they are listed.
+export DETAILED_ROUTE_END_ITERATION = 1
