@@ -66,6 +66,14 @@ Every budget counts from the mean clock arrival at the registers of its
 level, through ``at_mean_arrival``. The minimum input and output delay is 0
 unless stated.
 
+The partition's core inputs from the slice (``sw_*``, ``st_*``, ``cfg_*`` and
+``timer_tick``) carry a minimum input delay of 20 ps. Each is launched by a
+register, at the slice or past its ports, whose least clock-to-output at FF is
+26 ps (25 ps under the early derate). The slice meets the 20 ps against the
+partition's timing views, and flat timing checks the whole path. With 0 ps,
+hold repair put 1,320 buffers behind these pins in run ``llr_port_route_3``,
+most of them in the north-west corner where the core stream enters.
+
 3.1 Slice
 ---------
 

@@ -106,18 +106,21 @@ The partition exposes its supply on M6 straps that run across its whole width, s
 straps of the slice. The slice lands M7 on them, and on M6 straps that it lays over each bank across M5 straps on
 the bank's M4 supply bars. M8 and M9 carry supply only, and M9 holds the slice's supply pins.
 
-The partition's M5 and M6 straps repeat at the pitch of the slice's M7. Closer straps raise a via stack from the
-rails at every second um of the block, and detailed routing then left its densest violations along them. At 10.8 um
-the block's own static drop is 0.86%, over its share of 0.5% (0.35% at 5.4 um), so the pitch is not settled. The
-following table lists the straps (width, spacing between the VDD and VSS strap of a pair, and pitch of the pair, in
-um).
+The partition's M5 straps repeat every 6.48 um and its M6 straps every 5.4 um. Closer M5 straps raise a via stack
+from the rails at every second um of the block, and detailed routing then left its densest violations along them.
+Wider ones raise the block's own drop, which lies mostly on the rails between stacks: at 10.8 um on both layers it
+was 0.86% at sign-off (run ``llr_port_route_3``) against a share of 0.5%, and 0.35% at 5.4 um. The flow's own drop
+analysis on one placement, with the grid built at each pitch, read 1.32% at 10.8 / 10.8 um, 0.91% at 7.2 / 5.4 um,
+0.76% at 6.48 / 5.4 um and 0.61% at 5.4 / 5.4 um, and sign-off read 0.57 to 0.65 times the flow's figure, so the
+chosen pitch is expected near 0.45%. The following table lists the straps (width, spacing between the VDD and VSS
+strap of a pair, and pitch of the pair, in um).
 
 =======  ===============  ======  =========  =====  ===============================================
 Layer    Level            Width   Spacing    Pitch  Use
 =======  ===============  ======  =========  =====  ===============================================
 M1, M2   both             0.018   rails      0.54   Cell rails
-M5       partition        0.120   0.072      10.8   Rails to M6
-M6       partition        0.288   0.096      10.8   Supply pins
+M5       partition        0.120   0.072      6.48   Rails to M6
+M6       partition        0.288   0.096      5.4    Supply pins
 M5       slice            0.120   0.072      5.4    Rails to M6, and across each bank's M4 bars
 M6       slice            0.288   0.096      5.4    Strips, over the banks
 M7       slice            0.544   1.0        10.8   Over everything, onto M6
