@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------
-# clock_balance.tcl    Pad the slice's clock branches to the partitions
+# clock_balance.tcl    Pad the slice's clock leaves to the partitions
 # ----------------------------------------------------------------------
-# Each column's partition flops see the clock at the drop buffer, which
-# sits at the partition's pin, plus the partition's own tree, which its
-# run measured. The column's capture
-# registers are padded with buffers ahead of their branch until their
-# mean arrival matches, and the bank clock pins until they lead by
-# LLR_BANK_LEAD ps. The north registers are padded to the mean of the
-# columns. All is measured at the slow corner after the tree.
+# A column's partition flops see the clock at the drop buffer, which sits
+# at the partition's pin, plus the partition's own tree as its run
+# measured, so that sum is the target of the column's own registers. The
+# bank clock pins lead it by LLR_BANK_LEAD ps, and the north registers
+# take the mean of the columns. Pads go on each leaf rather than on the
+# branch, because the tree builder puts the gated registers on a tree of
+# their own and one branch holds leaves far apart in time. A late leaf is
+# left as it is.
 
 set ::clock_tree_built 1
 source $::env(LLR_FLOW_SDC)
@@ -45,25 +46,38 @@ proc signal_pin { inst direction } {
   utl::error FLW 962 "[$inst getName] has no $direction pin"
 }
 
-# Sinks below a net, through buffers and clock gates
-proc branch_sinks { net } {
-  set found {}
+# Leaves below a net, through buffers and clock gates. A leaf is keyed by
+# the instance that drives it and remembers the clock input that its
+# pads go ahead of (CLK for a clock gate).
+proc collect_leaves { net input branch } {
+  set sinks {}
+  set below 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    set master [[$iterm getInst] getMaster]
-    set name   [$master getName]
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
     if { [string match BUF* $name] || [string match ICG* $name] } {
-      set output [signal_pin [$iterm getInst] OUTPUT]
+      set output [signal_pin $inst OUTPUT]
       if { [$output getNet] ne "NULL" } {
-        lappend found {*}[branch_sinks [$output getNet]]
+        collect_leaves [$output getNet] $iterm $branch
+        incr below
       }
     } else {
-      lappend found $iterm
+      lappend sinks $iterm
     }
   }
-  return $found
+  if { [llength $sinks] == 0 } {
+    return
+  }
+  set driver_name [[$input getInst] getName]
+  set ::llr_sinks($driver_name)  $sinks
+  set ::llr_input($driver_name)  [[$input getMTerm] getName]
+  set ::llr_target($driver_name) $::llr_branch_target($branch)
+  set ::llr_branch($driver_name) $branch
+  set ::llr_pads($driver_name)   {}
+  set ::llr_shared($driver_name) [expr { $below > 0 }]
 }
 
 proc mean_arrival { iterms } {
@@ -77,14 +91,14 @@ proc mean_arrival { iterms } {
 # ----------------------------------------------------------------------
 # Padding
 # ----------------------------------------------------------------------
-# Pads are buffers in series ahead of a branch's driver. All branches are
+# Pads are buffers in series ahead of a leaf's driver. All leaves are
 # padded together in a few rounds, since each round re-estimates the
 # whole slice: one pad each to measure a pad's delay, then the count that
 # the remaining gap asks for, then single pads added or taken out.
 proc add_pad { driver_name } {
   set block  [ord::get_db_block]
   set driver [$block findInst $driver_name]
-  set input  [signal_pin $driver INPUT]
+  set input  [$driver findITerm $::llr_input($driver_name)]
   set count  [llength $::llr_pads($driver_name)]
   set name   ${driver_name}_pad_$count
   while { [$block findInst $name] ne "NULL" } {
@@ -105,7 +119,7 @@ proc add_pad { driver_name } {
 proc remove_pad { driver_name } {
   set block  [ord::get_db_block]
   set driver [$block findInst $driver_name]
-  set input  [signal_pin $driver INPUT]
+  set input  [$driver findITerm $::llr_input($driver_name)]
   set pad    [lindex $::llr_pads($driver_name) end]
   set from   [[signal_pin $pad INPUT] getNet]
   set net    [$input getNet]
@@ -116,9 +130,36 @@ proc remove_pad { driver_name } {
   set ::llr_pads($driver_name) [lrange $::llr_pads($driver_name) 0 end-1]
 }
 
-proc measure_branches { } {
+# The tree builder leaves a few registers on nets that also feed the
+# next level, where pads would delay the leaves below as well. Such
+# registers are moved behind a buffer of their own, which then takes
+# the pads, so the leaf is keyed by that buffer from here on.
+proc split_leaf { driver_name } {
+  set block  [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  set name   ${driver_name}_split
+  set buffer [odb::dbInst_create $block $::llr_pad_master $name]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [signal_pin $buffer INPUT] connect [[signal_pin $driver OUTPUT] getNet]
+  [signal_pin $buffer OUTPUT] connect $net
+  foreach iterm $::llr_sinks($driver_name) {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach key {sinks target branch pads} {
+    set ::llr_${key}($name) [set ::llr_${key}($driver_name)]
+    unset ::llr_${key}($driver_name)
+  }
+  set ::llr_input($name) [[[signal_pin $buffer INPUT] getMTerm] getName]
+  unset ::llr_input($driver_name) ::llr_shared($driver_name)
+  return $name
+}
+
+proc measure_leaves { } {
   estimate_parasitics -placement
-  foreach driver_name [array names ::llr_targets] {
+  foreach driver_name [array names ::llr_target] {
     set ::llr_arrival($driver_name) [mean_arrival $::llr_sinks($driver_name)]
   }
 }
@@ -133,43 +174,57 @@ foreach inst [$block getInsts] {
   }
   set target [expr { [core_arrival [signal_pin $inst OUTPUT]] + $port_latency }]
   lappend targets $target
-  set ::llr_targets(core_clock_store_$column) $target
-  set ::llr_targets(core_clock_bank_$column)  [expr { $target - $bank_lead }]
+  set ::llr_branch_target(core_clock_store_$column) $target
+  set ::llr_branch_target(core_clock_bank_$column)  [expr { $target - $bank_lead }]
 }
-set ::llr_targets(core_clock_north) [expr { ([tcl::mathfunc::max {*}$targets] + [tcl::mathfunc::min {*}$targets]) / 2 }]
+set ::llr_branch_target(core_clock_north) \
+  [expr { ([tcl::mathfunc::max {*}$targets] + [tcl::mathfunc::min {*}$targets]) / 2 }]
 
-foreach driver_name [array names ::llr_targets] {
-  set driver [$block findInst $driver_name]
-  set ::llr_sinks($driver_name) [branch_sinks [[signal_pin $driver OUTPUT] getNet]]
-  set ::llr_pads($driver_name) {}
+foreach branch [array names ::llr_branch_target] {
+  set driver [$block findInst $branch]
+  collect_leaves [[signal_pin $driver OUTPUT] getNet] [signal_pin $driver INPUT] $branch
 }
 
 # ----------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------
-measure_branches
-foreach driver_name [array names ::llr_targets] {
+# Lockup latches sit on the leaves of their flops and are padded with them
+measure_leaves
+foreach driver_name [array names ::llr_target] {
   set before($driver_name) $::llr_arrival($driver_name)
-  if { $::llr_targets($driver_name) > $::llr_arrival($driver_name) } {
+  set step($driver_name)   5e-12
+  if { $::llr_target($driver_name) <= $::llr_arrival($driver_name) } {
+    continue
+  }
+  if { $::llr_shared($driver_name) } {
+    set leaf [split_leaf $driver_name]
+    set before($leaf) $before($driver_name)
+    set step($leaf)   5e-12
+    set padded($leaf) 1
+  } else {
     add_pad $driver_name
+    set padded($driver_name) 1
   }
 }
-measure_branches
+measure_leaves
 
-foreach driver_name [array names ::llr_targets] {
+foreach driver_name [array names ::llr_target] {
+  if { ![info exists padded($driver_name)] } {
+    continue
+  }
   set step($driver_name) [expr { max(5e-12, $::llr_arrival($driver_name) - $before($driver_name)) }]
-  set gap [expr { $::llr_targets($driver_name) - $::llr_arrival($driver_name) }]
-  set more [expr { min($::env(LLR_PAD_LIMIT), max(0, int(round($gap / $step($driver_name))))) }]
+  set gap  [expr { $::llr_target($driver_name) - $::llr_arrival($driver_name) }]
+  set more [expr { min($::env(LLR_PAD_LIMIT) - 1, max(0, int(round($gap / $step($driver_name))))) }]
   for { set index 0 } { $index < $more } { incr index } {
     add_pad $driver_name
   }
 }
 
 for { set round 0 } { $round < 3 } { incr round } {
-  measure_branches
+  measure_leaves
   set changed 0
-  foreach driver_name [array names ::llr_targets] {
-    set gap [expr { $::llr_targets($driver_name) - $::llr_arrival($driver_name) }]
+  foreach driver_name [array names ::llr_target] {
+    set gap [expr { $::llr_target($driver_name) - $::llr_arrival($driver_name) }]
     if { $gap > $step($driver_name) / 2 && [llength $::llr_pads($driver_name)] < $::env(LLR_PAD_LIMIT) } {
       add_pad $driver_name
       incr changed
@@ -182,12 +237,35 @@ for { set round 0 } { $round < 3 } { incr round } {
     break
   }
 }
-measure_branches
+measure_leaves
 
-foreach driver_name [lsort [array names ::llr_targets]] {
-  utl::info FLW 961 [format "%s: %d pads, sinks at %.1f ps against %.1f ps" $driver_name \
-    [llength $::llr_pads($driver_name)] [expr { $::llr_arrival($driver_name) * 1e12 }] \
-    [expr { $::llr_targets($driver_name) * 1e12 }]]
+# ----------------------------------------------------------------------
+# Summary by branch
+# ----------------------------------------------------------------------
+foreach driver_name [array names ::llr_target] {
+  set branch $::llr_branch($driver_name)
+  lappend leaves($branch) $driver_name
+}
+foreach branch [lsort [array names leaves]] {
+  set count  0
+  set early  ""
+  set late   ""
+  foreach driver_name $leaves($branch) {
+    incr count [llength $::llr_pads($driver_name)]
+    if { [string match *_split $driver_name] } {
+      incr count
+    }
+    set arrival $::llr_arrival($driver_name)
+    if { $early eq "" || $arrival < $::llr_arrival($early) } {
+      set early $driver_name
+    }
+    if { $late eq "" || $arrival > $::llr_arrival($late) } {
+      set late $driver_name
+    }
+  }
+  utl::info FLW 961 [format "%s: %d leaves, %d pads, leaves at %.1f to %.1f ps against %.1f ps, latest %s" \
+    $branch [llength $leaves($branch)] $count [expr { $::llr_arrival($early) * 1e12 }] \
+    [expr { $::llr_arrival($late) * 1e12 }] [expr { $::llr_branch_target($branch) * 1e12 }] $late]
 }
 
 # Scan outputs and the test mode net, which the flow's repair passes by
