@@ -7,8 +7,8 @@
 # column's own registers and clock gates, and the two bank clock pins.
 # The tree builder then builds only the register branches and the gated
 # nets below them, so it neither buffers the trunk again nor puts banks
-# and partitions on a macro tree of its own. cts_balance.tcl pads the
-# branches to the partition's flops after the tree.
+# and partitions on a macro tree of its own. clock_balance.tcl pads the
+# clock leaves to the partition's flops after the tree.
 
 source $::env(LLR_FLOW_TCL)/cts_pre.tcl
 set db     [ord::get_db]
@@ -86,10 +86,120 @@ proc drive_net { name master from x y } {
   return $net
 }
 
+# Site-aligned spot nearest to (x, y) for a cell 'width' wide, in a row
+# that ends below 'top'
+proc row_spot { x y width top } {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [$box dx] < $width || [$box yMax] > $top } {
+      continue
+    }
+    set distance [expr { abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x + $width - [$box xMax]) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best          $row
+      set best_distance $distance
+    }
+  }
+  set box  [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x    [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+  set x    [expr { [$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site }]
+  return [list [expr { min($x, [$box xMax] - $width) }] [$box yMin] [$best getOrient]]
+}
+
+# ----------------------------------------------------------------------
+# Clock gates spread over several columns
+# ----------------------------------------------------------------------
+# A gate whose registers lie in several columns would hang on one column's
+# branch with a tree across the slice, late and spread beyond what the
+# leaf pads can take out. Each other column gets a copy of the gate at the
+# centre of its share of registers, with the same enable and test enable,
+# so every gated tree stays in its column. Registers in the north strip go
+# with their column, because a copy on the north branch would take the
+# clock about 280 ps earlier and the enable's setup would lose as much.
+proc sink_column { iterm width columns } {
+  set x [lindex [pin_centre $iterm] 0]
+  return [expr { min($columns - 1, max(0, $x / $width)) }]
+}
+
+set core_net [$block findNet core_clk]
+
+foreach iterm [$core_net getITerms] {
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] || ![$iterm isInputSignal] } {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set groups [dict create]
+  foreach sink [$gated getITerms] {
+    if { [$sink isInputSignal] } {
+      dict lappend groups [sink_column $sink $width $columns] $sink
+    }
+  }
+  if { [dict size $groups] < 2 } {
+    continue
+  }
+
+  set name  [$gate getName]
+  set own   [sink_column $iterm $width $columns]
+  set split {}
+  foreach column [lsort -integer [dict keys $groups]] {
+    set sinks [dict get $groups $column]
+    lappend split "column $column [llength $sinks]"
+    if { $column == $own } {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_col$column]
+    foreach pin [$gate getITerms] {
+      if { [$pin getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] ne "GCLK" } {
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    set net [clock_net [$gated getName]_col$column]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [pin_centre $sink] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      $sink disconnect
+      $sink connect $net
+    }
+
+    # Centre of the registers, kept inside the column and below the north
+    # strip so that the copy joins the column's store branch
+    set cell_width  [[$copy getMaster] getWidth]
+    set cell_height [[$copy getMaster] getHeight]
+    set x [expr { $sum_x / [llength $sinks] - $cell_width / 2 }]
+    set x [expr { min(max($x, $column * $width), ($column + 1) * $width - 2 * $cell_width) }]
+    set y [expr { $sum_y / [llength $sinks] - $cell_height / 2 }]
+    lassign [row_spot $x $y $cell_width $bank_top] x y orient
+    $copy setOrient $orient
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lassign [pin_centre [$copy findITerm CLK]] x y
+    if { [sink_column [$copy findITerm CLK] $width $columns] != $column || $y >= $bank_top } {
+      utl::error FLW 954 "copy [$copy getName] of clock gate $name falls outside its column"
+    }
+  }
+
+  # A gate left without registers of its own column goes
+  if { ![dict exists $groups $own] } {
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated
+  }
+  utl::info FLW 953 "clock gate $name: [expr { [dict size $groups] - [dict exists $groups $own] }] copies,\
+    registers by column: [join $split {, }]"
+}
+
 # ----------------------------------------------------------------------
 # Core clock sinks by column
 # ----------------------------------------------------------------------
-set core_net [$block findNet core_clk]
 set north_sinks {}
 for { set column 0 } { $column < $columns } { incr column } {
   set port_pin($column)   ""
