@@ -31,6 +31,7 @@ llr_port_grt_2     llr_port   global route    not rec.  not recorded  not record
 llr_port_route_1   llr_port   sign-off [3]_   +33.0     0.0           +4.5          0 edges       9,512      7,166            not recorded  d11c49e
 llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
 llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
+llr_port_route_4   llr_port   sign-off [6]_   +10.3     0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
 llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
@@ -44,11 +45,16 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
 .. [4] Whole ``signoff run`` on the routed layout (record ``llr_port_route_2.rst``); cell area from the final report.
 .. [5] ``signoff run`` on the routed slice, not finished at the time of this table: slack over both modes and
    corners (record ``llr_slice_route_2.rst``).
+.. [6] Whole ``signoff run`` on the layout built by make from the RTL with the FIFO fix (record
+   ``llr_port_route_4.rst``): slack over both modes and corners, cell area from the sign-off figures, cells without
+   taps and fill.
 
 The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
 placement and straps at twice the pitch, which left 7,357 markers, three quarters of them in two patches
 (``llr_port_route_2.rst``). The slice of run ``llr_slice_route_2`` was built on run 3's views and routed clean.
+Run 4 rebuilt the partition from the fixed RTL with a 20 ps input minimum, which halved the hold buffers and
+cleared the north-west corner, and left 6,977 markers, most of them in the window's clock-gate cluster.
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.
