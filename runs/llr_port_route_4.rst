@@ -83,11 +83,12 @@ routing       OPEN, 7,357 markers            OPEN, 6,977 markers
 drc           OPEN, 246 markers, 8 rules     OPEN, 154 markers, 8 rules, all but one at x 49 to 56 um,
                                              y 77 to 85 um
 lvs           OPEN, 217 shorts               OPEN, 155 shorts
-record        passes                         FAIL, ``runs/signoff.csv`` holds run 3's figures
+record        passes                         FAIL, ``runs/signoff.csv`` held run 3's figures
 ============  =============================  ===========================================================
 
 The failed groups crossings, electrical, gatesim and ir failed only because their pending rows still stood, and the
-rows were then removed. The scan shift simulation of the final netlist passed all 8 chains (1,382 flops at most,
+rows were then removed. A second whole run with ``--record`` (output ``build/signoff/llr_port_rec``) wrote this
+run's figures to ``runs/signoff.csv``; it passed 23 groups and left routing, DRC, LVS and clocks open. The scan shift simulation of the final netlist passed all 8 chains (1,382 flops at most,
 17 lockup latches), and the copy with chains 3 and 5 cut failed on exactly those two.
 
 The clock budget script on the final layout read core skew of 80.1 ps at SS (limit 80 ps; insertion 244.2 ps at

@@ -1,16 +1,16 @@
 name,figure,value
 llr_port,bench_replay_tx_words_per_cycle,1
 llr_port,bench_replay_words_per_cycle,1
-llr_port,cell_area_um2,6843.47
+llr_port,cell_area_um2,6705.98
 llr_port,core_area_um2,10033.6
 llr_port,die_area_um2,10116.2
 llr_port,excepted_endpoints,4688
 llr_port,exceptions,30
-llr_port,hold_slack_ns,0.005085
+llr_port,hold_slack_ns,0.01002
 llr_port,max_delays_ns,12.28
 llr_port,period_ns,1
-llr_port,power_mw,11.9374
-llr_port,setup_slack_ns,0.025132
-llr_port,synth_cells,32718
+llr_port,power_mw,11.6018
+llr_port,setup_slack_ns,0.010347
+llr_port,synth_cells,32883
 llr_port,timed_endpoints,45865
-llr_port,wire_length_um,270375
+llr_port,wire_length_um,266548

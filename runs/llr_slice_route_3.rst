@@ -1,0 +1,61 @@
+.. ----------------------------------------------------------------------
+.. llr_slice_route_3.rst    Slice on partition run 4, leaves balanced
+.. ----------------------------------------------------------------------
+
+=====================================
+llr_slice detailed routing, run 3
+=====================================
+
+1 Run
+=====
+
+The slice was built by ``make gds-slice`` at 8 threads, from synthesis on, on the views of partition run
+``llr_port_route_4`` (core latency 248.7 ps at SS), with the flow of commit cf47618. Two changes to the tree step
+came from the flat clock check of run ``llr_slice_route_2``, which found the slice's own flops from 351.6 to
+625.3 ps against partition flops near 600 ps:
+
+- Each clock leaf is padded to its column's partition flops, not each branch as a whole. The tree builder puts
+  gated and ungated registers of one branch on trees of their own, so one branch held leaves 250 ps apart.
+- Each clock gate whose registers span columns is copied into every column that holds some of them, and each copy
+  hangs on its column's store branch. The snapshot gate of ``u_status_sync`` became 8 gates (514 registers) and the
+  gate of ``u_config_sync`` 6 (152 registers).
+
+Tested on run 2's placement with the views of partition run ``llr_port_route_3`` before this run, the two changes took the slice's own flops
+from 432.0 to 733.1 ps down to 582.9 to 611.3 ps at SS, with placement parasitics.
+
+2 Flow
+======
+
+The tree step copied the two gates and padded 279 leaves with 733 buffers in all:
+
+.. code-block:: text
+
+   [INFO FLW-0953] clock gate u_status_sync.u_snapshot_gate.u_icg: 7 copies, ...
+   [INFO FLW-0953] clock gate u_config_sync.u_config_gate.u_icg: 5 copies, ...
+   [INFO FLW-0961] core_clock_north: 2 leaves, 40 pads, leaves at 585.6 to 586.2 ps against 579.1 ps
+   [INFO FLW-0961] core_clock_store_4: 29 leaves, 72 pads, leaves at 566.2 to 587.3 ps against 578.4 ps
+   [INFO FLW-0961] core_clock_bank_0: 1 leaves, 2 pads, leaves at 552.1 to 552.1 ps against 560.6 ps
+   [INFO RSZ-0032] Inserted 1757 hold buffers.
+
+Hold repair after the tree added 1,757 buffers, against 3,184 in run 2. Detailed routing converged in 46 minutes
+(passes 0 to 6: 10,805, 1,638, 1,343, 24, 9, 9, 0 violations).
+
+The ECO stage then found, on the extracted routed layout:
+
+.. code-block:: text
+
+   ECO before slow: setup worst -8.4 ps, ... 1 failing; hold worst 18.0 ps; slew 51
+   ECO before fast: hold worst -6.4 ps, total -58.6 ps, 26 failing; slew 65
+   ECO: 354 cells added, 1 resized, 709 nets to reroute
+   ECO after slow: setup worst 7.1 ps, total 0.0 ps, 0 failing; hold worst 25.6 ps; slew 0
+   ECO after fast: hold worst -4.4 ps, total -13.7 ps, 4 failing; slew 0
+   ECO: detailed routing ends with 374 violations
+
+The router twice stopped on a pin without an access point (DRT-1231, on a scan-enable and a scan-input pin of
+capture registers), so the ECO destroyed those nets' wires and routed again from the first pass. The last attempt
+stood at 374 violations from its fifth pass to its last: 331 of them are M1 and M2 spacing, 183 against VDD or
+VSS, spread over the store row. The routed base before the ECO had none.
+
+The final layout holds 26,370 cells of the slice's own (3,955 um2, without taps and fill), 2,351 of them hold
+buffers. The flow's final report read a VDD drop of 11.18% at one spot (average 2.5 mV) and 0.88% on VSS, as in
+run 2 (10.17% and 0.85%).
