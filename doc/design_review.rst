@@ -40,9 +40,11 @@ R6     Core reset alone restarts one FIFO end, which then  high      Either doma
                                                                                                          ``reset_sweep_fifo``
 R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Sign-off in ``shift``:
        35,000 hold buffers at FF                                     timed together                      partition passes
-                                                                                                         (``llr_port_route_3``),
-                                                                                                         slice -13.7 ps at FF
-                                                                                                         (``llr_slice_route_2``)
+                                                                                                         (``llr_port_route_4``),
+                                                                                                         slice -4.2 ps at FF on
+                                                                                                         4 ``sw_sop`` ports
+                                                                                                         (``llr_slice_route_3``);
+                                                                                                         flat shift passes
 R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
        configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
                                                                      reset                               check timeout and
@@ -57,8 +59,8 @@ R11    8-entry transmit FIFO is shorter than the replay    medium    16 entries,
 R12    One-cycle ACK path crosses the partition from       medium    Receive FIFO register and reader    Placed SS timing
        south to north                                                address register beside the window  (``llr_port_place_4``,
                                                                                                          +215.7 ps); routed
-                                                                                                         sign-off setup +25.1 ps
-                                                                                                         (``llr_port_route_3``)
+                                                                                                         sign-off setup +10.3 ps
+                                                                                                         (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
        skew window                                                                                       the final layouts: core
                                                                                                          skew 301.9 ps at SS
@@ -67,7 +69,7 @@ R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition
-                                                                                                         (``llr_port_route_3``)
+                                                                                                         (``llr_port_route_4``)
 =====  ==================================================  ========  ==================================  ==========================
 
 2 Second review

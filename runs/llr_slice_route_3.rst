@@ -59,3 +59,40 @@ VSS, spread over the store row. The routed base before the ECO had none.
 The final layout holds 26,370 cells of the slice's own (3,955 um2, without taps and fill), 2,351 of them hold
 buffers. The flow's final report read a VDD drop of 11.18% at one spot (average 2.5 mV) and 0.88% on VSS, as in
 run 2 (10.17% and 0.85%).
+
+3 Sign-off
+==========
+
+``signoff run signoff/llr_slice.toml -j 6`` on the GDS (output ``build/signoff/llr_slice``). SLICE_SIGNOFF
+
+4 Project checks
+================
+
+The scan shift simulation passed all 8 chains of the slice, which run through the partitions (11,764 flops at
+most, with 18 to 26 lockup latches each).
+
+Flat timing of both final netlists, with each partition copy's parasitics, passed hold in func at SS (+24.4 ps)
+and FF (+6.4 ps), and shift at SS (setup +801.0 ps, hold +27.7 ps) and FF (hold +7.7 ps). Func setup at SS misses
+by 83.9 ps in two groups of paths:
+
+- From ``mac_tx_ready_P`` into ``u_tx_fifo.rd_data`` of each column (to -83.5 ps). The slice's hold repair put six
+  BUFx2 (about 180 ps) behind the port, since its budget counts from the tx clock's edge at the port and the
+  partition's registers see that clock about 155 ps later.
+- From the ``sw_*`` ports into ``u_ingress.sw_ready`` (to -75.1 ps in column 1). The slice's input buffer takes
+  77 ps of the 70 ps that the budgets leave it, and the capture register's clock arrives 72 ps before the mean
+  that the port delay counts from.
+
+The clock budget script read:
+
+==========================================  ==============  ==============  ===========
+Figure                                      SS              FF              Limit
+==========================================  ==============  ==============  ===========
+Core insertion to a partition register      580.2 ps        392.0 ps        595 ps
+tx and rx insertion                         154.2, 196.7    97.0, 121.2     350 ps
+Core skew in a partition, flat              79.3 ps         60.3 ps         80 ps
+Core skew across the hierarchy              169.6 ps        107.3 ps        100 ps
+==========================================  ==============  ==============  ===========
+
+Across the hierarchy the earliest sinks are the SRAM clock pins (426.8 ps at SS, at ``g_store[0].u_bank_1``), which
+the tree step had estimated at 552 ps with placement parasitics, and the latest a top register of ``u_timer``
+(596.4 ps). Run 2 had read 301.9 ps of skew and 630.3 ps of insertion.

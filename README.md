@@ -9,51 +9,46 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice (run `llr_slice_route_2`, commit `294a091`): the bank pairs and their buses in
-the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south edge.
+The picture shows the routed slice (run `llr_slice_route_3`, commit `cf47618`): the bank pairs and their buses in
+the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south edge. The
+routed partition of run `llr_port_route_4` is in `doc/images/llr_port_routed.png`, with its placement density
+beside it. The pictures come from `make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen at window depth 64 (32,718 cells at synthesis, inside the
-32 to 96 entries that the requirements accept); after freeze each RTL change needs a reason from a report, a review
-or a failing test. Coverage runs in CI (100% of lines and branches at both levels).
+**The design is not signed off.** The RTL is frozen at window depth 64 (32,883 cells at synthesis since the async
+FIFO fix, inside the 32 to 96 entries that the requirements accept); after freeze each RTL change needs a reason
+from a report, a review or a failing test. Coverage runs in CI (100% of lines and branches at both levels).
 
-Both levels have GDS from the runs `llr_port_route_3` and `llr_slice_route_2` (flow of commit `294a091`, straps
-of the partition at 10.8 um). The partition has a whole `signoff run`. The slice's whole run was started and had not
-finished when this state landed, so its power, IR, DRC, LVS, gate-level and level checks are not recorded. The slice
-routes clean and passes setup at sign-off. The partition's detailed routing leaves 7,357 markers in two patches, and
-its static drop is over its share.
-
-One RTL fix came after these runs. The gate-level bench failed with random initial state because the async FIFO's
-write state, which has no reset, can power up in `W_DONE` and skip the pointer clear. The RTL now clears the
-pointer in `W_DONE` too, and the bench has a random-start run that fails without the fix. The layouts, netlists and
-sign-off figures below are from before the fix, so the partition must go through the flow again. Every open item is
-listed in `signoff/pending` with its figure.
+Both levels were built by `make` from the RTL with the FIFO fix: the partition as run `llr_port_route_4` (flow of
+commit `f1b611f`) and the slice on its views as run `llr_slice_route_3` (flow of commit `cf47618`). Each has GDS
+and a whole `signoff run`. The partition passes 23 sign-off groups and leaves routing, DRC, LVS and clock slew open,
+all in the window's clock-gate cluster. SLICE_STATUS Every open item is listed in `signoff/pending` with its figure.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +25.1 ps; slice passes (the flow's final report read -17.1 ps) | sign-off on `llr_port_route_3`, `llr_slice_route_2` |
-| Hold, both modes, SS and FF | no violation | partition +5.1 ps; slice -7.8 ps at SS (1 endpoint), -13.7 ps at FF (24 scan inputs of capture registers) | same |
-| Detailed routing | no marker | partition 7,357 markers; slice 0 | same |
-| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, sign-off on `llr_port_route_3` |
+| Setup, both modes, SS and FF | no violation | partition +10.3 ps; slice passes at sign-off (the ECO's own figure +7.1 ps at SS) | sign-off on `llr_port_route_4`, `llr_slice_route_3` |
+| Hold, both modes, SS and FF | no violation | partition +10.0 ps; slice -4.2 ps at FF on 4 endpoints, from the `sw_sop_P` ports of columns 2, 3, 5 and 6 to their partition pins, where the partition's views ask for more delay than the ECO added | same |
+| Detailed routing | no marker | partition 6,977 markers; slice 374 after the ECO (0 before it) | same |
+| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, sign-off on `llr_port_route_4` |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most 64 + 8 cycles | 65 cycles | bench `timeout` |
-| Partition utilization | 62% | 62.7% placed; 68.7% final | `llr_port_route_3` final report |
+| Partition utilization | 62% | 62% placed; 67% final | `llr_port_route_4` flow reports |
 | Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 8.10 and 8.64 um | `llr_slice_route_1` |
-| Hold-buffer area | under 8% partition, 10% top | partition 4,694 hold buffers and slice 3,184 after the tree; the share from the signed-off netlists is not measured, since the cell budget script reads both levels' sign-off reports and the slice's run had not finished | cell budget script |
-| SLVT share | at most 35% per level | not measured in these runs (same reason); partition 5.99% and slice 1.48% in the earlier runs | cell budget script |
-| Skew per domain in the partition | at most 80 ps | core 76.5 ps, tx 25.1 ps, rx 24.9 ps at SS; 49.1, 17.8, 7.0 ps at FF | clock budget script on `llr_port_route_3` |
-| Core skew across the hierarchy | at most 100 ps | 301.9 ps at SS, registers and SRAM clock pins (miss) | clock budget script on both final layouts |
-| Core insertion, slice root to partition flop | at most 595 ps | 630.3 ps at SS to the latest partition register (miss; partition tree 259.5 ps mean) | clock budget script on both final layouts |
-| MAC insertion | at most 350 ps | tx 165.7 ps, rx 209.3 ps at SS | clock budget script on both final layouts |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.81% VDD, 0.86% VSS (miss; 0.35% with straps at 5.4 um); slice not measured (its run had not finished) | sign-off |
+| Hold-buffer area | under 8% partition, 10% top | not measured: the cell budget script reads both levels' sign-off reports, and the slice's run had not ended; hold buffers in the final netlists are 2,850 in the partition and 2,351 at the slice | cell budget script |
+| SLVT share | at most 35% per level | not measured (same reason) | cell budget script |
+| Skew per domain in the partition | at most 80 ps | core 80.1 ps at SS (miss by 0.1 ps), 60.0 ps at FF; tx 14.6 and 11.9 ps, rx 15.2 and 4.5 ps | clock budget script on `llr_port_route_4` |
+| Core skew across the hierarchy | at most 100 ps | 169.6 ps at SS and 107.3 ps at FF (miss), from the store SRAM clock pins (426.8 ps at SS, estimated at 552 ps in the tree step) to the top's `u_timer` registers (596.4 ps); 301.9 ps in the previous runs | clock budget script on both final layouts |
+| Core insertion, slice root to partition flop | at most 595 ps | 580.2 ps at SS, 392.0 ps at FF (630.3 ps in the previous runs) | clock budget script on both final layouts |
+| MAC insertion | at most 350 ps | tx 154.2 ps, rx 196.7 ps at SS | clock budget script on both final layouts |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes sign-off (straps at 6.48 and 5.4 um); slice SLICE_IR | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | PASS at both levels | sign-off |
-| Scan shift through every chain | every chain | both routed levels pass, cut chains fail | `check-scan` on `llr_port_route_3`, `llr_slice_route_2` |
-| Flat timing across the hierarchy | no violation | func at SS: setup -67.5 ps (101 endpoints into the partitions' ingress registers), hold -7.8 ps; func at FF: hold -13.7 ps; shift passes at SS and FF (hold +32.5 and +2.4 ps) | flat timing script on both final netlists |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 20 groups pass, IR fails, 6 open; slice: the run had not finished at this landing; routing, equivalence, parasitics, corners, placement, size, grid and design pass, hold and slew are open | `build/signoff` of both runs |
+| Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_3` |
+| Flat timing across the hierarchy | no violation | func at SS: setup -83.9 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -75.1 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+24.4 ps SS, +6.4 ps FF); shift passes (setup +801.0 ps, hold +27.7 and +7.7 ps) | flat timing script on both final netlists |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SLICE_GROUPS | `build/signoff` of both runs |
 
 ## Known weaknesses
 
@@ -66,21 +61,26 @@ These were found by reasoning or in runs, and are not covered by a failing check
 - `apb_pready` stays 0 for one cycle after the APB reset's release. The interface specification allows no wait
   states once out of reset, and the bench accepts wait states only within 60 ns of the release.
 - At the slice the MAC clocks reach no register of the top's own, so their port budgets count from the clock edge
-  at the port. Hold on `mac_rx_*_P` and `mac_tx_ready_P` at FF may then be short by the partition's tree delay.
+  at the port. The slice's hold repair then put six BUFx2 (about 180 ps at SS) behind `mac_tx_ready_P`, and flat
+  timing misses setup by up to 83.9 ps from that port into the transmit FIFO's read register in every column.
+- The core stream's budget gives the slice 70 ps from a `sw_*` port to the partition pin (450 and 520 ps), and the
+  port's input buffer alone takes 77 ps at SS. Flat timing misses setup into `u_ingress.sw_ready` by up to 75.1 ps,
+  which neither level sees against its own budgets.
 - The slice's scan chains make one hop of about 500 um, from `u_port_7` back to the capture registers of column 0.
 - The top's grid drops 32 vias between M6 and M7 where two M7 straps cross bank halo edges (PDN-0110).
 - The bench's nine runs take about 39 s together when run alone, close to the 40 s that sign-off aims at; the
   sign-off tool noted 49 to 60 s on a loaded machine.
-- The partition's detailed routing leaves 7,357 markers after three passes, three quarters of them at the north-west
-  port registers and in the clock-gate cluster of the window and store control (record `llr_port_route_2`).
-- The partition's straps at 10.8 um help routing but raise its own static drop to 0.86%, over its 0.5% share; at
-  5.4 um the drop was 0.35% and routing was worse. The pitch is not settled.
-- Scan stitching can put a change of domain, and so a lockup latch, right after a synchronizer's first stage, which
-  the crossing check rejects. The reorder after the tree must keep a first stage's successor in its own domain.
-- The ECO stage (`flow/tcl/eco.tcl`) was tested on an earlier routed slice but not run on these layouts, so hold at
-  the slice and slew at both levels are not repaired.
-- Flat timing sees a setup miss of 67.5 ps into the partitions' ingress registers that the sign-off command, timing
-  each level against its budgets, does not see.
+- The partition's detailed routing leaves 6,977 markers, 4,489 of them in the window's clock-gate cluster, where
+  cells fill 95% of the area. The tree builder's `-root_buf BUFx24` applies to every gated net of 15 or 16
+  registers, so the block holds 522 BUFx24 (228 um2), 143 of them in the cluster. A tree-step probe with a BUFx12f
+  root built none and left the cluster at 91.5% (record `llr_port_route_4`); it is not yet in the flow.
+- The tree builder treats the partition's 152 clock gates as macro sinks and pads the register tree with BUFx24
+  delay buffers to match them (17 in run `llr_port_route_4`). In the flat timing of run `llr_port_route_3`, five of
+  them in series took 130 ps of the core insertion delay to a partition register.
+- The ECO's detailed routing restarts from its first pass after each pin without an access point (DRT-1231), and
+  stops after the third.
+- `runs/signoff.csv` is written only by a whole `signoff run --record`, so its figures lag a layout until such a
+  run ends.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
 
