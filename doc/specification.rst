@@ -106,12 +106,17 @@ binary tree of ``BUFx24`` buffers in the north strip. Each level halves the colu
 every column's tap is reached through the same number of stages and the same wire length. Each tap drives three
 branches: a buffer in the store channel that drives the partition's ``core_clk`` pin, a branch to the two bank clock
 pins, and a branch to the column's capture registers and their clock gates. The north strip's own registers hang on
-a branch from the root. The tree builder then builds only the register branches and the gated nets below them.
+a branch from the root. A clock gate whose registers lie in several columns is first copied into each of them, and
+each copy hangs on its column's branch, so that no gated tree spans the slice. The tree builder then builds only
+the register branches and the gated nets below them.
 
-After the tree, ``flow/llr_slice/clock_balance.tcl`` pads each branch with buffers in series until its mean arrival
-matches its target at the slow corner. The target of a column's capture registers is the arrival at its partition
-pin plus the partition's own mean insertion delay, which the partition's run measures and writes beside its views.
-The bank clock pins are padded to 20 ps before that, and the north registers to the mean of the columns.
+After the tree, ``flow/llr_slice/clock_balance.tcl`` pads each clock leaf, the net that drives registers directly,
+with buffers in series until its mean arrival matches its target at the slow corner. A leaf that is already late
+stays as it is. The target of a column's registers is the arrival at its partition pin plus the partition's own
+mean insertion delay, which the partition's run measures and writes beside its views. The bank clock pins are
+padded to 20 ps before that, and the north registers to the mean of the columns. Padding works on leaves and not
+on branches, because the tree builder puts a branch's gated and ungated registers on trees of their own, which in
+run ``llr_slice_route_2`` left one branch's leaves 250 ps apart.
 
 =========  ==========  ============================  ==================  =================
 Clock      Period      Uncertainty, setup / hold     Insertion limit     Skew limit
