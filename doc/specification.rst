@@ -116,7 +116,7 @@ stays as it is. The target of a column's registers is the arrival at its partiti
 mean insertion delay, which the partition's run measures and writes beside its views. The bank clock pins are
 padded to 20 ps before that, and the north registers to the mean of the columns. Padding works on leaves and not
 on branches, because the tree builder puts a branch's gated and ungated registers on trees of their own, which in
-run ``llr_slice_route_2`` left one branch's leaves 250 ps apart.
+run ``llr_slice_route_2`` left the slice's own registers 274 ps apart.
 
 =========  ==========  ============================  ==================  =================
 Clock      Period      Uncertainty, setup / hold     Insertion limit     Skew limit

@@ -15,7 +15,7 @@ came from the flat clock check of run ``llr_slice_route_2``, which found the sli
 625.3 ps against partition flops near 600 ps:
 
 - Each clock leaf is padded to its column's partition flops, not each branch as a whole. The tree builder puts
-  gated and ungated registers of one branch on trees of their own, so one branch held leaves 250 ps apart.
+  gated and ungated registers of one branch on trees of their own, so one branch held leaves far apart in time.
 - Each clock gate whose registers span columns is copied into every column that holds some of them, and each copy
   hangs on its column's store branch. The snapshot gate of ``u_status_sync`` became 8 gates (514 registers) and the
   gate of ``u_config_sync`` 6 (152 registers).
