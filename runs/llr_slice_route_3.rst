@@ -63,7 +63,18 @@ run 2 (10.17% and 0.85%).
 3 Sign-off
 ==========
 
-``signoff run signoff/llr_slice.toml -j 6`` on the GDS (output ``build/signoff/llr_slice``). SLICE_SIGNOFF
+``signoff run signoff/llr_slice.toml -j 6`` on the GDS (output ``build/signoff/llr_slice``). The run was ended after 12 minutes by the
+kernel's out-of-memory killer during DRC, with the sign-off process at 41 GB of the machine's 47 GB while flat
+timing and a scan simulation ran beside it. Before that, lock, placement, size, grid, structure, design,
+parasitics, corners, routing, crossings, power and electrical passed (the last three failing only on pending rows
+that were then removed), and slack was open on hold: -4.2 ps at FF in both modes on 4 endpoints, from the
+``sw_sop_P`` ports of columns 2, 3, 5 and 6 to their partition pins.
+
+A second run of the remaining groups without DRC (``-j 4``, output ``build/signoff/llr_slice.rest``) had passed
+equiv, macros, bench and coverage, and rtl but for its pending row, when this record was written. LVS is open with
+17 shorts, and IR with a VDD drop of 8.78% (limit 2.5%) at one spot in the store row, 61.5 mV at ``place10863``
+(116.9, 191.4 um), where the flow's own analysis had read 11.18%. Mutants, gate-level simulation, clocks, the SDC
+groups, levels, goals and the record had not been reached, and DRC was not run again.
 
 4 Project checks
 ================

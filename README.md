@@ -23,7 +23,7 @@ from a report, a review or a failing test. Coverage runs in CI (100% of lines an
 Both levels were built by `make` from the RTL with the FIFO fix: the partition as run `llr_port_route_4` (flow of
 commit `f1b611f`) and the slice on its views as run `llr_slice_route_3` (flow of commit `cf47618`). Each has GDS
 and a whole `signoff run`. The partition passes 23 sign-off groups and leaves routing, DRC, LVS and clock slew open,
-all in the window's clock-gate cluster. SLICE_STATUS Every open item is listed in `signoff/pending` with its figure.
+most of them in the window's clock-gate cluster. The slice's whole run was ended by the kernel's out-of-memory killer during DRC, and a run of the other groups had passed 17 of them with LVS, IR and hold open and seven groups not yet reached when this state landed. Every open item is listed in `signoff/pending` with its figure.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
@@ -44,11 +44,11 @@ rest on the SRAM's typical-only model are estimates.
 | Core skew across the hierarchy | at most 100 ps | 169.6 ps at SS and 107.3 ps at FF (miss), from the store SRAM clock pins (426.8 ps at SS, estimated at 552 ps in the tree step) to the top's `u_timer` registers (596.4 ps); 301.9 ps in the previous runs | clock budget script on both final layouts |
 | Core insertion, slice root to partition flop | at most 595 ps | 580.2 ps at SS, 392.0 ps at FF (630.3 ps in the previous runs) | clock budget script on both final layouts |
 | MAC insertion | at most 350 ps | tx 154.2 ps, rx 196.7 ps at SS | clock budget script on both final layouts |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes sign-off (straps at 6.48 and 5.4 um); slice SLICE_IR | sign-off |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes sign-off (straps at 6.48 and 5.4 um); slice 8.78% on VDD at one spot in the store row (miss; VSS passes) | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | PASS at both levels | sign-off |
 | Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_3` |
 | Flat timing across the hierarchy | no violation | func at SS: setup -83.9 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -75.1 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+24.4 ps SS, +6.4 ps FF); shift passes (setup +801.0 ps, hold +27.7 and +7.7 ps) | flat timing script on both final netlists |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SLICE_GROUPS | `build/signoff` of both runs |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: the whole run was ended by the out-of-memory killer during DRC; 17 groups pass, slack (hold), LVS and IR are open, and mutants, gate-level simulation, clocks, the SDC groups, levels, goals and record were not reached | `build/signoff` of both runs |
 
 ## Known weaknesses
 
@@ -79,6 +79,10 @@ These were found by reasoning or in runs, and are not covered by a failing check
   them in series took 130 ps of the core insertion delay to a partition register.
 - The ECO's detailed routing restarts from its first pass after each pin without an access point (DRT-1231), and
   stops after the third.
+- The slice's sign-off run reached 41 GB during DRC and was killed for memory while other runs shared the 47 GB
+  machine; it needs the machine to itself, or DRC in a run of its own.
+- The slice's static drop on VDD reaches 8.78% at one spot in the store row (61.5 mV at `place10863`) against a
+  2.5% share, while VSS passes; the supply path to that spot has not been traced.
 - `runs/signoff.csv` is written only by a whole `signoff run --record`, so its figures lag a layout until such a
   run ends.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
