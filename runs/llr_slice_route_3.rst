@@ -73,7 +73,7 @@ that were then removed), and slack was open on hold: -4.2 ps at FF in both modes
 A second run of the remaining groups without DRC (``-j 4``, output ``build/signoff/llr_slice.rest``) had passed
 equiv, macros, bench and coverage, and rtl but for its pending row, when this record was written. LVS is open with
 17 shorts, and IR with a VDD drop of 8.78% (limit 2.5%) at one spot in the store row, 61.5 mV at ``place10863``
-(116.9, 191.4 um), where the flow's own analysis had read 11.18%. Mutants, gate-level simulation, clocks, the SDC
+(116.9, 191.4 um), where the flow's own analysis had read 11.18%. Mutants (which CI runs at both levels), gate-level simulation, clocks, the SDC
 groups, levels, goals and the record had not been reached, and DRC was not run again.
 
 4 Project checks
