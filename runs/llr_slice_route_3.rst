@@ -63,18 +63,39 @@ run 2 (10.17% and 0.85%).
 3 Sign-off
 ==========
 
-``signoff run signoff/llr_slice.toml -j 6`` on the GDS (output ``build/signoff/llr_slice``). The run was ended after 12 minutes by the
-kernel's out-of-memory killer during DRC, with the sign-off process at 41 GB of the machine's 47 GB while flat
-timing and a scan simulation ran beside it. Before that, lock, placement, size, grid, structure, design,
-parasitics, corners, routing, crossings, power and electrical passed (the last three failing only on pending rows
-that were then removed), and slack was open on hold: -4.2 ps at FF in both modes on 4 endpoints, from the
-``sw_sop_P`` ports of columns 2, 3, 5 and 6 to their partition pins.
+A first ``signoff run signoff/llr_slice.toml -j 6`` (output ``build/signoff/llr_slice``) was ended after 12 minutes
+by the kernel's out-of-memory killer during DRC, with the sign-off process at 41 GB of the machine's 47 GB while flat
+timing and a scan simulation ran beside it.
 
-A second run of the remaining groups without DRC (``-j 4``, output ``build/signoff/llr_slice.rest``) had passed
-equiv, macros, bench and coverage, and rtl but for its pending row, when this record was written. LVS is open with
-17 shorts, and IR with a VDD drop of 8.78% (limit 2.5%) at one spot in the store row, 61.5 mV at ``place10863``
-(116.9, 191.4 um), where the flow's own analysis had read 11.18%. Mutants (which CI runs at both levels), gate-level simulation, clocks, the SDC
-groups, levels, goals and the record had not been reached, and DRC was not run again.
+The whole run was then made alone: ``signoff run signoff/llr_slice.toml -j 4 --record`` (output
+``build/signoff/llr_slice``, 76 minutes, the sign-off process at 9.5 GB at most). Its verdict was SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL llr_slice (not signed off): 18 passed; failed: gatesim, sdc, constrained, exceptions, goals,
+   record; open: ir, drc, lvs, slack, clocks, levels
+
+The six failed groups passed every check of their own and failed only on their pending rows, which had been written
+for the groups that the first run had not reached; the rows were then removed. The open groups:
+
+- slack: hold -4.2 ps at FF in both modes on 4 of 20,102 endpoints, ``sw_sop_P`` of columns 2, 3, 5 and 6 to their
+  partition pins. Setup +6.9 ps (func, SS); hold +25.6 ps at SS.
+- clocks: clock slew at TT up to 198.44 ps (limit 60) on 435 of 5,678 clock pins. The worst are leaves of the tree
+  builder's APB and status trees, one of 38 registers over 237 um of the store channel, and the bank clock pins,
+  which a BUFx4 in the store channel drove over 88 um (226 to 323 ps at SS). Port skew of core_clk at SS: 69.1 ps
+  (limit 50), the north register ``u_timer.count[11]`` at 594.8 ps against a mean of 525.7 ps at the port
+  registers.
+- drc: 717 markers in 9 rules (M4.S.2 202, V4.S.1-2-3 185, M5.S.2 164, M4.AUX.3 92, M4.S.1 38, V5.S.1-2-3 20,
+  M6.S.2 12, V3.W.1 3, V3.S.2 1). The M4 bends and V4 spacing lie along the partitions' north edge (y 140.1 to
+  140.7 um), where the slice's wires reach the partition pins; the rest lie inside the partitions, at their own
+  markers.
+- lvs: 17 shorts, one of them joining VDD, VSS, ``g_store[0].u_bank_0.wdata[160]`` and
+  ``g_store[0].u_capture.st_rdata[202]``, at the ECO's router markers.
+- ir: 8.78% on VDD (limit 2.5%), 61.5 mV at ``place10863`` (116.9, 191.4 um) in the bank channel of column 1.
+- levels: the partition's sign-off report (run ``llr_port_route_4``) says FAIL.
+
+Figures of the run: 258,004 cells over both levels, 216.4 mW (202.8 mW of it in the banks' typical-only model),
+wire 723,494 um, core_clk mean arrival at the slice's registers 525.7 ps at SS.
 
 4 Project checks
 ================
@@ -107,3 +128,9 @@ Core skew across the hierarchy              169.6 ps        107.3 ps        100 
 Across the hierarchy the earliest sinks are the SRAM clock pins (426.8 ps at SS, at ``g_store[0].u_bank_1``), which
 the tree step had estimated at 552 ps with placement parasitics, and the latest a top register of ``u_timer``
 (596.4 ps). Run 2 had read 301.9 ps of skew and 630.3 ps of insertion.
+
+The cell budget script (``make check-cell-budget``) read both levels' final layouts and sign-off reports (runs
+``llr_port_route_4`` and this one): hold-buffer area 3.10% in the partition (2,850 buffers, 207.8 of 6,706.0 um2)
+and 4.33% at the slice (2,351 buffers, 171.4 of 3,955.1 um2), SLVT cells 5.89% and 1.60%, partition utilization
+67.33%, widest channel 9.96 um, all passing; static drop over both levels 9.13% on VDD (limit 3%) and 2.13% on
+VSS, so the script's verdict is CELL BUDGET FAIL.

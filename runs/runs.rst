@@ -33,6 +33,7 @@ llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not record
 llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
 llr_port_route_4   llr_port   sign-off [6]_   +10.3     0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
 llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
+llr_slice_route_3  llr_slice  sign-off [7]_   +6.9      0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
@@ -48,6 +49,9 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
 .. [6] Whole ``signoff run`` on the layout built by make from the RTL with the FIFO fix (record
    ``llr_port_route_4.rst``): slack over both modes and corners, cell area from the sign-off figures, cells without
    taps and fill.
+.. [7] Whole ``signoff run --record`` on the slice built on run ``llr_port_route_4``'s views (record
+   ``llr_slice_route_3.rst``): slack over both modes and corners; the DRC count is the router's after the ECO, and
+   sign-off's DRC found 717 markers in the flat layout.
 
 The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

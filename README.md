@@ -23,7 +23,9 @@ from a report, a review or a failing test. Coverage runs in CI (100% of lines an
 Both levels were built by `make` from the RTL with the FIFO fix: the partition as run `llr_port_route_4` (flow of
 commit `f1b611f`) and the slice on its views as run `llr_slice_route_3` (flow of commit `cf47618`). Each has GDS
 and a whole `signoff run`. The partition passes 23 sign-off groups and leaves routing, DRC, LVS and clock slew open,
-most of them in the window's clock-gate cluster. The slice's whole run was ended by the kernel's out-of-memory killer during DRC, and a run of the other groups had passed 17 of them with LVS, IR and hold open and seven groups not yet reached when this state landed. Every open item is listed in `signoff/pending` with its figure.
+most of them in the window's clock-gate cluster. The slice passes 24 groups (six of them failed only on stale
+pending rows, since removed) and leaves slack (hold at FF), clocks, DRC, LVS, IR and levels open. Every open item
+is listed in `signoff/pending` with its figure.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
@@ -38,8 +40,8 @@ rest on the SRAM's typical-only model are estimates.
 | Full window walk | at most 64 + 8 cycles | 65 cycles | bench `timeout` |
 | Partition utilization | 62% | 62% placed; 67% final | `llr_port_route_4` flow reports |
 | Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 8.10 and 8.64 um | `llr_slice_route_1` |
-| Hold-buffer area | under 8% partition, 10% top | not measured: the cell budget script reads both levels' sign-off reports, and the slice's run had not ended; hold buffers in the final netlists are 2,850 in the partition and 2,351 at the slice | cell budget script |
-| SLVT share | at most 35% per level | not measured (same reason) | cell budget script |
+| Hold-buffer area | under 8% partition, 10% top | 3.10% partition (2,850 buffers), 4.33% slice (2,351 buffers) | cell budget script on `llr_port_route_4`, `llr_slice_route_3` |
+| SLVT share | at most 35% per level | 5.89% partition, 1.60% slice | same |
 | Skew per domain in the partition | at most 80 ps | core 80.1 ps at SS (miss by 0.1 ps), 60.0 ps at FF; tx 14.6 and 11.9 ps, rx 15.2 and 4.5 ps | clock budget script on `llr_port_route_4` |
 | Core skew across the hierarchy | at most 100 ps | 169.6 ps at SS and 107.3 ps at FF (miss), from the store SRAM clock pins (426.8 ps at SS, estimated at 552 ps in the tree step) to the top's `u_timer` registers (596.4 ps); 301.9 ps in the previous runs | clock budget script on both final layouts |
 | Core insertion, slice root to partition flop | at most 595 ps | 580.2 ps at SS, 392.0 ps at FF (630.3 ps in the previous runs) | clock budget script on both final layouts |
@@ -48,7 +50,7 @@ rest on the SRAM's typical-only model are estimates.
 | Mutants | 26 of 30, 14 of 20 control | PASS at both levels | sign-off |
 | Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_3` |
 | Flat timing across the hierarchy | no violation | func at SS: setup -83.9 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -75.1 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+24.4 ps SS, +6.4 ps FF); shift passes (setup +801.0 ps, hold +27.7 and +7.7 ps) | flat timing script on both final netlists |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: the whole run was ended by the out-of-memory killer during DRC; 17 groups pass, slack (hold), LVS and IR are open, and mutants, gate-level simulation, clocks, the SDC groups, levels, goals and record were not reached | `build/signoff` of both runs |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SIGNOFF FAIL, 24 groups pass (six of them failed on stale pending rows only), slack (hold -4.2 ps at FF), clocks (slew 198.44 ps at TT on 435 pins, port skew 69.1 ps), DRC (717 markers), LVS (17 shorts), IR and levels open | `build/signoff` of both runs |
 
 ## Known weaknesses
 
@@ -79,10 +81,11 @@ These were found by reasoning or in runs, and are not covered by a failing check
   them in series took 130 ps of the core insertion delay to a partition register.
 - The ECO's detailed routing restarts from its first pass after each pin without an access point (DRT-1231), and
   stops after the third.
-- The slice's sign-off run reached 41 GB during DRC and was killed for memory while other runs shared the 47 GB
-  machine; it needs the machine to itself, or DRC in a run of its own.
-- The slice's static drop on VDD reaches 8.78% at one spot in the store row (61.5 mV at `place10863`) against a
-  2.5% share, while VSS passes; the supply path to that spot has not been traced.
+- The slice's first whole sign-off run reached 41 GB during DRC and was killed for memory while other runs
+  shared the 47 GB machine; run alone at `-j 4` it peaked at 9.5 GB and took 76 minutes.
+- The slice's static drop on VDD reaches 8.78% at one spot in the bank channel of column 1 (61.5 mV at
+  `place10863`) against a 2.5% share. The M7 straps repeat at 10.8 um, which bears no relation to the 76.464 um
+  column, so that channel held no M7 strap and its cells drew current along one M5 strap from the strips.
 - `runs/signoff.csv` is written only by a whole `signoff run --record`, so its figures lag a layout until such a
   run ends.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
