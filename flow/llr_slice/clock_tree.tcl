@@ -4,7 +4,8 @@
 # The core clock runs from its north pin through a balanced trunk in the
 # north strip to one tap above each column's bank channel. Each tap
 # drives three branches: a drop to the partition's core_clk pin, the
-# column's own registers and clock gates, and the two bank clock pins.
+# column's own registers and clock gates, and the two bank clock pins
+# from a driver in the north strip beside them.
 # The tree builder then builds only the register branches and the gated
 # nets below them, so it neither buffers the trunk again nor puts banks
 # and partitions on a macro tree of its own. clock_balance.tcl pads the
@@ -273,8 +274,12 @@ dict for {column tap} $tap_nets {
   set net [drive_net core_clock_port_$column $trunk_master $tap $x $channel_y]
   $port_pin($column) connect $net
 
-  # Bank clock pins, fed from the channel between the pair
-  set net [drive_net core_clock_bank_$column $branch_master $tap $x $channel_y]
+  # Bank clock pins, fed from the north strip above the pair. The pins sit
+  # on the banks' north edge; a driver in the store channel reached them
+  # over 88 um of wire, whose delay the placement estimate put at 151 ps
+  # and the routed layout at 70 ps (run llr_slice_route_3), so that the
+  # banks were clocked 125 ps earlier than the tree step had balanced.
+  set net [drive_net core_clock_bank_$column $branch_master $tap $x $trunk_y]
   foreach iterm $bank_pins($column) {
     $iterm connect $net
   }
