@@ -110,8 +110,9 @@ foreach port $ports {
 # that each corner is bounded. Flat timing finds the partition's own
 # registers and adds nothing. The latencies are the partition's means in
 # ps, which its view step writes (run llr_port_route_4); the clock budget
-# and flat timing read the real ones.
-array set mac_latency {tx,late 107.8 tx,early 70.3 rx,late 151.5 rx,early 96.4}
+# and flat timing read the real ones. The array is global, since the flow
+# sources this file inside a procedure.
+array set ::mac_latency {tx,late 107.8 tx,early 70.3 rx,late 151.5 rx,early 96.4}
 
 # Words for set_input_delay and the late and early offsets (ps) for the
 # partition pin PIN of MAC clock CLOCK of side SIDE (tx or rx)
