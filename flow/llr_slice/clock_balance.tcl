@@ -91,7 +91,8 @@ proc mean_arrival { iterms } {
 # ----------------------------------------------------------------------
 # Padding
 # ----------------------------------------------------------------------
-# Pads are buffers in series ahead of a leaf's driver. All leaves are
+# Pads are buffers in series ahead of a leaf's driver, on clock nets (as
+# in clock_tree.tcl). All leaves are
 # padded together in a few rounds, since each round re-estimates the
 # whole slice: one pad each to measure a pad's delay, then the count that
 # the remaining gap asks for, then single pads added or taken out.
@@ -108,6 +109,7 @@ proc add_pad { driver_name } {
   $pad setLocation {*}[$driver getLocation]
   $pad setPlacementStatus PLACED
   set net  [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
   set from [$input getNet]
   $input disconnect
   [signal_pin $pad INPUT] connect $from
@@ -142,6 +144,7 @@ proc split_leaf { driver_name } {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
   [signal_pin $buffer INPUT] connect [[signal_pin $driver OUTPUT] getNet]
   [signal_pin $buffer OUTPUT] connect $net
   foreach iterm $::llr_sinks($driver_name) {
@@ -162,6 +165,102 @@ proc measure_leaves { } {
   foreach driver_name [array names ::llr_target] {
     set ::llr_arrival($driver_name) [mean_arrival $::llr_sinks($driver_name)]
   }
+}
+
+# ----------------------------------------------------------------------
+# Long leaves
+# ----------------------------------------------------------------------
+# The tree builder's lowest branches can take registers from two bank
+# channels, with a bank between them, or hang the registers of one
+# channel on a buffer 77 um away: the APB registers' leaves reached 262 ps
+# of clock slew at SS (placement estimate). A clock net whose slowest
+# register clock pin is over LLR_SPLIT_SLEW ps is split by place: its
+# loads are halved along the longer side of their box until each group's
+# box spans at most LLR_SPLIT_SPAN um (width plus height), and each group
+# gets a buffer of its own at its centre, so that every load keeps the
+# same number of stages. The padding below then sees those buffers as
+# leaves.
+proc split_groups { iterms span } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $iterms] < 2 || $dx + $dy <= $span } {
+    return [list $iterms]
+  }
+  set axis [expr { $dx >= $dy ? 0 : 1 }]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $span] \
+                 [split_groups [lrange $sorted $half end] $span]]
+}
+
+set split_master [[ord::get_db] findMaster $::env(LLR_SPLIT_BUFFER)]
+set split_span   [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
+set split_nets   {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  set name [sta::get_full_name $pin]
+  set slew [get_property [get_pins $name] slew_max]
+  if { $slew eq "" || $slew <= $::env(LLR_SPLIT_SLEW) } {
+    continue
+  }
+  set net [sta::sta_to_db_net [$pin net]]
+  if { [lsearch -exact $split_nets $net] < 0 } {
+    lappend split_nets $net
+    set split_slew($net) $slew
+  } else {
+    set split_slew($net) [expr { max($split_slew($net), $slew) }]
+  }
+}
+set split_count 0
+foreach net $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_groups $loads $split_span]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name   clock_part_$split_count
+    set buffer [odb::dbInst_create $block $split_master $name]
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    set part [odb::dbNet_create $block ${name}_net]
+    $part setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    [signal_pin $buffer INPUT] connect $net
+    [signal_pin $buffer OUTPUT] connect $part
+    incr split_count
+  }
+  utl::info FLW 963 [format "%s: %d loads in %d places, %.1f ps of clock slew, one buffer a place" \
+    [$net getName] [llength $loads] [llength $groups] $split_slew($net)]
+}
+if { $split_count > 0 } {
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------

@@ -16,6 +16,7 @@ set db     [ord::get_db]
 set block  [ord::get_db_block]
 set trunk_master  [$db findMaster $::env(LLR_TRUNK_BUFFER)]
 set branch_master [$db findMaster $::env(LLR_BRANCH_BUFFER)]
+set bank_master   [$db findMaster $::env(LLR_BANK_BUFFER)]
 
 # Bands from the placed partitions and banks
 set partition_top 0
@@ -48,8 +49,15 @@ proc clock_buffer { name master x y } {
   return $inst
 }
 
+# A net made here is a clock net: the parasitics estimate takes the clock
+# wire figures (set_wire_rc -clock) only for nets of type CLOCK, and took
+# the signal figures for the trunk and drops while they were SIGNAL nets,
+# 32 against 19 ohm/um, which put them 60 ps later than routed (run
+# llr_slice_route_3).
 proc clock_net { name } {
-  return [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
 
 proc pin_centre { iterm } {
@@ -279,7 +287,9 @@ dict for {column tap} $tap_nets {
   # over 88 um of wire, whose delay the placement estimate put at 151 ps
   # and the routed layout at 70 ps (run llr_slice_route_3), so that the
   # banks were clocked 125 ps earlier than the tree step had balanced.
-  set net [drive_net core_clock_bank_$column $branch_master $tap $x $trunk_y]
+  # Two bank clock pins load it with 50 fF, which a BUFx4 drove at a slew
+  # of 131 ps at SS, so it is a larger buffer of its own.
+  set net [drive_net core_clock_bank_$column $bank_master $tap $x $trunk_y]
   foreach iterm $bank_pins($column) {
     $iterm connect $net
   }
@@ -345,5 +355,13 @@ foreach name [concat $register_nets apb_clk] {
 }
 # No long-wire repair: it buffered the trunk's first level again, one
 # buffer more on the west side than on the east.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels -clk_nets [join $tree_nets " "]]
+# Leaves of the partition's kind: BUFx8 and BUFx12f, clusters of up to 16
+# registers within 60 um. With the builder's defaults the slice's gated
+# status and configuration nets had leaves of up to 38 registers over
+# 237 um of the store channel (198 ps of clock slew at TT, run
+# llr_slice_route_3).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+  -clk_nets [join $tree_nets " "]]
 utl::info FLW 952 "core trunk to $columns columns; tree builder on [llength $tree_nets] nets"
