@@ -123,10 +123,15 @@ M5       partition        0.120   0.072      6.48   Rails to M6
 M6       partition        0.288   0.096      5.4    Supply pins
 M5       slice            0.120   0.072      5.4    Rails to M6, and across each bank's M4 bars
 M6       slice            0.288   0.096      5.4    Strips, over the banks
-M7       slice            0.544   1.0        10.8   Over everything, onto M6
+M7       slice            0.544   1.0        9.558  Over everything, onto M6, a pair on each channel
 M8       slice            1.6     1.2        21.6   Supply only
 M9       slice            1.6     1.2        21.6   Supply only, supply pins
 =======  ===============  ======  =========  =====  ===============================================
+
+The M7 pitch is an eighth of the column width (76.464 um), with one VDD and VSS pair on the centre line of each
+bank channel, so that the channel's cells reach M7 through their own M6 straps. At 10.8 um, a pitch unrelated to
+the column, the bank channel of column 1 held no M7 strap and its cells drew current along one M5 strap from the
+strips: 8.78% of static drop on VDD at one spot in run ``llr_slice_route_3``.
 
 The via arrays between the wide straps are given a cut pitch (0.078 um on V6, 0.080 um on V7, 0.114 um on V8),
 without which they break the deck's cut spacing. The platform gives M8 and M9 no resistance, so the flow's own grid

@@ -104,11 +104,18 @@ clusters at the clock gates could not be routed.
 At the slice the trunk is built by script before the tree builder runs (``flow/llr_slice/clock_tree.tcl``). It is a
 binary tree of ``BUFx24`` buffers in the north strip. Each level halves the columns and sits at their midpoint, so
 every column's tap is reached through the same number of stages and the same wire length. Each tap drives three
-branches: a buffer in the store channel that drives the partition's ``core_clk`` pin, a branch to the two bank clock
-pins, and a branch to the column's capture registers and their clock gates. The north strip's own registers hang on
+branches: a buffer in the store channel that drives the partition's ``core_clk`` pin, a ``BUFx12f`` in the north
+strip beside the two bank clock pins, which sit on the banks' north edge, and a branch to the column's capture
+registers and their clock gates. These nets are typed CLOCK, since the parasitics estimate takes the clock wire
+figures only for such nets: as signal nets they were estimated at 32 ohm/um against the 19 of M5, which put the
+drops and the bank branch 60 to 125 ps later than the routed layout of run ``llr_slice_route_3`` had them. The north strip's own registers hang on
 a branch from the root. A clock gate whose registers lie in several columns is first copied into each of them, and
 each copy hangs on its column's branch, so that no gated tree spans the slice. The tree builder then builds only
-the register branches and the gated nets below them.
+the register branches and the gated nets below them, from ``BUFx8`` and ``BUFx12f`` with leaf clusters of up to
+16 registers within 60 um, as in the partition. Before padding, ``clock_balance.tcl`` splits each clock net whose
+register clock pins are estimated over 70 ps of slew at SS: its loads are halved along the longer side of their box
+until each group spans at most 40 um (width plus height), and each group gets a ``BUFx12f`` at its centre. The tree
+builder's APB leaves had taken registers from two bank channels, or from one channel 77 um from their buffer.
 
 After the tree, ``flow/llr_slice/clock_balance.tcl`` pads each clock leaf, the net that drives registers directly,
 with buffers in series until its mean arrival matches its target at the slow corner. A leaf that is already late
