@@ -94,51 +94,16 @@ foreach port $ports {
 }
 
 # ----------------------------------------------------------------------
-# MAC clocks: registers inside the partitions
-# ----------------------------------------------------------------------
-
-# Every register of a MAC clock sits in a partition. Where the slice is
-# timed on the partitions' views, at_mean_arrival finds none of them and
-# gives the clock's edge at the slice port, while the budgets count from
-# the registers' mean arrival: the clock at the partition's pin plus the
-# partition's own tree. Counted from the port, the inputs' minimum delay
-# of 0 ps asked the slice for hold buffers worth the partition's tree
-# (six BUFx2 behind mac_tx_ready_P in run llr_slice_route_3), which flat
-# timing then found on the setup path. The input budgets therefore count
-# from the partition's clock pin plus its mean register latency: the slow
-# corner's on the late side and the fast corner's on the early side, so
-# that each corner is bounded. Flat timing finds the partition's own
-# registers and adds nothing. The latencies are the partition's means in
-# ps, which its view step writes (run llr_port_route_4); the clock budget
-# and flat timing read the real ones. The array is global, since the flow
-# sources this file inside a procedure.
-array set ::mac_latency {tx,late 107.8 tx,early 70.3 rx,late 151.5 rx,early 96.4}
-
-# Words for set_input_delay and the late and early offsets (ps) for the
-# partition pin PIN of MAC clock CLOCK of side SIDE (tx or rx)
-proc mac_input_reference { clock side pin } {
-    set words [at_mean_arrival $clock]
-    if {[llength [get_lib_cells -quiet */llr_port]] == 0} {
-        return [list $words 0 0]
-    }
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set words [list -clock $clock -reference_pin [get_pins $pin]]
-    }
-    return [list $words $::mac_latency($side,late) $::mac_latency($side,early)]
-}
-
-# ----------------------------------------------------------------------
 # tx_clk_P: MAC transmit of each port
 # ----------------------------------------------------------------------
 
 foreach port $ports {
     set tx [at_mean_arrival tx_clk_$port]
-    lassign [mac_input_reference tx_clk_$port tx u_port_$port/tx_clk] tx_in tx_late tx_early
     set mac_tx_in  [get_ports mac_tx_ready_$port]
     set mac_tx_out [get_ports "mac_tx_valid_$port mac_tx_data_${port}* mac_tx_sop_$port mac_tx_eop_$port mac_tx_bytes_${port}* mac_tx_error_$port mac_tx_seq_${port}* mac_tx_first_seq_${port}* mac_tx_restart_$port"]
 
-    set_input_delay  {*}$tx_in -max [expr {576 + $tx_late}]  $mac_tx_in
-    set_input_delay  {*}$tx_in -min [expr {  0 + $tx_early}] $mac_tx_in
+    set_input_delay  {*}$tx -max 576 $mac_tx_in
+    set_input_delay  {*}$tx -min   0 $mac_tx_in
     set_output_delay {*}$tx -max 640 $mac_tx_out
     set_output_delay {*}$tx -min   0 $mac_tx_out
 }
@@ -148,11 +113,11 @@ foreach port $ports {
 # ----------------------------------------------------------------------
 
 foreach port $ports {
-    lassign [mac_input_reference rx_clk_$port rx u_port_$port/rx_clk] rx rx_late rx_early
+    set rx [at_mean_arrival rx_clk_$port]
     set mac_rx_in [get_ports "mac_rx_valid_$port mac_rx_nak_$port mac_rx_restart_$port mac_rx_seq_${port}*"]
 
-    set_input_delay {*}$rx -max [expr {512 + $rx_late}]  $mac_rx_in
-    set_input_delay {*}$rx -min [expr {  0 + $rx_early}] $mac_rx_in
+    set_input_delay {*}$rx -max 512 $mac_rx_in
+    set_input_delay {*}$rx -min   0 $mac_rx_in
 }
 
 # ----------------------------------------------------------------------

@@ -79,15 +79,16 @@ most of them in the north-west corner where the core stream enters.
 
 The slice budgets are fixed by the specification.
 
-Every register of a MAC clock sits in a partition. Where the slice is timed on the partitions' views, as in its
-flow and sign-off, ``at_mean_arrival`` finds no register of a MAC clock and gives the clock's edge at the slice
-port. The MAC input budgets then count from the partition's clock pin plus the partition's mean register latency,
-which its run writes beside its views: the slow corner's (tx 107.8 ps, rx 151.5 ps in run ``llr_port_route_4``) on
-the late side and the fast corner's (70.3 and 96.4 ps) on the early side, so that each corner is bounded. Flat
-timing finds the partition's registers and adds nothing. Counted from the port, the minimum delay of 0 ps asked the
-slice for about 180 ps of hold buffers behind ``mac_tx_ready_P`` in run ``llr_slice_route_3``, which flat timing
-then found on the setup path (-83.9 ps). The MAC outputs keep the port's edge, which is stricter for setup; their
-hold is judged by flat timing.
+Every register of a MAC clock sits in a partition, so at the slice, timed on the partitions' views, the MAC
+budgets count from the clock's edge at the slice port, while the partition counts its own from its registers'
+mean arrival, its tree later (tx 107.8 ps, rx 151.5 ps at SS in run ``llr_port_route_4``). The slice's minimum
+input delay of 0 ps then asks for hold delay worth the partition's tree: about 180 ps of hold buffers behind
+``mac_tx_ready_P`` in run ``llr_slice_route_3``, which flat timing found on the setup path (-83.9 ps). Counting the
+slice's MAC inputs from the partition's clock pin plus its latency was tried and refused by sign-off's SDC check,
+which holds the written minimum delay to at most 0 ps and the maximum to the budget. The remedy lies in the
+partition: a minimum input delay below 0 ps on its MAC inputs (the budget's minimum is an upper bound), so that its
+own hold repair adds the delay beside the capturing registers and not on the setup path at the slice port. It
+needs a partition run and is open.
 
 ==============  ==========  =========  ==========
 Interface       Clock       Input      Output
