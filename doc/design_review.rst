@@ -41,9 +41,9 @@ R6     Core reset alone restarts one FIFO end, which then  high      Either doma
 R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Sign-off in ``shift``:
        35,000 hold buffers at FF                                     timed together                      partition passes
                                                                                                          (``llr_port_route_4``),
-                                                                                                         slice -4.2 ps at FF on
-                                                                                                         4 ``sw_sop`` ports
-                                                                                                         (``llr_slice_route_3``);
+                                                                                                         slice -12.5 ps at FF on
+                                                                                                         4 ``sw_*`` ports
+                                                                                                         (``llr_slice_route_4``);
                                                                                                          flat shift passes
 R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
        configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
@@ -63,9 +63,9 @@ R12    One-cycle ACK path crosses the partition from       medium    Receive FIF
                                                                                                          (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
        skew window                                                                                       the final layouts: core
-                                                                                                         skew 301.9 ps at SS
-                                                                                                         (miss,
-                                                                                                         ``llr_slice_route_2``)
+                                                                                                         skew 105.8 ps at SS
+                                                                                                         (miss), 99.8 ps at FF
+                                                                                                         (``llr_slice_route_4``)
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition

@@ -90,7 +90,8 @@ for the groups that the first run had not reached; the rows were then removed. T
   140.7 um), where the slice's wires reach the partition pins; the rest lie inside the partitions, at their own
   markers.
 - lvs: 17 shorts, one of them joining VDD, VSS, ``g_store[0].u_bank_0.wdata[160]`` and
-  ``g_store[0].u_capture.st_rdata[202]``, at the ECO's router markers.
+  ``g_store[0].u_capture.st_rdata[202]``. Run ``llr_slice_route_4``, routed anew, has the same 17 shorts
+  between the same nets, so they do not come from this run's router markers; their cause has not been traced.
 - ir: 8.78% on VDD (limit 2.5%), 61.5 mV at ``place10863`` (116.9, 191.4 um) in the bank channel of column 1.
 - levels: the partition's sign-off report (run ``llr_port_route_4``) says FAIL.
 

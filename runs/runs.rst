@@ -34,6 +34,7 @@ llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1      
 llr_port_route_4   llr_port   sign-off [6]_   +10.3     0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
 llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
 llr_slice_route_3  llr_slice  sign-off [7]_   +6.9      0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
+llr_slice_route_4  llr_slice  sign-off [8]_   +5.2      0.0           -12.5         0 edges       398        3,988.0          27,918        7e7f39e
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
@@ -52,6 +53,8 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
 .. [7] Whole ``signoff run --record`` on the slice built on run ``llr_port_route_4``'s views (record
    ``llr_slice_route_3.rst``): slack over both modes and corners; the DRC count is the router's after the ECO, and
    sign-off's DRC found 717 markers in the flat layout.
+.. [8] Whole ``signoff run --record`` on the slice with the grid and clock-tree changes of commit 7e7f39e (record
+   ``llr_slice_route_4.rst``); sign-off's DRC found 712 markers in the flat layout.
 
 The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
@@ -59,6 +62,8 @@ placement and straps at twice the pitch, which left 7,357 markers, three quarter
 (``llr_port_route_2.rst``). The slice of run ``llr_slice_route_2`` was built on run 3's views and routed clean.
 Run 4 rebuilt the partition from the fixed RTL with a 20 ps input minimum, which halved the hold buffers and
 cleared the north-west corner, and left 6,977 markers, most of them in the window's clock-gate cluster.
+Slice run ``llr_slice_route_4`` put an M7 pair on every bank channel and rebuilt the slice's clock tree, which
+cleared the static drop and most of the clock slew (``llr_slice_route_4.rst``).
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.

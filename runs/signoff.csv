@@ -16,16 +16,16 @@ llr_port,timed_endpoints,45865
 llr_port,wire_length_um,266548
 llr_slice,bench_replay_tx_words_per_cycle,1
 llr_slice,bench_replay_words_per_cycle,1
-llr_slice,cell_area_um2,3955.1
+llr_slice,cell_area_um2,3988.01
 llr_slice,core_area_um2,146003
 llr_slice,die_area_um2,146664
 llr_slice,excepted_endpoints,4660
 llr_slice,exceptions,24
-llr_slice,hold_slack_ns,-0.004156
+llr_slice,hold_slack_ns,-0.012503
 llr_slice,max_delays_ns,12.28
 llr_slice,period_ns,1
-llr_slice,power_mw,216.412
-llr_slice,setup_slack_ns,0.006923
+llr_slice,power_mw,216.062
+llr_slice,setup_slack_ns,0.005232
 llr_slice,synth_cells,15415
 llr_slice,timed_endpoints,45398
-llr_slice,wire_length_um,723494
+llr_slice,wire_length_um,740835

@@ -9,7 +9,7 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice (run `llr_slice_route_3`, commit `cf47618`): the bank pairs and their buses in
+The picture shows the routed slice (run `llr_slice_route_4`, commit `7e7f39e`): the bank pairs and their buses in
 the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south edge. The
 routed partition of run `llr_port_route_4` is in `doc/images/llr_port_routed.png`, with its placement density
 beside it. The pictures come from `make images-slice-final` and `make images-port-final`, scaled down.
@@ -21,36 +21,38 @@ FIFO fix, inside the 32 to 96 entries that the requirements accept); after freez
 from a report, a review or a failing test. Coverage runs in CI (100% of lines and branches at both levels).
 
 Both levels were built by `make` from the RTL with the FIFO fix: the partition as run `llr_port_route_4` (flow of
-commit `f1b611f`) and the slice on its views as run `llr_slice_route_3` (flow of commit `cf47618`). Each has GDS
-and a whole `signoff run`. The partition passes 23 sign-off groups and leaves routing, DRC, LVS and clock slew open,
-most of them in the window's clock-gate cluster. The slice passes 24 groups (six of them failed only on stale
-pending rows, since removed) and leaves slack (hold at FF), clocks, DRC, LVS, IR and levels open. Every open item
-is listed in `signoff/pending` with its figure.
+commit `f1b611f`) and the slice on its views as run `llr_slice_route_4` (flow of commit `7e7f39e`, with an M7 pair
+on every bank channel and a rebuilt clock tree). Each has GDS and a whole `signoff run`. The partition passes 23
+sign-off groups and leaves routing, DRC, LVS and clock slew open, most of them in the window's clock-gate cluster.
+The slice passes 23 groups, static drop and gate-level simulation among them, and leaves slack (hold -12.5 ps at FF
+on 4 `sw_*` ports), clocks (slew on 14 pins), LVS (17 shorts), DRC and levels open. The previous slice run,
+`llr_slice_route_3`, has its own whole run in its record. Every open item is listed in `signoff/pending` with its
+figure.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +10.3 ps; slice passes at sign-off (the ECO's own figure +7.1 ps at SS) | sign-off on `llr_port_route_4`, `llr_slice_route_3` |
-| Hold, both modes, SS and FF | no violation | partition +10.0 ps; slice -4.2 ps at FF on 4 endpoints, from the `sw_sop_P` ports of columns 2, 3, 5 and 6 to their partition pins, where the partition's views ask for more delay than the ECO added | same |
-| Detailed routing | no marker | partition 6,977 markers; slice 374 after the ECO (0 before it) | same |
+| Setup, both modes, SS and FF | no violation | partition +10.3 ps; slice +5.2 ps | sign-off on `llr_port_route_4`, `llr_slice_route_4` |
+| Hold, both modes, SS and FF | no violation | partition +10.0 ps; slice -12.5 ps at FF on 4 endpoints and -1.5 ps at TT on one, from the `sw_sop_P` and `sw_eop_P` ports of columns 4, 6 and 7 to their partition pins, which the ECO's hold repair left (run 3: -4.2 ps) | same |
+| Detailed routing | no marker | partition 6,977 markers; slice 398 after the ECO (0 before it) | same |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, sign-off on `llr_port_route_4` |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most 64 + 8 cycles | 65 cycles | bench `timeout` |
 | Partition utilization | 62% | 62% placed; 67% final | `llr_port_route_4` flow reports |
 | Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 8.10 and 8.64 um | `llr_slice_route_1` |
-| Hold-buffer area | under 8% partition, 10% top | 3.10% partition (2,850 buffers), 4.33% slice (2,351 buffers) | cell budget script on `llr_port_route_4`, `llr_slice_route_3` |
-| SLVT share | at most 35% per level | 5.89% partition, 1.60% slice | same |
+| Hold-buffer area | under 8% partition, 10% top | 3.10% partition (2,850 buffers), 6.34% slice (3,466 buffers; 4.33% in run 3) | cell budget script on `llr_port_route_4`, `llr_slice_route_4` |
+| SLVT share | at most 35% per level | 5.89% partition, 1.41% slice | same |
 | Skew per domain in the partition | at most 80 ps | core 80.1 ps at SS (miss by 0.1 ps), 60.0 ps at FF; tx 14.6 and 11.9 ps, rx 15.2 and 4.5 ps | clock budget script on `llr_port_route_4` |
-| Core skew across the hierarchy | at most 100 ps | 169.6 ps at SS and 107.3 ps at FF (miss), from the store SRAM clock pins (426.8 ps at SS, estimated at 552 ps in the tree step) to the top's `u_timer` registers (596.4 ps); 301.9 ps in the previous runs | clock budget script on both final layouts |
-| Core insertion, slice root to partition flop | at most 595 ps | 580.2 ps at SS, 392.0 ps at FF (630.3 ps in the previous runs) | clock budget script on both final layouts |
-| MAC insertion | at most 350 ps | tx 154.2 ps, rx 196.7 ps at SS | clock budget script on both final layouts |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes sign-off (straps at 6.48 and 5.4 um); slice 8.78% on VDD at one spot in the store row (miss; VSS passes) | sign-off |
+| Core skew across the hierarchy | at most 100 ps | 105.8 ps at SS (miss), from the store SRAM clock pins (477.2 ps) to `u_port_7/u_window.tail_addr[9]` (583.0 ps); 99.8 ps at FF; 169.6 ps at SS in run `llr_slice_route_3` | clock budget script on `llr_port_route_4`, `llr_slice_route_4` |
+| Core insertion, slice root to partition flop | at most 595 ps | 583.0 ps at SS | same |
+| MAC insertion | at most 350 ps | tx 154.1 ps, rx 196.7 ps at SS | same |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% and slice 2.18% on VDD, both pass sign-off; 2.53% over both levels (limit 3%); run `llr_slice_route_3` had 8.78% at the slice | sign-off and cell budget script on `llr_port_route_4`, `llr_slice_route_4` |
 | Mutants | 26 of 30, 14 of 20 control | PASS at both levels | sign-off |
-| Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_3` |
-| Flat timing across the hierarchy | no violation | func at SS: setup -83.9 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -75.1 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+24.4 ps SS, +6.4 ps FF); shift passes (setup +801.0 ps, hold +27.7 and +7.7 ps) | flat timing script on both final netlists |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SIGNOFF FAIL, 24 groups pass (six of them failed on stale pending rows only), slack (hold -4.2 ps at FF), clocks (slew 198.44 ps at TT on 435 pins, port skew 69.1 ps), DRC (717 markers), LVS (17 shorts), IR and levels open | `build/signoff` of both runs |
+| Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_4` |
+| Flat timing across the hierarchy | no violation | func at SS: setup -84.2 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -66.7 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+13.9 ps SS, +5.9 ps FF); shift passes (setup +801.4 ps, hold +27.7 and +10.2 ps) | flat timing script on `llr_port_route_4`, `llr_slice_route_4` |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SIGNOFF FAIL, 23 groups pass, slack (hold -12.5 ps at FF), clocks (slew 75.963 ps at TT on 14 pins), LVS (17 shorts) fail, DRC (712 markers) and levels open | `build/signoff` of `llr_port_route_4`, `llr_slice_route_4` |
 
 ## Known weaknesses
 
@@ -63,10 +65,13 @@ These were found by reasoning or in runs, and are not covered by a failing check
 - `apb_pready` stays 0 for one cycle after the APB reset's release. The interface specification allows no wait
   states once out of reset, and the bench accepts wait states only within 60 ns of the release.
 - At the slice the MAC clocks reach no register of the top's own, so their port budgets count from the clock edge
-  at the port. The slice's hold repair then put six BUFx2 (about 180 ps at SS) behind `mac_tx_ready_P`, and flat
-  timing misses setup by up to 83.9 ps from that port into the transmit FIFO's read register in every column.
+  at the port, while the partition counts its own from its registers. The slice's hold repair then puts about
+  180 ps of buffers behind `mac_tx_ready_P`, and flat timing misses setup by up to 84.2 ps from that port into the
+  transmit FIFO's read register (run `llr_slice_route_4`). Counting the slice's MAC inputs from the partition's
+  registers was refused by sign-off's SDC check; a negative minimum input delay on the partition's MAC inputs is
+  the remedy not yet tried (constraints page, section 3.1).
 - The core stream's budget gives the slice 70 ps from a `sw_*` port to the partition pin (450 and 520 ps), and the
-  port's input buffer alone takes 77 ps at SS. Flat timing misses setup into `u_ingress.sw_ready` by up to 75.1 ps,
+  port's input buffer alone takes 77 ps at SS. Flat timing misses setup into `u_ingress.sw_ready` by up to 66.7 ps (75.1 ps in run `llr_slice_route_3`),
   which neither level sees against its own budgets.
 - The slice's scan chains make one hop of about 500 um, from `u_port_7` back to the capture registers of column 0.
 - The top's grid drops 32 vias between M6 and M7 where two M7 straps cross bank halo edges (PDN-0110).
@@ -74,18 +79,26 @@ These were found by reasoning or in runs, and are not covered by a failing check
   sign-off tool noted 49 to 60 s on a loaded machine.
 - The partition's detailed routing leaves 6,977 markers, 4,489 of them in the window's clock-gate cluster, where
   cells fill 95% of the area. The tree builder's `-root_buf BUFx24` applies to every gated net of 15 or 16
-  registers, so the block holds 522 BUFx24 (228 um2), 143 of them in the cluster. A tree-step probe with a BUFx12f
-  root built none and left the cluster at 91.5% (record `llr_port_route_4`); it is not yet in the flow.
+  registers, so the block holds 522 BUFx24 (228 um2), 143 of them in the cluster. A probe with a BUFx12f root,
+  taken through two detailed-routing passes at 4 threads, left 6,685 markers against the run's 6,464 at the same
+  point, so the root buffers are not the cause; the cluster's density is the next suspect.
 - The tree builder treats the partition's 152 clock gates as macro sinks and pads the register tree with BUFx24
   delay buffers to match them (17 in run `llr_port_route_4`). In the flat timing of run `llr_port_route_3`, five of
   them in series took 130 ps of the core insertion delay to a partition register.
 - The ECO's detailed routing restarts from its first pass after each pin without an access point (DRT-1231), and
-  stops after the third.
-- The slice's first whole sign-off run reached 41 GB during DRC and was killed for memory while other runs
-  shared the 47 GB machine; run alone at `-j 4` it peaked at 9.5 GB and took 76 minutes.
-- The slice's static drop on VDD reaches 8.78% at one spot in the bank channel of column 1 (61.5 mV at
-  `place10863`) against a 2.5% share. The M7 straps repeat at 10.8 um, which bears no relation to the 76.464 um
-  column, so that channel held no M7 strap and its cells drew current along one M5 strap from the strips.
+  stops after the third. At the slice it leaves about 400 markers (374 in run 3, 398 in run 4), metal spacing
+  against the rails and on clock nets with the tree's non-default rule, where the routed base had none.
+- Global routing's repair added 1,276 hold buffers at the slice in run `llr_slice_route_4` (249 in run 3), after
+  the clock nets were typed CLOCK; the cause has not been traced.
+- The slice's 17 LVS shorts (one joining VDD, VSS, a bank write-data pin and a capture register's input) are the
+  same nets in runs 3 and 4, so they come from no router marker; their cause has not been traced.
+- The slice's sign-off reaches 42 GB of the machine's 47 GB during LVS at `-j 8` (9.5 GB at `-j 4`, 76 minutes);
+  a first run at `-j 6` beside other jobs was killed for memory.
+- The slice's M7 pair on each bank channel brought its static drop to 2.18%, close under its 2.5% share.
+- The ECO's hold repair leaves -12.5 ps at FF on four `sw_sop_P`/`sw_eop_P` ports to their partition pins (run
+  `llr_slice_route_4`); why it stops short there has not been traced.
+- The slice's tree builder leaves a few leaves over the clock slew limit (75.963 ps at TT on 14 pins) after the
+  split of long leaves, which judges the slew estimated at placement.
 - `runs/signoff.csv` is written only by a whole `signoff run --record`, so its figures lag a layout until such a
   run ends.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
