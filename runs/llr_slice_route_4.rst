@@ -117,14 +117,15 @@ slice's registers 518.5 ps at SS.
 
 From the separate checkout, on this run's final layout and partition run ``llr_port_route_4``:
 
-- Scan shift: all 8 chains pass (11,764 flops at most, 18 to 26 lockup latches). - Cell budget: hold-buffer area
-  6.34% at the slice (3,466 buffers, 252.7 of 3,988.0 um2) and 3.10% in the partition, SLVT 1.41% and 5.89%, widest
-  channel 9.96 um, static drop over both levels 2.53% on VDD and 2.18% on VSS (limit 3%): CELL BUDGET PASS. - Clock
-  budget: core insertion 583.0 ps at SS (limit 595), tx 154.1 and rx 196.7 ps; core skew in a partition 79.3 ps
-  flat; core skew across the hierarchy 105.8 ps at SS (limit 100), from the SRAM clock pins at 477.2 ps to
+- Scan shift: all 8 chains pass (11,764 flops at most, 18 to 26 lockup latches).
+- Cell budget: hold-buffer area 6.34% at the slice (3,466 buffers, 252.7 of 3,988.0 um2) and 3.10% in the partition,
+  SLVT 1.41% and 5.89%, widest channel 9.96 um, static drop over both levels 2.53% on VDD and 2.18% on VSS (limit
+  3%): CELL BUDGET PASS.
+- Clock budget: core insertion 583.0 ps at SS (limit 595), tx 154.1 and rx 196.7 ps; core skew in a partition 79.3
+  ps flat; core skew across the hierarchy 105.8 ps at SS (limit 100), from the SRAM clock pins at 477.2 ps to
   ``u_port_7/u_window.tail_addr[9]`` at 583.0 ps, and 99.8 ps at FF (pass). Run 3 read 169.6 and 107.3 ps, with the
-  SRAM pins at 426.8 ps. The partition alone still reads 80.1 ps of core skew at SS (limit 80). - Flat timing: func
-  at SS, setup -84.2 ps into ``u_tx_fifo.rd_data`` from ``mac_tx_ready_P`` (the slice's MAC budgets count from the
-  port edge, the partition's from its registers; constraints page, section 3.1), and -66.7 ps from the ``sw_*``
-  ports into ``u_ingress.sw_ready`` (run 3: -75.1 ps), hold +13.9 ps; func at FF, hold +5.9 ps (run again after
-  sign-off, see section 3); shift at SS setup +801.4 ps, hold +27.7 ps; shift at FF hold +10.2 ps.
+  SRAM pins at 426.8 ps. The partition alone still reads 80.1 ps of core skew at SS (limit 80).
+- Flat timing: func at SS, setup -84.2 ps into ``u_tx_fifo.rd_data`` from ``mac_tx_ready_P`` (the slice's MAC
+  budgets count from the port edge, the partition's from its registers; constraints page, section 3.1), and -66.7 ps
+  from the ``sw_*`` ports into ``u_ingress.sw_ready`` (run 3: -75.1 ps), hold +13.9 ps; func at FF, hold +5.9 ps
+  (run again after sign-off, see section 3); shift at SS setup +801.4 ps, hold +27.7 ps; shift at FF hold +10.2 ps.
