@@ -43,3 +43,8 @@ min = 1.0
 [[goal]]
 figure = "bench_replay_tx_words_per_cycle"
 min = 1.0
+
+# Partition outline at RTL freeze: 76.464 x 132.300 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10117

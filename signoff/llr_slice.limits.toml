@@ -75,3 +75,8 @@ min = 1.0
 [[goal]]
 figure = "bench_replay_tx_words_per_cycle"
 min = 1.0
+
+# Slice outline at RTL freeze: 611.712 x 239.760 um, channels at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 146665
