@@ -83,15 +83,13 @@ set_input_delay  {*}$core -min   0 $scan_in
 set_output_delay {*}$core -max 400 $scan_out
 set_output_delay {*}$core -min   0 $scan_out
 
-# The core inputs from the slice (sw_, st_, cfg_, timer_tick) are launched
+# The core inputs from the slice (st_, cfg_, timer_tick) are launched
 # by registers: the slice's store capture and configuration registers, and
 # past the slice's ports the switch core's. The least clock-to-output of
 # such a register at FF is 26 ps (DFFHQNx1, LVT, lightest load), 25 ps
 # under the early derate, so 20 ps of it is budgeted here as the inputs'
 # minimum delay. The slice meets it against the partition's timing views,
-# and flat timing checks the whole path. With 0 ps, hold repair put 1,320
-# buffers behind these pins (run llr_port_route_3), most of them in the
-# north-west corner where the core stream enters.
+# and flat timing checks the whole path.
 
 # ----------------------------------------------------------------------
 # core_clk: core stream
@@ -100,8 +98,13 @@ set_output_delay {*}$core -min   0 $scan_out
 set sw_in  [get_ports {sw_valid sw_data* sw_sop sw_eop sw_bytes*}]
 set sw_out [get_ports {sw_ready sw_credit_* sw_nak_*}]
 
-set_input_delay  {*}$core -max 520 $sw_in
-set_input_delay  {*}$core -min  20 $sw_in
+# The slice's 450 ps plus 150 ps for its port buffer and the wire past the
+# banks (126 ps at SS in run llr_slice_route_4). Hold is repaired here, next
+# to the capture registers, from the slice's least delay to the pin. In run
+# llr_port_route_3 this took 1,320 buffers in the north-west corner, which
+# the slice had otherwise put on its own setup path.
+set_input_delay  {*}$core -max 600 $sw_in
+set_input_delay  {*}$core -min   0 $sw_in
 set_output_delay {*}$core -max 570 $sw_out
 set_output_delay {*}$core -min   0 $sw_out
 
@@ -137,7 +140,11 @@ set mac_tx_in  [get_ports mac_tx_ready]
 set mac_tx_out [get_ports {mac_tx_valid mac_tx_data* mac_tx_sop mac_tx_eop mac_tx_bytes* mac_tx_error mac_tx_seq* mac_tx_first_seq* mac_tx_restart}]
 
 set_input_delay  {*}$tx -max 616 $mac_tx_in
-set_input_delay  {*}$tx -min   0 $mac_tx_in
+# The slice counts its MAC budgets from the port edge and this level from
+# its registers, about 100 ps later at FF, so the minimum is the slice's
+# least delay to the pin less that insertion. Hold delay then goes next to
+# the skid registers here, not onto the slice's setup path.
+set_input_delay  {*}$tx -min -80 $mac_tx_in
 set_output_delay {*}$tx -max 680 $mac_tx_out
 set_output_delay {*}$tx -min   0 $mac_tx_out
 
@@ -148,7 +155,8 @@ set_output_delay {*}$tx -min   0 $mac_tx_out
 set mac_rx_in [get_ports mac_rx_*]
 
 set_input_delay {*}$rx -max 552 $mac_rx_in
-set_input_delay {*}$rx -min   0 $mac_rx_in
+# As mac_tx_ready: the slice's least delay less this level's insertion
+set_input_delay {*}$rx -min -80 $mac_rx_in
 
 # ======================================================================
 # Asynchronous inputs

@@ -66,13 +66,12 @@ Every budget counts from the mean clock arrival at the registers of its
 level, through ``at_mean_arrival``. The minimum input and output delay is 0
 unless stated.
 
-The partition's core inputs from the slice (``sw_*``, ``st_*``, ``cfg_*`` and
-``timer_tick``) carry a minimum input delay of 20 ps. Each is launched by a
-register, at the slice or past its ports, whose least clock-to-output at FF is
-26 ps (25 ps under the early derate). The slice meets the 20 ps against the
-partition's timing views, and flat timing checks the whole path. With 0 ps,
-hold repair put 1,320 buffers behind these pins in run ``llr_port_route_3``,
-most of them in the north-west corner where the core stream enters.
+The partition's ``st_rdata``, ``cfg_*`` and ``timer_tick`` inputs carry a minimum input delay of 20 ps. Each is
+launched by a register at the slice whose least clock-to-output at FF is 26 ps (25 ps under the early derate).
+
+Each boundary path has its hold repaired at one level only, the partition, beside the registers that capture it.
+The partition's minimum input delays are therefore set to what the slice delivers at the partition pin, counted
+from the partition's own registers, and the slice's hold repair finds nothing left to do on these paths.
 
 3.1 Slice
 ---------
@@ -81,14 +80,8 @@ The slice budgets are fixed by the specification.
 
 Every register of a MAC clock sits in a partition, so at the slice, timed on the partitions' views, the MAC
 budgets count from the clock's edge at the slice port, while the partition counts its own from its registers'
-mean arrival, its tree later (tx 107.8 ps, rx 151.5 ps at SS in run ``llr_port_route_4``). The slice's minimum
-input delay of 0 ps then asks for hold delay worth the partition's tree: about 180 ps of hold buffers behind
-``mac_tx_ready_P`` in run ``llr_slice_route_3``, which flat timing found on the setup path (-83.9 ps). Counting the
-slice's MAC inputs from the partition's clock pin plus its latency was tried and refused by sign-off's SDC check,
-which holds the written minimum delay to at most 0 ps and the maximum to the budget. The remedy lies in the
-partition: a minimum input delay below 0 ps on its MAC inputs (the budget's minimum is an upper bound), so that its
-own hold repair adds the delay beside the capturing registers and not on the setup path at the slice port. It
-needs a partition run and is open.
+mean arrival, later by the partition's tree. Sign-off's SDC check holds the slice's written minimum delay to at
+most 0 ps, so the offset is taken up in the partition's budgets (section 3.2).
 
 ==============  ==========  =========  ==========
 Interface       Clock       Input      Output
@@ -125,18 +118,18 @@ arrival. The derivation is given below.
      - Output
    * - ``sw_*``
      - 450 / 500
-     - Strip buffer and about 105 um on M5 to M7, 55 ps
-     - 520
+     - Port buffer and about 105 um on M5 to M7 past the banks, 126 ps measured
+     - 600, min 0
      - 570
    * - ``mac_tx_*``
      - 576 / 640
      - Strip buffer and up to 10 um, 25 ps
-     - 616
+     - 616, min -80
      - 680
    * - ``mac_rx_*``
      - 512
      - Strip buffer and up to 10 um, 25 ps
-     - 552
+     - 552, min -80
      -
    * - ``st_*`` outputs
      -
@@ -164,8 +157,24 @@ arrival. The derivation is given below.
      - 400
      - 400
 
-The ``sw_*`` and ``mac_*`` allowances are 70 and 40 ps, against the estimates
-of 55 and 25 ps. The ``st_*`` output budget leaves 125 ps beyond the 175 ps
+The ``sw_*`` input allowance is 150 ps. In the slice of run ``llr_slice_route_4`` the path from ``sw_valid_0``
+to its partition pin took 126 ps at SS, 87 ps of it in the port buffer driving 34 fF, so the earlier allowance of
+70 ps left flat timing 66.7 ps short at ``u_ingress.sw_ready``. The partition meets the tighter window because the
+core stream reaches its registers only through a final select (specification, section 3.1). Both levels count from
+the same mean arrival, since the slice balances its core registers to the partition's mean insertion, so the
+minimum is the slice's least delay to the pin, about 15 ps at FF, rounded down to 0. At 0 ps the partition's hold
+repair put 1,320 buffers behind these pins in run ``llr_port_route_3``, which the 20 ps used since then had moved
+onto the slice's setup path instead.
+
+The MAC inputs keep their 40 ps allowance for the maximum. Their minimum is the slice's least delay to the pin,
+about 20 ps at FF, less the partition's mean MAC insertion at FF, about 100 ps, so -80 ps. With the slice's 0 ps
+counted from the port edge, the partition's own hold repair then puts the delay beside the few registers that
+capture ``mac_tx_ready`` and ``mac_rx_*``, and the slice adds none. In run ``llr_slice_route_4`` the slice put
+seven hold buffers, 208 ps at SS, behind ``mac_tx_ready_6``, and flat timing missed setup by 84.2 ps into the
+transmit FIFO's read register. The transmit side now captures ``mac_tx_ready`` in a skid stage of a few registers
+(specification, section 3.4).
+
+The ``st_*`` output budget leaves 125 ps beyond the 175 ps
 that the top needs, because the macro clock schedule is not final. The
 ``st_*`` outputs also carry a minimum of -30 ps, so that the partition holds
 each word 30 ps past its edge. The macros need 50 ps of hold at a clock pin

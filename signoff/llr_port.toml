@@ -28,7 +28,7 @@ load_ff = 5
 
 [[timing.port]]
 name      = "sw_*"
-input_ns  = [0.02, 0.52]
+input_ns  = [0.0, 0.60]
 output_ns = [0.0, 0.57]
 load_ff   = 20
 
