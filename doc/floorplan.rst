@@ -92,8 +92,9 @@ The following table gives the slice's regions. Column P spans the outline of ``u
 Edge         x                                    Pins
 ===========  ===================================  ============================================================
 North        centre of the slice                  ``core_clk``
-North        centre +/- 15 um                     ``apb_*``, ``core_rst_n``, ``scan_*``, ``test_mode``
-North        column P, clear of the centre band   ``sw_*_P``
+North        centre +/- 15 um                     ``apb_*``, ``core_rst_n``, ``scan_en``, ``test_mode``
+North        column 0, 56 to 72 um                ``scan_in``, ``scan_out``
+North        column P, clear of the above         ``sw_*_P``
 South        column P, centre - 2.5 um            ``tx_clk_P``
 South        column P, centre + 2.5 um            ``rx_clk_P``
 South        column P                             ``mac_tx_*_P``, ``mac_rx_*_P``, ``tx_rst_n_P``, ``rx_rst_n_P``
@@ -144,11 +145,33 @@ Every flop except the reset synchronizers' is replaced by its ``SDFH`` twin afte
 ``scan_en``. The clock gates take ``scan_en`` on SE in the RTL. After global placement the flops are stitched into
 eight chains per level on ``scan_in[7:0]`` and ``scan_out[7:0]``. Each chain starts and ends on ``core_clk``
 registers with its share of the MAC (and, at the slice, APB) domains in the middle, and a ``DLLx1_ASAP7_75t_R``
-lockup latch, clocked by the launching flop's clock, sits at each change of domain. A chain never ends on a
-synchronizer's first stage. At the slice, chain i runs through chain i of ``u_port_0`` to ``u_port_7`` and then
-through the top's own flops. ``SDFH`` has only QN, so each flop inverts the shifted bit and the latches do not. The
+lockup latch, clocked by the launching flop's clock, sits at each change of domain. No run of one domain ends on a
+synchronizer's first stage. ``SDFH`` has only QN, so each flop inverts the shifted bit and the latches do not. The
 chain order, with each chain's length, lockups and polarity, is written to ``scan_chains.txt`` in the level's
 reports.
+
+At the slice, chain i enters above column 0 and runs through chain i of ``u_port_0`` to ``u_port_7``, so it
+reaches the top's own flops at the east end of the row. From there it sweeps back west, column by column, through a
+band of each column's ``core_clk`` and ``apb_clk`` flops, and leaves above column 0. The two domains alternate in
+each column (core first in column 7, APB first in column 6, and so on), so the slice adds one lockup per column to
+a chain and the chain still ends on ``core_clk``. ``scripts/scan_hops.tcl`` reports the longest hop between chain
+elements, through repair buffers, and fails above 175 um.
+
+The following table gives the hops of run ``llr_slice_route_4`` as built (final layout), and with the slice's own
+flops stitched again by the column sweep on that run's tree database. Both are reordered by clock leaf.
+
+=============================  ================  ================
+Item                           As built          Column sweep
+=============================  ================  ================
+Longest hop                    463.1 um          166.1 um
+Hops over 100 um               43                24
+Slice lockups                  16                64
+Chain length (slice flops)     702 to 708        704 to 712
+Links between clock leaves     706               897
+=============================  ================  ================
+
+The remaining hops over 100 um run from the north strip into a bank channel of the same column, or between a
+scan port and column 0.
 
 6 Checks
 ========

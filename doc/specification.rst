@@ -278,10 +278,14 @@ D8     Credit from every source in one cycle is summed into one ``sw_credit_word
 
 Every functional flip-flop is a scan flip-flop in the placed netlist. Scan flops are ``SDFH`` cells, which have only
 QN, so chains invert at each flop. Each partition has 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The slice
-chain i runs through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops. Chains are
-stitched by location and grouped by domain, with a lockup latch (``DLLx1_ASAP7_75t_R``) at each change of domain.
-No chain ends on a synchronizer's first stage. After the clock tree is built, the flops of each run of one domain
-between lockups are reordered so that flops on the same clock leaf follow each other. A shift path between two leaves
+chain i enters above column 0, runs through chain i of ``u_port_0`` to ``u_port_7`` from west to east, and then
+returns through the top's own flip-flops column by column from column 7 to column 0, where it leaves. Each chain
+takes a band of every column's flops of each domain. Chains are stitched by location and grouped by domain, with a
+lockup latch (``DLLx1_ASAP7_75t_R``) at each change of domain, so the slice's part of a chain changes domain once
+in each column. No run of one domain ends on a synchronizer's first stage. No shift hop from one chain element to
+the next may exceed 175 um at the slice, the column width and the height of the store band above a partition.
+After the clock tree is built, the flops of each run of one domain between lockups are reordered so that flops on
+the same clock leaf follow each other, leaves in the order of the stitch. A shift path between two leaves
 sees their skew and the derate on the unshared clock path, and at the fast corner most such paths missed hold
 without a buffer. Clock gates take ``scan_en`` on their test enable. The reset
 synchronizers are not scanned.

@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------
 # Each port's core stream enters on the north edge above its column and
 # its MAC side leaves on the south edge below it, with the MAC clocks at
-# the column's centre. APB, core clock, resets and scan share a band at
-# the centre of the north edge, which the two middle columns leave free.
+# the column's centre. APB, core clock, resets, scan enable and test mode
+# share a band at the centre of the north edge, which the two middle
+# columns leave free. The scan chains enter and leave above column 0,
+# where they enter u_port_0 and where the stitch ends them.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -33,7 +35,12 @@ proc pin_region { edge from to patterns } {
 # Shared band
 pin_region top [expr { $centre - 0.3 }] [expr { $centre + 0.3 }] {core_clk}
 pin_region top [expr { $centre - $shared_half }] [expr { $centre + $shared_half }] \
-  {apb_* core_rst_n scan_* test_mode}
+  {apb_* core_rst_n scan_en test_mode}
+
+# Scan chains above the east half of column 0, over u_port_0's own scan
+# pins
+set scan_west 56.0
+set scan_east 72.0
 
 # Columns
 foreach inst [$block getInsts] {
@@ -54,6 +61,12 @@ foreach inst [$block getInsts] {
   }
   if { $west < $centre + $shared_half && $east > $centre + $shared_half } {
     set north_west [expr { $centre + $shared_half }]
+  }
+  if { $port == 0 } {
+    set scan_from [expr { double([$box xMin]) / $dbu + $scan_west }]
+    set scan_to   [expr { double([$box xMin]) / $dbu + $scan_east }]
+    pin_region top $scan_from $scan_to {scan_in* scan_out*}
+    set north_east [expr { $scan_from - 1.0 }]
   }
   pin_region top $north_west $north_east "sw_*_$port"
 

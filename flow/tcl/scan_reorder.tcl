@@ -6,7 +6,7 @@
 # such a shift path misses hold by the skew and the derate on the
 # unshared clock path. After the tree, each run of one domain's flops
 # between lockups is reordered so that flops on the same leaf net follow
-# each other, leaves in nearest-neighbour order from the run's entry.
+# each other, leaves in the order in which the stitch reached them.
 # Chain membership, lengths, domains and lockups stay as stitched.
 
 source $::env(LLR_FLOW_TCL)/scan_lib.tcl
@@ -95,14 +95,24 @@ proc nearest_order { items start } {
   return $ordered
 }
 
-# Flops of a run, grouped by the net at their clock pin
-proc leaf_order { flops start } {
+# Flops of a run, grouped by the net at their clock pin. Leaves follow
+# each other in the order in which the stitch reached them (by the mean
+# place of their flops in the run), forwards or backwards, whichever
+# joins the run's entry and exit by the shorter way. A nearest-neighbour
+# tour of the leaves left its stragglers for last and then jumped back
+# across the level. Inside a leaf, flops are in nearest-neighbour order.
+proc leaf_order { flops start finish } {
   set groups [dict create]
+  set index 0
   foreach flop $flops {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $flop
+    dict lappend places $leaf $index
+    incr index
   }
-  set items {}
+  set keyed {}
   dict for {leaf members} $groups {
+    set sum [::tcl::mathop::+ {*}[dict get $places $leaf]]
     set x 0
     set y 0
     foreach flop $members {
@@ -111,13 +121,21 @@ proc leaf_order { flops start } {
       incr y $fy
     }
     set count [llength $members]
-    lappend items [list [list [expr { $x / $count }] [expr { $y / $count }]] $members]
+    lappend keyed [list [expr { double($sum) / $count }] $members \
+      [list [expr { $x / $count }] [expr { $y / $count }]]]
   }
+  set leaves [lsort -real -index 0 $keyed]
+  set forwards  [expr { [distance $start [lindex $leaves 0 2]] + [distance [lindex $leaves end 2] $finish] }]
+  set backwards [expr { [distance $start [lindex $leaves end 2]] + [distance [lindex $leaves 0 2] $finish] }]
+  if { $backwards < $forwards } {
+    set leaves [lreverse $leaves]
+  }
+
   set ordered {}
   set here $start
-  foreach members [nearest_order $items $start] {
+  foreach entry $leaves {
     set points {}
-    foreach flop $members {
+    foreach flop [lindex $entry 1] {
       lappend points [list [centre $flop] $flop]
     }
     set run [nearest_order $points $here]
@@ -173,7 +191,12 @@ foreach scan_in [scan_bus_ports $block scan_in] {
       utl::error FLW 974 "chain $bit has a run of one synchronizer first stage, [[lindex $run 0] getName]"
     }
     if { [llength $run] > 1 } {
-      set ordered [leaf_order $run $entry_point]
+      if { $kind eq "port" } {
+        set exit_point [box_centre [$item getBBox]]
+      } else {
+        set exit_point [centre [$item getInst]]
+      }
+      set ordered [leaf_order $run $entry_point $exit_point]
       if { [scan_is_first_stage [lindex $ordered end]] } {
         for { set index [expr { [llength $ordered] - 2 }] } { $index >= 0 } { incr index -1 } {
           if { ![scan_is_first_stage [lindex $ordered $index]] } {

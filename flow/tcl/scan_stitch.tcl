@@ -2,7 +2,9 @@
 # scan_stitch.tcl    Stitch scan chains by location after global placement
 # ----------------------------------------------------------------------
 # Flops are ordered domain by domain along a serpentine of horizontal
-# bands and shared out into equal chains. A lockup latch, clocked by the
+# bands and shared out into equal chains. A level whose chains first run
+# through a row of hardened blocks sweeps its own flops column by column
+# back from the last block instead. A lockup latch, clocked by the
 # launching flop's clock and open while it is low, sits at each change of
 # domain, and at the end of a chain that does not end on the main clock.
 # SDFH has only QN, so every flop inverts; the latches do not.
@@ -202,32 +204,162 @@ foreach entry [lsort -integer -index 0 $ranked] {
 # Each chain starts and ends on the main clock's registers, with its share
 # of the other domains in the middle, so the ports are timed against that
 # clock and copies of a block chain into each other without a lockup.
-set main_parts  [scan_split $main [expr { 2 * $chain_count }]]
-set other_parts [scan_split $others $chain_count]
+proc scan_band_split { main others chain_count } {
+  set main_parts  [scan_split $main [expr { 2 * $chain_count }]]
+  set other_parts [scan_split $others $chain_count]
+  set chains {}
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    lappend chains [concat [lindex $main_parts [expr { 2 * $chain }]] \
+      [lindex $other_parts $chain] [lindex $main_parts [expr { 2 * $chain + 1 }]]]
+  }
+  return $chains
+}
+
+# Nearest-neighbour order of flops from a point, which returns the last
+# flop's place in the variable named by end
+proc scan_nearest { flops start end } {
+  upvar $end here
+  set here $start
+  set ordered {}
+  while { [llength $flops] > 0 } {
+    set best 0
+    set best_gap Inf
+    for { set index 0 } { $index < [llength $flops] } { incr index } {
+      lassign [[lindex $flops $index] getLocation] x y
+      set gap [expr { abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) }]
+      if { $gap < $best_gap } {
+        set best $index
+        set best_gap $gap
+      }
+    }
+    set flop [lindex $flops $best]
+    lappend ordered $flop
+    set here [$flop getLocation]
+    set flops [lreplace $flops $best $best]
+  }
+  return $ordered
+}
+
+# Column sweep behind a row of hardened blocks. The chains reach the
+# level's own flops at the east end of the row, so each chain takes a
+# band of every column's flops of each domain (the short band rotating
+# from chain to chain, to keep the lengths even) and visits the
+# columns from east to west. Within a column the two domains alternate
+# (main first, then the others, then the others first in the next
+# column), so a chain changes domain once per column and no hop spans
+# more than about one column.
+proc scan_column_split { block domains domain_members chain_count start } {
+  set columns {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] && [$inst findITerm "scan_out\[0\]"] ne "NULL" } {
+      lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set columns [lsort -integer -decreasing -index 0 $columns]
+  set column_count [llength $columns]
+
+  # Flops of each domain by column, each column's list from south to north
+  foreach clock $domains {
+    for { set column 0 } { $column < $column_count } { incr column } {
+      set share($clock,$column) {}
+    }
+    foreach inst [dict get $domain_members $clock] {
+      lassign [$inst getLocation] x y
+      set column [expr { $column_count - 1 }]
+      for { set index 0 } { $index < $column_count } { incr index } {
+        if { $x >= [lindex $columns $index 0] } {
+          set column $index
+          break
+        }
+      }
+      lappend keyed($clock,$column) [list $y $x $inst]
+    }
+    for { set column 0 } { $column < $column_count } { incr column } {
+      if { [info exists keyed($clock,$column)] } {
+        set sorted {}
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed($clock,$column)]] {
+          lappend sorted [lindex $entry 2]
+        }
+        set share($clock,$column) [scan_split $sorted $chain_count]
+      }
+    }
+  }
+
+  set main   [lindex $domains 0]
+  set others [lrange $domains 1 end]
+  set chains {}
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set here  $start
+    set flops {}
+    for { set column 0 } { $column < $column_count } { incr column } {
+      set order [expr { $column % 2 ? [concat $others [list $main]] : [concat [list $main] $others] }]
+      foreach clock $order {
+        set run [lindex $share($clock,$column) [expr { ($chain + $column) % $chain_count }]]
+        lappend flops {*}[scan_nearest $run $here here]
+      }
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# The row of hardened blocks ends where scan_in[0] leaves the last block
+set block_row 0
+lassign [scan_chain_head $block [lindex $scan_inputs 0]] first_head first_head_name
+if { [string match "*/scan_out*" $first_head_name] } {
+  set block_row 1
+  set exit_inst [$block findInst [lindex [split $first_head_name /] 0]]
+  set exit_box  [$exit_inst getBBox]
+  set exit_point [list [$exit_box xMax] [$exit_box yMax]]
+}
+
+if { $block_row } {
+  set domain_members [dict create]
+  foreach clock $domains {
+    dict set domain_members $clock $members($clock)
+  }
+  set chains [scan_column_split $block $domains $domain_members $chain_count $exit_point]
+} else {
+  set chains [scan_band_split $main $others $chain_count]
+}
+
+# A run of one domain never ends on a synchronizer's first stage, at a
+# lockup or at the chain's end: bring the run's last other flop to its end.
+proc scan_run_ends { flops domain_name } {
+  upvar $domain_name domain
+  set index 0
+  while { $index < [llength $flops] } {
+    set clock $domain([[lindex $flops $index] getName])
+    set last $index
+    while { $last + 1 < [llength $flops] && $domain([[lindex $flops [expr { $last + 1 }]] getName]) eq $clock } {
+      incr last
+    }
+    if { [scan_is_first_stage [lindex $flops $last]] } {
+      for { set other [expr { $last - 1 }] } { $other >= $index } { incr other -1 } {
+        if { ![scan_is_first_stage [lindex $flops $other]] } {
+          break
+        }
+      }
+      if { $other < $index } {
+        return -code error "a run of $clock can only end on synchronizer stage [[lindex $flops $last] getName]"
+      }
+      set moved [lindex $flops $other]
+      set flops [lreplace $flops $other $other]
+      set flops [linsert $flops $last $moved]
+    }
+    set index [expr { $last + 1 }]
+  }
+  return $flops
+}
+
 set total  [expr { [llength $main] + [llength $others] }]
 set length 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set members_of($chain) [concat [lindex $main_parts [expr { 2 * $chain }]] \
-    [lindex $other_parts $chain] [lindex $main_parts [expr { 2 * $chain + 1 }]]]
-  set length [expr { max($length, [llength $members_of($chain)]) }]
-
-  # No chain may end on a synchronizer's first stage: bring the last
-  # other flop of the same domain to the end.
-  set flops $members_of($chain)
-  set last [lindex $flops end]
-  if { $last ne "" && [scan_is_first_stage $last] } {
-    for { set index [expr { [llength $flops] - 2 }] } { $index >= 0 } { incr index -1 } {
-      set candidate [lindex $flops $index]
-      if { $domain([$candidate getName]) eq $domain([$last getName])
-           && ![scan_is_first_stage $candidate] } {
-        set members_of($chain) [concat [lreplace $flops $index $index] [list $candidate]]
-        break
-      }
-    }
-    if { $index < 0 } {
-      utl::error FLW 933 "chain $chain can only end on synchronizer stage [$last getName]"
-    }
+  if { [catch { scan_run_ends [lindex $chains $chain] domain } flops] } {
+    utl::error FLW 933 "chain $chain: $flops"
   }
+  set members_of($chain) $flops
+  set length [expr { max($length, [llength $flops]) }]
 }
 
 # ----------------------------------------------------------------------
