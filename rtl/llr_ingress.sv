@@ -53,13 +53,18 @@ module llr_ingress (
   // Acceptance
   // ======================================================================
   // The frame state here runs one word ahead of the processing stage, so
-  // that sw_ready can come from a register.
+  // that sw_ready can come from a register. Every next state is prepared
+  // from registers for each outcome of the word on the port, and sw_valid,
+  // sw_sop and sw_eop only select among them. This keeps the core stream
+  // inputs one select away from the flops behind them.
 
   logic accept_open;
   logic accept_live;
   logic accept_start;
   logic accept_open_next;
   logic accept_live_next;
+  logic live_hold;
+  logic live_start;
 
   logic        in_valid;
   logic        in_start;
@@ -78,19 +83,11 @@ module llr_ingress (
 
   // A walk of the open frame ends its live sending. A replay start or a
   // flushed transmit FIFO ends it for a frame accepted on the same edge too.
-  always_comb begin
-    accept_open_next = accept_open;
-    accept_live_next = accept_live && !visited;
-    if (accept) begin
-      accept_open_next = (accept_open || sw_sop) && !sw_eop;
-      if (accept_start) begin
-        accept_live_next = live_mode;
-      end
-    end
-    if (replay_start || fifo_flush) begin
-      accept_live_next = 1'b0;
-    end
-  end
+  assign live_hold  = accept_live && !visited && !replay_start && !fifo_flush;
+  assign live_start = live_mode && !replay_start && !fifo_flush;
+
+  assign accept_open_next = accept ? ((accept_open || sw_sop) && !sw_eop) : accept_open;
+  assign accept_live_next = (accept && accept_start) ? live_start : live_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,24 +107,55 @@ module llr_ingress (
   // descriptors are left for a sop in the register and one being accepted.
 
   logic       fifo_room;
-  logic [8:0] descriptors_needed;
+  logic [8:0] descriptors_held;
   logic       descriptor_room;
+  logic       descriptor_room_start;
+  logic       boundary_open;
   logic       boundary_ready;
-  logic       frame_ready;
+  logic       boundary_ready_start;
+  logic       frame_ready_hold;
+  logic       frame_ready_start;
 
-  assign fifo_room          = (fifo_free >= 5'd4);
-  assign descriptors_needed = 9'd1 + {8'd0, in_valid && in_start} + {8'd0, accept && accept_start};
-  assign descriptor_room    = ({1'b0, free_count} >= descriptors_needed);
+  assign fifo_room             = (fifo_free >= 5'd4);
+  assign descriptors_held      = {8'd0, in_valid && in_start};
+  assign descriptor_room       = ({1'b0, free_count} >= 9'd1 + descriptors_held);
+  assign descriptor_room_start = ({1'b0, free_count} >= 9'd2 + descriptors_held);
 
-  assign boundary_ready = cfg_enable && !restart_wait && descriptor_room
-                          && (!live_next || (fifo_room && !fifo_flush && !marker_owed));
-  assign frame_ready    = !accept_live_next || fifo_room;
+  assign boundary_open        = cfg_enable && !restart_wait
+                                && (!live_next || (fifo_room && !fifo_flush && !marker_owed));
+  assign boundary_ready       = boundary_open && descriptor_room;
+  assign boundary_ready_start = boundary_open && descriptor_room_start;
+  assign frame_ready_hold     = !live_hold || fifo_room;
+  assign frame_ready_start    = !live_start || fifo_room;
+
+  // Next ready per outcome
+  logic ready_idle;
+  logic ready_end;
+  logic ready_start;
+  logic ready_single;
+  logic ready_next;
+
+  assign ready_idle   = accept_open ? frame_ready_hold : boundary_ready;
+  assign ready_end    = boundary_ready;
+  assign ready_start  = accept_open ? frame_ready_hold : frame_ready_start;
+  assign ready_single = accept_open ? boundary_ready : boundary_ready_start;
+
+  // A word without sop or eop leaves the frame state as it is, so it
+  // shares the idle value (a stray word stays outside a frame).
+  always_comb begin
+    case ({accept, sw_sop, sw_eop})
+      3'b101:  ready_next = ready_end;
+      3'b110:  ready_next = ready_start;
+      3'b111:  ready_next = ready_single;
+      default: ready_next = ready_idle;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sw_ready <= 1'b0;
     end else begin
-      sw_ready <= accept_open_next ? frame_ready : boundary_ready;
+      sw_ready <= ready_next;
     end
   end
 
