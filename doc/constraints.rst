@@ -174,6 +174,34 @@ The ``st_rdata``, ``cfg_*``, ``timer_tick`` and ``stat_*`` budgets leave about
 100 ps for skew between the top's registers and the partition's. In ``shift``
 the ``scan_*`` budgets are 4000.
 
+3.3 Handshake inputs
+--------------------
+
+Flat timing adds the slice's part of each input path to the partition's, and the two parts are met separately. Two
+inputs failed across the hierarchy at the slow corner although both levels met their budgets: ``mac_tx_ready_P``
+by -84.2 ps, behind about 180 ps of slice hold buffers and in front of about 600 register enables, and the core
+stream inputs into ``sw_ready`` by -66.7 ps. The constraints are unchanged. The margin is taken in the logic
+instead, which keeps each of these inputs one select away from a few registers (see the specification, section
+3.6, Handshake inputs). The table below gives the registers that each input reaches and the logic levels to the
+worst of them, from the synthesized partition netlist timed with ``llr_port.func.sdc`` at SS, with ideal clocks and
+no placement. Slack is at the partition budget, before and after the change.
+
+================  ============  ============  ===============  ===============
+Input             Registers     Levels        Slack (ps)       Worst register
+================  ============  ============  ===============  ===============
+``mac_tx_ready``  612 / 14      7 / 6         323.7 / 386.7    ``rd_gray_q``
+``sw_valid``      6 / 6         9 / 8         116.3 / 148.0    ``sw_ready``
+``sw_sop``        5 / 5         10 / 7        95.0 / 191.8     ``sw_ready``
+``sw_eop``        3 / 3         7 / 3         186.4 / 351.4    ``sw_ready``
+``sw_bytes``      1 / 1         0 / 0         432.8 / 432.8    ``word_bytes``
+``sw_data``       1 / 1         0 / 0         432.8 / 432.8    ``word_data``
+================  ============  ============  ===============  ===============
+
+Synthesis maps the select together with the logic before it, so ``sw_valid`` and ``sw_sop`` still pass through
+more levels than the RTL shows. ``sw_valid`` also reaches ``replay_active`` in ``llr_replay`` (7 levels, 174.6 ps)
+and feeds ``live_next`` back into the boundary room of ``sw_ready``, through the replay end condition. The
+``mac_tx_ready`` figure before the change has no fanout tree yet, which placement adds for the 612 enables.
+
 4 Exceptions
 ============
 

@@ -45,7 +45,7 @@ Unit                   Level      Clock     Function
 ``llr_replay``         port       core      Replay reader, read pipeline tags, replay queue
 ``llr_tx_mux``         port       core      Live or replay source, error markers, transmit FIFO write
 ``llr_async_fifo``     port       two       Gray-coded FIFO with flush by either end's reset
-``llr_tx_side``        port       tx        MAC transmit register, frame-open tracking, marker on flush
+``llr_tx_side``        port       tx        MAC transmit word select, frame-open tracking, marker on flush
 ``llr_rx_side``        port       rx        MAC receive register, control word to the receive FIFO
 ``llr_timeout``        port       core      Peer timeout in shared ticks
 ``llr_port_status``    port       core      Event counters
@@ -81,8 +81,9 @@ controls the resets. These are the only flip-flops with an asynchronous reset, a
 
 ``llr_async_fifo #(WIDTH, DEPTH_LOG2)``: write side ``wr_clk``, ``wr_rst_n``, ``wr_valid``, ``wr_data``, ``wr_full``,
 ``wr_free[DEPTH_LOG2:0]`` (free entries as the write side sees them), ``wr_flush`` (1 while the write end is held);
-read side ``rd_clk``, ``rd_rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_flush`` (1 while the read end is
-held); ``scan_en``. ``rd_data`` comes from a register. Each end is held while its own reset is asserted or while its
+read side ``rd_clk``, ``rd_rst_n``, ``rd_valid``, ``rd_ready``, ``rd_data``, ``rd_data_last`` (``rd_data`` of the
+previous cycle), ``rd_flush`` (1 while the read end is held); ``scan_en``. ``rd_data`` is a 2:1 select of two
+registers, and neither is loaded on ``rd_ready``. Each end is held while its own reset is asserted or while its
 own synchronizer of the other end's reset shows that reset. A held end accepts nothing and offers nothing.
 
 2 Clocks and resets
@@ -239,6 +240,47 @@ margin for the Gray code's power of two, so it has 16 entries. The receive contr
 The walker in ``llr_window`` snapshots the held frames and visits one per cycle, oldest first. A frame that is still
 arriving can be walked. The ingress then drops its remaining words and returns one credit for each. The walk of a
 full window takes ``WINDOW_DEPTH`` cycles plus at most 2 cycles to start, inside the limit of ``WINDOW_DEPTH`` + 8.
+
+3.6 Handshake inputs
+--------------------
+
+The handshake inputs ``sw_valid``, ``sw_sop``, ``sw_eop`` and ``mac_tx_ready`` steer wide logic, and at the slice
+they arrive behind the top's share of the path. Each reaches only a few registers, and through a final select.
+
+In ``llr_ingress`` the next values of ``sw_ready``, ``accept_open`` and ``accept_live`` are prepared from registers
+for every outcome of the word on the port, and the inputs only choose among them. The outcomes for ``sw_ready`` are
+listed below. Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a
+live frame, FIFO room). Frame room is FIFO room while the frame is live.
+
+==========  ==============================  ============================================================
+Outcome     Word accepted                   Next ``sw_ready``
+==========  ==============================  ============================================================
+Idle        none, or neither sop nor eop    Frame room of the open frame, else boundary room
+End         eop without sop                 Boundary room
+Start       sop without eop                 Frame room of the open frame, else of the new frame
+Single      sop and eop                     Boundary room, with one more descriptor if no frame is open
+==========  ==============================  ============================================================
+
+In the transmit path no wide register is loaded on ``mac_tx_ready``. The transmit FIFO fetches the word at its read
+pointer on every cycle in which the word is covered, whether it is taken or not, and keeps the word that it offered
+in the previous cycle (``rd_data_last``). ``llr_tx_side`` registers the load that it made, and on the next cycle its
+outputs select that word, the error marker or the held word. The ``mac_tx_*`` outputs are the same in every cycle
+as those of an output register loaded on ``mac_tx_ready``, so the handshake of the interface is unchanged. The
+read pointer still advances on the edge of the take, because its Gray copy sets ``wr_free`` in the core domain and
+with it ``sw_ready``. The registers that ``mac_tx_ready`` reaches are listed below.
+
+==================================  ==================  =====
+Register                            Unit                Bits
+==================================  ==================  =====
+``mac_tx_valid``                    ``llr_tx_side``     1
+``word_loaded``, ``marker_loaded``  ``llr_tx_side``     2
+``rd_valid_q``, ``rd_fresh_q``      ``llr_async_fifo``  2
+``rd_bin_q``, ``rd_gray_q``         ``llr_async_fifo``  10
+==================================  ==================  =====
+
+The select costs about 280 flip-flops per port over an output register loaded on ``mac_tx_ready``, because the FIFO
+keeps its previous word and the output side its held word. The ``mac_tx_*`` outputs leave through the select, which
+the 680 ps output budget of the partition covers.
 
 4 Memories
 ==========

@@ -21,6 +21,7 @@ module llr_async_fifo #(
   output logic                  rd_valid,
   input  logic                  rd_ready,
   output logic [WIDTH-1:0]      rd_data,
+  output logic [WIDTH-1:0]      rd_data_last,
   output logic                  rd_flush,
 
   input  logic                  scan_en
@@ -246,15 +247,16 @@ module llr_async_fifo #(
     rd_request_q <= !rd_rst_n || rd_pending_next;
   end
 
-  // Read pointer and output register
+  // Read pointer
   logic           rd_empty;
   logic           rd_valid_q;
+  logic           rd_fetch;
   logic           rd_load;
   logic [PTR-1:0] rd_bin_next;
-  logic [WIDTH-1:0] rd_data_q;
 
   assign rd_empty    = (rd_gray_q == wr_gray_seen);
-  assign rd_load     = !rd_flush && !rd_empty && (!rd_valid_q || rd_ready);
+  assign rd_fetch    = !rd_flush && !rd_empty;
+  assign rd_load     = rd_fetch && (!rd_valid_q || rd_ready);
   assign rd_bin_next = rd_bin_q + PTR'(1);
 
   always_ff @(posedge rd_clk) begin
@@ -277,13 +279,33 @@ module llr_async_fifo #(
     end
   end
 
+  // Output word
+  // The word at the read pointer is fetched on every cycle in which it is
+  // covered, taken or not, and rd_fresh_q selects it on the cycle after a
+  // load. This keeps rd_ready off the enable of the WIDTH data flops, which
+  // the transmit side needs because its rd_ready comes from a port.
+  logic             rd_fresh_q;
+  logic [WIDTH-1:0] rd_data_q;
+  logic [WIDTH-1:0] rd_data_held;
+
   always_ff @(posedge rd_clk) begin
-    if (rd_load) begin
+    rd_fresh_q <= rd_load;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_fetch) begin
       rd_data_q <= storage[rd_bin_q[DEPTH_LOG2-1:0]];
     end
   end
 
-  assign rd_valid = rd_valid_q && !rd_flush;
-  assign rd_data  = rd_data_q;
+  always_ff @(posedge rd_clk) begin
+    if (rd_fresh_q) begin
+      rd_data_held <= rd_data_q;
+    end
+  end
+
+  assign rd_valid     = rd_valid_q && !rd_flush;
+  assign rd_data      = rd_fresh_q ? rd_data_q : rd_data_held;
+  assign rd_data_last = rd_data_held;
 
 endmodule

@@ -112,6 +112,7 @@ module llr_port #(
   // Receive FIFO core end
   logic         rx_word_valid;
   logic [13:0]  rx_word;
+  logic [13:0]  rx_word_last;
 
   // Ingress
   logic [255:0] word_data;
@@ -417,6 +418,7 @@ module llr_port #(
 
   logic         tx_read_valid;
   logic [287:0] tx_read_data;
+  logic [287:0] tx_read_last;
   logic         tx_read_ready;
   logic         tx_read_flush;
 
@@ -436,6 +438,7 @@ module llr_port #(
     .rd_valid  (tx_read_valid),
     .rd_ready  (tx_read_ready),
     .rd_data   (tx_read_data),
+    .rd_data_last (tx_read_last),
     .rd_flush  (tx_read_flush),
     .scan_en   (scan_en)
   );
@@ -444,7 +447,7 @@ module llr_port #(
     .clk               (tx_clk),
     .rst_n             (tx_reset_n),
     .fifo_valid        (tx_read_valid),
-    .fifo_data         (tx_read_data),
+    .fifo_data_last    (tx_read_last),
     .fifo_ready        (tx_read_ready),
     .fifo_flush        (tx_read_flush),
     .mac_tx_valid      (mac_tx_valid),
@@ -506,13 +509,14 @@ module llr_port #(
     .rd_valid  (rx_word_valid),
     .rd_ready  (1'b1),
     .rd_data   (rx_word),
+    .rd_data_last (rx_word_last),
     .rd_flush  (rx_read_flush),
     .scan_en   (scan_en)
   );
 
   logic unused_signals;
 
-  assign unused_signals = ^{rx_write_free, rx_write_flush, rx_read_flush, tx_write_full};
+  assign unused_signals = ^{tx_read_data, rx_word_last, rx_write_free, rx_write_flush, rx_read_flush, tx_write_full};
 
   // ======================================================================
   // Assertions

@@ -8,7 +8,7 @@ module llr_tx_side (
 
   // Transmit FIFO read end
   input  logic         fifo_valid,
-  input  logic [287:0] fifo_data,
+  input  logic [287:0] fifo_data_last,
   output logic         fifo_ready,
   input  logic         fifo_flush,
 
@@ -28,15 +28,24 @@ module llr_tx_side (
   logic        load_word;
   logic        load_marker;
   logic        frame_open;
-  logic [11:0] open_seq;
-  logic [11:0] open_first_seq;
 
   assign slot_free   = !mac_tx_valid || mac_tx_ready;
   assign fifo_ready  = slot_free;
   assign load_word   = slot_free && fifo_valid;
   assign load_marker = slot_free && fifo_flush && frame_open;
 
-  // Output register
+  // ======================================================================
+  // Load decision
+  // ======================================================================
+  // mac_tx_ready reaches only these three flops and the read end of the
+  // FIFO. The word itself is never loaded on mac_tx_ready: the decision is
+  // registered, and the outputs select the word that it named on the
+  // next cycle.
+
+  logic word_loaded;
+  logic marker_loaded;
+  logic flags_clear;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_tx_valid <= 1'b0;
@@ -47,53 +56,100 @@ module llr_tx_side (
     end
   end
 
-  // Framing flags are reset, so that no control output is unknown after reset
+  // The data fields load during a reset too, as the flags do not
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mac_tx_sop   <= 1'b0;
-      mac_tx_eop   <= 1'b0;
-      mac_tx_error <= 1'b0;
-    end else if (load_word) begin
-      mac_tx_sop   <= fifo_data[256];
-      mac_tx_eop   <= fifo_data[257];
-      mac_tx_error <= fifo_data[263];
-    end else if (load_marker) begin
-      mac_tx_sop   <= 1'b0;
-      mac_tx_eop   <= 1'b1;
-      mac_tx_error <= 1'b1;
+    word_loaded   <= load_word;
+    marker_loaded <= load_marker;
+    flags_clear   <= !rst_n;
+  end
+
+  // ======================================================================
+  // Output word
+  // ======================================================================
+  // fifo_data_last is the FIFO word of the previous cycle, which is the
+  // one that a registered word load took. A marker keeps the sequence
+  // numbers of the held word, because while a frame is open the held word
+  // is its last word.
+
+  logic [255:0] held_data;
+  logic [4:0]   held_bytes;
+  logic [11:0]  held_seq;
+  logic [11:0]  held_first_seq;
+  logic         held_sop;
+  logic         held_eop;
+  logic         held_error;
+
+  always_comb begin
+    if (word_loaded) begin
+      mac_tx_data      = fifo_data_last[255:0];
+      mac_tx_bytes     = fifo_data_last[262:258];
+      mac_tx_seq       = fifo_data_last[275:264];
+      mac_tx_first_seq = fifo_data_last[287:276];
+    end else if (marker_loaded) begin
+      mac_tx_data      = '0;
+      mac_tx_bytes     = '0;
+      mac_tx_seq       = held_seq;
+      mac_tx_first_seq = held_first_seq;
+    end else begin
+      mac_tx_data      = held_data;
+      mac_tx_bytes     = held_bytes;
+      mac_tx_seq       = held_seq;
+      mac_tx_first_seq = held_first_seq;
     end
   end
 
-  // A held FIFO end offers nothing, so a word and a marker never load together
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      mac_tx_data      <= fifo_data[255:0];
-      mac_tx_bytes     <= fifo_data[262:258];
-      mac_tx_seq       <= fifo_data[275:264];
-      mac_tx_first_seq <= fifo_data[287:276];
-    end else if (load_marker) begin
-      mac_tx_data      <= '0;
-      mac_tx_bytes     <= '0;
-      mac_tx_seq       <= open_seq;
-      mac_tx_first_seq <= open_first_seq;
+  // Framing flags read 0 after a reset, so that no control output is unknown
+  always_comb begin
+    if (flags_clear) begin
+      mac_tx_sop   = 1'b0;
+      mac_tx_eop   = 1'b0;
+      mac_tx_error = 1'b0;
+    end else if (word_loaded) begin
+      mac_tx_sop   = fifo_data_last[256];
+      mac_tx_eop   = fifo_data_last[257];
+      mac_tx_error = fifo_data_last[263];
+    end else if (marker_loaded) begin
+      mac_tx_sop   = 1'b0;
+      mac_tx_eop   = 1'b1;
+      mac_tx_error = 1'b1;
+    end else begin
+      mac_tx_sop   = held_sop;
+      mac_tx_eop   = held_eop;
+      mac_tx_error = held_error;
     end
   end
 
   // Frame-open tracking
+  logic held_open;
+
+  always_comb begin
+    if (flags_clear) begin
+      frame_open = 1'b0;
+    end else if (word_loaded) begin
+      frame_open = !fifo_data_last[257];
+    end else if (marker_loaded) begin
+      frame_open = 1'b0;
+    end else begin
+      frame_open = held_open;
+    end
+  end
+
+  // Held word
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_open <= 1'b0;
-    end else if (load_word) begin
-      frame_open <= !fifo_data[257];
-    end else if (load_marker) begin
-      frame_open <= 1'b0;
+    if (word_loaded || marker_loaded) begin
+      held_data      <= mac_tx_data;
+      held_bytes     <= mac_tx_bytes;
+      held_seq       <= mac_tx_seq;
+      held_first_seq <= mac_tx_first_seq;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_word) begin
-      open_seq       <= fifo_data[275:264];
-      open_first_seq <= fifo_data[287:276];
+    if (flags_clear || word_loaded || marker_loaded) begin
+      held_sop   <= mac_tx_sop;
+      held_eop   <= mac_tx_eop;
+      held_error <= mac_tx_error;
+      held_open  <= frame_open;
     end
   end
 
