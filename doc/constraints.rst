@@ -200,7 +200,9 @@ Input             Registers     Levels        Slack (ps)       Worst register
 Synthesis maps the select together with the logic before it, so ``sw_valid`` and ``sw_sop`` still pass through
 more levels than the RTL shows. ``sw_valid`` also reaches ``replay_active`` in ``llr_replay`` (7 levels, 174.6 ps)
 and feeds ``live_next`` back into the boundary room of ``sw_ready``, through the replay end condition. The
-``mac_tx_ready`` figure before the change has no fanout tree yet, which placement adds for the 612 enables.
+``mac_tx_ready`` figure before the change has no fanout tree yet, which placement adds for the 612 enables. The
+``mac_tx_*`` outputs now leave through the select, and their worst slack at the 680 ps budget falls from 450.1 to
+297.3 ps in the same netlists.
 
 4 Exceptions
 ============
