@@ -107,7 +107,7 @@ reason = "four-phase flush handshake of each FIFO, each flag into a two-stage ll
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tx_fifo.g_row[*].row_data", "u_rx_fifo.g_row[*].row_data"]
-to     = ["u_tx_fifo.rd_data", "u_rx_fifo.rd_data"]
+to     = ["u_tx_fifo.rd_data_q", "u_rx_fifo.rd_data_q"]
 reason = "FIFO words are read only behind the synchronized write pointer that covers them"
 
 [[crossing]]
