@@ -137,6 +137,18 @@ apb        10.000 ns   300 / 8 ps                    none                none
 scan       10.000 ns   300 / 8 ps                    none                none
 =========  ==========  ============================  ==================  =================
 
+The core limits span both levels, so each is split between them as below. The partition's share of the skew is
+half of its own 80 ps limit, which leaves the slice room for its column taps, its own registers and the SRAM clock
+pins, which are scheduled early. The split of the insertion delay follows run ``llr_slice_route_4``, in which the
+slice's trunk reached the partition pins 256 to 269 ps after its root at SS.
+
+==============================  ==============  ==================  ==================
+Limit (core clock, SS and FF)   Whole           Slice share         Partition share
+==============================  ==============  ==================  ==================
+Insertion, root to flop         595 ps          300 ps to the pin   295 ps from the pin
+Skew across the hierarchy       100 ps          60 ps               40 ps
+==============================  ==============  ==================  ==================
+
 2.2 Modes
 ---------
 
