@@ -2,7 +2,7 @@
 # release.mk    Full sign-off of both levels and the hand-off views
 # ----------------------------------------------------------------------
 
-HANDOFF         := $(BUILD)/handoff
+HANDOFF         := $(CURDIR)/$(BUILD)/handoff
 SIGNOFF_CORES   ?= 8
 
 .PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice
@@ -21,33 +21,99 @@ signoff-slice: $(SLICE_RESULTS)/6_final.gds signoff-port
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
-# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and both
-# modes' SDC of each level. The slice's own views are written as the
-# partition's are, one corner a session.
-SLICE_VIEW_RUN  := RUN_SCRIPT=$(CURDIR)/scripts/flow_abstract.tcl ABSTRACT_SOURCE=6_final
+# GDS, abstract LEF, netlist, and for each corner Liberty, SPEF and both
+# modes' SDC, of each level from its final database. Every corner is
+# written in a session of its own: with several loaded, every view gets
+# the slow corner's clock-to-output. The SDCs carry the port budgets as
+# numbers, and each is read in plain sta with the netlist and SPEF.
+#
+# The views are written from the flow's own results unless these name the
+# folders of another run's final database, and the partition's views that
+# its slice was built on.
+HANDOFF_PORT_FROM    ?= $(PORT_RESULTS)
+HANDOFF_SLICE_FROM   ?= $(SLICE_RESULTS)
+HANDOFF_PORT_VIEWS   ?= $(PORT_VIEWS)
+
+HANDOFF_CORNERS      := slow typical fast
+HANDOFF_MODES        := func shift
+HANDOFF_PORT_RESETS  := core_rst_n tx_rst_n rx_rst_n
+HANDOFF_SLICE_RESETS := core_rst_n apb_rst_n $(foreach port,0 1 2 3 4 5 6 7,tx_rst_n_$(port) rx_rst_n_$(port))
+
+# ORFS expands these in its own run, so they pass the template escaped
+HANDOFF_PORT_TYPICAL   = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)'
+HANDOFF_SLICE_TYPICAL  = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+    $(HANDOFF_PORT_VIEWS)/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF_PORT_VIEWS)
+
+# Files of a level: $(1) level
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
+        $(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc check_$(mode)_$(corner).log)))
+
+handoff_mode   = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+# Rules of a level: $(1) level, $(2) folder of its final database, $(3)
+# reset pins, $(4) variables of its runs. The typical corner's libraries
+# are given here, as the platform names none for it.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# 6_final.v is written with the final database, ahead of the GDS
+$(HANDOFF)/$(1)/$(1).v: $(2)/6_final.gds
+	mkdir -p $$(@D)
+	cp $(2)/6_final.v $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_slow.spef
+	test -s $$@
+
+# Extraction and, at the slow corner, the LEF
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
+	mkdir -p $$(@D)
+	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_extract.tcl RUN_LOG_NAME_STEM=handoff_extract_$$* \
+	    CORNERS=$$* $(4) LLR_HANDOFF_LEF=$$(if $$(filter slow,$$*),1,0) \
+	    LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
+	test -s $$@
+
+# Liberty, whose reset pins' checks are then marked as recovery and removal
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/handoff_views.tcl flow/tcl/abstract_views.tcl
+	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
+	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
+	LLR_ABSTRACT_LIBS=$$@ LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@; exit 1; }
+
+# $* is the mode and corner, as in func_slow
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+    scripts/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$* \
+	    CORNERS=$$(call handoff_corner,$$*) $(4) LLR_HANDOFF_MODE=$$(call handoff_mode,$$*) \
+	    LLR_HANDOFF_SDC=$(CURDIR)/constraints/$(1).$$(call handoff_mode,$$*).sdc \
+	    LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
+	test -s $$@
+
+# Plain sta: the log must end in PASS, with no warning from the SDC on
+$(HANDOFF)/$(1)/check_%.log: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v scripts/handoff_check.tcl
+	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$$* \
+	    OPENROAD_EXE=sta CORNERS=$$(call handoff_corner,$$*) $(4) LLR_CHECK_DESIGN=$(1) LLR_CHECK_DIR=$$(@D) \
+	    LLR_CHECK_MODE=$$(call handoff_mode,$$*) LLR_CHECK_CORNER=$$(call handoff_corner,$$*) \
+	    LLR_CHECK_VIEW=$$(@D)/$(1)_$$(call handoff_corner,$$*).lib LLR_RESET_PINS="$(3)") > $$@.run 2>&1 \
+	    || { cat $$@.run; exit 1; }
+	awk '/^SDC READ/ { on = 1 } on && /^(Warning|Error)/ { print; bad = 1 } END { exit bad }' $$@.run
+	grep -q '^HANDOFF CHECK PASS' $$@.run
+	mv $$@.run $$@
+endef
+
+$(eval $(call handoff_level,llr_port,$(HANDOFF_PORT_FROM),$(HANDOFF_PORT_RESETS),$(HANDOFF_PORT_TYPICAL)))
+$(eval $(call handoff_level,llr_slice,$(HANDOFF_SLICE_FROM),$(HANDOFF_SLICE_RESETS),$(HANDOFF_SLICE_TYPICAL)))
 
 handoff: handoff-port handoff-slice
 
-handoff-port: $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/llr_port.lef
-	mkdir -p $(HANDOFF)/llr_port
-	cp $(PORT_RESULTS)/6_final.gds $(HANDOFF)/llr_port/llr_port.gds
-	cp $(PORT_RESULTS)/6_final.v $(HANDOFF)/llr_port/llr_port.v
-	cp $(PORT_RESULTS)/6_final.spef $(HANDOFF)/llr_port/llr_port.spef
-	cp $(foreach file,$(PORT_VIEW_FILES),$(PORT_VIEWS)/$(file)) $(HANDOFF)/llr_port/
-	cp constraints/llr_port.func.sdc constraints/llr_port.shift.sdc $(HANDOFF)/llr_port/
+handoff-port: $(call handoff_files,llr_port)
 
-handoff-slice: $(SLICE_RESULTS)/6_final.gds
-	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_fast CORNERS=fast)
-	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_typical CORNERS=typical \
-	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PORT_VIEWS)/llr_port_typical.lib')
-	$(call orfs,llr_slice,run,$(SLICE_VIEW_RUN) RUN_LOG_NAME_STEM=generate_abstract_slow CORNERS=slow)
-	mkdir -p $(HANDOFF)/llr_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/llr_slice/llr_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/llr_slice/llr_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/llr_slice/llr_slice.spef
-	cd $(SLICE_RESULTS) && cp llr_slice.lef llr_slice_slow.lib llr_slice_typical.lib llr_slice_fast.lib \
-	    $(CURDIR)/$(HANDOFF)/llr_slice/
-	cp constraints/llr_slice.func.sdc constraints/llr_slice.shift.sdc $(HANDOFF)/llr_slice/
+handoff-slice: $(call handoff_files,llr_slice)
+
+.SECONDARY: $(call handoff_files,llr_port) $(call handoff_files,llr_slice)
 
 # ----------------------------------------------------------------------
 # Project checks
