@@ -28,21 +28,25 @@ signoff-slice: $(SLICE_RESULTS)/6_final.gds signoff-port
 # numbers, and each is read in plain sta with the netlist and SPEF.
 #
 # The views are written from the flow's own results unless these name the
-# folders of another run's final database, and the partition's views that
-# its slice was built on.
+# folders of another run's final database.
 HANDOFF_PORT_FROM    ?= $(PORT_RESULTS)
 HANDOFF_SLICE_FROM   ?= $(SLICE_RESULTS)
-HANDOFF_PORT_VIEWS   ?= $(PORT_VIEWS)
 
 HANDOFF_CORNERS      := slow typical fast
 HANDOFF_MODES        := func shift
 HANDOFF_PORT_RESETS  := core_rst_n tx_rst_n rx_rst_n
 HANDOFF_SLICE_RESETS := core_rst_n apb_rst_n $(foreach port,0 1 2 3 4 5 6 7,tx_rst_n_$(port) rx_rst_n_$(port))
 
-# ORFS expands these in its own run, so they pass the template escaped
-HANDOFF_PORT_TYPICAL   = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)'
-HANDOFF_SLICE_TYPICAL  = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-    $(HANDOFF_PORT_VIEWS)/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF_PORT_VIEWS)
+# The slice's views are written on the partition's hand-off views. They
+# are those that the slice was built on, with the removal checks of the
+# reset pins added, without which the slice's MAC resets would have none.
+# ORFS expands the library lists in its own run, so they pass the template
+# escaped.
+HANDOFF_PORT_VARS      = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)'
+HANDOFF_SLICE_VARS     = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+    $(HANDOFF)/llr_port/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF)/llr_port
+HANDOFF_SLICE_NEEDS   := $(addprefix $(HANDOFF)/llr_port/,llr_port.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),llr_port_$(corner).lib))
 
 # Files of a level: $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
@@ -53,8 +57,9 @@ handoff_mode   = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
 # Rules of a level: $(1) level, $(2) folder of its final database, $(3)
-# reset pins, $(4) variables of its runs. The typical corner's libraries
-# are given here, as the platform names none for it.
+# reset pins, $(4) variables of its runs, $(5) views of the level below.
+# The typical corner's libraries are given here, as the platform names
+# none for it.
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 	mkdir -p $$(@D)
@@ -69,7 +74,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_slow.spef
 	test -s $$@
 
 # Extraction and, at the slow corner, the LEF
-$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl $(5)
 	mkdir -p $$(@D)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_extract.tcl RUN_LOG_NAME_STEM=handoff_extract_$$* \
 	    CORNERS=$$* $(4) LLR_HANDOFF_LEF=$$(if $$(filter slow,$$*),1,0) \
@@ -77,9 +82,9 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
 	test -s $$@
 
 # Liberty, whose reset pins' checks are then marked as recovery and removal
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/handoff_views.tcl flow/tcl/abstract_views.tcl
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/handoff_views.tcl flow/tcl/abstract_views.tcl $(5)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
-	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
+	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D) LLR_RESET_PINS="$(3)")
 	LLR_ABSTRACT_LIBS=$$@ LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@; exit 1; }
 
@@ -92,20 +97,22 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/
 	    LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
 	test -s $$@
 
-# Plain sta: the log must end in PASS, with no warning from the SDC on
+# Plain sta: the log must end in PASS, with no warning from reading and
+# checking the SDC
 $(HANDOFF)/$(1)/check_%.log: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v scripts/handoff_check.tcl
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$$* \
 	    OPENROAD_EXE=sta CORNERS=$$(call handoff_corner,$$*) $(4) LLR_CHECK_DESIGN=$(1) LLR_CHECK_DIR=$$(@D) \
 	    LLR_CHECK_MODE=$$(call handoff_mode,$$*) LLR_CHECK_CORNER=$$(call handoff_corner,$$*) \
 	    LLR_CHECK_VIEW=$$(@D)/$(1)_$$(call handoff_corner,$$*).lib LLR_RESET_PINS="$(3)") > $$@.run 2>&1 \
 	    || { cat $$@.run; exit 1; }
-	awk '/^SDC READ/ { on = 1 } on && /^(Warning|Error)/ { print; bad = 1 } END { exit bad }' $$@.run
+	awk '/^SDC READ/ { on = 1 } /^SDC CHECKED/ { on = 0 } on && /^(Warning|Error)/ { print; bad = 1 } END { exit bad }' \
+	    $$@.run
 	grep -q '^HANDOFF CHECK PASS' $$@.run
 	mv $$@.run $$@
 endef
 
-$(eval $(call handoff_level,llr_port,$(HANDOFF_PORT_FROM),$(HANDOFF_PORT_RESETS),$(HANDOFF_PORT_TYPICAL)))
-$(eval $(call handoff_level,llr_slice,$(HANDOFF_SLICE_FROM),$(HANDOFF_SLICE_RESETS),$(HANDOFF_SLICE_TYPICAL)))
+$(eval $(call handoff_level,llr_port,$(HANDOFF_PORT_FROM),$(HANDOFF_PORT_RESETS),$(HANDOFF_PORT_VARS)))
+$(eval $(call handoff_level,llr_slice,$(HANDOFF_SLICE_FROM),$(HANDOFF_SLICE_RESETS),$(HANDOFF_SLICE_VARS),$(HANDOFF_SLICE_NEEDS)))
 
 handoff: handoff-port handoff-slice
 

@@ -35,6 +35,15 @@ set lines  [split [read $handle] "\n"]
 close $handle
 file delete $resolved
 
+# Reference registers
+# With scan_en held at 1, OpenSTA passes no rising edge through the clock
+# gates, so in shift the mean arrival left out every gated register, which
+# sign-off counts, and named another register (16 ps apart at SS). Each
+# clock's reference is therefore taken again with scan_en left free, which
+# changes no clock path. In func this gives the registers already named.
+unset_case_analysis [get_ports scan_en]
+set references [dict create]
+
 # Reference pins to numbers
 set pattern {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$}
 set written {}
@@ -44,10 +53,15 @@ foreach line $lines {
     lappend written $line
     continue
   }
-  set pin [get_pins $pin_name]
-  if { [llength $pin] != 1 } {
-    error "reference pin $pin_name matches [llength $pin] pins"
+  if { ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $head -> clock] } {
+    error "no clock in: $line"
   }
+  if { ![dict exists $references $clock] } {
+    set pin [lindex [at_mean_arrival $clock] end]
+    dict set references $clock $pin
+    puts [format "%s: reference %s, resolved as %s" $clock [get_full_name $pin] $pin_name]
+  }
+  set pin [dict get $references $clock]
   if { [regexp { -(max|min) } " $head $tail " -> side] == 0 } {
     error "no -max or -min in: $line"
   }

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 # Run by ORFS's 'make run' once for each corner (CORNERS holds one), after
 # handoff_extract.tcl. LLR_HANDOFF_SOURCE is the folder of the final
-# database and its SDC, LLR_HANDOFF_DIR the folder of the views.
+# database and its SDC, LLR_HANDOFF_DIR the folder of the views and
+# LLR_RESET_PINS the level's reset ports.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -27,6 +28,13 @@ close $handle
 read_db $source/6_final.odb
 read_sdc $view_sdc
 file delete $view_sdc
+
+# Reset ports
+# The SDCs leave out the hold check of each reset port, whose release is
+# asynchronous at this level, and the views would then have no removal
+# check. The level above may release them on its clock, so the views keep
+# both checks.
+unset_path_exceptions -hold -from [get_ports $::env(LLR_RESET_PINS)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $out/${design}_$corner.spef
 
