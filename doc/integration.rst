@@ -6,50 +6,299 @@
 MURRE-LLR Integration Notes
 =======================================
 
-The slice ``llr_slice`` is delivered as a hard block with its GDS, LEF, Liberty views at SS, TT and FF, a netlist,
-parasitics and the constraints of both modes. The die carries 32 slices. This note lists what the die must provide
-and what it may rely on. Ports and behaviour are given in the interface specification.
+The slice ``llr_slice`` is a hard block that serves eight 200G ports, and the die carries 32 of them. Each slice
+holds eight copies of the port partition ``llr_port`` (``u_port_0`` to ``u_port_7``, west to east), sixteen store
+SRAMs, the shared timeout timer and the APB3 register block. Both levels are hardened and delivered with their own
+views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
+specification, and the design in the design specification.
 
-1 Clocks and resets
-===================
+The figures below come from runs ``llr_port_route_4`` and ``llr_slice_route_4`` and their sign-off, and each table
+names its run. They will change with the next runs, in which the window depth goes from 64 to 32 entries and the
+partition becomes lower. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
+design is not signed off (section 10).
 
-``core_clk`` enters at the centre of the north edge. Each port's ``tx_clk_P`` and ``rx_clk_P`` enter at the south
-edge directly below its partition, where the PCS lanes of that port arrive. ``apb_clk`` enters at the north centre
-beside the APB pins. Every clock is asynchronous to every other, and the slice needs no phase relation between
-them. The slice's core tree starts at its ``core_clk`` pin, so the die's core tree must meet the slice at that pin
-with the insertion that the slice's Liberty view states.
+1 Levels
+========
 
-Each reset may be asserted asynchronously. It must stay low for the minimum length of interface specification
-section 2 while every clock runs. A core reset must be followed by the restart handshake with the link peer, which
-the MAC carries as ``mac_tx_restart_P`` and ``mac_rx_restart_P``.
+The following table gives the two levels as delivered (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
 
-2 Link protocol obligations
-===========================
+===============  ==========  ===================  ===============  =============  ========================
+Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
+===============  ==========  ===================  ===============  =============  ========================
+``llr_port``     8 a slice   76.464 x 132.300     36,954           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 239.760    27,918           M2 to M7       M9 straps
+===============  ==========  ===================  ===============  =============  ========================
 
-The retry protocol assumes a peer as described in interface specification section 4.7. The MAC must carry
-``mac_tx_seq_P``, ``mac_tx_first_seq_P``, the error marker and the restart request to the peer, and return the
-peer's ACK, NAK and restart confirmation on ``mac_rx_*_P``. The peer must ignore frames whose sequence precedes its
-expected sequence, and move its expected sequence forward to ``mac_tx_first_seq_P``.
+Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
+macros, which lie in one row above the partitions.
 
-3 Switch core obligations
-=========================
-
-The core starts with 512 words of credit per port after a core reset, spends one for each word and never sends
-without credit. It must accept ``sw_credit_*`` and ``sw_nak_*`` in every cycle, since they have no ready. A
-``sw_nak_valid_P`` tells the core that the frame with that sequence was given up by the timeout walk and was not
-delivered. The core may receive it for a frame that it is still sending, and must still finish that frame.
-
-4 Physical
+2 Physical
 ==========
 
-The slice is about 620 um wide and 210 um tall. Signals use M1 to M7, and M8 and M9 carry power. The die's grid
-feeds the slice on M9, at the bump positions given to sign-off as the power sources. Each port's store pins and
-core stream pins lie on the north edge above its column, and its MAC pins on the south edge below it, facing the
-SerDes. Keep the die's routing over the slice to M8 and above.
+2.1 Outline and blockages
+-------------------------
 
-5 Test
-======
+The slice is a rectangle with its origin at the south-west corner. North is up, as in the floorplan, and the slice
+must be placed unrotated or mirrored about the y axis only, so that its MAC pins face the SerDes on the south. Its
+LEF obstructs M1 to M9 over the whole outline. The die may route no signal across the slice and may place no cell
+in it. Columns of the partitions repeat every 76.464 um from the west edge, and column P holds the pins of port P.
 
-The slice has 8 scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, shifted at 100 MHz with the test clock on
-every clock port, ``scan_en`` and ``test_mode`` at 1. Chains invert at each scan flip-flop, and their lengths are
-given in the design specification. The reset synchronizers follow the reset ports directly in test mode.
+2.2 Pins
+--------
+
+Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
+interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
+pins, and from the slice's west edge for the others (run ``llr_slice_route_4``).
+
+============================================  =====  ========  ==================  ==========
+Pins                                          Edge   Layers    x (um)              Count
+============================================  =====  ========  ==================  ==========
+``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    6.20 to 31.98       265 a port
+``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    57.68 to 59.96      24 a port
+``mac_tx_*_P``                                South  M3, M5    44.17 to 74.82      291 a port
+``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
+``tx_clk_P``                                  South  M3, M5    36.20               1 a port
+``rx_clk_P``                                  South  M3, M5    40.26               1 a port
+``tx_rst_n_P``                                South  M3        42.92               1 a port
+``core_clk``                                  North  M3        306.15              1
+``apb_clk``                                   North  M3        316.16              1
+``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.96 to 320.84    83
+``test_mode``, ``scan_en``                    North  M3        315.66 to 317.39    2
+``scan_in``, ``scan_out``                     North  M3, M5    290.89 to 291.90    16
+============================================  =====  ========  ==================  ==========
+
+The exact positions are those of the hand-off LEF. The layer of a pin alternates between M3 and M5 along a dense
+row, so the die must reach both.
+
+3 Clocks
+========
+
+Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
+starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
+each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
+own registers. The following table gives each clock's entry and insertion (runs ``llr_port_route_4`` and
+``llr_slice_route_4``).
+
+==============  ===========  ========================  ================  ===================  =====================
+Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
+                                                                                              registers, SS/TT/FF
+==============  ===========  ========================  ================  ===================  =====================
+``core_clk``    1.000        North, centre             595 ps to a       583.0 ps to the      518.5 / 395.0 /
+                                                       partition flop    latest partition     323.3 ps
+                                                                         flop
+``tx_clk_P``    1.280        South, under column P     350 ps            154.1 ps             no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            196.7 ps             no top register
+``apb_clk``     10.000       North, beside the APB     none              not measured         354.5 / 262.7 /
+                             pins                                                             211.5 ps
+==============  ===========  ========================  ================  ===================  =====================
+
+The mean arrivals are those at which the port budgets of section 6 count, and the SRAM clock pins are included in
+the core figure as estimates. Inside the slice, core skew across the hierarchy is 105.8 ps at SS against a limit
+of 100 ps (section 10). The MAC clocks reach only the partitions, whose own mean arrivals are 128.6 / 96.1 / 78.4 ps
+(tx) and 186.9 / 135.9 / 108.6 ps (rx) at SS, TT and FF from the partition pin.
+
+4 Resets
+========
+
+Each clock domain has its own active-low reset, which may be asserted at any time, asynchronously, and is released
+through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
+Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
+specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
+ports (run ``llr_slice_route_4``).
+
+==================  ==============  ====================  ==================  ==================
+Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
+==================  ==============  ====================  ==================  ==================
+``core_rst_n``      100 ns          ``core_clk``          -101.5              433.7
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -108.7              131.2
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -145.2              165.0
+``apb_rst_n``       200 ns          ``apb_clk``           -264.5              314.6
+==================  ==============  ====================  ==================  ==================
+
+The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
+asynchronously needs no timing, because every reset pin reaches only the asynchronous clear of a synchronizer's
+first stages. After a core reset, each port waits for the restart handshake of the interface specification,
+section 4.6, before it admits a frame. In test mode (``test_mode`` at 1) the synchronizers pass each reset pin
+straight to the flip-flops.
+
+5 Supplies
+==========
+
+The slice has one supply, VDD, and one ground, VSS, at 0.7 V nominal (0.63 V at SS). Its supply pins are the M9
+straps, 1.6 um wide in VDD and VSS pairs every 21.6 um, and the die must feed them from bumps directly above. The
+sign-off of the slice assumed the bump plan below, fed at three points along each bump's strap, 6 um apart.
+
+===============================  ==========================================================
+Item                             Plan
+===============================  ==========================================================
+Bump rows                        4, every 48.0 um, centred on the slice's height
+Bumps a row                      28, one over each M9 strap pair
+Rail of a bump                   VDD and VSS alternating along a row and from row to row
+===============================  ==========================================================
+
+The specification allows 3% of static drop on each rail, and it is shared between the levels. The die's grid and
+bumps are outside that share, so the bumps must hold the nominal supply. The following table gives the shares and
+the measured drops (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
+
+=============  ==========  ===================  ===========================================
+Level          Share       Measured, VDD        Power at TT
+=============  ==========  ===================  ===========================================
+``llr_port``   0.5%        0.35%                11.6 mW a copy
+``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the
+                                                store macros' typical-only model
+Both           3.0%        2.53%
+=============  ==========  ===================  ===========================================
+
+6 Port budgets
+==============
+
+Every budget counts from the mean arrival of its clock at the slice's registers, so the die has the rest of the
+period from the arrival at its own registers. Minimum delays are 0 ps. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output is loaded with 10 fF. The hand-off SDC states each budget as a number at each
+corner, the budget plus the reference register's clock arrival. The following table gives the budgets in ps.
+
+==============================  ==========  =========  ==========  ===============================
+Interface                       Clock       Input      Output      In shift
+==============================  ==========  =========  ==========  ===============================
+``sw_*_P``                      core        450        500         as in func, on ``scan_clk``
+``mac_tx_*_P``                  tx          576        640         as in func, on ``scan_clk_tx_P``
+``mac_rx_*_P``                  rx          512                    as in func, on ``scan_clk_rx_P``
+``apb_p*``                      apb         4500       4500        as in func, on ``scan_clk_apb``
+``scan_in``, ``scan_out``       core        400        400         4000
+==============================  ==========  =========  ==========  ===============================
+
+The MAC clocks reach no register of the top, so their budgets count from the clock's edge at the slice pin. Each
+reset input is bounded by one period of its clock from the pin and has no input delay.
+
+7 Shift mode
+============
+
+In shift, the tester drives one 100 MHz clock onto every clock pin, with ``test_mode`` and ``scan_en`` at 1. Both
+are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so each inverts the shifted bit, and a
+``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
+through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
+reset synchronizers are not scanned. The following table gives the chains (runs ``llr_port_route_4`` and
+``llr_slice_route_4``).
+
+=======  ===========  ========  =====================
+Chain    Flip-flops   Lockups   ``scan_out`` carries
+=======  ===========  ========  =====================
+0        11,764       18        ``scan_in``, true
+1        11,764       26        ``scan_in``, true
+2 to 6   11,764       18        ``scan_in``, true
+7        11,638       18        ``scan_in``, true
+=======  ===========  ========  =====================
+
+Each chain starts and ends on a ``core_clk`` register. The shift path lasts 11,764 cycles, 117.6 us at 100 MHz.
+
+8 Link and core obligations
+===========================
+
+The retry protocol needs a peer that behaves as the interface specification, section 4.7, assumes. The MAC must
+carry ``mac_tx_seq_P``, ``mac_tx_first_seq_P``, the error marker (section 4.3) and the restart request to the peer,
+and return the peer's ACK, NAK and restart confirmation on ``mac_rx_*_P`` (section 4.4 and 4.6). The peer must
+ignore a frame whose sequence precedes its expected sequence, move its expected sequence forward to
+``mac_tx_first_seq_P``, and send NAK(e) for a gap, an error marker or a damaged frame.
+
+The switch core starts with 512 words of credit per port after a core reset, spends one for each word and never
+sends without credit (section 4.1). It must accept ``sw_credit_*_P`` and ``sw_nak_*_P`` in every cycle, since they
+have no ready. A ``sw_nak_valid_P`` tells the core that the frame with that sequence was given up by the timeout walk
+(section 4.5). The core may receive it for a frame that it is still sending, and must still finish that frame. A
+frame must not exceed 288 words, since the ingress does not check its length.
+
+9 Views
+=======
+
+9.1 Files
+---------
+
+``make handoff`` writes the views of both levels into ``build/handoff/llr_port`` and ``build/handoff/llr_slice``
+from each level's final database. The following table lists the files of a level, where CORNER is ``slow``,
+``typical`` or ``fast`` (SS, TT and FF) and MODE is ``func`` or ``shift``.
+
+==========================  ==============================================================================
+File                        Contents
+==========================  ==============================================================================
+``LEVEL.gds``               Layout, with the partitions' and macros' cells at the slice
+``LEVEL.lef``               Abstract: outline, signal pins, supply pins and obstructions of every
+                            occupied layer
+``LEVEL.v``                 Netlist without physical-only cells
+``LEVEL_CORNER.lib``        Timing view, with the clock insertion inside its arcs
+``LEVEL_CORNER.spef``       Parasitics of the routed layout
+``LEVEL_MODE_CORNER.sdc``   Constraints of the mode, with the port budgets as numbers for the corner
+==========================  ==============================================================================
+
+For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read
+at its corner, the partition's once for each instance with ``-path``. The store macros are timed by the kit's
+``fakeram7_256x256`` Liberty, which has a typical view only.
+
+9.2 How the views are made
+--------------------------
+
+Each corner is written in a session of its own, since with several corners loaded every view takes the slow corner's
+clock-to-output. Parasitics are extracted with the flow's rule set, which the kit provides for one corner only, so
+the three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the
+flow's SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold
+exceptions of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and
+removal, as section 4 gives them. The committed SDCs take their budgets from the sign-off installation's mean
+arrival helper, which names a reference register. The hand-off SDC carries that register's arrival at the corner
+instead, late for maximum and early for minimum delays, as OpenSTA applies a reference pin. The references are taken
+with ``scan_en`` free, because OpenSTA clocks no register behind a clock gate whose test enable is held at 1, and
+they are then those of sign-off in both modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA,
+which must report no warning and no unconstrained endpoint in func.
+
+9.3 Trial
+---------
+
+The views of runs ``llr_port_route_4`` and ``llr_slice_route_4`` were read as the die would read them, in a fresh
+OpenSTA session with no project file, and the slice's ports were timed at each corner (record ``handoff_1``). The
+following table compares the worst port paths of each interface with the slice's sign-off.
+
+======================  ==========================  ==========================
+Interface               Setup at SS (ps):           Hold at FF (ps):
+                        sign-off, trial             sign-off, trial
+======================  ==========================  ==========================
+``sw_*_P`` inputs       5.2, 20.0                   -12.5, 1.1
+``sw_*_P`` outputs      85.3, 65.5                  127.0, 140.0
+``mac_tx_ready_P``      105.3, 117.7                14.7, 20.1
+``mac_tx_*_P`` outputs  170.6, 148.3                160.4, 170.2
+``mac_rx_*_P``          477.8, 493.1                10.8, 17.4
+``apb_p*`` inputs       3,812.1, 3,888.0            11.1, 26.7
+``apb_p*`` outputs      4,984.3, 4,966.2            52.4, 81.8
+``scan_in``             95.5, 116.3                 68.8, 83.9
+``scan_out``            227.8, 234.2                54.2, 64.6
+======================  ==========================  ==========================
+
+Timed through the slice's Liberty view at the three corners, setup reads 10 to 22 ps short on the ``sw_*``,
+``mac_tx_*`` and APB outputs and 6 to 76 ps long on the inputs, and every hold check reads 5 to 31 ps long. The hold
+misses of ``sw_sop_P`` and ``sw_eop_P`` at FF do not show in the view. Until the cause is found, the die should
+allow 35 ps of further hold margin at the slice's pins, or time the slice flat from its netlist and SPEF, with which
+the hand-off SDC gives sign-off's slack exactly at every corner in func. The LEF's 4,895 signal pins match the
+Liberty view's, and its outline is 611.712 x 239.760 um.
+
+10 Known weaknesses
+===================
+
+The design is not signed off. The following items bear on integration, with the runs that showed them.
+
+- The slice's MAC inputs are budgeted from the port edge, while the partition counts from its registers. The
+  slice's hold repair then puts about 180 ps of buffers behind ``mac_tx_ready_P``, and flat timing misses setup by
+  84.2 ps from that port into the transmit FIFO's read register at SS (run ``llr_slice_route_4``). The slice's
+  Liberty view does not show it.
+- The core stream's budget leaves the slice 70 ps from a ``sw_*`` pin to the partition pin, and flat timing misses
+  setup into ``u_ingress.sw_ready`` by up to 66.7 ps at SS.
+- Hold misses by 12.5 ps at FF on four ``sw_sop_P`` and ``sw_eop_P`` pins of columns 4, 6 and 7 (sign-off of run
+  ``llr_slice_route_4``).
+- Core skew across the hierarchy is 105.8 ps at SS against 100 ps, from the store SRAM clock pins to the latest
+  partition register.
+- Layout: the partition leaves 6,977 detailed-routing markers, 154 DRC markers and 155 LVS shorts, and the slice
+  712 DRC markers and 17 LVS shorts. Clock slew exceeds 60 ps at TT on 9 partition and 14 slice clock pins.
+- ``apb_pready`` stays 0 for one cycle after the release of ``apb_rst_n``.
+- A receive reset that loses the restart confirmation leaves the port waiting until the next core reset.
+- The slice's scan chains make one hop of about 500 um, from ``u_port_7`` back to the capture registers of column 0.
+- The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
+  them by 10%.
+- Timed through the slice's Liberty view, hold reads up to 31 ps long and hides the ``sw_sop_P`` and ``sw_eop_P``
+  misses (section 9.3). The cause has not been traced.
+- OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
+  registers behind the clock gates untimed in shift (8,884 endpoints in the partition). Sign-off times them.

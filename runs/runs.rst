@@ -67,3 +67,7 @@ cleared the static drop and most of the clock slew (``llr_slice_route_4.rst``).
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.
+
+The hand-off views written from runs ``llr_port_route_4`` and ``llr_slice_route_4``, and their first trial as chip
+integration would read them, are recorded in ``handoff_1.rst``. They are not a flow run, so the table has no row
+for them.
