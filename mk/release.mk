@@ -70,11 +70,12 @@ $(HANDOFF)/$(1)/$(1).v: $(2)/6_final.gds
 	mkdir -p $$(@D)
 	cp $(2)/6_final.v $$@
 
+# Written by the slow corner's extraction, ahead of its SPEF
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_slow.spef
-	test -s $$@
+	test -s $$@ && touch $$@
 
 # Extraction and, at the slow corner, the LEF
-$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl $(5)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
 	mkdir -p $$(@D)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_extract.tcl RUN_LOG_NAME_STEM=handoff_extract_$$* \
 	    CORNERS=$$* $(4) LLR_HANDOFF_LEF=$$(if $$(filter slow,$$*),1,0) \

@@ -19,7 +19,8 @@ copy, named by the make variables that select the source folders::
 Without them, ``make handoff`` takes the flow's own results in ``build/flow``. Each of the 36 sessions (extraction,
 Liberty and two SDCs at each corner of each level, and a plain-sta check of each SDC) took 30 to 70 s. The views
 were made over several runs of make as the faults below were fixed. The last, which wrote every SDC and check of
-both levels again, took 24 minutes beside other jobs on the machine.
+both levels again, took 24 minutes beside other jobs on the machine. A later run rewrote the slice's views, SDCs and
+checks once more after a change of the make rules, and every file came out byte for byte the same.
 
 2 Faults found on the way
 =========================
