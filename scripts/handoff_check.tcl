@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------
 # Run in sta by ORFS's 'make run', once for each corner and mode (CORNERS
 # holds one). LLR_CHECK_DIR is the level's hand-off folder, LLR_CHECK_VIEW
-# its Liberty view of the corner and LLR_RESET_PINS its reset pins. Prints FAULT
-# lines and ends with HANDOFF CHECK PASS or FAIL. A warning between the
-# lines "SDC READ" and "SDC CHECKED" is a fault too, which the caller finds
-# in the log.
+# its Liberty view of the corner and LLR_RESET_PINS its reset pins. Prints
+# FAULT lines and ends with HANDOFF CHECK PASS or FAIL. A warning between
+# the lines "SDC READ" and "SDC CHECKED" is a fault too, which the caller
+# finds in the log.
 
 set design $::env(LLR_CHECK_DESIGN)
 set corner $::env(LLR_CHECK_CORNER)
