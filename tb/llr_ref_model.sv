@@ -14,13 +14,19 @@ package llr_ref_pkg;
   // ====================================================================
 
   localparam int  PORTS        = 8;
-  localparam int  WINDOW_DEPTH = 64;
+  localparam int  DEPTH_MIN    = 32;
+  localparam int  DEPTH_MAX    = 96;
   localparam int  STORE_WORDS  = 512;
   localparam int  FRAME_WORDS  = 288;
   localparam int  SEQ_MASK     = 12'hFFF;
   localparam real MAC_NS       = 1.280;
   localparam real APB_NS       = 10.000;
   localparam real NEVER        = 1.0e15;
+
+  // Descriptors per port. The partition's parameter is not seen at the
+  // ports, so the bench measures it once the first restart has ended and
+  // holds the largest legal depth until then.
+  int window_depth = DEPTH_MAX;
 
   // Fates of a control word, decided once its surroundings are known
   localparam int FATE_OPEN = 0;
@@ -281,6 +287,7 @@ package llr_ref_pkg;
     int        gap_count       = 0;
     longint    core_cycle      = 0;
     longint    offered_cycles  = 0;
+    int        sop_wait        = 0;
     longint    accepted_words  = 0;
     real       enable_zero_since = NEVER;
     bit        live_sop_forbidden = 0;
@@ -713,6 +720,11 @@ package llr_ref_pkg;
         offered_cycles++;
       end
       transfer = drv_valid && ready === 1'b1;
+      if (drv_valid && drv_sop && !transfer) begin
+        sop_wait++;
+      end else begin
+        sop_wait = 0;
+      end
       if (transfer) begin
         accept_word(now);
       end
@@ -776,7 +788,7 @@ package llr_ref_pkg;
       if (live_sop_forbidden && tx_reset && now > t_tx_assert + 6.0) begin
         fail($sformatf("%s sop of a live frame admitted while the transmit FIFO is held in reset", tag()));
       end
-      if (surely_held(now) >= WINDOW_DEPTH) begin
+      if (surely_held(now) >= window_depth) begin
         fail($sformatf("%s sop admitted with %0d frames surely holding descriptors", tag(), surely_held(now)));
       end
       f              = new();
@@ -1254,7 +1266,7 @@ package llr_ref_pkg;
           fail($sformatf("%s frame %0d sent again after a walk gave it up", tag(), seq));
         end
         first_idx = idx - ((seq - first_seq) & SEQ_MASK);
-        if (((seq - first_seq) & SEQ_MASK) >= WINDOW_DEPTH) begin
+        if (((seq - first_seq) & SEQ_MASK) >= window_depth) begin
           fail($sformatf("%s mac_tx_first_seq %0d is not within the window behind %0d", tag(), first_seq, seq));
         end
         check_order(idx, now);

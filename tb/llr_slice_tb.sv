@@ -335,7 +335,7 @@ module llr_slice_tb;
   bit              apb_busy      = 0;
   real             t_apb_done    = -1.0;
   bit              apb_in_reset  = 0;
-  int              apb_edges_in_reset = 0;
+  int              apb_edges_released = -1;
   real             t_apb_release = 0.0;
   real             t_core_event  = 0.0;
 
@@ -405,16 +405,26 @@ module llr_slice_tb;
 
   end
 
-  // APB side outputs while held and once out of reset
+  // apb_pready in every cycle. Edge 1 is the first apb_clk edge with
+  // apb_rst_n at 1. The block leaves reset at edge 2, and apb_pready is 1
+  // from edge 3 on. It is read 0.1 ns after each edge, in the cycle that
+  // the edge begins.
   always @(posedge apb_clk) begin
+    bit held;
     if (bench_ready) begin
-      if (!apb_rst_n) begin
-        apb_edges_in_reset++;
-        if (apb_edges_in_reset >= 2 && apb_pready !== 1'b0) begin
-          fail("apb_pready is not 0 during APB reset");
-        end
-      end else if ($isunknown(apb_pready)) begin
-        fail("apb_pready is unknown after APB reset");
+      held = (apb_rst_n !== 1'b1);
+      if (held) begin
+        apb_edges_released = 0;
+      end else if (apb_edges_released >= 0 && apb_edges_released < 1000) begin
+        apb_edges_released++;
+      end
+      #0.1;
+      if (held && apb_rst_n !== 1'b1 && apb_pready !== 1'b0) begin
+        fail("apb_pready is not 0 during APB reset");
+      end
+      if (apb_rst_n === 1'b1 && apb_edges_released >= 1 && apb_pready !== 1'(apb_edges_released >= 3)) begin
+        fail($sformatf("apb_pready is %0b after edge %0d from the APB reset's release", apb_pready,
+                       apb_edges_released));
       end
     end
   end
@@ -470,8 +480,11 @@ module llr_slice_tb;
   task automatic pulse_apb_reset(real length);
     apb_rst_n          = 1'b0;
     apb_in_reset       = 1;
-    apb_edges_in_reset = 0;
     regs.set_defaults();
+    #0.01;
+    if (apb_pready !== 1'b0) begin
+      fail("apb_pready did not fall when apb_rst_n was asserted");
+    end
 
     // A cleared ENABLE bit still on its way may be lost with the transfer
     for (int p = 0; p < PORTS; p++) begin
@@ -554,6 +567,8 @@ module llr_slice_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr);
     int          waits;
+    int          access_edge;
+    int          expected_waits;
     logic        ready;
     real         t_setup;
     logic [31:0] expected;
@@ -584,6 +599,7 @@ module llr_slice_tb;
     @(posedge apb_clk);
     #0.1;
     apb_penable = 1'b1;
+    access_edge = apb_edges_released;
     waits = 0;
     ready = apb_pready;
     rdata  = apb_prdata;
@@ -607,9 +623,11 @@ module llr_slice_tb;
     apb_busy   = 0;
     t_apb_done = $realtime;
 
-    // No wait states once the APB side has left reset
-    if (waits > 0 && t_setup > t_apb_release + 6.0 * APB_NS) begin
-      fail($sformatf("APB access to 0x%03h took %0d wait states", address, waits));
+    // Wait states only until apb_pready rises at edge 3 after a release
+    expected_waits = (access_edge < 0 || access_edge >= 3) ? 0 : 3 - access_edge;
+    if (waits != expected_waits) begin
+      fail($sformatf("APB access to 0x%03h took %0d wait states, its access phase began at edge %0d after the release",
+                     address, waits, access_edge));
     end
     if ($isunknown(slverr) || (!write && $isunknown(rdata))) begin
       fail($sformatf("unknown APB response at 0x%03h", address));
@@ -1195,6 +1213,7 @@ module llr_slice_tb;
   // then recovery through mac_tx_first_seq
   task automatic case_walk_arriving_frame(int p, int timeout_cycles);
     int       base;
+    int       count;
     real      delay;
     int       drops;
     llr_frame f;
@@ -1202,31 +1221,32 @@ module llr_slice_tb;
     env[p].walk_credit_exact = 1;
     env[p].gap_mode          = 3;
     env[p].slow_period       = 3;
-    base = env[p].next_idx;
-    for (int i = 0; i < 50; i++) begin
+    base  = env[p].next_idx;
+    count = (window_depth - 14 < 50) ? window_depth - 14 : 50;
+    for (int i = 0; i < count; i++) begin
       env[p].queued_lengths.push_back(1);
     end
     env[p].queued_lengths.push_back(FRAME_WORDS);
     while (env[p].walks == 0) begin
       @(posedge core_clk);
     end
-    env[p].inject(0, base + 49, 0.0, 0);
+    env[p].inject(0, base + count - 1, 0.0, 0);
     env[p].inject(1, base, 0.0, 0);
     env[p].inject(0, base + 10, 0.0, 1);
-    env[p].inject(0, base + 50, 0.0, 0);
+    env[p].inject(0, base + count, 0.0, 0);
     delay = cycles_between(env[p].frame(base).t_sop_in, env[p].walk_first_times[0]);
     if (delay < real'(timeout_cycles - 2) || delay > real'(timeout_cycles + 12)) begin
       fail($sformatf("port %0d: walk began %0.0f cycles after the first frame, TIMEOUT is %0d ticks of one cycle", p,
                      delay, timeout_cycles));
     end
     wait_walks(p, 1, 2000.0);
-    if (env[p].walk_sizes[0] != 51) begin
-      fail($sformatf("port %0d: walk gave up %0d frames, 51 were held", p, env[p].walk_sizes[0]));
+    if (env[p].walk_sizes[0] != count + 1) begin
+      fail($sformatf("port %0d: walk gave up %0d frames, %0d were held", p, env[p].walk_sizes[0], count + 1));
     end
     while (env[p].drv_in_frame || env[p].queued_lengths.size() > 0) begin
       @(posedge core_clk);
     end
-    f = env[p].frame(base + 50);
+    f = env[p].frame(base + count);
     if (f.credit_at_walk < 20 || f.credit_at_walk > 150) begin
       fail($sformatf("port %0d: the long frame had %0d words when walked, the case needs it part way", p,
                      f.credit_at_walk));
@@ -1237,12 +1257,12 @@ module llr_slice_tb;
     for (int i = 0; i < 5; i++) begin
       env[p].queued_lengths.push_back(10);
     end
-    wait_delivered(p, base + 55, 3000.0);
+    wait_delivered(p, base + count + 5, 3000.0);
     env[p].lose_next = 1;
     for (int i = 0; i < 3; i++) begin
       env[p].queued_lengths.push_back(10);
     end
-    wait_delivered(p, base + 58, 3000.0);
+    wait_delivered(p, base + count + 8, 3000.0);
     wait_quiet(p, 3000.0);
     if (env[p].walks != 1) begin
       fail($sformatf("port %0d: %0d walks, expected one", p, env[p].walks));
@@ -1268,7 +1288,7 @@ module llr_slice_tb;
     env[p].auto_ack          = 0;
     env[p].walk_credit_exact = 1;
     base = env[p].next_idx;
-    for (int i = 0; i < 70; i++) begin
+    for (int i = 0; i < window_depth + 6; i++) begin
       env[p].queued_lengths.push_back(1);
     end
     wait_walks(p, 1, 3000.0);
@@ -1278,16 +1298,16 @@ module llr_slice_tb;
       fail($sformatf("port %0d: walk began %0.0f cycles after the first frame, TIMEOUT is %0d", p, delay,
                      timeout_cycles));
     end
-    if (env[p].walk_sizes[0] != WINDOW_DEPTH) begin
+    if (env[p].walk_sizes[0] != window_depth) begin
       fail($sformatf("port %0d: walk of a full window gave up %0d frames", p, env[p].walk_sizes[0]));
     end
-    if (finish > real'(timeout_cycles + 4 + WINDOW_DEPTH + 8)) begin
+    if (finish > real'(timeout_cycles + 4 + window_depth + 8)) begin
       fail($sformatf("port %0d: full window walked %0.0f cycles after the timeout, limit %0d", p,
-                     finish - real'(timeout_cycles), WINDOW_DEPTH + 8));
+                     finish - real'(timeout_cycles), window_depth + 8));
     end
     env[p].walk_credit_exact = 0;
     env[p].auto_ack          = 1;
-    wait_delivered(p, base + 69, 3000.0);
+    wait_delivered(p, base + window_depth + 5, 3000.0);
     wait_quiet(p, 3000.0);
   endtask
 
@@ -1598,14 +1618,16 @@ module llr_slice_tb;
     env[p].auto_nak = 1;
   endtask
 
-  // Walk of 45 one-word frames and a long frame still arriving, the first
-  // of them in the given descriptor
+  // Walk of one-word frames filling about 70% of the window and a long frame
+  // still arriving, the first of them in the given descriptor
   task automatic window_walk(int p, int timeout_cycles, int first_slot);
     int       base;
     int       walk;
+    int       count;
     real      delay;
     llr_frame f;
-    while (env[p].next_idx % WINDOW_DEPTH != first_slot) begin
+    count = window_depth * 45 / 64;
+    while (env[p].next_idx % window_depth != first_slot) begin
       env[p].queued_lengths.push_back(1);
       wait_sops(p, env[p].next_idx, 1, 2000.0);
     end
@@ -1616,7 +1638,7 @@ module llr_slice_tb;
     env[p].gap_mode          = 0;
     walk = env[p].walk_first_times.size();
     base = env[p].next_idx;
-    for (int i = 0; i < 45; i++) begin
+    for (int i = 0; i < count; i++) begin
       env[p].queued_lengths.push_back(1);
     end
     env[p].queued_lengths.push_back(FRAME_WORDS);
@@ -1629,13 +1651,13 @@ module llr_slice_tb;
       fail($sformatf("port %0d: walk began %0.0f cycles after the first frame, TIMEOUT is %0d ticks of one cycle", p,
                      delay, timeout_cycles));
     end
-    if (env[p].walk_sizes[walk] != 46) begin
-      fail($sformatf("port %0d: walk gave up %0d frames, 46 were held", p, env[p].walk_sizes[walk]));
+    if (env[p].walk_sizes[walk] != count + 1) begin
+      fail($sformatf("port %0d: walk gave up %0d frames, %0d were held", p, env[p].walk_sizes[walk], count + 1));
     end
     while (env[p].drv_in_frame || env[p].queued_lengths.size() > 0) begin
       @(posedge core_clk);
     end
-    f = env[p].frame(base + 45);
+    f = env[p].frame(base + count);
     if (f.credit_at_walk < 20 || f.credit_at_walk > 150) begin
       fail($sformatf("port %0d: the long frame had %0d words when walked, the case needs it part way", p,
                      f.credit_at_walk));
@@ -1646,7 +1668,7 @@ module llr_slice_tb;
     for (int i = 0; i < 4; i++) begin
       env[p].queued_lengths.push_back(2);
     end
-    wait_delivered(p, base + 49, 3000.0);
+    wait_delivered(p, base + count + 4, 3000.0);
     wait_quiet(p, 3000.0);
   endtask
 
@@ -1658,7 +1680,7 @@ module llr_slice_tb;
     window_traffic(p, 560, 15 - 2 * (p % 3), 170 - 30 * (p % 4), 45.0 - 10.0 * (p % 4));
     window_ack_cut(p, 2 + p, 7);
     window_ack_cut(p, 5 + p, 2);
-    window_walk(p, timeout_cycles, 24);
+    window_walk(p, timeout_cycles, window_depth * 3 / 8);
   endtask
 
   // NAK of a live frame still arriving, once in every descriptor, so that
@@ -1669,7 +1691,7 @@ module llr_slice_tb;
     env[p].slow_period           = 4;
     env[p].ack_holdoff_ns        = 10.0;
     env[p].watch_store_after_nak = 1;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+    for (int i = 0; i < window_depth; i++) begin
       a = env[p].next_idx;
       env[p].queued_lengths.push_back(8);
       while (env[p].next_idx == a) begin
@@ -1698,8 +1720,10 @@ module llr_slice_tb;
     int timeouts [PORTS];
     int open_frames [PORTS];
     reg_write(ADDR_TICK, 32'h0);
+    // The long frame must be part way in when the walk starts, after the
+    // one-word frames have taken about 1.28 cycles each
     for (int p = 0; p < PORTS; p++) begin
-      timeouts[p] = 100 + p;
+      timeouts[p] = 100 + p + (window_depth * 45 / 64 - 45) * 4 / 3;
       reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'(timeouts[p]));
     end
     #(250.0);
@@ -1947,9 +1971,15 @@ module llr_slice_tb;
     reg_write(ADDR_TIMEOUT + 12'd12, 32'h1234);
     reg_write(ADDR_TICK, 32'd5);
     #(300.0);
+
+    // Setup phase in the cycle after edge 1: one wait state, then the
+    // defaults. Setup after edge 2: none.
     pulse_apb_reset(200.7);
     reg_read(ADDR_ENABLE, data);
     reg_read(ADDR_TICK, data);
+    reg_read(ADDR_TIMEOUT + 12'd12, data);
+    pulse_apb_reset(200.3);
+    @(posedge apb_clk);
     reg_read(ADDR_TIMEOUT + 12'd12, data);
     count = env[0].next_idx;
     #(1000.0);
@@ -2297,6 +2327,126 @@ module llr_slice_tb;
   endtask
 
   // ====================================================================
+  // Protocol model traces
+  // ====================================================================
+
+  // Edge of the walk's snapshot. A replay of frame a is held up by
+  // mac_tx_ready while the timeout runs out, and a one-word frame is offered
+  // a given number of cycles after the NAK reached the port. Its sop cycle
+  // is kept against the walk's first sw_nak.
+  int sop_edge_offset [PORTS][2];
+  bit sop_edge_walked [PORTS][2];
+
+  task automatic walk_sop_edge(int p, int round, int delay_cycles);
+    int       a;
+    int       naks;
+    int       walks;
+    llr_frame b;
+    wait_quiet(p, 3000.0);
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    a = env[p].next_idx;
+    env[p].queued_lengths.push_back(30);
+    wait_delivered(p, a, 2000.0);
+    env[p].hold_ready_on_nak = 150;
+    naks  = env[p].nak_times.size();
+    walks = env[p].walk_first_cycles.size();
+    env[p].inject(1, a, 0.0, 0);
+    while (env[p].nak_times.size() == naks) begin
+      @(posedge core_clk);
+    end
+    repeat (delay_cycles) @(posedge core_clk);
+    env[p].queued_lengths.push_back(1);
+    wait_walks(p, walks + 1, 2000.0);
+    env[p].hold_ready_on_nak = 0;
+    while (env[p].ready_hold > 0) begin
+      @(posedge core_clk);
+    end
+    #(50.0);
+    env[p].auto_ack = 1;
+    env[p].auto_nak = 1;
+    wait_quiet(p, 3000.0);
+    b = env[p].frame(a + 1);
+    if (env[p].walk_first_cycles.size() <= walks || b == null) begin
+      return;
+    end
+    sop_edge_offset[p][round] = int'(b.cycle_sop_in - env[p].walk_first_cycles[walks]);
+    sop_edge_walked[p][round] = b.given_up;
+    if (env[p].frame(a).mac_sops < 2 || !env[p].frame(a).given_up) begin
+      fail($sformatf("port %0d: frame %0d was not in replay when the walk gave it up (sent %0d times, walked %0b)", p,
+                     seq_of(a), env[p].frame(a).mac_sops, env[p].frame(a).given_up));
+    end
+    if (b.given_up && b.mac_sops != 0) begin
+      fail($sformatf("port %0d: frame %0d, taken %0d cycles from the walk's first sw_nak, was walked and also sent",
+                     p, seq_of(a + 1), sop_edge_offset[p][round]));
+    end
+    if (!b.given_up && (b.mac_sops != 1 || !b.delivered)) begin
+      fail($sformatf("port %0d: frame %0d, taken %0d cycles from the walk's first sw_nak, was not walked and not sent once",
+                     p, seq_of(a + 1), sop_edge_offset[p][round]));
+    end
+  endtask
+
+  // The first sw_nak of a walk is 1 in the cycle after the second edge from
+  // the start edge, so the bench samples it 3 edges after the start edge. A
+  // sop taken there or earlier is walked. The walk ends the replay, so a sop
+  // is refused at the next edge and is live from the one after.
+  task automatic check_sop_edge();
+    int  last_walked;
+    int  first_live;
+    bit  seen [int];
+    last_walked = -1000;
+    first_live  = 1000;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int round = 0; round < 2; round++) begin
+        seen[sop_edge_offset[p][round]] = 1;
+        if (sop_edge_walked[p][round] && sop_edge_offset[p][round] > last_walked) begin
+          last_walked = sop_edge_offset[p][round];
+        end
+        if (!sop_edge_walked[p][round] && sop_edge_offset[p][round] < first_live) begin
+          first_live = sop_edge_offset[p][round];
+        end
+      end
+    end
+    note($sformatf("walk edge: last frame walked %0d cycles and first frame sent live %0d cycles from the first sw_nak",
+                   last_walked, first_live));
+    if (last_walked >= first_live) begin
+      fail($sformatf("walk edge: a frame taken %0d cycles from the first sw_nak was walked, one at %0d was live",
+                     last_walked, first_live));
+    end
+    if (last_walked != -3 || first_live != -1) begin
+      fail($sformatf("walk edge: frames walked up to %0d and live from %0d cycles from the first sw_nak, not -3 and -1",
+                     last_walked, first_live));
+    end
+    if (seen.exists(-2)) begin
+      fail("walk edge: a sop was taken at the edge after the start edge of a walk that ended a replay");
+    end
+    for (int offset = -4; offset <= 0; offset++) begin
+      if (offset != -2 && !seen.exists(offset)) begin
+        fail($sformatf("walk edge: the sweep took no frame %0d cycles from the first sw_nak", offset));
+      end
+    end
+  endtask
+
+  task automatic run_protocol();
+    set_timeouts(0, 120);
+    #(250.0);
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          walk_sop_edge(q, 0, 118 + 2 * q);
+          walk_sop_edge(q, 1, 119 + 2 * q);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+    check_sop_edge();
+    settle_and_count();
+  endtask
+
+  // ====================================================================
   // Registers
   // ====================================================================
 
@@ -2411,6 +2561,55 @@ module llr_slice_tb;
     wait_handshakes(3000.0);
   endtask
 
+  // With every ACK held, one-word frames fill the window until a sop waits
+  // 40 cycles with mac_tx_ready high, after the first frame was admitted
+  // (the port admits nothing until its configuration arrives). The frames
+  // admitted by then are the
+  // depth, which every port must agree on and the specification bounds.
+  task automatic measure_window_depth();
+    int  depth [PORTS];
+    real start;
+    bit  waiting;
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].auto_ack = 0;
+      for (int i = 0; i <= DEPTH_MAX; i++) begin
+        env[p].queued_lengths.push_back(1);
+      end
+    end
+    start   = $realtime;
+    waiting = 1;
+    while (waiting) begin
+      @(posedge core_clk);
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if ((env[p].sop_wait < 40 || env[p].next_idx == 0) && env[p].queued_lengths.size() > 0) begin
+          waiting = 1;
+        end
+      end
+      if (waiting && $realtime - start > 2000.0) begin
+        fail("window depth: admission never stopped with every ACK held");
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      depth[p] = env[p].next_idx;
+      env[p].queued_lengths.delete();
+      env[p].inject(0, depth[p] - 1, 0.0, 0);
+      env[p].auto_ack = 1;
+      if (depth[p] != depth[0]) begin
+        fail($sformatf("port %0d: window of %0d descriptors, port 0 has %0d", p, depth[p], depth[0]));
+      end
+    end
+    if (depth[0] < DEPTH_MIN || depth[0] > DEPTH_MAX) begin
+      fail($sformatf("window of %0d descriptors, outside %0d to %0d", depth[0], DEPTH_MIN, DEPTH_MAX));
+    end
+    window_depth = depth[0];
+    note($sformatf("window depth %0d, measured at every port", window_depth));
+    for (int p = 0; p < PORTS; p++) begin
+      wait_quiet(p, 3000.0);
+    end
+  endtask
+
   task automatic finish_run();
     for (int p = 0; p < PORTS; p++) begin
       env[p].final_check();
@@ -2468,6 +2667,7 @@ module llr_slice_tb;
     bench_ready = 1;
 
     start_up();
+    measure_window_depth();
     case (test_name)
       "workload":           run_workload();
       "acknak":             run_acknak();
@@ -2478,6 +2678,7 @@ module llr_slice_tb;
       "reset_sweep_config": run_reset_sweep_config();
       "registers":          run_registers();
       "window":             run_window();
+      "protocol":           run_protocol();
       default:              fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
