@@ -17,7 +17,7 @@ in the design specification.
 Every signal is active high unless its name ends in ``_n``. A transfer on a valid/ready pair takes place at a rising
 edge of its clock when both are 1. At the slice, per-port signals carry the port number as a suffix, for example
 ``mac_tx_data_3[255:0]`` or ``tx_clk_5``. Sequence numbers are 12 bits wide and compare modulo 4096. ``WINDOW_DEPTH``
-is the number of frame descriptors per port. It is 64 in the delivered design and may be set from 32 to 96.
+is the number of frame descriptors per port. It is 32 in the delivered design and may be set from 32 to 96.
 
 A frame is 1 to 288 words of 256 bits. Its first word carries start of packet (sop), its last word end of packet
 (eop), and a one-word frame carries both. The ``bytes`` field on the eop word gives the bytes used in that word,
@@ -77,9 +77,15 @@ A **receive reset** of port P flushes the receive FIFO at both ends. Control wor
 ``mac_rx_*_P`` while it lasts are lost. A later cumulative ACK, a NAK or the timeout recovers the frames that they
 named. Nothing else changes.
 
-An **APB reset** restores the register defaults. ``apb_pready`` is 0 while it lasts. The defaults reach the core
-domain by the normal configuration transfer, which the APB side starts when it leaves reset. The status counters
-in the core domain are not reset, and reads show them again once the next status transfer has completed.
+An **APB reset** restores the register defaults. ``apb_pready`` falls to 0 when ``apb_rst_n`` is asserted and stays 0
+while it lasts. The release passes a two-stage synchronizer. Counting as edge 1 the first rising edge of ``apb_clk``
+at which ``apb_rst_n`` is 1, the register block leaves reset at edge 2, and ``apb_pready`` is 1 from edge 3 on, in
+every cycle until the next reset. The first transfer that the block accepts therefore completes at edge 4. A
+transfer whose setup phase is the cycle after edge 2 completes there without a wait state, and one whose access
+phase began earlier is held by wait states until edge 4, with read data taken after the block left reset. The
+defaults reach the core domain by the normal configuration transfer, which the APB side starts when it leaves
+reset. The status counters in the core domain are not reset, and reads show them again once the next status
+transfer has completed.
 
 A reset of any one domain never makes another domain accept a transfer that the logic behind it cannot take. Two or
 more resets may overlap in any order. Each behaves as stated, and the design is in the state of their union once
@@ -158,7 +164,7 @@ Port                Dir    Width  Meaning
 ``apb_paddr``       in     12     Byte address
 ``apb_pwdata``      in     32     Write data
 ``apb_prdata``      out    32     Read data, valid in the access phase while ``apb_pready`` is 1
-``apb_pready``      out    1      1 in every access phase once out of reset; no wait states
+``apb_pready``      out    1      0 in reset and up to the third edge after it (section 2.1), then 1
 ``apb_pslverr``     out    1      Error response, valid in the access phase
 ==================  =====  =====  ======================================================================
 
@@ -206,7 +212,7 @@ A word offered with ``sw_valid_P`` outside a frame (no sop and no frame open) is
 returned.
 
 The source of a frame is decided at its sop. A frame is **live** when no replay is active and no replayed word is in
-flight. Its words go to the transmit FIFO and to the store, so it is accepted at the MAC rate, about 0.78 words per
+flight, and its sop is not taken on the start edge of a timeout walk (section 4.5). Its words go to the transmit FIFO and to the store, so it is accepted at the MAC rate, about 0.78 words per
 core cycle. Any other frame is a **store frame**. Its words go to the store only and are accepted at one word per
 cycle, and the replay reader sends it. A live frame that is still arriving when a NAK starts a replay becomes a store
 frame at that edge. Its remaining words go to the store only, and the replay sends the whole frame again.
@@ -263,12 +269,18 @@ The timeout counter of a port clears whenever an ACK or NAK in the window is act
 no frame outside a walk. Otherwise it counts timer ticks (section 6). When it reaches ``TIMEOUT_P`` (not 0), a walk
 starts and the counter clears. ``TIMEOUT_P`` at 0 disables the timeout.
 
-The walk takes a snapshot of every frame held at that edge, including one still arriving, and visits them oldest
-first, one per core cycle. For each frame it raises ``sw_nak_valid_P`` for one cycle with the frame's sequence on
+The edge at which a walk starts is its start edge. The walk takes a snapshot of every frame whose sop has been
+taken on ``sw_*_P`` up to and including the start edge, one still arriving among them, and visits them oldest first,
+one per core cycle. For each frame it raises ``sw_nak_valid_P`` for one cycle with the frame's sequence on
 ``sw_nak_seq_P``, returns the credit of the words stored so far in the same cycle, and ends the frame with an error
-marker if it is on the wire. Any replay in progress ends at the walk's start. The first ``sw_nak_valid_P`` of a walk
-comes at most 2 core cycles after the walk starts, and a full window is walked within ``WINDOW_DEPTH`` + 8 core
-cycles of its start. ``TIMEOUTS_P`` counts each walk.
+marker if it is on the wire. ``sw_nak_valid_P`` of the oldest frame is 1 in the cycle after the second edge from the
+start edge, and a full window is walked within ``WINDOW_DEPTH`` + 8 core cycles of the start edge. ``TIMEOUTS_P``
+counts each walk.
+
+A frame whose sop is taken on the start edge is a store frame of the snapshot. It is given up like the others and
+never appears on ``mac_tx_*_P``. Any replay in progress ends at the start edge, and frames whose sop is taken after
+it are live. When the walk ends a replay, ``sw_ready_P`` is 0 for a sop at the edge after the start edge, because
+the error marker of the replayed frame on the wire is written first.
 
 If the frame still arriving at the ingress is walked, the ingress keeps accepting its remaining words up to its eop
 and drops them, returning one credit for each dropped word. New frames are admitted during the walk into descriptors

@@ -185,6 +185,10 @@ F11    With the assumed peer no ACK names a frame whose    None. The interface r
        eop has not been admitted.                          safeguard.
 =====  ==================================================  ==============================================================
 
+The design follows F1, F2, F5, F6 and F7 to F11. F3 and F4 change the link protocol and stay open until the
+peer's side is agreed. Under F6 the walk also ends the replay at its start edge, so the frame taken one edge later is
+live, as the model has it.
+
 6 Cases for the testbench
 =========================
 

@@ -236,9 +236,16 @@ margin for the Gray code's power of two, so it has 16 entries. The receive contr
 3.5 Timeout walk
 ----------------
 
-The walker in ``llr_window`` snapshots the held frames and visits one per cycle, oldest first. A frame that is still
-arriving can be walked. The ingress then drops its remaining words and returns one credit for each. The walk of a
-full window takes ``WINDOW_DEPTH`` cycles plus at most 2 cycles to start, inside the limit of ``WINDOW_DEPTH`` + 8.
+The walker in ``llr_window`` snapshots the held frames and visits one per cycle, oldest first. The snapshot holds
+every frame whose sop was taken up to the start edge. A sop in the ingress register commits on that edge and is
+counted at once. A sop taken from ``sw_*`` on the start edge commits one edge later and is added to the snapshot in
+the walk's first cycle. That frame is made a store frame, so none of it is sent. A frame that is still arriving can
+be walked. The ingress then drops its remaining words and returns one credit for each. The walk of a full window
+takes ``WINDOW_DEPTH`` cycles plus at most 2 cycles to start, inside the limit of ``WINDOW_DEPTH`` + 8.
+
+A walk ends any replay at its start edge. The reader's reads in flight are cut and the replay queue is flushed,
+and since every store frame then belongs to the snapshot, the next frame is live. Its sop is held off for one cycle
+while the error marker of the replayed frame is written.
 
 4 Memories
 ==========
@@ -305,12 +312,12 @@ F7     A live word and a NAK at one edge: the word already in the ingress regist
        written to the FIFO before the marker.
 F8     The NAK latency limit holds for a frame still held when its first read is issued. The  In the design
        worst case is 5 cycles, with a full write buffer on the first read's bank.
+F6     A sop taken on the edge where a walk starts joins the snapshot as a store frame and    In the design
+       is given up. The walk ends any replay at that edge, so a sop one edge later is live.
 F3     A duplicate restart confirmation from an earlier restart can end a later one. The      Open
        model passes when the port puts a restart count of at least 4 values on
        ``mac_tx_seq`` during the request and accepts only a confirmation that returns it.
 F4     Repeated walks with every frame lost let the sequence run half the space ahead of the  Open
        peer, and a stale ACK then retires a new frame. The model passes when a sop is
        admitted only while its sequence is less than 2048 ahead of the last ACK plus 1.
-F6     A sop taken on the edge where a walk starts must join the snapshot, or it has no       Open
-       transmit slot or is never sent.
 =====  =====================================================================================  ==============

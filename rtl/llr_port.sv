@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module llr_port #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 32
 ) (
   // Core clock and stream
   input  logic         core_clk,
@@ -143,7 +143,6 @@ module llr_port #(
   logic             timeout_busy;
   logic [9:0]       alloc_addr;
   logic [11:0]      next_seq;
-  logic [DEPTH-1:0] alloc_slot;
   logic [7:0]       free_count;
   logic [11:0]      head_seq;
   logic [9:0]       tail_addr;
@@ -221,12 +220,12 @@ module llr_port #(
     .cfg_enable     (cfg_enable_q),
     .restart_wait   (restart_wait),
     .free_count     (free_count),
-    .live_mode      (!replay_active),
+    .live_mode      (!replay_active && !walk_start),
     .live_next      (live_next),
     .replay_start   (resolve_restart),
     .fifo_free      (tx_write_free),
     .fifo_flush     (tx_write_flush),
-    .marker_owed    (marker_owed),
+    .marker_owed    (marker_owed || replay_cut),
     .next_seq       (next_seq),
     .visit_valid    (visit_valid),
     .head_seq       (head_seq),
@@ -279,7 +278,6 @@ module llr_port #(
     .timeout_busy     (timeout_busy),
     .alloc_addr       (alloc_addr),
     .next_seq         (next_seq),
-    .alloc_slot       (alloc_slot),
     .free_count       (free_count),
     .head_seq         (head_seq),
     .tail_addr        (tail_addr),
@@ -330,11 +328,7 @@ module llr_port #(
     .resolve_seq      (resolve_seq),
     .resolve_slot     (resolve_slot),
     .walk_start       (walk_start),
-    .next_seq         (next_seq),
-    .alloc_slot       (alloc_slot),
     .alloc_addr       (alloc_addr),
-    .commit           (commit),
-    .commit_start     (commit_start),
     .head_seq         (head_seq),
     .ingress_busy     (ingress_busy),
     .ingress_accept   (ingress_accept),

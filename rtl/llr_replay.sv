@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module llr_replay #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -18,11 +18,7 @@ module llr_replay #(
 
   // Window and ingress state
   input  logic                    walk_start,
-  input  logic [11:0]             next_seq,
-  input  logic [WINDOW_DEPTH-1:0] alloc_slot,
   input  logic [9:0]              alloc_addr,
-  input  logic                    commit,
-  input  logic                    commit_start,
   input  logic [11:0]             head_seq,
   input  logic                    ingress_busy,
   input  logic                    ingress_accept,
@@ -66,14 +62,12 @@ module llr_replay #(
   // ======================================================================
 
   logic [8:0]  offset_plus;
-  logic        read_hold;
   logic [9:0]  unread;
   logic        word_ready;
   logic        queue_room;
   logic        issue;
   logic        issue_sop;
   logic        issue_eop;
-  logic [9:0]  hold_addr;
   logic        flush;
 
   logic [QUEUE_BITS-1:0] queue_count;
@@ -90,14 +84,10 @@ module llr_replay #(
   assign word_ready  = (unread != 10'd0) && (!unread[9] || (unread[8:0] == 9'd0));
 
   assign queue_room  = ({1'b0, queue_count} + {2'd0, inflight}) < 4'(QUEUE_DEPTH);
-  assign read_request = replay_active && !read_hold && word_ready && queue_room;
+  assign read_request = replay_active && word_ready && queue_room;
   assign issue       = read_request && read_grant;
   assign issue_sop   = (read_offset == 9'd0);
   assign issue_eop   = read_last;
-
-  // While it waits for the first frame after a walk, the reader follows the
-  // allocation address, which is that frame's start once it is admitted.
-  assign hold_addr = commit_start ? alloc_addr : (alloc_addr + {9'd0, commit});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,22 +95,11 @@ module llr_replay #(
       read_seq    <= '0;
       read_slot   <= DEPTH'(1);
       read_offset <= '0;
-      read_hold   <= 1'b0;
     end else if (resolve_cut) begin
       read_addr   <= resolve_addr;
       read_seq    <= resolve_seq;
       read_slot   <= resolve_slot;
       read_offset <= '0;
-      read_hold   <= 1'b0;
-    end else if (replay_cut) begin
-      read_addr   <= hold_addr;
-      read_seq    <= next_seq;
-      read_slot   <= alloc_slot;
-      read_offset <= '0;
-      read_hold   <= !commit_start;
-    end else if (read_hold) begin
-      read_addr   <= hold_addr;
-      read_hold   <= !commit_start;
     end else if (issue) begin
       read_addr <= read_addr + 10'd1;
       if (issue_eop) begin
@@ -138,12 +117,13 @@ module llr_replay #(
   // ======================================================================
   // The replay ends once every stored word has been sent and nothing is
   // arriving. A word accepted this cycle keeps it running, because that
-  // word's frame was classed while the replay was active.
+  // word's frame was classed while the replay was active. A walk ends it at
+  // once, since the walk gives up every frame taken up to its start edge.
 
   logic replay_end;
 
   assign replay_end = replay_active
-                      && (read_hold || (read_addr == written_addr))
+                      && (read_addr == written_addr)
                       && (alloc_addr == written_addr)
                       && !ingress_busy
                       && !ingress_accept
@@ -151,13 +131,13 @@ module llr_replay #(
                       && (queue_count == '0)
                       && !marker_owed;
 
-  assign live_next = !replay_active || replay_end;
+  assign live_next = !replay_active || replay_end || walk_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_active <= 1'b0;
     end else begin
-      replay_active <= resolve_restart || (replay_active && !replay_end);
+      replay_active <= resolve_restart || (replay_active && !replay_end && !walk_start);
     end
   end
 

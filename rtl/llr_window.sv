@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module llr_window #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -47,7 +47,6 @@ module llr_window #(
   // Window state
   output logic [9:0]              alloc_addr,
   output logic [11:0]             next_seq,
-  output logic [WINDOW_DEPTH-1:0] alloc_slot,
   output logic [7:0]              free_count,
   output logic [11:0]             head_seq,
   output logic [9:0]              tail_addr,
@@ -90,6 +89,7 @@ module llr_window #(
   // pattern below sequence 0.
 
   logic [DEPTH-1:0]          head_slot;
+  logic [DEPTH-1:0]          alloc_slot;
   logic [DEPTH-1:0]          newest_slot;
   logic [DEPTH-1:0]          word_slot;
   logic [DEPTH*KEY_BITS-1:0] key_flat;
@@ -243,10 +243,13 @@ module llr_window #(
   logic [9:0]       visit_end;
   logic [11:0]      head_plus;
   logic             head_is_last;
+  logic             walk_join;
+  logic [11:0]      walk_end_next;
+  logic [11:0]      head_after;
 
-  assign walk_start  = timeout_expire;
-  assign visit_valid = walk_active && (head_seq != walk_end_seq);
-  assign head_plus   = head_seq + 12'd1;
+  assign walk_start   = timeout_expire;
+  assign visit_valid  = walk_active && (head_seq != walk_end_seq);
+  assign head_plus    = head_seq + 12'd1;
   assign head_is_last = (head_plus == next_seq);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_head_next
@@ -263,19 +266,27 @@ module llr_window #(
     end
   end
 
+  // The snapshot takes every sop up to the start edge. A sop in the ingress
+  // register commits on that edge, and a sop taken from sw_* on it commits
+  // one edge later, in the walk's first cycle.
+  assign walk_end_next = walk_end_seq + {11'd0, walk_join && commit_start};
+  assign head_after    = visit_valid ? head_plus : head_seq;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
-    end else if (walk_start) begin
-      walk_active <= 1'b1;
-    end else if (walk_active && (!visit_valid || (head_plus == walk_end_seq))) begin
-      walk_active <= 1'b0;
+      walk_join   <= 1'b0;
+    end else begin
+      walk_active <= walk_start || (walk_active && (head_after != walk_end_next));
+      walk_join   <= walk_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      walk_end_seq <= next_seq;
+      walk_end_seq <= next_seq + {11'd0, commit_start};
+    end else if (walk_active) begin
+      walk_end_seq <= walk_end_next;
     end
   end
 
