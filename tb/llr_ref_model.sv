@@ -163,6 +163,8 @@ package llr_ref_pkg;
   class llr_frame;
     int       epoch;
     int       idx;
+    int       key_epoch;
+    int       key_idx;
     int       len;
     bit [4:0] bytes;
     int       words_in      = 0;
@@ -178,6 +180,7 @@ package llr_ref_pkg;
     bit       delivered     = 0;
     real      t_delivered   = NEVER;
     int       mac_sops      = 0;
+    longint   cycle_oversize = -1;
     bit       corrupt       = 0;
     bit       lose          = 0;
     bit       freeable      = 0;
@@ -188,6 +191,8 @@ package llr_ref_pkg;
     int    seq;
     int    idx;
     int    epoch;
+    bit    count_ok      = 0;
+    bit    acted         = 0;
     bit    corrupt       = 0;
     bit    measure       = 0;
     bit    injected      = 0;
@@ -284,6 +289,8 @@ package llr_ref_pkg;
     int        drv_word        = 0;
     bit [4:0]  drv_frame_bytes = 0;
     int        drv_idx         = -1;
+    int        drv_key_epoch   = 0;
+    int        drv_key_idx     = 0;
     int        gap_count       = 0;
     longint    core_cycle      = 0;
     longint    offered_cycles  = 0;
@@ -296,6 +303,11 @@ package llr_ref_pkg;
     int        store_rate_idx  = -1;
     real       walked_rate_from = NEVER;
     int        walked_rate_idx  = -1;
+    int        oversize_idx     = -1;
+    longint    oversize_cycle   = 0;
+    bit        oversize_in_walk = 0;
+    bit        oversize_walk    = 0;
+    int        oversize_frames  = 0;
 
     // ------------------------------------------------------------------
     // Timeout walks
@@ -348,7 +360,17 @@ package llr_ref_pkg;
     bit        tx_reset_since_sop = 0;
     bit        restart_level    = 0;
     bit        restart_expected = 1;
+    bit        restart_by_span  = 0;
     real       t_restart_rise   = NEVER;
+    real       t_restart_fall   = NEVER;
+    bit        fall_pending     = 0;
+    int        restart_count    = -1;
+    int        confirmed_count  = -1;
+    bit        tx_reset_since_request = 1;
+    int        restart_repeats  = 0;
+    int        span_restarts    = 0;
+    int        span_stop_idx    = -1;
+    logic      restart_seen     = 0;
     int        markers          = 0;
     int        marker_nak_uses  = 0;
     int        replay_sops      = 0;
@@ -381,7 +403,10 @@ package llr_ref_pkg;
     int        measure_corrupt_permille = 0;
     int        hold_ready_on_nak = 0;
     int        confirm_delay_cycles = 4;
-    real       t_confirm_sent   = NEVER;
+    bit        confirm_repeat   = 1;
+    real       confirm_repeat_ns = 900.0;
+    real       t_confirm_next   = NEVER;
+    bit        stale_confirm    = 0;
     bit        rx_receiving     = 0;
     int        rx_frame_idx     = 0;
     int        delivered_count  = 0;
@@ -404,6 +429,8 @@ package llr_ref_pkg;
     int        retired_sure     = -1;
     int        retired_maybe    = -1;
     real       t_confirm_act    = NEVER;
+    real       t_span_restart   = -NEVER;
+    llr_control confirm_word;
 
     // ------------------------------------------------------------------
     // Measured replays
@@ -572,7 +599,10 @@ package llr_ref_pkg;
       confirm_presented   = 0;
       t_confirm           = NEVER;
       t_confirm_act       = NEVER;
+      confirm_word        = null;
       restart_expected    = 1;
+      restart_by_span     = 0;
+      oversize_idx        = -1;
       epoch++;
       next_idx            = 0;
       spent               = 0;
@@ -624,6 +654,7 @@ package llr_ref_pkg;
       end
       rx_receiving       = 0;
       tx_reset_since_sop = 1;
+      tx_reset_since_request = 1;
       span_armed         = 0;
       span_active        = 0;
     endfunction
@@ -770,6 +801,19 @@ package llr_ref_pkg;
       if (f.freeable) begin
         freeable_words++;
       end
+
+      // Words after the longest frame are dropped and their credit returned,
+      // and a walk starts two edges after the first of them
+      if (f.words_in > FRAME_WORDS && !f.freeable) begin
+        freeable_words++;
+      end
+      if (f.words_in == FRAME_WORDS + 1) begin
+        f.cycle_oversize = core_cycle;
+        oversize_idx     = f.idx;
+        oversize_cycle   = core_cycle;
+        oversize_in_walk = walk_open;
+        oversize_frames++;
+      end
       drv_word++;
       if (drv_eop) begin
         f.eop_in   = 1;
@@ -794,6 +838,8 @@ package llr_ref_pkg;
       f              = new();
       f.epoch        = epoch;
       f.idx          = next_idx;
+      f.key_epoch    = drv_key_epoch;
+      f.key_idx      = drv_key_idx;
       f.len          = drv_len;
       f.bytes        = drv_frame_bytes;
       f.t_sop_in     = now;
@@ -843,7 +889,7 @@ package llr_ref_pkg;
         drv_sop   = 0;
         drv_eop   = (drv_word == drv_len - 1);
         drv_bytes = drv_eop ? drv_frame_bytes : 5'(rng.below(32));
-        drv_data  = frame_word(port, epoch, drv_idx, drv_word);
+        drv_data  = frame_word(port, drv_key_epoch, drv_key_idx, drv_word);
         return;
       end
       if (queued_lengths.size() == 0 && (!traffic_on || frames_to_send == 0)) begin
@@ -890,6 +936,8 @@ package llr_ref_pkg;
       drv_sop         = 1;
       drv_eop         = (length == 1);
       drv_bytes       = drv_eop ? drv_frame_bytes : 5'(rng.below(32));
+      drv_key_epoch   = epoch;
+      drv_key_idx     = next_idx;
       drv_data        = frame_word(port, epoch, next_idx, 0);
     endfunction
 
@@ -1013,6 +1061,14 @@ package llr_ref_pkg;
       walk_first_times.push_back(now);
       walk_first_cycles.push_back(core_cycle);
 
+      // Started by an oversize frame, its first pulse 3 edges after the start
+      // edge, which is 2 edges after word 289
+      oversize_walk = oversize_idx >= 0 && core_cycle > oversize_cycle;
+      if (oversize_walk && !oversize_in_walk && core_cycle != oversize_cycle + 5) begin
+        fail($sformatf("%s walk of oversize frame %0d began with a pulse %0d cycles after its word 289, not 5", tag(),
+                       seq_of(oversize_idx), core_cycle - oversize_cycle));
+      end
+
       // The walk starts from the oldest frame held
       for (int older = (idx > 100 ? idx - 100 : 0); older < idx; older++) begin
         g = frame(older);
@@ -1034,6 +1090,14 @@ package llr_ref_pkg;
       walk_last_times.push_back(now - real'(core_cycle - walk_last_cycle));
       walk_last_cycles.push_back(walk_last_cycle);
       walk_sizes.push_back(walk_frames);
+      if (oversize_walk) begin
+        oversize_walk = 0;
+        g = frame(oversize_idx);
+        if (g != null && !g.given_up) begin
+          fail($sformatf("%s walk after oversize frame %0d did not give it up", tag(), seq_of(oversize_idx)));
+        end
+        oversize_idx = -1;
+      end
       if (span > walk_frames + 8) begin
         fail($sformatf("%s walk of %0d frames took %0d cycles", tag(), walk_frames, span));
       end
@@ -1084,10 +1148,11 @@ package llr_ref_pkg;
         fail($sformatf("%s unknown on a transmit word", tag()));
       end
 
-      // A word offered stays until it is taken
+      // A word offered stays until it is taken. Its sequence changes only
+      // where mac_tx_restart does.
       if (held_pending) begin
         if (valid !== 1'b1 || data !== held_data || sop !== held_sop || eop !== held_eop || error !== held_error ||
-            bytes !== held_bytes || seq !== held_seq || first_seq !== held_first) begin
+            bytes !== held_bytes || first_seq !== held_first || (seq !== held_seq && restart === restart_seen)) begin
           fail($sformatf("%s transmit word changed or withdrawn before it was taken", tag()));
         end
       end
@@ -1116,9 +1181,10 @@ package llr_ref_pkg;
       if (taken) begin
         tx_words_total++;
         t_last_tx_word = now;
-        observe_word(data, sop, eop, bytes, error, int'(seq), int'(first_seq), now);
+        observe_word(data, sop, eop, bytes, error, int'(seq), int'(first_seq), restart, now);
       end
-      watch_restart(restart, now);
+      watch_restart(restart, int'(seq), now);
+      restart_seen = restart;
       return next_ready();
     endfunction
 
@@ -1138,8 +1204,36 @@ package llr_ref_pkg;
     // Restart request
     // ------------------------------------------------------------------
 
-    function void watch_restart(logic restart, real now);
+    // A rise without a core reset is a repeated request, or a port stopped
+    // by the sequence span with every frame dealt with
+    function bit span_stop_possible();
+      llr_frame f;
+      if (next_idx < 2048) begin
+        return 0;
+      end
+      for (int idx = next_idx - 1; idx >= next_idx - 100; idx--) begin
+        f = frame(idx);
+        if (f != null && !f.given_up && !f.covered && !f.delivered) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void queue_confirm(int count, real at);
       llr_control word;
+      word            = new();
+      word.kind       = 2;
+      word.seq        = count;
+      word.injected   = 1;
+      word.not_before = at;
+      queue.push_back(word);
+    endfunction
+
+    function void watch_restart(logic restart, int seq, real now);
+      llr_control word;
+      real        high;
+      real        low;
 
       // Low while the core side is held, so that its end is a fresh rise
       if (core_reset) begin
@@ -1147,21 +1241,49 @@ package llr_ref_pkg;
           fail($sformatf("%s mac_tx_restart is 1 during core reset", tag()));
         end
         restart_level = 0;
+        fall_pending  = 0;
         return;
       end
 
       if (restart === 1'b1 && !restart_level) begin
-        restart_level  = 1;
-        t_restart_rise = now;
-        if (!restart_expected) begin
-          fail($sformatf("%s mac_tx_restart rose without a core reset", tag()));
+        if (fall_pending) begin
+          high = t_restart_fall - t_restart_rise;
+          low  = now - t_restart_fall;
+          if (high < 2032.0 - 4.0 || high > 2032.0 + 4.0 || low < 16.0 - 4.0 || low > 16.0 + 4.0) begin
+            fail($sformatf("%s restart request repeated after %0.1f ns high and %0.1f ns low, not 2032 and 16 cycles",
+                           tag(), high, low));
+          end
+          restart_repeats++;
+          fall_pending = 0;
+        end else if (!restart_expected) begin
+          if (!span_stop_possible()) begin
+            fail($sformatf("%s mac_tx_restart rose without a core reset or a stop by the sequence span", tag()));
+          end
+          on_span_restart(now);
         end
+        restart_level     = 1;
+        t_restart_rise    = now;
+        confirm_presented = 0;
+        t_confirm         = NEVER;
+
+        // Count of the request, one more than the last or restarted by a
+        // transmit reset
+        if (seq < 0 || seq > 15) begin
+          fail($sformatf("%s mac_tx_seq 0x%03h with a restart request, bits 11 to 4 must be 0", tag(), seq));
+        end else if (tx_reset_since_request ? (seq > 1) : (restart_count >= 0 && seq != ((restart_count + 1) & 15))) begin
+          fail($sformatf("%s restart count %0d follows %0d", tag(), seq, restart_count));
+        end
+        restart_count          = seq & 15;
+        tx_reset_since_request = 0;
+
         if (open && mac_epoch != epoch) begin
           fail($sformatf("%s frame %0d left open at the MAC across a core reset", tag(), seq_of(open_idx)));
         end
-        open         = 0;
-        mac_epoch    = epoch;
-        last_sop_idx = -1;
+        if (mac_epoch != epoch) begin
+          open         = 0;
+          mac_epoch    = epoch;
+          last_sop_idx = -1;
+        end
         peer_forget();
 
         // Words that were on the link before the reset, then the confirmation
@@ -1174,35 +1296,78 @@ package llr_ref_pkg;
           queue.push_back(word);
         end
         stale_before_confirm = 0;
-        word            = new();
-        word.kind       = 2;
-        word.injected   = 1;
-        word.not_before = now + real'(confirm_delay_cycles) * MAC_NS;
-        queue.push_back(word);
-        t_confirm_sent  = NEVER;
-      end else if (restart === 1'b0 && restart_level) begin
-        restart_level = 0;
-        if (!confirm_presented || t_confirm > now) begin
-          fail($sformatf("%s mac_tx_restart fell before the confirmation was sent", tag()));
-        end
-        restart_expected = 0;
-        restart_wait     = 0;
-      end
-
-      // A confirmation lost to a receive reset is sent again
-      if (restart_level && t_confirm_sent != NEVER && now > t_confirm_sent + 1000.0) begin
-        if (rx_reset_at(t_confirm_sent) || rx_reset_near(t_confirm_sent, 30.0, 60.0)) begin
+        if (stale_confirm) begin
+          queue_confirm(confirmed_count, now);
           word            = new();
-          word.kind       = 2;
+          word.kind       = 0;
+          word.seq        = 0;
           word.injected   = 1;
           word.not_before = now;
           queue.push_back(word);
-          t_confirm_sent  = NEVER;
+          stale_confirm = 0;
+          queue_confirm(restart_count, now + 40.0 * MAC_NS);
         end else begin
-          fail($sformatf("%s restart handshake not complete 1 us after the confirmation", tag()));
-          t_confirm_sent = NEVER;
+          queue_confirm(restart_count, now + real'(confirm_delay_cycles) * MAC_NS);
         end
+        t_confirm_next = now + confirm_repeat_ns;
+      end else if (restart === 1'b0 && restart_level) begin
+        restart_level  = 0;
+        t_restart_fall = now;
+        fall_pending   = 1;
       end
+
+      // Low for good: the handshake ended on a confirmation of this count
+      if (fall_pending && now > t_restart_fall + 40.0) begin
+        fall_pending = 0;
+        if (!confirm_presented || t_confirm > t_restart_fall) begin
+          fail($sformatf("%s mac_tx_restart fell without a confirmation of count %0d", tag(), restart_count));
+        end
+        confirmed_count = restart_count;
+        if (confirm_word != null) begin
+          confirm_word.acted = 1;
+        end
+        restart_expected = 0;
+        restart_by_span  = 0;
+        restart_wait     = 0;
+      end
+
+      // The peer repeats its confirmation while the request stays up, and the
+      // port repeats the request when no confirmation of its count arrives
+      if (restart_level && confirm_repeat && now >= t_confirm_next) begin
+        queue_confirm(restart_count, now);
+        t_confirm_next = now + confirm_repeat_ns;
+      end
+      if (restart_level && now > t_restart_rise + 2032.0 + 30.0) begin
+        fail($sformatf("%s restart request %0d still up 2032 cycles after it rose", tag(), restart_count));
+        t_restart_rise = NEVER;
+      end
+      if (restart_level && confirm_presented && now > t_confirm + 100.0 && t_confirm < t_restart_rise + 2000.0) begin
+        fail($sformatf("%s restart request %0d still up 100 ns after its confirmation", tag(), restart_count));
+        confirm_presented = 0;
+      end
+    endfunction
+
+    // The span stopped the port with every frame dealt with: a new sequence
+    // from 0, with the credit carried over
+    function void on_span_restart(real now);
+      process_deferred(now + 1000.0);
+      classify_words(now);
+      span_restarts++;
+      span_stop_idx     = next_idx;
+      restart_by_span   = 1;
+      restart_expected  = 1;
+      restart_wait      = 1;
+      epoch++;
+      next_idx          = 0;
+      resolved          = 0;
+      pending_cover.delete();
+      retired_sure      = -1;
+      retired_maybe     = -1;
+      t_confirm_act     = NEVER;
+      t_span_restart    = now;
+      walk_open         = 0;
+      marker_nak_uses   = 0;
+      nak_times.delete();
     endfunction
 
     // ------------------------------------------------------------------
@@ -1210,12 +1375,41 @@ package llr_ref_pkg;
     // ------------------------------------------------------------------
 
     function void observe_word(logic [255:0] data, logic sop, logic eop, logic [4:0] bytes, logic error,
-                               int seq, int first_seq, real now);
+                               int seq, int first_seq, logic restart, real now);
       llr_frame f;
       int       idx;
       int       first_idx;
       int       stream_epoch;
       stream_epoch = mac_epoch;
+
+      // Under a restart request only a marker or the rest of an open frame
+      // may be sent, with the count in place of the sequence, and the peer
+      // discards it
+      if (restart === 1'b1) begin
+        if (restart_level && seq != restart_count) begin
+          fail($sformatf("%s word sent under restart request %0d carries 0x%03h", tag(), restart_count, seq));
+        end
+        if (!open || sop === 1'b1) begin
+          fail($sformatf("%s word other than a marker or the rest of an open frame sent under a restart request",
+                         tag()));
+          return;
+        end
+        if (error === 1'b1) begin
+          markers++;
+          if (eop !== 1'b1 || data !== '0 || bytes !== '0 || first_seq != open_first) begin
+            fail($sformatf("%s malformed error marker under a restart request", tag()));
+          end
+          open = 0;
+          return;
+        end
+        f = frame_in(stream_epoch, open_idx);
+        check_data(f, open_word, data, eop, bytes);
+        open_word++;
+        if (eop === 1'b1) begin
+          open = 0;
+        end
+        return;
+      end
 
       // After a core reset only the marker of an open frame may follow
       if (mac_epoch != epoch && error !== 1'b1 && held_since > t_core_assert + 16.0 && now > t_core_assert + 16.0) begin
@@ -1313,15 +1507,15 @@ package llr_ref_pkg;
 
     function void check_data(llr_frame f, int word, logic [255:0] data, logic eop, logic [4:0] bytes);
       bit last;
-      if (word >= f.len) begin
-        fail($sformatf("%s frame %0d sent with more than its %0d words", tag(), seq_of(f.idx), f.len));
+      if (word >= f.len || word >= FRAME_WORDS) begin
+        fail($sformatf("%s word %0d of frame %0d of %0d words sent", tag(), word, seq_of(f.idx), f.len));
         return;
       end
       if (word >= f.words_in) begin
         fail($sformatf("%s word %0d of frame %0d sent before the core gave it", tag(), word, seq_of(f.idx)));
       end
       last = (word == f.len - 1);
-      if (data !== frame_word(port, f.epoch, f.idx, word)) begin
+      if (data !== frame_word(port, f.key_epoch, f.key_idx, word)) begin
         fail($sformatf("%s data of word %0d of frame %0d (length %0d) is wrong", tag(), word, seq_of(f.idx), f.len));
       end
       if ((eop === 1'b1) != last) begin
@@ -1551,9 +1745,7 @@ package llr_ref_pkg;
       rx_restart = (word.kind == 2);
       rx_seq     = word.corrupt ? 12'(word.seq ^ 12'h800) : 12'(word.seq);
       if (word.kind == 2) begin
-        rx_nak         = rng.below(2);
-        rx_seq         = 12'(rng.below(4096));
-        t_confirm_sent = now + MAC_NS;
+        rx_nak = rng.below(2);
       end
       word.t_present = now + MAC_NS;
       driven_word    = word;
@@ -1586,10 +1778,15 @@ package llr_ref_pkg;
         return;
       end
       if (word.kind == 2) begin
-        if (restart_wait && !confirm_presented) begin
+        word.count_ok = restart_wait && restart_level && word.seq == restart_count;
+        if (word.count_ok) begin
           confirm_presented = 1;
           t_confirm         = t;
+          confirm_word      = word;
         end
+        return;
+      end
+      if (restart_wait) begin
         return;
       end
       if (word.corrupt) begin
@@ -1681,19 +1878,25 @@ package llr_ref_pkg;
         note_maybe(word);
         return;
       end
-      if (t_confirm_act == NEVER || t <= t_confirm_act) begin
-        if (t <= t_core_release + 40.0 && t < t_restart_rise) begin
-          word.fate = FATE_ANY;
-        end else if (word.kind == 2) begin
+      // Only the confirmation that ended a handshake acts. One with the
+      // count of a request that was then repeated may have come too late.
+      if (word.kind == 2) begin
+        if (word.acted) begin
           word.fate     = FATE_ACT;
           t_confirm_act = t;
+        end else if (word.count_ok) begin
+          word.fate = FATE_ANY;
         end else begin
           word.fate = FATE_DROP;
         end
         return;
       end
-      if (word.kind == 2) begin
-        word.fate = FATE_DROP;
+      if (t_confirm_act == NEVER || t <= t_confirm_act) begin
+        if (t <= t_core_release + 40.0 && t < t_restart_rise) begin
+          word.fate = FATE_ANY;
+        end else begin
+          word.fate = FATE_DROP;
+        end
         return;
       end
       if (word.corrupt) begin

@@ -1222,7 +1222,7 @@ module llr_slice_tb;
     env[p].gap_mode          = 3;
     env[p].slow_period       = 3;
     base  = env[p].next_idx;
-    count = (window_depth - 14 < 50) ? window_depth - 14 : 50;
+    count = (window_depth - 2 < 50) ? window_depth - 2 : 50;
     for (int i = 0; i < count; i++) begin
       env[p].queued_lengths.push_back(1);
     end
@@ -2331,9 +2331,10 @@ module llr_slice_tb;
   // ====================================================================
 
   // Edge of the walk's snapshot. A replay of frame a is held up by
-  // mac_tx_ready while the timeout runs out, and a one-word frame is offered
-  // a given number of cycles after the NAK reached the port. Its sop cycle
-  // is kept against the walk's first sw_nak.
+  // mac_tx_ready until about 10 cycles before the timeout runs out, so that
+  // the reader cannot reach a later frame, and a one-word frame is offered a
+  // given number of cycles after the NAK reached the port. Its sop cycle is
+  // kept against the walk's first sw_nak.
   int sop_edge_offset [PORTS][2];
   bit sop_edge_walked [PORTS][2];
 
@@ -2348,7 +2349,7 @@ module llr_slice_tb;
     a = env[p].next_idx;
     env[p].queued_lengths.push_back(30);
     wait_delivered(p, a, 2000.0);
-    env[p].hold_ready_on_nak = 150;
+    env[p].hold_ready_on_nak = 89;
     naks  = env[p].nak_times.size();
     walks = env[p].walk_first_cycles.size();
     env[p].inject(1, a, 0.0, 0);
@@ -2358,6 +2359,10 @@ module llr_slice_tb;
     repeat (delay_cycles) @(posedge core_clk);
     env[p].queued_lengths.push_back(1);
     wait_walks(p, walks + 1, 2000.0);
+    if (verbose > 0) begin
+      note($sformatf("port %0d: frame %0d sop at %0.1f, NAK at %0.1f, walk pulse at %0.1f", p, seq_of(a),
+                     env[p].frame(a).t_sop_in, env[p].nak_times[naks], env[p].walk_first_times[walks]));
+    end
     env[p].hold_ready_on_nak = 0;
     while (env[p].ready_hold > 0) begin
       @(posedge core_clk);
@@ -2389,7 +2394,8 @@ module llr_slice_tb;
   // The first sw_nak of a walk is 1 in the cycle after the second edge from
   // the start edge, so the bench samples it 3 edges after the start edge. A
   // sop taken there or earlier is walked. The walk ends the replay, so a sop
-  // is refused at the next edge and is live from the one after.
+  // is refused at the next edge, and is live once the replayed frame's
+  // marker has a transmit FIFO slot.
   task automatic check_sop_edge();
     int  last_walked;
     int  first_live;
@@ -2413,17 +2419,180 @@ module llr_slice_tb;
       fail($sformatf("walk edge: a frame taken %0d cycles from the first sw_nak was walked, one at %0d was live",
                      last_walked, first_live));
     end
-    if (last_walked != -3 || first_live != -1) begin
-      fail($sformatf("walk edge: frames walked up to %0d and live from %0d cycles from the first sw_nak, not -3 and -1",
+    if (last_walked != -3 || first_live < -1) begin
+      fail($sformatf("walk edge: frames walked up to %0d and live from %0d cycles from the first sw_nak, not -3 and -1 on",
                      last_walked, first_live));
     end
     if (seen.exists(-2)) begin
       fail("walk edge: a sop was taken at the edge after the start edge of a walk that ended a replay");
     end
-    for (int offset = -4; offset <= 0; offset++) begin
-      if (offset != -2 && !seen.exists(offset)) begin
+    for (int offset = -4; offset <= -3; offset++) begin
+      if (!seen.exists(offset)) begin
         fail($sformatf("walk edge: the sweep took no frame %0d cycles from the first sw_nak", offset));
       end
+    end
+    if (first_live > 1) begin
+      fail($sformatf("walk edge: the sweep took no frame from 1 to -1 cycles from the first sw_nak, the first live at %0d",
+                     first_live));
+    end
+  endtask
+
+  // Trace T4: with no control word answered, one-word frames run until the
+  // sop whose sequence is 2048 past the peer base, here the sequence after
+  // the last frame that was ACKed. The port stops there, and once the walks
+  // have given every frame up it runs the restart handshake and starts again
+  // at sequence 0. An ACK held from the start arrives ahead of the
+  // confirmation and is dropped, so DROPS rises by exactly one.
+  task automatic span_stop(int p);
+    int  base;
+    int  earlier;
+    int  later;
+    real start;
+    env[p].queued_lengths.push_back(1);
+    wait_quiet(p, 3000.0);
+    #(450.0);
+    read_counter(p, DROPS, earlier);
+    base = env[p].next_idx;
+    env[p].auto_ack             = 0;
+    env[p].auto_nak             = 0;
+    env[p].ack_refresh_ns       = 20000.0;
+    env[p].stale_before_confirm = 1;
+    env[p].stale_seq_base       = seq_of(base);
+    start_traffic(p, 1, 1);
+    start = $realtime;
+    while (env[p].span_restarts == 0 && $realtime - start < 9000.0) begin
+      #(20.0);
+    end
+    if (env[p].span_restarts != 1 || env[p].span_stop_idx != base + 2048) begin
+      fail($sformatf("port %0d: sequence span stopped the port at %0d frames past the peer base, not 2048 (%0d restarts)",
+                     p, env[p].span_stop_idx - base, env[p].span_restarts));
+    end
+    if (env[p].pulse_times.size() == 0 || env[p].t_restart_rise < env[p].pulse_times[env[p].pulse_times.size() - 1]) begin
+      fail($sformatf("port %0d: restart request of the sequence span rose before the last walk ended", p));
+    end
+    while (env[p].restart_wait) begin
+      #(10.0);
+    end
+    #(100.0);
+    env[p].traffic_on = 0;
+    env[p].auto_ack   = 1;
+    env[p].auto_nak   = 1;
+    wait_quiet(p, 3000.0);
+    if (env[p].next_idx < 2) begin
+      fail($sformatf("port %0d: no frame admitted from sequence 0 after the span's restart", p));
+    end
+    #(300.0);
+    read_counter(p, DROPS, later);
+    if (((later - earlier) & 16'hFFFF) != 1) begin
+      fail($sformatf("port %0d: DROPS rose by %0d over the span case, one held ACK was sent", p,
+                     (later - earlier) & 16'hFFFF));
+    end
+    env[p].ack_refresh_ns = 1000.0;
+  endtask
+
+  // A frame longer than 288 words is given up: its words from 289 on are
+  // dropped with their credit, a live frame is cut by a marker after word
+  // 288, and a walk gives up every frame held. Traffic after it is sent.
+  task automatic oversize_frame(int p, int length, bit cut_before);
+    int base;
+    int walks;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    walks = env[p].walks;
+    base  = env[p].next_idx;
+    if (cut_before) begin
+      env[p].corrupt_next = 1;
+    end
+    env[p].queued_lengths.push_back(40);
+    env[p].queued_lengths.push_back(length);
+    for (int i = 0; i < 3; i++) begin
+      env[p].queued_lengths.push_back(5);
+    end
+    wait_delivered(p, base + 4, 6000.0);
+    wait_quiet(p, 3000.0);
+    f = env[p].frame(base + 1);
+    if (f == null || !f.given_up || f.words_in != length) begin
+      fail($sformatf("port %0d: oversize frame of %0d words was not taken whole and given up", p, length));
+    end
+    if (env[p].walks != walks + 1) begin
+      fail($sformatf("port %0d: %0d walks after an oversize frame, expected one", p, env[p].walks - walks));
+    end
+  endtask
+
+  // Trace T3: a confirmation of the previous request and an ACK(0), both
+  // from before a core reset, reach the port ahead of the confirmation of
+  // the new count. Both are dropped and counted, nothing is admitted until
+  // the new confirmation, and the new frame 0 waits for its own ACK.
+  task automatic restart_stale_confirm();
+    int drops;
+
+    // No ACK is sent again, so that DROPS counts the two stale words alone
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].stale_confirm  = 1;
+      env[p].ack_refresh_ns = 20000.0;
+    end
+    pulse_core_reset(100.0);
+    wait_handshakes(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].auto_ack = 0;
+      env[p].queued_lengths.push_back(3);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_delivered(p, 0, 2000.0);
+    end
+    #(300.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (env[p].returned != 0) begin
+        fail($sformatf("port %0d: frame 0 after the restart retired before any ACK of it", p));
+      end
+      env[p].inject(0, 0, 0.0, 0);
+      env[p].auto_ack = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_quiet(p, 2000.0);
+    end
+    #(450.0);
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(p, DROPS, drops);
+      if (drops != 2) begin
+        fail($sformatf("port %0d: DROPS is %0d after a stale confirmation and a stale ACK in the restart wait", p, drops));
+      end
+      env[p].ack_refresh_ns = 1000.0;
+    end
+  endtask
+
+  // A receive reset eats the confirmation. On ports 0 to 3 the peer does not
+  // repeat it, so only the port's repeated request, 2032 cycles after the
+  // first, ends the handshake. On ports 4 to 7 the peer repeats it.
+  task automatic restart_lost_confirm();
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].confirm_repeat = (p >= 4);
+    end
+    branches_left = 1 + PORTS;
+    fork
+      begin
+        pulse_core_reset(100.0);
+        branches_left--;
+      end
+    join_none
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          wait_ns(110.0 + 0.37 * real'(q));
+          pulse_rx_reset(q, 60.0);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+    wait_handshakes(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 4 && env[p].restart_repeats != 1) begin
+        fail($sformatf("port %0d: handshake ended after %0d repeated requests, the peer sent one confirmation", p,
+                       env[p].restart_repeats));
+      end
+      env[p].confirm_repeat = 1;
     end
   endtask
 
@@ -2443,6 +2612,45 @@ module llr_slice_tb;
     end
     wait_branches();
     check_sop_edge();
+
+    // Sequence span on two ports, oversize frames on four
+    reg_write(ADDR_TIMEOUT, 32'd2);
+    reg_write(ADDR_TIMEOUT + 12'd4, 32'd6);
+    for (int p = 2; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
+    end
+    #(250.0);
+    branches_left = 6;
+    fork
+      begin
+        span_stop(0);
+        branches_left--;
+      end
+      begin
+        span_stop(1);
+        branches_left--;
+      end
+      begin
+        oversize_frame(2, FRAME_WORDS + 1, 0);
+        branches_left--;
+      end
+      begin
+        oversize_frame(3, 700, 0);
+        branches_left--;
+      end
+      begin
+        oversize_frame(4, 300, 1);
+        branches_left--;
+      end
+      begin
+        oversize_frame(5, 2 * FRAME_WORDS, 1);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
+
+    restart_stale_confirm();
+    restart_lost_confirm();
     settle_and_count();
   endtask
 
