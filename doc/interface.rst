@@ -67,15 +67,16 @@ meanwhile are lost. The APB registers keep their values, and the core side reque
 when it leaves reset, so the ports run on the written configuration again.
 
 A **transmit reset** of port P flushes the transmit FIFO of that port at both ends. ``mac_tx_valid_P`` is 0 while it
-lasts. The MAC is reset with it, so no error marker is sent. At the core side, the frame whose words were being
-written to the FIFO at the flush is abandoned on the wire: its remaining words are still stored, and it stays in the
-store until an ACK, a NAK or the timeout deals with it. The core side resumes sending at the next frame boundary. A
-replay in progress goes on, and its words up to the next frame start are discarded. While the FIFO is held in reset,
-a live frame cannot start, so ``sw_ready_P`` is 0 at a sop for a frame that would be live.
+lasts. The MAC is reset with it, so no error marker is sent. It also clears the restart count (section 4.6). At the
+core side, the frame whose words were being written to the FIFO at the flush is abandoned on the wire: its remaining
+words are still stored, and it stays in the store until an ACK, a NAK or the timeout deals with it. The core side
+resumes sending at the next frame boundary. A replay in progress goes on, and its words up to the next frame start
+are discarded. While the FIFO is held in reset, a live frame cannot start, so ``sw_ready_P`` is 0 at a sop for a
+frame that would be live.
 
 A **receive reset** of port P flushes the receive FIFO at both ends. Control words in flight and words presented on
 ``mac_rx_*_P`` while it lasts are lost. A later cumulative ACK, a NAK or the timeout recovers the frames that they
-named. Nothing else changes.
+named, and a lost restart confirmation is recovered by the repeated request (section 4.6). Nothing else changes.
 
 An **APB reset** restores the register defaults. ``apb_pready`` falls to 0 when ``apb_rst_n`` is asserted and stays 0
 while it lasts. The release passes a two-stage synchronizer. Counting as edge 1 the first rising edge of ``apb_clk``
@@ -130,13 +131,14 @@ Port                       Dir    Width  Meaning
 ``mac_tx_eop_P``           out    1      Last word of a frame, or an error marker
 ``mac_tx_bytes_P``         out    5      Bytes used in the eop word, minus one (0 on an error marker)
 ``mac_tx_error_P``         out    1      Error marker: the frame ends here and must be discarded
-``mac_tx_seq_P``           out    12     Sequence number of the frame, on every word
+``mac_tx_seq_P``           out    12     Sequence of the frame, or the restart count (section 4.6)
 ``mac_tx_first_seq_P``     out    12     Oldest sequence still held for replay, on every word
 ``mac_tx_restart_P``       out    1      Restart request, a level (section 4.6)
 =========================  =====  =====  ==============================================================
 
 ``mac_tx_ready_P`` has 576 ps of input delay and the outputs 640 ps of output delay. Once ``mac_tx_valid_P`` is 1 it
-stays 1, with all the other transmit outputs but ``mac_tx_restart_P`` unchanged, until the word is taken.
+stays 1, with all the other transmit outputs but ``mac_tx_restart_P`` and ``mac_tx_seq_P`` unchanged, until the word
+is taken. ``mac_tx_seq_P`` changes under a held word only on the edges where ``mac_tx_restart_P`` changes.
 
 3.3 MAC receive control (``rx_clk_P``)
 --------------------------------------
@@ -146,8 +148,8 @@ Port                       Dir    Width  Meaning
 =========================  =====  =====  ==============================================================
 ``mac_rx_valid_P``         in     1      A control word from the peer, for one cycle; there is no ready
 ``mac_rx_nak_P``           in     1      1 for NAK, 0 for ACK
-``mac_rx_restart_P``       in     1      Restart confirmation; ``mac_rx_nak_P`` and the sequence are ignored
-``mac_rx_seq_P``           in     12     Sequence named by the ACK or NAK
+``mac_rx_restart_P``       in     1      Restart confirmation; ``mac_rx_nak_P`` is ignored
+``mac_rx_seq_P``           in     12     Sequence named by the ACK or NAK, or the confirmed restart count
 =========================  =====  =====  ==============================================================
 
 The inputs have 512 ps of input delay. The peer may present a control word in every cycle.
@@ -204,18 +206,20 @@ returns more credit than was spent.
 
 A frame is admitted at its sop word, which takes a descriptor and the next sequence number. The first frame after
 the restart handshake gets sequence 0. ``sw_ready_P`` at a sop is 1 only when the port is enabled (``ENABLE``
-register), the restart handshake has completed, a descriptor is free, and, for a frame that will be live, the
-transmit FIFO can take a word. Within a frame ``sw_ready_P`` depends only on the transmit path for a live frame and
-is 1 for every other frame. ``sw_ready_P`` does not depend on ``sw_valid_P``.
+register), the restart handshake has completed, a descriptor is free, the sop's sequence lies within the span of
+section 4.8, and, for a frame that will be live, the transmit FIFO can take a word. Within a frame ``sw_ready_P``
+depends only on the transmit path for a live frame and is 1 for every other frame. ``sw_ready_P`` does not depend on
+``sw_valid_P``.
 
 A word offered with ``sw_valid_P`` outside a frame (no sop and no frame open) is accepted, dropped, and its credit
 returned.
 
 The source of a frame is decided at its sop. A frame is **live** when no replay is active and no replayed word is in
-flight, and its sop is not taken on the start edge of a timeout walk (section 4.5). Its words go to the transmit FIFO and to the store, so it is accepted at the MAC rate, about 0.78 words per
-core cycle. Any other frame is a **store frame**. Its words go to the store only and are accepted at one word per
-cycle, and the replay reader sends it. A live frame that is still arriving when a NAK starts a replay becomes a store
-frame at that edge. Its remaining words go to the store only, and the replay sends the whole frame again.
+flight, and its sop is not taken on the start edge of a timeout walk (section 4.5). Its words go to the transmit
+FIFO and to the store, so it is accepted at the MAC rate, about 0.78 words per core cycle. Any other frame is a
+**store frame**. Its words go to the store only and are accepted at one word per cycle, and the replay reader sends
+it. A live frame that is still arriving when a NAK starts a replay becomes a store frame at that edge. Its remaining
+words go to the store only, and the replay sends the whole frame again.
 
 4.2 Transmit stream
 -------------------
@@ -241,8 +245,9 @@ word sent was the frame's eop.
 
 A control word names a sequence s. It is **in the window** when s is the sequence of a frame held by the port whose
 sop has been admitted, and, for an ACK, whose eop has been admitted too. A control word that is not in the window is
-dropped and counted in ``DROPS_P``. So is every control word received while a timeout walk is in progress, while the
-restart handshake is waiting, and a restart confirmation received at any other time.
+dropped and counted in ``DROPS_P``. So is every control word received while a timeout walk is in progress, every
+control word but the expected confirmation while the restart handshake is waiting (section 4.6), and a restart
+confirmation received at any other time.
 
 ACK(s) retires every frame from the oldest held frame to s. Their store space returns as credit. If the replay is
 reading a retired frame, it stops at once, ends that frame with an error marker unless its eop was already sent, and
@@ -290,19 +295,58 @@ walk's start, ``mac_tx_first_seq_P`` is at least the first sequence after the sn
 4.6 Restart handshake
 ---------------------
 
-When a core reset ends, each port raises ``mac_tx_restart_P`` and holds ``sw_ready_P`` at 0. Every control word is
-dropped until one arrives with ``mac_rx_restart_P`` at 1. The port then lowers ``mac_tx_restart_P``, expects the
-first frame to get sequence 0, and starts admitting frames. The peer, on seeing ``mac_tx_restart_P`` rise, forgets
-the old link state, expects sequence 0 and sends the confirmation. This stops an ACK that was on the link before the
-reset from retiring a new frame with the same sequence number.
+The port runs the restart handshake when a core reset ends, and when the sequence span stops it while it holds no
+frame (section 4.8). While the handshake waits, ``sw_ready_P`` is 0 at every sop, and every control word but the
+expected confirmation is dropped and counted in ``DROPS_P``. The handshake stops an ACK or a confirmation that was on
+the link before it from acting on the new sequence, which starts again at 0.
+
+The port makes its request 16 core cycles after the wait begins (after a core reset, the wait begins when the core
+side leaves reset, two ``core_clk`` edges after ``core_rst_n`` is seen high). The request reaches
+``mac_tx_restart_P`` through three ``tx_clk`` stages. While ``mac_tx_restart_P`` is 1, ``mac_tx_seq_P`` carries the
+restart count in bits 3 to 0, with bits 11 to 4 at 0, whether a word is offered or not. The count has 16 values and
+advances by 1 with each request, from 15 to 0. A core reset leaves it as it is, so that a confirmation of a request
+made before the reset cannot match. A transmit reset clears it to 0. A request in progress then shows 0 once the
+transmit side leaves reset, and the next request carries 1.
+
+A control word with ``mac_rx_restart_P`` at 1 is the expected confirmation when it arrives while the request is up
+and ``mac_rx_seq_P`` equals the current count, bits 11 to 4 included. The port then lowers ``mac_tx_restart_P``,
+gives the next frame sequence 0, and starts admitting frames. Without such a confirmation the port lowers the
+request 2,032 core cycles after making it, keeps it low for 16 core cycles, and makes it again with the next count. A
+confirmation that arrives later with the older count is dropped. A lost confirmation, for example one lost to a
+receive reset, so costs at most one repeat.
+
+A word offered while ``mac_tx_restart_P`` is 1 can only be an error marker or a word of a frame already given up. It
+carries the count in place of its sequence.
+
+The peer must do the following for every request, a rise of ``mac_tx_restart_P``:
+
+* forget the old link state, expect sequence 0, and discard every word received while ``mac_tx_restart_P`` is 1;
+* send a confirmation, ``mac_rx_restart_P`` at 1 with ``mac_rx_seq_P`` equal to the ``mac_tx_seq_P`` that it sees
+  with the request, so that it reaches ``mac_rx_*_P`` within 1 us of the rise;
+* repeat that confirmation at least once every 1 us until it sees ``mac_tx_restart_P`` at 0, since a single
+  confirmation can be lost.
 
 4.7 Peer behaviour assumed
 --------------------------
 
 The design assumes a peer that keeps an expected sequence e, starting at 0 after a restart. A frame with sequence e
-that arrives whole and without error is delivered, and e advances. ``mac_tx_first_seq_P`` beyond e moves e forward
-to it. A frame or marker with a sequence before e is ignored. Any other frame, an error marker, or a gap makes the
-peer send NAK(e). The peer sends cumulative ACKs of delivered frames.
+that arrives whole and without error is delivered, and e advances. ``mac_tx_first_seq_P`` beyond e, that is 1 to
+2047 ahead of it, moves e forward to it. A frame or marker with a sequence before e (1 to 2048 behind it) is ignored.
+Any other frame, an error marker, or a gap makes the peer send NAK(e). The peer sends cumulative ACKs of delivered
+frames, and runs the restart handshake as section 4.6 states.
+
+4.8 Sequence span
+-----------------
+
+The port keeps a peer base b, the oldest sequence that the peer can still expect. It is 0 after a restart, s + 1
+after an ACK(s) that is acted on, and s after a NAK(s) that is acted on. A walk leaves it as it is. A sop is
+admitted only while its sequence q is less than 2048 ahead of b, that is while (q - b) modulo 4096 is at most 2047.
+At the sop whose sequence would be b + 2048, ``sw_ready_P`` is 0 until an ACK or a NAK moves b. The limit follows an
+ACK or a NAK one core cycle after the edge at which it is acted on.
+
+A port stopped by this rule while it holds no frame, with no frame arriving, no replay and nothing left in the
+transmit FIFO, runs the restart handshake of section 4.6 and starts again at sequence 0. A port that still holds
+frames waits for an ACK, a NAK or the timeout walk that gives them up.
 
 5 Ordering where requests meet
 ==============================
@@ -325,7 +369,11 @@ transfer                               completes and another follows, so the cor
                                        value written.
 APB read of a counter during a         Returns the last completed snapshot. Order between the read and
 status transfer                        counter events in the same 200 ns is free.
-Control word during restart wait       Dropped and counted unless it is the restart confirmation.
+Control word during restart wait       Dropped and counted unless it is the confirmation with the current
+                                       count (section 4.6).
+Confirmation and repeated request      A confirmation acted on before the edge that lowers the request ends
+                                       the handshake. One after it carries the old count and is dropped.
+Sop on a walk's start edge             Joins the snapshot as a store frame and is given up, never sent.
 =====================================  ===================================================================
 
 6 Registers

@@ -185,9 +185,10 @@ F11    With the assumed peer no ACK names a frame whose    None. The interface r
        eop has not been admitted.                          safeguard.
 =====  ==================================================  ==============================================================
 
-The design follows F1, F2, F5, F6 and F7 to F11. F3 and F4 change the link protocol and stay open until the
-peer's side is agreed. Under F6 the walk also ends the replay at its start edge, so the frame taken one edge later is
-live, as the model has it.
+The design follows every rule above. Under F3 the count has 16 values, and a request left without its
+confirmation is repeated with the next count, which the model leaves out. Under F4 the stopped port restarts only
+once it holds no frame and its transmit path is empty. Under F6 the walk also ends the replay at its start edge, so
+the frame taken one edge later is live, as the model has it.
 
 6 Cases for the testbench
 =========================

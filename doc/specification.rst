@@ -178,6 +178,11 @@ the next cycle whose bank differs or that brings no new word. With consecutive a
 banks, so the buffer never overflows and ingress is never stalled by a bank conflict. The replay reader never reads
 a word that is still in the write buffer. It waits for that word's write instead.
 
+The window gives the ingress one admission count, ``free_count``, the smaller of the free descriptors and the
+sequences still inside the span of the interface specification, section 4.8. Both come from registers, so
+``sw_ready`` stays a select among values prepared from registers. The span part is registered from the peer base
+before the edge and follows an ACK one cycle late, which only delays admission.
+
 3.2 Descriptor window
 ---------------------
 
@@ -247,6 +252,26 @@ A walk ends any replay at its start edge. The reader's reads in flight are cut a
 and since every store frame then belongs to the snapshot, the next frame is live. Its sop is held off for one cycle
 while the error marker of the replayed frame is written.
 
+3.6 Restart handshake
+---------------------
+
+The restart state is kept in ``llr_window``. A wait begins at the end of a core reset or when the sequence span stops
+a port that holds no frame and has nothing arriving, replayed, owed to or waiting in the transmit FIFO. The latter
+returns the sequence, the head, the peer base and the descriptor keys to their reset values, as a core reset would,
+and leaves the store addresses, so that no credit moves. A timer in the window raises the request 16 cycles into the
+wait and, without a confirmation, drops it after 2,032 more cycles and raises it again 16 cycles later.
+
+The 4-bit restart count advances at each rise of the request and is not reset by the core reset, because it must
+differ from the count of a request made before that reset. It is cleared instead while the transmit end is in
+reset, which the core side sees through an ``llr_sync`` of the transmit reset synchronizer's output. At power-up every
+reset is asserted, so the count starts at 0.
+
+In the transmit domain ``llr_port`` synchronizes the request with ``u_restart_sync``, registers it as
+``mac_tx_restart`` and loads the count into ``restart_shown_count`` at the rise of the synchronized request. The
+count crosses as held data: the core changes it only on the edge that raises the request, at least two ``tx_clk``
+edges before that load, and clears it only while the transmit end is in reset. A multiplexer after ``u_tx_side``
+drives ``mac_tx_seq`` from the count while ``mac_tx_restart`` is 1, and from the transmit side otherwise.
+
 4 Memories
 ==========
 
@@ -270,7 +295,8 @@ Id     Decision
 D1     Every frame carries ``mac_tx_first_seq``, the oldest sequence still held and not given up, so
        the peer can tell frames abandoned by a timeout walk from lost ones.
 D2     After a core reset the port and the peer exchange a restart request and confirmation before any
-       frame is admitted, and every control word before the confirmation is dropped.
+       frame is admitted, and every control word before the confirmation is dropped. The request
+       carries a restart count, and a request left unconfirmed is repeated with the next count.
 D3     A reset taken from another domain is synchronized on assertion as well as release, and a FIFO
        end keeps its pointer until the other end has stopped.
 D4     A NAK of a frame that the running replay has not yet finished reading does not restart it.
@@ -297,8 +323,8 @@ synchronizers are not scanned.
 =================================
 
 The protocol models of the retry rules found the cases below. Their traces are listed as testbench cases in the
-protocol model document. The design follows the first group. The second group changes the link protocol, and it
-stays open until the peer's side of the protocol is agreed.
+protocol model document. The design follows every rule. F3 and F4 also bind the peer, whose part the interface
+specification, sections 4.6 to 4.8, states.
 
 =====  =====================================================================================  ==============
 Id     Rule                                                                                   State
@@ -314,10 +340,11 @@ F8     The NAK latency limit holds for a frame still held when its first read is
        worst case is 5 cycles, with a full write buffer on the first read's bank.
 F6     A sop taken on the edge where a walk starts joins the snapshot as a store frame and    In the design
        is given up. The walk ends any replay at that edge, so a sop one edge later is live.
-F3     A duplicate restart confirmation from an earlier restart can end a later one. The      Open
-       model passes when the port puts a restart count of at least 4 values on
-       ``mac_tx_seq`` during the request and accepts only a confirmation that returns it.
-F4     Repeated walks with every frame lost let the sequence run half the space ahead of the  Open
-       peer, and a stale ACK then retires a new frame. The model passes when a sop is
-       admitted only while its sequence is less than 2048 ahead of the last ACK plus 1.
+F3     A duplicate restart confirmation from an earlier restart can end a later one. The      In the design
+       port puts a restart count of 16 values on ``mac_tx_seq`` during the request and
+       accepts only a confirmation that returns it. An unconfirmed request is repeated.
+F4     Repeated walks with every frame lost let the sequence run half the space ahead of the  In the design
+       peer, and a stale ACK then retires a new frame. A sop is admitted only while its
+       sequence is less than 2048 ahead of the peer base, and a port stopped by this rule
+       while it holds no frame restarts.
 =====  =====================================================================================  ==============

@@ -151,6 +151,9 @@ module llr_port #(
   logic             visit_valid;
   logic             restart_wait;
   logic             restart_request;
+  logic [3:0]       restart_count;
+  logic             tx_running;
+  logic             port_idle;
   logic             frame_event;
   logic             replay_event;
   logic             timeout_event;
@@ -288,8 +291,11 @@ module llr_port #(
     .sw_credit_words  (sw_credit_words),
     .sw_nak_valid     (sw_nak_valid),
     .sw_nak_seq       (sw_nak_seq),
+    .count_clear      (!tx_running),
+    .port_idle        (port_idle),
     .restart_wait     (restart_wait),
     .restart_request  (restart_request),
+    .restart_count    (restart_count),
     .frame_event      (frame_event),
     .replay_event     (replay_event),
     .timeout_event    (timeout_event),
@@ -382,6 +388,10 @@ module llr_port #(
     .marker_owed   (marker_owed)
   );
 
+  // Nothing arriving, replayed or owed to the transmit FIFO, which is empty
+  assign port_idle = !ingress_busy && !replay_active && !marker_owed && !tx_write_valid
+                     && (tx_write_free == 5'd16);
+
   llr_timeout u_timeout (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -434,6 +444,8 @@ module llr_port #(
     .scan_en   (scan_en)
   );
 
+  logic [11:0] side_seq;
+
   llr_tx_side u_tx_side (
     .clk               (tx_clk),
     .rst_n             (tx_reset_n),
@@ -448,9 +460,20 @@ module llr_port #(
     .mac_tx_eop        (mac_tx_eop),
     .mac_tx_bytes      (mac_tx_bytes),
     .mac_tx_error      (mac_tx_error),
-    .mac_tx_seq        (mac_tx_seq),
+    .mac_tx_seq        (side_seq),
     .mac_tx_first_seq  (mac_tx_first_seq)
   );
+
+  // ======================================================================
+  // Restart request
+  // ======================================================================
+  // The count crosses as held data. The core changes it only on the edge
+  // that raises the request, and it is loaded here once the synchronized
+  // request shows that rise.
+
+  logic       restart_seen;
+  logic       restart_shown;
+  logic [3:0] restart_shown_count;
 
   llr_sync #(
     .WIDTH (1)
@@ -458,7 +481,36 @@ module llr_port #(
     .clk   (tx_clk),
     .rst_n (tx_reset_n),
     .d     (restart_request),
-    .q     (mac_tx_restart)
+    .q     (restart_seen)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      restart_shown <= 1'b0;
+    end else begin
+      restart_shown <= restart_seen;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (restart_seen && !restart_shown) begin
+      restart_shown_count <= restart_count;
+    end
+  end
+
+  assign mac_tx_restart = restart_shown;
+  assign mac_tx_seq     = restart_shown ? {8'd0, restart_shown_count} : side_seq;
+
+  // The core side clears the count while the transmit end is in reset.
+  // This synchronizer has no reset of its own, so that it follows a
+  // transmit reset during a core reset.
+  llr_sync #(
+    .WIDTH (1)
+  ) u_tx_running_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (tx_reset_n),
+    .q     (tx_running)
   );
 
   // ======================================================================

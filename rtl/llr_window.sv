@@ -61,8 +61,11 @@ module llr_window #(
   output logic [11:0]             sw_nak_seq,
 
   // Restart handshake
+  input  logic                    count_clear,
+  input  logic                    port_idle,
   output logic                    restart_wait,
   output logic                    restart_request,
+  output logic [3:0]              restart_count,
 
   // Counter events
   output logic                    frame_event,
@@ -71,9 +74,10 @@ module llr_window #(
   output logic                    drop_event
 );
 
-  localparam int DEPTH      = WINDOW_DEPTH;
-  localparam int KEY_BITS   = $clog2(DEPTH);
-  localparam int ARM_CYCLES = 15;
+  localparam int DEPTH         = WINDOW_DEPTH;
+  localparam int KEY_BITS      = $clog2(DEPTH);
+  localparam int ARM_CYCLES    = 16;
+  localparam int REPEAT_CYCLES = 2048;
 
   // Sequence a lies before b, for spans under half the sequence space
   function automatic logic seq_before(input logic [11:0] a, input logic [11:0] b);
@@ -90,6 +94,8 @@ module llr_window #(
 
   logic [DEPTH-1:0]          head_slot;
   logic [DEPTH-1:0]          alloc_slot;
+  logic                      seq_clear;
+  logic                      window_clear;
   logic [DEPTH-1:0]          newest_slot;
   logic [DEPTH-1:0]          word_slot;
   logic [DEPTH*KEY_BITS-1:0] key_flat;
@@ -102,6 +108,9 @@ module llr_window #(
   end
 
   assign word_slot = commit_start ? alloc_slot : newest_slot;
+
+  // A restart of the sequence returns the keys to their reset pattern
+  assign window_clear = !rst_n || seq_clear;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     localparam logic [KEY_BITS-1:0] KEY_RESET = KEY_BITS'(i - DEPTH);
@@ -116,7 +125,7 @@ module llr_window #(
     logic [4:0]          bytes;
     logic                eop;
 
-    assign load_start = !rst_n || (commit_start && alloc_slot[i]);
+    assign load_start = window_clear || (commit_start && alloc_slot[i]);
     assign load_end   = commit && (commit_start || commit_eop) && word_slot[i];
 
     llr_clock_gate u_start_gate (
@@ -134,7 +143,7 @@ module llr_window #(
     );
 
     always_ff @(posedge start_clk) begin
-      if (!rst_n) begin
+      if (window_clear) begin
         key <= KEY_RESET;
       end else begin
         key <= next_seq[KEY_BITS-1:0];
@@ -224,7 +233,8 @@ module llr_window #(
 
   assign control_word = rx_valid && !rx_restart;
   assign acted        = control_word && in_window && !restart_wait && !walk_active && !timeout_expire;
-  assign confirm      = rx_valid && rx_restart && restart_wait && restart_request;
+  assign confirm      = rx_valid && rx_restart && restart_wait && restart_request
+                        && (rx_seq == {8'd0, restart_count});
   assign dropped      = rx_valid && !acted && !confirm;
 
   assign resolve_restart = acted && rx_nak && !(replay_active && reader_not_past);
@@ -301,6 +311,9 @@ module llr_window #(
       head_seq  <= '0;
       head_slot <= DEPTH'(1);
       tail_addr <= '0;
+    end else if (seq_clear) begin
+      head_seq  <= '0;
+      head_slot <= DEPTH'(1);
     end else if (acted) begin
       head_seq  <= resolve_seq;
       head_slot <= select_slot;
@@ -313,7 +326,7 @@ module llr_window #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (window_clear) begin
       next_seq   <= '0;
       alloc_slot <= DEPTH'(1);
     end else if (commit_start) begin
@@ -332,7 +345,7 @@ module llr_window #(
 
   // Sequence after the last frame whose eop has passed the ingress
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (window_clear) begin
       done_seq <= '0;
     end else if (frame_end) begin
       done_seq <= commit_start ? (next_seq + 12'd1) : next_seq;
@@ -344,6 +357,8 @@ module llr_window #(
   logic [11:0] held_count;
   logic [11:0] head_seq_last;
   logic [7:0]  admit_count;
+  logic [7:0]  window_free;
+  logic [7:0]  span_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,7 +370,44 @@ module llr_window #(
 
   assign held_count  = next_seq - head_seq;
   assign admit_count = 8'(next_seq - head_seq_last);
-  assign free_count  = 8'(DEPTH) - admit_count;
+  assign window_free = 8'(DEPTH) - admit_count;
+  assign free_count  = (span_free < window_free) ? span_free : window_free;
+
+  // ======================================================================
+  // Sequence span
+  // ======================================================================
+  // A sop is admitted only while its sequence is less than 2048 ahead of the
+  // oldest sequence that the peer can still expect. The room is registered
+  // from the base before the edge, so it follows an ACK one cycle late.
+
+  logic [11:0] peer_base;
+  logic [11:0] span_used;
+  logic [11:0] span_used_next;
+  logic        span_full;
+
+  always_ff @(posedge clk) begin
+    if (window_clear) begin
+      peer_base <= '0;
+    end else if (acted) begin
+      peer_base <= resolve_seq;
+    end
+  end
+
+  assign span_used      = next_seq - peer_base;
+  assign span_full      = (span_used == 12'h800);
+  assign span_used_next = next_seq + {11'd0, commit_start} - peer_base;
+
+  always_ff @(posedge clk) begin
+    if (window_clear) begin
+      span_free <= 8'hFF;
+    end else if (span_used_next >= 12'h800) begin
+      span_free <= '0;
+    end else if (span_used_next > 12'h700) begin
+      span_free <= 8'(12'h800 - span_used_next);
+    end else begin
+      span_free <= 8'hFF;
+    end
+  end
 
   // ======================================================================
   // Credit return
@@ -412,16 +464,27 @@ module llr_window #(
   // ======================================================================
   // Restart handshake
   // ======================================================================
-  // The request rises a few cycles after the core reset ends, so that the
-  // receive FIFO has left its flush before the confirmation can arrive.
+  // The request rises ARM_CYCLES after the wait begins, so that the receive
+  // FIFO has left its flush before a confirmation can arrive. A request
+  // left without its confirmation for REPEAT_CYCLES is dropped and raised
+  // again with the next count.
 
-  logic [3:0] arm_count;
+  logic [10:0] restart_timer;
+  logic        restart_raise;
+  logic        restart_repeat;
+
+  assign restart_raise  = restart_wait && !restart_request && (restart_timer == 11'(ARM_CYCLES - 1));
+  assign restart_repeat = restart_request && !confirm && (restart_timer == 11'(REPEAT_CYCLES - 1));
+
+  // A port that the span stops while it holds nothing starts the sequence
+  // again through the handshake
+  assign seq_clear = !restart_wait && span_full && (head_seq == next_seq) && !walk_active && port_idle;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arm_count <= '0;
-    end else if (arm_count != 4'(ARM_CYCLES)) begin
-      arm_count <= arm_count + 4'd1;
+    if (!rst_n || !restart_wait || confirm || restart_repeat) begin
+      restart_timer <= '0;
+    end else begin
+      restart_timer <= restart_timer + 11'd1;
     end
   end
 
@@ -430,8 +493,19 @@ module llr_window #(
       restart_wait    <= 1'b1;
       restart_request <= 1'b0;
     end else begin
-      restart_wait    <= restart_wait && !confirm;
-      restart_request <= restart_wait && !confirm && (arm_count == 4'(ARM_CYCLES));
+      restart_wait    <= (restart_wait && !confirm) || seq_clear;
+      restart_request <= restart_raise || (restart_request && !confirm && !restart_repeat);
+    end
+  end
+
+  // The count is kept through a core reset, so that a confirmation of a
+  // request from before the reset cannot match. Only a transmit reset
+  // clears it.
+  always_ff @(posedge clk) begin
+    if (count_clear) begin
+      restart_count <= '0;
+    end else if (restart_raise) begin
+      restart_count <= restart_count + 4'd1;
     end
   end
 

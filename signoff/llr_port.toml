@@ -113,7 +113,19 @@ reason = "FIFO words are read only behind the synchronized write pointer that co
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_window.restart_request"]
-reason = "restart request, held until the peer confirms it, into a two-stage llr_sync of tx_clk"
+reason = "restart request, held until the peer confirms it or it is repeated, into a two-stage llr_sync of tx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_window.restart_count*"]
+to     = ["restart_shown_count*"]
+reason = "the count changes only on the core edge that raises the request, and is loaded once u_restart_sync shows the rise"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_reset.stage_second"]
+to     = ["u_tx_running_sync.stage_first*"]
+reason = "the transmit end's synchronized reset, into a two-stage llr_sync of core_clk that clears the restart count"
 
 [[crossing]]
 scheme = "reset"
