@@ -348,6 +348,20 @@ A port stopped by this rule while it holds no frame, with no frame arriving, no 
 transmit FIFO, runs the restart handshake of section 4.6 and starts again at sequence 0. A port that still holds
 frames waits for an ACK, a NAK or the timeout walk that gives them up.
 
+4.9 Oversize frame
+------------------
+
+A frame is at most 288 words long. When word 289 of a frame (a word after 288 words without an eop) is taken at an
+edge a, the port gives the frame up:
+
+* word 289 and every later word of the frame up to its eop are accepted and dropped, each returning one credit;
+* if the frame is live, its error marker follows its word 288 on ``mac_tx_*_P``;
+* a walk as in section 4.5 starts at edge a + 2, or, when a walk is already in progress, at the edge after that walk
+  ends. It gives up every frame held, the oversize frame with them, with ``sw_nak_valid_P`` and the credit of its
+  stored words. ``TIMEOUTS_P`` counts it.
+
+No descriptor field wraps, and the frame is never sent whole.
+
 5 Ordering where requests meet
 ==============================
 
@@ -374,6 +388,7 @@ Control word during restart wait       Dropped and counted unless it is the conf
 Confirmation and repeated request      A confirmation acted on before the edge that lowers the request ends
                                        the handshake. One after it carries the old count and is dropped.
 Sop on a walk's start edge             Joins the snapshot as a store frame and is given up, never sent.
+Oversize frame during a walk           Its walk starts at the edge after the running walk ends.
 =====================================  ===================================================================
 
 6 Registers
@@ -392,7 +407,7 @@ Address         Name                 Access  Reset         Fields
 0x020 + 4 P     ``TIMEOUT_P``        RW      0x00000040    [15:0] timeout in ticks, 0 disables
 0x100 + 16 P    ``FRAMES_P``         RO      0             [15:0] frames admitted, modulo 65536
 0x104 + 16 P    ``REPLAYS_P``        RO      0             [15:0] replays started
-0x108 + 16 P    ``TIMEOUTS_P``       RO      0             [15:0] timeout walks started
+0x108 + 16 P    ``TIMEOUTS_P``       RO      0             [15:0] walks started, by the timeout or a frame
 0x10C + 16 P    ``DROPS_P``          RO      0             [15:0] control words dropped
 ==============  ===================  ======  ============  =====================================================
 
@@ -403,7 +418,8 @@ stops admission at the next sop. A frame already admitted completes, and ACKs, N
 The counters live in the core domain, count on core reset from 0 and wrap. The APB side holds a snapshot that is
 renewed continuously. A read returns a value that the counter held no more than 200 ns before the read's setup
 phase. After a core reset the counters read 0 once a snapshot has completed. ``FRAMES_P`` counts admitted sops,
-``REPLAYS_P`` the replay starts, ``TIMEOUTS_P`` the walks and ``DROPS_P`` the dropped control words.
+``REPLAYS_P`` the replay starts, ``TIMEOUTS_P`` the walks, started by the timeout or by an oversize frame (section
+4.9), and ``DROPS_P`` the dropped control words.
 
 7 Partition ports
 =================

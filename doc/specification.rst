@@ -178,6 +178,11 @@ the next cycle whose bank differs or that brings no new word. With consecutive a
 banks, so the buffer never overflows and ingress is never stalled by a bank conflict. The replay reader never reads
 a word that is still in the write buffer. It waits for that word's write instead.
 
+A frame's offset counter and the descriptor's length field are 9 bits wide. The ingress gives a frame up at its word
+289, before either can wrap: it drops that word and the rest of the frame with one credit each, asks the timeout
+unit for a walk, and has the transmit mux owe the error marker at once when the frame is live. The walk frees the
+stored words. The oversize test reads only the processing stage's registers.
+
 The window gives the ingress one admission count, ``free_count``, the smaller of the free descriptors and the
 sequences still inside the span of the interface specification, section 4.8. Both come from registers, so
 ``sw_ready`` stays a select among values prepared from registers. The span part is registered from the peer base
@@ -252,6 +257,9 @@ A walk ends any replay at its start edge. The reader's reads in flight are cut a
 and since every store frame then belongs to the snapshot, the next frame is live. Its sop is held off for one cycle
 while the error marker of the replayed frame is written.
 
+A walk also starts when a frame reaches its word 289. The timeout unit keeps that request pending during a walk in
+progress and starts the walk at the edge after it ends. Such a walk is counted as a timeout walk.
+
 3.6 Restart handshake
 ---------------------
 
@@ -302,7 +310,7 @@ D3     A reset taken from another domain is synchronized on assertion as well as
 D4     A NAK of a frame that the running replay has not yet finished reading does not restart it.
 D5     Replay reads do not wait for a transmit FIFO slot. A 6-entry replay queue holds their words.
 D6     An open live frame becomes a store frame when a NAK starts a replay.
-D7     ``sw_nak`` is driven by the timeout walk alone. Peer NAKs are answered by the replay.
+D7     ``sw_nak`` is driven by walks alone. Peer NAKs are answered by the replay.
 D8     Credit from every source in one cycle is summed into one ``sw_credit_words`` value.
 =====  ============================================================================================
 

@@ -43,6 +43,8 @@ module llr_ingress (
   output logic [8:0]   commit_offset,
   output logic         frame_end,
   output logic         drop,
+  output logic         oversize,
+  output logic         oversize_live,
 
   // State seen by the replay end
   output logic         accept,
@@ -83,7 +85,7 @@ module llr_ingress (
 
   // A walk of the open frame ends its live sending. A replay start or a
   // flushed transmit FIFO ends it for a frame accepted on the same edge too.
-  assign live_hold  = accept_live && !visited && !replay_start && !fifo_flush;
+  assign live_hold  = accept_live && !visited && !oversize && !replay_start && !fifo_flush;
   assign live_start = live_mode && !replay_start && !fifo_flush;
 
   assign accept_open_next = accept ? ((accept_open || sw_sop) && !sw_eop) : accept_open;
@@ -183,6 +185,8 @@ module llr_ingress (
   // Processing
   // ======================================================================
 
+  localparam logic [8:0] FRAME_WORDS = 9'd288;
+
   logic is_start;
   logic is_continue;
   logic is_stray;
@@ -192,14 +196,19 @@ module llr_ingress (
   assign is_continue = in_valid && !in_start && current_open;
   assign is_stray    = in_valid && !in_start && !current_open;
 
+  // A frame still going at the word after the longest legal frame is given
+  // up from that word on, which keeps its offset inside 9 bits.
+  assign oversize      = is_continue && !current_drop && (current_length == FRAME_WORDS);
+  assign oversize_live = oversize && in_live;
+
   // A word in the register when its frame is visited is still stored, and
   // the visit frees it with the rest. Dropping starts with the next word.
-  assign commit        = is_start || (is_continue && !current_drop);
+  assign commit        = is_start || (is_continue && !current_drop && !oversize);
   assign commit_start  = is_start;
   assign commit_eop    = commit && in_eop;
   assign commit_offset = is_start ? 9'd0 : current_length;
   assign frame_end     = (is_start || is_continue) && in_eop;
-  assign drop          = is_stray || (is_continue && current_drop);
+  assign drop          = is_stray || (is_continue && (current_drop || oversize));
   assign live_write    = commit && in_live;
 
   assign word_sop   = is_start;
@@ -216,7 +225,7 @@ module llr_ingress (
       current_drop <= 1'b0;
     end else begin
       current_open <= current_open && !(is_continue && in_eop);
-      current_drop <= (current_drop || visited) && !(is_continue && in_eop);
+      current_drop <= (current_drop || visited || oversize) && !(is_continue && in_eop);
     end
   end
 

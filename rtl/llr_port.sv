@@ -126,6 +126,8 @@ module llr_port #(
   logic [8:0]   commit_offset;
   logic         frame_end;
   logic         ingress_drop;
+  logic         oversize;
+  logic         oversize_live;
   logic         ingress_accept;
   logic         ingress_busy;
 
@@ -244,6 +246,8 @@ module llr_port #(
     .commit_offset  (commit_offset),
     .frame_end      (frame_end),
     .drop           (ingress_drop),
+    .oversize       (oversize),
+    .oversize_live  (oversize_live),
     .accept         (ingress_accept),
     .busy           (ingress_busy)
   );
@@ -381,6 +385,7 @@ module llr_port #(
     .first_base    (first_base),
     .replay_start  (resolve_restart),
     .replay_cut    (replay_cut),
+    .live_cut      (oversize_live),
     .fifo_valid    (tx_write_valid),
     .fifo_data     (tx_write_data),
     .fifo_free     (tx_write_free),
@@ -399,6 +404,7 @@ module llr_port #(
     .cfg_timeout  (cfg_timeout_q),
     .clear        (timeout_clear),
     .busy         (timeout_busy),
+    .walk_request (oversize),
     .expire       (timeout_expire)
   );
 

@@ -9,13 +9,24 @@ module llr_timeout (
   input  logic [15:0] cfg_timeout,
   input  logic        clear,
   input  logic        busy,
+  input  logic        walk_request,
   output logic        expire
 );
 
   logic [15:0] count;
+  logic        pending;
 
-  // A count that reaches the limit during a walk waits there until the walk ends
-  assign expire = (cfg_timeout != 16'd0) && (count >= cfg_timeout) && !clear && !busy;
+  // A count that reaches the limit during a walk waits there until the walk
+  // ends, and so does a walk asked for by an oversize frame
+  assign expire = !busy && (pending || ((cfg_timeout != 16'd0) && (count >= cfg_timeout) && !clear));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (pending || walk_request) && !expire;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -28,6 +28,7 @@ module llr_tx_mux (
   input  logic [11:0]  first_base,
   input  logic         replay_start,
   input  logic         replay_cut,
+  input  logic         live_cut,
 
   // Transmit FIFO write end
   output logic         fifo_valid,
@@ -172,7 +173,8 @@ module llr_tx_mux (
       marker_pending <= wire_open_next
                         && ((marker_owed && !write_marker)
                             || replay_start
-                            || (replay_cut && !wire_live_next));
+                            || (replay_cut && !wire_live_next)
+                            || live_cut);
       resync         <= fifo_flush || (resync && !(write_queue && queue_sop));
     end
   end
