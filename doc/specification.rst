@@ -258,6 +258,21 @@ A walk ends any replay at its start edge. The reader's reads in flight are cut a
 and since every store frame then belongs to the snapshot, the next frame is live. Its sop is held off for one cycle
 while the error marker of the replayed frame is written.
 
+A walk also starts when a frame reaches its word 289. The timeout unit keeps that request pending during a walk in
+progress and starts the walk at the edge after it ends. Such a walk is counted as a timeout walk.
+
+3.6 Handshake inputs
+--------------------
+
+The handshake inputs ``sw_valid``, ``sw_sop``, ``sw_eop`` and ``mac_tx_ready`` steer wide logic, and at the slice
+they arrive behind the top's share of the path. Each reaches only a few registers, and through a final select.
+
+In ``llr_ingress`` the next values of ``sw_ready``, ``accept_open`` and ``accept_live`` are prepared from registers
+for every outcome of the word on the port, and the inputs only choose among them. The outcomes for ``sw_ready`` are
+listed below. Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a
+live frame, FIFO room). Frame room is FIFO room while the frame is live.
+
+==========  ==============================  ============================================================
 Outcome     Word accepted                   Next ``sw_ready``
 ==========  ==============================  ============================================================
 Idle        none, or neither sop nor eop    Frame room of the open frame, else boundary room
@@ -286,22 +301,7 @@ Register                            Unit                Bits
 The select costs about 280 flip-flops per port over an output register loaded on ``mac_tx_ready``, because the FIFO
 keeps its previous word and the output side its held word. The ``mac_tx_*`` outputs leave through the select, which
 the 680 ps output budget of the partition covers.
-=======
-A walk also starts when a frame reaches its word 289. The timeout unit keeps that request pending during a walk in
-progress and starts the walk at the edge after it ends. Such a walk is counted as a timeout walk.
 
-3.6 Handshake inputs
---------------------
-
-The handshake inputs ``sw_valid``, ``sw_sop``, ``sw_eop`` and ``mac_tx_ready`` steer wide logic, and at the slice
-they arrive behind the top's share of the path. Each reaches only a few registers, and through a final select.
-
-In ``llr_ingress`` the next values of ``sw_ready``, ``accept_open`` and ``accept_live`` are prepared from registers
-for every outcome of the word on the port, and the inputs only choose among them. The outcomes for ``sw_ready`` are
-listed below. Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a
-live frame, FIFO room). Frame room is FIFO room while the frame is live.
-
-==========  ==============================  =====================================================
 3.7 Restart handshake
 ---------------------
 
