@@ -226,6 +226,7 @@
       "+test=reset_sweep_config",
       "+test=registers",
       "+test=window",
+      "+test=protocol",
       "+test=reset_core +verilator+rand+reset+2"
     ]
   },
