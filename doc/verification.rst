@@ -33,10 +33,27 @@ position never matches. The peer keeps the expected sequence, moves it forward t
 a whole frame without error at the expected sequence and answers anything else with a NAK of the expected
 sequence. It repeats a NAK only after the replay of that frame has begun, or after 1.5 us when a later frame was
 seen and nothing has been delivered for 300 ns. It sends its cumulative ACK again after 1 us without one, so
-that lost control words cannot stall a run. A register model decodes every APB access and predicts its data and
+that lost control words cannot stall a run. On each rise of ``mac_tx_restart`` it forgets the link state, reads the
+restart count from ``mac_tx_seq``, returns it on ``mac_rx_seq`` 4 MAC cycles later and repeats that confirmation
+every 900 ns while the request stays up. A register model decodes every APB access and predicts its data and
 ``apb_pslverr``.
 
-1.2 Clocks and resets
+1.2 Window depth
+----------------
+
+``WINDOW_DEPTH`` is a parameter of the partition that no port shows, and the bench neither overrides a parameter
+nor reads one inside the design. Every run therefore measures it at the ports once the first restart handshake has
+ended. With every ACK held, each port is offered one-word frames until a sop has waited 40 core cycles with
+``mac_tx_ready`` high. The frames admitted by then fill the window, so their number is the depth. Every port must
+give the same number, and it must lie in the 32 to 96 of the interface specification. The run prints it (``window
+depth 32, measured at every port``), then ACKs the frames and goes on.
+
+The model and the runs take every depth-dependent number from the measured value. The window check uses it, the
+full-window walk offers the depth plus 6 frames, the walk with a frame arriving offers the depth minus 2 one-word
+frames (at most 50), and the window run walks about 70% of the window starting at descriptor 0 and at three eighths
+of the depth, with its timeout lengthened by 4 cycles for every 3 frames over 45.
+
+1.3 Clocks and resets
 ---------------------
 
 The clocks below are generated with fixed delays. Every port has its own phase of the MAC clocks.
@@ -76,17 +93,35 @@ Order                          Frames go out in sequence. The stream goes back o
                                walked before its sop, and not past a frame that surely was still held.
 Credit                         Credit returned never exceeds credit spent, nor the words of frames that a control
                                word or a walk could have freed. After quiescence all credit is back.
-Window                         No sop is taken while 64 frames surely hold descriptors.
+Window                         No sop is taken while the measured depth of frames surely hold descriptors.
 Walk                           Pulses in sequence order, the oldest held frame first, every frame held at its
                                start included, N frames within N + 8 cycles, credit of each frame in its cycle.
                                A frame still arriving when it is walked has each later word taken in the cycle
                                it is offered.
-Resets                         ``sw_ready``, credit, ``sw_nak``, ``mac_tx_valid`` and ``apb_pready`` are 0 while
-                               their domain is held. ``sw_ready`` stays 0 until the restart confirmation.
-                               ``mac_tx_restart`` is 0 during a core reset and rises once after it.
+Resets                         ``sw_ready``, credit, ``sw_nak`` and ``mac_tx_valid`` are 0 while their domain is
+                               held. ``sw_ready`` stays 0 until the confirmation of the current restart count.
+                               ``mac_tx_restart`` is 0 during a core reset and rises after it.
+APB release                    ``apb_pready`` is 0 at the assertion of ``apb_rst_n`` and in every cycle while it
+                               lasts, 0 after edges 1 and 2 counted from the first edge with ``apb_rst_n`` at 1,
+                               and 1 after every later edge. Each access has exactly the wait states that this
+                               gives for the edge that began its access phase (one for a setup phase after edge
+                               1, none after edge 2).
+Restart handshake              ``mac_tx_seq`` carries the count in bits 3 to 0 while ``mac_tx_restart`` is 1, one
+                               more than the last request, or 0 or 1 after a transmit reset. Without a confirmation
+                               of its count the request falls after 2,032 cycles (within 4 ns at the port) and
+                               rises again 16 cycles later with the next count. It falls for good only after a
+                               confirmation of its count. A word sent under the request is a marker or the rest of
+                               an open frame, with the count as its sequence.
+Sequence span                  A restart without a core reset comes only after 2048 frames past the peer base with
+                               every frame retired or walked. The sequence then starts again at 0 with the credit
+                               carried over.
+Oversize frame                 Words from the 289th on are taken and their credit may return at once. No word past
+                               the 288th is sent. The walk that follows gives the frame up, and its first
+                               ``sw_nak`` comes 5 edges after word 289 (start edge 2 edges after it) when no walk
+                               was in progress.
 Enable                         No sop is admitted 200 ns after its ``ENABLE`` bit was written 0.
-Registers                      Data and ``apb_pslverr`` of every access, no wait states once out of reset,
-                               counters within what the port did in the 200 ns before the read.
+Registers                      Data and ``apb_pslverr`` of every access, counters within what the port did in the
+                               200 ns before the read.
 Unknowns                       No unknown on a control output once its domain is out of reset.
 =============================  ====================================================================================
 
@@ -108,8 +143,9 @@ Run                           Cases                                             
                               frames across replay ends, gapped ingress, replays across the       R10, D4,
                               store wrap, NAK with ``mac_tx_ready`` low 20 cycles, NAK during a   D5, D6
                               live frame, loss and corruption.
-``test=timeout``              Walk of 51 frames with a 288-word frame arriving and control        R5, D1    9 us      4.1 s
-                              words during it, full window, TIMEOUT 0, ACKs holding off the
+``test=timeout``              Walk of 31 frames (51 at depth 96) with a 288-word frame arriving   R5, D1    9 us      4.1 s
+                              and control words during it, full window, TIMEOUT 0, ACKs holding
+                              off the
                               timeout, walk during a replay, lost ACKs and recovery through
                               ``mac_tx_first_seq``, a lost frame, ``ENABLE`` in mid-traffic.
                               Then on every port a walk of a live frame that ``mac_tx_ready``

@@ -1786,7 +1786,7 @@ package llr_ref_pkg;
         end
         return;
       end
-      if (restart_wait) begin
+      if (restart_wait && (restart_level || !confirm_presented)) begin
         return;
       end
       if (word.corrupt) begin
