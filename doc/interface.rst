@@ -356,9 +356,9 @@ edge a, the port gives the frame up:
 
 * word 289 and every later word of the frame up to its eop are accepted and dropped, each returning one credit;
 * if the frame is live, its error marker follows its word 288 on ``mac_tx_*_P``;
-* a walk as in section 4.5 starts at edge a + 2, or, when a walk is already in progress, at the edge after that walk
-  ends. It gives up every frame held, the oversize frame with them, with ``sw_nak_valid_P`` and the credit of its
-  stored words. ``TIMEOUTS_P`` counts it.
+* a walk as in section 4.5 starts at edge a + 2, or at edge a + 1 when the timeout starts one there. When a walk
+  is already in progress, it starts at the edge after that walk ends. It gives up every frame held, the oversize
+  frame with them, with ``sw_nak_valid_P`` and the credit of its stored words. ``TIMEOUTS_P`` counts it.
 
 No descriptor field wraps, and the frame is never sent whole.
 
@@ -385,8 +385,9 @@ APB read of a counter during a         Returns the last completed snapshot. Orde
 status transfer                        counter events in the same 200 ns is free.
 Control word during restart wait       Dropped and counted unless it is the confirmation with the current
                                        count (section 4.6).
-Confirmation and repeated request      A confirmation acted on before the edge that lowers the request ends
-                                       the handshake. One after it carries the old count and is dropped.
+Confirmation and repeated request      A confirmation that reaches the port on the edge that would lower the
+                                       request, or earlier, ends the handshake. A later one carries the old
+                                       count and is dropped.
 Sop on a walk's start edge             Joins the snapshot as a store frame and is given up, never sent.
 Oversize frame during a walk           Its walk starts at the edge after the running walk ends.
 =====================================  ===================================================================
