@@ -2615,14 +2615,15 @@ module llr_slice_tb;
     wait_branches();
     check_sop_edge();
 
-    // Sequence span on two ports, oversize frames on four
-    reg_write(ADDR_TIMEOUT, 32'd2);
-    reg_write(ADDR_TIMEOUT + 12'd4, 32'd6);
+    // Sequence span on two ports. Each walk must end 8 cycles before the
+    // next starts, so that the model can tell the walks apart.
+    reg_write(ADDR_TIMEOUT, 32'(window_depth + 12));
+    reg_write(ADDR_TIMEOUT + 12'd4, 32'(window_depth + 20));
     for (int p = 2; p < PORTS; p++) begin
       reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
     end
     #(250.0);
-    branches_left = 6;
+    branches_left = 2;
     fork
       begin
         span_stop(0);
@@ -2632,6 +2633,19 @@ module llr_slice_tb;
         span_stop(1);
         branches_left--;
       end
+    join_none
+    wait_branches();
+
+    restart_stale_confirm();
+    restart_lost_confirm();
+
+    // Oversize frames, live and cut by a replay, with the timeout off
+    for (int p = 0; p < 2; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
+    end
+    #(250.0);
+    branches_left = 4;
+    fork
       begin
         oversize_frame(2, FRAME_WORDS + 1, 0);
         branches_left--;
@@ -2650,9 +2664,6 @@ module llr_slice_tb;
       end
     join_none
     wait_branches();
-
-    restart_stale_confirm();
-    restart_lost_confirm();
     settle_and_count();
   endtask
 
