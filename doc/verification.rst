@@ -129,60 +129,110 @@ Unknowns                       No unknown on a control output once its domain is
 ======
 
 The runs are selected by ``+test``. The table below gives what each covers, the findings of the design review
-and the decisions of the specification, section 5, that it answers, and its length measured on the RTL of this
-revision.
+and the decisions and protocol model findings of the specification that it answers, and its simulated length at
+depth 32. The wall times are single runs, four at a time, on a shared machine with a load of about 12.
 
 ============================  ==================================================================  ========  ========  =====
 Run                           Cases                                                               Covers    Sim time  Wall
 ============================  ==================================================================  ========  ========  =====
-``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9 us      5.0 s
+``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9.0 us    2.3 s
                               gapped and paused ingress, ``mac_tx_ready`` gaps. Prints the        R10, R11
                               throughput figures and gives the activity for power.
-``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5 us      2.9 s
+``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5.3 us    1.6 s
                               NAK during a replay, NAK of a frame already read, back-to-back      R4, R9,
                               frames across replay ends, gapped ingress, replays across the       R10, D4,
                               store wrap, NAK with ``mac_tx_ready`` low 20 cycles, NAK during a   D5, D6
                               live frame, loss and corruption.
-``test=timeout``              Walk of 31 frames (51 at depth 96) with a 288-word frame arriving   R5, D1    9 us      4.1 s
-                              and control words during it, full window, TIMEOUT 0, ACKs holding
-                              off the
-                              timeout, walk during a replay, lost ACKs and recovery through
-                              ``mac_tx_first_seq``, a lost frame, ``ENABLE`` in mid-traffic.
-                              Then on every port a walk of a live frame that ``mac_tx_ready``
-                              has stalled, and 63 one-frame walks that ``TIMEOUTS`` must count.
-``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   7 us      3.3 s
+``test=timeout``              Walk of one-word frames (the depth minus 2, at most 50) with a      R5, D1    9.1 us    2.7 s
+                              288-word frame arriving and control words during it, full window,
+                              TIMEOUT 0, ACKs holding off the timeout, walk during a replay,
+                              lost ACKs and recovery through ``mac_tx_first_seq``, a lost frame,
+                              ``ENABLE`` in mid-traffic. Then on every port a walk of a live
+                              frame that ``mac_tx_ready`` has stalled, and 63 one-frame walks
+                              that ``TIMEOUTS`` must count.
+``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   6.6 us    2.0 s
                               confirmation, TICK, TIMEOUT and ENABLE written before it and        D2, D3
                               checked after it, read-back, a second core reset.
-``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7 us      3.4 s
+``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7.2 us    2.2 s
                               ports with a word in the first cycle after it, APB reset alone
-                              with an access in its first cycle.
-``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    13 us     6.8 s
+                              with an access whose setup phase follows edge 1 (one wait state)
+                              and one after edge 2 (none).
+``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    13.6 us   4.1 s
                               points across a FIFO transfer. A transmit reset inside a live and
                               inside a replayed frame with the link idle after it. Both port
                               resets twice in a row, 2 to 10 ns apart, in traffic. Receive
                               resets of a quiet link with ``DROPS`` compared exactly. All
                               resets together from traffic three times.
-``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9 us      4.4 s
+``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9.9 us    3.2 s
                               a configuration transfer.
-``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7 us      3.1 s
+``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7.0 us    1.8 s
                               unmapped addresses, writes during a configuration transfer, TICK.
-``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   11 us     6.0 s
-                              is used about ten times and the sequence passes 600. A NAK every    D6, D8
-                              11 to 15 frames, four ACKs that cut a replay, two walks of 46
-                              frames with TIMEOUT at 100 to 107 ticks of one cycle, starting
-                              at descriptors 0 and 24, with a 288-word frame arriving. A NAK
-                              of a live frame still arriving in each of the 64 descriptors. A
-                              core reset with a 288-word frame open at the MAC, its marker
-                              held back by ``mac_tx_ready``.
-``test=reset_core``,          The core reset run with every register and memory bit of the        R6        7 us      not
+``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   8.7 us    2.8 s
+                              is used many times and the sequence passes 600. A NAK every 11 to   D6, D8
+                              15 frames, four ACKs that cut a replay, two walks of about 70% of
+                              the window with a 288-word frame arriving, starting at descriptor
+                              0 and at three eighths of the depth. A NAK of a live frame still
+                              arriving in each descriptor. A core reset with a 288-word frame
+                              open at the MAC, its marker held back by ``mac_tx_ready``.
+``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   PROTO_SIM PROTO_WALL
+                              confirmation and oversize frames, as listed below.                  F6
+``test=reset_core``,          The core reset run with every register and memory bit of the        R6        6.6 us    not
 ``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
                               its write pointer in ``W_DONE``, the state in which it could
                               power up.
 ============================  ==================================================================  ========  ========  =====
 
-The wall times are each run's best of three, run one after another on a shared machine. The runs together take
-about 39 s measured this way, where the bench of commit ``42e134a`` takes 34 s. Each run ends with ``BENCH PASS``
-as its last line only when every check passed.
+Each run ends with ``BENCH PASS`` as its last line only when every check passed. Every run begins with the depth
+measurement of section 1.2, which takes about 0.1 us.
+
+3.1 Protocol run
+----------------
+
+The protocol run holds the cases of the protocol model traces that change the link protocol, and the oversize
+frame. They are listed below in the order in which they run.
+
+=================  ==========================================================================================
+Case               Stimulus and check
+=================  ==========================================================================================
+Walk edge (T6)     On every port, twice: a 30-word frame is NAKed, its replay is held by ``mac_tx_ready`` for
+                   89 MAC cycles, and TIMEOUT is 120 ticks of one cycle. A one-word frame is offered 118 to 133
+                   cycles after the NAK, which sweeps its sop from 8 cycles before the walk's first
+                   ``sw_nak`` to 7 after it. A frame taken 3 or more edges before that ``sw_nak`` (on the start
+                   edge or earlier) must be walked and never sent, one taken later must be sent once and not
+                   walked, and no sop may be taken on the edge after the start edge. Both sides of the edge
+                   must be reached.
+Span stop (T4)     Ports 0 and 1, TIMEOUT the depth plus 12 and plus 20 ticks of one cycle, so that each walk
+                   ends 8 cycles before the next begins, no control word answered. One-word frames run from the
+                   peer base until the port stops at the sop 2048 past it, the walks give every frame up, and
+                   ``mac_tx_restart`` rises after the last ``sw_nak``. An ACK held from the first frame reaches
+                   the port ahead of the confirmation, and ``DROPS`` must rise by exactly 1. The stopped sop is
+                   then admitted as sequence 0.
+Stale confirmation A core reset, after which every port receives the confirmation of its previous count and an
+(T3)               ACK(0) ahead of the confirmation of the new count, 40 MAC cycles later. ``sw_ready`` stays 0
+                   until the new confirmation, ``DROPS`` reads exactly 2, and the new frame 0 returns no credit
+                   in the 300 ns before its own ACK is sent.
+Lost confirmation  A core reset with a 60 ns receive reset over each port's first confirmation. On ports 0 to 3
+                   the peer sends one confirmation per request, so only the port's repeated request, 2,032
+                   cycles after the first, can end the handshake, and it must do so exactly once. On ports 4 to 7
+                   the peer repeats its confirmation after 900 ns.
+Oversize frame     Last in the run. Frames of 289 and 700 words sent live on ports 2 and 3, and of 300 and 576
+                   words behind a 40-word frame whose NAK starts a replay on ports 4 and 5, with TIMEOUT 0. Each
+                   is taken whole, given up by a walk whose first ``sw_nak`` comes 5 edges after word 289, never
+                   sent past word 288, and the three frames after it are delivered.
+=================  ==========================================================================================
+
+The peer of ports 0 to 3 in the lost confirmation case does not repeat its confirmation, which the interface
+specification asks of the peer. This is deliberate, since otherwise the peer's repeat and not the port's would end
+the handshake.
+
+3.2 Window depth
+----------------
+
+The bench was run at depths 32, 64 and 96. For 64 and 96 the RTL was copied to a scratch folder under the build
+folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench was built on the copy.
+The committed design stays at 32. The table below gives the result of each run at each depth.
+
+DEPTH_TABLE
 
 4 Throughput figures
 ====================
@@ -207,7 +257,8 @@ The bench is built from the project root, with the RTL, the bench files and the 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module llr_slice_tb -Mdir build/tb \
-       tb/llr_ref_model.sv tb/llr_slice_tb.sv rtl/*.sv tb/fakeram7_256x256.sv -o sim
+       tb/llr_ref_model.sv tb/llr_slice_tb.sv rtl/*.sv tb/fakeram7_256x256.sv \
+       tb/cells/ICGx1_ASAP7_75t_R.v -o sim
    build/tb/sim +test=acknak
 
 The plusargs below are accepted.
@@ -234,78 +285,37 @@ four-state simulation.
 7 Coverage and mutants
 ======================
 
-Both checks below were run on this working tree, whose bench changes are not committed yet. The partition is
-counted where it stands in the slice. At the partition level a mutant sits in every copy of ``llr_port``, and at
-the slice it sits in one port's copy only.
+Coverage and mutants were not run on this revision. The protocol run fails on the RTL, as section 8 states, and
+the mutant check needs every run to pass with no mutant in. The last figures, of the bench before the protocol run
+and the depth measurement, are kept below. The partition is counted where it stands in the slice. At the partition
+level a mutant sits in every copy of ``llr_port``, and at the slice in one port's copy only.
 
-7.1 Coverage
-------------
+The table below gives coverage from ``signoff run --only coverage`` at each level. The limit is 90% of lines and of
+branches.
 
-The sign-off coverage check was run by ``signoff run signoff/llr_slice.toml -j 3 --only coverage`` and by the same
-command on ``signoff/llr_port.toml``. The table below compares the bench of commit ``42e134a`` with this working
-tree. The limit is 90% of lines and of branches at each level.
+=========  ======================  ======================
+Level      Lines                   Branches
+=========  ======================  ======================
+slice      100% (682 of 682)       100% (269 of 269)
+port       100% (558 of 558)       100% (214 of 214)
+=========  ======================  ======================
 
-=========  ======================  ======================  ======================  ======================
-Level      Lines, ``42e134a``      Branches, ``42e134a``   Lines, working tree     Branches, working tree
-=========  ======================  ======================  ======================  ======================
-slice      99.71% (681 of 683)     99.26% (269 of 271)     100% (682 of 682)       100% (269 of 269)
-port       99.64% (557 of 559)     99.07% (214 of 216)     100% (558 of 558)       100% (214 of 214)
-=========  ======================  ======================  ======================  ======================
+The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight to the scan tester and is reached only
+through the test pins, so both configurations exclude it with that reason.
 
-The bench of commit ``42e134a`` missed two places. The write end of a FIFO that meets a new reset while it waits
-for the acknowledge to fall (``llr_async_fifo``, lines 160 and 161) is now reached by the port resets given twice
-in a row in ``test=reset_sweep_fifo``. The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight
-to the scan tester and is reached only through the test pins, so both configurations exclude it with that reason.
+The table below gives the mutants caught from ``signoff run --only bench,mutants`` at each level.
 
-7.2 Mutants
------------
+=======  ========  ===========================================  ==============
+Level    Draw      Caught                                       Bar
+=======  ========  ===========================================  ==============
+port     all       28 of 30, one more set aside and redrawn     85%
+port     control   20 of 20                                     70%
+slice    all       28 of 30, one more proved equal and redrawn  85%
+slice    control   18 of 20                                     70%
+=======  ========  ===========================================  ==============
 
-The sign-off mutant check was run by ``signoff run signoff/llr_port.toml -j 3 --only bench,mutants`` and by the same
-command on ``signoff/llr_slice.toml``. Both passed. The counts are given below against those of commit ``42e134a``.
-
-=======  ========  ====================  ===========================================  ==============
-Level    Draw      ``42e134a``           Working tree                                 Bar
-=======  ========  ====================  ===========================================  ==============
-port     all       26 of 30              28 of 30, one more set aside and redrawn     85%
-port     control   19 of 20              20 of 20                                     70%
-slice    all       26 of 30              28 of 30, one more proved equal and redrawn  85%
-slice    control   17 of 20              18 of 20                                     70%
-=======  ========  ====================  ===========================================  ==============
-
-The survivors of commit ``42e134a`` are listed below with the case that catches each now.
-
-=======  ========  ==================================================================  ==============================
-Level    Draw      Survivor                                                            Caught by
-=======  ========  ==================================================================  ==============================
-port     all       ``llr_tx_mux``: live write enable with the flush and marker terms   survives, see below
-                   stuck at 1
-port     all       ``llr_tx_side``: bit 2 of the open frame's first sequence stuck     marker's first sequence, core
-                   at 0                                                                reset of ``test=window``
-port     all       ``llr_window``: eop flag of descriptor 35 stuck at 1                NAK in every descriptor,
-                                                                                       ``test=window``
-port     all       ``llr_async_fifo``: read-side pending flag of the receive FIFO      survives, see below
-                   stuck at 0
-port     control   ``llr_tx_mux``: the flush term of the wire-open flag stuck at 0     transmit reset with an idle
-                                                                                       link, ``test=reset_sweep_fifo``
-slice    all       ``llr_ingress``: the walk-visited term of the live decision stuck   walked frame taken every
-                   at 1 (port 6)                                                       cycle, ``test=timeout``
-slice    all       ``llr_port_status``: bit 5 of the timeout counter stuck at 0        63 walks and ``TIMEOUTS``,
-                   (port 0)                                                            ``test=timeout``
-slice    all       ``llr_reset_sync``: first stage of the transmit reset not reset     survives, see below
-                   (port 3)
-slice    all       ``llr_read_capture``: bank 0 capture enable taken on writes too     survives, see below
-                   (port 3)
-slice    control   ``llr_window``: eop flag of descriptor 6 stuck at 1 (port 0)        NAK in every descriptor,
-                                                                                       ``test=window``
-slice    control   ``llr_async_fifo``: full flag of the transmit FIFO not set on its   survives, see below
-                   last entry (port 5)
-slice    control   ``llr_async_fifo``: one bit of the receive FIFO's flush state       survives, see below
-                   (port 1)
-=======  ========  ==================================================================  ==============================
-
-The survivors that remain are listed below as the tool prints them, each with the reason that no check at the slice
-ports can see it. None of them changes behaviour that the interface specification defines, so each stays until
-the bars need it.
+The survivors then left are listed below as the tool printed them, each with the reason that no check at the
+slice ports can see it.
 
 =======  ==========================================================  ============================================
 Level    Survivor as printed                                         Reason
@@ -338,3 +348,8 @@ slice    ``rtl/llr_async_fifo.sv:153: bit 0 of the value after``     The write e
                                                                      receive resets would catch a word that got
                                                                      out.
 =======  ==========================================================  ============================================
+
+8 Results on the merged RTL
+===========================
+
+DISAGREE_TEXT

@@ -2064,6 +2064,12 @@ package llr_ref_pkg;
       end
     endfunction
 
+    // Frames of a snapshot count as given up from the walk's start, which
+    // the bench sees only as the walker reaches each of them
+    function real walk_allowance();
+      return real'(window_depth) + 16.0;
+    endfunction
+
     function void check_first_seq(llr_deferred item);
       llr_frame f;
       llr_frame g;
@@ -2088,7 +2094,7 @@ package llr_ref_pkg;
         if (g == null) begin
           continue;
         end
-        if (!(g.covered && g.t_covered < item.t_obs) && !(g.given_up && g.t_given_up < item.t_obs + 80.0)) begin
+        if (!(g.covered && g.t_covered < item.t_obs) && !(g.given_up && g.t_given_up < item.t_obs + walk_allowance())) begin
           fail($sformatf("%s mac_tx_first_seq %0d of frame %0d skips frame %0d, which was still held", tag(),
                          seq_of(item.b), seq_of(item.a), seq_of(idx)));
           break;
@@ -2103,7 +2109,7 @@ package llr_ref_pkg;
         if (g == null) begin
           continue;
         end
-        if (!(g.covered && g.t_covered < item.t_obs) && !(g.given_up && g.t_given_up < item.t_obs + 80.0)) begin
+        if (!(g.covered && g.t_covered < item.t_obs) && !(g.given_up && g.t_given_up < item.t_obs + walk_allowance())) begin
           fail($sformatf("%s stream skipped frame %0d, which was neither retired nor walked", tag(), seq_of(idx)));
           break;
         end
@@ -2127,7 +2133,7 @@ package llr_ref_pkg;
       llr_frame f;
       int       licences;
       f = frame(item.a);
-      if (f != null && f.given_up && f.t_given_up < item.t_obs + 80.0) begin
+      if (f != null && f.given_up && f.t_given_up < item.t_obs + walk_allowance()) begin
         return;
       end
       if (f != null && f.covered && f.t_covered < item.t_obs) begin
