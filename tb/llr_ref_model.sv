@@ -1541,7 +1541,8 @@ package llr_ref_pkg;
       if (idx <= last_sop_idx) begin
         naks = 0;
         foreach (words[i]) begin
-          if (words[i].kind == 1 && words[i].idx <= idx && words[i].t_present < now && !words[i].corrupt &&
+          if (words[i].kind == 1 && words[i].epoch == epoch && words[i].idx <= idx && words[i].t_present < now &&
+              !words[i].corrupt &&
               !rx_reset_at(words[i].t_present) && retired_between(words[i].idx, idx, now)) begin
             naks++;
           end
@@ -2011,7 +2012,8 @@ package llr_ref_pkg;
       int  floor;
       floor = -1;
       foreach (words[i]) begin
-        if (words[i].fate == FATE_ACT && words[i].t_present + 20.0 <= t && words[i].kind != 2) begin
+        if (words[i].fate == FATE_ACT && words[i].t_present + 20.0 <= t && words[i].kind != 2 &&
+            words[i].epoch == epoch) begin
           if (words[i].kind == 0 && words[i].idx > floor) begin
             floor = words[i].idx;
           end
