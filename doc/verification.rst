@@ -232,7 +232,34 @@ The bench was run at depths 32, 64 and 96. For 64 and 96 the RTL was copied to a
 folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench was built on the copy.
 The committed design stays at 32. The table below gives the result of each run at each depth.
 
-DEPTH_TABLE
+============================  ==========  ==========  ==========
+Run                           Depth 32    Depth 64    Depth 96
+============================  ==========  ==========  ==========
+``test=workload``             pass        pass        pass
+``test=acknak``               pass        pass        pass
+``test=timeout``              pass        pass        fail (1)
+``test=reset_core``           pass        fail (2)    fail (2)
+``test=reset_port``           pass        pass        pass
+``test=reset_sweep_fifo``     pass        fail (2)    fail (2)
+``test=reset_sweep_config``   pass        fail (2)    fail (2)
+``test=registers``            pass        pass        pass
+``test=window``               pass        fail (2)    fail (2)
+``test=protocol``             fail (3)    fail (4)    fail (4)
+============================  ==========  ==========  ==========
+
+The notes are as follows. Every failure is a check of the interface specification that the RTL does not meet,
+except (1), which was a fault of the model and is fixed.
+
+1. The first-sequence, skip and marker checks allowed a frame of a snapshot 80 ns to be given up, less than a
+   96-frame walk takes. Port 1 failed on ``mac_tx_first_seq 193 of frame 193 skips frame 186, which was still
+   held``. The allowance is now the depth plus 16 ns. The run was not repeated at 96.
+2. After a core reset, ``mac_tx_seq`` carries a frame's sequence in a cycle in which ``mac_tx_restart`` is 1, for
+   example ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0`` at 1788.2 ns at depth 64
+   and ``0x063`` at the same edge at 96. Section 4.6 of the interface specification puts the count on
+   ``mac_tx_seq`` whenever ``mac_tx_restart`` is 1. The same runs pass at depth 32.
+3. See section 8.
+4. No span restart within 9 us on port 0 (``sequence span stopped the port at -71 frames past the peer base, not
+   2048 (0 restarts)`` at depth 64), where depth 32 restarts after 2048 frames. Not traced further.
 
 4 Throughput figures
 ====================
@@ -352,4 +379,22 @@ slice    ``rtl/llr_async_fifo.sv:153: bit 0 of the value after``     The write e
 8 Results on the merged RTL
 ===========================
 
-DISAGREE_TEXT
+The runs were made on the RTL of this revision at depth 32, with the bench built as in section 5. Every run but
+the protocol run passes. The protocol run gives the results below, case by case.
+
+=================  ==========  ==========================================================================
+Case               Result      Lines from the run
+=================  ==========  ==========================================================================
+Walk edge (T6)     pass        ``walk edge: last frame walked -3 cycles and first frame sent live 4 cycles
+                               from the first sw_nak``
+Span stop (T4)     T4_RESULT
+Stale confirmation T3_RESULT
+(T3)
+Lost confirmation  LOST_RESULT
+Oversize frame     OVER_RESULT
+=================  ==========  ==========================================================================
+
+On the RTL before the walk's start edge was fixed, the walk edge case failed with ``port 3: frame 66, taken -4
+cycles from the walk's first sw_nak, was walked and also sent``. In the first frame after such a walk the sop waited
+until the replayed frame's marker and the sop had transmit FIFO slots, 7 edges after the start edge here, which
+the interface specification leaves open.

@@ -2463,8 +2463,13 @@ module llr_slice_tb;
     start_traffic(p, 1, 1);
     start = $realtime;
     while (env[p].span_restarts == 0 && $realtime - start < 9000.0) begin
-      #(20.0);
+      @(posedge core_clk);
     end
+
+    // New frames are ACKed at once, before the timeout can walk them
+    env[p].traffic_on = 0;
+    env[p].auto_ack   = 1;
+    env[p].auto_nak   = 1;
     if (env[p].span_restarts != 1 || env[p].span_stop_idx != base + 2048) begin
       fail($sformatf("port %0d: sequence span stopped the port at %0d frames past the peer base, not 2048 (%0d restarts)",
                      p, env[p].span_stop_idx - base, env[p].span_restarts));
@@ -2635,15 +2640,15 @@ module llr_slice_tb;
       end
     join_none
     wait_branches();
+    for (int p = 0; p < 2; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
+    end
+    #(250.0);
 
     restart_stale_confirm();
     restart_lost_confirm();
 
     // Oversize frames, live and cut by a replay, with the timeout off
-    for (int p = 0; p < 2; p++) begin
-      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
-    end
-    #(250.0);
     branches_left = 4;
     fork
       begin
