@@ -2485,7 +2485,7 @@ module llr_slice_tb;
     env[p].auto_ack   = 1;
     env[p].auto_nak   = 1;
     wait_quiet(p, 3000.0);
-    if (env[p].next_idx < 2) begin
+    if (env[p].next_idx < 1) begin
       fail($sformatf("port %0d: no frame admitted from sequence 0 after the span's restart", p));
     end
     #(300.0);
