@@ -174,7 +174,7 @@ Run                           Cases                                             
                               0 and at three eighths of the depth. A NAK of a live frame still
                               arriving in each descriptor. A core reset with a 288-word frame
                               open at the MAC, its marker held back by ``mac_tx_ready``.
-``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   PROTO_SIM PROTO_WALL
+``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   10.8 us   2.4 s
                               confirmation and oversize frames, as listed below.                  F6
 ``test=reset_core``,          The core reset run with every register and memory bit of the        R6        6.6 us    not
 ``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
@@ -207,7 +207,7 @@ Span stop (T4)     Ports 0 and 1, TIMEOUT the depth plus 12 and plus 20 ticks of
                    ``mac_tx_restart`` rises after the last ``sw_nak``. An ACK held from the first frame reaches
                    the port ahead of the confirmation, and ``DROPS`` must rise by exactly 1. The stopped sop is
                    then admitted as sequence 0.
-Stale confirmation A core reset, after which every port receives the confirmation of its previous count and an
+Old confirmation   A core reset, after which every port receives the confirmation of its previous count and an
 (T3)               ACK(0) ahead of the confirmation of the new count, 40 MAC cycles later. ``sw_ready`` stays 0
                    until the new confirmation, ``DROPS`` reads exactly 2, and the new frame 0 returns no credit
                    in the 300 ns before its own ACK is sent.
@@ -387,12 +387,19 @@ Case               Result      Lines from the run
 =================  ==========  ==========================================================================
 Walk edge (T6)     pass        ``walk edge: last frame walked -3 cycles and first frame sent live 4 cycles
                                from the first sw_nak``
-Span stop (T4)     T4_RESULT
-Stale confirmation T3_RESULT
+Span stop (T4)     pass        Both ports stop at the sop 2048 past the peer base, restart after the
+                               last walk, and ``DROPS`` rises by 1.
+Old confirmation   pass        ``DROPS`` reads 2 on every port and no credit returns before the ACK.
 (T3)
-Lost confirmation  LOST_RESULT
-Oversize frame     OVER_RESULT
+Lost confirmation  pass        Ports 0 to 3 end the handshake after exactly one repeated request.
+Oversize frame     fail        ``%Error: llr_tx_mux.sv:197: Assertion failed in llr_slice_tb.dut.u_port_2.
+                               u_tx_mux.live_word_room`` at 10795 ns, on the live 289-word frame.
 =================  ==========  ==========================================================================
+
+The protocol run stops at the RTL assertion, so the three oversize frames of ports 3 to 5 are not judged to their
+end, and its length is to that point. The assertion holds that a live word is never written while a marker is owed,
+which the live oversize frame breaks. The same assertion was the reason given for a surviving mutant of
+``llr_tx_mux`` (section 7).
 
 On the RTL before the walk's start edge was fixed, the walk edge case failed with ``port 3: frame 66, taken -4
 cycles from the walk's first sw_nak, was walked and also sent``. In the first frame after such a walk the sop waited
