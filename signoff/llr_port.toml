@@ -124,7 +124,6 @@ reason = "the count changes only on the core edge that raises the request, and i
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tx_reset.stage_second"]
-to     = ["u_tx_running_sync.stage_first*"]
 reason = "the transmit end's synchronized reset, into a two-stage llr_sync of core_clk that clears the restart count"
 
 [[crossing]]
