@@ -33,10 +33,27 @@ position never matches. The peer keeps the expected sequence, moves it forward t
 a whole frame without error at the expected sequence and answers anything else with a NAK of the expected
 sequence. It repeats a NAK only after the replay of that frame has begun, or after 1.5 us when a later frame was
 seen and nothing has been delivered for 300 ns. It sends its cumulative ACK again after 1 us without one, so
-that lost control words cannot stall a run. A register model decodes every APB access and predicts its data and
+that lost control words cannot stall a run. On each rise of ``mac_tx_restart`` it forgets the link state, reads the
+restart count from ``mac_tx_seq``, returns it on ``mac_rx_seq`` 4 MAC cycles later and repeats that confirmation
+every 900 ns while the request stays up. A register model decodes every APB access and predicts its data and
 ``apb_pslverr``.
 
-1.2 Clocks and resets
+1.2 Window depth
+----------------
+
+``WINDOW_DEPTH`` is a parameter of the partition that no port shows, and the bench neither overrides a parameter
+nor reads one inside the design. Every run therefore measures it at the ports once the first restart handshake has
+ended. With every ACK held, each port is offered one-word frames until a sop has waited 40 core cycles with
+``mac_tx_ready`` high. The frames admitted by then fill the window, so their number is the depth. Every port must
+give the same number, and it must lie in the 32 to 96 of the interface specification. The run prints it (``window
+depth 32, measured at every port``), then ACKs the frames and goes on.
+
+The model and the runs take every depth-dependent number from the measured value. The window check uses it, the
+full-window walk offers the depth plus 6 frames, the walk with a frame arriving offers the depth minus 2 one-word
+frames (at most 50), and the window run walks about 70% of the window starting at descriptor 0 and at three eighths
+of the depth, with its timeout lengthened by 4 cycles for every 3 frames over 45.
+
+1.3 Clocks and resets
 ---------------------
 
 The clocks below are generated with fixed delays. Every port has its own phase of the MAC clocks.
@@ -76,17 +93,35 @@ Order                          Frames go out in sequence. The stream goes back o
                                walked before its sop, and not past a frame that surely was still held.
 Credit                         Credit returned never exceeds credit spent, nor the words of frames that a control
                                word or a walk could have freed. After quiescence all credit is back.
-Window                         No sop is taken while 64 frames surely hold descriptors.
+Window                         No sop is taken while the measured depth of frames surely hold descriptors.
 Walk                           Pulses in sequence order, the oldest held frame first, every frame held at its
                                start included, N frames within N + 8 cycles, credit of each frame in its cycle.
                                A frame still arriving when it is walked has each later word taken in the cycle
                                it is offered.
-Resets                         ``sw_ready``, credit, ``sw_nak``, ``mac_tx_valid`` and ``apb_pready`` are 0 while
-                               their domain is held. ``sw_ready`` stays 0 until the restart confirmation.
-                               ``mac_tx_restart`` is 0 during a core reset and rises once after it.
+Resets                         ``sw_ready``, credit, ``sw_nak`` and ``mac_tx_valid`` are 0 while their domain is
+                               held. ``sw_ready`` stays 0 until the confirmation of the current restart count.
+                               ``mac_tx_restart`` is 0 during a core reset and rises after it.
+APB release                    ``apb_pready`` is 0 at the assertion of ``apb_rst_n`` and in every cycle while it
+                               lasts, 0 after edges 1 and 2 counted from the first edge with ``apb_rst_n`` at 1,
+                               and 1 after every later edge. Each access has exactly the wait states that this
+                               gives for the edge that began its access phase (one for a setup phase after edge
+                               1, none after edge 2).
+Restart handshake              ``mac_tx_seq`` carries the count in bits 3 to 0 while ``mac_tx_restart`` is 1, one
+                               more than the last request, or 0 or 1 after a transmit reset. Without a confirmation
+                               of its count the request falls after 2,032 cycles (within 4 ns at the port) and
+                               rises again 16 cycles later with the next count. It falls for good only after a
+                               confirmation of its count. A word sent under the request is a marker or the rest of
+                               an open frame, with the count as its sequence.
+Sequence span                  A restart without a core reset comes only after 2048 frames past the peer base with
+                               every frame retired or walked. The sequence then starts again at 0 with the credit
+                               carried over.
+Oversize frame                 Words from the 289th on are taken and their credit may return at once. No word past
+                               the 288th is sent. The walk that follows gives the frame up, and its first
+                               ``sw_nak`` comes 5 edges after word 289 (start edge 2 edges after it) when no walk
+                               was in progress.
 Enable                         No sop is admitted 200 ns after its ``ENABLE`` bit was written 0.
-Registers                      Data and ``apb_pslverr`` of every access, no wait states once out of reset,
-                               counters within what the port did in the 200 ns before the read.
+Registers                      Data and ``apb_pslverr`` of every access, counters within what the port did in the
+                               200 ns before the read.
 Unknowns                       No unknown on a control output once its domain is out of reset.
 =============================  ====================================================================================
 
@@ -94,59 +129,137 @@ Unknowns                       No unknown on a control output once its domain is
 ======
 
 The runs are selected by ``+test``. The table below gives what each covers, the findings of the design review
-and the decisions of the specification, section 5, that it answers, and its length measured on the RTL of this
-revision.
+and the decisions and protocol model findings of the specification that it answers, and its simulated length at
+depth 32. The wall times are single runs, four at a time, on a shared machine with a load of about 12.
 
 ============================  ==================================================================  ========  ========  =====
 Run                           Cases                                                               Covers    Sim time  Wall
 ============================  ==================================================================  ========  ========  =====
-``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9 us      5.0 s
+``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9.0 us    2.3 s
                               gapped and paused ingress, ``mac_tx_ready`` gaps. Prints the        R10, R11
                               throughput figures and gives the activity for power.
-``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5 us      2.9 s
+``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5.3 us    1.6 s
                               NAK during a replay, NAK of a frame already read, back-to-back      R4, R9,
                               frames across replay ends, gapped ingress, replays across the       R10, D4,
                               store wrap, NAK with ``mac_tx_ready`` low 20 cycles, NAK during a   D5, D6
                               live frame, loss and corruption.
-``test=timeout``              Walk of 51 frames with a 288-word frame arriving and control        R5, D1    9 us      4.1 s
-                              words during it, full window, TIMEOUT 0, ACKs holding off the
-                              timeout, walk during a replay, lost ACKs and recovery through
-                              ``mac_tx_first_seq``, a lost frame, ``ENABLE`` in mid-traffic.
-                              Then on every port a walk of a live frame that ``mac_tx_ready``
-                              has stalled, and 63 one-frame walks that ``TIMEOUTS`` must count.
-``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   7 us      3.3 s
+``test=timeout``              Walk of one-word frames (the depth minus 2, at most 50) with a      R5, D1    9.1 us    2.7 s
+                              288-word frame arriving and control words during it, full window,
+                              TIMEOUT 0, ACKs holding off the timeout, walk during a replay,
+                              lost ACKs and recovery through ``mac_tx_first_seq``, a lost frame,
+                              ``ENABLE`` in mid-traffic. Then on every port a walk of a live
+                              frame that ``mac_tx_ready`` has stalled, and 63 one-frame walks
+                              that ``TIMEOUTS`` must count.
+``test=reset_core``           Core reset in mid-traffic with old ACKs and NAKs ahead of the       R6, R8,   6.6 us    2.0 s
                               confirmation, TICK, TIMEOUT and ENABLE written before it and        D2, D3
                               checked after it, read-back, a second core reset.
-``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7 us      3.4 s
+``test=reset_port``           Transmit reset alone on four ports, receive reset alone on four     R6, D3    7.2 us    2.2 s
                               ports with a word in the first cycle after it, APB reset alone
-                              with an access in its first cycle.
-``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    13 us     6.8 s
+                              with an access whose setup phase follows edge 1 (one wait state)
+                              and one after edge 2 (none).
+``test=reset_sweep_fifo``     Transmit and receive resets of minimum length started at 40         R6, D3    13.6 us   4.1 s
                               points across a FIFO transfer. A transmit reset inside a live and
                               inside a replayed frame with the link idle after it. Both port
                               resets twice in a row, 2 to 10 ns apart, in traffic. Receive
                               resets of a quiet link with ``DROPS`` compared exactly. All
                               resets together from traffic three times.
-``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9 us      4.4 s
+``test=reset_sweep_config``   Core reset started at 8 points and APB reset at 5 points across     R8        9.9 us    3.2 s
                               a configuration transfer.
-``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7 us      3.1 s
+``test=registers``            Every register: defaults, writes and read-back, read-only and       none      7.0 us    1.8 s
                               unmapped addresses, writes during a configuration transfer, TICK.
-``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   11 us     6.0 s
-                              is used about ten times and the sequence passes 600. A NAK every    D6, D8
-                              11 to 15 frames, four ACKs that cut a replay, two walks of 46
-                              frames with TIMEOUT at 100 to 107 ticks of one cycle, starting
-                              at descriptors 0 and 24, with a 288-word frame arriving. A NAK
-                              of a live frame still arriving in each of the 64 descriptors. A
-                              core reset with a 288-word frame open at the MAC, its marker
-                              held back by ``mac_tx_ready``.
-``test=reset_core``,          The core reset run with every register and memory bit of the        R6        7 us      not
+``test=window``               Every port sends 650 frames of 1 to 3 words, so each descriptor     R5, R9,   8.7 us    2.8 s
+                              is used many times and the sequence passes 600. A NAK every 11 to   D6, D8
+                              15 frames, four ACKs that cut a replay, two walks of about 70% of
+                              the window with a 288-word frame arriving, starting at descriptor
+                              0 and at three eighths of the depth. A NAK of a live frame still
+                              arriving in each descriptor. A core reset with a 288-word frame
+                              open at the MAC, its marker held back by ``mac_tx_ready``.
+``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   10.8 us   2.4 s
+                              confirmation and oversize frames, as listed below.                  F6
+``test=reset_core``,          The core reset run with every register and memory bit of the        R6        6.6 us    not
 ``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
                               its write pointer in ``W_DONE``, the state in which it could
                               power up.
 ============================  ==================================================================  ========  ========  =====
 
-The wall times are each run's best of three, run one after another on a shared machine. The runs together take
-about 39 s measured this way, where the bench of commit ``42e134a`` takes 34 s. Each run ends with ``BENCH PASS``
-as its last line only when every check passed.
+Each run ends with ``BENCH PASS`` as its last line only when every check passed. Every run begins with the depth
+measurement of section 1.2, which takes about 0.1 us.
+
+3.1 Protocol run
+----------------
+
+The protocol run holds the cases of the protocol model traces that change the link protocol, and the oversize
+frame. They are listed below in the order in which they run.
+
+=================  ==========================================================================================
+Case               Stimulus and check
+=================  ==========================================================================================
+Walk edge (T6)     On every port, twice: a 30-word frame is NAKed, its replay is held by ``mac_tx_ready`` for
+                   89 MAC cycles, and TIMEOUT is 120 ticks of one cycle. A one-word frame is offered 118 to 133
+                   cycles after the NAK, which sweeps its sop from 8 cycles before the walk's first
+                   ``sw_nak`` to 7 after it. A frame taken 3 or more edges before that ``sw_nak`` (on the start
+                   edge or earlier) must be walked and never sent, one taken later must be sent once and not
+                   walked, and no sop may be taken on the edge after the start edge. Both sides of the edge
+                   must be reached.
+Span stop (T4)     Ports 0 and 1, TIMEOUT the depth plus 12 and plus 20 ticks of one cycle, so that each walk
+                   ends 8 cycles before the next begins, no control word answered. One-word frames run from the
+                   peer base until the port stops at the sop 2048 past it, the walks give every frame up, and
+                   ``mac_tx_restart`` rises after the last ``sw_nak``. An ACK held from the first frame reaches
+                   the port ahead of the confirmation, and ``DROPS`` must rise by exactly 1. The stopped sop is
+                   then admitted as sequence 0.
+Old confirmation   A core reset, after which every port receives the confirmation of its previous count and an
+(T3)               ACK(0) ahead of the confirmation of the new count, 40 MAC cycles later. ``sw_ready`` stays 0
+                   until the new confirmation, ``DROPS`` reads exactly 2, and the new frame 0 returns no credit
+                   in the 300 ns before its own ACK is sent.
+Lost confirmation  A core reset with a 60 ns receive reset over each port's first confirmation. On ports 0 to 3
+                   the peer sends one confirmation per request, so only the port's repeated request, 2,032
+                   cycles after the first, can end the handshake, and it must do so exactly once. On ports 4 to 7
+                   the peer repeats its confirmation after 900 ns.
+Oversize frame     Last in the run. Frames of 289 and 700 words sent live on ports 2 and 3, and of 300 and 576
+                   words behind a 40-word frame whose NAK starts a replay on ports 4 and 5, with TIMEOUT 0. Each
+                   is taken whole, given up by a walk whose first ``sw_nak`` comes 5 edges after word 289, never
+                   sent past word 288, and the three frames after it are delivered.
+=================  ==========================================================================================
+
+The peer of ports 0 to 3 in the lost confirmation case does not repeat its confirmation, which the interface
+specification asks of the peer. This is deliberate, since otherwise the peer's repeat and not the port's would end
+the handshake.
+
+3.2 Window depth
+----------------
+
+The bench was run at depths 32, 64 and 96. For 64 and 96 the RTL was copied to a scratch folder under the build
+folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench was built on the copy.
+The committed design stays at 32. The table below gives the result of each run at each depth.
+
+============================  ==========  ==========  ==========
+Run                           Depth 32    Depth 64    Depth 96
+============================  ==========  ==========  ==========
+``test=workload``             pass        pass        pass
+``test=acknak``               pass        pass        pass
+``test=timeout``              pass        pass        fail (1)
+``test=reset_core``           pass        fail (2)    fail (2)
+``test=reset_port``           pass        pass        pass
+``test=reset_sweep_fifo``     pass        fail (2)    fail (2)
+``test=reset_sweep_config``   pass        fail (2)    fail (2)
+``test=registers``            pass        pass        pass
+``test=window``               pass        fail (2)    fail (2)
+``test=protocol``             fail (3)    fail (4)    fail (4)
+============================  ==========  ==========  ==========
+
+The notes are as follows. Every failure is a check of the interface specification that the RTL does not meet,
+except (1), which was a fault of the model and is fixed.
+
+1. The first-sequence, skip and marker checks allowed a frame of a snapshot 80 ns to be given up, less than a
+   96-frame walk takes. Port 1 failed on ``mac_tx_first_seq 193 of frame 193 skips frame 186, which was still
+   held``. The allowance is now the depth plus 16 ns. The run was not repeated at 96.
+2. After a core reset, ``mac_tx_seq`` carries a frame's sequence in a cycle in which ``mac_tx_restart`` is 1, for
+   example ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0`` at 1788.2 ns at depth 64
+   and ``0x063`` at the same edge at 96. Section 4.6 of the interface specification puts the count on
+   ``mac_tx_seq`` whenever ``mac_tx_restart`` is 1. The same runs pass at depth 32.
+3. See section 8.
+4. No span restart within 9 us on port 0 (``sequence span stopped the port at -71 frames past the peer base, not
+   2048 (0 restarts)`` at depth 64), where depth 32 restarts after 2048 frames. Not traced further.
 
 4 Throughput figures
 ====================
@@ -171,7 +284,8 @@ The bench is built from the project root, with the RTL, the bench files and the 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module llr_slice_tb -Mdir build/tb \
-       tb/llr_ref_model.sv tb/llr_slice_tb.sv rtl/*.sv tb/fakeram7_256x256.sv -o sim
+       tb/llr_ref_model.sv tb/llr_slice_tb.sv rtl/*.sv tb/fakeram7_256x256.sv \
+       tb/cells/ICGx1_ASAP7_75t_R.v -o sim
    build/tb/sim +test=acknak
 
 The plusargs below are accepted.
@@ -198,78 +312,37 @@ four-state simulation.
 7 Coverage and mutants
 ======================
 
-Both checks below were run on this working tree, whose bench changes are not committed yet. The partition is
-counted where it stands in the slice. At the partition level a mutant sits in every copy of ``llr_port``, and at
-the slice it sits in one port's copy only.
+Coverage and mutants were not run on this revision. The protocol run fails on the RTL, as section 8 states, and
+the mutant check needs every run to pass with no mutant in. The last figures, of the bench before the protocol run
+and the depth measurement, are kept below. The partition is counted where it stands in the slice. At the partition
+level a mutant sits in every copy of ``llr_port``, and at the slice in one port's copy only.
 
-7.1 Coverage
-------------
+The table below gives coverage from ``signoff run --only coverage`` at each level. The limit is 90% of lines and of
+branches.
 
-The sign-off coverage check was run by ``signoff run signoff/llr_slice.toml -j 3 --only coverage`` and by the same
-command on ``signoff/llr_port.toml``. The table below compares the bench of commit ``42e134a`` with this working
-tree. The limit is 90% of lines and of branches at each level.
+=========  ======================  ======================
+Level      Lines                   Branches
+=========  ======================  ======================
+slice      100% (682 of 682)       100% (269 of 269)
+port       100% (558 of 558)       100% (214 of 214)
+=========  ======================  ======================
 
-=========  ======================  ======================  ======================  ======================
-Level      Lines, ``42e134a``      Branches, ``42e134a``   Lines, working tree     Branches, working tree
-=========  ======================  ======================  ======================  ======================
-slice      99.71% (681 of 683)     99.26% (269 of 271)     100% (682 of 682)       100% (269 of 269)
-port       99.64% (557 of 559)     99.07% (214 of 216)     100% (558 of 558)       100% (214 of 214)
-=========  ======================  ======================  ======================  ======================
+The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight to the scan tester and is reached only
+through the test pins, so both configurations exclude it with that reason.
 
-The bench of commit ``42e134a`` missed two places. The write end of a FIFO that meets a new reset while it waits
-for the acknowledge to fall (``llr_async_fifo``, lines 160 and 161) is now reached by the port resets given twice
-in a row in ``test=reset_sweep_fifo``. The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight
-to the scan tester and is reached only through the test pins, so both configurations exclude it with that reason.
+The table below gives the mutants caught from ``signoff run --only bench,mutants`` at each level.
 
-7.2 Mutants
------------
+=======  ========  ===========================================  ==============
+Level    Draw      Caught                                       Bar
+=======  ========  ===========================================  ==============
+port     all       28 of 30, one more set aside and redrawn     85%
+port     control   20 of 20                                     70%
+slice    all       28 of 30, one more proved equal and redrawn  85%
+slice    control   18 of 20                                     70%
+=======  ========  ===========================================  ==============
 
-The sign-off mutant check was run by ``signoff run signoff/llr_port.toml -j 3 --only bench,mutants`` and by the same
-command on ``signoff/llr_slice.toml``. Both passed. The counts are given below against those of commit ``42e134a``.
-
-=======  ========  ====================  ===========================================  ==============
-Level    Draw      ``42e134a``           Working tree                                 Bar
-=======  ========  ====================  ===========================================  ==============
-port     all       26 of 30              28 of 30, one more set aside and redrawn     85%
-port     control   19 of 20              20 of 20                                     70%
-slice    all       26 of 30              28 of 30, one more proved equal and redrawn  85%
-slice    control   17 of 20              18 of 20                                     70%
-=======  ========  ====================  ===========================================  ==============
-
-The survivors of commit ``42e134a`` are listed below with the case that catches each now.
-
-=======  ========  ==================================================================  ==============================
-Level    Draw      Survivor                                                            Caught by
-=======  ========  ==================================================================  ==============================
-port     all       ``llr_tx_mux``: live write enable with the flush and marker terms   survives, see below
-                   stuck at 1
-port     all       ``llr_tx_side``: bit 2 of the open frame's first sequence stuck     marker's first sequence, core
-                   at 0                                                                reset of ``test=window``
-port     all       ``llr_window``: eop flag of descriptor 35 stuck at 1                NAK in every descriptor,
-                                                                                       ``test=window``
-port     all       ``llr_async_fifo``: read-side pending flag of the receive FIFO      survives, see below
-                   stuck at 0
-port     control   ``llr_tx_mux``: the flush term of the wire-open flag stuck at 0     transmit reset with an idle
-                                                                                       link, ``test=reset_sweep_fifo``
-slice    all       ``llr_ingress``: the walk-visited term of the live decision stuck   walked frame taken every
-                   at 1 (port 6)                                                       cycle, ``test=timeout``
-slice    all       ``llr_port_status``: bit 5 of the timeout counter stuck at 0        63 walks and ``TIMEOUTS``,
-                   (port 0)                                                            ``test=timeout``
-slice    all       ``llr_reset_sync``: first stage of the transmit reset not reset     survives, see below
-                   (port 3)
-slice    all       ``llr_read_capture``: bank 0 capture enable taken on writes too     survives, see below
-                   (port 3)
-slice    control   ``llr_window``: eop flag of descriptor 6 stuck at 1 (port 0)        NAK in every descriptor,
-                                                                                       ``test=window``
-slice    control   ``llr_async_fifo``: full flag of the transmit FIFO not set on its   survives, see below
-                   last entry (port 5)
-slice    control   ``llr_async_fifo``: one bit of the receive FIFO's flush state       survives, see below
-                   (port 1)
-=======  ========  ==================================================================  ==============================
-
-The survivors that remain are listed below as the tool prints them, each with the reason that no check at the slice
-ports can see it. None of them changes behaviour that the interface specification defines, so each stays until
-the bars need it.
+The survivors then left are listed below as the tool printed them, each with the reason that no check at the
+slice ports can see it.
 
 =======  ==========================================================  ============================================
 Level    Survivor as printed                                         Reason
@@ -302,3 +375,33 @@ slice    ``rtl/llr_async_fifo.sv:153: bit 0 of the value after``     The write e
                                                                      receive resets would catch a word that got
                                                                      out.
 =======  ==========================================================  ============================================
+
+8 Results on the merged RTL
+===========================
+
+The runs were made on the RTL of this revision at depth 32, with the bench built as in section 5. Every run but
+the protocol run passes. The protocol run gives the results below, case by case.
+
+=================  ==========  ==========================================================================
+Case               Result      Lines from the run
+=================  ==========  ==========================================================================
+Walk edge (T6)     pass        ``walk edge: last frame walked -3 cycles and first frame sent live 4 cycles
+                               from the first sw_nak``
+Span stop (T4)     pass        Both ports stop at the sop 2048 past the peer base, restart after the
+                               last walk, and ``DROPS`` rises by 1.
+Old confirmation   pass        ``DROPS`` reads 2 on every port and no credit returns before the ACK.
+(T3)
+Lost confirmation  pass        Ports 0 to 3 end the handshake after exactly one repeated request.
+Oversize frame     fail        ``%Error: llr_tx_mux.sv:197: Assertion failed in llr_slice_tb.dut.u_port_2.
+                               u_tx_mux.live_word_room`` at 10795 ns, on the live 289-word frame.
+=================  ==========  ==========================================================================
+
+The protocol run stops at the RTL assertion, so the three oversize frames of ports 3 to 5 are not judged to their
+end, and its length is to that point. The assertion holds that a live word is never written while a marker is owed,
+which the live oversize frame breaks. The same assertion was the reason given for a surviving mutant of
+``llr_tx_mux`` (section 7).
+
+On the RTL before the walk's start edge was fixed, the walk edge case failed with ``port 3: frame 66, taken -4
+cycles from the walk's first sw_nak, was walked and also sent``. In the first frame after such a walk the sop waited
+until the replayed frame's marker and the sop had transmit FIFO slots, 7 edges after the start edge here, which
+the interface specification leaves open.

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module llr_port #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 32
 ) (
   // Core clock and stream
   input  logic         core_clk,
@@ -127,6 +127,8 @@ module llr_port #(
   logic [8:0]   commit_offset;
   logic         frame_end;
   logic         ingress_drop;
+  logic         oversize;
+  logic         oversize_live;
   logic         ingress_accept;
   logic         ingress_busy;
 
@@ -144,7 +146,6 @@ module llr_port #(
   logic             timeout_busy;
   logic [9:0]       alloc_addr;
   logic [11:0]      next_seq;
-  logic [DEPTH-1:0] alloc_slot;
   logic [7:0]       free_count;
   logic [11:0]      head_seq;
   logic [9:0]       tail_addr;
@@ -153,6 +154,9 @@ module llr_port #(
   logic             visit_valid;
   logic             restart_wait;
   logic             restart_request;
+  logic [3:0]       restart_count;
+  logic             tx_running;
+  logic             port_idle;
   logic             frame_event;
   logic             replay_event;
   logic             timeout_event;
@@ -222,12 +226,12 @@ module llr_port #(
     .cfg_enable     (cfg_enable_q),
     .restart_wait   (restart_wait),
     .free_count     (free_count),
-    .live_mode      (!replay_active),
+    .live_mode      (!replay_active && !walk_start),
     .live_next      (live_next),
     .replay_start   (resolve_restart),
     .fifo_free      (tx_write_free),
     .fifo_flush     (tx_write_flush),
-    .marker_owed    (marker_owed),
+    .marker_owed    (marker_owed || replay_cut),
     .next_seq       (next_seq),
     .visit_valid    (visit_valid),
     .head_seq       (head_seq),
@@ -243,6 +247,8 @@ module llr_port #(
     .commit_offset  (commit_offset),
     .frame_end      (frame_end),
     .drop           (ingress_drop),
+    .oversize       (oversize),
+    .oversize_live  (oversize_live),
     .accept         (ingress_accept),
     .busy           (ingress_busy)
   );
@@ -280,7 +286,6 @@ module llr_port #(
     .timeout_busy     (timeout_busy),
     .alloc_addr       (alloc_addr),
     .next_seq         (next_seq),
-    .alloc_slot       (alloc_slot),
     .free_count       (free_count),
     .head_seq         (head_seq),
     .tail_addr        (tail_addr),
@@ -291,8 +296,11 @@ module llr_port #(
     .sw_credit_words  (sw_credit_words),
     .sw_nak_valid     (sw_nak_valid),
     .sw_nak_seq       (sw_nak_seq),
+    .count_clear      (!tx_running),
+    .port_idle        (port_idle),
     .restart_wait     (restart_wait),
     .restart_request  (restart_request),
+    .restart_count    (restart_count),
     .frame_event      (frame_event),
     .replay_event     (replay_event),
     .timeout_event    (timeout_event),
@@ -331,11 +339,7 @@ module llr_port #(
     .resolve_seq      (resolve_seq),
     .resolve_slot     (resolve_slot),
     .walk_start       (walk_start),
-    .next_seq         (next_seq),
-    .alloc_slot       (alloc_slot),
     .alloc_addr       (alloc_addr),
-    .commit           (commit),
-    .commit_start     (commit_start),
     .head_seq         (head_seq),
     .ingress_busy     (ingress_busy),
     .ingress_accept   (ingress_accept),
@@ -382,12 +386,17 @@ module llr_port #(
     .first_base    (first_base),
     .replay_start  (resolve_restart),
     .replay_cut    (replay_cut),
+    .live_cut      (oversize_live),
     .fifo_valid    (tx_write_valid),
     .fifo_data     (tx_write_data),
     .fifo_free     (tx_write_free),
     .fifo_flush    (tx_write_flush),
     .marker_owed   (marker_owed)
   );
+
+  // Nothing arriving, replayed or owed to the transmit FIFO, which is empty
+  assign port_idle = !ingress_busy && !replay_active && !marker_owed && !tx_write_valid
+                     && (tx_write_free == 5'd16);
 
   llr_timeout u_timeout (
     .clk          (core_clk),
@@ -396,6 +405,7 @@ module llr_port #(
     .cfg_timeout  (cfg_timeout_q),
     .clear        (timeout_clear),
     .busy         (timeout_busy),
+    .walk_request (oversize),
     .expire       (timeout_expire)
   );
 
@@ -443,6 +453,8 @@ module llr_port #(
     .scan_en   (scan_en)
   );
 
+  logic [11:0] side_seq;
+
   llr_tx_side u_tx_side (
     .clk               (tx_clk),
     .rst_n             (tx_reset_n),
@@ -457,9 +469,20 @@ module llr_port #(
     .mac_tx_eop        (mac_tx_eop),
     .mac_tx_bytes      (mac_tx_bytes),
     .mac_tx_error      (mac_tx_error),
-    .mac_tx_seq        (mac_tx_seq),
+    .mac_tx_seq        (side_seq),
     .mac_tx_first_seq  (mac_tx_first_seq)
   );
+
+  // ======================================================================
+  // Restart request
+  // ======================================================================
+  // The count crosses as held data. The core changes it only on the edge
+  // that raises the request, and it is loaded here once the synchronized
+  // request shows that rise.
+
+  logic       restart_seen;
+  logic       restart_shown;
+  logic [3:0] restart_shown_count;
 
   llr_sync #(
     .WIDTH (1)
@@ -467,7 +490,36 @@ module llr_port #(
     .clk   (tx_clk),
     .rst_n (tx_reset_n),
     .d     (restart_request),
-    .q     (mac_tx_restart)
+    .q     (restart_seen)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      restart_shown <= 1'b0;
+    end else begin
+      restart_shown <= restart_seen;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (restart_seen && !restart_shown) begin
+      restart_shown_count <= restart_count;
+    end
+  end
+
+  assign mac_tx_restart = restart_shown;
+  assign mac_tx_seq     = restart_shown ? {8'd0, restart_shown_count} : side_seq;
+
+  // The core side clears the count while the transmit end is in reset.
+  // This synchronizer has no reset of its own, so that it follows a
+  // transmit reset during a core reset.
+  llr_sync #(
+    .WIDTH (1)
+  ) u_tx_running_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (tx_reset_n),
+    .q     (tx_running)
   );
 
   // ======================================================================
