@@ -1,6 +1,9 @@
 # ----------------------------------------------------------------------
-# clock_post.tcl    Partition tree step: repair, then scan output buffers
+# clock_post.tcl    Partition tree step: balance, repair, scan buffers
 # ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
 
 source $::env(LLR_FLOW_TCL)/cts_post.tcl
 

@@ -37,16 +37,29 @@ export PLACE_DENSITY         = 0.66
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
+export PRE_CTS_TCL           = $(LLR_LEVEL_DIR)/clock_pre.tcl
 export POST_CTS_TCL          = $(LLR_LEVEL_DIR)/clock_post.tcl
 export LLR_PORT_BUFFER       = BUFx4_ASAP7_75t_L
 
-# With the library's largest buffer alone the tree took 1,350 BUFx24
-# (590 um2, 6% of the core). Leaves use BUFx8, one cluster of up to 16
-# registers, which holds one row of a clock-gated array.
+# Each clock gate is copied for every group of up to 16 of its registers
+# within 40 um (width plus height), and each copy drives its group through
+# one buffer (clock_pre.tcl).
+export LLR_GATE_BUFFER       = BUFx6f_ASAP7_75t_L
+export LLR_GATE_GROUP        = 16
+export LLR_GATE_SPAN         = 40
+
+# Buffers in series that align the gated and free registers of a clock
+# (clock_balance.tcl)
+export LLR_PAD_BUFFER        = BUFx4_ASAP7_75t_L
+export LLR_PAD_LIMIT         = 8
+
+# The trunk feeds registers and gate copies alike, from BUFx8 leaves of up
+# to 16 sinks within 60 um and BUFx12f branches.
 export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets \
                                -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                               -root_buf BUFx24_ASAP7_75t_L \
-                               -sink_clustering_size 16 -sink_clustering_max_diameter 60
+                               -root_buf BUFx12f_ASAP7_75t_L \
+                               -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
+                               -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # ----------------------------------------------------------------------
 # Routing
