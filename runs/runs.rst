@@ -32,6 +32,7 @@ llr_port_route_1   llr_port   sign-off [3]_   +33.0     0.0           +4.5      
 llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
 llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
 llr_port_route_4   llr_port   sign-off [6]_   +10.3     0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
+llr_port_cts_4     llr_port   pass 0 [9]_     +3.1      0.0           +9.5          0 edges       12,909     6,009            33,596        5966baf
 llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
 llr_slice_route_3  llr_slice  sign-off [7]_   +6.9      0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
 llr_slice_route_4  llr_slice  sign-off [8]_   +5.2      0.0           -12.5         0 edges       398        3,988.0          27,918        7e7f39e
@@ -55,6 +56,9 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
    sign-off's DRC found 717 markers in the flat layout.
 .. [8] Whole ``signoff run --record`` on the slice with the grid and clock-tree changes of commit 7e7f39e (record
    ``llr_slice_route_4.rst``); sign-off's DRC found 712 markers in the flat layout.
+.. [9] Trial 3 of record ``llr_port_cts_4.rst``, from the placement at window depth 32, with clock gates copied
+   beside their registers: slack on global-route parasitics, cell area and cells after global routing without taps.
+   Detailed routing was stopped as its pass 1 began, at the 12 GB memory limit; the DRC count is that of pass 0.
 
 The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
@@ -64,6 +68,9 @@ Run 4 rebuilt the partition from the fixed RTL with a 20 ps input minimum, which
 cleared the north-west corner, and left 6,977 markers, most of them in the window's clock-gate cluster.
 Slice run ``llr_slice_route_4`` put an M7 pair on every bank channel and rebuilt the slice's clock tree, which
 cleared the static drop and most of the clock slew (``llr_slice_route_4.rst``).
+At window depth 32, the partition's clock gates were copied beside their registers, which took the core skew
+after global routing from 56.8 to 27.7 ps and removed every ``BUFx24`` (``llr_port_cts_4.rst``). Its detailed
+routing needs more than 12 GB from pass 1 on and has not been finished.
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.

@@ -2,8 +2,10 @@
 # clock_balance.tcl    Gated and free registers of a clock aligned
 # ----------------------------------------------------------------------
 # The tree builder balances the gate copies' clock pins against the free
-# registers, so the gated registers arrive one gate delay late. Buffers
-# in series ahead of the earlier side's top buffer take up the gap.
+# registers and sees nothing of the gate and leaf buffer below each copy,
+# so the two sides of a clock can come out apart (9.9 ps on the receive
+# clock). Buffers in series ahead of the earlier side's top buffer take
+# up the gap.
 
 set ::clock_tree_built 1
 source $::env(LLR_FLOW_SDC)
