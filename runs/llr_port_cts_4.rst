@@ -109,6 +109,11 @@ Hold buffers added                 206              122
 Setup, hold slack (ps)             +27.4, +1.7      +3.1, +9.5
 =================================  ===============  ============
 
+The committed settings are those of trial 3 with the overshooting pad taken back. From the same placement they
+gave the same core tree (27.7 ps of skew after global routing), 15.0 ps on the receive clock and 19.7 ps on the
+transmit clock, 1,935 hold buffers at the tree step and 119 more at global routing, no overflow (28.81% usage),
+setup +3.1 ps and hold +10.0 ps.
+
 The worst setup path of trial 3 runs from ``sw_valid`` to ``u_ingress.sw_ready``, the endpoint that setup repair
 starts from at the tree step in every trial (-30.5 ps in trial 3).
 
