@@ -124,7 +124,7 @@ trunk.
 =========
 
 Detailed routing of trial 3 ran with the router's own iteration count (the end-iteration cut left out on the
-command line), first at 4 threads and then at 3, each time under a guard that stops the router at 11.7 GB of
+command line), first at 4 threads and then at 3, each time under a guard that stops the router at 11.8 or 11.7 GB of
 resident memory, since the run must stay under 12 GB. Both runs finished pass 0 and were stopped as pass 1 began
 (12.1 GB at 4 threads, 11.9 GB at 3 threads). Pass 0 took 19 minutes at 3 threads and left these markers:
 
