@@ -97,10 +97,15 @@ the north strip with one drop down each store channel to the partition's ``core_
 scheduled 15 to 30 ps early, inside the 100 ps core skew limit, which includes them. The MAC clocks enter at the
 south edge directly below their partition with one buffer at the top.
 
-Inside the partition the tree builder builds each domain's tree from ``BUFx8`` leaves and ``BUFx12f`` branches
-under a ``BUFx24`` root, with leaf clusters of up to 16 registers within 60 um, which holds one row of a clock-gated
-array under one leaf. With the library's largest buffer at every level the tree took 6% of the core, and its
-clusters at the clock gates could not be routed.
+Inside the partition every clock gate is copied for each group of up to 16 of its registers within 40 um, and
+each copy drives its group through one ``BUFx6f`` at the group's centre (``flow/llr_port/clock_pre.tcl``). The
+copies are fixed before the tree builder runs and their nets are skipped, so the builder builds only each domain's
+trunk from a ``BUFx12f`` root with ``BUFx8`` and ``BUFx12f`` buffers, with leaves of 16 free registers within 60 um
+and of 8 gate copies within 40 um. Left to itself, the builder moved every gate to the centre of its registers' box
+and rooted a ``BUFx24`` tree there, and the window's slots, whose registers share nearly one box centre, stacked
+their gates and roots in one spot at 90 to 95% of its area (run ``llr_port_cts_4``). After the tree,
+``flow/llr_port/clock_balance.tcl`` aligns the mean arrival of each clock's gated and free registers with
+``BUFx4`` pads on the earlier side.
 
 At the slice the trunk is built by script before the tree builder runs (``flow/llr_slice/clock_tree.tcl``). It is a
 binary tree of ``BUFx24`` buffers in the north strip. Each level halves the columns and sits at their midpoint, so
