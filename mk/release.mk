@@ -3,13 +3,36 @@
 # ----------------------------------------------------------------------
 
 HANDOFF         := $(BUILD)/handoff
-SIGNOFF_CORES   ?= 8
 
 .PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice
 
+# ----------------------------------------------------------------------
+# Threads and memory
+# ----------------------------------------------------------------------
+# A whole run must fit the machine's 48 GB. The steps of 'make signoff'
+# therefore run one after another, even under make -j, each at a fixed
+# thread count. Peaks measured on this machine:
+#
+#   step                                   threads   peak
+#   partition flow, detailed route         8         18.4 GB
+#   slice flow, detailed route             8         11.6 GB
+#   slice flow, ECO detailed route         8         12.6 GB
+#   slice sign-off, with LVS               -j 8      42 GB
+#   slice sign-off, with LVS               -j 4      9.5 GB
+#   flat timing, func at FF                2         5.2 GB
+#
+# At -j 8 the slice's sign-off left 5 GB free, and the kernel ended a
+# flat timing session that ran beside it. The flow's threads are
+# FLOW_CORES in mk/flow.mk and the project checks' are set in
+# mk/signoff.mk. The partition's sign-off has not been measured apart;
+# it runs at the same count on a tenth of the slice's flat cells.
+SIGNOFF_CORES   := 4
+
 # Each level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. The partition runs first, since the slice's
-# levels check reads the partition's report.
+# levels check reads the partition's report, and the project checks
+# read both reports.
+.NOTPARALLEL: signoff
 signoff: signoff-port signoff-slice project-checks
 
 signoff-port: $(PORT_RESULTS)/6_final.gds
@@ -57,4 +80,5 @@ handoff-slice: $(SLICE_RESULTS)/6_final.gds
 # insertion, hold buffers, SLVT, utilization, channels and the IR drop of
 # both levels together. The IR line reads both levels' sign-off reports,
 # so 'make signoff' runs the levels first.
+.NOTPARALLEL: project-checks
 project-checks: check-scan check-four-state check-four-state-fails check-budgets check-budgets-fails

@@ -35,7 +35,7 @@ check-four-state-fails:
 # from placement and no clock tree, while the levels are not yet routed.
 BUDGET_STAGE         ?= final
 BUDGET_OUT           := $(BUILD)/checks/budgets
-BUDGET_THREADS       ?= 2
+BUDGET_THREADS       := 2
 STA                  ?= sta
 
 ifeq ($(BUDGET_STAGE),placed)
@@ -63,6 +63,9 @@ BUDGET_FLOORPLAN_LOG := $(FLOW_BUILD)/llr_slice/logs/asap7/llr_slice/base/9_budg
 .PHONY: check-budgets check-flat-timing check-clock-budget check-cell-budget check-budgets-fails budget-views
 .PHONY: $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix clock-budget-,$(CLOCK_RUNS))
 
+# One sta or openroad session at a time, for the memory budget in
+# mk/release.mk
+.NOTPARALLEL: check-budgets check-flat-timing check-clock-budget
 check-budgets: check-flat-timing check-clock-budget check-cell-budget
 
 # The platform's NLDM files for the flow's Vt set, and the store macro's
@@ -172,7 +175,8 @@ SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 SCAN_PORT_ORDER    ?= $(FLOW_BUILD)/llr_port/reports/asap7/llr_port/base/scan_chains.txt
 SCAN_SLICE_ORDER   ?= $(FLOW_BUILD)/llr_slice/reports/asap7/llr_slice/base/scan_chains.txt
 SCAN_BUILD         := $(BUILD)/scan_sim
-SCAN_SIM           := python3 scripts/scan_shift_sim.py --jobs $(NUM_CORES)
+SCAN_JOBS          := 4
+SCAN_SIM           := python3 scripts/scan_shift_sim.py --jobs $(SCAN_JOBS)
 
 .PHONY: check-scan check-scan-port check-scan-slice check-scan-fails
 
