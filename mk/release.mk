@@ -18,14 +18,15 @@ HANDOFF         := $(BUILD)/handoff
 #   slice flow, detailed route             8         11.6 GB
 #   slice flow, ECO detailed route         8         12.6 GB
 #   slice sign-off, with LVS               -j 8      42 GB
-#   slice sign-off, with LVS               -j 4      9.5 GB
+#   slice sign-off, with LVS               -j 4      9.5 GB   (run 3)
 #   flat timing, func at FF                2         5.2 GB
 #
 # At -j 8 the slice's sign-off left 5 GB free, and the kernel ended a
 # flat timing session that ran beside it. The flow's threads are
 # FLOW_CORES in mk/flow.mk and the project checks' are set in
 # mk/signoff.mk. The partition's sign-off has not been measured apart;
-# it runs at the same count on a tenth of the slice's flat cells.
+# it runs at the same count on about a seventh of the slice's flat
+# cells.
 SIGNOFF_CORES   := 4
 
 # Each level from a clean checkout to GDS, then the sign-off command and
