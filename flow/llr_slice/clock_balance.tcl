@@ -174,38 +174,13 @@ proc measure_leaves { } {
 # channels, with a bank between them, or hang the registers of one
 # channel on a buffer 77 um away: the APB registers' leaves reached 262 ps
 # of clock slew at SS (placement estimate). A clock net whose slowest
-# register clock pin is over LLR_SPLIT_SLEW ps is split by place: its
-# loads are halved along the longer side of their box until each group's
-# box spans at most LLR_SPLIT_SPAN um (width plus height), and each group
-# gets a buffer of its own at its centre, so that every load keeps the
-# same number of stages. The padding below then sees those buffers as
-# leaves.
-proc split_groups { iterms span } {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $iterms] < 2 || $dx + $dy <= $span } {
-    return [list $iterms]
-  }
-  set axis [expr { $dx >= $dy ? 0 : 1 }]
-  set keyed {}
-  foreach iterm $iterms {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-  }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $entry 1]
-  }
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_groups [lrange $sorted 0 [expr { $half - 1 }]] $span] \
-                 [split_groups [lrange $sorted $half end] $span]]
-}
+# register clock pin is over LLR_SPLIT_SLEW ps is split by place into
+# groups that span at most LLR_SPLIT_SPAN um (width plus height), one
+# buffer a group. The padding below then sees those buffers as leaves.
+# The estimate here takes clock wires at the M5 figures, while the leaves
+# route on M2 and M3, so the ECO judges the slew again on the routed
+# tree.
+source $::env(LLR_FLOW_TCL)/clock_split.tcl
 
 set split_master [[ord::get_db] findMaster $::env(LLR_SPLIT_BUFFER)]
 set split_span   [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
@@ -227,37 +202,14 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set split_count 0
 foreach net $split_nets {
-  set loads {}
+  set loads 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
+    incr loads [$iterm isInputSignal]
   }
-  set groups [split_groups $loads $split_span]
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name   clock_part_$split_count
-    set buffer [odb::dbInst_create $block $split_master $name]
-    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
-    $buffer setPlacementStatus PLACED
-    set part [odb::dbNet_create $block ${name}_net]
-    $part setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $part
-    }
-    [signal_pin $buffer INPUT] connect $net
-    [signal_pin $buffer OUTPUT] connect $part
-    incr split_count
-  }
+  set buffers [split_clock_net $net $split_master $split_span clock_part]
+  incr split_count [llength $buffers]
   utl::info FLW 963 [format "%s: %d loads in %d places, %.1f ps of clock slew, one buffer a place" \
-    [$net getName] [llength $loads] [llength $groups] $split_slew($net)]
+    [$net getName] $loads [llength $buffers] $split_slew($net)]
 }
 if { $split_count > 0 } {
   estimate_parasitics -placement
@@ -372,5 +324,28 @@ source $::env(LLR_FLOW_TCL)/port_repair.tcl
 
 detailed_placement
 
-# Port budgets on the balanced tree, then timing repair
-source $::env(LLR_FLOW_TCL)/cts_post.tcl
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+# The steps of cts_post.tcl: chains by leaf, the port budgets on the
+# built tree, repair. The placement estimate gives every signal wire the
+# platform's mean figures, but the nets from the sw_* port buffers to the
+# partitions' pins cross the bank row on M5 to M7, and at FF they were
+# 15% faster at global routing (run llr_slice_route_4). Repaired on the
+# estimate, the tree step left about 1,100 of them under the hold margin
+# and global routing's repair added 1,276 hold buffers. The repair here
+# therefore sees early data net delays at LLR_TREE_HOLD_NET_DERATE in
+# place of the SDC's 0.95, and the SDC's value is set again afterwards,
+# so that later stages time as the SDC says.
+source $::env(LLR_FLOW_TCL)/scan_reorder.tcl
+
+set ::clock_tree_built 1
+source $::env(LLR_FLOW_SDC)
+estimate_parasitics -placement
+
+set_timing_derate -early -data -net_delay $::env(LLR_TREE_HOLD_NET_DERATE)
+repair_timing_helper
+set_timing_derate -early -data -net_delay 0.95
+
+detailed_placement
+check_placement -verbose

@@ -71,6 +71,10 @@ export LLR_PAD_LIMIT         = 40
 export LLR_PORT_BUFFER       = BUFx4_ASAP7_75t_L
 export LLR_PORT_LATENCY_FILE = $(LLR_PORT_VIEWS)/llr_port_latency.tcl
 
+# Early derate of data net delays in the tree step's repair only, for
+# the long nets that the placement estimate makes too slow
+export LLR_TREE_HOLD_NET_DERATE = 0.80
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -79,3 +83,4 @@ export MAX_ROUTING_LAYER     = M7
 
 # Share of each layer's tracks kept from global routing
 export LLR_GRT_RESERVE       = M2-M7 0.10
+
