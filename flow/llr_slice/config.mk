@@ -84,3 +84,16 @@ export MAX_ROUTING_LAYER     = M7
 # Share of each layer's tracks kept from global routing
 export LLR_GRT_RESERVE       = M2-M7 0.10
 
+# ----------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------
+# Clock-pin slew is judged at TT on the routed tree (ps), and leaves with
+# a pin over the limit less the margin are split.
+export LLR_CLOCK_SLEW_LIMIT     = 60
+export LLR_CLOCK_SLEW_MARGIN    = 5
+export LLR_TYPICAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/$(LLR_BANK_MASTER).lib $(LLR_PORT_VIEWS)/llr_port_typical.lib
+
+# Free sites each side of a new cell, routing rounds and passes a round
+export LLR_ECO_PAD_SITES        = 1
+export LLR_ECO_ROUTE_ROUNDS     = 3
+export LLR_ECO_ROUTE_ITERATIONS = 12

@@ -79,3 +79,80 @@ proc split_clock_net { net master span prefix } {
   return $buffers
 }
 
+# The same groups, each driven by a copy of the net's own buffer, which
+# keeps the group nearest to it. The copies take their input from the
+# buffer's input net, so the loads keep their number of stages and about
+# their latency. Returns the copies made, or nothing where the net is not
+# driven by a buffer.
+proc clone_clock_driver { net span prefix } {
+  set block  [ord::get_db_block]
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    return {}
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    }
+  }
+
+  # The driver keeps the group whose centre is nearest to it
+  lassign [$driver getLocation] driver_x driver_y
+  set groups  {}
+  set nearest ""
+  foreach group [split_groups $loads $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { $sum_x / [llength $group] }]
+    set y [expr { $sum_y / [llength $group] }]
+    set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest          [llength $groups]
+      set nearest_distance $distance
+    }
+    lappend groups [list $x $y $group]
+  }
+
+  set copies {}
+  set index  0
+  for { set number 0 } { $number < [llength $groups] } { incr number } {
+    if { $number == $nearest } {
+      continue
+    }
+    lassign [lindex $groups $number] x y group
+    while { [$block findInst ${prefix}_$index] ne "NULL" } {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set part [odb::dbNet_create $block ${prefix}_${index}_net]
+    $part setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    foreach iterm [$copy getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $input
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $part
+      }
+    }
+    lappend copies $copy
+  }
+  return $copies
+}

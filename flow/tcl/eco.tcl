@@ -9,6 +9,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# Settings of a level that leaves them out
+foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12} {
+  if { ![env_var_exists_and_non_empty $name] } {
+    set ::env($name) $value
+  }
+}
+
 set base_odb  $::env(RESULTS_DIR)/5_2_route_base.odb
 set eco_odb   $::env(RESULTS_DIR)/5_2_route.odb
 set base_spef $::env(OBJECTS_DIR)/5_2_route_base.spef
@@ -28,6 +35,35 @@ puts $handle [list write_spef $base_spef]
 close $handle
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extract_script \
   >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------
+# Clock-pin slew of the routed tree
+# ----------------------------------------------------------------------
+# The specification's clock slew limit holds at TT, which the flow does
+# not load, so clock_slew.tcl judges it in a session of its own on the
+# routed parasitics. The tree step splits long leaves on the placement
+# estimate, which took clock wires at the M5 figures while the leaves
+# route on M2 and M3: run llr_slice_route_4 read 75.96 ps at TT on 14 of
+# its 5,710 clock pins, on leaves up to 79 um wide, where a stronger
+# driver gained at most 8 ps. Those leaves are split here instead.
+proc clock_slew { stage odb spef nets } {
+  set ::env(LLR_SLEW_STAGE) $stage
+  set ::env(LLR_SLEW_ODB)   $odb
+  set ::env(LLR_SLEW_SPEF)  $spef
+  set ::env(LLR_SLEW_NETS)  $nets
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(LLR_FLOW_TCL)/clock_slew.tcl >@ stdout 2>@ stderr
+}
+set slew_nets {}
+if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] } {
+  set slew_nets_file $::env(OBJECTS_DIR)/5_2_eco_clock_nets.txt
+  clock_slew before $base_odb $base_spef $slew_nets_file
+  set handle [open $slew_nets_file]
+  while { [gets $handle line] >= 0 } {
+    lappend slew_nets [lindex $line 0]
+  }
+  close $handle
+}
 
 read_db $base_odb
 foreach corner $::env(CORNERS) {
@@ -99,7 +135,7 @@ hold worst %.1f ps, total %.1f ps, %d failing; slew %d, capacitance %d, fanout %
   return $missed
 }
 
-set missed [report_figures before]
+set missed [expr { [report_figures before] + [llength $slew_nets] }]
 if { $missed == 0 } {
   utl::report "ECO: no corner misses a target, 5_2_route.odb is the routed base unchanged"
   file copy -force $base_odb $eco_odb
@@ -138,6 +174,16 @@ foreach net [$block getNets] {
   }
 }
 
+# Pins that the routed base reached without a preferred access point are
+# not held against the ECO's placement
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [signal_net [$iterm getNet]] && [llength [$iterm getPrefAccessPoints]] == 0 } {
+      set no_access_before([$inst getName]/[[$iterm getMTerm] getName]) 1
+    }
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -148,7 +194,33 @@ set_placement_padding -global \
 # nets carry their pin loads only until the extraction after routing, and
 # the repair commands warn about that (EST-0027). Slew and capacitance are
 # therefore repaired to LLR_ECO_LIMIT_MARGIN percent under their limits.
+foreach {layer reserve} $::env(LLR_GRT_RESERVE) {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 log_cmd global_route -start_incremental
+
+# Long leaves split by place ahead of the repair, each group driven by a
+# copy of the leaf's buffer, so that the tree keeps its stages and the
+# repair sees the new arrivals. A net that reaches a macro, or whose
+# driver is no buffer, is reported only.
+source $::env(LLR_FLOW_TCL)/clock_split.tcl
+set split_span [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
+foreach name $slew_nets {
+  set net    [$block findNet $name]
+  set macros 0
+  foreach iterm [$net getITerms] {
+    incr macros [[[$iterm getInst] getMaster] isBlock]
+  }
+  set copies {}
+  if { $macros == 0 } {
+    set copies [clone_clock_driver $net $split_span clock_slew_copy]
+  }
+  if { [llength $copies] == 0 } {
+    utl::warn FLW 970 "ECO: clock net $name is left as it is"
+    continue
+  }
+  utl::report "ECO: clock net $name split into [expr { [llength $copies] + 1 }] places"
+}
 
 log_cmd repair_design -verbose \
   -slew_margin $::env(LLR_ECO_LIMIT_MARGIN) -cap_margin $::env(LLR_ECO_LIMIT_MARGIN)
@@ -211,20 +283,151 @@ foreach {endpoint drivers} $jobs {
 
 repair_timing_helper -hold
 
-# Only new and resized cells may move in legalization
-set locked {}
+# ----------------------------------------------------------------------
+# Legalization with pin access
+# ----------------------------------------------------------------------
+# Only new and resized cells may move. Abutted to routed cells, the ECO's
+# hold buffers left a capture register's SE pin without an access point,
+# and the router stopped with DRT-1231 and started again from its first
+# pass (run llr_slice_route_4). New cells therefore keep
+# LLR_ECO_PAD_SITES free sites on each side, and
+# pin access is computed on the legalized layout: a moved cell where its
+# own pin or a neighbour's has no preferred access point is legalized
+# again with one site more.
+set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
-       && $master_before($name) eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if { ![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName] } {
+    lappend movable $inst
+    set padding($name) $::env(LLR_ECO_PAD_SITES)
   }
 }
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Pin access is computed in a session of its own on a copy of the
+# layout, since the router keeps the design that it read for the later
+# routing, which must see the wires destroyed below.
+set access_odb    $::env(OBJECTS_DIR)/5_2_eco_access.odb
+set access_insts  $::env(OBJECTS_DIR)/5_2_eco_access_insts.txt
+set access_pins   $::env(OBJECTS_DIR)/5_2_eco_access_pins.txt
+set access_script $::env(OBJECTS_DIR)/5_2_eco_access.tcl
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set handle [open $access_script w]
+puts $handle [list read_db $access_odb]
+puts $handle [list pin_access {*}$access_args]
+puts $handle [list set insts_file $access_insts]
+puts $handle [list set pins_file $access_pins]
+puts $handle {
+set block [ord::get_db_block]
+set input [open $insts_file]
+set output [open $pins_file w]
+while { [gets $input name] >= 0 } {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+         && [llength [$iterm getPrefAccessPoints]] == 0 } {
+      puts $output [list $name/[[$iterm getMTerm] getName]]
+    }
+  }
 }
+close $input
+close $output
+}
+close $handle
+
+# Cells within 'reach' database units of each side of a cell, in its row
+proc row_neighbours { inst reach } {
+  set box   [$inst getBBox]
+  set found {}
+  set bin   [expr { [$box xMin] / $::bin_width }]
+  foreach key [list [$box yMin],[expr { $bin - 2 }] [$box yMin],[expr { $bin - 1 }] [$box yMin],$bin \
+                    [$box yMin],[expr { $bin + 1 }] [$box yMin],[expr { $bin + 2 }]] {
+    if { ![info exists ::row_bins($key)] } {
+      continue
+    }
+    foreach other $::row_bins($key) {
+      if { [[$other getMaster] isBlock] } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach } {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::bin_width [expr { 40 * $site_width }]
+for { set round 1 } { 1 } { incr round } {
+  foreach inst $movable {
+    dpl::set_padding_inst $inst $padding([$inst getName]) $padding([$inst getName])
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![info exists padding([$inst getName])] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Each moved cell and its neighbours
+  array unset ::row_bins
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    lappend ::row_bins([$box yMin],[expr { [$box xMin] / $::bin_width }]) $inst
+  }
+  set window [dict create]
+  foreach inst $movable {
+    set reach [expr { ($padding([$inst getName]) + 2) * $site_width }]
+    foreach other [concat [list $inst] [row_neighbours $inst $reach]] {
+      dict lappend window [$inst getName] [$other getName]
+    }
+  }
+  set handle [open $access_insts w]
+  puts $handle [join [lsort -unique [concat {*}[dict values $window]]] "\n"]
+  close $handle
+  write_db $access_odb
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $access_script \
+    >@ stdout 2>@ stderr
+  array unset no_access
+  set handle [open $access_pins]
+  while { [gets $handle line] >= 0 } {
+    set pin [lindex $line 0]
+    if { ![info exists no_access_before($pin)] } {
+      lappend no_access([string range $pin 0 [expr { [string last / $pin] - 1 }]]) $pin
+    }
+  }
+  close $handle
+
+  set blocked {}
+  dict for {name others} $window {
+    foreach other $others {
+      if { [info exists no_access($other)] } {
+        dict lappend blocked $name {*}$no_access($other)
+      }
+    }
+  }
+  utl::report "ECO: legalization $round, [dict size $blocked] moved cells with a pin without access"
+  if { [dict size $blocked] == 0 } {
+    break
+  }
+  dict for {name pins} $blocked {
+    utl::report "ECO: $name, no access point at [lsort -unique $pins]"
+    incr padding($name)
+  }
+  if { $round == 3 } {
+    utl::error FLW 971 "ECO: pins without access after $round legalizations"
+  }
+}
+file delete $access_odb
 check_placement -verbose
 
 # Nets whose pins changed, were resized or moved lose their wires
@@ -253,6 +456,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets with a non-default rule (the tree's upper levels) are routed again
+# as well. Read back from the database, their wires broke the rule's
+# spacing at the pins, where the router had narrowed them: 351 of the 398
+# markers that run llr_slice_route_4's ECO left named such a net, only 43
+# lay within 1 um of a new cell, and the base had none.
+foreach net [$block getNets] {
+  if { [signal_net $net] && [$net getNonDefaultRule] ne "NULL" } {
+    dict set touched [$net getName] 1
+  }
+}
+
 proc destroy_wire { net } {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -278,48 +492,97 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
+lappend route_args -droute_end_iter $::env(LLR_ECO_ROUTE_ITERATIONS) -verbose 1
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
-# On a routed block the router can stop with DRT-1231, a pin without an
-# access point, on a net that the ECO did not touch. That net's wire is
-# destroyed as well and the routing run again.
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { log_cmd detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
+# Routing rounds until no marker is left. The router keeps the routed
+# nets in its first passes, and later passes may move them only around a
+# marker, so a marker that sits on an untouched net's wire stays. Each
+# round after the first therefore destroys the wires of the nets that
+# the markers name, and of a net whose pin the router found without an
+# access point (DRT-1231), and routes again.
+proc marker_nets { report } {
+  set nets  [dict create]
+  set count 0
+  if { ![file exists $report] } {
+    return [list 0 {}]
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { ![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3 } {
-    error $message
-  }
-  foreach {line pin} $pins {
-    if { [string match PIN/* $pin] } {
-      set net [[$block findBTerm [string range $pin 4 end]] getNet]
-    } else {
-      set separator [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $separator - 1 }]]]
-      set net [[$inst findITerm [string range $pin [expr { $separator + 1 }] end]] getNet]
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
     }
-    utl::report "ECO: $pin has no access point, rerouting [$net getName]"
-    destroy_wire $net
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $handle
+  return [list $count [dict keys $nets]]
+}
+
+proc pin_net { pin } {
+  set block [ord::get_db_block]
+  if { [string match PIN/* $pin] } {
+    return [[$block findBTerm [string range $pin 4 end]] getNet]
+  }
+  set separator [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr { $separator - 1 }]]]
+  return [[$inst findITerm [string range $pin [expr { $separator + 1 }] end]] getNet]
+}
+
+proc route_clean { route_args report } {
+  set block [ord::get_db_block]
+  for { set round 1 } { 1 } { incr round } {
+    file delete -force $report
+    utl::teeStringBegin
+    set failed [catch { log_cmd detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    set reroute {}
+    if { $failed } {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+        error $message
+      }
+      foreach {line pin} $pins {
+        utl::report "ECO: $pin has no access point"
+        lappend reroute [pin_net $pin]
+      }
+      set markers "an error"
+    } else {
+      lassign [marker_nets $report] markers names
+      foreach name $names {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend reroute $net
+        }
+      }
+    }
+    utl::report "ECO: routing round $round ends with $markers markers"
+    if { $markers == 0 } {
+      return
+    }
+    if { $round == $::env(LLR_ECO_ROUTE_ROUNDS) || [llength $reroute] == 0 } {
+      utl::error FLW 972 "ECO: detailed routing ends with $markers markers after $round rounds"
+    }
+    foreach net [lsort -unique $reroute] {
+      destroy_wire $net
+    }
+    utl::report "ECO: [llength [lsort -unique $reroute]] nets routed again"
   }
 }
-regexp {.*Number of violations = ([0-9]+)} $route_log -> route_violations
-utl::report "ECO: detailed routing ends with [expr { [info exists route_violations] ? $route_violations : 0 }] violations"
+
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+route_clean $route_args $route_report
 
 # Antennas as in the flow's own routing step
 if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set iteration 0
   while { [repair_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    detailed_route {*}$route_args
+    route_clean $route_args $route_report
     incr iteration
   }
 }
@@ -342,3 +605,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }
 report_figures after
+if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] } {
+  clock_slew after $eco_odb $eco_spef ""
+}
