@@ -204,8 +204,8 @@ log_cmd global_route -start_incremental
 # repair sees the new arrivals. A net that reaches a macro, or whose
 # driver is no buffer, is reported only.
 source $::env(LLR_FLOW_TCL)/clock_split.tcl
-set split_span [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
 foreach name $slew_nets {
+  set split_span [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
   set net    [$block findNet $name]
   set macros 0
   foreach iterm [$net getITerms] {
