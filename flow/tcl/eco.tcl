@@ -457,10 +457,10 @@ foreach net [$block getNets] {
 }
 
 # Nets with a non-default rule (the tree's upper levels) are routed again
-# as well. Read back from the database, their wires broke the rule's
-# spacing at the pins, where the router had narrowed them: 351 of the 398
-# markers that run llr_slice_route_4's ECO left named such a net, only 43
-# lay within 1 um of a new cell, and the base had none.
+# as well. Read back from the database, their wires did not pass the
+# router's own checks: 351 of the 398 markers that run llr_slice_route_4's
+# ECO left named such a net and only 43 lay within 1 um of a new cell,
+# while the routed base had none.
 foreach net [$block getNets] {
   if { [signal_net $net] && [$net getNonDefaultRule] ne "NULL" } {
     dict set touched [$net getName] 1
