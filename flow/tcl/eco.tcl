@@ -551,7 +551,7 @@ proc route_clean { route_args report } {
         utl::report "ECO: $pin has no access point"
         lappend reroute [pin_net $pin]
       }
-      set markers "an error"
+      set markers -1
     } else {
       lassign [marker_nets $report] markers names
       foreach name $names {
@@ -561,12 +561,15 @@ proc route_clean { route_args report } {
         }
       }
     }
-    utl::report "ECO: routing round $round ends with $markers markers"
     if { $markers == 0 } {
+      utl::report "ECO: routing round $round ends with no marker"
       return
     }
+    if { $markers > 0 } {
+      utl::report "ECO: routing round $round ends with $markers markers"
+    }
     if { $round == $::env(LLR_ECO_ROUTE_ROUNDS) || [llength $reroute] == 0 } {
-      utl::error FLW 972 "ECO: detailed routing ends with $markers markers after $round rounds"
+      utl::error FLW 972 "ECO: detailed routing is not clean after $round rounds"
     }
     foreach net [lsort -unique $reroute] {
       destroy_wire $net
