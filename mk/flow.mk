@@ -124,7 +124,7 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
 export LLR_ECO_LIMIT_MARGIN := 5
 export LLR_ECO_SETUP_GUARD  := 5
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
 	$(call orfs,llr_port,do-5_2_route)
 	mv $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_2_route_base.odb
 	$(call orfs_run,llr_port,flow/tcl/eco.tcl,5_2_eco)
@@ -205,7 +205,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sha
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha
 	$(call orfs,llr_slice,do-grt)
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
 	$(call orfs,llr_slice,do-5_2_route)
 	mv $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_base.odb
 	$(call orfs_run,llr_slice,flow/tcl/eco.tcl,5_2_eco)
