@@ -105,7 +105,8 @@ set sw_out [get_ports {sw_ready sw_credit_* sw_nak_*}]
 # the slice had otherwise put on its own setup path.
 set_input_delay  {*}$core -max 600 $sw_in
 set_input_delay  {*}$core -min   0 $sw_in
-set_output_delay {*}$core -max 570 $sw_out
+# Outputs take the same route back to the slice port as the inputs
+set_output_delay {*}$core -max 650 $sw_out
 set_output_delay {*}$core -min   0 $sw_out
 
 # ----------------------------------------------------------------------
@@ -141,11 +142,14 @@ set mac_tx_out [get_ports {mac_tx_valid mac_tx_data* mac_tx_sop mac_tx_eop mac_t
 
 set_input_delay  {*}$tx -max 616 $mac_tx_in
 # The slice counts its MAC budgets from the port edge and this level from
-# its registers, about 100 ps later at FF, so the minimum is the slice's
-# least delay to the pin less that insertion. Hold delay then goes next to
+# its registers, about 115 ps later at FF with the slice's clock buffer, so
+# the minimum is the slice's least delay to the pin less that insertion. Hold delay then goes next to
 # the skid registers here, not onto the slice's setup path.
-set_input_delay  {*}$tx -min -80 $mac_tx_in
-set_output_delay {*}$tx -max 680 $mac_tx_out
+set_input_delay  {*}$tx -min -110 $mac_tx_in
+# The slice's 640 ps counts from the port edge, this level's from its
+# registers' mean arrival, about 155 ps later at SS: 640 + 25 ps of strip
+# path + 155 ps, rounded up.
+set_output_delay {*}$tx -max 820 $mac_tx_out
 set_output_delay {*}$tx -min   0 $mac_tx_out
 
 # ----------------------------------------------------------------------
@@ -156,7 +160,7 @@ set mac_rx_in [get_ports mac_rx_*]
 
 set_input_delay {*}$rx -max 552 $mac_rx_in
 # As mac_tx_ready: the slice's least delay less this level's insertion
-set_input_delay {*}$rx -min -80 $mac_rx_in
+set_input_delay {*}$rx -min -110 $mac_rx_in
 
 # ======================================================================
 # Asynchronous inputs

@@ -120,16 +120,16 @@ arrival. The derivation is given below.
      - 450 / 500
      - Port buffer and about 105 um on M5 to M7 past the banks, 126 ps measured
      - 600, min 0
-     - 570
+     - 650
    * - ``mac_tx_*``
      - 576 / 640
-     - Strip buffer and up to 10 um, 25 ps
-     - 616, min -80
-     - 680
+     - Strip buffer and up to 10 um, 25 ps, and the partition's tree, 155 ps
+     - 616, min -110
+     - 820
    * - ``mac_rx_*``
      - 512
      - Strip buffer and up to 10 um, 25 ps
-     - 552, min -80
+     - 552, min -110
      -
    * - ``st_*`` outputs
      -
@@ -166,13 +166,19 @@ minimum is the slice's least delay to the pin, about 15 ps at FF, rounded down t
 repair put 1,320 buffers behind these pins in run ``llr_port_route_3``, which the 20 ps used since then had moved
 onto the slice's setup path instead.
 
-The MAC inputs keep their 40 ps allowance for the maximum. Their minimum is the slice's least delay to the pin,
-about 20 ps at FF, less the partition's mean MAC insertion at FF, about 100 ps, so -80 ps. With the slice's 0 ps
+The ``sw_*`` outputs take the same route back to the slice port, so their allowance is 150 ps as well.
+
+The MAC inputs keep their 40 ps allowance for the maximum, which leaves them the partition's tree, about 155 ps at
+SS, as margin. Their minimum is the slice's least delay to the pin, about 20 ps at FF, less the mean arrival of the
+partition's MAC registers after the slice's strip buffer, about 15 ps and 100 ps at FF, so -95 ps, rounded down
+to -110 ps. The MAC outputs must reach the slice port by 1280 - 640 - 40 ps after the port edge, and the
+partition counts from its registers' mean arrival, about 155 ps after that edge at SS, so the output budget is
+640 ps plus 25 ps of strip path plus those 155 ps, rounded up to 820 ps. With the slice's 0 ps
 counted from the port edge, the partition's own hold repair then puts the delay beside the few registers that
 capture ``mac_tx_ready`` and ``mac_rx_*``, and the slice adds none. In run ``llr_slice_route_4`` the slice put
 seven hold buffers, 208 ps at SS, behind ``mac_tx_ready_6``, and flat timing missed setup by 84.2 ps into the
 transmit FIFO's read register. The transmit side now captures ``mac_tx_ready`` in a skid stage of a few registers
-(specification, section 3.4).
+(specification, section 3.6).
 
 The ``st_*`` output budget leaves 125 ps beyond the 175 ps
 that the top needs, because the macro clock schedule is not final. The
@@ -189,8 +195,8 @@ the ``scan_*`` budgets are 4000.
 Flat timing adds the slice's part of each input path to the partition's, and the two parts are met separately. Two
 inputs failed across the hierarchy at the slow corner although both levels met their budgets: ``mac_tx_ready_P``
 by -84.2 ps, behind about 180 ps of slice hold buffers and in front of about 600 register enables, and the core
-stream inputs into ``sw_ready`` by -66.7 ps. The constraints are unchanged. The margin is taken in the logic
-instead, which keeps each of these inputs one select away from a few registers (see the specification, section
+stream inputs into ``sw_ready`` by -66.7 ps. Besides the budgets of section 3.2, the margin is taken in the logic,
+which keeps each of these inputs one select away from a few registers (see the specification, section
 3.6, Handshake inputs). The table below gives the registers that each input reaches and the logic levels to the
 worst of them, from the synthesized partition netlist timed with ``llr_port.func.sdc`` at SS, with ideal clocks and
 no placement. Slack is at the partition budget, before and after the change.

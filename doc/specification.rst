@@ -148,11 +148,16 @@ pins, which are scheduled early. The split of the insertion delay follows run ``
 slice's trunk reached the partition pins 256 to 269 ps after its root at SS.
 
 ==============================  ==============  ==================  ==================
-Limit (core clock, SS and FF)   Whole           Slice share         Partition share
+Limit (SS and FF)               Whole           Slice share         Partition share
 ==============================  ==============  ==================  ==================
 Insertion, root to flop         595 ps          300 ps to the pin   295 ps from the pin
 Skew across the hierarchy       100 ps          60 ps               40 ps
+MAC insertion, port to flop     350 ps          30 ps to the pin    320 ps from the pin
 ==============================  ==============  ==================  ==================
+
+The partition is built to its 40 ps share of the core skew, not only to its own 80 ps limit, and the clock budget
+script holds it to that share at SS and FF. A partition skewed by 80 ps to one side would take the skew across the
+hierarchy to about 113 ps with the bank clock pins 30 ps early.
 
 2.2 Modes
 ---------
@@ -285,7 +290,9 @@ The handshake inputs ``sw_valid``, ``sw_sop``, ``sw_eop`` and ``mac_tx_ready`` s
 they arrive behind the top's share of the path. Each reaches only a few registers, and through a final select.
 
 In ``llr_ingress`` the next values of ``sw_ready``, ``accept_open`` and ``accept_live`` are prepared from registers
-for every outcome of the word on the port, and the inputs only choose among them. The outcomes for ``sw_ready`` are
+for every outcome of the word on the port, and the inputs choose among them last. Synthesis maps the select
+together with the logic ahead of it, so ``sw_valid`` and ``sw_sop`` still pass several levels (constraints,
+section 3.3). The outcomes for ``sw_ready`` are
 listed below. Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a
 live frame, FIFO room). Frame room is FIFO room while the frame is live.
 
@@ -298,9 +305,10 @@ Start       sop without eop                 Frame room of the open frame, else o
 Single      sop and eop                     Boundary room, with one more descriptor if no frame is open
 ==========  ==============================  ============================================================
 
-In the transmit path no wide register is loaded on ``mac_tx_ready``. The transmit FIFO fetches the word at its read
-pointer on every cycle in which the word is covered, whether it is taken or not, and keeps the word that it offered
-in the previous cycle (``rd_data_last``). ``llr_tx_side`` registers the load that it made, and on the next cycle its
+In the transmit path no wide register is loaded on ``mac_tx_ready``. The FIFO's read pointer names the next entry
+to be offered, past the word on offer. The transmit FIFO fetches that entry on every cycle in which it is covered,
+whether the word on offer is taken or not, and keeps the word that it offered in the previous cycle
+(``rd_data_last``). ``llr_tx_side`` registers the load that it made, and on the next cycle its
 outputs select that word, the error marker or the held word. The ``mac_tx_*`` outputs are the same in every cycle
 as those of an output register loaded on ``mac_tx_ready``, so the handshake of the interface is unchanged. The
 read pointer still advances on the edge of the take, because its Gray copy sets ``wr_free`` in the core domain and
@@ -317,7 +325,7 @@ Register                            Unit                Bits
 
 The select costs about 280 flip-flops per port over an output register loaded on ``mac_tx_ready``, because the FIFO
 keeps its previous word and the output side its held word. The ``mac_tx_*`` outputs leave through the select, which
-the 680 ps output budget of the partition covers.
+the 820 ps output budget of the partition covers (constraints, section 3.2).
 
 3.7 Restart handshake
 ---------------------

@@ -23,6 +23,7 @@ set limit(mac_insertion)  [expr {350 * $factor}]
 set limit(core_insertion) [expr {595 * $factor}]
 set limit(domain_skew)    [expr {80 * $factor}]
 set limit(core_skew)      [expr {100 * $factor}]
+set limit(core_share)     [expr {40 * $factor}]
 
 # ----------------------------------------------------------------------
 # Design
@@ -116,6 +117,12 @@ if {$scope eq "partition"} {
         judge "$corner skew $clock" [ps [expr {$greatest - $least}]] "at most [ps $limit(domain_skew)]" \
             [expr {$greatest - $least <= $limit(domain_skew)}]
         puts "    $count sinks, insertion [ps $least] at $least_pin to [ps $greatest] at $greatest_pin"
+
+        # The partition's share of the core skew across the hierarchy
+        if {$clock eq "core_clk"} {
+            judge "$corner skew core_clk, share of the hierarchy" [ps [expr {$greatest - $least}]] \
+                "at most [ps $limit(core_share)]" [expr {$greatest - $least <= $limit(core_share)}]
+        }
     }
 } else {
     # ------------------------------------------------------------------

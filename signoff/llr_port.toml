@@ -29,7 +29,7 @@ load_ff = 5
 [[timing.port]]
 name      = "sw_*"
 input_ns  = [0.0, 0.60]
-output_ns = [0.0, 0.57]
+output_ns = [0.0, 0.65]
 load_ff   = 20
 
 [[timing.port]]
@@ -54,7 +54,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "mac_tx_*"
 input_ns  = [0.0, 0.616]
-output_ns = [0.0, 0.68]
+output_ns = [0.0, 0.82]
 
 [[timing.port]]
 name     = "mac_rx_*"
