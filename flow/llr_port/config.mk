@@ -73,12 +73,7 @@ export MAX_ROUTING_LAYER     = M6
 # wire. Lower layers keep more, so that long wires go up.
 export LLR_GRT_RESERVE       = M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05
 
-# Detailed routing stops after its passes 0 and 1. At 72% utilization
-# after the tree and hold repair it was still near 9,000 violations after
-# four passes of 25 to 40 minutes each (run llr_port_route_1), and pass 2
-# of run llr_port_route_3 went from 7,302 to 7,357, so a third pass costs
-# half an hour for nothing. The layout carries its markers to sign-off,
-# where they are listed. With the gate copies at window depth 32, pass 0
-# left 12,909 markers, and pass 1 needs more than 12 GB at 3 or 4 threads
-# (record llr_port_cts_4), so convergence is still untested.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs to the router's own end. Its earlier cut after
+# passes 0 and 1 left 6,977 markers in run llr_port_route_4, most of them
+# where the tree builder had stacked the window's clock gates; the gate
+# copies removed that spot (record llr_port_cts_4).
