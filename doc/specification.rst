@@ -25,11 +25,14 @@ repeat. The sizes below are estimates until the layout confirms them.
 The design has two levels. The partition is placed eight times and abuts its neighbours in one row.
 
 ==========  =============  ======  =============  =====================================================
-Level       Module         Copies  Planned cells  Macros
+Level       Module         Copies  Cells          Macros
 ==========  =============  ======  =============  =====================================================
-Partition   ``llr_port``   8       26,000         none
+Partition   ``llr_port``   8       31,673         none
 Top         ``llr_slice``  1       15,000 own     16 ``fakeram7_256x256``, 8 ``llr_port``
 ==========  =============  ======  =============  =====================================================
+
+The partition's count is the flow's synthesis at window depth 32, the depth in the accepted 32 to 96 that comes
+nearest the 26,000 cells first planned (run ``llr_port_synth_2``). The top's count is the plan's estimate.
 
 1.2 Units
 ---------
