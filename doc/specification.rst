@@ -194,7 +194,10 @@ a word that is still in the write buffer. It waits for that word's write instead
 A frame's offset counter and the descriptor's length field are 9 bits wide. The ingress gives a frame up at its word
 289, before either can wrap: it drops that word and the rest of the frame with one credit each, asks the timeout
 unit for a walk, and has the transmit mux owe the error marker at once when the frame is live. The walk frees the
-stored words. The oversize test reads only the processing stage's registers.
+stored words. The oversize test reads only the processing stage's registers. The marker is owed one edge after word
+289 is processed, too late for the ``sw_ready`` of a sop taken right after it. So after an eop taken as word 289 of
+a live frame, ``sw_ready`` is 0 at a sop of a live frame until the marker is written. The frame's length for this is
+read from the processing stage's counter and the word in the stream register.
 
 The window gives the ingress one admission count, ``free_count``, the smaller of the free descriptors and the
 sequences still inside the span of the interface specification, section 4.8. Both come from registers, so
@@ -288,7 +291,7 @@ live frame, FIFO room). Frame room is FIFO room while the frame is live.
 Outcome     Word accepted                   Next ``sw_ready``
 ==========  ==============================  ============================================================
 Idle        none, or neither sop nor eop    Frame room of the open frame, else boundary room
-End         eop without sop                 Boundary room
+End         eop without sop                 Boundary room, closed after word 289 of a live frame
 Start       sop without eop                 Frame room of the open frame, else of the new frame
 Single      sop and eop                     Boundary room, with one more descriptor if no frame is open
 ==========  ==============================  ============================================================

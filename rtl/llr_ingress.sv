@@ -60,6 +60,8 @@ module llr_ingress (
   // sw_sop and sw_eop only select among them. This keeps the core stream
   // inputs one select away from the flops behind them.
 
+  localparam logic [8:0] FRAME_WORDS = 9'd288;
+
   logic accept_open;
   logic accept_live;
   logic accept_start;
@@ -115,8 +117,17 @@ module llr_ingress (
   logic       boundary_open;
   logic       boundary_ready;
   logic       boundary_ready_start;
+  logic       boundary_ready_limit;
   logic       frame_ready_hold;
   logic       frame_ready_start;
+  logic       live_limit;
+
+  // The marker of a live frame given up at word 289 is owed one edge too
+  // late for a sop right behind that word, so with 288 words taken the
+  // boundary after the next eop is closed here.
+  assign live_limit = accept_open && accept_live
+                      && (in_valid ? (!in_start && (current_length == FRAME_WORDS - 9'd1))
+                                   : (current_length == FRAME_WORDS));
 
   assign fifo_room             = (fifo_free >= 5'd4);
   assign descriptors_held      = {8'd0, in_valid && in_start};
@@ -124,9 +135,10 @@ module llr_ingress (
   assign descriptor_room_start = ({1'b0, free_count} >= 9'd2 + descriptors_held);
 
   assign boundary_open        = cfg_enable && !restart_wait
-                                && (!live_next || (fifo_room && !fifo_flush && !marker_owed));
+                                && (!live_next || (fifo_room && !fifo_flush && !marker_owed && !oversize_live));
   assign boundary_ready       = boundary_open && descriptor_room;
   assign boundary_ready_start = boundary_open && descriptor_room_start;
+  assign boundary_ready_limit = boundary_ready && !(live_next && live_limit);
   assign frame_ready_hold     = !live_hold || fifo_room;
   assign frame_ready_start    = !live_start || fifo_room;
 
@@ -138,9 +150,9 @@ module llr_ingress (
   logic ready_next;
 
   assign ready_idle   = accept_open ? frame_ready_hold : boundary_ready;
-  assign ready_end    = boundary_ready;
+  assign ready_end    = boundary_ready_limit;
   assign ready_start  = accept_open ? frame_ready_hold : frame_ready_start;
-  assign ready_single = accept_open ? boundary_ready : boundary_ready_start;
+  assign ready_single = accept_open ? boundary_ready_limit : boundary_ready_start;
 
   // A word without sop or eop leaves the frame state as it is, so it
   // shares the idle value (a stray word stays outside a frame).
@@ -184,8 +196,6 @@ module llr_ingress (
   // ======================================================================
   // Processing
   // ======================================================================
-
-  localparam logic [8:0] FRAME_WORDS = 9'd288;
 
   logic is_start;
   logic is_continue;
