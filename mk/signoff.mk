@@ -180,7 +180,7 @@ SCAN_SIM           := python3 scripts/scan_shift_sim.py --jobs $(SCAN_JOBS)
 
 .PHONY: check-scan check-scan-port check-scan-slice check-scan-fails
 
-check-scan: check-scan-port check-scan-slice check-scan-fails
+check-scan: check-scan-port check-scan-slice check-scan-fails check-scan-hops check-scan-hops-fails
 
 check-scan-port:
 	$(SCAN_SIM) $(SCAN_PORT_NETLIST) --top llr_port --order $(SCAN_PORT_ORDER) --out $(SCAN_BUILD)/port
@@ -202,3 +202,21 @@ check-scan-fails:
 	grep -qx "SCAN SHIFT FAIL: 2 chains" $(SCAN_BUILD)/cut/check.log
 	@grep -E "^(chain|[0-7] ) |chain [35]:|^SCAN" $(SCAN_BUILD)/cut/check.log
 	@echo "scan shift check rejects the cut chains 3 and 5"
+
+# No chain hop may cross the slice: every hop of the routed slice is held
+# to one column's width plus the store band's height
+SCAN_HOPS_DB        ?= $(SLICE_RESULTS)/6_final.odb
+
+check-scan-hops:
+	mkdir -p $(SCAN_BUILD)
+	LLR_FLOW_TCL=$(CURDIR)/flow/tcl LLR_HOPS_DB=$(SCAN_HOPS_DB) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/scan_hops.tcl 2>&1 | tee $(SCAN_BUILD)/hops.log
+	grep -q "^SCAN HOPS PASS" $(SCAN_BUILD)/hops.log
+
+# The same check with a 1 um limit must fail
+check-scan-hops-fails:
+	mkdir -p $(SCAN_BUILD)
+	! LLR_FLOW_TCL=$(CURDIR)/flow/tcl LLR_HOPS_DB=$(SCAN_HOPS_DB) LLR_HOPS_LIMIT=1 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/scan_hops.tcl > $(SCAN_BUILD)/hops_fails.log 2>&1
+	grep -q "^SCAN HOPS FAIL" $(SCAN_BUILD)/hops_fails.log
+	@echo "scan hop check rejects a 1 um limit"

@@ -37,6 +37,8 @@ llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7     
 llr_slice_route_3  llr_slice  sign-off [7]_   +6.9      0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
 llr_slice_route_4  llr_slice  sign-off [8]_   +5.2      0.0           -12.5         0 edges       398        3,988.0          27,918        7e7f39e
 llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
+llr_port_route_5   llr_port   sign-off [10]_  +11.8     0.0           +9.0          0 edges       0          6,320            36,348        73033af
+llr_slice_grt_5    llr_slice  global route    +0.2      0.0           not recorded  not recorded  not run    not recorded     not recorded  73033af
 =================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -59,8 +61,11 @@ llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_
 .. [9] Trial 3 of record ``llr_port_cts_4.rst``, from the placement at window depth 32, with clock gates copied
    beside their registers: slack on global-route parasitics, cell area and cells after global routing without taps.
    Detailed routing was stopped as its pass 1 began, at the 12 GB memory limit; the DRC count is that of pass 0.
+.. [10] Whole ``signoff run --record`` on the layout built by make at window depth 32 with the gate copies
+   (record ``llr_port_route_5.rst``): every layout and timing group passes; coverage and gate-level runs fail on the
+   RTL's ``protocol`` fault of that commit. Cells are sign-off's placed cells.
 
-The partition's detailed routing has not converged in any run. Run ``llr_port_route_1`` stopped after passes 0 to
+The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
 placement and straps at twice the pitch, which left 7,357 markers, three quarters of them in two patches
 (``llr_port_route_2.rst``). The slice of run ``llr_slice_route_2`` was built on run 3's views and routed clean.
@@ -70,7 +75,11 @@ Slice run ``llr_slice_route_4`` put an M7 pair on every bank channel and rebuilt
 cleared the static drop and most of the clock slew (``llr_slice_route_4.rst``).
 At window depth 32, the partition's clock gates were copied beside their registers, which took the core skew
 after global routing from 56.8 to 27.7 ps and removed every ``BUFx24`` (``llr_port_cts_4.rst``). Its detailed
-routing needs more than 12 GB from pass 1 on and has not been finished.
+routing needs more than 12 GB from pass 1 on and was not finished in that trial. Run ``llr_port_route_5`` took the
+gate copies through the whole flow from the RTL at window depth 32, and detailed routing converged to no marker in
+seven passes; LVS, DRC, routing, clocks and slack pass at sign-off (``llr_port_route_5.rst``). Slice trial
+``llr_slice_grt_5`` on its views needed 631 hold buffers through global routing against 3,025 in run 4
+(``llr_slice_grt_5.rst``).
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.
