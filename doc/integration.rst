@@ -13,8 +13,9 @@ views, the partition so that the die can time the slice flat. Ports and behaviou
 specification, and the design in the design specification.
 
 The figures below come from runs ``llr_port_route_4`` and ``llr_slice_route_4`` and their sign-off, and each table
-names its run. They will change with the next runs, in which the window depth goes from 64 to 32 entries and the
-partition becomes lower. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
+names its run. The window depth has since gone from 64 to 32 entries. The partition at depth 32 (run
+``llr_port_route_5``) is 76.464 x 123.120 um, and the slice placed on it (trial ``llr_slice_grt_5``, not routed) is
+611.712 x 228.960 um; the other figures will follow once a slice is routed on that partition. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
 design is not signed off (section 10).
 
 1 Levels

@@ -9,98 +9,83 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice (run `llr_slice_route_4`, commit `7e7f39e`): the bank pairs and their buses in
-the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south edge. The
-routed partition of run `llr_port_route_4` is in `doc/images/llr_port_routed.png`, with its placement density
-beside it. The pictures come from `make images-slice-final` and `make images-port-final`, scaled down.
+The picture shows the routed slice of run `llr_slice_route_4` (commit `7e7f39e`, window depth 64): the bank pairs
+and their buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the
+south edge. No slice has been routed since the window depth went to 32. The routed partition of run
+`llr_port_route_5` (commit `73033af`, window depth 32) is in `doc/images/llr_port_routed.png`, with its placement
+density beside it. The pictures come from `make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen at window depth 64 (32,883 cells at synthesis since the async
-FIFO fix, inside the 32 to 96 entries that the requirements accept); after freeze each RTL change needs a reason
-from a report, a review or a failing test. Coverage runs in CI (100% of lines and branches at both levels).
+**The design is not signed off.** The partition's layout is closed: run `llr_port_route_5` routed to no marker and
+passes every layout and timing group of its sign-off run (LVS, DRC, routing, clocks, slack in both modes at SS, TT
+and FF, IR). Its sign-off still says FAIL, because the RTL of its commit had a fault in the oversize-frame rule
+that the testbench's `protocol` run finds (coverage and gate-level runs fail on it); the fix came after the run
+(commit `5ef8c1e`), and the partition has not been rebuilt on it. The slice was last routed as run
+`llr_slice_route_4` on the window-depth-64 partition, and its misses stand from that run. A trial of the slice on
+run 5's views went through global routing only (`llr_slice_grt_5`). The release run, one `make signoff` from a clean
+checkout of both levels, has not been run.
 
-Both levels were built by `make` from the RTL with the FIFO fix: the partition as run `llr_port_route_4` (flow of
-commit `f1b611f`) and the slice on its views as run `llr_slice_route_4` (flow of commit `7e7f39e`, with an M7 pair
-on every bank channel and a rebuilt clock tree). Each has GDS and a whole `signoff run`. The partition passes 23
-sign-off groups and leaves routing, DRC, LVS and clock slew open, most of them in the window's clock-gate cluster.
-The slice passes 23 groups, static drop and gate-level simulation among them, and leaves slack (hold -12.5 ps at FF
-on 4 `sw_*` ports), clocks (slew on 14 pins), LVS (17 shorts), DRC and levels open. The previous slice run,
-`llr_slice_route_3`, has its own whole run in its record. Every open item is listed in `signoff/pending` with its
-figure.
+The RTL was reopened once for a batch of changes, each with its test: window depth 32 by the sizing rule (31,673
+cells at synthesis, record `llr_port_synth_2`), the open protocol items F3, F4 and F6 closed (restart count,
+repeated restart request, sequence span, sop on a walk's edge), a stated outcome for an oversize frame, the exact
+APB release timing, and the boundary paths rebuilt for flat timing (a skid select at `mac_tx_*`, a final select on
+`sw_*`). Their review found three more faults in the restart and oversize rules (review table, section 3), which
+are not yet in `main`. CI runs the bench, coverage and mutants at both levels on the current RTL.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +10.3 ps; slice +5.2 ps | sign-off on `llr_port_route_4`, `llr_slice_route_4` |
-| Hold, both modes, SS and FF | no violation | partition +10.0 ps; slice -12.5 ps at FF on 4 endpoints and -1.5 ps at TT on one, from the `sw_sop_P` and `sw_eop_P` ports of columns 4, 6 and 7 to their partition pins, which the ECO's hold repair left (run 3: -4.2 ps) | same |
-| Detailed routing | no marker | partition 6,977 markers; slice 398 after the ECO (0 before it) | same |
-| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, sign-off on `llr_port_route_4` |
+| Setup, both modes, SS and FF | no violation | partition +11.8 ps; slice +5.2 ps | sign-off on `llr_port_route_5`, `llr_slice_route_4` |
+| Hold, both modes, SS and FF | no violation | partition +9.0 ps; slice -12.5 ps at FF on 4 `sw_sop_P`/`sw_eop_P` endpoints and -1.5 ps at TT on one | same |
+| Detailed routing | no marker | partition 0 (seven passes); slice 398 after the ECO (0 before it) | same |
+| DRC and LVS | clean | partition clean; slice 712 DRC markers and 17 LVS shorts, all inside run 4's partitions at their router markers | same |
+| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, sign-off on `llr_port_route_5` |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
-| Full window walk | at most 64 + 8 cycles | 65 cycles | bench `timeout` |
-| Partition utilization | 62% | 62% placed; 67% final | `llr_port_route_4` flow reports |
-| Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.72, 8.10 and 8.64 um | `llr_slice_route_1` |
-| Hold-buffer area | under 8% partition, 10% top | 3.10% partition (2,850 buffers), 6.34% slice (3,466 buffers; 4.33% in run 3) | cell budget script on `llr_port_route_4`, `llr_slice_route_4` |
-| SLVT share | at most 35% per level | 5.89% partition, 1.41% slice | same |
-| Skew per domain in the partition | at most 80 ps | core 80.1 ps at SS (miss by 0.1 ps), 60.0 ps at FF; tx 14.6 and 11.9 ps, rx 15.2 and 4.5 ps | clock budget script on `llr_port_route_4` |
-| Core skew across the hierarchy | at most 100 ps | 105.8 ps at SS (miss), from the store SRAM clock pins (477.2 ps) to `u_port_7/u_window.tail_addr[9]` (583.0 ps); 99.8 ps at FF; 169.6 ps at SS in run `llr_slice_route_3` | clock budget script on `llr_port_route_4`, `llr_slice_route_4` |
-| Core insertion, slice root to partition flop | at most 595 ps | 583.0 ps at SS | same |
-| MAC insertion | at most 350 ps | tx 154.1 ps, rx 196.7 ps at SS | same |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.35% and slice 2.18% on VDD, both pass sign-off; 2.53% over both levels (limit 3%); run `llr_slice_route_3` had 8.78% at the slice | sign-off and cell budget script on `llr_port_route_4`, `llr_slice_route_4` |
-| Mutants | 26 of 30, 14 of 20 control | PASS at both levels | sign-off |
-| Scan shift through every chain | every chain | both routed levels pass (partition 8 chains up to 1,382 flops, slice 8 chains up to 11,764), cut chains fail | `check-scan` on `llr_port_route_4`, `llr_slice_route_4` |
-| Flat timing across the hierarchy | no violation | func at SS: setup -84.2 ps from `mac_tx_ready_P` through the slice's hold buffers into the transmit FIFO's read register, and -66.7 ps from the `sw_*` ports into `u_ingress.sw_ready`; hold passes (+13.9 ps SS, +5.9 ps FF); shift passes (setup +801.4 ps, hold +27.7 and +10.2 ps) | flat timing script on `llr_port_route_4`, `llr_slice_route_4` |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: 23 groups pass, routing, DRC, LVS and clocks open; slice: SIGNOFF FAIL, 23 groups pass, slack (hold -12.5 ps at FF), clocks (slew 75.963 ps at TT on 14 pins), LVS (17 shorts) fail, DRC (712 markers) and levels open | `build/signoff` of `llr_port_route_4`, `llr_slice_route_4` |
+| Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout` |
+| Partition utilization | 62% | 62% placed; 68.2% final | `llr_port_route_5` |
+| Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um at placement (140,057 um2, limit 146,665) | `llr_port_route_5`, `llr_slice_grt_5` |
+| Top channels and strips | at most 10 um | bank channel 9.964 um, strips 6.48 to 8.64 um | `llr_slice_grt_5` |
+| Hold-buffer area | under 8% partition, 10% top | 3.10% partition, 6.34% slice (runs 4); run 5's partition has 2,647 hold buffers after global routing and up to 59 more from the ECO, the slice trial 631 through global routing against 3,025 | cell budget script on `llr_port_route_4`, `llr_slice_route_4`; flow logs |
+| SLVT share | at most 35% per level | 5.89% partition, 1.41% slice | cell budget script on runs 4 |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | 28.7 ps | sign-off on `llr_port_route_5` |
+| Core skew across the hierarchy | at most 100 ps | 105.8 ps at SS (miss), 99.8 ps at FF | clock budget script on runs 4 |
+| Core insertion, slice root to partition flop | at most 595 ps | 583.0 ps at SS (runs 4); the partition's own mean is now 220.7 ps of its 295 ps share | clock budget script on runs 4; sign-off on `llr_port_route_5` |
+| MAC insertion | at most 350 ps | tx 154.1 ps, rx 196.7 ps at SS (runs 4); partition alone tx 124.0 ps, rx 129.1 ps (mean) | same |
+| Clock slew at TT | at most 60 ps | partition 35.8 ps; slice 75.963 ps on 14 pins | sign-off on `llr_port_route_5`, `llr_slice_route_4` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.37%, slice 2.18%; 2.53% over both levels (runs 4) | sign-off; cell budget script on runs 4 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 19, slice 27 and 18 | `signoff run --only mutants` on commit `9a9be6b` |
+| Scan shift through every chain | every chain | both routed levels of runs 4 pass; not run on run 5 | `check-scan` on runs 4 |
+| Scan hops | none across the slice (175 um) | 463.1 um on run 4; 186.8 um with one hop over in trial 5 | `check-scan-hops` |
+| Flat timing across the hierarchy | no violation | -84.2 ps and -66.7 ps setup at SS on runs 4, the two paths that the boundary changes address; not measured since | flat timing script on runs 4 |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition: FAIL on coverage and gatesim only (RTL fault of its commit, fixed since); slice: FAIL (run 4) | `llr_port_route_5`, `llr_slice_route_4` |
 
 ## Known weaknesses
 
-These were found by reasoning or in runs, and are not covered by a failing check yet.
+These were found by reasoning, in reviews or in runs, and are not covered by a passing check yet.
 
-- A receive reset that loses the restart confirmation leaves the port waiting until the next core reset, since the
-  request is not repeated. This joins open protocol item F3.
-- The ingress does not check frame length. A frame over 511 words, which the core must never send, wraps its
-  descriptor's offset.
-- `apb_pready` stays 0 for one cycle after the APB reset's release. The interface specification allows no wait
-  states once out of reset, and the bench accepts wait states only within 60 ns of the release.
-- At the slice the MAC clocks reach no register of the top's own, so their port budgets count from the clock edge
-  at the port, while the partition counts its own from its registers. The slice's hold repair then puts about
-  180 ps of buffers behind `mac_tx_ready_P`, and flat timing misses setup by up to 84.2 ps from that port into the
-  transmit FIFO's read register (run `llr_slice_route_4`). Counting the slice's MAC inputs from the partition's
-  registers was refused by sign-off's SDC check; a negative minimum input delay on the partition's MAC inputs is
-  the remedy not yet tried (constraints page, section 3.1).
-- The core stream's budget gives the slice 70 ps from a `sw_*` port to the partition pin (450 and 520 ps), and the
-  port's input buffer alone takes 77 ps at SS. Flat timing misses setup into `u_ingress.sw_ready` by up to 66.7 ps (75.1 ps in run `llr_slice_route_3`),
-  which neither level sees against its own budgets.
-- The slice's scan chains make one hop of about 500 um, from `u_port_7` back to the capture registers of column 0.
-- The top's grid drops 32 vias between M6 and M7 where two M7 straps cross bank halo edges (PDN-0110).
-- The bench's nine runs take about 39 s together when run alone, close to the 40 s that sign-off aims at; the
-  sign-off tool noted 49 to 60 s on a loaded machine.
-- The partition's detailed routing leaves 6,977 markers, 4,489 of them in the window's clock-gate cluster, where
-  cells fill 95% of the area. The tree builder's `-root_buf BUFx24` applies to every gated net of 15 or 16
-  registers, so the block holds 522 BUFx24 (228 um2), 143 of them in the cluster. A probe with a BUFx12f root,
-  taken through two detailed-routing passes at 4 threads, left 6,685 markers against the run's 6,464 at the same
-  point, so the root buffers are not the cause; the cluster's density is the next suspect.
-- The tree builder treats the partition's 152 clock gates as macro sinks and pads the register tree with BUFx24
-  delay buffers to match them (17 in run `llr_port_route_4`). In the flat timing of run `llr_port_route_3`, five of
-  them in series took 130 ps of the core insertion delay to a partition register.
-- The ECO's detailed routing restarts from its first pass after each pin without an access point (DRT-1231), and
-  stops after the third. At the slice it leaves about 400 markers (374 in run 3, 398 in run 4), metal spacing
-  against the rails and on clock nets with the tree's non-default rule, where the routed base had none.
-- Global routing's repair added 1,276 hold buffers at the slice in run `llr_slice_route_4` (249 in run 3), after
-  the clock nets were typed CLOCK; the cause has not been traced.
-- The slice's 17 LVS shorts (one joining VDD, VSS, a bank write-data pin and a capture register's input) are the
-  same nets in runs 3 and 4, so they come from no router marker; their cause has not been traced.
-- The slice's sign-off reaches 42 GB of the machine's 47 GB during LVS at `-j 8` (9.5 GB at `-j 4`, 76 minutes);
-  a first run at `-j 6` beside other jobs was killed for memory.
-- The slice's M7 pair on each bank channel brought its static drop to 2.18%, close under its 2.5% share.
-- The ECO's hold repair leaves -12.5 ps at FF on four `sw_sop_P`/`sw_eop_P` ports to their partition pins (run
-  `llr_slice_route_4`); why it stops short there has not been traced.
-- The slice's tree builder leaves a few leaves over the clock slew limit (75.963 ps at TT on 14 pins) after the
-  split of long leaves, which judges the slew estimated at placement.
-- `runs/signoff.csv` is written only by a whole `signoff run --record`, so its figures lag a layout until such a
-  run ends.
+- The review of the last RTL batch found that a transmit reset cleared the restart count, so that after an
+  overlapping core and transmit reset a duplicate confirmation still on the link could end the new wait (R3-2,
+  high); that `mac_tx_seq` changes under a word that is offered and not taken when `mac_tx_restart` rises (R3-7);
+  and that an oversize frame already given up by a running walk still starts a second walk (R3-8). Their fixes and
+  testbench cases exist but were not finished in time to land, and the cases found one more fault: after a core
+  reset while the MAC holds a word of an open frame, the error marker of that frame is not sent.
+- The partition's layout (run `llr_port_route_5`) is one RTL change behind `main`: the oversize-frame fix of the
+  ingress (commit `5ef8c1e`).
+- The slice has not been routed on a depth-32 partition. Its slack, clocks, DRC and LVS misses in the table are
+  those of run `llr_slice_route_4`; the DRC and LVS ones were traced to the partition's own router markers, which
+  run 5 no longer has.
+- The slice trial's setup slack after global routing is +0.2 ps; the paths have not been read.
+- The slice's hold-buffer count, flat timing and core skew across the hierarchy have not been measured with the new
+  port budgets. The budgets were derived from run 4's measured slice paths (constraints document, section 3).
+- The slice's timing views as chip integration reads them show hold 5 to 31 ps more optimistic than the slice's
+  own sign-off timing; the cause has not been traced (record `handoff_1`).
+- The ECO's incremental routing, clock-slew split and pin-access padding were tried on run 4's slice only; at the
+  partition the ECO routed 59 cells in one round.
+- The bench's runs take about 21 s together at depth 32 on a quiet machine, and about 2 us of simulated time more
+  per run with the restart fixes, which are not yet in.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
 
@@ -130,8 +115,8 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 | `make report-port`, `make report-slice` | Cells, area, utilization, SLVT share and slack of a placed level |
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
 | `make signoff` | Both levels from a clean checkout, `signoff run` on each, then `make project-checks` |
-| `make project-checks` | Scan shift simulation, four-state run, flat timing, clock budget and cell budget, each with its failing case |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing, clock budget and cell budget, each with its failing case |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff` |
 
 ## Documents
 
