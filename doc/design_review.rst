@@ -96,3 +96,46 @@ S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry
 S6     A live frame still arriving at a NAK either hangs   high      D6, the frame becomes a store       ``acknak``
        the port or mixes with replayed words                         frame
 =====  ==================================================  ========  ==================================  ==========================
+
+3 Review of the boundary, clock and protocol changes
+====================================================
+
+The changes of the last RTL batch were reviewed against the requirements and the changed plan alone: the split of
+the port budgets and clock limits between the levels, the partition's gate copies, the skid select at
+``mac_tx_*``, the final select on ``sw_*``, the restart count, the sequence span and the oversize frame. The
+review worked cases through the plan without running anything. Its findings are listed below.
+
+=====  ==================================================  ========  ==================================  ==========================
+Id     Failing case                                        Severity  Fix                                 Covered by
+=====  ==================================================  ========  ==================================  ==========================
+R3-1   The partition's ``mac_tx_*`` output budget of       high      Output budget 820 ps: 640 ps, 25    Flat timing in ``func``
+       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on the final
+       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts
+       partition that just meets it misses flat setup                section 3.2)
+R3-2   A transmit reset cleared the restart count, so      high      Count kept through a transmit       ``protocol`` (RESTART_R32)
+       after an overlapping core and transmit reset a                reset (section 4.6 of the
+       duplicate confirmation of count 1 still on the                interface specification)
+       link ends the new wait, and old ACKs retire new
+       frames
+R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budget 650 ps                Flat timing in ``func``
+       the route whose input path measures 126 ps                                                        at SS on the final
+                                                                                                         layouts
+R3-4   Nothing held the partition to its 40 ps share of    medium    Clock budget script judges the      Clock budget script,
+       the core skew; at 80 ps the hierarchy reaches                 partition's core skew against 40    partition scope
+       about 113 ps                                                  ps at SS and FF
+R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -110 ps                     Slice hold repair count
+       strip buffer, so the slice would still repair                                                     behind ``mac_*`` ports
+       about 15 ps of hold                                                                               on the final slice
+R3-6   The 350 ps MAC insertion limit spans both levels    low       Split 30 ps to the pin and 320 ps   Clock budget script,
+       and was not split                                             from it (specification, 2.1)        hierarchy scope
+R3-7   ``mac_tx_seq`` changes under a word that is         low       RESTART_R37                         ``protocol`` (RESTART_R37)
+       offered and not taken when ``mac_tx_restart``
+       rises, so a marker held through the handshake
+       leaves with its old sequence after it
+R3-8   An oversize frame that a running walk has already   low       RESTART_R38                         ``protocol`` (RESTART_R38)
+       given up still starts a second walk, which gives
+       up the healthy frames admitted meanwhile
+R3-9   Wording: the transmit fetch read as sending the     low       Specification 3.6 and constraints   Not applicable
+       word just taken again; the ingress select read                3.2 and 3.3 corrected
+       as one level; section references
+=====  ==================================================  ========  ==================================  ==========================

@@ -237,29 +237,21 @@ Run                           Depth 32    Depth 64    Depth 96
 ============================  ==========  ==========  ==========
 ``test=workload``             pass        pass        pass
 ``test=acknak``               pass        pass        pass
-``test=timeout``              pass        pass        fail (1)
-``test=reset_core``           pass        fail (2)    fail (2)
+``test=timeout``              pass        pass        pass
+``test=reset_core``           pass        pass        pass
 ``test=reset_port``           pass        pass        pass
-``test=reset_sweep_fifo``     pass        fail (2)    fail (2)
-``test=reset_sweep_config``   pass        fail (2)    fail (2)
+``test=reset_sweep_fifo``     pass        pass        pass
+``test=reset_sweep_config``   pass        pass        pass
 ``test=registers``            pass        pass        pass
-``test=window``               pass        fail (2)    fail (2)
-``test=protocol``             fail (3)    fail (4)    fail (4)
+``test=window``               pass        pass        pass
+``test=protocol``             pass        pass        pass
 ============================  ==========  ==========  ==========
 
-The notes are as follows. Every failure is a check of the interface specification that the RTL does not meet,
-except (1), which was a fault of the model and is fixed.
-
-1. The first-sequence, skip and marker checks allowed a frame of a snapshot 80 ns to be given up, less than a
-   96-frame walk takes. Port 1 failed on ``mac_tx_first_seq 193 of frame 193 skips frame 186, which was still
-   held``. The allowance is now the depth plus 16 ns. The run was not repeated at 96.
-2. After a core reset, ``mac_tx_seq`` carries a frame's sequence in a cycle in which ``mac_tx_restart`` is 1, for
-   example ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0`` at 1788.2 ns at depth 64
-   and ``0x063`` at the same edge at 96. Section 4.6 of the interface specification puts the count on
-   ``mac_tx_seq`` whenever ``mac_tx_restart`` is 1. The same runs pass at depth 32.
-3. See section 8.
-4. No span restart within 9 us on port 0 (``sequence span stopped the port at -71 frames past the peer base, not
-   2048 (0 restarts)`` at depth 64), where depth 32 restarts after 2048 frames. Not traced further.
+Each depth was run with ``signoff run signoff/llr_slice.toml --only design,bench`` on the RTL of commit ``5ef8c1e``,
+and the bench measured the depth it was built at. On earlier RTL the protocol run failed at every depth on the
+live oversize frame (section 8), and a build of the RTL from before the restart count was put on ``mac_tx_seq``
+failed four runs at 64 and 96 on ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0``. A
+span stop without a restart, seen once at 64, was not seen on the RTL of ``5ef8c1e``; its cause was not traced.
 
 4 Throughput figures
 ====================
@@ -312,96 +304,74 @@ four-state simulation.
 7 Coverage and mutants
 ======================
 
-Coverage and mutants were not run on this revision. The protocol run fails on the RTL, as section 8 states, and
-the mutant check needs every run to pass with no mutant in. The last figures, of the bench before the protocol run
-and the depth measurement, are kept below. The partition is counted where it stands in the slice. At the partition
-level a mutant sits in every copy of ``llr_port``, and at the slice in one port's copy only.
+The figures below are from ``signoff run --only design,bench,coverage,mutants`` at each level on the RTL of commit
+``9a9be6b`` at depth 32. The partition is counted where it stands in the slice. At the partition level a mutant
+sits in every copy of ``llr_port``, and at the slice in one port's copy only.
 
-The table below gives coverage from ``signoff run --only coverage`` at each level. The limit is 90% of lines and of
-branches.
+The table below gives coverage. The limit is 90% of lines and of branches.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-slice      100% (682 of 682)       100% (269 of 269)
-port       100% (558 of 558)       100% (214 of 214)
+slice      100% (741 of 741)       100% (298 of 298)
+port       100% (617 of 617)       100% (243 of 243)
 =========  ======================  ======================
 
 The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight to the scan tester and is reached only
 through the test pins, so both configurations exclude it with that reason.
 
-The table below gives the mutants caught from ``signoff run --only bench,mutants`` at each level.
+The table below gives the mutants caught.
 
-=======  ========  ===========================================  ==============
-Level    Draw      Caught                                       Bar
-=======  ========  ===========================================  ==============
-port     all       28 of 30, one more set aside and redrawn     85%
-port     control   20 of 20                                     70%
-slice    all       28 of 30, one more proved equal and redrawn  85%
-slice    control   18 of 20                                     70%
-=======  ========  ===========================================  ==============
+=======  ========  ============  ==============
+Level    Draw      Caught        Bar
+=======  ========  ============  ==============
+port     all       28 of 30      85%
+port     control   19 of 20      70%
+slice    all       27 of 30      85%
+slice    control   18 of 20      70%
+=======  ========  ============  ==============
 
-The survivors then left are listed below as the tool printed them, each with the reason that no check at the
-slice ports can see it.
+The survivors are listed below as the tool printed them. Where a reason is given, no check at the slice ports can
+see the change; where none is, the survivor has not been traced and a better test is owed.
 
 =======  ==========================================================  ============================================
 Level    Survivor as printed                                         Reason
 =======  ==========================================================  ============================================
-port     ``rtl/llr_tx_mux.sv:91: '!fifo_flush && !marker_owed'``     A live word never meets an owed marker, as
-         ``stuck at 1 in '!fifo_flush && !marker_owed &&``           the RTL assertion ``live_word_room`` shows
-         ``live_write', in the logic of u_tx_mux.write_live``        in every run built with assertions. A word
-                                                                     loaded during a flush is refused by the held
-                                                                     FIFO end, whose flush lasts many cycles.
-port     ``rtl/llr_async_fifo.sv:241: u_rx_fifo.rd_pending_q``       The flag holds the request after a read-end
-         ``stuck at 0``                                              reset shorter than the flush handshake. The
-                                                                     receive FIFO's read end is reset by the
-                                                                     core reset, whose 100 ns minimum outlasts
-                                                                     the handshake many times over.
-slice    ``rtl/llr_reset_sync.sv:15:``                               The transmit reset is released one MAC
-         ``u_port_3.u_tx_reset.stage_first is never reset``          cycle earlier. The release latency is free.
-slice    ``rtl/llr_read_capture.sv:37: u_port_3.u_store_ctrl.``      Bank 0 also captures after its writes, but
-         ``st_we_0 stuck at 0 in '!st_we_0', in the logic of``       the select flag follows the last read, and
-         ``g_store[3].u_capture.read_done_0``                        the port takes ``st_rdata`` only in the
-                                                                     cycle after a read is captured.
-slice    ``rtl/llr_async_fifo.sv:200: 'wr_room == '0' stuck at``     The full flag of the transmit FIFO only
-         ``0 in 'if (wr_push) begin', in the logic of``              gates the push, and the mux writes only
-         ``u_port_5.u_tx_fifo.wr_full_q``                            into an entry that its own count shows free.
-slice    ``rtl/llr_async_fifo.sv:153: bit 0 of the value after``     The write end falls back from its flush
-         ``'wr_state_next = W_DONE;' stuck at 0, in the logic of``   state until it sees the acknowledge, so its
-         ``u_port_1.u_rx_fifo.wr_state_next (Yosys's $mux, pin``     request toggles. The read end can load a
-         ``Y, bit 0 of 2)``                                          stale word in a gap, but the request is back
-                                                                     a cycle later and the flush masks the word
-                                                                     before it leaves the FIFO. The quiet-link
-                                                                     receive resets would catch a word that got
-                                                                     out.
+port     ``llr_tx_mux.sv:92: '!fifo_flush && !marker_owed'``         A live word never meets an owed marker, as
+         ``stuck at 1, in the logic of write_live``                  the RTL assertion ``live_word_room`` shows
+                                                                     in every run built with assertions.
+port     ``llr_async_fifo.sv:244: u_rx_fifo.rd_pending_q stuck``     A read-end reset shorter than the flush
+         ``at 0``                                                    handshake; the core reset's 100 ns minimum
+                                                                     outlasts it.
+port     ``llr_window.sv:128: window_clear stuck at 0 in``           Not traced.
+         ``g_slot[12].load_start``
+slice    ``llr_async_fifo.sv:145: u_port_1.u_tx_fifo.wr_state[0]``   Not traced.
+         ``stuck at 0 in 'wr_state == W_FLUSH' (wr_clear)``
+slice    ``llr_reset_sync.sv:15: u_port_3.u_tx_reset.stage_first``   The transmit reset is released one MAC
+         ``is never reset``                                          cycle earlier. The release latency is free.
+slice    ``llr_replay.sv:134: '!replay_active || replay_end'``       Not traced.
+         ``stuck at 1, in u_port_2.u_ingress.live_next``
+slice    ``llr_async_fifo.sv:203: 'wr_room == '0' stuck at 0``       The full flag only gates the push, and the
+         ``(u_port_5.u_tx_fifo.wr_full_q)``                          mux writes only into an entry that its own
+                                                                     count shows free.
+slice    ``llr_async_fifo.sv:156: bit 0 after 'wr_state_next =``     The write end falls back from its flush
+         ``W_DONE' stuck at 0 (u_port_1.u_rx_fifo)``                 state until it sees the acknowledge, and the
+                                                                     flush masks a stale word before it leaves.
 =======  ==========================================================  ============================================
 
-8 Results on the merged RTL
-===========================
+8 Protocol run
+==============
 
-The runs were made on the RTL of this revision at depth 32, with the bench built as in section 5. Every run but
-the protocol run passes. The protocol run gives the results below, case by case.
-
-=================  ==========  ==========================================================================
-Case               Result      Lines from the run
-=================  ==========  ==========================================================================
-Walk edge (T6)     pass        ``walk edge: last frame walked -3 cycles and first frame sent live 4 cycles
-                               from the first sw_nak``
-Span stop (T4)     pass        Both ports stop at the sop 2048 past the peer base, restart after the
-                               last walk, and ``DROPS`` rises by 1.
-Old confirmation   pass        ``DROPS`` reads 2 on every port and no credit returns before the ACK.
-(T3)
-Lost confirmation  pass        Ports 0 to 3 end the handshake after exactly one repeated request.
-Oversize frame     fail        ``%Error: llr_tx_mux.sv:197: Assertion failed in llr_slice_tb.dut.u_port_2.
-                               u_tx_mux.live_word_room`` at 10795 ns, on the live 289-word frame.
-=================  ==========  ==========================================================================
-
-The protocol run stops at the RTL assertion, so the three oversize frames of ports 3 to 5 are not judged to their
-end, and its length is to that point. The assertion holds that a live word is never written while a marker is owed,
-which the live oversize frame breaks. The same assertion was the reason given for a surviving mutant of
-``llr_tx_mux`` (section 7).
+The protocol run passes at depth 32 on the RTL of commit ``5ef8c1e``. On the RTL before it, the live 289-word
+oversize frame stopped the run on the RTL assertion ``live_word_room`` (``%Error: llr_tx_mux.sv:197: Assertion
+failed in llr_slice_tb.dut.u_port_2.u_tx_mux.live_word_room`` at 10795 ns): a live sop right behind word 289,
+which was also the frame's eop, was taken before the marker was owed. The ingress now holds ``sw_ready`` at 0 for
+such a sop until the marker is written.
 
 On the RTL before the walk's start edge was fixed, the walk edge case failed with ``port 3: frame 66, taken -4
 cycles from the walk's first sw_nak, was walked and also sent``. In the first frame after such a walk the sop waited
 until the replayed frame's marker and the sop had transmit FIFO slots, 7 edges after the start edge here, which
 the interface specification leaves open.
+
+The cases for the review findings R3-2, R3-7 and R3-8 (design review, section 3) are written but not yet in this
+bench, together with their RTL fixes.
