@@ -122,10 +122,9 @@ R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budg
                                                                                                          layouts; not yet run
 R3-4   Nothing held the partition to its 40 ps share of    medium    Clock budget script judges the      Clock budget script,
        the core skew; at 80 ps the hierarchy reaches                 partition's core skew against 40    partition scope
-       about 113 ps                                                  ps at SS and FF                     not yet run; sign-off's
-                                                                                                         core skew of run
-                                                                                                         ``llr_port_route_5`` is
-                                                                                                         28.7 ps
+       about 113 ps                                                  ps at SS and FF                     28.7 ps at SS and 16.1
+                                                                                                         ps at FF on run
+                                                                                                         ``llr_port_route_5``
 R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -110 ps                     Slice hold repair count
        strip buffer, so the slice would still repair                                                     behind ``mac_*`` ports
        about 15 ps of hold                                                                               on the final slice; not

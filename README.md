@@ -50,7 +50,7 @@ rest on the SRAM's typical-only model are estimates.
 | Top channels and strips | at most 10 um | bank channel 9.964 um, strips 6.48 to 8.64 um | `llr_slice_grt_5` |
 | Hold-buffer area | under 8% partition, 10% top | 3.10% partition, 6.34% slice (runs 4); run 5's partition has 2,647 hold buffers after global routing and up to 59 more from the ECO, the slice trial 631 through global routing against 3,025 | cell budget script on `llr_port_route_4`, `llr_slice_route_4`; flow logs |
 | SLVT share | at most 35% per level | 5.89% partition, 1.41% slice | cell budget script on runs 4 |
-| Skew per domain in the partition | at most 80 ps (core share 40 ps) | 28.7 ps | sign-off on `llr_port_route_5` |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 28.7 ps at SS and 16.1 ps at FF; tx 11.9 and 7.7 ps, rx 18.2 and 7.0 ps | clock budget script on `llr_port_route_5` |
 | Core skew across the hierarchy | at most 100 ps | 105.8 ps at SS (miss), 99.8 ps at FF | clock budget script on runs 4 |
 | Core insertion, slice root to partition flop | at most 595 ps | 583.0 ps at SS (runs 4); the partition's own mean is now 220.7 ps of its 295 ps share | clock budget script on runs 4; sign-off on `llr_port_route_5` |
 | MAC insertion | at most 350 ps | tx 154.1 ps, rx 196.7 ps at SS (runs 4); partition alone tx 124.0 ps, rx 129.1 ps (mean) | same |
