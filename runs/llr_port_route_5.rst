@@ -81,10 +81,24 @@ run, and leaves bench and mutants open under their rows in ``signoff/pending``. 
 after this run (commit ``5ef8c1e``: no live sop right behind word 289 of a live frame until its marker is
 written), which changes the ingress, so the layout is one RTL change behind ``main``.
 
-4 Not checked
-=============
+4 Project checks
+================
 
-The partition's views were written from this run for the slice trial ``llr_slice_grt_5`` only. The project's own
-checks (scan shift, cell and clock budgets, flat timing) were not run on this layout, and the slice was not routed
-on it. The clock budget's new check of the partition's 40 ps share of the core skew was not run; sign-off's core
-skew of 28.7 ps is within it.
+The clock budget script passes in the partition's scope at both corners, the core skew within its 40 ps share of
+the hierarchy's limit:
+
+.. code-block:: text
+
+   slow skew core_clk, share of the hierarchy            28.7 ps   at most 40.0 ps    PASS
+   slow skew tx_clk                                      11.9 ps   at most 80.0 ps    PASS
+   slow skew rx_clk                                      18.2 ps   at most 80.0 ps    PASS
+   fast skew core_clk, share of the hierarchy            16.1 ps   at most 40.0 ps    PASS
+
+The scan shift simulation passes all 8 chains (1,268 to 1,282 flops, 2 or 3 lockup latches each):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS
+
+The cell budget and flat timing need a slice routed on this partition and were not run. The partition's views were
+written from this run for the slice trial ``llr_slice_grt_5`` only.
