@@ -67,9 +67,10 @@ meanwhile are lost. The APB registers keep their values, and the core side reque
 when it leaves reset, so the ports run on the written configuration again.
 
 A **transmit reset** of port P flushes the transmit FIFO of that port at both ends. ``mac_tx_valid_P`` is 0 while it
-lasts. The MAC is reset with it, so no error marker is sent. It also clears the restart count (section 4.6). At the
-core side, the frame whose words were being written to the FIFO at the flush is abandoned on the wire: its remaining
-words are still stored, and it stays in the store until an ACK, a NAK or the timeout deals with it. The core side
+lasts. The MAC is reset with it, so no error marker is sent. ``mac_tx_restart_P`` is 0 while it lasts, and a request
+in progress shows again with the same count once the transmit side has left reset. The restart count is kept, unless
+the transmit reset overlaps a core reset (section 4.6). At the core side, the frame whose words were being written
+to the FIFO at the flush is abandoned on the wire: its remaining words are still stored, and it stays in the store until an ACK, a NAK or the timeout deals with it. The core side
 resumes sending at the next frame boundary. A replay in progress goes on, and its words up to the next frame start
 are discarded. While the FIFO is held in reset, a live frame cannot start, so ``sw_ready_P`` is 0 at a sop for a
 frame that would be live.
@@ -137,8 +138,8 @@ Port                       Dir    Width  Meaning
 =========================  =====  =====  ==============================================================
 
 ``mac_tx_ready_P`` has 576 ps of input delay and the outputs 640 ps of output delay. Once ``mac_tx_valid_P`` is 1 it
-stays 1, with all the other transmit outputs but ``mac_tx_restart_P`` and ``mac_tx_seq_P`` unchanged, until the word
-is taken. ``mac_tx_seq_P`` changes under a held word only on the edges where ``mac_tx_restart_P`` changes.
+stays 1, with every other transmit output unchanged, ``mac_tx_restart_P`` and ``mac_tx_seq_P`` included, until the
+word is taken.
 
 3.3 MAC receive control (``rx_clk_P``)
 --------------------------------------
@@ -301,12 +302,19 @@ expected confirmation is dropped and counted in ``DROPS_P``. The handshake stops
 the link before it from acting on the new sequence, which starts again at 0.
 
 The port makes its request 16 core cycles after the wait begins (after a core reset, the wait begins when the core
-side leaves reset, two ``core_clk`` edges after ``core_rst_n`` is seen high). The request reaches
-``mac_tx_restart_P`` through three ``tx_clk`` stages. While ``mac_tx_restart_P`` is 1, ``mac_tx_seq_P`` carries the
-restart count in bits 3 to 0, with bits 11 to 4 at 0, whether a word is offered or not. The count has 16 values and
-advances by 1 with each request, from 15 to 0. A core reset leaves it as it is, so that a confirmation of a request
-made before the reset cannot match. A transmit reset clears it to 0. A request in progress then shows 0 once the
-transmit side leaves reset, and the next request carries 1.
+side leaves reset, two ``core_clk`` edges after ``core_rst_n`` is seen high). The request and its fall reach
+``mac_tx_restart_P`` through three ``tx_clk`` stages. ``mac_tx_restart_P`` changes only at a ``tx_clk`` edge at which
+no word stays on offer, that is, where ``mac_tx_valid_P`` was 0 before the edge or the word was taken at it. While the
+MAC holds a word, a rise or a fall waits. While ``mac_tx_restart_P`` is 1, ``mac_tx_seq_P`` carries the restart count
+in bits 3 to 0, with bits 11 to 4 at 0, whether a word is offered or not.
+
+The count has 16 values and advances by 1 with each request, from 15 to 0. A core reset alone and a transmit reset
+alone leave it as it is, so that a confirmation of a request made before the reset cannot match. It is set to 0 only
+while a core reset and a transmit reset of the port are asserted together, as at power-up. It is cleared when
+``core_rst_n`` and ``tx_rst_n_P`` are both 0 for at least 10 ns, and kept when one of them is released at least 10 ns
+before the other is asserted. Between the two, either can happen. After a clear, the first request is made 2,048 core
+cycles after the wait begins instead of 16, and carries count 1. A confirmation sent for a request before the clear
+has left the link by then (see the peer's duties below), so it cannot match the new count 1.
 
 A control word with ``mac_rx_restart_P`` at 1 is the expected confirmation when it arrives while the request is up
 and ``mac_rx_seq_P`` equals the current count, bits 11 to 4 included. The port then lowers ``mac_tx_restart_P``,
@@ -316,7 +324,7 @@ confirmation that arrives later with the older count is dropped. A lost confirma
 receive reset, so costs at most one repeat.
 
 A word offered while ``mac_tx_restart_P`` is 1 can only be an error marker or a word of a frame already given up. It
-carries the count in place of its sequence.
+carries the count in place of its sequence from its first cycle on offer until it is taken.
 
 The peer must do the following for every request, a rise of ``mac_tx_restart_P``:
 
@@ -324,7 +332,9 @@ The peer must do the following for every request, a rise of ``mac_tx_restart_P``
 * send a confirmation, ``mac_rx_restart_P`` at 1 with ``mac_rx_seq_P`` equal to the ``mac_tx_seq_P`` that it sees
   with the request, so that it reaches ``mac_rx_*_P`` within 1 us of the rise;
 * repeat that confirmation at least once every 1 us until it sees ``mac_tx_restart_P`` at 0, since a single
-  confirmation can be lost.
+  confirmation can be lost;
+* stop confirming when ``mac_tx_restart_P`` falls or the transmit side is reset, so that no confirmation reaches
+  ``mac_rx_*_P`` later than 1 us after the fall or after ``tx_rst_n_P`` is asserted.
 
 4.7 Peer behaviour assumed
 --------------------------
@@ -360,6 +370,12 @@ edge a, the port gives the frame up:
   is already in progress, it starts at the edge after that walk ends. It gives up every frame held, the oversize
   frame with them, with ``sw_nak_valid_P`` and the credit of its stored words. ``TIMEOUTS_P`` counts it.
 
+The walk applies only to a frame that no walk has taken. When the frame belongs to the snapshot of a walk that
+starts at or before edge a + 1 (its sop was taken up to that walk's start edge), no walk starts for it, and that walk
+gives it up as section 4.5 states, with one ``sw_nak_valid_P``. ``TIMEOUTS_P`` counts that walk only. Word 289 and
+the later words are still dropped with one credit each. A live frame gets one error marker, after the last of its
+words sent, which is word 288 unless the walk reached the frame earlier.
+
 No descriptor field wraps, and the frame is never sent whole.
 
 5 Ordering where requests meet
@@ -389,7 +405,9 @@ Confirmation and repeated request      A confirmation that reaches the port on t
                                        request, or earlier, ends the handshake. A later one carries the old
                                        count and is dropped.
 Sop on a walk's start edge             Joins the snapshot as a store frame and is given up, never sent.
-Oversize frame during a walk           Its walk starts at the edge after the running walk ends.
+Oversize frame during a walk           In the walk's snapshot: the running walk gives it up and no walk
+                                       of its own follows. Otherwise its walk starts at the edge after the
+                                       running walk ends.
 =====================================  ===================================================================
 
 6 Registers

@@ -207,7 +207,9 @@ a word that is still in the write buffer. It waits for that word's write instead
 A frame's offset counter and the descriptor's length field are 9 bits wide. The ingress gives a frame up at its word
 289, before either can wrap: it drops that word and the rest of the frame with one credit each, asks the timeout
 unit for a walk, and has the transmit mux owe the error marker at once when the frame is live. The walk frees the
-stored words. The oversize test reads only the processing stage's registers. The marker is owed one edge after word
+stored words. No walk is asked for when a running walk holds the frame in its snapshot, that is, when its sequence
+lies before ``first_base``, because that walk frees it. A walk that starts on the edge of the request clears it
+anyway. The oversize test reads only the processing stage's registers. The marker is owed one edge after word
 289 is processed, too late for the ``sw_ready`` of a sop taken right after it. So after an eop taken as word 289 of
 a live frame, ``sw_ready`` is 0 at a sop of a live frame until the marker is written. The frame's length for this is
 read from the processing stage's counter and the word in the stream register.
@@ -327,6 +329,8 @@ Register                            Unit                Bits
 ``word_loaded``, ``marker_loaded``  ``llr_tx_side``     2
 ``rd_valid_q``, ``rd_fresh_q``      ``llr_async_fifo``  2
 ``rd_bin_q``, ``rd_gray_q``         ``llr_async_fifo``  10
+``restart_shown``                   ``llr_port``        1
+``restart_shown_count``             ``llr_port``        4
 ==================================  ==================  =====
 
 The select costs about 280 flip-flops per port over an output register loaded on ``mac_tx_ready``, because the FIFO
@@ -342,16 +346,23 @@ returns the sequence, the head, the peer base and the descriptor keys to their r
 and leaves the store addresses, so that no credit moves. A timer in the window raises the request 16 cycles into the
 wait and, without a confirmation, drops it after 2,032 more cycles and raises it again 16 cycles later.
 
-The 4-bit restart count advances at each rise of the request and is not reset by the core reset, because it must
-differ from the count of a request made before that reset. It is cleared instead while the transmit end is in
-reset, which the core side sees through an ``llr_sync`` of the transmit reset synchronizer's output. At power-up every
-reset is asserted, so the count starts at 0.
+The 4-bit restart count advances at each rise of the request. Neither a core reset nor a transmit reset alone
+changes it, because it must differ from the count of any request whose confirmation may still be on the link. The
+transmit side loads the count again at every rise of its synchronized request, so it needs no clear. The count is
+cleared only while the core side is in reset and sees the transmit end in reset too, through an ``llr_sync`` of the
+transmit reset synchronizer's output. That gives it a defined value at power-up. A clear also sets
+``restart_late``, which moves the first request of the next wait from cycle 16 to cycle 2,048. The peer sends no
+confirmation later than 1 us after the transmit reset is asserted, so a duplicate of an older request cannot meet
+count 1.
 
-In the transmit domain ``llr_port`` synchronizes the request with ``u_restart_sync``, registers it as
-``mac_tx_restart`` and loads the count into ``restart_shown_count`` at the rise of the synchronized request. The
-count crosses as held data: the core changes it only on the edge that raises the request, at least two ``tx_clk``
-edges before that load, and clears it only while the transmit end is in reset. A multiplexer after ``u_tx_side``
-drives ``mac_tx_seq`` from the count while ``mac_tx_restart`` is 1, and from the transmit side otherwise.
+In the transmit domain ``llr_port`` synchronizes the request with ``u_restart_sync`` and registers it as
+``restart_shown``, which drives ``mac_tx_restart``. The register follows the synchronized request only at an edge at
+which no word stays on offer (``mac_tx_valid`` at 0 or ``mac_tx_ready`` at 1), and ``restart_shown_count`` loads the
+count at the edge where it rises. The count crosses as held data: the core changes it only on the edge that raises
+the request, at least two ``tx_clk`` edges before that load, and clears it only while the core side is in reset and
+the request is low. A multiplexer after ``u_tx_side`` drives ``mac_tx_seq`` from the count while ``mac_tx_restart``
+is 1, and from the transmit side otherwise. Because ``restart_shown`` never changes under a held word, neither does
+``mac_tx_seq``.
 
 4 Memories
 ==========
