@@ -296,7 +296,7 @@ module llr_port #(
     .sw_credit_words  (sw_credit_words),
     .sw_nak_valid     (sw_nak_valid),
     .sw_nak_seq       (sw_nak_seq),
-    .count_clear      (!tx_running),
+    .tx_held          (!tx_running),
     .port_idle        (port_idle),
     .restart_wait     (restart_wait),
     .restart_request  (restart_request),

@@ -61,7 +61,7 @@ module llr_window #(
   output logic [11:0]             sw_nak_seq,
 
   // Restart handshake
-  input  logic                    count_clear,
+  input  logic                    tx_held,
   input  logic                    port_idle,
   output logic                    restart_wait,
   output logic                    restart_request,
@@ -77,6 +77,7 @@ module llr_window #(
   localparam int DEPTH         = WINDOW_DEPTH;
   localparam int KEY_BITS      = $clog2(DEPTH);
   localparam int ARM_CYCLES    = 16;
+  localparam int LATE_CYCLES   = 2048;
   localparam int REPEAT_CYCLES = 2048;
 
   // Sequence a lies before b, for spans under half the sequence space
@@ -470,10 +471,14 @@ module llr_window #(
   // again with the next count.
 
   logic [10:0] restart_timer;
+  logic [10:0] restart_arm;
+  logic        restart_late;
   logic        restart_raise;
   logic        restart_repeat;
+  logic        count_clear;
 
-  assign restart_raise  = restart_wait && !restart_request && (restart_timer == 11'(ARM_CYCLES - 1));
+  assign restart_arm    = restart_late ? 11'(LATE_CYCLES - 1) : 11'(ARM_CYCLES - 1);
+  assign restart_raise  = restart_wait && !restart_request && (restart_timer == restart_arm);
   assign restart_repeat = restart_request && !confirm && (restart_timer == 11'(REPEAT_CYCLES - 1));
 
   // A port that the span stops while it holds nothing starts the sequence
@@ -498,14 +503,19 @@ module llr_window #(
     end
   end
 
-  // The count is kept through a core reset, so that a confirmation of a
-  // request from before the reset cannot match. Only a transmit reset
-  // clears it.
+  // The count is kept through a core reset or a transmit reset alone, so
+  // that a confirmation of an earlier request cannot match. Both together,
+  // as at power-up, clear it, and the first request after that is made
+  // late enough for every older confirmation to have left the link.
+  assign count_clear = !rst_n && tx_held;
+
   always_ff @(posedge clk) begin
     if (count_clear) begin
       restart_count <= '0;
+      restart_late  <= 1'b1;
     end else if (restart_raise) begin
       restart_count <= restart_count + 4'd1;
+      restart_late  <= 1'b0;
     end
   end
 
