@@ -483,6 +483,7 @@ module llr_port #(
   logic       restart_seen;
   logic       restart_shown;
   logic [3:0] restart_shown_count;
+  logic       word_held;
 
   llr_sync #(
     .WIDTH (1)
@@ -493,16 +494,20 @@ module llr_port #(
     .q     (restart_seen)
   );
 
+  // The level and with it mac_tx_seq change only where no word stays on
+  // offer, because the count select sits after the transmit side.
+  assign word_held = mac_tx_valid && !mac_tx_ready;
+
   always_ff @(posedge tx_clk) begin
     if (!tx_reset_n) begin
       restart_shown <= 1'b0;
-    end else begin
+    end else if (!word_held) begin
       restart_shown <= restart_seen;
     end
   end
 
   always_ff @(posedge tx_clk) begin
-    if (restart_seen && !restart_shown) begin
+    if (restart_seen && !restart_shown && !word_held) begin
       restart_shown_count <= restart_count;
     end
   end
@@ -583,6 +588,27 @@ module llr_port #(
   assign interrupt      = resolve_cut || walk_start;
   assign read_from_tail = read_addr - tail_addr;
   assign held_words     = alloc_addr - tail_addr;
+
+  // A held word keeps its sequence and restart level
+  logic        tx_held_last;
+  logic [11:0] tx_seq_last;
+  logic        tx_restart_last;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_reset_n) begin
+      tx_held_last <= 1'b0;
+    end else begin
+      tx_held_last <= word_held;
+    end
+    tx_seq_last     <= mac_tx_seq;
+    tx_restart_last <= mac_tx_restart;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_reset_n && tx_held_last) begin
+      held_word_steady: assert ((mac_tx_seq == tx_seq_last) && (mac_tx_restart == tx_restart_last));
+    end
+  end
 
   // A read issued after the resolution edge lies in held space
   always_ff @(posedge core_clk) begin
