@@ -398,6 +398,12 @@ module llr_port #(
   assign port_idle = !ingress_busy && !replay_active && !marker_owed && !tx_write_valid
                      && (tx_write_free == 5'd16);
 
+  // An oversize frame that a running walk holds in its snapshot lies before
+  // first_base, and that walk gives it up, so it asks for no walk of its own.
+  logic oversize_walk;
+
+  assign oversize_walk = oversize && !(timeout_busy && (12'(word_seq - first_base) >= 12'h800));
+
   llr_timeout u_timeout (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -405,7 +411,7 @@ module llr_port #(
     .cfg_timeout  (cfg_timeout_q),
     .clear        (timeout_clear),
     .busy         (timeout_busy),
-    .walk_request (oversize),
+    .walk_request (oversize_walk),
     .expire       (timeout_expire)
   );
 
