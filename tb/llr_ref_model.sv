@@ -196,6 +196,7 @@ package llr_ref_pkg;
     bit    corrupt       = 0;
     bit    measure       = 0;
     bit    injected      = 0;
+    bit    stale         = 0;
     real   not_before    = 0.0;
     real   t_present     = NEVER;
     int    fate          = FATE_OPEN;
@@ -308,6 +309,9 @@ package llr_ref_pkg;
     bit        oversize_in_walk = 0;
     bit        oversize_walk    = 0;
     int        oversize_frames  = 0;
+    int        oversize_given_idx   = -1;
+    longint    oversize_given_cycle = 0;
+    int        oversize_given_walks = 0;
 
     // ------------------------------------------------------------------
     // Timeout walks
@@ -366,11 +370,11 @@ package llr_ref_pkg;
     bit        fall_pending     = 0;
     int        restart_count    = -1;
     int        confirmed_count  = -1;
-    bit        tx_reset_since_request = 1;
+    int        count_clear      = 2;
+    logic      held_restart;
     int        restart_repeats  = 0;
     int        span_restarts    = 0;
     int        span_stop_idx    = -1;
-    logic      restart_seen     = 0;
     int        markers          = 0;
     int        marker_nak_uses  = 0;
     int        replay_sops      = 0;
@@ -603,6 +607,9 @@ package llr_ref_pkg;
       restart_expected    = 1;
       restart_by_span     = 0;
       oversize_idx        = -1;
+      oversize_given_idx  = -1;
+      count_clear         = 0;
+      judge_clear();
       epoch++;
       next_idx            = 0;
       spent               = 0;
@@ -642,6 +649,28 @@ package llr_ref_pkg;
       core_reset     = 0;
       t_core_release = $realtime;
       core_started   = 1;
+      judge_clear();
+    endfunction
+
+    // The restart count is cleared while the core and transmit resets are
+    // both asserted for 10 ns, and kept when they are 10 ns apart. In
+    // between, either may happen.
+    function void judge_clear();
+      real core_end;
+      real tx_end;
+      real overlap;
+      core_end = core_reset ? $realtime : t_core_release;
+      tx_end   = tx_reset ? $realtime : t_tx_release;
+      if (t_core_release == NEVER && !core_reset) begin
+        return;
+      end
+      overlap = ((core_end < tx_end) ? core_end : tx_end) -
+                ((t_core_assert > t_tx_assert) ? t_core_assert : t_tx_assert);
+      if (overlap >= 10.0 && (!core_reset || !tx_reset)) begin
+        count_clear = 2;
+      end else if (overlap > -10.0 && count_clear == 0) begin
+        count_clear = 1;
+      end
     endfunction
 
     function void on_tx_reset_assert();
@@ -654,7 +683,7 @@ package llr_ref_pkg;
       end
       rx_receiving       = 0;
       tx_reset_since_sop = 1;
-      tx_reset_since_request = 1;
+      judge_clear();
       span_armed         = 0;
       span_active        = 0;
     endfunction
@@ -664,6 +693,7 @@ package llr_ref_pkg;
       t_tx_release = $realtime;
       tx_started   = 1;
       ready_hold   = 0;
+      judge_clear();
     endfunction
 
     function void on_rx_reset_assert();
@@ -809,10 +839,18 @@ package llr_ref_pkg;
       end
       if (f.words_in == FRAME_WORDS + 1) begin
         f.cycle_oversize = core_cycle;
-        oversize_idx     = f.idx;
-        oversize_cycle   = core_cycle;
-        oversize_in_walk = walk_open;
         oversize_frames++;
+
+        // A frame that a walk has taken gets no walk of its own
+        if (f.given_up || (walk_open && f.cycle_sop_in <= walk_first_cycle - 3)) begin
+          oversize_given_idx   = f.idx;
+          oversize_given_cycle = core_cycle;
+          oversize_given_walks = walks;
+        end else begin
+          oversize_idx     = f.idx;
+          oversize_cycle   = core_cycle;
+          oversize_in_walk = walk_open;
+        end
       end
       drv_word++;
       if (drv_eop) begin
@@ -1062,12 +1100,22 @@ package llr_ref_pkg;
       walk_first_cycles.push_back(core_cycle);
 
       // Started by an oversize frame, its first pulse 3 edges after the start
-      // edge, which is 2 edges after word 289
+      // edge, which is 2 edges after word 289. One that the timeout starts
+      // on the edge after word 289 serves as the frame's walk.
       oversize_walk = oversize_idx >= 0 && core_cycle > oversize_cycle;
-      if (oversize_walk && !oversize_in_walk && core_cycle != oversize_cycle + 5) begin
+      if (oversize_walk && !oversize_in_walk && core_cycle != oversize_cycle + 5 &&
+          core_cycle != oversize_cycle + 4) begin
         fail($sformatf("%s walk of oversize frame %0d began with a pulse %0d cycles after its word 289, not 5", tag(),
                        seq_of(oversize_idx), core_cycle - oversize_cycle));
       end
+
+      // A frame that a walk had taken before its word 289 asks for no walk
+      if (oversize_given_idx >= 0 && walks == oversize_given_walks + 1 &&
+          core_cycle <= oversize_given_cycle + window_depth + 16) begin
+        fail($sformatf("%s walk began %0d cycles after word 289 of frame %0d, which an earlier walk had taken", tag(),
+                       core_cycle - oversize_given_cycle, seq_of(oversize_given_idx)));
+      end
+      oversize_given_idx = -1;
 
       // The walk starts from the oldest frame held
       for (int older = (idx > 100 ? idx - 100 : 0); older < idx; older++) begin
@@ -1148,12 +1196,15 @@ package llr_ref_pkg;
         fail($sformatf("%s unknown on a transmit word", tag()));
       end
 
-      // A word offered stays until it is taken. Its sequence changes only
-      // where mac_tx_restart does.
+      // A word offered stays until it is taken, mac_tx_restart and
+      // mac_tx_seq included
       if (held_pending) begin
         if (valid !== 1'b1 || data !== held_data || sop !== held_sop || eop !== held_eop || error !== held_error ||
-            bytes !== held_bytes || first_seq !== held_first || (seq !== held_seq && restart === restart_seen)) begin
+            bytes !== held_bytes || first_seq !== held_first) begin
           fail($sformatf("%s transmit word changed or withdrawn before it was taken", tag()));
+        end else if (restart !== held_restart || seq !== held_seq) begin
+          fail($sformatf("%s mac_tx_restart %0b to %0b and mac_tx_seq 0x%03h to 0x%03h under a word held since %0.1f ns",
+                         tag(), held_restart, restart, held_seq, seq, held_since));
         end
       end
       taken = (valid === 1'b1) && ready_q;
@@ -1169,6 +1220,7 @@ package llr_ref_pkg;
         held_bytes   = bytes;
         held_seq     = seq;
         held_first   = first_seq;
+        held_restart = restart;
       end else begin
         if (!held_pending) begin
           held_since = now;
@@ -1178,13 +1230,16 @@ package llr_ref_pkg;
       if (ready_q) begin
         tx_ready_total++;
       end
+      if (taken && verbose > 1 && now < t_core_release + 1000.0) begin
+        note($sformatf("%s taken after the core reset: sop %0b eop %0b error %0b seq 0x%03h restart %0b", tag(), sop,
+                       eop, error, seq, restart));
+      end
       if (taken) begin
         tx_words_total++;
         t_last_tx_word = now;
         observe_word(data, sop, eop, bytes, error, int'(seq), int'(first_seq), restart, now);
       end
       watch_restart(restart, int'(seq), now);
-      restart_seen = restart;
       return next_ready();
     endfunction
 
@@ -1266,21 +1321,25 @@ package llr_ref_pkg;
         confirm_presented = 0;
         t_confirm         = NEVER;
 
-        // Count of the request, one more than the last or restarted by a
-        // transmit reset
+        // Count of the request, one more than the last, or 1 after a clear
+        // by overlapping core and transmit resets. The first request after a
+        // clear comes 2,048 cycles into the wait.
         if (seq < 0 || seq > 15) begin
           fail($sformatf("%s mac_tx_seq 0x%03h with a restart request, bits 11 to 4 must be 0", tag(), seq));
-        end else if (tx_reset_since_request ? (seq > 1) : (restart_count >= 0 && seq != ((restart_count + 1) & 15))) begin
-          fail($sformatf("%s restart count %0d follows %0d", tag(), seq, restart_count));
+        end else if (count_clear == 2 ? (seq != 1) :
+                     (restart_count >= 0 && seq != ((restart_count + 1) & 15) && !(count_clear == 1 && seq == 1))) begin
+          fail($sformatf("%s restart count %0d follows %0d (clear %0d)", tag(), seq, restart_count, count_clear));
         end
-        restart_count          = seq & 15;
-        tx_reset_since_request = 0;
+        if (count_clear == 2 && restart_expected && !restart_by_span && now < t_core_release + 2049.0) begin
+          fail($sformatf("%s first request after a cleared restart count rose %0.1f ns after the core reset, not 2,048 cycles into the wait",
+                         tag(), now - t_core_release));
+        end
+        restart_count = seq & 15;
+        count_clear   = 0;
 
-        if (open && mac_epoch != epoch) begin
-          fail($sformatf("%s frame %0d left open at the MAC across a core reset", tag(), seq_of(open_idx)));
-        end
+        // A frame cut by the core reset whose word was held at the MAC still
+        // owes its marker, which goes out under the request
         if (mac_epoch != epoch) begin
-          open         = 0;
           mac_epoch    = epoch;
           last_sop_idx = -1;
         end
@@ -1569,7 +1628,9 @@ package llr_ref_pkg;
       nak_armed      = 1;
       nak_idx        = -1;
       measure_hold   = 0;
-      queue.delete();
+
+      // Words that the peer sent before the request are still on the link
+      queue = queue.find(word) with (word.stale);
     endfunction
 
     function void peer_sop(llr_frame f, int first_idx, real now);
@@ -1677,6 +1738,18 @@ package llr_ref_pkg;
       queue.push_back(word);
     endfunction
 
+    // A word that the peer sent before the last request, still on the link
+    function void inject_stale(int kind, int seq, real delay_ns);
+      llr_control word;
+      word            = new();
+      word.kind       = kind;
+      word.seq        = seq;
+      word.injected   = 1;
+      word.stale      = 1;
+      word.not_before = $realtime + delay_ns;
+      queue.push_back(word);
+    endfunction
+
     // ==================================================================
     // MAC receive side, once per rx_clk edge
     // ==================================================================
@@ -1776,6 +1849,9 @@ package llr_ref_pkg;
         end
       end
       if (core_reset || rx_reset) begin
+        return;
+      end
+      if (word.stale) begin
         return;
       end
       if (word.kind == 2) begin
@@ -1881,6 +1957,10 @@ package llr_ref_pkg;
       end
       // Only the confirmation that ended a handshake acts. One with the
       // count of a request that was then repeated may have come too late.
+      if (word.stale) begin
+        word.fate = FATE_DROP;
+        return;
+      end
       if (word.kind == 2) begin
         if (word.acted) begin
           word.fate     = FATE_ACT;

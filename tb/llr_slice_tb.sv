@@ -2603,6 +2603,164 @@ module llr_slice_tb;
     end
   endtask
 
+  // Core and transmit resets asserted together on every port, which clears
+  // the restart count
+  task automatic overlap_resets();
+    branches_left = 2;
+    fork
+      begin
+        pulse_core_reset(100.0);
+        branches_left--;
+      end
+      begin
+        pulse_port_resets(1, 0, 50.0);
+        branches_left--;
+      end
+    join_none
+    wait_branches();
+  endtask
+
+  // Overlapping core and transmit resets shortly after a restart. The peer's
+  // repeats of the old confirmation, count 1, and its ACKs of frames 0 to 3
+  // are still on the link. The new request also carries 1 after the clear,
+  // so it must wait until they have left, and no new frame may retire before
+  // its own ACK.
+  task automatic restart_overlap_duplicate();
+    int later;
+    overlap_resets();
+    wait_handshakes(4000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].auto_ack = 0;
+      for (int i = 0; i < 4; i++) begin
+        env[p].queued_lengths.push_back(3);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_delivered(p, 3, 2000.0);
+      env[p].ack_refresh_ns = 20000.0;
+    end
+
+    // Duplicates within 1 us of the transmit reset, then the old ACKs
+    branches_left = 2;
+    fork
+      begin
+        pulse_core_reset(100.0);
+        branches_left--;
+      end
+      begin
+        pulse_port_resets(1, 0, 50.0);
+        branches_left--;
+      end
+    join_none
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        env[p].inject_stale(2, env[p].confirmed_count, 200.0 + 200.0 * real'(i));
+      end
+      for (int i = 0; i < 4; i++) begin
+        env[p].inject_stale(0, i, 850.0 + 10.0 * real'(i));
+      end
+      for (int i = 0; i < 4; i++) begin
+        env[p].queued_lengths.push_back(3);
+      end
+    end
+    wait_branches();
+    wait_handshakes(4000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_delivered(p, 3, 2000.0);
+    end
+    #(300.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (env[p].returned != 0) begin
+        fail($sformatf("port %0d: %0d words of credit returned after the overlapping resets before any new ACK", p,
+                       env[p].returned));
+      end
+      env[p].inject(0, 3, 0.0, 0);
+      env[p].auto_ack = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_quiet(p, 2000.0);
+    end
+    #(450.0);
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(p, DROPS, later);
+      if (later != 8) begin
+        fail($sformatf("port %0d: DROPS is %0d after four old confirmations and four old ACKs in the restart wait", p,
+                       later));
+      end
+      env[p].ack_refresh_ns = 1000.0;
+    end
+  endtask
+
+  // A core reset cuts a frame open at the MAC while mac_tx_ready is held low
+  // past the time the request would rise. mac_tx_restart and mac_tx_seq must
+  // stay as they are until the held word is taken.
+  task automatic restart_held_word();
+    int base [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      wait_quiet(p, 3000.0);
+      base[p] = env[p].next_idx;
+      env[p].queued_lengths.push_back(200);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while (!(env[p].open && env[p].open_idx == base[p] && env[p].open_word >= 20 + 4 * p)) begin
+        @(posedge core_clk);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].ready_hold = 240;
+    end
+    #(10.0);
+    pulse_core_reset(100.0);
+    wait_handshakes(3000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (env[p].t_restart_rise < env[p].t_core_release + 180.0) begin
+        fail($sformatf("port %0d: restart request rose %0.1f ns after the core reset while mac_tx_ready held a word",
+                       p, env[p].t_restart_rise - env[p].t_core_release));
+      end
+    end
+  endtask
+
+  // An oversize frame that a timeout walk has given up before its word 289
+  // asks for no walk of its own. The frames after it must be sent, and
+  // TIMEOUTS rises by one.
+  task automatic oversize_walked(int p, int length, int timeout_cycles);
+    int       base;
+    int       walks;
+    int       earlier;
+    int       later;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'(timeout_cycles));
+    #(250.0);
+    read_counter(p, TIMEOUTS, earlier);
+    walks = env[p].walks;
+    base  = env[p].next_idx;
+    env[p].queued_lengths.push_back(length);
+    for (int i = 0; i < 3; i++) begin
+      env[p].queued_lengths.push_back(5);
+    end
+    wait_delivered(p, base + 3, 6000.0);
+    wait_quiet(p, 3000.0);
+    reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'd0);
+    #(450.0);
+    read_counter(p, TIMEOUTS, later);
+    f = env[p].frame(base);
+    if (f == null || !f.given_up || f.words_in != length || f.cycle_oversize < 0 ||
+        env[p].walk_first_times.size() <= walks || f.t_given_up > env[p].walk_first_times[walks] + 1.0) begin
+      fail($sformatf("port %0d: frame %0d of %0d words was not taken whole and given up by the timeout walk", p,
+                     seq_of(base), length));
+    end
+    for (int i = 1; i <= 3; i++) begin
+      if (env[p].frame(base + i).given_up) begin
+        fail($sformatf("port %0d: frame %0d after the walked oversize frame was given up", p, seq_of(base + i)));
+      end
+    end
+    if (env[p].walks != walks + 1 || ((later - earlier) & 16'hFFFF) != 1) begin
+      fail($sformatf("port %0d: %0d walks seen and TIMEOUTS up by %0d after a walked oversize frame, expected one", p,
+                     env[p].walks - walks, (later - earlier) & 16'hFFFF));
+    end
+  endtask
+
   task automatic run_protocol();
     set_timeouts(0, 120);
     #(250.0);
@@ -2647,10 +2805,29 @@ module llr_slice_tb;
 
     restart_stale_confirm();
     restart_lost_confirm();
+    restart_overlap_duplicate();
+    restart_held_word();
 
-    // Oversize frames, live and cut by a replay, with the timeout off
-    branches_left = 4;
+    // Oversize frames, live and cut by a replay, with the timeout off, and
+    // walked by the timeout before word 289
+    branches_left = 8;
     fork
+      begin
+        oversize_walked(0, FRAME_WORDS + 1, 60);
+        branches_left--;
+      end
+      begin
+        oversize_walked(1, 400, 120);
+        branches_left--;
+      end
+      begin
+        oversize_walked(6, FRAME_WORDS + 1, 200);
+        branches_left--;
+      end
+      begin
+        oversize_walked(7, 400, 330);
+        branches_left--;
+      end
       begin
         oversize_frame(2, FRAME_WORDS + 1, 0);
         branches_left--;
