@@ -1566,6 +1566,10 @@ package llr_ref_pkg;
 
     function void check_data(llr_frame f, int word, logic [255:0] data, logic eop, logic [4:0] bytes);
       bit last;
+      if (f == null) begin
+        fail($sformatf("%s word %0d sent inside a frame that the model does not hold", tag(), word));
+        return;
+      end
       if (word >= f.len || word >= FRAME_WORDS) begin
         fail($sformatf("%s word %0d of frame %0d of %0d words sent", tag(), word, seq_of(f.idx), f.len));
         return;
