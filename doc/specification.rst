@@ -317,7 +317,9 @@ In the transmit path no wide register is loaded on ``mac_tx_ready``. The FIFO's 
 to be offered, past the word on offer. The transmit FIFO fetches that entry on every cycle in which it is covered,
 whether the word on offer is taken or not, and keeps the word that it offered in the previous cycle
 (``rd_data_last``). ``llr_tx_side`` registers the load that it made, and on the next cycle its
-outputs select that word, the error marker or the held word. The ``mac_tx_*`` outputs are the same in every cycle
+outputs select that word, the error marker or the held word. A read-end flush while a frame is open makes the
+marker owed (``marker_owed``) until it is loaded, ahead of any FIFO word, because the MAC can hold the frame's last
+word past the end of the flush. The ``mac_tx_*`` outputs are the same in every cycle
 as those of an output register loaded on ``mac_tx_ready``, so the handshake of the interface is unchanged. The
 read pointer still advances on the edge of the take, because its Gray copy sets ``wr_free`` in the core domain and
 with it ``sw_ready``. The registers that ``mac_tx_ready`` reaches are listed below.
@@ -327,6 +329,7 @@ Register                            Unit                Bits
 ==================================  ==================  =====
 ``mac_tx_valid``                    ``llr_tx_side``     1
 ``word_loaded``, ``marker_loaded``  ``llr_tx_side``     2
+``marker_owed``                     ``llr_tx_side``     1
 ``rd_valid_q``, ``rd_fresh_q``      ``llr_async_fifo``  2
 ``rd_bin_q``, ``rd_gray_q``         ``llr_async_fifo``  10
 ``restart_shown``                   ``llr_port``        1

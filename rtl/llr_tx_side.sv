@@ -28,16 +28,30 @@ module llr_tx_side (
   logic        load_word;
   logic        load_marker;
   logic        frame_open;
+  logic        marker_owed;
+  logic        marker_wanted;
 
-  assign slot_free   = !mac_tx_valid || mac_tx_ready;
-  assign fifo_ready  = slot_free;
-  assign load_word   = slot_free && fifo_valid;
-  assign load_marker = slot_free && fifo_flush && frame_open;
+  assign slot_free     = !mac_tx_valid || mac_tx_ready;
+  assign marker_wanted = frame_open && (fifo_flush || marker_owed);
+  assign fifo_ready    = slot_free && !marker_wanted;
+  assign load_word     = slot_free && fifo_valid && !marker_wanted;
+  assign load_marker   = slot_free && marker_wanted;
+
+  // Marker owed
+  // A flush can end while the MAC still holds the last word of the open
+  // frame, so the marker is kept owed until it loads, ahead of any word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_owed <= 1'b0;
+    end else begin
+      marker_owed <= marker_wanted && !load_marker;
+    end
+  end
 
   // ======================================================================
   // Load decision
   // ======================================================================
-  // mac_tx_ready reaches only these three flops and the read end of the
+  // mac_tx_ready reaches only these four flops and the read end of the
   // FIFO. The word itself is never loaded on mac_tx_ready: the decision is
   // registered, and the outputs select the word that it named on the
   // next cycle.
