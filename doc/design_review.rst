@@ -112,11 +112,12 @@ R3-1   The partition's ``mac_tx_*`` output budget of       high      Output budg
        680 ps counts from its registers, which clock                 ps of strip path and the            at SS on the final
        about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts; not yet run on
        partition that just meets it misses flat setup                section 3.2)                        a depth-32 slice
-R3-2   A transmit reset cleared the restart count, so      high      Open: count kept through a          Open: case written, not
-       after an overlapping core and transmit reset a                transmit reset and cleared only     yet in the bench
-       duplicate confirmation of count 1 still on the                when both resets overlap; not yet
-       link ends the new wait, and old ACKs retire new               in the RTL
-       frames
+R3-2   A transmit reset cleared the restart count, so      high      Count kept through a core or a      ``protocol``
+       after an overlapping core and transmit reset a                transmit reset alone and cleared    (overlapping resets with
+       duplicate confirmation of count 1 still on the                only when both overlap; the first   four old confirmations
+       link ends the new wait, and old ACKs retire new               request after a clear rises 2,048   and old ACKs on the link)
+       frames                                                        cycles into the wait (interface,
+                                                                     section 4.6)
 R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budget 650 ps                Flat timing in ``func``
        the route whose input path measures 126 ps                                                        at SS on the final
                                                                                                          layouts; not yet run
@@ -131,18 +132,18 @@ R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -11
                                                                                                          yet run
 R3-6   The 350 ps MAC insertion limit spans both levels    low       Split 30 ps to the pin and 320 ps   Clock budget script,
        and was not split                                             from it (specification, 2.1)        hierarchy scope
-R3-7   ``mac_tx_seq`` changes under a word that is         low       Open: ``mac_tx_restart`` to change  Open: case written, not
-       offered and not taken when ``mac_tx_restart``                 only where no word stays on offer;  yet in the bench
-       rises, so a marker held through the handshake                 not yet in the RTL
-       leaves with its old sequence after it
-R3-8   An oversize frame that a running walk has already   low       Open: no walk of its own for a      Open: case written, not
-       given up still starts a second walk, which gives              frame in a running walk's           yet in the bench
-       up the healthy frames admitted meanwhile                      snapshot; not yet in the RTL
+R3-7   ``mac_tx_seq`` changes under a word that is         low       ``mac_tx_restart`` changes only at  ``protocol`` (word held
+       offered and not taken when ``mac_tx_restart``                 an edge where no word stays on      240 MAC cycles across a
+       rises, so a marker held through the handshake                 offer; RTL assertion                core reset)
+       leaves with its old sequence after it                         ``held_word_steady``
+R3-8   An oversize frame that a running walk has already   low       No walk of its own for a frame in   ``protocol`` (frames of
+       given up still starts a second walk, which gives              the snapshot of a walk that starts  289 and 400 words walked
+       up the healthy frames admitted meanwhile                      by the edge after word 289          before word 289)
 R3-9   Wording: the transmit fetch read as sending the     low       Specification 3.6 and constraints   Not applicable
        word just taken again; the ingress select read                3.2 and 3.3 corrected
        as one level; section references
 =====  ==================================================  ========  ==================================  ==========================
 
-The fixes of R3-2, R3-7 and R3-8 and their testbench cases were written on their own and are not yet in the design.
-The case for R3-7 also found that after a core reset while the MAC holds a word of an open frame, the frame's error
-marker is not sent, on the RTL before the fixes as well; that fault is open with them.
+The case for R3-7 also found that after a core reset while the MAC holds a word of an open frame longer than the
+flush lasts, the frame's error marker was never sent (interface, sections 2.1 and 4.3), on the RTL before the fixes
+as well. The transmit side now keeps the marker owed until it is sent, and the same case covers it.

@@ -304,16 +304,17 @@ four-state simulation.
 7 Coverage and mutants
 ======================
 
-The figures below are from ``signoff run --only design,bench,coverage,mutants`` at each level on the RTL of commit
-``9a9be6b`` at depth 32. The partition is counted where it stands in the slice. At the partition level a mutant
-sits in every copy of ``llr_port``, and at the slice in one port's copy only.
+The figures below are from ``signoff run --only design,bench,coverage,mutants`` at each level at depth 32, on the
+RTL of commit ``8cf583f`` for the slice and of commit ``9a9be6b``, before the review fixes, for the partition. The
+partition is counted where it stands in the slice. At the partition level a mutant sits in every copy of
+``llr_port``, and at the slice in one port's copy only.
 
 The table below gives coverage. The limit is 90% of lines and of branches.
 
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-slice      100% (741 of 741)       100% (298 of 298)
+slice      100% (759 of 759)       100% (307 of 307)
 port       100% (617 of 617)       100% (243 of 243)
 =========  ======================  ======================
 
@@ -373,5 +374,12 @@ cycles from the walk's first sw_nak, was walked and also sent``. In the first fr
 until the replayed frame's marker and the sop had transmit FIFO slots, 7 edges after the start edge here, which
 the interface specification leaves open.
 
-The cases for the review findings R3-2, R3-7 and R3-8 (design review, section 3) are written but not yet in this
-bench, together with their RTL fixes.
+The protocol run also holds the cases of the review findings R3-2, R3-7 and R3-8 (design review, section 3): core
+and transmit resets that overlap twice after a completed restart, with four duplicate confirmations of the old
+count and old ACKs still arriving; a word held by the MAC for 240 cycles across a core reset; and frames of 289 and
+400 words that a timeout walk gives up before their word 289. Each failed on the RTL before its fix, for example
+``sw_ready is 1 before the restart confirmation reached the port`` for R3-2 and ``mac_tx_restart 0 to 1 and
+mac_tx_seq 0x004 to 0x002 under a word held since 11778.2 ns`` for R3-7. The held-word case also found the missing
+marker of a frame open across a core reset, on the RTL before these fixes as well: ``port 0 did not settle within
+3000 ns ... open 1``. With the fixes the slice's runs take 42 s together, over the 40 s that sign-off aims at, since
+the first restart request after the power-up clear now rises 2,048 cycles into the wait.
