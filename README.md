@@ -20,8 +20,8 @@ density beside it. The pictures come from `make images-slice-final` and `make im
 **The design is not signed off.** The partition's layout is closed: run `llr_port_route_5` routed to no marker and
 passes every layout and timing group of its sign-off run (LVS, DRC, routing, clocks, slack in both modes at SS, TT
 and FF, IR). Its sign-off still says FAIL, because the RTL of its commit had a fault in the oversize-frame rule
-that the testbench's `protocol` run finds (coverage and gate-level runs fail on it); the fix came after the run
-(commit `5ef8c1e`), and the partition has not been rebuilt on it. The slice was last routed as run
+that the testbench's `protocol` run finds (coverage and gate-level runs fail on it); that fix and the review's
+came after the run (commits `5ef8c1e` to `8cf583f`), and the partition has not been rebuilt on them. The slice was last routed as run
 `llr_slice_route_4` on the window-depth-64 partition, and its misses stand from that run. A trial of the slice on
 run 5's views went through global routing only (`llr_slice_grt_5`). The release run, one `make signoff` from a clean
 checkout of both levels, has not been run.
@@ -30,8 +30,9 @@ The RTL was reopened once for a batch of changes, each with its test: window dep
 cells at synthesis, record `llr_port_synth_2`), the open protocol items F3, F4 and F6 closed (restart count,
 repeated restart request, sequence span, sop on a walk's edge), a stated outcome for an oversize frame, the exact
 APB release timing, and the boundary paths rebuilt for flat timing (a skid select at `mac_tx_*`, a final select on
-`sw_*`). Their review found three more faults in the restart and oversize rules (review table, section 3), which
-are not yet in `main`. CI runs the bench, coverage and mutants at both levels on the current RTL.
+`sw_*`). Their review found three more faults in the restart and oversize rules (review table, section 3), and the
+testbench case of one of them found a fourth, an error marker lost across a core reset; all four are fixed, each
+with its case in the `protocol` run. CI runs the bench, coverage and mutants at both levels on the current RTL.
 
 The table gives the targets against the measured results. Each figure names the run that gave it. Figures that
 rest on the SRAM's typical-only model are estimates.
@@ -66,14 +67,9 @@ rest on the SRAM's typical-only model are estimates.
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check yet.
 
-- The review of the last RTL batch found that a transmit reset cleared the restart count, so that after an
-  overlapping core and transmit reset a duplicate confirmation still on the link could end the new wait (R3-2,
-  high); that `mac_tx_seq` changes under a word that is offered and not taken when `mac_tx_restart` rises (R3-7);
-  and that an oversize frame already given up by a running walk still starts a second walk (R3-8). Their fixes and
-  testbench cases exist but were not finished in time to land, and the cases found one more fault: after a core
-  reset while the MAC holds a word of an open frame, the error marker of that frame is not sent.
-- The partition's layout (run `llr_port_route_5`) is one RTL change behind `main`: the oversize-frame fix of the
-  ingress (commit `5ef8c1e`).
+- The partition's layout (run `llr_port_route_5`) is behind `main` by the RTL fixes made after it: the oversize
+  frame's sop hold (commit `5ef8c1e`), the review's restart-count, held-word and oversize-walk fixes, and the error
+  marker kept owed across a core reset (commit `8cf583f`). Its sign-off function groups fail on the first of these.
 - The slice has not been routed on a depth-32 partition. Its slack, clocks, DRC and LVS misses in the table are
   those of run `llr_slice_route_4`; the DRC and LVS ones were traced to the partition's own router markers, which
   run 5 no longer has.
@@ -84,8 +80,10 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   own sign-off timing; the cause has not been traced (record `handoff_1`).
 - The ECO's incremental routing, clock-slew split and pin-access padding were tried on run 4's slice only; at the
   partition the ECO routed 59 cells in one round.
-- The bench's runs take about 21 s together at depth 32 on a quiet machine, and about 2 us of simulated time more
-  per run with the restart fixes, which are not yet in.
+- The slice's bench runs take 42 s together since the review fixes, over the 40 s that sign-off aims at, because
+  the first restart request after the power-up clear rises 2,048 core cycles into the wait.
+- Three mutant survivors in the FIFO's flush states and the window's clear have no traced reason (verification
+  document, section 7); a better test is owed.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
 
