@@ -305,8 +305,8 @@ four-state simulation.
 ======================
 
 The figures below are from ``signoff run --only design,bench,coverage,mutants`` at each level at depth 32, on the
-RTL of commit ``8cf583f`` for the slice and of commit ``9a9be6b``, before the review fixes, for the partition. The
-partition is counted where it stands in the slice. At the partition level a mutant sits in every copy of
+RTL of commit ``8cf583f`` for the slice and of commit ``5b161ea`` for the partition, the same RTL. The partition
+is counted where it stands in the slice. At the partition level a mutant sits in every copy of
 ``llr_port``, and at the slice in one port's copy only.
 
 The table below gives coverage. The limit is 90% of lines and of branches.
@@ -315,7 +315,7 @@ The table below gives coverage. The limit is 90% of lines and of branches.
 Level      Lines                   Branches
 =========  ======================  ======================
 slice      100% (759 of 759)       100% (307 of 307)
-port       100% (617 of 617)       100% (243 of 243)
+port       100% (635 of 635)       100% (252 of 252)
 =========  ======================  ======================
 
 The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight to the scan tester and is reached only

@@ -57,7 +57,7 @@ rest on the SRAM's typical-only model are estimates.
 | MAC insertion | at most 350 ps | tx 154.1 ps, rx 196.7 ps at SS (runs 4); partition alone tx 124.0 ps, rx 129.1 ps (mean) | same |
 | Clock slew at TT | at most 60 ps | partition 35.8 ps; slice 75.963 ps on 14 pins | sign-off on `llr_port_route_5`, `llr_slice_route_4` |
 | Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.37%, slice 2.18%; 2.53% over both levels (runs 4) | sign-off; cell budget script on runs 4 |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 and 19, slice 27 and 18 | `signoff run --only mutants` on commit `9a9be6b` |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 19, slice 27 and 18 | `signoff run --only mutants` on commit `5b161ea` (CI dry run) |
 | Scan shift through every chain | every chain | partition of run 5 passes (8 chains of up to 1,282 flops); slice of run 4 passes | `check-scan-port` on `llr_port_route_5`, `check-scan` on runs 4 |
 | Scan hops | none across the slice (175 um) | 463.1 um on run 4; 186.8 um with one hop over in trial 5 | `check-scan-hops` |
 | Flat timing across the hierarchy | no violation | -84.2 ps and -66.7 ps setup at SS on runs 4, the two paths that the boundary changes address; not measured since | flat timing script on runs 4 |
