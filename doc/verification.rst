@@ -344,7 +344,7 @@ port     ``llr_tx_mux.sv:92: '!fifo_flush && !marker_owed'``         A live word
 port     ``llr_async_fifo.sv:244: u_rx_fifo.rd_pending_q stuck``     A read-end reset shorter than the flush
          ``at 0``                                                    handshake; the core reset's 100 ns minimum
                                                                      outlasts it.
-port     ``llr_window.sv:128: window_clear stuck at 0 in``           Not traced.
+port     ``llr_window.sv:129: window_clear stuck at 0 in``           Not traced.
          ``g_slot[12].load_start``
 slice    ``llr_async_fifo.sv:145: u_port_1.u_tx_fifo.wr_state[0]``   Not traced.
          ``stuck at 0 in 'wr_state == W_FLUSH' (wr_clear)``
