@@ -21,8 +21,8 @@ density beside it. The pictures come from `make images-slice-final` and `make im
 passes every layout and timing group of its sign-off run (LVS, DRC, routing, clocks, slack in both modes at SS, TT
 and FF, IR). Its sign-off still says FAIL, because the RTL of its commit had a fault in the oversize-frame rule
 that the testbench's `protocol` run finds (coverage and gate-level runs fail on it); that fix and the review's
-came after the run (commits `5ef8c1e` to `8cf583f`), and the partition has not been rebuilt on them. The slice was last routed as run
-`llr_slice_route_4` on the window-depth-64 partition, and its misses stand from that run. A trial of the slice on
+came after the run (commits `5ef8c1e` to `8cf583f`), and the partition has not been rebuilt on them. The slice
+was last routed as run `llr_slice_route_4` on the window-depth-64 partition, and its misses stand from that run. A trial of the slice on
 run 5's views went through global routing only (`llr_slice_grt_5`). The release run, one `make signoff` from a clean
 checkout of both levels, has not been run.
 
