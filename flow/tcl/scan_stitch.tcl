@@ -240,6 +240,71 @@ proc scan_nearest { flops start end } {
   return $ordered
 }
 
+# Shorter order of a chain made of runs that must stay whole and in
+# order: 2-opt moves inside each run (a stretch of one run reversed),
+# judged on the Manhattan length of the whole path from start, the hops
+# into and out of the run included. Nearest-neighbour order leaves a
+# run's stragglers to its end, where its last flop can lie a column's
+# width from the next run's first (186.8 um in trial llr_slice_grt_5);
+# the moves also turn a run end for end toward the next one.
+proc scan_two_opt { start runs } {
+  set path {}
+  set xs [list [lindex $start 0]]
+  set ys [list [lindex $start 1]]
+  set bounds {}
+  foreach run $runs {
+    if { [llength $run] == 0 } {
+      continue
+    }
+    set first [expr { [llength $path] + 1 }]
+    foreach flop $run {
+      lappend path $flop
+      lassign [$flop getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lappend bounds [list $first [llength $path]]
+  }
+  set last [llength $path]
+  for { set pass 0 } { $pass < 100 } { incr pass } {
+    set improved 0
+    foreach bound $bounds {
+      lassign $bound a b
+      for { set i $a } { $i < $b } { incr i } {
+        set p [expr { $i - 1 }]
+        set xp [lindex $xs $p]
+        set yp [lindex $ys $p]
+        for { set j [expr { $i + 1 }] } { $j <= $b } { incr j } {
+          set xi [lindex $xs $i]
+          set yi [lindex $ys $i]
+          set xj [lindex $xs $j]
+          set yj [lindex $ys $j]
+          set old [expr { abs($xp - $xi) + abs($yp - $yi) }]
+          set new [expr { abs($xp - $xj) + abs($yp - $yj) }]
+          if { $j < $last } {
+            set n [expr { $j + 1 }]
+            set xn [lindex $xs $n]
+            set yn [lindex $ys $n]
+            set old [expr { $old + abs($xj - $xn) + abs($yj - $yn) }]
+            set new [expr { $new + abs($xi - $xn) + abs($yi - $yn) }]
+          }
+          if { $new < $old } {
+            set path [lreplace $path [expr { $i - 1 }] [expr { $j - 1 }] \
+              {*}[lreverse [lrange $path [expr { $i - 1 }] [expr { $j - 1 }]]]]
+            set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+            set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+            set improved 1
+          }
+        }
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  return $path
+}
+
 # Column sweep behind a row of hardened blocks. The chains reach the
 # level's own flops at the east end of the row, so each chain takes a
 # band of every column's flops of each domain (the short band rotating
@@ -290,15 +355,15 @@ proc scan_column_split { block domains domain_members chain_count start } {
   set chains {}
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set here  $start
-    set flops {}
+    set runs {}
     for { set column 0 } { $column < $column_count } { incr column } {
       set order [expr { $column % 2 ? [concat $others [list $main]] : [concat [list $main] $others] }]
       foreach clock $order {
         set run [lindex $share($clock,$column) [expr { ($chain + $column) % $chain_count }]]
-        lappend flops {*}[scan_nearest $run $here here]
+        lappend runs [scan_nearest $run $here here]
       }
     }
-    lappend chains $flops
+    lappend chains [scan_two_opt $start $runs]
   }
   return $chains
 }
