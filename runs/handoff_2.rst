@@ -115,17 +115,28 @@ since the table has no term for the wire. That change was therefore not kept.
 
 The partition's views have the same nominal checks. At FF the derated hold arcs of the partition are 5.8 to
 12.4 ps larger and its setup arcs 6.4 to 16.8 ps, with 9.6 ps of hold on ``sw_sop``. The slice's flow and sign-off
-time the partitions through the views written by ``scripts/flow_abstract.tcl``, so the slice's sign-off hold at the
-partition pins is optimistic by about as much. By that estimate ``sw_sop_7`` would read about -22 ps at FF on the
-flat design. Flat timing from both netlists and SPEF was not run here.
+time the partitions through the views written by ``scripts/flow_abstract.tcl``. Their inputs, however, are also
+modelled with ideal transitions, where the slice drives ``u_port_7/sw_sop`` through a long wire at 84 ps, which
+delays the data inside the partition and favours hold.
+
+The flat timing check of run 4 at FF (``flat_func-fast``) gives the same path +5.9 ps, against a reference register
+inside ``u_port_6`` whose early arrival is 322.4 ps. Taken to sign-off's reference (302.7 ps) that is -13.9 ps,
+1.4 ps below sign-off's -12.5 ps. The two effects in the partition's view thus nearly cancel on this path, and
+derated checks alone in the partition's views would leave the slice's sign-off about 8 ps pessimistic here. Only
+this one path was compared with flat timing.
+
+``make handoff`` writes the slice's views on the partition's hand-off views, which now have derated checks too. A
+slice view at FF written that way gives ``sw_sop_7`` -20.0 ps in the trial, 6 ps below the flat figure, and hold
+on the ``sw_*``, ``mac_*`` and ``scan_in`` inputs reads 5 to 9 ps below sign-off. The stacked views thus err on the
+safe side at the partition pins.
 
 6 Not done
 ==========
 
 - Only the slice's views at FF and SS and the partition's view at FF were written again. The TT views, the SDCs and
   the shift mode were not, and ``make handoff`` was not run from a clean build.
-- The slice's new views were written on the partition's old hand-off views, to compare with sign-off. Views of both
-  levels with derated checks, stacked, were not tried.
+- The partition's views still take their inputs with ideal transitions, which the slice's long wires to the
+  partition pins do not give. The stacked views were tried at FF only.
 - The port slew (about 2 ps at FF and up to 7 ps at SS on hold) and the output arcs of section 4 remain between the
   views and sign-off.
 - The reset pins' recovery and removal arcs keep the model's nominal value.
