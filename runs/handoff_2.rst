@@ -9,7 +9,7 @@ Hand-off views, trial 2
 1 Comparison
 ============
 
-The integration trial of ``handoff_1.rst`` timed the slice's run 4 views about 14 ps better at FF hold than the
+The integration trial of record ``handoff_1`` timed the slice's run 4 views about 14 ps better at FF hold than the
 slice's sign-off on the ``sw_sop_P`` and ``sw_eop_P`` inputs. The path from ``sw_sop_7`` to ``u_port_7`` was taken
 apart arc by arc in three sessions at FF: sign-off's own report, a session that reads the final database, SPEF and
 SDC as ``scripts/handoff_views.tcl`` does, and the trial, which reads the view, the kit's cells and the hand-off
@@ -62,9 +62,9 @@ reset pins, whose paths carry ``set_max_delay -ignore_clock_latency``. The parti
 replaced and 16 kept, on the same kinds of pin.
 
 The run 4 views of the slice at FF and SS were written again into a build folder with the new script, on the
-partition's hand-off views of ``handoff_1.rst``, so that they compare with the slice's sign-off, which was timed on
+partition's hand-off views of record ``handoff_1``, so that they compare with the slice's sign-off, which was timed on
 views with nominal checks. The plain-sta check of the func SDC at FF read the new view and passed. The trial was
-repeated at FF and SS with the new views and the hand-off SDCs of ``handoff_1.rst``.
+repeated at FF and SS with the new views and the hand-off SDCs of record ``handoff_1``.
 
 The following table gives the worst slack of three input ports before and after the fix (ps).
 
