@@ -1085,6 +1085,50 @@ module llr_slice_tb;
     env[p].corrupt_every = 0;
   endtask
 
+  // Store frames during a replay with the transmit FIFO full
+  task automatic case_store_sops_fifo_full(int p);
+    int       a;
+    int       naks;
+    real      t_queue;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    env[p].gap_mode = 0;
+    a = env[p].next_idx;
+    for (int i = 0; i < 4; i++) begin
+      env[p].queued_lengths.push_back(6);
+    end
+    wait_delivered(p, a + 3, 2000.0);
+
+    // mac_tx_ready is held low for 100 MAC cycles from the NAK, so the
+    // replay fills the FIFO well before the short frames are offered.
+    env[p].hold_ready_on_nak = 100;
+    naks = env[p].nak_times.size();
+    env[p].inject(1, a, 0.0, 0);
+    while (env[p].nak_times.size() == naks) begin
+      @(posedge core_clk);
+    end
+    #(40.0);
+    t_queue = $realtime;
+    for (int i = 0; i < 12; i++) begin
+      env[p].queued_lengths.push_back(1);
+    end
+    #(30.0);
+    for (int i = 4; i < 16; i++) begin
+      f = env[p].frame(a + i);
+      if (f == null || f.t_sop_in > t_queue + 20.0) begin
+        fail($sformatf("port %0d: store frame %0d not taken at one sop per cycle while the FIFO was full", p,
+                       seq_of(a + i)));
+        break;
+      end
+    end
+    env[p].hold_ready_on_nak = 0;
+    env[p].auto_ack          = 1;
+    env[p].auto_nak          = 1;
+    wait_quiet(p, 3000.0);
+  endtask
+
   // One ingress word every other cycle during measured replays
   task automatic case_gapped_ingress(int p);
     real start;
@@ -1178,6 +1222,7 @@ module llr_slice_tb;
       end
       begin
         case_back_to_back(2);
+        case_store_sops_fifo_full(2);
         branches_left--;
       end
       begin
@@ -2964,6 +3009,46 @@ module llr_slice_tb;
     wait_handshakes(3000.0);
   endtask
 
+  // NAK of each of the first twelve frames after the start-up resets, one
+  // at a time, before a thirteenth is sent. Slots that no frame has written
+  // yet hold only the key that reset gave them, so a key that reset missed
+  // would match one of these NAKs from a random start state.
+  task automatic first_frames_nak();
+    int frames;
+    frames        = 12;
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int  q = p;
+        automatic real start;
+        begin
+          env[q].auto_ack = 0;
+          env[q].auto_nak = 0;
+          for (int i = 0; i < frames; i++) begin
+            env[q].queued_lengths.push_back(1);
+          end
+          wait_delivered(q, frames - 1, 3000.0);
+          for (int k = 0; k < frames; k++) begin
+            env[q].inject(1, k, 0.0, 0);
+            start = $realtime;
+            while (env[q].frame(frames - 1).mac_sops < k + 2) begin
+              if ($realtime - start > 1000.0) begin
+                fail($sformatf("port %0d: NAK of frame %0d after start-up not replayed", q, k));
+                break;
+              end
+              #(5.0);
+            end
+          end
+          env[q].auto_ack = 1;
+          env[q].auto_nak = 1;
+          wait_quiet(q, 3000.0);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+  endtask
+
   // With every ACK held, one-word frames fill the window until a sop waits
   // 40 cycles with mac_tx_ready high, after the first frame was admitted
   // (the port admits nothing until its configuration arrives). The frames
@@ -2971,9 +3056,11 @@ module llr_slice_tb;
   // depth, which every port must agree on and the specification bounds.
   task automatic measure_window_depth();
     int  depth [PORTS];
+    int  base [PORTS];
     real start;
     bit  waiting;
     for (int p = 0; p < PORTS; p++) begin
+      base[p]         = env[p].next_idx;
       env[p].auto_ack = 0;
       for (int i = 0; i <= DEPTH_MAX; i++) begin
         env[p].queued_lengths.push_back(1);
@@ -2985,7 +3072,7 @@ module llr_slice_tb;
       @(posedge core_clk);
       waiting = 0;
       for (int p = 0; p < PORTS; p++) begin
-        if ((env[p].sop_wait < 40 || env[p].next_idx == 0) && env[p].queued_lengths.size() > 0) begin
+        if ((env[p].sop_wait < 40 || env[p].next_idx == base[p]) && env[p].queued_lengths.size() > 0) begin
           waiting = 1;
         end
       end
@@ -2995,9 +3082,9 @@ module llr_slice_tb;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      depth[p] = env[p].next_idx;
+      depth[p] = env[p].next_idx - base[p];
       env[p].queued_lengths.delete();
-      env[p].inject(0, depth[p] - 1, 0.0, 0);
+      env[p].inject(0, env[p].next_idx - 1, 0.0, 0);
       env[p].auto_ack = 1;
       if (depth[p] != depth[0]) begin
         fail($sformatf("port %0d: window of %0d descriptors, port 0 has %0d", p, depth[p], depth[0]));
@@ -3070,6 +3157,9 @@ module llr_slice_tb;
     bench_ready = 1;
 
     start_up();
+    if (test_name == "reset_core") begin
+      first_frames_nak();
+    end
     measure_window_depth();
     case (test_name)
       "workload":           run_workload();
