@@ -344,14 +344,29 @@ port     ``llr_tx_mux.sv:92: '!fifo_flush && !marker_owed'``         A live word
 port     ``llr_async_fifo.sv:244: u_rx_fifo.rd_pending_q stuck``     A read-end reset shorter than the flush
          ``at 0``                                                    handshake; the core reset's 100 ns minimum
                                                                      outlasts it.
-port     ``llr_window.sv:129: window_clear stuck at 0 in``           Not traced.
-         ``g_slot[12].load_start``
-slice    ``llr_async_fifo.sv:145: u_port_1.u_tx_fifo.wr_state[0]``   Not traced.
-         ``stuck at 0 in 'wr_state == W_FLUSH' (wr_clear)``
+port     ``llr_window.sv:129: window_clear stuck at 0 in``           Slot 12 keeps its power-up key until frame
+         ``g_slot[12].load_start``                                   12 writes it, and every later key there is
+                                                                     the reset one. From a start of all ones the
+                                                                     key matches no sequence that can be in the
+                                                                     window by then. Caught since by the
+                                                                     ``reset_core`` run with a random start,
+                                                                     which NAKs each of the first twelve frames.
+                                                                     A copy is seen only when its random key is
+                                                                     below 12, so the catch rests on the seed.
+slice    ``llr_async_fifo.sv:145: u_port_1.u_tx_fifo.wr_state[0]``   The write pointer is cleared one edge later,
+         ``stuck at 0 in 'wr_state == W_FLUSH' (wr_clear)``          in ``W_DONE``. The request is high in both
+                                                                     states and the acknowledge follows it, so
+                                                                     ``W_DONE`` sees every acknowledge that
+                                                                     ``W_FLUSH`` saw. One left from the last
+                                                                     flush finds the pointer clear already,
+                                                                     because words are pushed only in ``W_RUN``.
 slice    ``llr_reset_sync.sv:15: u_port_3.u_tx_reset.stage_first``   The transmit reset is released one MAC
          ``is never reset``                                          cycle earlier. The release latency is free.
-slice    ``llr_replay.sv:134: '!replay_active || replay_end'``       Not traced.
-         ``stuck at 1, in u_port_2.u_ingress.live_next``
+slice    ``llr_replay.sv:134: '!replay_active || replay_end'``       A sop during a replay waits for room in the
+         ``stuck at 1, in u_port_2.u_ingress.live_next``             transmit FIFO, which only a live frame
+                                                                     needs. Caught since by the ``acknak`` run,
+                                                                     in which port 2 offers twelve one-word store
+                                                                     frames while a replay holds the FIFO full.
 slice    ``llr_async_fifo.sv:203: 'wr_room == '0' stuck at 0``       The full flag only gates the push, and the
          ``(u_port_5.u_tx_fifo.wr_full_q)``                          mux writes only into an entry that its own
                                                                      count shows free.
