@@ -304,10 +304,10 @@ four-state simulation.
 7 Coverage and mutants
 ======================
 
-The figures below are from ``signoff run --only design,bench,coverage,mutants`` at each level at depth 32, on the
-RTL of commit ``8cf583f`` for the slice and of commit ``5b161ea`` for the partition, the same RTL. The partition
-is counted where it stands in the slice. At the partition level a mutant sits in every copy of
-``llr_port``, and at the slice in one port's copy only.
+The figures below are from ``signoff run --only lock,design,bench,mutants,coverage`` at each level at depth 32,
+as the test command runs it, on commit ``a997644`` (the RTL and testbench of commit ``171014e``, a CI dry run from a
+clean clone). The partition is counted where it stands in the slice. At the partition level a mutant sits in every
+copy of ``llr_port``, and at the slice in one port's copy only.
 
 The table below gives coverage. The limit is 90% of lines and of branches.
 
@@ -327,13 +327,14 @@ The table below gives the mutants caught.
 Level    Draw      Caught        Bar
 =======  ========  ============  ==============
 port     all       28 of 30      85%
-port     control   19 of 20      70%
-slice    all       27 of 30      85%
+port     control   20 of 20      70%
+slice    all       28 of 30      85%
 slice    control   18 of 20      70%
 =======  ========  ============  ==============
 
-The survivors are listed below as the tool printed them. Where a reason is given, no check at the slice ports can
-see the change; where none is, the survivor has not been traced and a better test is owed.
+The survivors of that run and of the runs before it are listed below as the tool printed them. Where a reason is
+given, no check at the slice ports can see the change. The two rows marked as caught since survived the run on
+commit ``8cf583f`` and were caught in the run above by the cases named.
 
 =======  ==========================================================  ============================================
 Level    Survivor as printed                                         Reason
