@@ -51,6 +51,7 @@ export LLR_SUPPLY_PIN_LAYER  = M9
 # Placement
 # ----------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+export PRE_DETAIL_PLACE_TCL  = $(LLR_LEVEL_DIR)/strip_cells.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
