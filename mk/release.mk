@@ -64,17 +64,20 @@ HANDOFF_SLICE_RESETS := core_rst_n apb_rst_n $(foreach port,0 1 2 3 4 5 6 7,tx_r
 # The slice's views are written on the partition's hand-off views. They
 # are those that the slice was built on, with the removal checks of the
 # reset pins added, without which the slice's MAC resets would have none.
+# The partition's min views give the early paths through it (CORNER is
+# replaced by the corner of each session).
 # ORFS expands the library lists in its own run, so they pass the template
 # escaped.
 HANDOFF_PORT_VARS      = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)'
 HANDOFF_SLICE_VARS     = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-    $(HANDOFF)/llr_port/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF)/llr_port
+    $(HANDOFF)/llr_port/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF)/llr_port \
+    LLR_MIN_LIB_FILES=$(HANDOFF)/llr_port/llr_port_CORNER_min.lib
 HANDOFF_SLICE_NEEDS   := $(addprefix $(HANDOFF)/llr_port/,llr_port.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),llr_port_$(corner).lib))
+    $(foreach corner,$(HANDOFF_CORNERS),llr_port_$(corner).lib llr_port_$(corner)_min.lib))
 
 # Files of a level: $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner)_min.lib \
         $(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc check_$(mode)_$(corner).log)))
 
 handoff_mode   = $(firstword $(subst _, ,$(1)))
@@ -106,15 +109,20 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
 	    LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
 	test -s $$@
 
-# Liberty, whose reset pins' checks are then marked as recovery and removal
+# Liberty for max and min analysis, whose reset pins' checks are then
+# marked as recovery and removal
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/handoff_views.tcl flow/tcl/abstract_views.tcl $(5)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
 	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D) LLR_RESET_PINS="$(3)")
-	LLR_ABSTRACT_LIBS=$$@ LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@; exit 1; }
+	LLR_ABSTRACT_LIBS="$$@ $$(@D)/$(1)_$$*_min.lib" LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@ $$(@D)/$(1)_$$*_min.lib; exit 1; }
+
+# Written with the max view. The shorter stem selects this rule.
+$(HANDOFF)/$(1)/$(1)_%_min.lib: $(HANDOFF)/$(1)/$(1)_%.lib
+	test -s $$@ && touch $$@
 
 # $* is the mode and corner, as in func_slow
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner)_min.lib) \
     scripts/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$* \
 	    CORNERS=$$(call handoff_corner,$$*) $(4) LLR_HANDOFF_MODE=$$(call handoff_mode,$$*) \
@@ -128,7 +136,8 @@ $(HANDOFF)/$(1)/check_%.log: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v s
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$$* \
 	    OPENROAD_EXE=sta CORNERS=$$(call handoff_corner,$$*) $(4) LLR_CHECK_DESIGN=$(1) LLR_CHECK_DIR=$$(@D) \
 	    LLR_CHECK_MODE=$$(call handoff_mode,$$*) LLR_CHECK_CORNER=$$(call handoff_corner,$$*) \
-	    LLR_CHECK_VIEW=$$(@D)/$(1)_$$(call handoff_corner,$$*).lib LLR_RESET_PINS="$(3)") > $$@.run 2>&1 \
+	    LLR_CHECK_VIEWS="$$(@D)/$(1)_$$(call handoff_corner,$$*).lib $$(@D)/$(1)_$$(call handoff_corner,$$*)_min.lib" \
+	    LLR_RESET_PINS="$(3)") > $$@.run 2>&1 \
 	    || { cat $$@.run; exit 1; }
 	awk '/^SDC READ/ { on = 1 } /^SDC CHECKED/ { on = 0 } on && /^(Warning|Error)/ { print; bad = 1 } END { exit bad }' \
 	    $$@.run

@@ -2,11 +2,11 @@
 # handoff_check.tcl    Hand-off views read in plain OpenSTA
 # ----------------------------------------------------------------------
 # Run in sta by ORFS's 'make run', once for each corner and mode (CORNERS
-# holds one). LLR_CHECK_DIR is the level's hand-off folder, LLR_CHECK_VIEW
-# its Liberty view of the corner and LLR_RESET_PINS its reset pins. Prints
-# FAULT lines and ends with HANDOFF CHECK PASS or FAIL. A warning between
-# the lines "SDC READ" and "SDC CHECKED" is a fault too, which the caller
-# finds in the log.
+# holds one). LLR_CHECK_DIR is the level's hand-off folder, LLR_CHECK_VIEWS
+# its max and min Liberty views of the corner and LLR_RESET_PINS its reset
+# pins. Prints FAULT lines and ends with HANDOFF CHECK PASS or FAIL. A
+# warning between the lines "SDC READ" and "SDC CHECKED" is a fault too,
+# which the caller finds in the log.
 
 set design $::env(LLR_CHECK_DESIGN)
 set corner $::env(LLR_CHECK_CORNER)
@@ -20,26 +20,27 @@ proc fault { message } {
   incr faults
 }
 
-# Reset pins of the Liberty view
-set view $::env(LLR_CHECK_VIEW)
-set handle [open $view]
-set text [read $handle]
-close $handle
-foreach name $::env(LLR_RESET_PINS) {
-  set start [string first "pin(\"$name\")" $text]
-  if { $start < 0 } {
-    fault "$view has no pin $name"
-    continue
-  }
-  set next [string first "pin(" $text [expr { $start + 1 }]]
-  set group [string range $text $start [expr { $next < 0 ? "end" : $next - 1 }]]
-  foreach type {recovery_rising removal_rising} {
-    if { [regexp -all "timing_type\\s*:\\s*$type" $group] != 1 } {
-      fault "$name in $view has no single $type check"
+# Reset pins of the Liberty views
+foreach view $::env(LLR_CHECK_VIEWS) {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  foreach name $::env(LLR_RESET_PINS) {
+    set start [string first "pin(\"$name\")" $text]
+    if { $start < 0 } {
+      fault "$view has no pin $name"
+      continue
     }
-  }
-  if { [regexp {timing_type\s*:\s*(setup|hold)_} $group] } {
-    fault "$name in $view still has a setup or hold check"
+    set next [string first "pin(" $text [expr { $start + 1 }]]
+    set group [string range $text $start [expr { $next < 0 ? "end" : $next - 1 }]]
+    foreach type {recovery_rising removal_rising} {
+      if { [regexp -all "timing_type\\s*:\\s*$type" $group] != 1 } {
+        fault "$name in $view has no single $type check"
+      }
+    }
+    if { [regexp {timing_type\s*:\s*(setup|hold)_} $group] } {
+      fault "$name in $view still has a setup or hold check"
+    }
   }
 }
 

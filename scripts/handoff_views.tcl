@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------
-# handoff_views.tcl    Liberty view of one corner
+# handoff_views.tcl    Liberty views of one corner
 # ----------------------------------------------------------------------
 # Run by ORFS's 'make run' once for each corner (CORNERS holds one), after
 # handoff_extract.tcl. LLR_HANDOFF_SOURCE is the folder of the final
 # database and its SDC, LLR_HANDOFF_DIR the folder of the views and
-# LLR_RESET_PINS the level's reset ports.
+# LLR_RESET_PINS the level's reset ports. Writes LEVEL_CORNER.lib for
+# max analysis and LEVEL_CORNER_min.lib for min analysis.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -14,6 +15,14 @@ set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
 set source $::env(LLR_HANDOFF_SOURCE)
 set out    $::env(LLR_HANDOFF_DIR)
+set resets $::env(LLR_RESET_PINS)
+
+# Min views of the level below, for the early paths through it
+if { [info exists ::env(LLR_MIN_LIB_FILES)] } {
+  foreach lib $::env(LLR_MIN_LIB_FILES) {
+    read_liberty -corner $corner -min [string map [list CORNER $corner] $lib]
+  }
+}
 
 # write_timing_model counts each input's driving cell into the view, where
 # the level above adds its own, so the flow's SDC is read without it.
@@ -26,6 +35,17 @@ set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
 close $handle
 
+# Output loads of the SDC, by port
+set loads [dict create]
+foreach line [lsearch -all -inline -glob $lines "set_load *"] {
+  if { [regexp {^set_load (?:-(?:pin|wire)_load )?([-0-9.]+) \[get_ports \{([^\}]+)\}\]} $line -> load names] } {
+    foreach name $names {
+      set before [expr { [dict exists $loads $name] ? [dict get $loads $name] : 0.0 }]
+      dict set loads $name [expr { $before + $load }]
+    }
+  }
+}
+
 read_db $source/6_final.odb
 read_sdc $view_sdc
 file delete $view_sdc
@@ -35,7 +55,7 @@ file delete $view_sdc
 # asynchronous at this level, and the views would then have no removal
 # check. The level above may release them on its clock, so the views keep
 # both checks.
-unset_path_exceptions -hold -from [get_ports $::env(LLR_RESET_PINS)]
+unset_path_exceptions -hold -from [get_ports $resets]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $out/${design}_$corner.spef
 
@@ -48,6 +68,37 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set view $out/${design}_$corner.lib
 write_timing_model -scene $corner $view
+
+set handle [open $view]
+set text   [split [read $handle] "\n"]
+close $handle
+
+# ======================================================================
+# Arcs of the model
+# ======================================================================
+# The load at which the model's clock-to-output tables were taken (the
+# pin capacitance), and the clock of each reset pin's checks
+
+set pin_name ""
+set related  ""
+set kind     ""
+set load     0.0
+set clock_output_arcs [dict create]
+set reset_clocks      [dict create]
+foreach line $text {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name] } {
+    set kind ""
+  } elseif { [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> load] } {
+  } elseif { [regexp {related_pin : "([^"]+)"} $line -> related] } {
+  } elseif { [regexp {timing_type : (\w+);} $line -> kind] } {
+    if { $kind in {rising_edge falling_edge} } {
+      dict set clock_output_arcs "$pin_name $related $kind" $load
+    }
+    if { $kind eq "setup_rising" && $pin_name in $resets } {
+      dict set reset_clocks $pin_name $related
+    }
+  }
+}
 
 # ======================================================================
 # Derated setup and hold arcs
@@ -65,6 +116,26 @@ write_timing_model -scene $corner $view
 # in the log.
 
 set_clock_uncertainty 0 [all_clocks]
+
+# Reset ports
+# The reset ports carry no input delay and a set_max_delay from the port,
+# so their slacks give no check. For the measure each takes an input delay
+# of 0 on the clock of its checks, without the bound, and its recovery and
+# removal arcs are then found as the setup and hold arcs of an input.
+unset_path_exceptions -setup -from [get_ports $resets]
+proc port_clocks { clock_port } {
+  set clocks {}
+  foreach clock [all_clocks] {
+    if { $clock_port in [lmap source [get_property $clock sources] { get_full_name $source }] } {
+      lappend clocks $clock
+    }
+  }
+  return $clocks
+}
+
+dict for {reset clock_port} $reset_clocks {
+  set_input_delay 0 -clock [lindex [port_clocks $clock_port] 0] [get_ports $reset]
+}
 
 # Arrivals and slacks at each input pin, by edge. With no uncertainty and
 # no clock path shared with a port, the slack at the port pin gives the
@@ -113,6 +184,43 @@ proc margin { ports clocks port clock_port kind edge } {
   return ""
 }
 
+# Arrivals at the outputs from one edge of the clocks of each clock port,
+# less the edge's time, as the model takes them. One search serves every
+# output of a clock edge and output edge: the worst path to each output is
+# its latest or earliest, since one output delay constrains it.
+proc output_timing { arcs path_delay } {
+  set groups [dict create]
+  foreach arc [dict keys $arcs] {
+    lassign $arc port_name clock_port kind
+    dict lappend groups "$clock_port $kind" $port_name
+  }
+  set timing [dict create]
+  dict for {group names} $groups {
+    lassign $group clock_port kind
+    set clocks [port_clocks $clock_port]
+    set edge   [expr { $kind eq "rising_edge" ? "rise" : "fall" }]
+    set time   [lindex [[lindex $clocks 0] waveform] [expr { $edge eq "rise" ? 0 : 1 }]]
+    foreach rf {rise fall} {
+      set found [dict create]
+      foreach path_end [find_timing_paths -${edge}_from $clocks -${rf}_to [get_ports $names] \
+          -path_delay $path_delay -unconstrained -endpoint_path_count 1 \
+          -group_path_count [expr { 2 * [llength $names] }]] {
+        set point   [lindex [get_property $path_end points] end]
+        set name    [get_full_name [get_property $point pin]]
+        set arrival [expr { [get_property $point arrival] - $time }]
+        if { ![dict exists $found $name] || ($path_delay eq "max" ? $arrival > [dict get $found $name] \
+            : $arrival < [dict get $found $name]) } {
+          dict set found $name $arrival
+        }
+      }
+      foreach name $names {
+        dict set timing "$name $clock_port $kind" $rf [expr { [dict exists $found $name] ? [dict get $found $name] : "" }]
+      }
+    }
+  }
+  return $timing
+}
+
 unset_timing_derate
 set nominal_ports  [port_timing]
 set nominal_clocks [clock_timing]
@@ -123,37 +231,158 @@ foreach line $derates {
 set derated_ports  [port_timing]
 set derated_clocks [clock_timing]
 
-# Rewrite of the view
-set handle [open $view]
-set text   [split [read $handle] "\n"]
-close $handle
+# The outputs are measured without input delays, so that the clocks'
+# paths to them start at registers only, as in the model.
+unset_input_delay [all_inputs -no_clocks]
+set early_outputs [output_timing $clock_output_arcs min]
+unset_timing_derate
+set late_outputs  [output_timing $clock_output_arcs max]
 
-set written  {}
-set replaced 0
-set kept     {}
+# ======================================================================
+# Clock-to-output arcs
+# ======================================================================
+# write_timing_model writes one clock-to-output arc per output and clock
+# edge, from the longest path only, and the level above took it for hold
+# as well (mac_tx_data[243] 500.6 ps at SS against 234.0 ps early). The
+# min view therefore holds the early arrivals, measured here with the
+# derates in force.
+#
+# The model's table runs over the output load and gives the path delay at
+# the pin capacitance, the output net without set_load. That delay is
+# nonetheless the arrival with the set_load, so the level above counts
+# the load twice, once in the delay and once in the table. Each min view
+# table is therefore shifted to give the early arrival at the pin
+# capacitance plus the SDC's load. The level above derates the views'
+# delays again, so that figure is divided by the SDC's early derate.
+#
+# The max view keeps the model's tables, which err long. Shifted alike,
+# they read 7 to 9 ps short of sign-off at SS, because the views are
+# taken with no slew at the clock ports, which sign-off drives.
+#
+# A table is checked against the late nominal arrival that this session
+# measures, which the model's table must give at the pin capacitance.
+# Tables that fail are listed in the log. Their min view is written all
+# the same, since the early arrival does not rest on the model's figure.
+
+set early_derate 1.0
+foreach line $derates {
+  if { [regexp {^set_timing_derate (?:-cell_delay )?(?:-data )?-early ([0-9.]+)$} $line -> value] } {
+    set early_derate $value
+  }
+}
+puts "Early derate of the level above: $early_derate"
+
+# Value of a table over load at a load, interpolated or extrapolated
+# along the nearest segment
+proc table_value { axis values load } {
+  set last [expr { [llength $axis] - 1 }]
+  set i 0
+  while { $i < $last - 1 && $load > [lindex $axis [expr { $i + 1 }]] } {
+    incr i
+  }
+  set x0 [lindex $axis $i]
+  set x1 [lindex $axis [expr { $i + 1 }]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr { $i + 1 }]]
+  return [expr { $y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0) }]
+}
+
+proc numbers { text } {
+  return [split [string map {" " ""} $text] ","]
+}
+
+proc table_line { head values shift tail } {
+  set shifted {}
+  foreach value $values {
+    lappend shifted [format "%.5f" [expr { $value + $shift }]]
+  }
+  return "$head[join $shifted ,]$tail"
+}
+
+# ======================================================================
+# Rewrite of the views
+# ======================================================================
+
+set max_text   {}
+set min_text   {}
+set replaced   0
+set kept       {}
+set unlike     {}
+set early_written 0
+set late_min   {}
+set combinational 0
+set table      ""
+set axis       {}
 foreach line $text {
+  set min_line $line
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name] } {
     set kind ""
+  } elseif { [regexp {^\s*timing\(\) \{} $line] } {
+    set kind combinational
   } elseif { [regexp {related_pin : "([^"]+)"} $line -> related] } {
   } elseif { [regexp {timing_type : (\w+);} $line -> kind] } {
   } elseif { [regexp {(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> table] } {
+    if { $kind eq "combinational" && $table eq "rise" } {
+      incr combinational
+    }
+  } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
+    set table ""
+  } elseif { [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis_text] } {
+    set axis [numbers $axis_text]
   } elseif { [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail] && $kind in {hold_rising setup_rising} } {
     set nominal [margin $nominal_ports $nominal_clocks $pin_name $related $kind $edge]
     set derated [margin $derated_ports $derated_clocks $pin_name $related $kind $edge]
     if { $nominal ne "" && $derated ne "" && abs($nominal - $value) < 0.01 } {
       set line [format "%s%.5f%s" $head $derated $tail]
+      set min_line $line
       incr replaced
     } else {
       lappend kept "$pin_name $kind $edge"
     }
+  } elseif { [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values_text tail] && $kind in {rising_edge falling_edge} && $table ne "" } {
+    set arc      "$pin_name $related $kind"
+    set values   [numbers $values_text]
+    set pin_load [dict get $clock_output_arcs $arc]
+    set sdc_load [expr { [dict exists $loads $pin_name] ? [dict get $loads $pin_name] : 0.0 }]
+    set late     [dict get $late_outputs $arc $table]
+    set early    [dict get $early_outputs $arc $table]
+    if { [llength $axis] != [llength $values] || [llength $axis] < 2 || $early eq "" } {
+      lappend late_min "$arc $table"
+    } else {
+      set reference [table_value $axis $values [expr { $pin_load + $sdc_load }]]
+      set min_line  [table_line $head $values [expr { $early / $early_derate - $reference }] $tail]
+      incr early_written
+      if { $late eq "" || abs([table_value $axis $values $pin_load] - $late) >= 0.01 } {
+        lappend unlike "$arc $table"
+      }
+    }
   }
-  lappend written $line
+  lappend max_text $line
+  lappend min_text $min_line
 }
 
+# The min view is a library of its own, with the same cell
+set min_view $out/${design}_${corner}_min.lib
+set min_text [lreplace $min_text 0 0 [regsub {^library \(([^)]+)\)} [lindex $min_text 0] {library (\1_min)}]]
+
 set handle [open $view w]
-puts -nonewline $handle [join $written "\n"]
+puts -nonewline $handle [join $max_text "\n"]
 close $handle
+set handle [open $min_view w]
+puts -nonewline $handle [join $min_text "\n"]
+close $handle
+
 puts "Derated checks: $replaced arcs replaced, [llength $kept] kept"
 foreach arc $kept {
   puts "  kept: $arc"
 }
+puts "Clock-to-output tables: $early_written early in the min view, [llength $late_min] late"
+foreach arc $late_min {
+  puts "  late: $arc"
+}
+puts "Clock-to-output tables unlike the late arrival: [llength $unlike]"
+foreach arc $unlike {
+  puts "  unlike: $arc"
+}
+puts "Combinational tables, late in both views: $combinational"
