@@ -85,5 +85,5 @@ A run's record, where one was written, is the file of the run's name in this fol
 level have none.
 
 The hand-off views written from runs ``llr_port_route_4`` and ``llr_slice_route_4``, and their first trial as chip
-integration would read them, are recorded in ``handoff_1.rst``. They are not a flow run, so the table has no row
-for them.
+integration would read them, are recorded in ``handoff_1.rst``, and the views' later changes in records ``handoff_2``
+and ``handoff_3``. They are not a flow run, so the table has no row for them.
