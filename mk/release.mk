@@ -32,9 +32,17 @@ SIGNOFF_CORES   := 4
 # Each level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. The partition runs first, since the slice's
 # levels check reads the partition's report, and the project checks
-# read both reports.
+# read both reports. A failing step does not stop the later ones, since
+# each level's verdict is wanted; the run fails at its end instead. As a
+# plain prerequisite chain, the partition's FAIL stopped the release run
+# before the slice's flow began.
 .NOTPARALLEL: signoff
-signoff: signoff-port signoff-slice project-checks
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory -o signoff-port signoff-slice || status=1; \
+	$(MAKE) --no-print-directory -o signoff-port -o signoff-slice project-checks || status=1; \
+	exit $$status
 
 signoff-port: $(PORT_RESULTS)/6_final.gds
 	signoff run signoff/llr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/llr_port
