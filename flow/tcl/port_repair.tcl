@@ -30,11 +30,18 @@ foreach bterm [$block getBTerms] {
   set box    [$bterm getBBox]
   $buffer setLocation [$box xMin] [expr { max([$box yMin] - 2000, 0) }]
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block scan_out_port_$bit]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+
+  # The port keeps its net and the chain's pins move to a new one. Moved
+  # to a new net itself, the port left its name on the chain's net, and
+  # the written netlist then joined the buffer's output to its input
+  # (scan_out[6] and [7] of the release run's slice).
+  set chain_net [odb::dbNet_create $block scan_out_chain_$bit]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $net
 }
 
 # The test mode net is repaired with its case analysis lifted
