@@ -12,22 +12,23 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-The figures below come from runs ``llr_port_route_4`` and ``llr_slice_route_4`` and their sign-off, and each table
-names its run. The window depth has since gone from 64 to 32 entries. The partition at depth 32 (run
-``llr_port_route_5``) is 76.464 x 123.120 um, and the slice placed on it (trial ``llr_slice_grt_5``, not routed) is
-611.712 x 228.960 um; the other figures will follow once a slice is routed on that partition. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
-design is not signed off (section 10).
+The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of
+32 entries: the partition's sign-off, the slice's sign-off timing, the final layouts of both levels and the hand-off
+views written from them (record ``handoff_4``). The rest of the slice's sign-off had not finished when they were
+taken, so a few figures are still those of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64
+entries, and each table names its run. Figures that rest on the SRAM's typical-only model are estimates and are
+marked so. The design is not signed off (section 10).
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
+The following table gives the two levels as delivered (run ``release_1``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
-``llr_port``     8 a slice   76.464 x 132.300     36,954           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 239.760    27,918           M2 to M7       M9 straps
+``llr_port``     8 a slice   76.464 x 123.120     36,289           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,277           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
@@ -49,23 +50,23 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (run ``llr_slice_route_4``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_1``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
 ============================================  =====  ========  ==================  ==========
-``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    6.20 to 31.98       265 a port
-``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    57.68 to 59.96      24 a port
-``mac_tx_*_P``                                South  M3, M5    44.17 to 74.82      291 a port
+``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    2.75 to 31.98       265 a port
+``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    53.29 to 59.96      24 a port
+``mac_tx_*_P``                                South  M3, M5    35.14 to 74.82      291 a port
 ``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
-``tx_clk_P``                                  South  M3, M5    36.20               1 a port
-``rx_clk_P``                                  South  M3, M5    40.26               1 a port
-``tx_rst_n_P``                                South  M3        42.92               1 a port
+``tx_clk_P``                                  South  M3, M5    35.29               1 a port
+``rx_clk_P``                                  South  M3, M5    40.26 to 40.28      1 a port
+``tx_rst_n_P``                                South  M3        33.63               1 a port
 ``core_clk``                                  North  M3        306.15              1
-``apb_clk``                                   North  M3        316.16              1
-``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.96 to 320.84    83
-``test_mode``, ``scan_en``                    North  M3        315.66 to 317.39    2
-``scan_in``, ``scan_out``                     North  M3, M5    290.89 to 291.90    16
+``apb_clk``                                   North  M3        318.11              1
+``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.89 to 320.84    83
+``test_mode``, ``scan_en``                    North  M3        315.51 to 315.59    2
+``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
 The exact positions are those of the hand-off LEF. The layer of a pin alternates between M3 and M5 along a dense
@@ -77,26 +78,30 @@ row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (runs ``llr_port_route_4`` and
-``llr_slice_route_4``).
+own registers. The following table gives each clock's entry and insertion (run ``release_1``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       583.0 ps to the      518.5 / 395.0 /
-                                                       partition flop    latest partition     323.3 ps
-                                                                         flop
-``tx_clk_P``    1.280        South, under column P     350 ps            154.1 ps             no top register
-``rx_clk_P``    1.280        South, under column P     350 ps            196.7 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              not measured         354.5 / 262.7 /
-                             pins                                                             211.5 ps
+``core_clk``    1.000        North, centre             595 ps to a       562 ps to the        491.2 / 368.3 /
+                                                       partition flop    latest partition     298.2 ps
+                                                                         flop (estimate)
+``tx_clk_P``    1.280        South, under column P     350 ps            153 ps (estimate)    no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            173 ps (estimate)    no top register
+``apb_clk``     10.000       North, beside the APB     none              484.3 ps to the      360.5 / 267.4 /
+                             pins                                        latest register      215.3 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
-The mean arrivals are those at which the port budgets of section 6 count, and the SRAM clock pins are included in
-the core figure as estimates. Inside the slice, core skew across the hierarchy is 105.8 ps at SS against a limit
-of 100 ps (section 10). The MAC clocks reach only the partitions, whose own mean arrivals are 128.6 / 96.1 / 78.4 ps
-(tx) and 186.9 / 135.9 / 108.6 ps (rx) at SS, TT and FF from the partition pin.
+The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
+``apb_clk``), at which the port budgets of section 6 count. The insertion to a partition flop is an estimate: the
+slice's late arrival at the latest partition pin (327.9 ps at ``u_port_5/core_clk``, 35.8 ps at ``tx_clk`` and
+38.9 ps at ``rx_clk``), with the hand-off SDC and SPEF, plus the partition's latest register in its own sign-off
+(234.1, 117.1 and 134.4 ps). The flat check that measures both the insertion and the core skew across the hierarchy
+could not read the slice's netlist of this run (section 10). Run ``llr_slice_route_4`` read 583.0 ps of insertion
+and 105.8 ps of core skew at SS, against limits of 595 and 100 ps. The MAC clocks reach only the partitions, whose
+own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx) at SS, TT and FF from the
+partition pin.
 
 4 Resets
 ========
@@ -105,15 +110,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``llr_slice_route_4``).
+ports (run ``release_1``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          -101.5              433.7
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -108.7              131.2
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -145.2              165.0
-``apb_rst_n``       200 ns          ``apb_clk``           -264.5              314.6
+``core_rst_n``      100 ns          ``core_clk``          29.2                507.9
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -85.2               119.1
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -77.7               110.9
+``apb_rst_n``       200 ns          ``apb_clk``           -303.2              357.3
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -132,23 +137,26 @@ sign-off of the slice assumed the bump plan below, fed at three points along eac
 ===============================  ==========================================================
 Item                             Plan
 ===============================  ==========================================================
-Bump rows                        4, every 48.0 um, centred on the slice's height
+Bump rows                        4, every 48.0 um, at y = 47.88 to 191.88 um
 Bumps a row                      28, one over each M9 strap pair
 Rail of a bump                   VDD and VSS alternating along a row and from row to row
 ===============================  ==========================================================
 
 The specification allows 3% of static drop on each rail, and it is shared between the levels. The die's grid and
 bumps are outside that share, so the bumps must hold the nominal supply. The following table gives the shares and
-the measured drops (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
+the measured drops, each with its run. The slice's IR drop and power of run ``release_1`` were not yet measured.
 
-=============  ==========  ===================  ===========================================
-Level          Share       Measured, VDD        Power at TT
-=============  ==========  ===================  ===========================================
-``llr_port``   0.5%        0.35%                11.6 mW a copy
-``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the
+=============  ==========  ===================  ===========================================  ======================
+Level          Share       Measured, VDD        Power at TT                                  Run
+=============  ==========  ===================  ===========================================  ======================
+``llr_port``   0.5%        0.30%                10.7 mW a copy                               ``release_1``
+``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the   ``llr_slice_route_4``
                                                 store macros' typical-only model
-Both           3.0%        2.53%
-=============  ==========  ===================  ===========================================
+Both           3.0%        2.53%                                                             ``llr_slice_route_4``
+=============  ==========  ===================  ===========================================  ======================
+
+The partition's drop of run ``release_1`` is 0.32% on VSS. The bump rows are centred on the height of run
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_1`` uses them unchanged.
 
 6 Port budgets
 ==============
