@@ -186,19 +186,26 @@ In shift, the tester drives one 100 MHz clock onto every clock pin, with ``test_
 are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so each inverts the shifted bit, and a
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
-reset synchronizers are not scanned. The following table gives the chains (runs ``llr_port_route_4`` and
-``llr_slice_route_4``).
+reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
+(run ``release_1``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
 =======  ===========  ========  =====================
-0        11,764       18        ``scan_in``, true
-1        11,764       26        ``scan_in``, true
-2 to 6   11,764       18        ``scan_in``, true
-7        11,638       18        ``scan_in``, true
+0        10,963       24        ``scan_in``, inverted
+1        10,964       32        ``scan_in``, true
+2        10,965       24        ``scan_in``, inverted
+3        10,962       24        ``scan_in``, true
+4        10,966       24        ``scan_in``, true
+5        10,961       24        ``scan_in``, inverted
+6        10,962       24        ``scan_in``, true
+7        10,867       24        ``scan_in``, inverted
 =======  ===========  ========  =====================
 
-Each chain starts and ends on a ``core_clk`` register. The shift path lasts 11,764 cycles, 117.6 us at 100 MHz.
+Each partition holds 1,282 flip-flops of chains 0 to 6 and 1,270 of chain 7, with two lockups in each chain and
+three in chain 1. The top adds 705 to 710 flip-flops and eight lockups to each chain, since its part alternates
+between ``core_clk`` and ``apb_clk``. Each chain starts and ends on a ``core_clk`` register. The shift path lasts
+10,966 cycles, 109.7 us at 100 MHz.
 
 8 Link and core obligations
 ===========================
@@ -246,7 +253,10 @@ paths, up to 267 ps long on a partition output at SS. The delay arcs are written
 which act on them as on every cell.
 
 For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read
-at its corner, the partition's once for each instance with ``-path``. The store macros are timed by the kit's
+at its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_1`` is not
+fit for that as it stands: it writes the nets ahead of the ``scan_out[6]`` and ``scan_out[7]`` port buffers under the
+ports' own names, which joins each port to its buffer's input (section 10). The database, GDS, SPEF, Liberty views and
+SDCs are not affected. The store macros are timed by the kit's
 ``fakeram7_256x256`` Liberty, which has a typical view only.
 
 9.2 How the views are made
@@ -260,7 +270,8 @@ the reset pins are removed for the views, and each reset pin's checks are rename
 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates in
 force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
 shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables are
-the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output. The slice's
+the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
+partition and 22 ps on the slice's 10 fF outputs. The slice's
 views are written on the partition's max and min views. The committed SDCs take their budgets from the sign-off
 installation's mean arrival helper, which names a reference register. The hand-off SDC carries that register's arrival
 at the corner instead, late for maximum and early for minimum delays, as OpenSTA applies a reference pin. The
@@ -271,31 +282,37 @@ plain OpenSTA, which must report no warning and no unconstrained endpoint in fun
 9.3 Trial
 ---------
 
-The views of runs ``llr_port_route_4`` and ``llr_slice_route_4`` were read as the die would read them, in a fresh
-OpenSTA session with no project file, and the slice's ports were timed at each corner (record ``handoff_1``). The
-following table compares the worst port paths of each interface with the slice's sign-off.
+The views of run ``release_1`` were read as the die would read them (record ``handoff_4``). A fresh OpenSTA session
+with no project file read the kit's buffers for the port drivers, the slice's max view with ``-max`` and its min view
+with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were
+timed at SS, TT and FF. The following table compares the worst port of each interface with the slice's sign-off.
 
 ======================  ==========================  ==========================
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       5.2, 20.0                   -12.5, 1.1
-``sw_*_P`` outputs      85.3, 65.5                  127.0, 140.0
-``mac_tx_ready_P``      105.3, 117.7                14.7, 20.1
-``mac_tx_*_P`` outputs  170.6, 148.3                160.4, 170.2
-``mac_rx_*_P``          477.8, 493.1                10.8, 17.4
-``apb_p*`` inputs       3,812.1, 3,888.0            11.1, 26.7
-``apb_p*`` outputs      4,984.3, 4,966.2            52.4, 81.8
-``scan_in``             95.5, 116.3                 68.8, 83.9
-``scan_out``            227.8, 234.2                54.2, 64.6
+``sw_*_P`` inputs       33.5, 4.9                   10.3, 1.0
+``sw_*_P`` outputs      65.0, 48.7                  110.3, 81.4
+``mac_tx_ready_P``      213.8, 183.3                72.6, 62.3
+``mac_tx_*_P`` outputs  3.2, -17.2                  163.7, 139.3
+``mac_rx_*_P``          414.3, 391.4                68.5, 58.5
+``apb_p*`` inputs       3,799.3, 3,799.9            25.9, 27.2
+``apb_p*`` outputs      4,999.0, 4,978.3            40.5, 38.4
+``scan_in``             284.1, 265.1                25.5, 16.7
+``scan_out``            362.4, 371.1                53.7, 53.5
 ======================  ==========================  ==========================
 
-Timed through the slice's Liberty view at the three corners, setup reads 10 to 22 ps short on the ``sw_*``,
-``mac_tx_*`` and APB outputs and 6 to 76 ps long on the inputs, and every hold check reads 5 to 31 ps long. The hold
-misses of ``sw_sop_P`` and ``sw_eop_P`` at FF do not show in the view. Until the cause is found, the die should
-allow 35 ps of further hold margin at the slice's pins, or time the slice flat from its netlist and SPEF, with which
-the hand-off SDC gives sign-off's slack exactly at every corner in func. The LEF's 4,895 signal pins match the
-Liberty view's, and its outline is 611.712 x 239.760 um.
+The view errs on the safe side nearly everywhere. Most of the distance from sign-off lies in the partition's views.
+Sign-off times the slice on the flow's partition views, whose checks are nominal and whose clock-to-output arcs are
+late only, while the slice's views are written on the partition's hand-off views, which are derated and carry the
+early arcs. Against a session on the slice's layout with those partition views, the trial reads the outputs up to
+22 ps long on setup at SS and 13 ps at FF (the doubled output load of section 9.2), so the ``mac_tx_*_P`` outputs
+miss by 17.2 ps in the view at SS where sign-off passes. The trial reads hold at the outputs 4 to 11 ps early at SS
+and within 2.1 ps at FF, and the MAC and APB inputs within 3.9 ps at every corner. Two cases read optimistic: hold on
+the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the port slew that the views leave out, and setup on
+``scan_out[2]`` by 8.8 ps at SS. The die should allow 10 ps of further hold margin at those inputs at SS. The reset
+pins' recovery and removal checks read within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at
+SS. The LEF's 4,895 signal pins match the Liberty view's, and its outline is 611.712 x 228.960 um.
 
 10 Known weaknesses
 ===================
