@@ -317,26 +317,33 @@ SS. The LEF's 4,895 signal pins match the Liberty view's, and its outline is 611
 10 Known weaknesses
 ===================
 
-The design is not signed off. The following items bear on integration, with the runs that showed them.
+The design is not signed off. The following items bear on integration. Each comes from run ``release_1`` unless
+another run is named.
 
-- The slice's MAC inputs are budgeted from the port edge, while the partition counts from its registers. The
-  slice's hold repair then puts about 180 ps of buffers behind ``mac_tx_ready_P``, and flat timing misses setup by
-  84.2 ps from that port into the transmit FIFO's read register at SS (run ``llr_slice_route_4``). The slice's
-  Liberty view does not show it.
-- The core stream's budget leaves the slice 70 ps from a ``sw_*`` pin to the partition pin, and flat timing misses
-  setup into ``u_ingress.sw_ready`` by up to 66.7 ps at SS.
-- Hold misses by 12.5 ps at FF on four ``sw_sop_P`` and ``sw_eop_P`` pins of columns 4, 6 and 7 (sign-off of run
-  ``llr_slice_route_4``).
-- Core skew across the hierarchy is 105.8 ps at SS against 100 ps, from the store SRAM clock pins to the latest
-  partition register.
-- Layout: the partition leaves 6,977 detailed-routing markers, 154 DRC markers and 155 LVS shorts, and the slice
-  712 DRC markers and 17 LVS shorts. Clock slew exceeds 60 ps at TT on 9 partition and 14 slice clock pins.
-- ``apb_pready`` stays 0 for one cycle after the release of ``apb_rst_n``.
-- A receive reset that loses the restart confirmation leaves the port waiting until the next core reset.
-- The slice's scan chains make one hop of about 500 um, from ``u_port_7`` back to the capture registers of column 0.
+- The partition's sign-off fails setup at SS on 16 of its 663 outputs, by up to 8.2 ps (``u_tx_side.word_loaded`` to
+  ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
+- The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16
+  pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF.
+- The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
+  ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``).
+- On the partition's hand-off views, which carry its early clock-to-output arcs, the slice misses hold by 14.6 ps at
+  SS from ``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``. Sign-off times that path on the late arc
+  of the flow's partition view, and its worst hold slack at SS is 13.6 ps.
+- The slice's netlist joins the ports ``scan_out[6]`` and ``scan_out[7]`` to the inputs of their port buffers
+  (section 9.1). Plain OpenSTA finds two combinational loops there, so every hand-off check of the slice fails, and
+  the flat timing check stops on nets without parasitics.
+- Flat timing, and with it the core skew across the hierarchy, was therefore not measured. In run
+  ``llr_slice_route_4``, flat timing missed setup at SS by 84.2 ps from ``mac_tx_ready_P`` into the transmit FIFO's
+  read register and by 66.7 ps into ``u_ingress.sw_ready``, and the core skew across the hierarchy was 105.8 ps
+  against 100 ps.
+- One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
+  ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
+- Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup and the ``sw_*_P`` and
+  ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS (section 9.3).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
-- Timed through the slice's Liberty view, hold reads up to 31 ps long and hides the ``sw_sop_P`` and ``sw_eop_P``
-  misses (section 9.3). The cause has not been traced.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
-  registers behind the clock gates untimed in shift (8,884 endpoints in the partition). Sign-off times them.
+  registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice).
+  Sign-off times them.
+- The slice's sign-off had not finished when these figures were taken. Its layout, DRC, LVS, IR drop, power and
+  clock checks are not reflected here.

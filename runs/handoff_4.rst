@@ -59,8 +59,8 @@ The netlist ``llr_slice.v`` is the flow's ``6_final.v``, and in it two buffers d
 ``flow/tcl/port_repair.tcl`` puts a buffer at each ``scan_out`` port that logic drives. It moves the port onto a new
 net ``scan_out_port_N`` and leaves the logic side on the old net, which keeps the port's name. In the database the two
 nets are apart. In the netlist, however, the old net is written under the port's name, so the port, the buffer's input
-and the repair buffer's output become one net. A session on ``6_final.odb`` finds three ports on a net of another name,
-and for ``scan_out[6]`` and ``scan_out[7]`` a net named as the port:
+and the repair buffer's output become one net. A session on ``6_final.odb`` finds three ports on a net of another
+name, and for ``scan_out[6]`` and ``scan_out[7]`` a net named as the port:
 
 .. code-block:: text
 
@@ -167,8 +167,9 @@ record ``handoff_2`` leaves open, and at FF both are within 2.1 ps. ``scan_out[2
 at SS, the only optimistic output.
 
 Against sign-off, the trial reads 4 to 31 ps pessimistic at the ``sw_*``, ``mac_*`` and ``scan_in`` inputs and 24 to
-65 ps on hold at the ``sw_*`` and ``mac_tx_*`` outputs. Most of it lies in the partition's views: sign-off reads the flow's views, whose checks are nominal and
-whose clock-to-output arcs are late only, and the stacked session moves by nearly the same amounts.
+65 ps on hold at the ``sw_*`` and ``mac_tx_*`` outputs. Most of it lies in the partition's views: sign-off reads the
+flow's views, whose checks are nominal and whose clock-to-output arcs are late only, and the stacked session moves by
+nearly the same amounts.
 
 4.3 Resets
 ----------
@@ -208,10 +209,11 @@ On the partition's hand-off views the slice itself misses hold at SS, where sign
              -14.58   slack (VIOLATED)
 
 The partition's early clock-to-output of ``stat_replays`` is 310.9 ps, and the snapshot register is clocked 316.8 ps
-after the partition pin. Sign-off times the path on the late arc of the flow's partition view, which has no early
-one. Record ``handoff_3`` measured the partition's min view 4.6 to 5.9 ps early at SS, so flat timing would be about
--9 ps on this path. The three worst hold paths of ``core_clk`` all end on snapshot registers (-14.6 to -9.9 ps). At TT the stacked session's worst hold is
-+3.7 ps and at FF -2.6 ps, the scan path inside ``u_status_sync`` that sign-off also reports at FF.
+after the partition pin. Sign-off times the path on the late arc of the flow's partition view, which has no early one.
+Record ``handoff_3`` measured the partition's min view 4.6 to 5.9 ps early at SS, so flat timing would be about -9 ps
+on this path. The three worst hold paths of ``core_clk`` all end on snapshot registers (-14.6 to -9.9 ps). At TT the
+stacked session's worst hold is +3.7 ps and at FF -2.6 ps, the scan path inside ``u_status_sync`` that sign-off also
+reports at FF.
 
 5 Not done
 ==========
