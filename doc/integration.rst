@@ -252,32 +252,32 @@ the same setup, hold, recovery and removal checks. A session that reads the max 
 paths, up to 267 ps long on a partition output at SS. The delay arcs are written for the hand-off SDC's derates,
 which act on them as on every cell.
 
-For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read
-at its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_1`` is not
+For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
+its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_1`` is not
 fit for that as it stands: it writes the nets ahead of the ``scan_out[6]`` and ``scan_out[7]`` port buffers under the
-ports' own names, which joins each port to its buffer's input (section 10). The database, GDS, SPEF, Liberty views and
-SDCs are not affected. The store macros are timed by the kit's
-``fakeram7_256x256`` Liberty, which has a typical view only.
+ports' own names, which joins each port to its buffer's input (section 10). The database, GDS, SPEF, Liberty views
+and SDCs are not affected. The store macros are timed by the kit's ``fakeram7_256x256`` Liberty, which has a typical
+view only.
 
 9.2 How the views are made
 --------------------------
 
 Each corner is written in a session of its own, since with several corners loaded every view takes the slow corner's
-clock-to-output. Parasitics are extracted with the flow's rule set, which the kit provides for one corner only, so the
-three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the flow's SDC
-without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions of
-the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section 4
-gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates in
-force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
-shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables are
-the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
-partition and 22 ps on the slice's 10 fF outputs. The slice's
-views are written on the partition's max and min views. The committed SDCs take their budgets from the sign-off
-installation's mean arrival helper, which names a reference register. The hand-off SDC carries that register's arrival
-at the corner instead, late for maximum and early for minimum delays, as OpenSTA applies a reference pin. The
-references are taken with ``scan_en`` free, because OpenSTA clocks no register behind a clock gate whose test enable
-is held at 1, and they are then those of sign-off in both modes. Each SDC is then read with the netlist and SPEF in
-plain OpenSTA, which must report no warning and no unconstrained endpoint in func.
+clock-to-output. Parasitics are extracted with the flow's rule set, which the kit provides for one corner only, so
+the three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the flow's
+SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions
+of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section
+4 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates
+in force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
+shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables
+are the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
+partition and 22 ps on the slice's 10 fF outputs. The slice's views are written on the partition's max and min views.
+The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which names a reference
+register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum and early for
+minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free, because OpenSTA
+clocks no register behind a clock gate whose test enable is held at 1, and they are then those of sign-off in both
+modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no warning and no
+unconstrained endpoint in func.
 
 9.3 Trial
 ---------
