@@ -9,11 +9,10 @@ Hand-off views, trial 4
 1 Run
 =====
 
-The slice's hand-off views were written from the final database of the release run ``release_1`` (commit 342d476),
-on the partition's hand-off views, which ``make handoff-port`` had written from the same run's partition. The release
-run's slice folder was copied with its whole
-build folder into a build folder of this checkout once its GDS was written, and the make variables that select the
-source folders named the copies, so that no flow stage ran again::
+The slice's hand-off views were written from the final database of the release run ``release_1`` (commit 342d476), on
+the partition's hand-off views, which ``make handoff-port`` had written from the same run's partition. The release
+run's slice folder was copied into a build folder of this checkout once its GDS was written, and the make variables
+that select the source folders named the copies, so that no flow stage ran again::
 
    make handoff-slice FLOW_CORES=4 NUM_CORES=4 HANDOFF_PORT_FROM=.../flow/llr_port/results/asap7/llr_port/base \
        HANDOFF_SLICE_FROM=.../flow/llr_slice/results/asap7/llr_slice/base
@@ -57,10 +56,10 @@ The netlist ``llr_slice.v`` is the flow's ``6_final.v``, and in it two buffers d
    assign scan_out[7] = scan_out_port_7;
 
 ``flow/tcl/port_repair.tcl`` puts a buffer at each ``scan_out`` port that logic drives. It moves the port onto a new
-net ``scan_out_port_N`` and leaves the logic side on the old net, which keeps the port's name. In the database the two
-nets are apart. In the netlist, however, the old net is written under the port's name, so the port, the buffer's input
-and the repair buffer's output become one net. A session on ``6_final.odb`` finds three ports on a net of another
-name, and for ``scan_out[6]`` and ``scan_out[7]`` a net named as the port:
+net ``scan_out_port_N`` and leaves the logic side on the old net, which keeps the port's name. In the database the
+two nets are apart. In the netlist, however, the old net is written under the port's name, so the port, the buffer's
+input and the repair buffer's output become one net. A session on ``6_final.odb`` finds three ports on a net of
+another name, and for ``scan_out[6]`` and ``scan_out[7]`` a net named as the port:
 
 .. code-block:: text
 
@@ -68,10 +67,10 @@ name, and for ``scan_out[6]`` and ``scan_out[7]`` a net named as the port:
    PORT scan_out[6] on net scan_out_port_6; net named scan_out[6]: scan_out_buffer_6/A load_slew11410/A wire11411/Y
    PORT scan_out[7] on net scan_out_port_7; net named scan_out[7]: scan_out_buffer_7/A load_slew11408/A wire11409/Y
 
-Repair renamed the net of ``scan_out[0]``, which is therefore sound. With the loops, plain sta gave no usable setup
-slack at SS and TT in either mode (``worst slack max -inf`` in func at SS), while hold read as sign-off's. The flat
-timing check of the project stops on the same netlist before it times anything, first on the output net of
-``scan_out_buffer_6``:
+The net ahead of the ``scan_out[0]`` buffer carries another name (``_00046_``), so that port is sound. With the
+loops, plain sta gave no usable setup slack at SS and TT in either mode (``worst slack max -inf`` in func at SS),
+while hold read as sign-off's. The flat timing check of the project stops on the same netlist before it times
+anything, first on the output net of ``scan_out_buffer_6``:
 
 .. code-block:: text
 
@@ -79,8 +78,8 @@ timing check of the project stops on the same netlist before it times anything, 
 
 The fix belongs in ``port_repair.tcl``, which should rename the old net before the port is moved, so that no net
 keeps a port's name. It was not made here, because the release run's scripts stay as they were built. The database,
-GDS, SPEF, Liberty views and SDCs do not depend on the netlist, and the trial below reads none of it. The partition's
-netlist has no such net, and its checks passed.
+GDS, SPEF, Liberty views and SDCs do not depend on the netlist, and the trial below takes only the port list from it.
+The partition's netlist has no such net, and its checks passed.
 
 3 Views
 =======
