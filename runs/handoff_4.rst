@@ -214,12 +214,34 @@ on this path. The three worst hold paths of ``core_clk`` all end on snapshot reg
 stacked session's worst hold is +3.7 ps and at FF -2.6 ps, the scan path inside ``u_status_sync`` that sign-off also
 reports at FF.
 
+4.5 Flat timing on a renamed netlist
+------------------------------------
+
+To time the slice flat despite section 2, a scratch netlist was written from ``6_final.odb`` after the nets
+``scan_out[6]`` and ``scan_out[7]`` had been renamed ``scan_out_core_6`` and ``scan_out_core_7``, and the slice was
+extracted again from that database. The netlist differs from ``6_final.v`` in those two names only. The project's
+flat timing check then read every loaded net's parasitics and timed the slice with both partitions' netlists and
+SPEF. At SS it fails setup and hold:
+
+.. code-block:: text
+
+   func slow setup                                      -19.3 ps   at least 0 ps      FAIL
+       worst endpoint u_port_0/u_replay.replay_active$_SDFF_PN0_/D
+   func slow hold                                       -11.0 ps   at least 0 ps      FAIL
+       worst endpoint u_status_sync.snapshot[221]$_DFF_P_/D
+
+Hold misses on 9 snapshot registers, from -11.0 to -1.4 ps, the path of section 4.4. Flat timing reads it 3.6 ps
+better than the partition's min view, within the 4.6 to 5.9 ps that record ``handoff_3`` measured. Setup misses on
+two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core stream budget: ``replay_active``
+by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by 33.5 ps at the partition pin,
+and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget.
+
 5 Not done
 ==========
 
 - The slice's netlist is faulty (section 2), so every plain-sta check of the slice failed and the flat timing check
-  could not run. The fix of ``port_repair.tcl`` was not made or tried.
-- The hold miss of section 4.4 was not timed flat, for the same reason.
+  could not run on it. The fix of ``port_repair.tcl`` was not made or tried, and flat timing ran on a scratch
+  netlist only (section 4.5).
 - Only func was tried. The shift views were written and read in the checks only.
 - The slice's sign-off had written its timing, but its report was not complete at the time of the trial, so no other
   sign-off figure was compared.
