@@ -326,16 +326,18 @@ another run is named.
   pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF.
 - The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
   ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``).
-- On the partition's hand-off views, which carry its early clock-to-output arcs, the slice misses hold by 14.6 ps at
-  SS from ``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``. Sign-off times that path on the late arc
-  of the flow's partition view, and its worst hold slack at SS is 13.6 ps.
+- Timed flat at SS, hold misses by up to 11.0 ps on 9 snapshot registers of ``u_status_sync``, whose data come from
+  the partitions' status outputs (``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``, for example).
+  Sign-off times these paths on the late arcs of the flow's partition views, which have no early arcs, and passes
+  the slice with 13.6 ps of hold at SS. The slice's hand-off views show the miss (-14.6 ps).
+- Timed flat at SS, setup misses by 19.3 ps from ``sw_valid_0`` into ``u_port_0/u_replay.replay_active`` and by
+  11.3 ps into ``u_port_0/u_ingress.sw_ready``, through the 450 ps core stream budget. Sign-off passes ``sw_valid_0``
+  by 33.5 ps at the partition pin and the partition's sign-off passes ``sw_valid`` by 16.4 ps, each on its own
+  budget.
 - The slice's netlist joins the ports ``scan_out[6]`` and ``scan_out[7]`` to the inputs of their port buffers
   (section 9.1). Plain OpenSTA finds two combinational loops there, so every hand-off check of the slice fails, and
-  the flat timing check stops on nets without parasitics.
-- Flat timing, and with it the core skew across the hierarchy, was therefore not measured. In run
-  ``llr_slice_route_4``, flat timing missed setup at SS by 84.2 ps from ``mac_tx_ready_P`` into the transmit FIFO's
-  read register and by 66.7 ps into ``u_ingress.sw_ready``, and the core skew across the hierarchy was 105.8 ps
-  against 100 ps.
+  the flat timing check stops on nets without parasitics. The flat figures above come from a scratch netlist with
+  those two nets renamed (record ``handoff_4``).
 - One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
   ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
 - Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup and the ``sw_*_P`` and
