@@ -84,24 +84,23 @@ own registers. The following table gives each clock's entry and insertion (run `
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       562 ps to the        491.2 / 368.3 /
+``core_clk``    1.000        North, centre             595 ps to a       518.5 ps to the      491.2 / 368.3 /
                                                        partition flop    latest partition     298.2 ps
-                                                                         flop (estimate)
-``tx_clk_P``    1.280        South, under column P     350 ps            153 ps (estimate)    no top register
-``rx_clk_P``    1.280        South, under column P     350 ps            173 ps (estimate)    no top register
+                                                                         flop
+``tx_clk_P``    1.280        South, under column P     350 ps            137.9 ps             no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            145.4 ps             no top register
 ``apb_clk``     10.000       North, beside the APB     none              484.3 ps to the      360.5 / 267.4 /
                              pins                                        latest register      215.3 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
 The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
-``apb_clk``), at which the port budgets of section 6 count. The insertion to a partition flop is an estimate: the
-slice's late arrival at the latest partition pin (327.9 ps at ``u_port_5/core_clk``, 35.8 ps at ``tx_clk`` and
-38.9 ps at ``rx_clk``), with the hand-off SDC and SPEF, plus the partition's latest register in its own sign-off
-(234.1, 117.1 and 134.4 ps). The flat check that measures both the insertion and the core skew across the hierarchy
-could not read the slice's netlist of this run (section 10). Run ``llr_slice_route_4`` read 583.0 ps of insertion
-and 105.8 ps of core skew at SS, against limits of 595 and 100 ps. The MAC clocks reach only the partitions, whose
-own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx) at SS, TT and FF from the
-partition pin.
+``apb_clk``), at which the port budgets of section 6 count. The insertion comes from the project's flat clock check
+at SS, which timed the slice on a scratch netlist with the two faulty net names of section 10 corrected (record
+``handoff_4``). Core skew across the hierarchy is 135.5 ps there, from the store SRAM clock pins (444.5 ps) to
+``u_status_sync.snapshot[306]`` (580.0 ps), against a limit of 100 ps (section 10). Skew inside a partition is
+27.6 ps on ``core_clk``, 12.0 ps on ``tx_clk`` and 20.3 ps on ``rx_clk``. The MAC clocks reach only the partitions, whose
+own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx) at SS, TT and FF from the partition
+pin.
 
 4 Resets
 ========
@@ -324,6 +323,8 @@ another run is named.
   ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
 - The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16
   pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF.
+- Core skew across the hierarchy is 135.5 ps at SS against 100 ps, from the store SRAM clock pins to the snapshot
+  registers of ``u_status_sync`` (section 3).
 - The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
   ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``).
 - Timed flat at SS, hold misses by up to 11.0 ps on 9 snapshot registers of ``u_status_sync``, whose data come from

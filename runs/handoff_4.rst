@@ -236,6 +236,20 @@ two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core 
 by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by 33.5 ps at the partition pin,
 and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget.
 
+The project's flat clock check on the same netlist passes the insertion and the skew inside the partitions and
+fails the core skew across the hierarchy:
+
+.. code-block:: text
+
+   slow insertion core_clk, partition registers         518.5 ps   at most 595.0 ps   PASS
+   slow insertion tx_clk_P, partition registers         137.9 ps   at most 350.0 ps   PASS
+   slow insertion rx_clk_P, partition registers         145.4 ps   at most 350.0 ps   PASS
+   slow skew core_clk across the hierarchy              135.5 ps   at most 100.0 ps   FAIL
+       78372 sinks (16 store clock pins), 444.5 ps at g_store[0].u_bank_1.u_ram/clk to 580.0 ps at
+       u_status_sync.snapshot[306]$_DFF_P_/CLK
+
+The snapshot registers that miss hold are the latest ``core_clk`` sinks of the slice.
+
 5 Not done
 ==========
 
