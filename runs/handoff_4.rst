@@ -248,7 +248,7 @@ fails the core skew across the hierarchy:
        78372 sinks (16 store clock pins), 444.5 ps at g_store[0].u_bank_1.u_ram/clk to 580.0 ps at
        u_status_sync.snapshot[306]$_DFF_P_/CLK
 
-The snapshot registers that miss hold are the latest ``core_clk`` sinks of the slice.
+The snapshot registers that miss hold are among the latest ``core_clk`` sinks of the slice.
 
 5 Not done
 ==========
