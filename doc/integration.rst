@@ -326,7 +326,7 @@ another run is named.
 - Core skew across the hierarchy is 135.5 ps at SS against 100 ps, from the store SRAM clock pins to the snapshot
   registers of ``u_status_sync`` (section 3).
 - The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
-  ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``).
+  ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``). Flat timing at FF gives the same figure.
 - Timed flat at SS, hold misses by up to 11.0 ps on 9 snapshot registers of ``u_status_sync``, whose data come from
   the partitions' status outputs (``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``, for example).
   Sign-off times these paths on the late arcs of the flow's partition views, which have no early arcs, and passes

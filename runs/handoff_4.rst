@@ -236,6 +236,10 @@ two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core 
 by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by 33.5 ps at the partition pin,
 and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget.
 
+At FF, flat timing misses hold by 2.6 ps on four scan shift endpoints inside ``u_status_sync`` on ``apb_clk``
+(``u_status_sync.status[277]`` SI and three others, -2.6 to -0.0 ps), as sign-off does, and ``core_clk`` holds by
+9.6 ps. Setup is timed flat at SS only.
+
 The project's flat clock check on the same netlist passes the insertion and the skew inside the partitions and
 fails the core skew across the hierarchy:
 
