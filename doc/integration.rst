@@ -301,17 +301,21 @@ Interface               Setup at SS (ps):           Hold at FF (ps):
 ``scan_out``            362.4, 371.1                53.7, 53.5
 ======================  ==========================  ==========================
 
-The view errs on the safe side nearly everywhere. Most of the distance from sign-off lies in the partition's views.
-Sign-off times the slice on the flow's partition views, whose checks are nominal and whose clock-to-output arcs are
-late only, while the slice's views are written on the partition's hand-off views, which are derated and carry the
-early arcs. Against a session on the slice's layout with those partition views, the trial reads the outputs up to
-22 ps long on setup at SS and 13 ps at FF (the doubled output load of section 9.2), so the ``mac_tx_*_P`` outputs
-miss by 17.2 ps in the view at SS where sign-off passes. The trial reads hold at the outputs 4 to 11 ps early at SS
-and within 2.1 ps at FF, and the MAC and APB inputs within 3.9 ps at every corner. Two cases read optimistic: hold on
-the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the port slew that the views leave out, and setup on
-``scan_out[2]`` by 8.8 ps at SS. The die should allow 10 ps of further hold margin at those inputs at SS. The reset
-pins' recovery and removal checks read within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at
-SS. The LEF's 4,895 signal pins match the Liberty view's, and its outline is 611.712 x 228.960 um.
+Against sign-off, the view errs on the safe side nearly everywhere, and most of the distance lies in the partition's
+views. Sign-off times the slice on the flow's partition views, whose checks are nominal and whose clock-to-output
+arcs are late only, while the slice's views are written on the partition's hand-off views, which are derated and
+carry the early arcs. Against a session on the slice's layout with those partition views, the trial reads the outputs
+up to 22 ps long on setup at SS and 13 ps at FF (the doubled output load of section 9.2), so the ``mac_tx_*_P``
+outputs miss by 17.2 ps in the view at SS where sign-off passes. The trial reads hold at the outputs 4 to 11 ps early
+at SS and within 2.1 ps at FF, and the MAC and APB inputs within 3.9 ps at every corner. Two cases read optimistic:
+hold on the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the port slew that the views leave out, and
+setup on ``scan_out[2]`` by 8.8 ps at SS. Flat timing reads ``sw_valid_0`` 19.3 ps short on setup at SS (section 10),
+where the trial reads 4.9 ps and sign-off 33.5 ps, so the view is 24.2 ps optimistic on that input. The partition's
+views take their inputs with ideal transitions, while the slice drives the partition pins through long wires, which
+is the likely cause, though it was not traced. The die should therefore allow 25 ps of further setup margin and 10 ps of
+hold margin at the ``sw_*_P`` inputs at SS, or time the slice flat. The reset pins' recovery and removal checks read
+within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at SS. The LEF's 4,895 signal pins match
+the Liberty view's, and its outline is 611.712 x 228.960 um.
 
 10 Known weaknesses
 ===================
@@ -341,8 +345,9 @@ another run is named.
   those two nets renamed (record ``handoff_4``).
 - One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
   ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
-- Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup and the ``sw_*_P`` and
-  ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS (section 9.3).
+- Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup, the ``sw_*_P`` and
+  ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on setup at SS
+  against flat timing (section 9.3).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the

@@ -234,7 +234,10 @@ Hold misses on 9 snapshot registers, from -11.0 to -1.4 ps, the path of section 
 better than the partition's min view, within the 4.6 to 5.9 ps that record ``handoff_3`` measured. Setup misses on
 two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core stream budget: ``replay_active``
 by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by 33.5 ps at the partition pin,
-and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget.
+and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget. The trial reads
+``sw_valid_0`` at +4.9 ps and the stacked session at +11.4 ps, so the views are 24.2 ps optimistic on this input
+against flat timing. The partition's views take their inputs with ideal transitions, while the slice drives the
+partition pins through long wires (record ``handoff_2``). That is the likely cause, and it was not traced.
 
 At FF, flat timing misses hold by 2.6 ps on four scan shift endpoints inside ``u_status_sync`` on ``apb_clk``
 (``u_status_sync.status[277]`` SI and three others, -2.6 to -0.0 ps), as sign-off does, and ``core_clk`` holds by
@@ -260,6 +263,8 @@ The snapshot registers that miss hold are among the latest ``core_clk`` sinks of
 - The slice's netlist is faulty (section 2), so every plain-sta check of the slice failed and the flat timing check
   could not run on it. The fix of ``port_repair.tcl`` was not made or tried, and flat timing ran on a scratch
   netlist only (section 4.5).
+- The setup optimism of the views on ``sw_valid_0`` against flat timing (section 4.5) was not traced, and no other
+  port was compared with flat timing.
 - Only func was tried. The shift views were written and read in the checks only.
 - The slice's sign-off had written its timing, but its report was not complete at the time of the trial, so no other
   sign-off figure was compared.
