@@ -312,10 +312,10 @@ hold on the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the po
 setup on ``scan_out[2]`` by 8.8 ps at SS. Flat timing reads ``sw_valid_0`` 19.3 ps short on setup at SS (section 10),
 where the trial reads 4.9 ps and sign-off 33.5 ps, so the view is 24.2 ps optimistic on that input. The partition's
 views take their inputs with ideal transitions, while the slice drives the partition pins through long wires, which
-is the likely cause, though it was not traced. The die should therefore allow 25 ps of further setup margin and 10 ps of
-hold margin at the ``sw_*_P`` inputs at SS, or time the slice flat. The reset pins' recovery and removal checks read
-within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at SS. The LEF's 4,895 signal pins match
-the Liberty view's, and its outline is 611.712 x 228.960 um.
+is the likely cause, though it was not traced. The die should therefore allow 25 ps of further setup margin and 10 ps
+of hold margin at the ``sw_*_P`` inputs at SS, or time the slice flat. The reset pins' recovery and removal checks
+read within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at SS. The LEF's 4,895 signal pins
+match the Liberty view's, and its outline is 611.712 x 228.960 um.
 
 10 Known weaknesses
 ===================
