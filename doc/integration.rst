@@ -94,13 +94,13 @@ Clock           Period (ns)  Entry                     Insertion limit   Inserti
 ==============  ===========  ========================  ================  ===================  =====================
 
 The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
-``apb_clk``), at which the port budgets of section 6 count. The insertion comes from the project's flat clock check
-at SS, which timed the slice on a scratch netlist with the two faulty net names of section 10 corrected (record
-``handoff_4``). Core skew across the hierarchy is 135.5 ps there, from the store SRAM clock pins (444.5 ps) to
-``u_status_sync.snapshot[306]`` (580.0 ps), against a limit of 100 ps (section 10). Skew inside a partition is
-27.6 ps on ``core_clk``, 12.0 ps on ``tx_clk`` and 20.3 ps on ``rx_clk``. The MAC clocks reach only the partitions, whose
-own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx) at SS, TT and FF from the partition
-pin.
+``apb_clk``), at which the port budgets of section 6 count. The insertion comes from the project's flat clock
+check at SS, which timed the slice on a scratch netlist with the two faulty net names of section 10 corrected
+(record ``handoff_4``). Core skew across the hierarchy is 135.5 ps there, from the store SRAM clock pins
+(444.5 ps) to ``u_status_sync.snapshot[306]`` (580.0 ps), against a limit of 100 ps (section 10). Skew inside
+a partition is 27.6 ps on ``core_clk``, 12.0 ps on ``tx_clk`` and 20.3 ps on ``rx_clk``. The MAC clocks reach
+only the partitions, whose own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx)
+at SS, TT and FF from the partition pin.
 
 4 Resets
 ========
