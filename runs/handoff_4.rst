@@ -114,7 +114,7 @@ and the trial is the error of the slice's views alone.
 -----------
 
 The following table gives the worst slack of each interface (ps): sign-off, the session on the partition's hand-off
-views ("stacked"), and the trial. The ports named are those of the worst sign-off figure.
+views ("stacked"), and the trial. The ports named are those of the worst sign-off figures, for setup and then for hold.
 
 ======================  =======================  ============================  ============================
 Interface               Worst port               Setup at SS: sign-off,        Hold at FF: sign-off,
@@ -158,12 +158,11 @@ Interface               Setup, SS         Setup, FF         Hold, SS          Ho
 ======================  ================  ================  ================  ================
 
 The outputs read up to 22 ps long on setup at SS and 13 ps at FF, the doubled load of the max view that record
-``handoff_3`` describes, and the ``mac_tx_*_P`` outputs miss by -17.2 ps at SS in the trial where sign-off passes by
+``handoff_3`` describes, and the ``mac_tx_*_P`` outputs miss by 17.2 ps at SS in the trial where sign-off passes by
 3.2 ps. The min view reads 4 to 11 ps early on hold at SS and within 2.1 ps at FF. The inputs read within 3.9 ps on
-the MAC and APB pins at every corner. On the ``sw_*``
-and ``scan_in`` inputs at SS, setup reads up to 6.7 ps long and hold up to 9.9 ps optimistic, the port slew that
-record ``handoff_2`` leaves open, and at FF both are within 2.1 ps. ``scan_out[2]`` reads 8.8 ps optimistic on setup
-at SS, the only optimistic output.
+the MAC and APB pins at every corner. On the ``sw_*`` and ``scan_in`` inputs at SS, setup reads up to 6.7 ps long and
+hold up to 9.9 ps optimistic, the port slew that record ``handoff_2`` leaves open, and at FF both are within 2.1 ps.
+``scan_out[2]`` reads 8.8 ps optimistic on setup at SS, the only optimistic output.
 
 Against sign-off, the trial reads 4 to 31 ps pessimistic at the ``sw_*``, ``mac_*`` and ``scan_in`` inputs and 24 to
 65 ps on hold at the ``sw_*`` and ``mac_tx_*`` outputs. Most of it lies in the partition's views: sign-off reads the
@@ -196,7 +195,7 @@ Timed on the flow's partition views, as sign-off does, ``tx_rst_n_P`` and ``rx_r
 4.4 Hold behind the partitions' outputs
 ---------------------------------------
 
-On the partition's hand-off views the slice itself misses hold at SS, where sign-off passes by 13.6 ps:
+On the partition's hand-off views the slice itself misses hold at SS, where sign-off's worst hold slack is 13.6 ps:
 
 .. code-block:: text
 
@@ -231,13 +230,14 @@ SPEF. At SS it fails setup and hold:
        worst endpoint u_status_sync.snapshot[221]$_DFF_P_/D
 
 Hold misses on 9 snapshot registers, from -11.0 to -1.4 ps, the path of section 4.4. Flat timing reads it 3.6 ps
-better than the partition's min view, within the 4.6 to 5.9 ps that record ``handoff_3`` measured. Setup misses on
-two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core stream budget: ``replay_active``
-by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by 33.5 ps at the partition pin,
-and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own budget. The trial reads
-``sw_valid_0`` at +4.9 ps and the stacked session at +11.4 ps, so the views are 24.2 ps optimistic on this input
-against flat timing. The partition's views take their inputs with ideal transitions, while the slice drives the
-partition pins through long wires (record ``handoff_2``). That is the likely cause, and it was not traced.
+better than the partition's min view, a little less than the 4.6 to 5.9 ps by which record ``handoff_3`` found that
+view early at SS. Setup misses on two registers of ``u_port_0``, both from ``sw_valid_0`` through the 450 ps core
+stream budget: ``replay_active`` by 19.3 ps and ``u_ingress.sw_ready`` by 11.3 ps. Sign-off passes ``sw_valid_0`` by
+33.5 ps at the partition pin, and the partition's own sign-off passes ``sw_valid`` by 16.4 ps, each on its own
+budget. The trial reads ``sw_valid_0`` at +4.9 ps and the stacked session at +11.4 ps, so the views are 24.2 ps
+optimistic on this input against flat timing. The partition's views take their inputs with ideal transitions, while
+the slice drives the partition pins through long wires (record ``handoff_2``). That is the likely cause, and it was
+not traced.
 
 At FF, flat timing misses hold by 2.6 ps on four scan shift endpoints inside ``u_status_sync`` on ``apb_clk``
 (``u_status_sync.status[277]`` SI and three others, -2.6 to -0.0 ps), as sign-off does, and ``core_clk`` holds by
