@@ -14,9 +14,9 @@ specification, and the design in the design specification.
 
 The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of
 32 entries: the partition's sign-off, the slice's sign-off timing, the final layouts of both levels and the hand-off
-views written from them (record ``handoff_4``). The rest of the slice's sign-off had not finished when they were
-taken, so a few figures are still those of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64
-entries, and each table names its run. Figures that rest on the SRAM's typical-only model are estimates and are
+views written from them (record ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and
+power (section 10), so those figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window
+of 64 entries, and each table names its run. Figures that rest on the SRAM's typical-only model are estimates and are
 marked so. The design is not signed off (section 10).
 
 1 Levels
@@ -143,7 +143,7 @@ Rail of a bump                   VDD and VSS alternating along a row and from ro
 
 The specification allows 3% of static drop on each rail, and it is shared between the levels. The die's grid and
 bumps are outside that share, so the bumps must hold the nominal supply. The following table gives the shares and
-the measured drops, each with its run. The slice's IR drop and power of run ``release_1`` were not yet measured.
+the measured drops, each with its run. The slice's IR drop and power of run ``release_1`` could not be measured (section 10).
 
 =============  ==========  ===================  ===========================================  ======================
 Level          Share       Measured, VDD        Power at TT                                  Run
@@ -323,10 +323,14 @@ match the Liberty view's, and its outline is 611.712 x 228.960 um.
 The design is not signed off. The following items bear on integration. Each comes from run ``release_1`` unless
 another run is named.
 
+- The slice's final netlist differs from its RTL at two inputs of ``u_port_0``, ``st_rdata[171]`` and
+  ``st_rdata[191]``, in the sign-off's equivalence checks. Every gate-level test of the slice's sign-off fails on the
+  data of port 0, so the sign-off could not measure the slice's IR drop and power. The cause has not been traced.
 - The partition's sign-off fails setup at SS on 16 of its 663 outputs, by up to 8.2 ps (``u_tx_side.word_loaded`` to
   ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
 - The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16
-  pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF.
+  pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF. The slice's sign-off finds one pin
+  over at SS (``_13108_/Y``, 327.2 ps).
 - Core skew across the hierarchy is 135.5 ps at SS against 100 ps, from the store SRAM clock pins to the snapshot
   registers of ``u_status_sync`` (section 3).
 - The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
@@ -341,7 +345,8 @@ another run is named.
   budget.
 - The slice's netlist joins the ports ``scan_out[6]`` and ``scan_out[7]`` to the inputs of their port buffers
   (section 9.1). Plain OpenSTA finds two combinational loops there, so every hand-off check of the slice fails, and
-  the flat timing check stops on nets without parasitics. The flat figures above come from a scratch netlist with
+  the flat timing check stops on nets without parasitics. The sign-off's structure and equivalence checks report
+  the same two loops and two nets whose drivers can fight. The flat figures above come from a scratch netlist with
   those two nets renamed (record ``handoff_4``).
 - One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
   ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
@@ -353,5 +358,3 @@ another run is named.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
   registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice).
   Sign-off times them.
-- The slice's sign-off had not finished when these figures were taken. Its layout, DRC, LVS, IR drop, power and
-  clock checks are not reflected here.
