@@ -12,12 +12,12 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of
-32 entries: the partition's sign-off, the slice's sign-off timing, the final layouts of both levels and the hand-off
-views written from them (record ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and
-power (section 10), so those figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window
-of 64 entries, and each table names its run. Figures that rest on the SRAM's typical-only model are estimates and are
-marked so. The design is not signed off (section 10).
+The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of 32
+entries: the sign-off of both levels, the final layouts of both levels and the hand-off views written from them
+(record ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so
+those figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64 entries, and each
+table names its run. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The design
+is not signed off (section 10).
 
 1 Levels
 ========

@@ -267,6 +267,8 @@ The snapshot registers that miss hold are among the latest ``core_clk`` sinks of
   port was compared with flat timing.
 - Only func was tried. The shift views were written and read in the checks only.
 - The slice's sign-off had written its timing, but its report was not complete at the time of the trial, so no other
-  sign-off figure was compared.
+  sign-off figure was compared. The report that followed (SIGNOFF FAIL) names the same two loops, and its equivalence
+  checks find two inputs of ``u_port_0`` (``st_rdata[171]`` and ``st_rdata[191]``) that differ from the RTL. This
+  record did not look into them.
 - The GDS and LEF were not checked beyond the LEF's pins and outline. No DRC or LVS was run on the hand-off files.
 - ``make handoff`` from a clean build was not run.
