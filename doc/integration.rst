@@ -12,22 +12,23 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-The figures below come from runs ``llr_port_route_4`` and ``llr_slice_route_4`` and their sign-off, and each table
-names its run. The window depth has since gone from 64 to 32 entries. The partition at depth 32 (run
-``llr_port_route_5``) is 76.464 x 123.120 um, and the slice placed on it (trial ``llr_slice_grt_5``, not routed) is
-611.712 x 228.960 um; the other figures will follow once a slice is routed on that partition. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
-design is not signed off (section 10).
+The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of 32
+entries: the sign-off of both levels, the final layouts of both levels and the hand-off views written from them
+(record ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so
+those figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64 entries, and each
+table names its run. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The design
+is not signed off (section 10).
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
+The following table gives the two levels as delivered (run ``release_1``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
-``llr_port``     8 a slice   76.464 x 132.300     36,954           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 239.760    27,918           M2 to M7       M9 straps
+``llr_port``     8 a slice   76.464 x 123.120     36,289           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,277           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
@@ -49,23 +50,23 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (run ``llr_slice_route_4``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_1``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
 ============================================  =====  ========  ==================  ==========
-``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    6.20 to 31.98       265 a port
-``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    57.68 to 59.96      24 a port
-``mac_tx_*_P``                                South  M3, M5    44.17 to 74.82      291 a port
+``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    2.75 to 31.98       265 a port
+``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    53.29 to 59.96      24 a port
+``mac_tx_*_P``                                South  M3, M5    35.14 to 74.82      291 a port
 ``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
-``tx_clk_P``                                  South  M3, M5    36.20               1 a port
-``rx_clk_P``                                  South  M3, M5    40.26               1 a port
-``tx_rst_n_P``                                South  M3        42.92               1 a port
+``tx_clk_P``                                  South  M3, M5    35.29               1 a port
+``rx_clk_P``                                  South  M3, M5    40.26 to 40.28      1 a port
+``tx_rst_n_P``                                South  M3        33.63               1 a port
 ``core_clk``                                  North  M3        306.15              1
-``apb_clk``                                   North  M3        316.16              1
-``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.96 to 320.84    83
-``test_mode``, ``scan_en``                    North  M3        315.66 to 317.39    2
-``scan_in``, ``scan_out``                     North  M3, M5    290.89 to 291.90    16
+``apb_clk``                                   North  M3        318.11              1
+``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.89 to 320.84    83
+``test_mode``, ``scan_en``                    North  M3        315.51 to 315.59    2
+``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
 The exact positions are those of the hand-off LEF. The layer of a pin alternates between M3 and M5 along a dense
@@ -77,26 +78,29 @@ row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (runs ``llr_port_route_4`` and
-``llr_slice_route_4``).
+own registers. The following table gives each clock's entry and insertion (run ``release_1``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       583.0 ps to the      518.5 / 395.0 /
-                                                       partition flop    latest partition     323.3 ps
+``core_clk``    1.000        North, centre             595 ps to a       518.5 ps to the      491.2 / 368.3 /
+                                                       partition flop    latest partition     298.2 ps
                                                                          flop
-``tx_clk_P``    1.280        South, under column P     350 ps            154.1 ps             no top register
-``rx_clk_P``    1.280        South, under column P     350 ps            196.7 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              not measured         354.5 / 262.7 /
-                             pins                                                             211.5 ps
+``tx_clk_P``    1.280        South, under column P     350 ps            137.9 ps             no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            145.4 ps             no top register
+``apb_clk``     10.000       North, beside the APB     none              484.3 ps to the      360.5 / 267.4 /
+                             pins                                        latest register      215.3 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
-The mean arrivals are those at which the port budgets of section 6 count, and the SRAM clock pins are included in
-the core figure as estimates. Inside the slice, core skew across the hierarchy is 105.8 ps at SS against a limit
-of 100 ps (section 10). The MAC clocks reach only the partitions, whose own mean arrivals are 128.6 / 96.1 / 78.4 ps
-(tx) and 186.9 / 135.9 / 108.6 ps (rx) at SS, TT and FF from the partition pin.
+The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
+``apb_clk``), at which the port budgets of section 6 count. The insertion comes from the project's flat clock
+check at SS, which timed the slice on a scratch netlist with the two faulty net names of section 10 corrected
+(record ``handoff_4``). Core skew across the hierarchy is 135.5 ps there, from the store SRAM clock pins
+(444.5 ps) to ``u_status_sync.snapshot[306]`` (580.0 ps), against a limit of 100 ps (section 10). Skew inside
+a partition is 27.6 ps on ``core_clk``, 12.0 ps on ``tx_clk`` and 20.3 ps on ``rx_clk``. The MAC clocks reach
+only the partitions, whose own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx)
+at SS, TT and FF from the partition pin.
 
 4 Resets
 ========
@@ -105,15 +109,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``llr_slice_route_4``).
+ports (run ``release_1``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          -101.5              433.7
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -108.7              131.2
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -145.2              165.0
-``apb_rst_n``       200 ns          ``apb_clk``           -264.5              314.6
+``core_rst_n``      100 ns          ``core_clk``          29.2                507.9
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -85.2               119.1
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -77.7               110.9
+``apb_rst_n``       200 ns          ``apb_clk``           -303.2              357.3
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -132,23 +136,26 @@ sign-off of the slice assumed the bump plan below, fed at three points along eac
 ===============================  ==========================================================
 Item                             Plan
 ===============================  ==========================================================
-Bump rows                        4, every 48.0 um, centred on the slice's height
+Bump rows                        4, every 48.0 um, at y = 47.88 to 191.88 um
 Bumps a row                      28, one over each M9 strap pair
 Rail of a bump                   VDD and VSS alternating along a row and from row to row
 ===============================  ==========================================================
 
 The specification allows 3% of static drop on each rail, and it is shared between the levels. The die's grid and
 bumps are outside that share, so the bumps must hold the nominal supply. The following table gives the shares and
-the measured drops (runs ``llr_port_route_4`` and ``llr_slice_route_4``).
+the measured drops, each with its run. The slice's IR drop and power of run ``release_1`` could not be measured (section 10).
 
-=============  ==========  ===================  ===========================================
-Level          Share       Measured, VDD        Power at TT
-=============  ==========  ===================  ===========================================
-``llr_port``   0.5%        0.35%                11.6 mW a copy
-``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the
+=============  ==========  ===================  ===========================================  ======================
+Level          Share       Measured, VDD        Power at TT                                  Run
+=============  ==========  ===================  ===========================================  ======================
+``llr_port``   0.5%        0.30%                10.7 mW a copy                               ``release_1``
+``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the   ``llr_slice_route_4``
                                                 store macros' typical-only model
-Both           3.0%        2.53%
-=============  ==========  ===================  ===========================================
+Both           3.0%        2.53%                                                             ``llr_slice_route_4``
+=============  ==========  ===================  ===========================================  ======================
+
+The partition's drop of run ``release_1`` is 0.32% on VSS. The bump rows are centred on the height of run
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_1`` uses them unchanged.
 
 6 Port budgets
 ==============
@@ -178,19 +185,26 @@ In shift, the tester drives one 100 MHz clock onto every clock pin, with ``test_
 are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so each inverts the shifted bit, and a
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
-reset synchronizers are not scanned. The following table gives the chains (runs ``llr_port_route_4`` and
-``llr_slice_route_4``).
+reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
+(run ``release_1``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
 =======  ===========  ========  =====================
-0        11,764       18        ``scan_in``, true
-1        11,764       26        ``scan_in``, true
-2 to 6   11,764       18        ``scan_in``, true
-7        11,638       18        ``scan_in``, true
+0        10,963       24        ``scan_in``, inverted
+1        10,964       32        ``scan_in``, true
+2        10,965       24        ``scan_in``, inverted
+3        10,962       24        ``scan_in``, true
+4        10,966       24        ``scan_in``, true
+5        10,961       24        ``scan_in``, inverted
+6        10,962       24        ``scan_in``, true
+7        10,867       24        ``scan_in``, inverted
 =======  ===========  ========  =====================
 
-Each chain starts and ends on a ``core_clk`` register. The shift path lasts 11,764 cycles, 117.6 us at 100 MHz.
+Each partition holds 1,282 flip-flops of chains 0 to 6 and 1,270 of chain 7, with two lockups in each chain and
+three in chain 1. The top adds 705 to 710 flip-flops and eight lockups to each chain, since its part alternates
+between ``core_clk`` and ``apb_clk``. Each chain starts and ends on a ``core_clk`` register. The shift path lasts
+10,966 cycles, 109.7 us at 100 MHz.
 
 8 Link and core obligations
 ===========================
@@ -237,81 +251,110 @@ the same setup, hold, recovery and removal checks. A session that reads the max 
 paths, up to 267 ps long on a partition output at SS. The delay arcs are written for the hand-off SDC's derates,
 which act on them as on every cell.
 
-For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read
-at its corner, the partition's once for each instance with ``-path``. The store macros are timed by the kit's
-``fakeram7_256x256`` Liberty, which has a typical view only.
+For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
+its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_1`` is not
+fit for that as it stands: it writes the nets ahead of the ``scan_out[6]`` and ``scan_out[7]`` port buffers under the
+ports' own names, which joins each port to its buffer's input (section 10). The database, GDS, SPEF, Liberty views
+and SDCs are not affected. The store macros are timed by the kit's ``fakeram7_256x256`` Liberty, which has a typical
+view only.
 
 9.2 How the views are made
 --------------------------
 
 Each corner is written in a session of its own, since with several corners loaded every view takes the slow corner's
-clock-to-output. Parasitics are extracted with the flow's rule set, which the kit provides for one corner only, so the
-three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the flow's SDC
-without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions of
-the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section 4
-gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates in
-force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
-shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables are
-the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output. The slice's
-views are written on the partition's max and min views. The committed SDCs take their budgets from the sign-off
-installation's mean arrival helper, which names a reference register. The hand-off SDC carries that register's arrival
-at the corner instead, late for maximum and early for minimum delays, as OpenSTA applies a reference pin. The
-references are taken with ``scan_en`` free, because OpenSTA clocks no register behind a clock gate whose test enable
-is held at 1, and they are then those of sign-off in both modes. Each SDC is then read with the netlist and SPEF in
-plain OpenSTA, which must report no warning and no unconstrained endpoint in func.
+clock-to-output. Parasitics are extracted with the flow's rule set, which the kit provides for one corner only, so
+the three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the flow's
+SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions
+of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section
+4 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates
+in force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
+shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables
+are the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
+partition and 22 ps on the slice's 10 fF outputs. The slice's views are written on the partition's max and min views.
+The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which names a reference
+register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum and early for
+minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free, because OpenSTA
+clocks no register behind a clock gate whose test enable is held at 1, and they are then those of sign-off in both
+modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no warning and no
+unconstrained endpoint in func.
 
 9.3 Trial
 ---------
 
-The views of runs ``llr_port_route_4`` and ``llr_slice_route_4`` were read as the die would read them, in a fresh
-OpenSTA session with no project file, and the slice's ports were timed at each corner (record ``handoff_1``). The
-following table compares the worst port paths of each interface with the slice's sign-off.
+The views of run ``release_1`` were read as the die would read them (record ``handoff_4``). A fresh OpenSTA session
+with no project file read the kit's buffers for the port drivers, the slice's max view with ``-max`` and its min view
+with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were
+timed at SS, TT and FF. The following table compares the worst port of each interface with the slice's sign-off.
 
 ======================  ==========================  ==========================
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       5.2, 20.0                   -12.5, 1.1
-``sw_*_P`` outputs      85.3, 65.5                  127.0, 140.0
-``mac_tx_ready_P``      105.3, 117.7                14.7, 20.1
-``mac_tx_*_P`` outputs  170.6, 148.3                160.4, 170.2
-``mac_rx_*_P``          477.8, 493.1                10.8, 17.4
-``apb_p*`` inputs       3,812.1, 3,888.0            11.1, 26.7
-``apb_p*`` outputs      4,984.3, 4,966.2            52.4, 81.8
-``scan_in``             95.5, 116.3                 68.8, 83.9
-``scan_out``            227.8, 234.2                54.2, 64.6
+``sw_*_P`` inputs       33.5, 4.9                   10.3, 1.0
+``sw_*_P`` outputs      65.0, 48.7                  110.3, 81.4
+``mac_tx_ready_P``      213.8, 183.3                72.6, 62.3
+``mac_tx_*_P`` outputs  3.2, -17.2                  163.7, 139.3
+``mac_rx_*_P``          414.3, 391.4                68.5, 58.5
+``apb_p*`` inputs       3,799.3, 3,799.9            25.9, 27.2
+``apb_p*`` outputs      4,999.0, 4,978.3            40.5, 38.4
+``scan_in``             284.1, 265.1                25.5, 16.7
+``scan_out``            362.4, 371.1                53.7, 53.5
 ======================  ==========================  ==========================
 
-Timed through the slice's Liberty view at the three corners, setup reads 10 to 22 ps short on the ``sw_*``,
-``mac_tx_*`` and APB outputs and 6 to 76 ps long on the inputs, and every hold check reads 5 to 31 ps long. The hold
-misses of ``sw_sop_P`` and ``sw_eop_P`` at FF do not show in the view. Until the cause is found, the die should
-allow 35 ps of further hold margin at the slice's pins, or time the slice flat from its netlist and SPEF, with which
-the hand-off SDC gives sign-off's slack exactly at every corner in func. The LEF's 4,895 signal pins match the
-Liberty view's, and its outline is 611.712 x 239.760 um.
+Against sign-off, the view errs on the safe side nearly everywhere, and most of the distance lies in the partition's
+views. Sign-off times the slice on the flow's partition views, whose checks are nominal and whose clock-to-output
+arcs are late only, while the slice's views are written on the partition's hand-off views, which are derated and
+carry the early arcs. Against a session on the slice's layout with those partition views, the trial reads the outputs
+up to 22 ps long on setup at SS and 13 ps at FF (the doubled output load of section 9.2), so the ``mac_tx_*_P``
+outputs miss by 17.2 ps in the view at SS where sign-off passes. The trial reads hold at the outputs 4 to 11 ps early
+at SS and within 2.1 ps at FF, and the MAC and APB inputs within 3.9 ps at every corner. Two cases read optimistic:
+hold on the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the port slew that the views leave out, and
+setup on ``scan_out[2]`` by 8.8 ps at SS. Flat timing reads ``sw_valid_0`` 19.3 ps short on setup at SS (section 10),
+where the trial reads 4.9 ps and sign-off 33.5 ps, so the view is 24.2 ps optimistic on that input. The partition's
+views take their inputs with ideal transitions, while the slice drives the partition pins through long wires, which
+is the likely cause, though it was not traced. The die should therefore allow 25 ps of further setup margin and 10 ps
+of hold margin at the ``sw_*_P`` inputs at SS, or time the slice flat. The reset pins' recovery and removal checks
+read within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at SS. The LEF's 4,895 signal pins
+match the Liberty view's, and its outline is 611.712 x 228.960 um.
 
 10 Known weaknesses
 ===================
 
-The design is not signed off. The following items bear on integration, with the runs that showed them.
+The design is not signed off. The following items bear on integration. Each comes from run ``release_1`` unless
+another run is named.
 
-- The slice's MAC inputs are budgeted from the port edge, while the partition counts from its registers. The
-  slice's hold repair then puts about 180 ps of buffers behind ``mac_tx_ready_P``, and flat timing misses setup by
-  84.2 ps from that port into the transmit FIFO's read register at SS (run ``llr_slice_route_4``). The slice's
-  Liberty view does not show it.
-- The core stream's budget leaves the slice 70 ps from a ``sw_*`` pin to the partition pin, and flat timing misses
-  setup into ``u_ingress.sw_ready`` by up to 66.7 ps at SS.
-- Hold misses by 12.5 ps at FF on four ``sw_sop_P`` and ``sw_eop_P`` pins of columns 4, 6 and 7 (sign-off of run
-  ``llr_slice_route_4``).
-- Core skew across the hierarchy is 105.8 ps at SS against 100 ps, from the store SRAM clock pins to the latest
-  partition register.
-- Layout: the partition leaves 6,977 detailed-routing markers, 154 DRC markers and 155 LVS shorts, and the slice
-  712 DRC markers and 17 LVS shorts. Clock slew exceeds 60 ps at TT on 9 partition and 14 slice clock pins.
-- ``apb_pready`` stays 0 for one cycle after the release of ``apb_rst_n``.
-- A receive reset that loses the restart confirmation leaves the port waiting until the next core reset.
-- The slice's scan chains make one hop of about 500 um, from ``u_port_7`` back to the capture registers of column 0.
+- The slice's final netlist differs from its RTL at two inputs of ``u_port_0``, ``st_rdata[171]`` and
+  ``st_rdata[191]``, in the sign-off's equivalence checks. Every gate-level test of the slice's sign-off fails on the
+  data of port 0, so the sign-off could not measure the slice's IR drop and power. The cause has not been traced.
+- The partition's sign-off fails setup at SS on 16 of its 663 outputs, by up to 8.2 ps (``u_tx_side.word_loaded`` to
+  ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
+- The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16
+  pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF. The slice's sign-off finds one pin
+  over at SS (``_13108_/Y``, 327.2 ps).
+- Core skew across the hierarchy is 135.5 ps at SS against 100 ps, from the store SRAM clock pins to the snapshot
+  registers of ``u_status_sync`` (section 3).
+- The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
+  ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``). Flat timing at FF gives the same figure.
+- Timed flat at SS, hold misses by up to 11.0 ps on 9 snapshot registers of ``u_status_sync``, whose data come from
+  the partitions' status outputs (``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``, for example).
+  Sign-off times these paths on the late arcs of the flow's partition views, which have no early arcs, and passes
+  the slice with 13.6 ps of hold at SS. The slice's hand-off views show the miss (-14.6 ps).
+- Timed flat at SS, setup misses by 19.3 ps from ``sw_valid_0`` into ``u_port_0/u_replay.replay_active`` and by
+  11.3 ps into ``u_port_0/u_ingress.sw_ready``, through the 450 ps core stream budget. Sign-off passes ``sw_valid_0``
+  by 33.5 ps at the partition pin and the partition's sign-off passes ``sw_valid`` by 16.4 ps, each on its own
+  budget.
+- The slice's netlist joins the ports ``scan_out[6]`` and ``scan_out[7]`` to the inputs of their port buffers
+  (section 9.1). Plain OpenSTA finds two combinational loops there, so every hand-off check of the slice fails, and
+  the flat timing check stops on nets without parasitics. The sign-off's structure and equivalence checks report
+  the same two loops and two nets whose drivers can fight. The flat figures above come from a scratch netlist with
+  those two nets renamed (record ``handoff_4``).
+- One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
+  ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
+- Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup, the ``sw_*_P`` and
+  ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on setup at SS
+  against flat timing (section 9.3).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
-- Timed through the slice's Liberty view, hold reads up to 31 ps long and hides the ``sw_sop_P`` and ``sw_eop_P``
-  misses (section 9.3). The cause has not been traced.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
-  registers behind the clock gates untimed in shift (8,884 endpoints in the partition). Sign-off times them.
+  registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice).
+  Sign-off times them.
