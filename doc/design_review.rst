@@ -40,11 +40,11 @@ R6     Core reset alone restarts one FIFO end, which then  high      Either doma
                                                                                                          ``reset_sweep_fifo``
 R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Sign-off in ``shift``:
        35,000 hold buffers at FF                                     timed together                      partition passes
-                                                                                                         (``llr_port_route_4``),
-                                                                                                         slice -12.5 ps at FF on
-                                                                                                         4 ``sw_*`` ports
-                                                                                                         (``llr_slice_route_4``);
-                                                                                                         flat shift passes
+                                                                                                         (release run); slice
+                                                                                                         -2.6 ps at FF on 4 scan
+                                                                                                         endpoints (release run);
+                                                                                                         flat shift passes at SS
+                                                                                                         and FF
 R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
        configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
                                                                      reset                               check timeout and
@@ -62,10 +62,12 @@ R12    One-cycle ACK path crosses the partition from       medium    Receive FIF
                                                                                                          sign-off setup +10.3 ps
                                                                                                          (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
-       skew window                                                                                       the final layouts: core
-                                                                                                         skew 105.8 ps at SS
-                                                                                                         (miss), 99.8 ps at FF
-                                                                                                         (``llr_slice_route_4``)
+       skew window                                                                                       the release layout: core
+                                                                                                         skew 135.5 ps at SS
+                                                                                                         (miss), from the store
+                                                                                                         SRAM clock pins at
+                                                                                                         444.5 ps to the status
+                                                                                                         synchronizers at 580.0 ps
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition

@@ -325,7 +325,9 @@ another run is named.
 
 - The slice's final netlist differs from its RTL at two inputs of ``u_port_0``, ``st_rdata[171]`` and
   ``st_rdata[191]``, in the sign-off's equivalence checks. Every gate-level test of the slice's sign-off fails on the
-  data of port 0, so the sign-off could not measure the slice's IR drop and power. The cause has not been traced.
+  data of port 0, so the sign-off could not measure the slice's IR drop and power. Both inputs read the last
+  registers of scan chains 6 and 7 through the looped ``scan_out`` nets of the item below, which is the cause
+  (record ``release_1``, section 4).
 - The partition's sign-off fails setup at SS on 16 of its 663 outputs, by up to 8.2 ps (``u_tx_side.word_loaded`` to
   ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
 - The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16

@@ -223,3 +223,50 @@ the partition's input buffer (83.2 ps) leave the partition's logic 19.3 ps short
 registers that take the partitions' status outputs. The partition's views that the slice's flow and sign-off read
 have late clock-to-output arcs only, so the slice's own sign-off reads these paths with the latest output and
 does not see the miss.
+
+7 Slice sign-off
+================
+
+The slice's sign-off ran from 20:43 to 21:56 UTC and gave ``SIGNOFF FAIL llr_slice``: 17 groups passed, slack and
+levels were open on their pending rows, and 11 groups failed. The following table gives them.
+
+===============  ============================================================================================
+Group            Result
+===============  ============================================================================================
+structure        two loops and two nets with fighting drivers at ``scan_out[6]`` and ``[7]`` (section 4)
+equiv, rtl       the same loops, and ``u_port_0/st_rdata[171]`` and ``[191]`` differ (section 4)
+gatesim          9 of the final netlist's runs fail on port 0's store data (section 4)
+power, ir        not measured: the workload run on the final netlist fails for the same reason
+electrical       slew 327.2 ps against 320 ps at SS on ``_13108_/Y``
+slack            hold -2.6 ps at FF on 4 scan-path endpoints (open on its pending row); setup +3.2 ps at SS
+drc, lvs         pass; failed only because their pending rows from run ``llr_slice_route_4`` held nothing
+clocks           pass (clock slew 55.6 ps at TT, port skew 29.6 ps); failed on its stale pending row
+record           outline, areas and excepted endpoints moved since run ``llr_slice_route_4``'s row
+levels           the partition's report says FAIL (open on its pending row)
+===============  ============================================================================================
+
+DRC ran on 286 of the layout's 1,426 windows, as the command draws them, and found no marker outside the 18 rules
+that stock blocks break too. The stale rows of drc, lvs and clocks were taken out of ``signoff/pending`` after the
+run, and the new misses were added with their causes.
+
+8 Hand-off views
+================
+
+The views of both levels were written from the release run's final databases by ``make handoff-port`` and
+``make handoff-slice`` in a fourth checkout, on copies of the two flow folders, at 4 threads (record
+``handoff_4``). The partition's views and their six plain OpenSTA checks pass. Every check of the slice's views
+fails, on the netlist fault of section 4, which makes two combinational loops in plain OpenSTA. The trial of the
+slice's views as chip integration reads them, and its comparison with the sign-off timing, is in record
+``handoff_4``.
+
+9 Not done
+==========
+
+- No layout was built with the fix of the scan output buffers, so no netlist of the slice passes structure,
+  equivalence or gate-level simulation, and the slice's power and IR drop were not measured on this run.
+- The ECO's repair still does not time the routed wires. No fix of it was built into the release.
+- ``signoff run --record`` was not run on either level, so both record groups compare with earlier runs.
+- ``signoff run --release`` was not run, since neither level passes.
+- The release make stopped again after the slice's sign-off failed, under the rule of commit ``342d476``, so its
+  own ``project-checks`` step did not run. The figures of section 6 are from the separate checkout, on the same
+  databases.

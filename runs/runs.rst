@@ -15,31 +15,34 @@ marked as not recorded.
 
 The following table lists the runs.
 
-=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
-Run                Level      Stage reached   WNS (ps)  TNS (ps)      Hold (ps)     Overflow      DRC count  Cell area (um2)  Cells         Commit
-=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
-llr_port_place_1   llr_port   placement       -82.6     not recorded  not recorded  not recorded  not run    not recorded     not recorded  uncommitted
-llr_port_place_2   llr_port   placement       -103.4    -11,959.7     -0.2          not recorded  not run    6,107.0          32,488        uncommitted
-llr_port_place_3   llr_port   placement       +52.3     0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
-llr_port_place_4   llr_port   placement       +52.3     0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
-llr_slice_place_1  llr_slice  placement [1]_  -1,565.4  -3,371,091.5  -1,108.5      6.58%         not run    3,978.9          26,009        uncommitted
-llr_slice_place_2  llr_slice  placement       -1,139.5  -2,897,683.3  -2,090.3      2.43%         not run    3,796.5          24,960        uncommitted
-llr_slice_place_3  llr_slice  placement       +14.7     0.0           +15.3         3.56%         not run    3,424.3          22,557        uncommitted
-llr_slice_place_4  llr_slice  placement       +45.3     0.0           +15.3         3.54%         not run    3,428.0          22,578        uncommitted
-llr_port_cts_3     llr_port   clock tree      >= 0      0.0           +10.0 (flow)  not recorded  not run    6,861 + 4.8%     not recorded  68ac237
-llr_port_grt_2     llr_port   global route    not rec.  not recorded  not recorded  0 edges       not run    not recorded     39,477        fbf6462
-llr_port_route_1   llr_port   sign-off [3]_   +33.0     0.0           +4.5          0 edges       9,512      7,166            not recorded  d11c49e
-llr_port_route_2   llr_port   detailed route  not rec.  not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
-llr_port_route_3   llr_port   sign-off [4]_   +25.1     0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
-llr_port_route_4   llr_port   sign-off [6]_   +10.3     0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
-llr_port_cts_4     llr_port   pass 0 [9]_     +3.1      0.0           +9.5          0 edges       12,909     6,009            33,596        5966baf
-llr_slice_route_2  llr_slice  sign-off [5]_   >= 0      0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
-llr_slice_route_3  llr_slice  sign-off [7]_   +6.9      0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
-llr_slice_route_4  llr_slice  sign-off [8]_   +5.2      0.0           -12.5         0 edges       398        3,988.0          27,918        7e7f39e
-llr_slice_route_1  llr_slice  final report    -1.8 [2]_ -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
-llr_port_route_5   llr_port   sign-off [10]_  +11.8     0.0           +9.0          0 edges       0          6,320            36,348        73033af
-llr_slice_grt_5    llr_slice  global route    +0.2      0.0           not recorded  not recorded  not run    not recorded     not recorded  73033af
-=================  =========  ==============  ========  ============  ============  ============  =========  ===============  ============  ===========
+=================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
+Run                Level      Stage reached   WNS (ps)   TNS (ps)      Hold (ps)     Overflow      DRC count  Cell area (um2)  Cells         Commit
+=================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
+llr_port_place_1   llr_port   placement       -82.6      not recorded  not recorded  not recorded  not run    not recorded     not recorded  uncommitted
+llr_port_place_2   llr_port   placement       -103.4     -11,959.7     -0.2          not recorded  not run    6,107.0          32,488        uncommitted
+llr_port_place_3   llr_port   placement       +52.3      0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
+llr_port_place_4   llr_port   placement       +52.3      0.0           -0.1          0.39%         not run    6,125.9          32,563        uncommitted
+llr_slice_place_1  llr_slice  placement [1]_  -1,565.4   -3,371,091.5  -1,108.5      6.58%         not run    3,978.9          26,009        uncommitted
+llr_slice_place_2  llr_slice  placement       -1,139.5   -2,897,683.3  -2,090.3      2.43%         not run    3,796.5          24,960        uncommitted
+llr_slice_place_3  llr_slice  placement       +14.7      0.0           +15.3         3.56%         not run    3,424.3          22,557        uncommitted
+llr_slice_place_4  llr_slice  placement       +45.3      0.0           +15.3         3.54%         not run    3,428.0          22,578        uncommitted
+llr_port_cts_3     llr_port   clock tree      >= 0       0.0           +10.0 (flow)  not recorded  not run    6,861 + 4.8%     not recorded  68ac237
+llr_port_grt_2     llr_port   global route    not rec.   not recorded  not recorded  0 edges       not run    not recorded     39,477        fbf6462
+llr_port_route_1   llr_port   sign-off [3]_   +33.0      0.0           +4.5          0 edges       9,512      7,166            not recorded  d11c49e
+llr_port_route_2   llr_port   detailed route  not rec.   not recorded  not recorded  0 edges       stopped    not recorded     not recorded  294a091
+llr_port_route_3   llr_port   sign-off [4]_   +25.1      0.0           +5.1          0 edges       7,357      6,893            40,480        294a091
+llr_port_route_4   llr_port   sign-off [6]_   +10.3      0.0           +10.0         0 edges       6,977      6,706            36,954        f1b611f
+llr_port_cts_4     llr_port   pass 0 [9]_     +3.1       0.0           +9.5          0 edges       12,909     6,009            33,596        5966baf
+llr_slice_route_2  llr_slice  sign-off [5]_   >= 0       0.0           -13.7         0 edges       0          not recorded     not recorded  294a091
+llr_slice_route_3  llr_slice  sign-off [7]_   +6.9       0.0           -4.2          0 edges       374        3,955.1          26,370        cf47618
+llr_slice_route_4  llr_slice  sign-off [8]_   +5.2       0.0           -12.5         0 edges       398        3,988.0          27,918        7e7f39e
+llr_slice_route_1  llr_slice  final report    -1.8 [2]_  -1.8          -12.4 [2]_    0 edges       0          4,076            32,618        d11c49e
+llr_port_route_5   llr_port   sign-off [10]_  +11.8      0.0           +9.0          0 edges       0          6,320            36,348        73033af
+llr_slice_grt_5    llr_slice  global route    +0.2       0.0           not recorded  not recorded  not run    not recorded     not recorded  73033af
+llr_slice_grt_7    llr_slice  global route    not rec.   not recorded  not recorded  1,802 edges   not run    not recorded     not recorded  171014e
+release_1          llr_port   sign-off [11]_  -8.2       -44.4         +9.8          0 edges       0          6,306.7          36,289        171014e
+release_1          llr_slice  sign-off [12]_  +3.2       0.0           -2.6          0 edges       0          3,684.5          24,277        342d476
+=================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
 .. [2] Sign-off timing (``signoff run --only ...timing and layout groups``, output ``build/signoff/llr_slice.layout1``)
@@ -64,6 +67,10 @@ llr_slice_grt_5    llr_slice  global route    +0.2      0.0           not record
 .. [10] Whole ``signoff run --record`` on the layout built by make at window depth 32 with the gate copies
    (record ``llr_port_route_5.rst``): every layout and timing group passes; coverage and gate-level runs fail on the
    RTL's ``protocol`` fault of that commit. Cells are sign-off's placed cells.
+.. [11] Whole ``signoff run`` of the release run (record ``release_1.rst``): slack over both modes and corners,
+   TNS of the 16 failing outputs; cells and area are sign-off's placed cells.
+.. [12] Whole ``signoff run`` of the release run (record ``release_1.rst``). The overflow column of
+   ``llr_slice_grt_7``, the preview of section 3 of that record, gives global routing's overflow, which stopped it.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
