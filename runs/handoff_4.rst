@@ -76,8 +76,9 @@ anything, first on the output net of ``scan_out_buffer_6``:
 
    FAIL: 14 loaded nets have no parasitics, first scan_out_buffer_6/Y
 
-The fix belongs in ``port_repair.tcl``, which should rename the old net before the port is moved, so that no net
-keeps a port's name. It was not made here, because the release run's scripts stay as they were built. The database,
+The fix belongs in ``port_repair.tcl``, so that no chain's net keeps a port's name. It was made after the release
+(commit ``60f078f``, which keeps each port on its own net and moves the chain's pins), and no layout has been built
+with it. The database,
 GDS, SPEF, Liberty views and SDCs do not depend on the netlist, and the trial below takes only the port list from it.
 The partition's netlist has no such net, and its checks passed.
 
@@ -261,8 +262,8 @@ The snapshot registers that miss hold are among the latest ``core_clk`` sinks of
 ==========
 
 - The slice's netlist is faulty (section 2), so every plain-sta check of the slice failed and the flat timing check
-  could not run on it. The fix of ``port_repair.tcl`` was not made or tried, and flat timing ran on a scratch
-  netlist only (section 4.5).
+  could not run on it. The fix of ``port_repair.tcl`` (commit ``60f078f``) has not been built into a layout, and
+  flat timing ran on a scratch netlist only (section 4.5).
 - The setup optimism of the views on ``sw_valid_0`` against flat timing (section 4.5) was not traced, and no other
   port was compared with flat timing.
 - Only func was tried. The shift views were written and read in the checks only.
