@@ -119,7 +119,7 @@ arrival. The derivation is given below.
    * - ``sw_*``
      - 450 / 500
      - Port buffer and about 105 um on M5 to M7 past the banks, 126 ps measured
-     - 600, min 0
+     - 630, min 0
      - 650
    * - ``mac_tx_*``
      - 576 / 640
@@ -157,9 +157,11 @@ arrival. The derivation is given below.
      - 400
      - 400
 
-The ``sw_*`` input allowance is 150 ps. In the slice of run ``llr_slice_route_4`` the path from ``sw_valid_0``
+The ``sw_*`` input allowance is 180 ps. In the slice of run ``llr_slice_route_4`` the path from ``sw_valid_0``
 to its partition pin took 126 ps at SS, 87 ps of it in the port buffer driving 34 fF, so the earlier allowance of
-70 ps left flat timing 66.7 ps short at ``u_ingress.sw_ready``. The partition meets the tighter window because the
+70 ps left flat timing 66.7 ps short at ``u_ingress.sw_ready``. With 150 ps, flat timing of release run 1 read the
+path from ``sw_valid_0`` into ``u_port_0/u_replay.replay_active`` 19.3 ps short (the slice's input buffer took
+78.6 ps and the partition's 83.2 ps), so 30 ps were added. The partition meets the tighter window because the
 core stream reaches its registers only through a final select (specification, section 3.1). Both levels count from
 the same mean arrival, since the slice balances its core registers to the partition's mean insertion, so the
 minimum is the slice's least delay to the pin, about 15 ps at FF, rounded down to 0. At 0 ps the partition's hold

@@ -117,16 +117,20 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/grt.sha
 	$(call orfs,llr_port,do-grt)
 
 # Fill reads 5_2_route.odb, so the router's result is kept as
-# 5_2_route_base.odb and the timing ECO writes 5_2_route.odb from it.
+# 5_2_route_base.odb and the timing ECO writes 5_2_route.odb from it. The
+# router's result is a target of its own, so that a change of the ECO
+# reruns the ECO and fill only.
 # The ECO's repair sees its new nets without wire load, so slew and
 # capacitance are repaired this many percent under their limits, and the
 # drivers of paths within this many ps of failing setup are sized.
 export LLR_ECO_LIMIT_MARGIN := 5
 export LLR_ECO_SETUP_GUARD  := 5
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
+$(PORT_RESULTS)/5_2_route_base.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/route.sha
 	$(call orfs,llr_port,do-5_2_route)
-	mv $(PORT_RESULTS)/5_2_route.odb $(PORT_RESULTS)/5_2_route_base.odb
+	mv $(PORT_RESULTS)/5_2_route.odb $@
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_2_route_base.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
 	$(call orfs_run,llr_port,flow/tcl/eco.tcl,5_2_eco)
 	$(call orfs,llr_port,do-5_3_fillcell do-5_route do-5_route.sdc)
 
@@ -205,9 +209,11 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sha
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha
 	$(call orfs,llr_slice,do-grt)
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
+$(SLICE_RESULTS)/5_2_route_base.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha
 	$(call orfs,llr_slice,do-5_2_route)
-	mv $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_base.odb
+	mv $(SLICE_RESULTS)/5_2_route.odb $@
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_base.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
 	$(call orfs_run,llr_slice,flow/tcl/eco.tcl,5_2_eco)
 	$(call orfs,llr_slice,do-5_3_fillcell do-5_route do-5_route.sdc)
 

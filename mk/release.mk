@@ -30,16 +30,20 @@ HANDOFF         := $(CURDIR)/$(BUILD)/handoff
 SIGNOFF_CORES   := 4
 
 # Each level from a clean checkout to GDS, then the sign-off command and
-# the project's own checks. The partition runs first, since the slice's
-# levels check reads the partition's report, and the project checks
-# read both reports. A failing step does not stop the later ones, since
-# each level's verdict is wanted; the run fails at its end instead. As a
-# plain prerequisite chain, the partition's FAIL stopped the release run
-# before the slice's flow began.
+# the project's own checks. The partition's layout and views come first.
+# Its sign-off (SIGNOFF_CORES) then runs beside the slice's flow
+# (FLOW_CORES), which needs only the views: 12 threads on this machine's
+# 15 cores, and the two peaks (18.4 GB and 12.6 GB) fit together. The
+# slice's sign-off follows, since its levels check reads the partition's
+# report, and the project checks read both reports. A failing step does
+# not stop the later ones, since each level's verdict is wanted; the run
+# fails at its end instead. As a plain prerequisite chain, the
+# partition's FAIL stopped the release run before the slice's flow began.
 .NOTPARALLEL: signoff
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory gds-port abstract-port || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-port gds-slice || status=1; \
 	$(MAKE) --no-print-directory -o signoff-port signoff-slice || status=1; \
 	$(MAKE) --no-print-directory -o signoff-port -o signoff-slice project-checks || status=1; \
 	exit $$status

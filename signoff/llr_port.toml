@@ -28,7 +28,7 @@ load_ff = 5
 
 [[timing.port]]
 name      = "sw_*"
-input_ns  = [0.0, 0.60]
+input_ns  = [0.0, 0.63]
 output_ns = [0.0, 0.65]
 load_ff   = 20
 

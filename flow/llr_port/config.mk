@@ -73,6 +73,14 @@ export MAX_ROUTING_LAYER     = M6
 # wire. Lower layers keep more, so that long wires go up.
 export LLR_GRT_RESERVE       = M2 0.30 M3 0.10 M4 0.10 M5 0.05 M6 0.05
 
+# Slew and capacitance margin of the repair after global routing, in
+# percent (common.mk gives 10). In release run 1 the scan-enable net
+# behind a BUFx24 reached 16 to 24 clock-gate SE pins at 327.9 and
+# 344.9 ps on the routed extraction, against the 320 ps limit, after the
+# repair had held it under 288 ps on its estimate: the estimate read
+# that wire about 20% light.
+export LLR_GRT_LIMIT_MARGIN  = 25
+
 # Detailed routing runs to the router's own end. Its earlier cut after
 # passes 0 and 1 left 6,977 markers in run llr_port_route_4, most of them
 # where the tree builder had stacked the window's clock gates; the gate
