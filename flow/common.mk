@@ -46,6 +46,12 @@ export LLR_LOCKUP_CELL       = DLLx1_ASAP7_75t_R
 export LLR_SCAN_MAIN_CLOCK   = core_clk
 export LLR_SYNC_FIRST_STAGE  = *.stage_first*
 
+# Longest scan hop (um) that the chain reorder after the tree may make,
+# the hop check's 175 um less a margin for the legalization that follows.
+# Flops moved at most 1.08 um between placement and the routed slice.
+export LLR_SCAN_HOP_LIMIT    = 175.0
+export LLR_SCAN_HOP_MARGIN   = 5.0
+
 export PRE_FLOORPLAN_TCL     = $(LLR_LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(LLR_FLOW_TCL)/scan_swap.tcl
 export PDN_TCL               = $(LLR_LEVEL_DIR)/pdn.tcl

@@ -100,7 +100,11 @@ proc nearest_order { items start } {
 # place of their flops in the run), forwards or backwards, whichever
 # joins the run's entry and exit by the shorter way. A nearest-neighbour
 # tour of the leaves left its stragglers for last and then jumped back
-# across the level. Inside a leaf, flops are in nearest-neighbour order.
+# across the level. Inside a leaf, flops are in nearest-neighbour order,
+# either from the previous leaf's last flop or backwards from the next
+# leaf's mean place, whichever gives the shorter longest hop. Forwards
+# alone left a leaf's far flops for last, and the hop from them into the
+# next leaf was 176.6 um in the release layout.
 proc leaf_order { flops start finish } {
   set groups [dict create]
   set index 0
@@ -133,16 +137,36 @@ proc leaf_order { flops start finish } {
 
   set ordered {}
   set here $start
-  foreach entry $leaves {
+  for { set index 0 } { $index < [llength $leaves] } { incr index } {
+    set target $finish
+    if { $index + 1 < [llength $leaves] } {
+      set target [lindex $leaves [expr { $index + 1 }] 2]
+    }
     set points {}
-    foreach flop [lindex $entry 1] {
+    foreach flop [lindex $leaves $index 1] {
       lappend points [list [centre $flop] $flop]
     }
     set run [nearest_order $points $here]
+    set reverse [lreverse [nearest_order $points $target]]
+    if { [longest_hop $here $reverse $target] < [longest_hop $here $run $target] } {
+      set run $reverse
+    }
     lappend ordered {*}$run
     set here [centre [lindex $run end]]
   }
   return $ordered
+}
+
+# Longest hop of a path of flops from a start point to a finish point
+proc longest_hop { start flops finish } {
+  set longest 0
+  set here $start
+  foreach flop $flops {
+    set point [centre $flop]
+    set longest [expr { max($longest, [distance $here $point]) }]
+    set here $point
+  }
+  return [expr { max($longest, [distance $here $finish]) }]
 }
 
 proc leaf_changes { flops } {
@@ -159,6 +183,9 @@ proc leaf_changes { flops } {
 # ----------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------
+set dbu [$block getDbUnitsPerMicron]
+set hop_ceiling [expr { ($::env(LLR_SCAN_HOP_LIMIT) - $::env(LLR_SCAN_HOP_MARGIN)) * $dbu }]
+set runs_kept    0
 set links_before 0
 set links_after  0
 foreach scan_in [scan_bus_ports $block scan_in] {
@@ -208,6 +235,19 @@ foreach scan_in [scan_bus_ports $block scan_in] {
         }
         set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
       }
+
+      # A run keeps its stitched order where the leaf order would take a
+      # hop past the hop limit less the margin for later legalization,
+      # and further than the stitch did.
+      set reordered_hop [longest_hop $entry_point $ordered $exit_point]
+      set stitched_hop  [longest_hop $entry_point $run $exit_point]
+      if { $reordered_hop > $hop_ceiling && $reordered_hop > $stitched_hop } {
+        utl::warn FLW 975 [format "chain %d: run of %d flops from %s keeps its stitched order,\
+          leaf order would make a %.1f um hop" $bit [llength $run] [[lindex $run 0] getName] \
+          [expr { double($reordered_hop) / $dbu }]]
+        set ordered $run
+        incr runs_kept
+      }
       incr links_before [leaf_changes $run]
       incr links_after  [leaf_changes $ordered]
       foreach flop $run {
@@ -247,4 +287,5 @@ foreach scan_in [scan_bus_ports $block scan_in] {
   }
 }
 
-utl::info FLW 970 "scan reorder: links between clock leaves $links_before before, $links_after after"
+utl::info FLW 970 "scan reorder: links between clock leaves $links_before before, $links_after after,\
+  $runs_kept runs in stitched order"
