@@ -48,11 +48,15 @@ signoff:
 	$(MAKE) --no-print-directory -o signoff-port -o signoff-slice project-checks || status=1; \
 	exit $$status
 
+# The release run records its own figures in runs/signoff.csv, which is
+# then committed with the run's record. SIGNOFF_RECORD= leaves it as it is.
+SIGNOFF_RECORD  ?= --record
+
 signoff-port: $(PORT_RESULTS)/6_final.gds
-	signoff run signoff/llr_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/llr_port
+	signoff run signoff/llr_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/llr_port
 
 signoff-slice: $(SLICE_RESULTS)/6_final.gds signoff-port
-	signoff run signoff/llr_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/llr_slice
+	signoff run signoff/llr_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/llr_slice
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -14,6 +14,14 @@ export SDC_FILE              = $(LLR_LEVEL_DIR)/flow.sdc
 export LLR_FLOW_SDC          = $(LLR_LEVEL_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Repair margins
+# In release run 1 the repair after global routing left the slice's
+# routed base with FF hold at -4.5 ps on 5 scan-path endpoints under a
+# 10 ps margin, and one data net at 327.2 ps of slew against 320 ps under
+# a 10% margin, so the estimate read those paths about 15 ps and 12% light.
+export HOLD_SLACK_MARGIN     = 20
+export LLR_GRT_LIMIT_MARGIN  = 25
+
 # ----------------------------------------------------------------------
 # Hardened partition and store banks
 # ----------------------------------------------------------------------

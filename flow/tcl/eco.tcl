@@ -10,7 +10,9 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Settings of a level that leaves them out
-foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12} {
+foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
+                    LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
+                    LLR_ECO_HOLD_SETUP_ROOM 40} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -221,6 +223,65 @@ foreach name $slew_nets {
   }
   utl::report "ECO: clock net $name split into [expr { [llength $copies] + 1 }] places"
 }
+
+# ----------------------------------------------------------------------
+# Hold on the extracted parasitics
+# ----------------------------------------------------------------------
+# repair_design puts the global-route estimate in place of every net's
+# extracted values: on the partition's routed base the worst setup path
+# read +9.7 ps after it and -20.9 ps when the extraction was read again.
+# The hold misses of the extraction are therefore mended first, by a
+# buffer ahead of each failing endpoint, a second one where a round
+# leaves the endpoint failing. After repair_design, repair_timing left
+# 4 of the slice's 5 failing FF hold endpoints of release run 1.
+proc hold_misses { margin } {
+  set pins [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Names go through get_pins and get_nets, so their brackets are escaped
+proc escaped { name } {
+  string map {[ \\[ ] \\]} $name
+}
+
+set hold_target $::env(LLR_ECO_HOLD_TARGET)
+for { set round 1 } { $round <= 3 } { incr round } {
+  set misses [hold_misses $hold_target]
+  if { [llength $misses] == 0 } {
+    break
+  }
+  set setup_start [worst_slack -max]
+  set buffered 0
+  foreach name $misses {
+    set pin   [get_pins [escaped $name]]
+    set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+    if { $setup ne "" && $setup < $::env(LLR_ECO_HOLD_SETUP_ROOM) } {
+      utl::warn FLW 973 [format "ECO: %s misses hold with %.1f ps of setup slack, left as it is" $name $setup]
+      continue
+    }
+    set net  [get_full_name [get_nets -of_objects $pin]]
+    set stem eco_hold_[incr ::hold_buffers]
+    insert_buffer -buffer_cell $::env(LLR_ECO_HOLD_BUFFER) -net [escaped $net] \
+      -load_pins [list [escaped $name]] -buffer_name $stem -net_name ${stem}_net
+    incr buffered
+  }
+  utl::report [format "ECO: hold round %d, %d of %d endpoints buffered, setup worst %.1f to %.1f ps" \
+    $round $buffered [llength $misses] $setup_start [worst_slack -max]]
+  if { $buffered == 0 } {
+    break
+  }
+}
+report_figures hold
 
 log_cmd repair_design -verbose \
   -slew_margin $::env(LLR_ECO_LIMIT_MARGIN) -cap_margin $::env(LLR_ECO_LIMIT_MARGIN)
