@@ -155,6 +155,15 @@ foreach iterm [$core_net getITerms] {
 
   set name  [$gate getName]
   set own   [sink_column $iterm $width $columns]
+
+  # A gate in the north strip would keep its own column's registers on
+  # the north branch, which leaves the root about 280 ps ahead of the
+  # store branches, so that column gets a copy as well. With its registers
+  # in the store channel behind twelve pads a leaf, column 4 of the status
+  # snapshot was clocked at 580 ps at SS in release run 1.
+  if { [lindex [pin_centre $iterm] 1] >= $bank_top } {
+    set own -1
+  }
   set split {}
   foreach column [lsort -integer [dict keys $groups]] {
     set sinks [dict get $groups $column]
