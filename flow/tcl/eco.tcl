@@ -191,6 +191,68 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# ----------------------------------------------------------------------
+# Driver sizes on the extracted parasitics
+# ----------------------------------------------------------------------
+# Each cell that drives a path within LLR_ECO_SETUP_GUARD ps of failing
+# setup tries its threshold-voltage twins, and the one with the best total
+# negative slack, then the best slack at that endpoint, stays. The trial
+# runs ahead of the incremental global routing and the repair commands,
+# while every net holds its extracted values: run after repair_design it
+# timed the estimate, and after a resize there openroad stopped with
+# signal 11 on the partition's release run 2. Twins keep the cell's
+# footprint.
+proc endpoint_slack { pin } {
+  get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack
+}
+
+# A path object is invalid once a cell changes, so the endpoint and the
+# drivers of each path are listed first.
+set jobs {}
+foreach path [find_timing_paths -path_delay max -slack_max $::env(LLR_ECO_SETUP_GUARD) \
+                -group_path_count 10 -endpoint_path_count 1] {
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
+      lappend drivers [get_cells -of_objects $pin]
+    }
+  }
+  lappend jobs [get_property $path endpoint] $drivers
+}
+
+set tried {}
+foreach {endpoint drivers} $jobs {
+  foreach inst $drivers {
+    set name [get_full_name $inst]
+    if { [dict exists $tried $name] || ![[[sta::sta_to_db_inst $inst] getMaster] isCore] } {
+      continue
+    }
+    dict set tried $name 1
+    set original [get_property $inst ref_name]
+    set best     [list [total_negative_slack -max] [endpoint_slack $endpoint] $original]
+    set lib_cell [lindex [get_lib_cells -of_objects $inst] 0]
+    sta::make_equiv_cells [$lib_cell liberty_library]
+    foreach cell [sta::find_equiv_cells $lib_cell] {
+      if { [get_property $cell dont_use] || [get_name $cell] eq $original
+           || [get_property $cell area] != [get_property $lib_cell area] } {
+        continue
+      }
+      replace_cell $inst [get_name $cell]
+      set score [list [total_negative_slack -max] [endpoint_slack $endpoint] [get_name $cell]]
+      if { [lindex $score 0] > [lindex $best 0]
+           || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1]) } {
+        set best $score
+      }
+    }
+    replace_cell $inst [lindex $best 2]
+    if { [lindex $best 2] ne $original } {
+      utl::report "ECO: $name $original to [lindex $best 2]"
+    }
+  }
+}
+
+
 # No parasitics source is set, so that the nets which the repair keeps
 # hold their extracted values, where an estimate would replace them. New
 # nets carry their pin loads only until the extraction after routing, and
@@ -286,61 +348,6 @@ report_figures hold
 log_cmd repair_design -verbose \
   -slew_margin $::env(LLR_ECO_LIMIT_MARGIN) -cap_margin $::env(LLR_ECO_LIMIT_MARGIN)
 repair_timing_helper -setup
-
-# repair_timing upsizes by drive resistance, and on the port paths into
-# the partitions it kept a BUFx3 where a BUFx4f or larger meets (a BUFx4
-# is slower there than the BUFx3). Each cell that drives a path within
-# LLR_ECO_SETUP_GUARD ps of failing setup therefore tries all its
-# equivalent cells, and the one with the best total negative slack, then
-# the best slack at that endpoint, stays.
-proc endpoint_slack { pin } {
-  get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack
-}
-
-# A path object is invalid once a cell changes, so the endpoint and the
-# drivers of each path are listed first.
-set jobs {}
-foreach path [find_timing_paths -path_delay max -slack_max $::env(LLR_ECO_SETUP_GUARD) \
-                -group_path_count 10 -endpoint_path_count 1] {
-  set drivers {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
-      lappend drivers [get_cells -of_objects $pin]
-    }
-  }
-  lappend jobs [get_property $path endpoint] $drivers
-}
-
-set tried {}
-foreach {endpoint drivers} $jobs {
-  foreach inst $drivers {
-    set name [get_full_name $inst]
-    if { [dict exists $tried $name] || ![[[sta::sta_to_db_inst $inst] getMaster] isCore] } {
-      continue
-    }
-    dict set tried $name 1
-    set original [get_property $inst ref_name]
-    set best     [list [total_negative_slack -max] [endpoint_slack $endpoint] $original]
-    set lib_cell [lindex [get_lib_cells -of_objects $inst] 0]
-    sta::make_equiv_cells [$lib_cell liberty_library]
-    foreach cell [sta::find_equiv_cells $lib_cell] {
-      if { [get_property $cell dont_use] || [get_name $cell] eq $original } {
-        continue
-      }
-      replace_cell $inst [get_name $cell]
-      set score [list [total_negative_slack -max] [endpoint_slack $endpoint] [get_name $cell]]
-      if { [lindex $score 0] > [lindex $best 0]
-           || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1]) } {
-        set best $score
-      }
-    }
-    replace_cell $inst [lindex $best 2]
-    if { [lindex $best 2] ne $original } {
-      utl::report "ECO: $name $original to [lindex $best 2]"
-    }
-  }
-}
 
 repair_timing_helper -hold
 
