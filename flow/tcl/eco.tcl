@@ -12,7 +12,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Settings of a level that leaves them out
 foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
-                    LLR_ECO_HOLD_SETUP_ROOM 40} {
+                    LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -201,16 +201,22 @@ set_placement_padding -global \
 # while every net holds its extracted values: run after repair_design it
 # timed the estimate, and after a resize there openroad stopped with
 # signal 11 on the partition's release run 2. Twins keep the cell's
-# footprint.
+# footprint. On that base the trial itself stopped openroad with signal
+# 11 before its first resize, on jobs whose endpoints were clock-gate
+# enables, so it runs only where LLR_ECO_SIZE_TRIAL is 1.
 proc endpoint_slack { pin } {
   get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack
 }
 
 # A path object is invalid once a cell changes, so the endpoint and the
 # drivers of each path are listed first.
-set jobs {}
-foreach path [find_timing_paths -path_delay max -slack_max $::env(LLR_ECO_SETUP_GUARD) \
-                -group_path_count 10 -endpoint_path_count 1] {
+set jobs  {}
+set paths {}
+if { $::env(LLR_ECO_SIZE_TRIAL) } {
+  set paths [find_timing_paths -path_delay max -slack_max $::env(LLR_ECO_SETUP_GUARD) \
+    -group_path_count 10 -endpoint_path_count 1]
+}
+foreach path $paths {
   set drivers {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
