@@ -22,6 +22,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export HOLD_SLACK_MARGIN     = 20
 export LLR_GRT_LIMIT_MARGIN  = 25
 
+# The ECO splits long clock leaves after the hold fix has timed them
+# unrouted. On release run 1's routed base the fix brought FF hold to
+# -0.9 ps, and the routed split leaves of the status registers then read
+# -2.1 ps, so the fix aims 8 ps above zero here.
+export LLR_ECO_HOLD_TARGET   = 8
+
 # ----------------------------------------------------------------------
 # Hardened partition and store banks
 # ----------------------------------------------------------------------
