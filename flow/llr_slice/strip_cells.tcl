@@ -89,3 +89,54 @@ foreach inst $over {
   }
 }
 utl::info FLW 981 "strip_cells: [llength $over] cells over the partitions, $north to the north strip, $south to the south strip"
+
+# South strip cells of the north side
+# Global placement of release run 2 put two status registers into the
+# south strip, whose connections all lay above the partitions. The tree
+# builder then hung the status clock's tree across the partitions, and
+# global routing failed with 3,439 overflows on 14 nets (GRT-0116). A
+# south strip cell with more connections above the partitions than in
+# the south strip therefore goes to the row above them.
+set lifted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [[$inst getBBox] yMax] > $::row_bottom } {
+    continue
+  }
+  set above 0
+  set below 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > $net_limit } {
+      continue
+    }
+    set boxes {}
+    foreach other [$net getITerms] {
+      if { [$other getInst] ne $inst } {
+        lappend boxes [$other getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+      if { [$box yMin] >= $::row_top } {
+        incr above
+      } elseif { [$box yMax] <= $::row_bottom } {
+        incr below
+      }
+    }
+  }
+  if { $above > $below } {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $::row_top
+    incr lifted
+  }
+}
+utl::info FLW 982 "strip_cells: $lifted cells of the south strip to the row above the partitions"
