@@ -96,47 +96,56 @@ utl::info FLW 981 "strip_cells: [llength $over] cells over the partitions, $nort
 # builder then hung the status clock's tree across the partitions, and
 # global routing failed with 3,439 overflows on 14 nets (GRT-0116). A
 # south strip cell with more connections above the partitions than in
-# the south strip therefore goes to the row above them.
+# the south strip therefore goes to the row above them, in rounds, since
+# a lifted register left its inverter in the strip with more connections
+# above after the first round (959 overflows on 2 nets).
 set lifted 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
-    continue
-  }
-  if { [[$inst getBBox] yMax] > $::row_bottom } {
-    continue
-  }
-  set above 0
-  set below 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+for { set round 1 } { $round <= 5 } { incr round } {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED" } {
       continue
     }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > $net_limit } {
+    if { [[$inst getBBox] yMax] > $::row_bottom } {
       continue
     }
-    set boxes {}
-    foreach other [$net getITerms] {
-      if { [$other getInst] ne $inst } {
-        lappend boxes [$other getBBox]
+    set above 0
+    set below 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > $net_limit } {
+        continue
+      }
+      set boxes {}
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $inst } {
+          lappend boxes [$other getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+      foreach box $boxes {
+        if { [$box yMin] >= $::row_top } {
+          incr above
+        } elseif { [$box yMax] <= $::row_bottom } {
+          incr below
+        }
       }
     }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-    foreach box $boxes {
-      if { [$box yMin] >= $::row_top } {
-        incr above
-      } elseif { [$box yMax] <= $::row_bottom } {
-        incr below
-      }
+    if { $above > $below } {
+      lassign [$inst getLocation] x y
+      $inst setLocation $x $::row_top
+      incr lifted
+      incr moved
     }
   }
-  if { $above > $below } {
-    lassign [$inst getLocation] x y
-    $inst setLocation $x $::row_top
-    incr lifted
+  if { $moved == 0 } {
+    break
   }
 }
 utl::info FLW 982 "strip_cells: $lifted cells of the south strip to the row above the partitions"
