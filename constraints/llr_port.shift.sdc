@@ -98,12 +98,10 @@ set_output_delay {*}$core -min    0 $scan_out
 set sw_in  [get_ports {sw_valid sw_data* sw_sop sw_eop sw_bytes*}]
 set sw_out [get_ports {sw_ready sw_credit_* sw_nak_*}]
 
-# The slice's 450 ps plus 150 ps for its port buffer and the wire past the
-# banks (126 ps at SS in run llr_slice_route_4). Hold is repaired here, next
-# to the capture registers, from the slice's least delay to the pin. In run
-# llr_port_route_3 this took 1,320 buffers in the north-west corner, which
-# the slice had otherwise put on its own setup path.
-set_input_delay  {*}$core -max 600 $sw_in
+# As in func: the slice's 450 ps plus 180 ps for its port buffer and the
+# wire past the banks. Hold is repaired here, next to the capture
+# registers, from the slice's least delay to the pin.
+set_input_delay  {*}$core -max 630 $sw_in
 set_input_delay  {*}$core -min   0 $sw_in
 # Outputs take the same route back to the slice port as the inputs
 set_output_delay {*}$core -max 650 $sw_out
