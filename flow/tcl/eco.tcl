@@ -317,9 +317,14 @@ proc hold_misses { margin } {
   return [dict keys $pins]
 }
 
-# Names go through get_pins and get_nets, so their brackets are escaped
-proc escaped { name } {
-  string map {[ \\[ ] \\]} $name
+# A register's flattened name holds brackets that get_pins reads as a
+# pattern, so those are escaped, while a partition's bus pin
+# (u_port_3/sw_data[82]) is found only as written
+proc pin_name { name } {
+  if { [llength [get_pins -quiet $name]] == 1 } {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
 }
 
 set hold_target $::env(LLR_ECO_HOLD_TARGET)
@@ -331,16 +336,16 @@ for { set round 1 } { $round <= 3 } { incr round } {
   set setup_start [worst_slack -max]
   set buffered 0
   foreach name $misses {
-    set pin   [get_pins [escaped $name]]
+    set name  [pin_name $name]
+    set pin   [get_pins $name]
     set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
     if { $setup ne "" && $setup < $::env(LLR_ECO_HOLD_SETUP_ROOM) } {
       utl::warn FLW 973 [format "ECO: %s misses hold with %.1f ps of setup slack, left as it is" $name $setup]
       continue
     }
-    set net  [get_full_name [get_nets -of_objects $pin]]
     set stem eco_hold_[incr ::hold_buffers]
-    insert_buffer -buffer_cell $::env(LLR_ECO_HOLD_BUFFER) -net [escaped $net] \
-      -load_pins [list [escaped $name]] -buffer_name $stem -net_name ${stem}_net
+    insert_buffer -buffer_cell $::env(LLR_ECO_HOLD_BUFFER) -load_pins [list $name] \
+      -buffer_name $stem -net_name ${stem}_net
     incr buffered
   }
   utl::report [format "ECO: hold round %d, %d of %d endpoints buffered, setup worst %.1f to %.1f ps" \
