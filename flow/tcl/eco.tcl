@@ -18,9 +18,11 @@ foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_I
   }
 }
 
-set base_odb  $::env(RESULTS_DIR)/5_2_route_base.odb
+# A second round (LLR_ECO_BASE) starts from the first round's result
+set base      [expr { [env_var_exists_and_non_empty LLR_ECO_BASE] ? $::env(LLR_ECO_BASE) : "5_2_route_base" }]
+set base_odb  $::env(RESULTS_DIR)/$base.odb
 set eco_odb   $::env(RESULTS_DIR)/5_2_route.odb
-set base_spef $::env(OBJECTS_DIR)/5_2_route_base.spef
+set base_spef $::env(OBJECTS_DIR)/$base.spef
 
 # ----------------------------------------------------------------------
 # Parasitics of the routed base
