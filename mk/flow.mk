@@ -216,11 +216,14 @@ $(SLICE_RESULTS)/5_2_route_base.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS
 # The slice's ECO splits long clock leaves and mends hold before those
 # leaves are routed. In release run 2 the routed split leaves of the
 # status registers then missed FF hold by up to 19.4 ps on 14 endpoints,
-# so a second round mends hold on the first round's extraction.
+# so a second round mends hold on the first round's extraction. It splits
+# no leaf: a split of its own left its hold fix 42.7 ps short on the
+# estimate of the unrouted leaf.
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_base.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl
 	$(call orfs_run,llr_slice,flow/tcl/eco.tcl,5_2_eco)
 	mv $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco_1.odb
-	$(call orfs,llr_slice,run,RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 LLR_ECO_BASE=5_2_route_eco_1)
+	$(call orfs,llr_slice,run,RUN_SCRIPT=$(CURDIR)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 LLR_ECO_BASE=5_2_route_eco_1 \
+	    LLR_ECO_SPLIT=0)
 	$(call orfs,llr_slice,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final.sha

@@ -12,7 +12,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Settings of a level that leaves them out
 foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
-                    LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0} {
+                    LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -59,7 +59,7 @@ proc clock_slew { stage odb spef nets } {
     $::env(LLR_FLOW_TCL)/clock_slew.tcl >@ stdout 2>@ stderr
 }
 set slew_nets {}
-if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] } {
+if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] && $::env(LLR_ECO_SPLIT) } {
   set slew_nets_file $::env(OBJECTS_DIR)/5_2_eco_clock_nets.txt
   clock_slew before $base_odb $base_spef $slew_nets_file
   set handle [open $slew_nets_file]
