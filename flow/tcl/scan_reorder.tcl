@@ -52,6 +52,25 @@ proc chain_next { net bit { depth 0 } } {
   return [list end ""]
 }
 
+# Whether a buffer's output leads to the chain alone, through further
+# buffers
+proc chain_only { iterm } {
+  set net   [[[$iterm getInst] findITerm Y] getNet]
+  set loads {}
+  foreach other [$net getITerms] {
+    if { [$other isInputSignal] } {
+      lappend loads $other
+    }
+  }
+  if { [llength $loads] + [llength [$net getBTerms]] != 1 } {
+    return 0
+  }
+  if { [llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    return [chain_only [lindex $loads 0]]
+  }
+  return 1
+}
+
 proc output_net { inst pin } {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -186,6 +205,7 @@ proc leaf_changes { flops } {
 set dbu [$block getDbUnitsPerMicron]
 set hop_ceiling [expr { ($::env(LLR_SCAN_HOP_LIMIT) - $::env(LLR_SCAN_HOP_MARGIN)) * $dbu }]
 set runs_kept    0
+set tails_kept   0
 set links_before 0
 set links_after  0
 foreach scan_in [scan_bus_ports $block scan_in] {
@@ -248,6 +268,16 @@ foreach scan_in [scan_bus_ports $block scan_in] {
         set ordered $run
         incr runs_kept
       }
+      # A port buffer that also drives the tail flop's logic moves with the
+      # buffer's input, so such a run keeps its tail. In release run 2 the
+      # buffer of chain 7 moved to a new tail with the read data of
+      # g_store[0] bit 192 behind it, and the slice's netlist differed
+      # from its RTL at u_port_0/st_rdata[192].
+      if { $kind eq "buffer" && ![chain_only $item] } {
+        set tail    [lindex $run end]
+        set ordered [concat [lsearch -all -inline -not -exact $ordered $tail] [list $tail]]
+        incr tails_kept
+      }
       incr links_before [leaf_changes $run]
       incr links_after  [leaf_changes $ordered]
       foreach flop $run {
@@ -288,4 +318,4 @@ foreach scan_in [scan_bus_ports $block scan_in] {
 }
 
 utl::info FLW 970 "scan reorder: links between clock leaves $links_before before, $links_after after,\
-  $runs_kept runs in stitched order"
+  $runs_kept runs in stitched order, $tails_kept tails kept at a shared port buffer"
