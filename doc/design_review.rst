@@ -39,12 +39,14 @@ R6     Core reset alone restarts one FIFO end, which then  high      Either doma
        reads stale ACKs                                              ends of each FIFO                   ``reset_port``,
                                                                                                          ``reset_sweep_fifo``
 R7     One shift clock on every clock port needs about     medium    One shift clock per clock port,     Sign-off in ``shift``:
-       35,000 hold buffers at FF                                     timed together                      partition passes
-                                                                                                         (release run); slice
-                                                                                                         -2.6 ps at FF on 4 scan
-                                                                                                         endpoints (release run);
+       35,000 hold buffers at FF                                     timed together                      partition passes (release
+                                                                                                         run 2); slice -19.4 ps at
+                                                                                                         FF on 14 scan endpoints
+                                                                                                         (release run 2), +18.9 ps
+                                                                                                         after the second ECO round
+                                                                                                         (slack run on a copy);
                                                                                                          flat shift passes at SS
-                                                                                                         and FF
+                                                                                                         and FF (release run 2)
 R8     Core reset alone leaves the core-side               medium    Core side requests a full           ``reset_core`` (write,
        configuration at its defaults                                 configuration transfer on leaving   reset the core alone,
                                                                      reset                               check timeout and
@@ -62,12 +64,12 @@ R12    One-cycle ACK path crosses the partition from       medium    Receive FIF
                                                                                                          sign-off setup +10.3 ps
                                                                                                          (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
-       skew window                                                                                       the release layout: core
-                                                                                                         skew 135.5 ps at SS
-                                                                                                         (miss), from the store
-                                                                                                         SRAM clock pins at
-                                                                                                         444.5 ps to the status
-                                                                                                         synchronizers at 580.0 ps
+       skew window                                                                                       release run 2: core skew
+                                                                                                         99.4 ps at SS (pass), from
+                                                                                                         the store SRAM clock pins
+                                                                                                         at 404.7 ps to g_store[0]
+                                                                                                         capture registers at 504.0
+                                                                                                         ps; 71.7 ps at FF
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition

@@ -42,6 +42,8 @@ llr_slice_grt_5    llr_slice  global route    +0.2       0.0           not recor
 llr_slice_grt_7    llr_slice  global route    not rec.   not recorded  not recorded  1,802 edges   not run    not recorded     not recorded  171014e
 release_1          llr_port   sign-off [11]_  -8.2       -44.4         +9.8          0 edges       0          6,306.7          36,289        171014e
 release_1          llr_slice  sign-off [12]_  +3.2       0.0           -2.6          0 edges       0          3,684.5          24,277        342d476
+release_2          llr_port   sign-off [13]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        019e5d9
+release_2          llr_slice  sign-off [14]_  SLICE_ROW
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -71,6 +73,10 @@ release_1          llr_slice  sign-off [12]_  +3.2       0.0           -2.6     
    TNS of the 16 failing outputs; cells and area are sign-off's placed cells.
 .. [12] Whole ``signoff run`` of the release run (record ``release_1.rst``). The overflow column of
    ``llr_slice_grt_7``, the preview of section 3 of that record, gives global routing's overflow, which stopped it.
+.. [13] Whole ``signoff run --record`` of release run 2 (record ``release_2.rst``), the second on the same layout;
+   cells and area are sign-off's placed cells.
+.. [14] Whole ``signoff run --record`` of release run 2 (record ``release_2.rst``), on the layout of the first ECO
+   round. With the second ECO round, on a copy, sign-off's slack group read +12.5 ps setup and +18.9 ps hold.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

@@ -15,11 +15,12 @@ export LLR_FLOW_SDC          = $(LLR_LEVEL_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Repair margins
-# In release run 1 the repair after global routing left the slice's
-# routed base with FF hold at -4.5 ps on 5 scan-path endpoints under a
-# 10 ps margin, and one data net at 327.2 ps of slew against 320 ps under
-# a 10% margin, so the estimate read those paths about 15 ps and 12% light.
-export HOLD_SLACK_MARGIN     = 20
+# In release run 1 the repair after global routing left one data net at
+# 327.2 ps of slew against 320 ps under a 10% margin. Hold keeps the
+# common 10 ps: at 20 ps the tree stage of release run 2 inserted 5,326
+# hold buffers (449 at 10 ps in release run 1), and the slice's hold
+# buffers took 10.99% of its cell area against the 10% budget. The ECO
+# mends hold on the extraction instead.
 export LLR_GRT_LIMIT_MARGIN  = 25
 
 # The ECO splits long clock leaves after the hold fix has timed them
