@@ -12,12 +12,15 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-The figures below come from the release run ``release_1`` (commit 342d476, record ``release_1``), with a window of 32
-entries: the sign-off of both levels, the final layouts of both levels and the hand-off views written from them
-(record ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so
-those figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64 entries, and each
-table names its run. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The design
-is not signed off (section 10).
+Release 1.1 (commit 019e5d9, record ``release_2``) rebuilt both levels. Its partition passes sign-off, and its
+hand-off views were written by ``make handoff-port`` in the release clone, where all six plain OpenSTA checks pass.
+Its slice fails sign-off (section 10), and no hand-off views of it were written. The figures below are those of
+release 1.0 (commit 342d476, record ``release_1``), with a window of 32 entries, unless a table names release run 2:
+the sign-off of both levels, the final layouts of both levels and the hand-off views written from them (record
+``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so those
+figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64 entries, and each
+table names its run. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
+design is not signed off (section 10).
 
 1 Levels
 ========
@@ -320,41 +323,28 @@ match the Liberty view's, and its outline is 611.712 x 228.960 um.
 10 Known weaknesses
 ===================
 
-The design is not signed off. The following items bear on integration. Each comes from run ``release_1`` unless
-another run is named.
+The design is not signed off. The following items bear on integration. Each comes from release run 2 (release
+1.1, record ``release_2``) unless another run is named.
 
-- The slice's final netlist differs from its RTL at two inputs of ``u_port_0``, ``st_rdata[171]`` and
-  ``st_rdata[191]``, in the sign-off's equivalence checks. Every gate-level test of the slice's sign-off fails on the
-  data of port 0, so the sign-off could not measure the slice's IR drop and power. Both inputs read the last
-  registers of scan chains 6 and 7 through the looped ``scan_out`` nets of the item below, which is the cause
-  (record ``release_1``, section 4).
-- The partition's sign-off fails setup at SS on 16 of its 663 outputs, by up to 8.2 ps (``u_tx_side.word_loaded`` to
-  ``mac_tx_data[243]``, 44.4 ps in all). The slice's sign-off passes the same ``mac_tx_*_P`` paths by 3.2 ps.
-- The partition's sign-off finds the slew over 320 ps on the test enable pins of clock gates in ``u_tx_fifo``: 16
-  pins at SS, 22 at TT and 24 at FF, worst 327.9 ps at SS and 344.9 ps at FF. The slice's sign-off finds one pin
-  over at SS (``_13108_/Y``, 327.2 ps).
-- Core skew across the hierarchy is 135.5 ps at SS against 100 ps, from the store SRAM clock pins to the snapshot
-  registers of ``u_status_sync`` (section 3).
-- The slice's sign-off misses hold by 2.6 ps at FF in both modes, on scan shift paths between registers of
-  ``u_status_sync`` on ``apb_clk`` (``u_status_sync.status[277]``). Flat timing at FF gives the same figure.
-- Timed flat at SS, hold misses by up to 11.0 ps on 9 snapshot registers of ``u_status_sync``, whose data come from
-  the partitions' status outputs (``u_port_3/stat_replays[13]`` to ``u_status_sync.snapshot[221]``, for example).
-  Sign-off times these paths on the late arcs of the flow's partition views, which have no early arcs, and passes
-  the slice with 13.6 ps of hold at SS. The slice's hand-off views show the miss (-14.6 ps).
-- Timed flat at SS, setup misses by 19.3 ps from ``sw_valid_0`` into ``u_port_0/u_replay.replay_active`` and by
-  11.3 ps into ``u_port_0/u_ingress.sw_ready``, through the 450 ps core stream budget. Sign-off passes ``sw_valid_0``
-  by 33.5 ps at the partition pin and the partition's sign-off passes ``sw_valid`` by 16.4 ps, each on its own
-  budget.
-- The slice's netlist joins the ports ``scan_out[6]`` and ``scan_out[7]`` to the inputs of their port buffers
-  (section 9.1). Plain OpenSTA finds two combinational loops there, so every hand-off check of the slice fails, and
-  the flat timing check stops on nets without parasitics. The sign-off's structure and equivalence checks report
-  the same two loops and two nets whose drivers can fight. The flat figures above come from a scratch netlist with
-  those two nets renamed (record ``handoff_4``).
-- One hop of the slice's scan chain 0 is 176.6 um, from ``u_status_sync.status[320]`` to
-  ``u_config_sync.config_hold[115]``, over the 175 um that the project's hop check allows.
-- Timed through the slice's Liberty views, the outputs read up to 22 ps long on setup, the ``sw_*_P`` and
-  ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on setup at SS
-  against flat timing (section 9.3).
+- The slice's final netlist differs from its RTL at one input of ``u_port_0``, ``st_rdata[192]``, and every
+  gate-level test of the slice's sign-off fails on the data of port 0. The scan reorder after the clock tree moved
+  chain 7's port buffer, which also drove that read data, to the run's new tail flop. The fix (commit ``e1167a2``)
+  is not yet built into a layout.
+- The slice's sign-off misses hold by 19.4 ps at FF in both modes on 14 scan shift paths into ``u_status_sync``
+  registers, whose clock leaves the ECO split after it had mended hold. A second ECO round on a copy of the layout
+  brought the slice's hold to +18.9 ps at FF and setup to +12.5 ps at SS in sign-off's slack group.
+- One slice pin is over the slew limit at SS: ``_13115_/Y``, 330.9 ps against 320 ps, an ``INVx1`` that drives
+  ``cfg_timeout[59]`` to ``u_port_3``. Release 1.0 had one such pin on the same bus (327.2 ps).
+- Timed flat at SS, setup misses by 39.6 ps at ``u_port_5/u_ingress.sw_ready`` and by 27.8 ps at
+  ``u_port_4/u_ingress.sw_ready``, through the core stream, while the other six partitions pass and each level meets
+  its own budget (partition input budget 630 ps, 600 ps in release 1.0).
+- The slice's hold buffers take 10.99% of its cell area, over its 10% budget, from a hold margin of 20 ps at the
+  tree stage (5,326 buffers). The margin is back to 10 ps in commit ``aefee77``.
+- Core skew across the hierarchy passes with 99.4 ps at SS against 100 ps, so the die has no room to add skew at
+  the slice's clock pin.
+- Timed through the slice's Liberty views of release 1.0, the outputs read up to 22 ps long on setup, the
+  ``sw_*_P`` and ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on
+  setup at SS against flat timing (section 9.3).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the

@@ -43,7 +43,7 @@ llr_slice_grt_7    llr_slice  global route    not rec.   not recorded  not recor
 release_1          llr_port   sign-off [11]_  -8.2       -44.4         +9.8          0 edges       0          6,306.7          36,289        171014e
 release_1          llr_slice  sign-off [12]_  +3.2       0.0           -2.6          0 edges       0          3,684.5          24,277        342d476
 release_2          llr_port   sign-off [13]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        019e5d9
-release_2          llr_slice  sign-off [14]_  SLICE_ROW
+release_2          llr_slice  sign-off [14]_  +12.5      0.0           -19.4         0 edges       0          4,078.5          29,791        019e5d9
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).

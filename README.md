@@ -24,7 +24,7 @@ record `runs/release_1.rst`) failed at both levels.
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port` | SIGNOFF PASS | none (27 groups passed) |
-| `llr_slice` | SIGNOFF FAIL | SLICE_MISSES |
+| `llr_slice` | SIGNOFF FAIL | `u_port_0/st_rdata[192]` differs from the RTL and the synthesised netlist, and 9 of 22 gate-level runs fail on it, so power and IR drop were not measured; hold -19.4 ps at FF on 14 scan-path endpoints; slew 330.9 ps (limit 320) on one pin |
 
 The slice's equivalence and gate-level misses have one cause, which is traced and fixed in commit `e1167a2` but not
 yet built into a layout: the scan reorder after the clock tree moved chain 7's port buffer to a new tail flop by
@@ -39,28 +39,28 @@ typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +3.8 ps at SS (func), +102.3 ps TT, +139.6 ps FF; slice SLICE_SETUP | sign-off, release run 2 |
-| Hold, both modes, SS and FF | no violation | partition +10.7 ps SS, +10.0 ps FF; slice -19.4 ps at FF on 14 scan-path endpoints (+18.9 ps after the second ECO round, ECO extraction) | sign-off, release run 2 |
+| Setup, both modes, SS and FF | no violation | partition +3.8 ps at SS (func), +102.3 ps TT, +139.6 ps FF; slice +12.5 ps SS, +135.4 ps TT, +200.9 ps FF | sign-off, release run 2 |
+| Hold, both modes, SS and FF | no violation | partition +10.7 ps SS, +10.0 ps FF; slice -19.4 ps at FF on 14 scan-path endpoints (+18.9 ps after the second ECO round, in sign-off's slack group on a copy of the layout) | sign-off, release run 2 |
 | Detailed routing | no marker | partition 0 (8 passes); slice 0 (5 passes), 0 after the ECO | flow, release run 2 |
-| DRC and LVS | clean | partition clean; slice SLICE_DRC | sign-off, release run 2 |
+| DRC and LVS | clean | partition clean; slice clean (DRC on the windows that the deck draws; LVS traces metal and vias to the cell and partition pins) | sign-off, release run 2 |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 | bench `workload`, partition sign-off of release run 2 |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout` |
 | Partition utilization | 62% | 62% placed; 68.0% final | release run 2 |
 | Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um (140,057 um2, limit 146,665) | release run 2 |
 | Top channels and strips | at most 10 um | bank channel 9.96 um, strips 6.48 to 8.64 um | cell budget script, release run 1 (floorplan unchanged) |
-| Hold-buffer area | under 8% partition, 10% top | BUDGET_HOLD | cell budget script, release run 2 |
-| SLVT share | at most 35% per level | BUDGET_SLVT | cell budget script, release run 2 |
-| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 30.9 ps at SS (sign-off); CLOCK_PART | sign-off and clock budget script, release run 2 |
-| Core skew across the hierarchy | at most 100 ps | CLOCK_HIER | clock budget script, release run 2 |
-| Core insertion, slice root to partition flop | at most 595 ps | CLOCK_INS | same |
-| MAC insertion | at most 350 ps | CLOCK_MAC | same |
-| Clock slew at TT | at most 60 ps | partition 40.6 ps; slice SLICE_SLEW | sign-off, release run 2 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.31%; slice SLICE_IR | sign-off, release run 2 |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice SLICE_MUT | sign-off, release run 2 |
+| Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 10.99% slice (6,149 buffers, miss) | cell budget script, release run 2 |
+| SLVT share | at most 35% per level | 4.17% partition, 1.26% slice | cell budget script, release run 2 |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 30.9 ps at SS (sign-off); tx 20.7 ps, rx 19.5 ps at SS | sign-off and clock budget script, release run 2 |
+| Core skew across the hierarchy | at most 100 ps | 99.4 ps at SS, from the store SRAM clock pins at 404.7 ps to `g_store[0]` capture registers at 504.0 ps; 71.7 ps at FF | clock budget script, release run 2 |
+| Core insertion, slice root to partition flop | at most 595 ps | 486.9 ps at SS, 321.7 ps at FF | same |
+| MAC insertion | at most 350 ps | tx 148.5 ps, rx 144.7 ps at SS | same |
+| Clock slew at TT | at most 60 ps | partition 40.6 ps; slice 55.4 ps | sign-off, release run 2 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.31%; slice not measured (the workload run fails on the final netlist); 2.18% and 2.53% over both levels on run `llr_slice_route_4` | sign-off, release run 2 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice 28 and 18 | sign-off, release run 2 |
 | Scan shift through every chain | every chain | partition passes (8 chains of up to 1,282 flops); slice passes (8 chains of up to 10,965 flops) | scan shift script, release run 2 |
 | Scan hops | none across the slice (175 um) | 152.6 um, none over | scan hop script, release run 2 |
-| Flat timing across the hierarchy | no violation | func at SS: setup -39.6 ps (`u_port_5/u_ingress.sw_ready`, and -27.8 ps in `u_port_4`; every other port passes), hold +20.1 ps; func at FF: hold -19.4 ps (the slice's own miss); FLAT_SHIFT | flat timing script, release run 2 |
+| Flat timing across the hierarchy | no violation | func at SS: setup -39.6 ps (`u_port_5/u_ingress.sw_ready`, and -27.8 ps in `u_port_4`; every other port passes), hold +20.1 ps; func at FF: hold -19.4 ps (the slice's own miss); shift passes at SS and FF | flat timing script, release run 2 |
 | Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice FAIL | release run 2 |
 
 ## Known weaknesses
