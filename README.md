@@ -17,9 +17,11 @@ beside it. The pictures come from `make images-slice-final` and `make images-por
 ## Status
 
 **The design is not signed off.** Release 1.1 is commit `019e5d9`, made by release run 2 (record
-`runs/release_2.rst`): one `make signoff` in a clean clone, interrupted twice and finished by hand in the same
-clone as the record describes. The partition passes sign-off. The slice fails it. Release 1.0 (commit `342d476`,
-record `runs/release_1.rst`) failed at both levels.
+`runs/release_2.rst`): one `make signoff` in a clean clone, interrupted four times and finished by hand in the
+same clone, in the make rule's order, as the record describes. The partition passes sign-off. The slice fails it.
+Every figure below is from that run unless it names another. Release 1.0 (commit `342d476`, record
+`runs/release_1.rst`) failed at both levels. Commits after release 1.1 change the flow (the scan reorder, a second
+ECO round and the slice's hold margin), and no layout has been built with them yet.
 
 | Level | Verdict | Misses |
 |---|---|---|
@@ -31,7 +33,7 @@ yet built into a layout: the scan reorder after the clock tree moved chain 7's p
 the buffer's input, and the buffer also drove the read data of `g_store[0]` bit 192, so that partition input now
 carries the chain's tail. The hold miss comes from the ECO, which mends hold before the long clock leaves that it
 splits are routed. A second ECO round, committed in `bd33045` and `5e21cba`, was run on a copy of the release
-layout and brought FF hold from -19.4 ps to +18.9 ps on the ECO's extraction (record `release_2`, section 4). The
+layout and brought FF hold from -19.4 ps to +18.9 ps in sign-off's slack group (record `release_2`, section 4). The
 slew miss is one configuration net to `u_port_3`, which no repair buffered, and its cause is not traced.
 
 The table gives the targets against the measured results of release run 2. Figures that rest on the SRAM's
