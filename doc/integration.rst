@@ -337,7 +337,8 @@ The design is not signed off. The following items bear on integration. Each come
   ``cfg_timeout[59]`` to ``u_port_3``. Release 1.0 had one such pin on the same bus (327.2 ps).
 - Timed flat at SS, setup misses by 39.6 ps at ``u_port_5/u_ingress.sw_ready`` and by 27.8 ps at
   ``u_port_4/u_ingress.sw_ready``, through the core stream, while the other six partitions pass and each level meets
-  its own budget (partition input budget 630 ps, 600 ps in release 1.0).
+  its own budget (partition input budget 630 ps, 600 ps in release 1.0). The path carries hold buffers of both
+  levels, 132.0 ps of the slice's and 100.9 ps of the partition's at SS.
 - The slice's hold buffers take 10.99% of its cell area, over its 10% budget, from a hold margin of 20 ps at the
   tree stage (5,326 buffers). The margin is back to 10 ps in commit ``aefee77``.
 - Core skew across the hierarchy passes with 99.4 ps at SS against 100 ps, so the die has no room to add skew at

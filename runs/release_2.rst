@@ -280,7 +280,10 @@ Cell budget             FAIL        slice hold-buffer area 10.99% (budget 10%); 
 
 Each failing case of the checks failed as it should. The flat setup miss lies at ``u_ingress.sw_ready`` of
 ``u_port_5`` (-39.6 ps) and ``u_port_4`` (-27.8 ps), the two middle columns, while every other partition passes and
-each level meets its own budget. Its cause is not traced. The flat hold miss at FF is the slice's own (section 5).
+each level meets its own budget. The path from ``sw_eop_5`` carries hold buffers of both levels: two of the
+slice, ``hold16965`` and ``hold16966`` (132.0 ps at SS), and one of the partition, ``u_port_5/hold5997``
+(100.9 ps), so hold is repaired at both ends of the boundary. The slice's buffers come from its 20 ps hold margin
+(section 6 below), whose revert should remove them; that was reasoned, not run. The flat hold miss at FF is the slice's own (section 5).
 The flat hold at SS, which missed by 11.0 ps in release run 1, passes by 20.1 ps with the snapshot registers on
 their columns' branches. Core skew across the hierarchy passes with 0.6 ps to spare, from the store SRAM clock pins
 at 404.7 ps to ``g_store[0]`` capture registers at 504.0 ps.
@@ -319,7 +322,7 @@ sign-off, and the trial of the views as the die reads them (record ``handoff_4``
 - The slice fails sign-off. Its fixes (the scan reorder, the second ECO round and the hold margin) are committed
   after the release and have not been built from a clean checkout. The second ECO round was run on a copy of the
   release layout only, and on it only sign-off's slack and electrical groups were run.
-- The slew pin ``_13115_/Y`` and the flat setup miss of ``u_port_4`` and ``u_port_5`` have no traced cause.
+- The slew pin ``_13115_/Y`` has no traced cause.
 - At the final commit the partition's tree stage would run again, since the reorder script changed. Its result
   should equal this run's: the partition's equivalence check passed, so no chain's tail moved at a shared port
   buffer, and the fixed reorder keeps the same order. That was reasoned, not run.

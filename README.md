@@ -73,7 +73,8 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   into a layout from a clean checkout. At the final commit the partition's tree stage would run again, since the
   reorder script changed, and its result is expected, not known, to be the same.
 - Flat setup misses at the core stream of the two middle partitions (`u_port_4` and `u_port_5`) by up to 39.6 ps at
-  SS, while each level meets its own budget. The cause is not traced.
+  SS, while each level meets its own budget. The path from `sw_eop_5` carries hold buffers of both levels, two of
+  the slice (132.0 ps at SS, from its 20 ps hold margin, now reverted) and one of the partition (100.9 ps).
 - The ECO's repair commands time the global-route estimate once `repair_design` has run (on the partition's base,
   the worst path read +9.7 ps there and -20.9 ps on the extraction). The ECO now mends hold on the extraction first,
   but it sizes nothing on the extraction: its size trial is off, since `sta::make_equiv_cells` stopped openroad with
