@@ -14,7 +14,8 @@ specification, and the design in the design specification.
 
 Release 1.1 (commit 019e5d9, record ``release_2``) rebuilt both levels. Its partition passes sign-off, and its
 hand-off views were written by ``make handoff-port`` in the release clone, where all six plain OpenSTA checks pass.
-Its slice fails sign-off (section 10), and no hand-off views of it were written. The figures below are those of
+Its slice fails sign-off (section 10). ``make handoff-slice`` wrote the slice's views from that failing layout, and
+they read without a warning, with setup -3.5 ps at SS and hold -19.4 ps at FF as the die would time them. The figures below are those of
 release 1.0 (commit 342d476, record ``release_1``), with a window of 32 entries, unless a table names release run 2:
 the sign-off of both levels, the final layouts of both levels and the hand-off views written from them (record
 ``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so those

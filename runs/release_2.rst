@@ -313,14 +313,33 @@ shift, TT           +826.1                +18.0
 shift, FF           +873.0                +11.1
 ==================  ====================  ====================
 
-The func figures equal the partition's sign-off. The slice's views were not written, since its layout fails
-sign-off, and the trial of the views as the die reads them (record ``handoff_4``) was not repeated.
+The func figures equal the partition's sign-off. ``make -k handoff-slice FLOW_CORES=4 NUM_CORES=4`` then wrote the
+slice's views from its failing release layout, on the partition's hand-off views, from 04:07 to 04:17 UTC, with
+``-o`` on both levels' GDS. Each of its six checks read its views without a warning and passed as a check of the
+views. The slacks that they print are the slice's as the die would time it:
+
+==================  ====================  ====================
+Mode, corner        Worst setup (ps)      Worst hold (ps)
+==================  ====================  ====================
+func, SS            -3.5                  +20.1
+func, TT            +135.4                +5.1
+func, FF            +200.9                -19.4
+shift, SS           +836.8                +48.3
+shift, TT           +890.6                +28.9
+shift, FF           +919.2                +10.6
+==================  ====================  ====================
+
+The hold miss at FF is the slice's own (section 5). Setup at SS reads 16.0 ps below sign-off's +12.5 ps, since the
+partition's hand-off views carry the derates and the early arcs that the flow's views leave out (record
+``handoff_3``); which path that is was not read. The trial of the views as the die reads them (record
+``handoff_4``) was not repeated.
 
 8 Not done
 ==========
 
-- The slice fails sign-off. Its fixes (the scan reorder, the second ECO round and the hold margin) are committed
-  after the release and have not been built from a clean checkout. The second ECO round was run on a copy of the
+- The slice fails sign-off, and its hand-off views are those of the failing layout. Its fixes (the scan reorder,
+  the second ECO round and the hold margin) are committed after the release and have not been built from a clean
+  checkout. The second ECO round was run on a copy of the
   release layout only, and on it only sign-off's slack and electrical groups were run.
 - The slew pin ``_13115_/Y`` has no traced cause.
 - At the final commit the partition's tree stage would run again, since the reorder script changed. Its result
