@@ -339,6 +339,17 @@ detailed_placement
 # so that later stages time as the SDC says.
 source $::env(LLR_FLOW_TCL)/scan_reorder.tcl
 
+# The core stream's hold is the partitions' (stream_nets.tcl): its nets
+# are kept from this repair and from global routing's, and the ECO opens
+# them to its hold fix on the extracted parasitics.
+source $::env(LLR_FLOW_TCL)/stream_nets.tcl
+set stream_count 0
+foreach net [stream_nets [ord::get_db_block]] {
+  $net setDoNotTouch 1
+  incr stream_count
+}
+utl::report "Core stream: $stream_count nets kept from the repair"
+
 set ::clock_tree_built 1
 source $::env(LLR_FLOW_SDC)
 estimate_parasitics -placement

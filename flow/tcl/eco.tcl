@@ -329,6 +329,21 @@ proc pin_name { name } {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# The slice's core stream nets, which its tree step marked dont_touch,
+# are open to this fix only (stream_nets.tcl)
+source $::env(LLR_FLOW_TCL)/stream_nets.tcl
+proc mark_stream { value } {
+  set nets [stream_nets [ord::get_db_block]]
+  foreach net $nets {
+    $net setDoNotTouch $value
+  }
+  return [llength $nets]
+}
+set stream_count [mark_stream 0]
+if { $stream_count > 0 } {
+  utl::report "ECO: $stream_count core stream nets open to the hold fix"
+}
+
 set hold_target $::env(LLR_ECO_HOLD_TARGET)
 for { set round 1 } { $round <= 3 } { incr round } {
   set misses [hold_misses $hold_target]
@@ -357,12 +372,107 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 report_figures hold
+mark_stream 1
+
+# ----------------------------------------------------------------------
+# Slew on the extracted parasitics
+# ----------------------------------------------------------------------
+# For the same reason repair_design judges slew on the estimate: in the
+# slice's release run 2 the extraction read 21 slew misses at the slow
+# corner, the estimate 6, and one stayed to sign-off (an INVx1 driving
+# 20 fF to a partition's pin, 330.9 ps against 320 ps at SS). The driver
+# of each pin that misses its slew limit on the extraction therefore takes
+# the same function and threshold voltage at the least drive of at least
+# twice its own, ahead of repair_design. Clock nets, sequential cells,
+# macros and ports are left to the steps that own them, and reported.
+proc stronger_cell { master } {
+  if { ![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> stem drive f vt] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet ${stem}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if { ![regexp "^${stem}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $name -> candidate]
+         || $candidate < 2 * $drive || [get_property $cell dont_use] } {
+      continue
+    }
+    if { $best eq "" || $candidate < $best_drive } {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+
+# Pins within LLR_ECO_LIMIT_MARGIN percent of their limit count as misses,
+# as in repair_design. The report lists the worst pins first, met or not.
+proc slew_misses { margin } {
+  set count 2000
+  set pins [dict create]
+  foreach corner $::env(CORNERS) {
+    set listed 0
+    set near   0
+    foreach line [split [check_report -scenes $corner -max_slew -max_count $count] "\n"] {
+      if { ![regexp {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit slack] } {
+        continue
+      }
+      incr listed
+      if { $slack < $limit * $margin / 100.0 } {
+        dict set pins $name 1
+        incr near
+      }
+    }
+    if { $listed == 0 } {
+      error "ECO: no pin read from the slew report at $corner"
+    }
+    if { $near == $count } {
+      utl::warn FLW 977 "ECO: $count pins near the slew limit at $corner, only those are mended"
+    }
+  }
+  return [dict keys $pins]
+}
+
+set resized {}
+foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
+  set pin [get_pins -quiet [pin_name $name]]
+  if { [llength $pin] != 1 } {
+    utl::warn FLW 974 "ECO: slew miss on $name, which is no cell pin, left as it is"
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" || ![signal_net $net] || [$net getSigType] eq "CLOCK" } {
+    utl::warn FLW 975 "ECO: slew miss on $name, on a net without a cell driver or a clock net, left as it is"
+    continue
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  if { [dict exists $resized [$inst getName]] } {
+    continue
+  }
+  set target [expr { [$master isCore] && ![$master isSequential] ? [stronger_cell [$master getName]] : "" }]
+  if { $target eq "" } {
+    utl::warn FLW 976 "ECO: slew miss on $name, driven by [$inst getName] ([$master getName]), left as it is"
+    continue
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $target
+  dict set resized [$inst getName] 1
+  utl::report "ECO: slew miss on $name, driver [$inst getName] [$master getName] to $target"
+}
+report_figures slew
 
 log_cmd repair_design -verbose \
   -slew_margin $::env(LLR_ECO_LIMIT_MARGIN) -cap_margin $::env(LLR_ECO_LIMIT_MARGIN)
 repair_timing_helper -setup
 
 repair_timing_helper -hold
+mark_stream 0
 
 # ----------------------------------------------------------------------
 # Legalization with pin access
