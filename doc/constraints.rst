@@ -73,6 +73,17 @@ Each boundary path has its hold repaired at one level only, the partition, besid
 The partition's minimum input delays are therefore set to what the slice delivers at the partition pin, counted
 from the partition's own registers, and the slice's hold repair finds nothing left to do on these paths.
 
+On the core stream the slice's repairs on estimates nevertheless did. In release run 2, 500 of the 2,112 ``sw_*``
+inputs carried slice hold buffers from the tree stage, 57.9 ps at FF and 108.1 ps at SS on the worst, while
+sign-off's own extraction of that layout, read again with those buffers' delays taken out, left every such path
+at least 2.2 ps of hold slack at FF (slice timing views of the partition, slack less the buffers' delays, one path
+per input, record of release run 2). Flat timing then missed setup by 39.6 ps on ``sw_eop_5``, a path with 132.0
+ps of the slice's hold buffers and 100.9 ps of the partition's at SS. The slice's flow therefore marks the nets
+from each ``sw_*`` input port through its buffers to the partition's pin ``dont_touch`` before the tree stage's
+repair (``stream_nets.tcl``), which keeps the tree and global-routing repairs off them, and its ECO opens them
+only to the hold fix on the extracted parasitics, which buffers a real miss at the partition's pin. The
+partition's own budget and hold repair are unchanged.
+
 3.1 Slice
 ---------
 
