@@ -12,7 +12,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Settings of a level that leaves them out
 foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
-                    LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1} {
+                    LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1
+                    LLR_ECO_HOLD_ROUNDS 6} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -301,9 +302,13 @@ foreach name $slew_nets {
 # extracted values: on the partition's routed base the worst setup path
 # read +9.7 ps after it and -20.9 ps when the extraction was read again.
 # The hold misses of the extraction are therefore mended first, by a
-# buffer ahead of each failing endpoint, a second one where a round
-# leaves the endpoint failing. After repair_design, repair_timing left
-# 4 of the slice's 5 failing FF hold endpoints of release run 1.
+# buffer ahead of each failing endpoint, and one more in each round that
+# leaves the endpoint failing, for up to LLR_ECO_HOLD_ROUNDS rounds. After
+# repair_design, repair_timing left 4 of the slice's 5 failing FF hold
+# endpoints of release run 1. A BUFx2 adds 12 to 15 ps at FF, and a first
+# ECO round that splits clock leaves left scan endpoints up to 50.5 ps
+# short after routing (release run 2's slice base with the ECO of commit
+# bf5b95f), which the second round mends: six rounds cover that.
 proc hold_misses { margin } {
   set pins [dict create]
   foreach corner $::env(CORNERS) {
@@ -345,7 +350,7 @@ if { $stream_count > 0 } {
 }
 
 set hold_target $::env(LLR_ECO_HOLD_TARGET)
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= $::env(LLR_ECO_HOLD_ROUNDS) } { incr round } {
   set misses [hold_misses $hold_target]
   if { [llength $misses] == 0 } {
     break
