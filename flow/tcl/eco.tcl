@@ -13,7 +13,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
                     LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1
-                    LLR_ECO_HOLD_ROUNDS 6} {
+                    LLR_ECO_HOLD_ROUNDS 8} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -308,7 +308,8 @@ foreach name $slew_nets {
 # endpoints of release run 1. A BUFx2 adds 12 to 15 ps at FF, and a first
 # ECO round that splits clock leaves left scan endpoints up to 50.5 ps
 # short after routing (release run 2's slice base with the ECO of commit
-# bf5b95f), which the second round mends: six rounds cover that.
+# bf5b95f). On that layout the second round needed six rounds, the last
+# for one endpoint, and ended at +8.3 ps at FF; eight leave two spare.
 proc hold_misses { margin } {
   set pins [dict create]
   foreach corner $::env(CORNERS) {
