@@ -13,7 +13,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_ITERATIONS 12
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
                     LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1
-                    LLR_ECO_HOLD_ROUNDS 8} {
+                    LLR_ECO_HOLD_ROUNDS 8 LLR_ECO_SLEW_BUFFER BUFx8_ASAP7_75t_L
+                    LLR_SPLIT_SPAN 40} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -439,12 +440,13 @@ proc slew_misses { margin } {
   return [dict keys $pins]
 }
 
-set resized {}
-foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
+# The net and driving pin of a slew miss, or nothing where the ECO leaves
+# it to the steps that own it
+proc slew_net { name } {
   set pin [get_pins -quiet [pin_name $name]]
   if { [llength $pin] != 1 } {
     utl::warn FLW 974 "ECO: slew miss on $name, which is no cell pin, left as it is"
-    continue
+    return {}
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set driver ""
@@ -455,8 +457,18 @@ foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
   }
   if { $driver eq "" || ![signal_net $net] || [$net getSigType] eq "CLOCK" } {
     utl::warn FLW 975 "ECO: slew miss on $name, on a net without a cell driver or a clock net, left as it is"
+    return {}
+  }
+  return [list $net $driver]
+}
+
+set resized {}
+foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
+  set found [slew_net $name]
+  if { $found eq {} } {
     continue
   }
+  lassign $found net driver
   set inst   [$driver getInst]
   set master [$inst getMaster]
   if { [dict exists $resized [$inst getName]] } {
@@ -464,12 +476,89 @@ foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
   }
   set target [expr { [$master isCore] && ![$master isSequential] ? [stronger_cell [$master getName]] : "" }]
   if { $target eq "" } {
-    utl::warn FLW 976 "ECO: slew miss on $name, driven by [$inst getName] ([$master getName]), left as it is"
+    utl::warn FLW 976 "ECO: slew miss on $name, driven by [$inst getName] ([$master getName]), left to the split"
     continue
   }
   replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $target
   dict set resized [$inst getName] 1
   utl::report "ECO: slew miss on $name, driver [$inst getName] [$master getName] to $target"
+}
+report_figures resize
+
+# A net that still misses is one whose wire, not its driver, sets the
+# slew: on the slice's base of release run 3 a BUFx10 drove 108 loads at
+# 362.4 ps at FF, and as a BUFx24 still 56 of its pins missed at FF. Its
+# loads are then split by place into groups of at most LLR_SPLIT_SPAN um
+# (width plus height), each behind a buffer of its own at the group's
+# centre (LLR_ECO_SLEW_BUFFER) driven from the net, as the tree step does
+# for long clock leaves (split_groups, clock_split.tcl). Those 108 loads
+# lay within one group, far from their driver, so the net's long wire then
+# drives one buffer's input. A dont_touch net (the slice's core stream) is
+# reported only.
+proc split_signal_net { net master span prefix } {
+  set block [ord::get_db_block]
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "SIGNAL" } {
+      set pin([$mterm getIoType]) [$mterm getName]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set buffers {}
+  set index   0
+  foreach group [split_groups $loads $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    while { [$block findInst ${prefix}_$index] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    set part [odb::dbNet_create $block ${prefix}_${index}_net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part
+    }
+    [$buffer findITerm $pin(INPUT)] connect $net
+    [$buffer findITerm $pin(OUTPUT)] connect $part
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+set slew_master [[ord::get_db] findMaster $::env(LLR_ECO_SLEW_BUFFER)]
+set slew_span   [expr { int($::env(LLR_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
+# The nets are listed before any is split, since a split moves the
+# missing pins to new nets
+set split {}
+foreach name [slew_misses $::env(LLR_ECO_LIMIT_MARGIN)] {
+  set found [slew_net $name]
+  if { $found ne {} && ![dict exists $split [[lindex $found 0] getName]] } {
+    dict set split [[lindex $found 0] getName] $name
+  }
+}
+dict for {net_name name} $split {
+  set net   [$block findNet $net_name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if { [$net isDoNotTouch] || $loads < 2 } {
+    utl::warn FLW 978 "ECO: slew miss on $name, on net [$net getName] with $loads loads, left as it is"
+    continue
+  }
+  set buffers [split_signal_net $net $slew_master $slew_span eco_slew_split]
+  utl::report "ECO: slew miss on $name, net [$net getName] with $loads loads split into [llength $buffers] groups"
 }
 report_figures slew
 
