@@ -52,14 +52,7 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $
 # route on M2 and M3: run llr_slice_route_4 read 75.96 ps at TT on 14 of
 # its 5,710 clock pins, on leaves up to 79 um wide, where a stronger
 # driver gained at most 8 ps. Those leaves are split here instead.
-proc clock_slew { stage odb spef nets } {
-  set ::env(LLR_SLEW_STAGE) $stage
-  set ::env(LLR_SLEW_ODB)   $odb
-  set ::env(LLR_SLEW_SPEF)  $spef
-  set ::env(LLR_SLEW_NETS)  $nets
-  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::env(LLR_FLOW_TCL)/clock_slew.tcl >@ stdout 2>@ stderr
-}
+source $::env(LLR_FLOW_TCL)/eco_common.tcl
 set slew_nets {}
 if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] && $::env(LLR_ECO_SPLIT) } {
   set slew_nets_file $::env(OBJECTS_DIR)/5_2_eco_clock_nets.txt
@@ -84,63 +77,6 @@ source $::env(LLR_FLOW_SDC)
 # ----------------------------------------------------------------------
 # Timing figures
 # ----------------------------------------------------------------------
-proc check_report { args } {
-  sta::redirect_string_begin
-  set failed [catch { report_check_types {*}$args } message]
-  set text [sta::redirect_string_end]
-  if { $failed } {
-    error $message
-  }
-  return $text
-}
-
-proc failing_endpoints { corner side } {
-  set endpoints {}
-  set paths [find_timing_paths -scenes $corner -path_delay $side -slack_max 0 \
-    -group_path_count 1000000 -endpoint_path_count 1]
-  foreach path $paths {
-    if { [get_property $path slack] < 0 } {
-      dict set endpoints [get_full_name [get_property $path endpoint]] 1
-    }
-  }
-  return [dict size $endpoints]
-}
-
-# One line a corner, times in ps. Returns the number of corners that miss
-# a repair target: slack under the flow's margin, or any electrical
-# violation.
-set setup_limit [expr { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0 }]
-set hold_limit  [expr { [env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
-
-proc report_figures { stage } {
-  set missed 0
-  foreach corner $::env(CORNERS) {
-    set setup_worst [worst_slack -max -scene $corner]
-    set hold_worst  [worst_slack -min -scene $corner]
-    set electrical  {}
-    foreach check {max_slew max_capacitance max_fanout} {
-      lappend electrical [regexp -all {\(VIOLATED\)} \
-        [check_report -scenes $corner -$check -violators -max_count 1000000]]
-    }
-    lassign $electrical slew capacitance fanout
-    utl::report [format "ECO %s %s: setup worst %.1f ps, total %.1f ps, %d failing;\
-hold worst %.1f ps, total %.1f ps, %d failing; slew %d, capacitance %d, fanout %d" \
-      $stage $corner \
-      $setup_worst [total_negative_slack -max -scene $corner] [failing_endpoints $corner max] \
-      $hold_worst [total_negative_slack -min -scene $corner] [failing_endpoints $corner min] \
-      $slew $capacitance $fanout]
-    if { $setup_worst < $::setup_limit || $hold_worst < $::hold_limit || $slew + $capacitance + $fanout > 0 } {
-      incr missed
-    }
-  }
-  foreach corner $::env(CORNERS) {
-    foreach side {max min} {
-      report_checks -scenes $corner -path_delay $side -slack_max 0 -group_path_count 10 -format end
-    }
-  }
-  return $missed
-}
-
 set missed [expr { [report_figures before] + [llength $slew_nets] }]
 if { $missed == 0 } {
   utl::report "ECO: no corner misses a target, 5_2_route.odb is the routed base unchanged"
@@ -753,12 +689,6 @@ foreach net [$block getNets] {
   }
 }
 
-proc destroy_wire { net } {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
 
 foreach name [dict keys $touched] {
   destroy_wire [$block findNet $name]
@@ -768,132 +698,7 @@ utl::report "ECO: $added cells added, $resized resized, [dict size $touched] net
 log_cmd global_route -end_incremental
 
 # ----------------------------------------------------------------------
-# Detailed routing of the changed nets
+# Detailed routing, antennas and the timing after the ECO
 # ----------------------------------------------------------------------
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter $::env(LLR_ECO_ROUTE_ITERATIONS) -verbose 1
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-  set route_args $::env(DETAILED_ROUTE_ARGS)
-}
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
-
-# Routing rounds until no marker is left. The router keeps the routed
-# nets in its first passes, and later passes may move them only around a
-# marker, so a marker that sits on an untouched net's wire stays. Each
-# round after the first therefore destroys the wires of the nets that
-# the markers name, and of a net whose pin the router found without an
-# access point (DRT-1231), and routes again.
-proc marker_nets { report } {
-  set nets  [dict create]
-  set count 0
-  if { ![file exists $report] } {
-    return [list 0 {}]
-  }
-  set handle [open $report]
-  while { [gets $handle line] >= 0 } {
-    if { [string match "violation type:*" $line] } {
-      incr count
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set nets $name 1
-    }
-  }
-  close $handle
-  return [list $count [dict keys $nets]]
-}
-
-proc pin_net { pin } {
-  set block [ord::get_db_block]
-  if { [string match PIN/* $pin] } {
-    return [[$block findBTerm [string range $pin 4 end]] getNet]
-  }
-  set separator [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr { $separator - 1 }]]]
-  return [[$inst findITerm [string range $pin [expr { $separator + 1 }] end]] getNet]
-}
-
-proc route_clean { route_args report } {
-  set block [ord::get_db_block]
-  for { set round 1 } { 1 } { incr round } {
-    file delete -force $report
-    utl::teeStringBegin
-    set failed [catch { log_cmd detailed_route {*}$route_args } message]
-    set route_log [utl::teeStringEnd]
-    set reroute {}
-    if { $failed } {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-      if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
-        error $message
-      }
-      foreach {line pin} $pins {
-        utl::report "ECO: $pin has no access point"
-        lappend reroute [pin_net $pin]
-      }
-      set markers -1
-    } else {
-      lassign [marker_nets $report] markers names
-      foreach name $names {
-        set net [$block findNet $name]
-        if { $net ne "NULL" && ![$net isSpecial] } {
-          lappend reroute $net
-        }
-      }
-    }
-    if { $markers == 0 } {
-      utl::report "ECO: routing round $round ends with no marker"
-      return
-    }
-    if { $markers > 0 } {
-      utl::report "ECO: routing round $round ends with $markers markers"
-    }
-    if { $round == $::env(LLR_ECO_ROUTE_ROUNDS) || [llength $reroute] == 0 } {
-      utl::error FLW 972 "ECO: detailed routing is not clean after $round rounds"
-    }
-    foreach net [lsort -unique $reroute] {
-      destroy_wire $net
-    }
-    utl::report "ECO: [llength [lsort -unique $reroute]] nets routed again"
-  }
-}
-
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
-route_clean $route_args $route_report
-
-# Antennas as in the flow's own routing step
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
-  set iteration 0
-  while { [repair_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    route_clean $route_args $route_report
-    incr iteration
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if { ![design_is_routed] } {
-  error "ECO: the design has unrouted nets"
-}
-
-write_db $eco_odb
-
-# ----------------------------------------------------------------------
-# Timing after the ECO
-# ----------------------------------------------------------------------
-# Extraction comes after the database is written, for the reason above
-set eco_spef $::env(OBJECTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
-}
-report_figures after
-if { [env_var_exists_and_non_empty LLR_CLOCK_SLEW_LIMIT] } {
-  clock_slew after $eco_odb $eco_spef ""
-}
+set ::eco_odb $eco_odb
+source $::env(LLR_FLOW_TCL)/eco_route.tcl
