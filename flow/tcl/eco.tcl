@@ -14,7 +14,7 @@ foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_I
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
                     LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1
                     LLR_ECO_HOLD_ROUNDS 8 LLR_ECO_SLEW_BUFFER BUFx8_ASAP7_75t_L
-                    LLR_SPLIT_SPAN 40} {
+                    LLR_SPLIT_SPAN 40 LLR_ECO_ACCESS_REACH 3} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }

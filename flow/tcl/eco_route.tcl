@@ -13,6 +13,9 @@
 # this script (LLR_ECO_FRESH counts them), which then also writes the
 # result and reports the timing after the ECO.
 
+if { ![info exists ::env(LLR_ECO_ACCESS_REACH)] } {
+  set ::env(LLR_ECO_ACCESS_REACH) 3
+}
 set fresh [expr { [info exists ::env(LLR_ECO_FRESH)] ? $::env(LLR_ECO_FRESH) : 0 }]
 set retry_odb $::env(OBJECTS_DIR)/5_2_eco_retry.odb
 if { $fresh > 0 } {
@@ -80,6 +83,38 @@ proc pin_net { pin } {
   return [[$inst findITerm [string range $pin [expr { $separator + 1 }] end]] getNet]
 }
 
+proc pin_inst { pin } {
+  set block [ord::get_db_block]
+  return [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+}
+
+proc nearby_nets { inst reach } {
+  set nets {}
+  if { $inst eq "NULL" } {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  set reach [expr { int($reach * [$block getDbUnitsPerMicron]) }]
+  set box   [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 proc route_clean { route_args report } {
   set block [ord::get_db_block]
   for { set round 1 } { 1 } { incr round } {
@@ -96,6 +131,10 @@ proc route_clean { route_args report } {
       foreach {line pin} $pins {
         utl::report "ECO: $pin has no access point"
         lappend reroute [pin_net $pin]
+        # The cells round the pin keep their places, so another net's kept
+        # wire may hold its access: the nets of every cell within
+        # LLR_ECO_ACCESS_REACH um of the pin's cell lose their wires too.
+        lappend reroute {*}[nearby_nets [pin_inst $pin] $::env(LLR_ECO_ACCESS_REACH)]
       }
       set fresh [expr { [info exists ::env(LLR_ECO_FRESH)] ? $::env(LLR_ECO_FRESH) : 0 }]
       if { $fresh >= 3 } {
