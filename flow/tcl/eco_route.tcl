@@ -30,6 +30,20 @@ if { $fresh > 0 } {
 }
 set block [ord::get_db_block]
 
+# The last fresh session routes every signal net again from its guides,
+# as the flow's routing step did without a stop; this served a routed
+# block's ECO in the tool notes ('signoff help closing', ECOs).
+if { $fresh == 3 } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::report "ECO: fresh session $fresh routes all $count signal nets from their guides"
+}
+
 # ----------------------------------------------------------------------
 # Detailed routing of the changed nets
 # ----------------------------------------------------------------------
