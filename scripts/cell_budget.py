@@ -54,7 +54,8 @@ PARTITIONS = 8
 # Hold repair in repair_timing names each buffer that it inserts hold<N>
 HOLD_NAME = re.compile(r"hold\d+")
 HOLD_LOG = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
-STAGE_LOG = re.compile(r"\d_\d_[a-z_]+\.log")
+# A stage's logs, the ECO's second round (5_2_eco_2.log) among them
+STAGE_LOG = re.compile(r"\d_\d_[a-z0-9_]+\.log")
 
 # Fill and decap cells carry no logic. Taps count towards utilization
 # only, as they do at placement.
