@@ -113,9 +113,9 @@ review worked cases through the plan without running anything. Its findings are 
 Id     Failing case                                        Severity  Fix                                 Covered by
 =====  ==================================================  ========  ==================================  ==========================
 R3-1   The partition's ``mac_tx_*`` output budget of       high      Output budget 820 ps: 640 ps, 25    Flat timing in ``func``
-       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on the final
-       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts; not yet run on
-       partition that just meets it misses flat setup                section 3.2)                        a depth-32 slice
+       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on release run 3's
+       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts: setup +10.4 ps
+       partition that just meets it misses flat setup                section 3.2)                        over every path (pass)
 R3-2   A transmit reset cleared the restart count, so      high      Count kept through a core or a      ``protocol``
        after an overlapping core and transmit reset a                transmit reset alone and cleared    (overlapping resets with
        duplicate confirmation of count 1 still on the                only when both overlap; the first   four old confirmations
@@ -123,17 +123,20 @@ R3-2   A transmit reset cleared the restart count, so      high      Count kept 
        frames                                                        cycles into the wait (interface,
                                                                      section 4.6)
 R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budget 650 ps                Flat timing in ``func``
-       the route whose input path measures 126 ps                                                        at SS on the final
-                                                                                                         layouts; not yet run
+       the route whose input path measures 126 ps                                                        at SS on release run 3's
+                                                                                                         layouts: setup +10.4 ps
+                                                                                                         over every path (pass)
 R3-4   Nothing held the partition to its 40 ps share of    medium    Clock budget script judges the      Clock budget script,
        the core skew; at 80 ps the hierarchy reaches                 partition's core skew against 40    partition scope
        about 113 ps                                                  ps at SS and FF                     28.7 ps at SS and 16.1
                                                                                                          ps at FF on run
                                                                                                          ``llr_port_route_5``
-R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -110 ps                     Slice hold repair count
-       strip buffer, so the slice would still repair                                                     behind ``mac_*`` ports
-       about 15 ps of hold                                                                               on the final slice; not
-                                                                                                         yet run
+R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -110 ps                     Boundary hold count
+       strip buffer, so the slice would still repair                                                     (``scripts/
+       about 15 ps of hold                                                                               boundary_hold_count.tcl``)
+                                                                                                         on release run 3's final
+                                                                                                         slice: no hold buffer
+                                                                                                         behind the 128 MAC inputs
 R3-6   The 350 ps MAC insertion limit spans both levels    low       Split 30 ps to the pin and 320 ps   Clock budget script,
        and was not split                                             from it (specification, 2.1)        hierarchy scope
 R3-7   ``mac_tx_seq`` changes under a word that is         low       ``mac_tx_restart`` changes only at  ``protocol`` (word held

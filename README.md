@@ -9,32 +9,30 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice of release run 2 (record `runs/release_2.rst`): the bank pairs and their
+The picture shows the routed slice of release run 3 (record `runs/release_3.rst`): the bank pairs and their
 buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south
-edge. The routed partition of the same run is in `doc/images/llr_port_routed.png`, with its placement density
-beside it. The pictures come from `make images-slice-final` and `make images-port-final`, scaled down.
+edge. The routed partition of the same layout (release runs 2 and 3 built it alike) is in
+`doc/images/llr_port_routed.png`, with its placement density beside it. The pictures come from
+`make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
-**The design is not signed off.** Release 1.1 is commit `019e5d9`, made by release run 2 (record
-`runs/release_2.rst`): one `make signoff` in a clean clone, interrupted four times and finished by hand in the
-same clone, in the make rule's order, as the record describes. The partition passes sign-off. The slice fails it.
-Every figure below is from that run unless it names another. Release 1.0 (commit `342d476`, record
-`runs/release_1.rst`) failed at both levels. Commits after release 1.1 change the flow (the scan reorder, a second
-ECO round and the slice's hold margin), and no layout has been built with them yet.
+**The design is not signed off yet.** Release run 3 (record `runs/release_3.rst`) rebuilt both levels from the RTL
+in a clean clone, starting from commit `9e7a7b4` and brought forward to `4192455` before each stage that reads a
+change, as the record lists. Its make was given in parts, and the slice's ECO failed twice on a router stop before
+commit `194225b` let it route on in a fresh session; the rest of the make rule then ran by hand in the same clone.
 
 | Level | Verdict | Misses |
 |---|---|---|
-| `llr_port` | SIGNOFF PASS | none (27 groups passed) |
-| `llr_slice` | SIGNOFF FAIL | `u_port_0/st_rdata[192]` differs from the RTL and the synthesised netlist, and 9 of 22 gate-level runs fail on it, so power and IR drop were not measured; hold -19.4 ps at FF on 14 scan-path endpoints; slew 330.9 ps (limit 320) on one pin |
+| `llr_port` | SIGNOFF PASS (27 groups), and `signoff run --release` PASS (28 groups, the record compared) | none |
+| `llr_slice` | sign-off of release run 3 still running at this commit: every group run so far passes (lock, placement, size, grid, structure, design, crossings, lvs, parasitics, electrical, slack, corners, equiv, macros, routing, rtl, constrained, clocks, exceptions, sdc, power, bench, coverage, ir, gatesim, mutants); DRC and the levels check had not ended | not known yet |
 
-The slice's equivalence and gate-level misses have one cause, which is traced and fixed in commit `e1167a2` but not
-yet built into a layout: the scan reorder after the clock tree moved chain 7's port buffer to a new tail flop by
-the buffer's input, and the buffer also drove the read data of `g_store[0]` bit 192, so that partition input now
-carries the chain's tail. The hold miss comes from the ECO, which mends hold before the long clock leaves that it
-splits are routed. A second ECO round, committed in `bd33045` and `5e21cba`, was run on a copy of the release
-layout and brought FF hold from -19.4 ps to +18.9 ps in sign-off's slack group (record `release_2`, section 4). The
-slew miss is one configuration net to `u_port_3`, which no repair buffered, and its cause is not traced.
+Release run 2's slice misses are fixed in this layout: the netlist matches the RTL and every gate-level run
+passes (the scan reorder fix), hold and slew pass at every corner (the two-round ECO and its slew fix on the
+extraction), and power and IR drop are measured. The project checks of release run 3 pass, flat timing among them
+(func at SS setup +10.4 ps, hold +26.7 ps; func at FF hold +8.9 ps; shift passes), except the cell budget, whose
+first run failed on its own log pattern and on the slice's sign-off report, which did not exist yet (record
+section 6). The slice's hold buffers take 0.95% of its cell area (10.99% in release run 2).
 
 The table gives the targets against the measured results of release run 2. Figures that rest on the SRAM's
 typical-only model are estimates.
