@@ -12,27 +12,27 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-Release 1.1 (commit 019e5d9, record ``release_2``) rebuilt both levels. Its partition passes sign-off, and its
-hand-off views were written by ``make handoff-port`` in the release clone, where all six plain OpenSTA checks pass.
-Its slice fails sign-off (section 10). ``make handoff-slice`` wrote the slice's views from that failing layout, and
-they read without a warning, with setup -3.5 ps at SS and hold -19.4 ps at FF as the die would time them. The figures below are those of
-release 1.0 (commit 342d476, record ``release_1``), with a window of 32 entries, unless a table names release run 2:
-the sign-off of both levels, the final layouts of both levels and the hand-off views written from them (record
-``handoff_4``). The slice's sign-off of that run could not measure its IR drop and power (section 10), so those
-figures are still of runs ``llr_port_route_4`` and ``llr_slice_route_4``, with a window of 64 entries, and each
-table names its run. Figures that rest on the SRAM's typical-only model are estimates and are marked so. The
-design is not signed off (section 10).
+Release 1.2 (commit 4192455, record ``release_3``) rebuilt both levels, and both pass sign-off: the partition with
+SIGNOFF PASS and ``signoff run --release`` PASS, the slice with SIGNOFF PASS. Every project check passes on its
+layouts, flat timing of both modes among them. ``make handoff-port`` and ``make handoff-slice`` wrote both levels'
+views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Sections 1
+and 5 and the weaknesses of section 10 give release run 3's figures. The other tables are those of release 1.0
+(commit 342d476, record ``release_1``), with a window of 32 entries, unless a table names another run: the
+sign-off of both levels, the final layouts of both levels and the hand-off views written from them (record
+``handoff_4``). Release run 3's partition is release run 2's in every figure that the records give, and its slice
+differs from release 1.0's in its ECO and its hold buffers, so those tables are close to, but not, the figures of
+release 1.2. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (run ``release_1``).
+The following table gives the two levels as delivered (run ``release_3``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
-``llr_port``     8 a slice   76.464 x 123.120     36,289           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 228.960    24,277           M2 to M7       M9 straps
+``llr_port``     8 a slice   76.464 x 123.120     36,234           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,260           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
@@ -147,18 +147,18 @@ Rail of a bump                   VDD and VSS alternating along a row and from ro
 
 The specification allows 3% of static drop on each rail, and it is shared between the levels. The die's grid and
 bumps are outside that share, so the bumps must hold the nominal supply. The following table gives the shares and
-the measured drops, each with its run. The slice's IR drop and power of run ``release_1`` could not be measured (section 10).
+the measured drops, each with its run.
 
 =============  ==========  ===================  ===========================================  ======================
 Level          Share       Measured, VDD        Power at TT                                  Run
 =============  ==========  ===================  ===========================================  ======================
-``llr_port``   0.5%        0.30%                10.7 mW a copy                               ``release_1``
-``llr_slice``  2.5%        2.18%                216.1 mW (estimate), 202.8 mW of it in the   ``llr_slice_route_4``
+``llr_port``   0.5%        0.31%                10.7 mW a copy                               ``release_3``
+``llr_slice``  2.5%        1.59%                203.6 mW (estimate), 195.1 mW of it in the   ``release_3``
                                                 store macros' typical-only model
-Both           3.0%        2.53%                                                             ``llr_slice_route_4``
+Both           3.0%        1.90%                                                             ``release_3``
 =============  ==========  ===================  ===========================================  ======================
 
-The partition's drop of run ``release_1`` is 0.32% on VSS. The bump rows are centred on the height of run
+On VSS the drops of run ``release_3`` are 0.31%, 1.62% and 1.92%. The bump rows are centred on the height of run
 ``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_1`` uses them unchanged.
 
 6 Port budgets
@@ -324,31 +324,19 @@ match the Liberty view's, and its outline is 611.712 x 228.960 um.
 10 Known weaknesses
 ===================
 
-The design is not signed off. The following items bear on integration. Each comes from release run 2 (release
-1.1, record ``release_2``) unless another run is named.
+Both levels pass sign-off. The following items bear on integration. Each comes from release run 3 (release 1.2,
+record ``release_3``) unless another run is named.
 
-- The slice's final netlist differs from its RTL at one input of ``u_port_0``, ``st_rdata[192]``, and every
-  gate-level test of the slice's sign-off fails on the data of port 0. The scan reorder after the clock tree moved
-  chain 7's port buffer, which also drove that read data, to the run's new tail flop. The fix (commit ``e1167a2``)
-  is not yet built into a layout.
-- The slice's sign-off misses hold by 19.4 ps at FF in both modes on 14 scan shift paths into ``u_status_sync``
-  registers, whose clock leaves the ECO split after it had mended hold. A second ECO round on a copy of the layout
-  brought the slice's hold to +18.9 ps at FF and setup to +12.5 ps at SS in sign-off's slack group.
-- One slice pin is over the slew limit at SS: ``_13115_/Y``, 330.9 ps against 320 ps, an ``INVx1`` that drives
-  ``cfg_timeout[59]`` to ``u_port_3``. Release 1.0 had one such pin on the same bus (327.2 ps).
-- Timed flat at SS, setup misses by 39.6 ps at ``u_port_5/u_ingress.sw_ready`` and by 27.8 ps at
-  ``u_port_4/u_ingress.sw_ready``, through the core stream, while the other six partitions pass and each level meets
-  its own budget (partition input budget 630 ps, 600 ps in release 1.0). The path carries hold buffers of both
-  levels, 132.0 ps of the slice's and 100.9 ps of the partition's at SS.
-- The slice's hold buffers take 10.99% of its cell area, over its 10% budget, from a hold margin of 20 ps at the
-  tree stage (5,326 buffers). The margin is back to 10 ps in commit ``aefee77``.
-- Core skew across the hierarchy passes with 99.4 ps at SS against 100 ps, so the die has no room to add skew at
-  the slice's clock pin.
+- Core skew across the hierarchy is 100.0 ps at SS against 100 ps, from the store SRAM clock pins at 423.3 ps to
+  ``g_store[0]`` capture registers at 523.3 ps, so the die has no room to add skew at the slice's clock pin.
+- The slice's core stream inputs carry no hold buffer of the slice's own repairs; 7 of the 2,112 carry one from the
+  ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
+  reads hold at FF +8.9 ps over the whole slice.
 - Timed through the slice's Liberty views of release 1.0, the outputs read up to 22 ps long on setup, the
   ``sw_*_P`` and ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on
-  setup at SS against flat timing (section 9.3).
+  setup at SS against flat timing (section 9.3). That trial was not repeated on release 1.2's views.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
-  registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice).
-  Sign-off times them.
+  registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice, in the
+  shift checks at SS of ``make handoff`` on release 1.2's views). Sign-off times them.

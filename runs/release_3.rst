@@ -192,3 +192,78 @@ among the ten worst core paths at SS. The boundary hold count (``scripts/boundar
 The cell budget's log count missed the second ECO round's log, ``5_2_eco_2.log``, whose name its pattern did not
 take (414 + 39 + 16 = 469 of 414 + 39 + 16 + 11 = 480); commit ``4192455`` fixes the pattern, and the cell budget
 ran again after the slice's sign-off (section 5).
+
+5 Slice sign-off
+================
+
+The slice's sign-off began at 09:21 UTC and was stopped after four minutes, when ``equiv`` failed only on its
+pending row: sign-off fails a row under which nothing fails. Commit ``ff4739d`` removed release run 2's slice rows,
+each of whose misses has its fix in this layout, and the sign-off ran again from 09:25 to 10:42 UTC:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1007 s
+   PASS  slack        42 of 42 items passed, 1008 s
+   PASS  equiv        6 of 6 items passed, 1341 s
+   PASS  gatesim      22 of 22 items passed, 2512 s
+   PASS  drc          3 of 3 items passed, 4592 s
+   SIGNOFF PASS llr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===============================  ==========================================================
+Figure                           Release run 3
+===============================  ==========================================================
+Cells at synthesis               15,415
+Placed cells, cell area          24,260, 3,675.7 um2
+Outline                          611.712 x 228.960 um (140,057.6 um2)
+Routing, DRC, LVS                0 markers, 0 violations, clean
+Setup at SS, TT, FF (func)       +12.5 ps, +135.4 ps, +200.9 ps
+Hold at SS, TT, FF               +27.7 ps, +17.0 ps, +8.9 ps (both modes)
+Clock slew at TT                 56.6 ps
+Static IR drop                   1.62% (estimate, SRAM typical-only model)
+Power at TT (workload)           203.6 mW (estimate), 195.1 mW of it in the SRAMs
+Mutants                          28 of 30, 18 of 20 control
+===============================  ==========================================================
+
+Its ``--record`` wrote the slice's figures to ``runs/signoff.csv`` (cell area, hold slack and power changed from
+release run 2), and that file is committed with this record. ``make check-cell-budget`` then ran again at commit
+``4192455`` and passed:
+
+.. code-block:: text
+
+   llr_slice hold buffers named hold<N>                      480   logs report 480    PASS
+   llr_slice hold-buffer area                             0.95 %   under 10 %         PASS
+   IR drop VDD, both levels                              1.900 %   at most 3 %        PASS
+   IR drop VSS, both levels                              1.922 %   at most 3 %        PASS
+   CELL BUDGET PASS
+
+The partition's ``signoff run --release`` ran from 07:20 to 08:41 UTC on its layout and passed (``SIGNOFF PASS
+llr_port: 28 passed``, the record compared). The slice's ``signoff run --release`` began at 10:46 UTC at 8 jobs, in
+a folder of its own.
+
+7 Hand-off views
+================
+
+``make handoff-port`` ran from 07:20 UTC in the release clone at 3 threads, with ``-o`` on the partition's GDS so
+that no flow stage ran, and ``make handoff-slice`` from 09:21 UTC beside the slice's sign-off, with ``-o`` on both
+GDS files. Each wrote GDS, LEF, netlist, Liberty (a view and a min view), SPEF and numeric SDC of both modes at SS,
+TT and FF, and each of the twelve plain OpenSTA checks (two modes at three corners a level) passed:
+
+.. code-block:: text
+
+   HANDOFF CHECK PASS llr_port func fast      HANDOFF CHECK PASS llr_slice func fast
+   HANDOFF CHECK PASS llr_port func slow      HANDOFF CHECK PASS llr_slice func slow
+   HANDOFF CHECK PASS llr_port func typical   HANDOFF CHECK PASS llr_slice func typical
+   HANDOFF CHECK PASS llr_port shift fast     HANDOFF CHECK PASS llr_slice shift fast
+   HANDOFF CHECK PASS llr_port shift slow     HANDOFF CHECK PASS llr_slice shift slow
+   HANDOFF CHECK PASS llr_port shift typical  HANDOFF CHECK PASS llr_slice shift typical
+
+The trial of the slice's views as the die reads them (record ``handoff_4``) was not repeated on these views.
+
+8 Not done
+==========
+
+- No single uninterrupted ``make signoff`` from a clean checkout at the release commit has been run; section 1 gives
+  the parts and the dates set by hand.
+- The trial of the hand-off views as the die reads them was not repeated for release 1.2.
+- The fresh-session routing's third session (routing from the guides alone) has not been met in a run, and the
+  fresh-session test on the partition was stopped in its second session.

@@ -44,6 +44,8 @@ release_1          llr_port   sign-off [11]_  -8.2       -44.4         +9.8     
 release_1          llr_slice  sign-off [12]_  +3.2       0.0           -2.6          0 edges       0          3,684.5          24,277        342d476
 release_2          llr_port   sign-off [13]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        019e5d9
 release_2          llr_slice  sign-off [14]_  +12.5      0.0           -19.4         0 edges       0          4,078.5          29,791        019e5d9
+release_3          llr_port   sign-off [15]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        4192455
+release_3          llr_slice  sign-off [16]_  +12.5      0.0           +8.9          0 edges       0          3,675.7          24,260        4192455
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -77,6 +79,10 @@ release_2          llr_slice  sign-off [14]_  +12.5      0.0           -19.4    
    cells and area are sign-off's placed cells.
 .. [14] Whole ``signoff run --record`` of release run 2 (record ``release_2.rst``), on the layout of the first ECO
    round. With the second ECO round, on a copy, sign-off's slack group read +12.5 ps setup and +18.9 ps hold.
+.. [15] Whole ``signoff run --record`` of release run 3 (record ``release_3.rst``), SIGNOFF PASS, then
+   ``signoff run --release`` PASS on the same layout; cells and area are sign-off's placed cells.
+.. [16] Whole ``signoff run --record`` of release run 3 (record ``release_3.rst``), SIGNOFF PASS, on the layout of
+   the two-round ECO; cells and area are sign-off's placed cells.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
