@@ -13,7 +13,7 @@ views, the partition so that the die can time the slice flat. Ports and behaviou
 specification, and the design in the design specification.
 
 Release 1.2 (commit 4192455, record ``release_3``) rebuilt both levels, and both pass sign-off: the partition with
-SIGNOFF PASS and ``signoff run --release`` PASS, the slice with SIGNOFF PASS. Every project check passes on its
+SIGNOFF PASS and ``signoff run --release`` PASS, and so does the slice. Every project check passes on its
 layouts, flat timing of both modes among them. ``make handoff-port`` and ``make handoff-slice`` wrote both levels'
 views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Sections 1
 and 5 and the weaknesses of section 10 give release run 3's figures. The other tables are those of release 1.0

@@ -237,8 +237,13 @@ release run 2), and that file is committed with this record. ``make check-cell-b
    CELL BUDGET PASS
 
 The partition's ``signoff run --release`` ran from 07:20 to 08:41 UTC on its layout and passed (``SIGNOFF PASS
-llr_port: 28 passed``, the record compared). The slice's ``signoff run --release`` began at 10:46 UTC at 8 jobs, in
-a folder of its own.
+llr_port: 28 passed``, the record compared). The slice's ``signoff run --release`` ran from 10:46 to 11:38 UTC at 8
+jobs, in a folder of its own, on the same layout and at commit ``4192455``, and passed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS llr_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 7 Hand-off views
 ================

@@ -82,7 +82,8 @@ release_3          llr_slice  sign-off [16]_  +12.5      0.0           +8.9     
 .. [15] Whole ``signoff run --record`` of release run 3 (record ``release_3.rst``), SIGNOFF PASS, then
    ``signoff run --release`` PASS on the same layout; cells and area are sign-off's placed cells.
 .. [16] Whole ``signoff run --record`` of release run 3 (record ``release_3.rst``), SIGNOFF PASS, on the layout of
-   the two-round ECO; cells and area are sign-off's placed cells.
+   the two-round ECO, then ``signoff run --release`` PASS on the same layout; cells and area are sign-off's placed
+   cells.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

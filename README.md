@@ -17,7 +17,7 @@ edge. The routed partition of the same layout (release runs 2 and 3 built it ali
 
 ## Status
 
-**Both levels pass sign-off.** Release 1.2 is commit `4192455`, made by release run 3 (record
+**Both levels pass sign-off and its release bars.** Release 1.2 is commit `4192455`, made by release run 3 (record
 `runs/release_3.rst`): both levels rebuilt from the RTL in a clean clone, started at commit `9e7a7b4` and brought
 forward before each stage that reads a change, as the record lists. Its make was given in parts, the slice's ECO
 failed twice on a router stop before commit `194225b` let it route on in a fresh session, and the rest of the make
@@ -28,11 +28,10 @@ rule ran by hand in the same clone. Every figure below is from that run unless i
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port` | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
-| `llr_slice` | SIGNOFF PASS (29 groups); `signoff run --release` begun at 10:46 UTC, see the record | none |
+| `llr_slice` | SIGNOFF PASS (29 groups); `signoff run --release` PASS (30 groups, the record compared) | none |
 
 Every project check passes on the release layouts: scan shift at both levels, scan hops, the four-state run,
-flat timing in both modes, the clock budget and the cell budget, each with its failing case. The slice's
-`--release` run had not ended when this commit was made; its verdict is in the record once known.
+flat timing in both modes, the clock budget and the cell budget, each with its failing case.
 
 The table gives the targets against the measured results of release run 3. Figures that rest on the SRAM's
 typical-only model are estimates.
