@@ -113,6 +113,12 @@ three nets of about 108 loads each, driven from far away by ``BUFx10`` placement
 (a probe of the base's extraction in OpenSTA, ``report_check_types -max_slew``). Resized to ``BUFx24`` they still
 missed on 56 pins at FF, and commit ``804dac9`` split their loads behind buffers of their own.
 
+Before the slice's ECO ran, the ECO of ``bf5b95f`` was tried on copies of release run 2's routed bases, at 3
+threads in a scratch clone. On the partition it found no hold or slew miss, as in release run 2. On the slice its
+first round resized five drivers on the extraction and left no slew miss, but after routing its split clock leaves
+it left scan endpoints up to 50.5 ps short at FF; a second round from that result needed six rounds of the hold fix,
+the last for one endpoint, and ended at +6.5 ps at FF with no slew miss. Commit ``fb8ad31`` therefore allows eight.
+
 The slice's ECO failed twice (07:09 to 07:56 with the script of ``fb8ad31``, and from 07:57 with that of
 ``804dac9`` until the make was ended at 08:06). Each time the router's first call stopped in its first pass on
 ``g_store[5].u_capture.capture_1[43]/SE`` (DRT-1231, no access point) with 172 violations, and the later calls in
