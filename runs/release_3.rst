@@ -179,10 +179,11 @@ Flat timing, func at SS                setup +10.4 ps (``u_port_3``'s window clo
                                        +26.7 ps
 Flat timing, func at FF                hold +8.9 ps (``u_status_sync.status[83]/SI``)                     PASS
 Flat timing, shift at SS and FF        setup +741.3 ps, hold +31.4 ps at SS; hold +10.6 ps at FF          PASS
-Clock budget                           core skew across the hierarchy 100.0 ps at SS (limit 100 ps), from PASS
-                                       the store SRAM clock pins at 423.3 ps to ``g_store[0]`` capture
-                                       registers at 523.3 ps; 71.7 ps at FF; core insertion 500.0 ps at
-                                       SS; partition skew 30.9 ps; MAC insertion 148.5 ps and 144.7 ps
+Clock budget                           core skew across the hierarchy 100.0 ps at SS (limit 100 ps),      PASS
+                                       from the store SRAM clock pins at 423.3 ps to ``g_store[0]``
+                                       capture registers at 523.3 ps; 71.7 ps at FF; core insertion
+                                       500.0 ps at SS; partition skew 30.9 ps; MAC insertion 148.5 ps
+                                       and 144.7 ps
 Cell budget                            slice hold-buffer area 0.95% (480 buffers, 35.0 of 3,675.7 um2),   FAIL
                                        partition 3.02%; SLVT 1.55% and 4.17%; widest channel 9.96 um;
                                        failed on its log count (469 against 480) and on the slice's IR
