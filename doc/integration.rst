@@ -15,13 +15,11 @@ specification, and the design in the design specification.
 Release 1.2 (commit 4192455, record ``release_3``) rebuilt both levels, and both pass sign-off: the partition with
 SIGNOFF PASS and ``signoff run --release`` PASS, and so does the slice. Every project check passes on its
 layouts, flat timing of both modes among them. ``make handoff-port`` and ``make handoff-slice`` wrote both levels'
-views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Sections 1
-and 5 and the weaknesses of section 10 give release run 3's figures. The other tables are those of release 1.0
-(commit 342d476, record ``release_1``), with a window of 32 entries, unless a table names another run: the
-sign-off of both levels, the final layouts of both levels and the hand-off views written from them (record
-``handoff_4``). Release run 3's partition is release run 2's in every figure that the records give, and its slice
-differs from release 1.0's in its ECO and its hold buffers, so those tables are close to, but not, the figures of
-release 1.2. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
+views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Every table
+gives release run 3's figures, from its final layouts, its sign-off, its project checks and the hand-off views
+written from them. The exceptions are the trial of section 9.3 and two figures of section 9.2, which were measured
+on the views of release 1.0 (commit 342d476, records ``handoff_3`` and ``handoff_4``) and have not been measured
+again on release 1.2's. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
 
 1 Levels
 ========
@@ -54,14 +52,14 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (hand-off LEF of run ``release_1``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_3``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
 ============================================  =====  ========  ==================  ==========
 ``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    2.75 to 31.98       265 a port
 ``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    53.29 to 59.96      24 a port
-``mac_tx_*_P``                                South  M3, M5    35.14 to 74.82      291 a port
+``mac_tx_*_P``                                South  M3, M5    35.15 to 74.82      291 a port
 ``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
 ``tx_clk_P``                                  South  M3, M5    35.29               1 a port
 ``rx_clk_P``                                  South  M3, M5    40.26 to 40.28      1 a port
@@ -73,8 +71,9 @@ Pins                                          Edge   Layers    x (um)           
 ``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
-The exact positions are those of the hand-off LEF. The layer of a pin alternates between M3 and M5 along a dense
-row, so the die must reach both.
+The exact positions are those of the hand-off LEF, and x is the centre of each pin. The slice's LEF of release 1.2
+is the same file as that of release 1.0, so no pin has moved between the releases. The layer of a pin alternates
+between M3 and M5 along a dense row, so the die must reach both.
 
 3 Clocks
 ========
@@ -82,29 +81,31 @@ row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (run ``release_1``).
+own registers. The following table gives each clock's entry and insertion (run ``release_3``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       518.5 ps to the      491.2 / 368.3 /
-                                                       partition flop    latest partition     298.2 ps
+``core_clk``    1.000        North, centre             595 ps to a       500.0 ps to the      470.4 / 362.9 /
+                                                       partition flop    latest partition     300.1 ps
                                                                          flop
-``tx_clk_P``    1.280        South, under column P     350 ps            137.9 ps             no top register
-``rx_clk_P``    1.280        South, under column P     350 ps            145.4 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              484.3 ps to the      360.5 / 267.4 /
-                             pins                                        latest register      215.3 ps
+``tx_clk_P``    1.280        South, under column P     350 ps            148.5 ps             no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            144.7 ps             no top register
+``apb_clk``     10.000       North, beside the APB     none              487.6 ps to the      372.5 / 278.5 /
+                             pins                                        latest register      225.5 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
 The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
-``apb_clk``), at which the port budgets of section 6 count. The insertion comes from the project's flat clock
-check at SS, which timed the slice on a scratch netlist with the two faulty net names of section 10 corrected
-(record ``handoff_4``). Core skew across the hierarchy is 135.5 ps there, from the store SRAM clock pins
-(444.5 ps) to ``u_status_sync.snapshot[306]`` (580.0 ps), against a limit of 100 ps (section 10). Skew inside
-a partition is 27.6 ps on ``core_clk``, 12.0 ps on ``tx_clk`` and 20.3 ps on ``rx_clk``. The MAC clocks reach
-only the partitions, whose own mean arrivals are 109.3 / 81.2 / 66.1 ps (tx) and 127.9 / 91.4 / 71.9 ps (rx)
-at SS, TT and FF from the partition pin.
+``apb_clk``), at which the port budgets of section 6 count. The insertion of ``core_clk`` and of the MAC clocks
+comes from the project's flat clock check at SS, which times the final netlists and parasitics of both levels
+together and passes. The insertion of ``apb_clk`` is its latest sink in the slice's sign-off at SS, the lockup
+latch ``scan_lockup_5_7``. Core skew across the hierarchy is 100.0 ps in the flat check, from the store SRAM clock
+pins (423.3 ps) to the ``g_store[0]`` capture registers (523.3 ps), against a limit of 100 ps (section 10). At FF
+the core insertion is 334.6 ps and the core skew across the hierarchy 71.7 ps. Skew inside a partition is 30.9 ps
+on ``core_clk``, 20.7 ps on ``tx_clk`` and 19.5 ps on ``rx_clk`` at SS. The MAC clocks reach only the partitions,
+whose own mean arrivals in the partition's sign-off are 114.1 / 86.1 / 71.0 ps (tx) and 126.6 / 90.5 / 71.2 ps
+(rx) at SS, TT and FF from the partition pin.
 
 4 Resets
 ========
@@ -113,15 +114,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``release_1``).
+ports (run ``release_3``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          29.2                507.9
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -85.2               119.1
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -77.7               110.9
-``apb_rst_n``       200 ns          ``apb_clk``           -303.2              357.3
+``core_rst_n``      100 ns          ``core_clk``          11.0                491.2
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -86.9               123.6
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -74.9               107.5
+``apb_rst_n``       200 ns          ``apb_clk``           -301.0              354.9
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -159,7 +160,7 @@ Both           3.0%        1.90%                                                
 =============  ==========  ===================  ===========================================  ======================
 
 On VSS the drops of run ``release_3`` are 0.31%, 1.62% and 1.92%. The bump rows are centred on the height of run
-``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_1`` uses them unchanged.
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_3`` uses them unchanged.
 
 6 Port budgets
 ==============
@@ -190,25 +191,26 @@ are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so ea
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
 reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
-(run ``release_1``).
+(run ``release_3``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
 =======  ===========  ========  =====================
-0        10,963       24        ``scan_in``, inverted
-1        10,964       32        ``scan_in``, true
-2        10,965       24        ``scan_in``, inverted
-3        10,962       24        ``scan_in``, true
-4        10,966       24        ``scan_in``, true
+0        10,965       24        ``scan_in``, inverted
+1        10,957       32        ``scan_in``, inverted
+2        10,968       24        ``scan_in``, true
+3        10,969       24        ``scan_in``, inverted
+4        10,960       24        ``scan_in``, true
 5        10,961       24        ``scan_in``, inverted
-6        10,962       24        ``scan_in``, true
-7        10,867       24        ``scan_in``, inverted
+6        10,968       24        ``scan_in``, true
+7        10,862       24        ``scan_in``, true
 =======  ===========  ========  =====================
 
 Each partition holds 1,282 flip-flops of chains 0 to 6 and 1,270 of chain 7, with two lockups in each chain and
-three in chain 1. The top adds 705 to 710 flip-flops and eight lockups to each chain, since its part alternates
+three in chain 1. The top adds 701 to 713 flip-flops and eight lockups to each chain, since its part alternates
 between ``core_clk`` and ``apb_clk``. Each chain starts and ends on a ``core_clk`` register. The shift path lasts
-10,966 cycles, 109.7 us at 100 MHz.
+10,969 cycles, 109.7 us at 100 MHz. The top's counts are those of the floorplan check on the slice's final
+database, and the scan shift simulation of both levels passes through every chain.
 
 8 Link and core obligations
 ===========================
@@ -252,15 +254,15 @@ Each corner has two Liberty views of the same cell, which are read together, for
 ``read_liberty -corner slow -max llr_slice_slow.lib`` and ``read_liberty -corner slow -min llr_slice_slow_min.lib``.
 The max view gives every clock-to-output arc from the longest path and the min view from the shortest, and both carry
 the same setup, hold, recovery and removal checks. A session that reads the max view alone times hold on the longest
-paths, up to 267 ps long on a partition output at SS. The delay arcs are written for the hand-off SDC's derates,
-which act on them as on every cell.
+paths. The max view's clock-to-output arcs are up to 252.6 ps longer than the min view's on a partition output at
+SS, and up to 280.2 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
+them as on every cell.
 
 For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
-its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_1`` is not
-fit for that as it stands: it writes the nets ahead of the ``scan_out[6]`` and ``scan_out[7]`` port buffers under the
-ports' own names, which joins each port to its buffer's input (section 10). The database, GDS, SPEF, Liberty views
-and SDCs are not affected. The store macros are timed by the kit's ``fakeram7_256x256`` Liberty, which has a typical
-view only.
+its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_3`` is the
+flow's final netlist, which the project's flat timing check reads with every loaded net annotated, and none of the
+twelve plain OpenSTA checks reports a combinational loop. The store macros are timed by the kit's
+``fakeram7_256x256`` Liberty, which has a typical view only.
 
 9.2 How the views are made
 --------------------------
@@ -274,13 +276,14 @@ of the reset pins are removed for the views, and each reset pin's checks are ren
 in force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
 shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables
 are the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
-partition and 22 ps on the slice's 10 fF outputs. The slice's views are written on the partition's max and min views.
-The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which names a reference
-register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum and early for
-minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free, because OpenSTA
-clocks no register behind a clock gate whose test enable is held at 1, and they are then those of sign-off in both
-modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no warning and no
-unconstrained endpoint in func.
+partition and 22 ps on the slice's 10 fF outputs. These two figures were measured on release 1.0's views (records
+``handoff_3`` and ``handoff_4``) and not again on release 1.2's. The slice's views are written on the partition's max
+and min views. The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which
+names a reference register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum
+and early for minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free,
+because OpenSTA clocks no register behind a clock gate whose test enable is held at 1, and they are then those of
+sign-off in both modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no
+warning and no unconstrained endpoint in func.
 
 9.3 Trial
 ---------
