@@ -19,7 +19,8 @@ views from those layouts in the release clone, and all twelve plain OpenSTA chec
 gives release run 3's figures, from its final layouts, its sign-off, its project checks and the hand-off views
 written from them. The exceptions are the trial of section 9.3 and two figures of section 9.2, which were measured
 on the views of release 1.0 (commit 342d476, records ``handoff_3`` and ``handoff_4``) and have not been measured
-again on release 1.2's. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
+again on release 1.2's. ``scripts/integration_figures.py`` prints every run figure of these tables from a build
+folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
 
 1 Levels
 ========
