@@ -4,7 +4,7 @@
 
 HANDOFF         := $(CURDIR)/$(BUILD)/handoff
 
-.PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice
+.PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice handoff-trial
 
 # ----------------------------------------------------------------------
 # Threads and memory
@@ -171,6 +171,101 @@ handoff-port: $(call handoff_files,llr_port)
 handoff-slice: $(call handoff_files,llr_slice)
 
 .SECONDARY: $(call handoff_files,llr_port) $(call handoff_files,llr_slice)
+
+# ----------------------------------------------------------------------
+# Hand-off trial
+# ----------------------------------------------------------------------
+# The slice's hand-off views are read as chip integration reads them, in
+# a fresh sta with the kit's INVBUF cells for the port drivers, the max
+# and min views, a wrapper netlist written from the LEF and the func SDC.
+# The slice's final database is timed in OpenROAD on the partition's flow
+# views, as sign-off times it, and on the partition's hand-off views, on
+# which the slice's views are written. Every corner is a session of its
+# own, and each session is compared port by port with sign-off.
+#
+# The trial writes below HANDOFF_TRIAL_DIR only. Views of another build,
+# linked in as build/handoff, are older than this checkout's scripts, and
+# make writes them again unless the hand-off scripts and constraints are
+# named with -o.
+HANDOFF_TRIAL_DIR        ?= $(BUILD)/handoff_trial
+HANDOFF_TRIAL_SIGNOFF    ?= $(BUILD)/signoff/llr_slice/timing/func
+
+# 'make handoff' logs its views sessions in the ORFS folder of each level.
+# By default they are taken from the run of the final databases, which
+# holds them when that run wrote the views.
+HANDOFF_TRIAL_SLICE_LOGS ?= $(subst /results/,/logs/,$(HANDOFF_SLICE_FROM))
+HANDOFF_TRIAL_PORT_LOGS  ?= $(subst /results/,/logs/,$(HANDOFF_PORT_FROM))
+
+HANDOFF_TRIAL_OUT        := $(abspath $(HANDOFF_TRIAL_DIR))
+HANDOFF_TRIAL_VIEWS      := $(call handoff_files,llr_port) $(call handoff_files,llr_slice)
+HANDOFF_TRIAL_SESSIONS   := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_TRIAL_OUT)/, \
+                            trial_$(corner).log flow_$(corner).log stacked_$(corner).log))
+HANDOFF_TRIAL_TIMING     := $(foreach kit,SS TT FF,$(HANDOFF_TRIAL_SIGNOFF)/$(kit)/sta.tsv)
+HANDOFF_TRIAL_RESETS     := core_rst_n core_clk apb_rst_n apb_clk \
+                            $(foreach port,0 1 2 3 4 5 6 7,tx_rst_n_$(port) tx_clk_$(port) rx_rst_n_$(port) rx_clk_$(port))
+
+# The kit's RVT buffers and inverters of a corner, which drive the
+# trial's ports: $(1) corner
+handoff_trial_driver      = $(strip $(foreach lib,$(call budget_libs,$(1)),$(if $(findstring _INVBUF_RVT_,$(notdir $(lib))),$(lib))))
+
+# Both sessions on the final database, at the corner of the rule ($*)
+HANDOFF_TRIAL_STACKED     = LLR_STACKED_ODB=$(HANDOFF_SLICE_FROM)/6_final.odb LLR_STACKED_BLOCKS="u_port_*" \
+                            LLR_STACKED_LIBS="$(call budget_libs,$*)" \
+                            LLR_STACKED_SPEF=$(HANDOFF)/llr_slice/llr_slice_$*.spef \
+                            LLR_STACKED_SDC=$(HANDOFF)/llr_slice/llr_slice_func_$*.sdc
+
+# One session from an empty environment at one thread: $(1) variables and
+# command. The log is kept only when the session reaches its last line,
+# so that a failed session runs again.
+define handoff_trial_session
+	mkdir -p $(HANDOFF_TRIAL_OUT)
+	env -i PATH="$$PATH" HOME=$(HANDOFF_TRIAL_OUT) LLR_TRIAL_OUT=$(HANDOFF_TRIAL_OUT) LLR_TRIAL_TAG=$(basename $(@F)) \
+	    $(1) > $@.run 2>&1 || { tail -3 $@.run; echo "FAIL: session $(basename $(@F)), see $@.run"; exit 1; }
+	grep -qx 'TRIAL DONE $(basename $(@F))' $@.run || { echo "FAIL: session $(basename $(@F)) did not finish"; exit 1; }
+	mv $@.run $@
+endef
+
+# Trial on the slice's views
+$(HANDOFF_TRIAL_OUT)/trial_%.log: $(HANDOFF_TRIAL_VIEWS) scripts/handoff_trial.tcl scripts/handoff_trial_lib.tcl
+	$(call handoff_trial_session,LLR_TRIAL_DESIGN=llr_slice LLR_TRIAL_CORNER=$* LLR_TRIAL_VIEWS=$(HANDOFF)/llr_slice \
+	    LLR_TRIAL_DRIVER_LIB=$(call handoff_trial_driver,$*) \
+	    LLR_TRIAL_SDC=$(HANDOFF)/llr_slice/llr_slice_func_$*.sdc LLR_TRIAL_RESETS="$(HANDOFF_TRIAL_RESETS)" \
+	    $(STA) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_trial.tcl)
+
+# Final database on the partition's flow views. These have no removal
+# check at the MAC resets, so no reset is compared here.
+$(HANDOFF_TRIAL_OUT)/flow_%.log: $(HANDOFF_TRIAL_VIEWS) $(HANDOFF_SLICE_FROM)/6_final.odb $(HANDOFF_PORT_FROM)/llr_port.lef \
+    scripts/handoff_stacked.tcl scripts/handoff_trial_lib.tcl
+	$(call handoff_trial_session,$(HANDOFF_TRIAL_STACKED) LLR_STACKED_PORT_MAX=$(HANDOFF_PORT_FROM)/llr_port_$*.lib \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_stacked.tcl)
+
+# Final database on the partition's hand-off views ("stacked"). The trial
+# less this session is the error of the slice's views alone.
+$(HANDOFF_TRIAL_OUT)/stacked_%.log: $(HANDOFF_TRIAL_VIEWS) $(HANDOFF_SLICE_FROM)/6_final.odb \
+    scripts/handoff_stacked.tcl scripts/handoff_trial_lib.tcl
+	$(call handoff_trial_session,$(HANDOFF_TRIAL_STACKED) LLR_STACKED_PORT_MAX=$(HANDOFF)/llr_port/llr_port_$*.lib \
+	    LLR_STACKED_PORT_MIN=$(HANDOFF)/llr_port/llr_port_$*_min.lib LLR_TRIAL_RESETS="$(HANDOFF_TRIAL_RESETS)" \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_stacked.tcl)
+
+# The two readers stop with a FAIL line on a missing file or a line that
+# they cannot parse
+$(HANDOFF_TRIAL_OUT)/views.txt: $(HANDOFF_TRIAL_VIEWS) scripts/handoff_trial_views.py
+	python3 scripts/handoff_trial_views.py $(HANDOFF)/llr_slice $(HANDOFF_TRIAL_SLICE_LOGS) $(HANDOFF_TRIAL_PORT_LOGS) \
+	    > $@.run || { tail -1 $@.run; exit 1; }
+	mv $@.run $@
+
+$(HANDOFF_TRIAL_OUT)/tables.txt: $(HANDOFF_TRIAL_SESSIONS) $(HANDOFF_TRIAL_TIMING) scripts/handoff_trial_tables.py
+	python3 scripts/handoff_trial_tables.py $(HANDOFF_TRIAL_OUT) $(abspath $(HANDOFF_TRIAL_SIGNOFF)) \
+	    > $@.run || { tail -1 $@.run; exit 1; }
+	mv $@.run $@
+
+# A comparison, not a gate on slack. A port that misses setup or hold in
+# the trial is reported in tables.txt and does not fail the target; a
+# failed session, a missing file or an unparsed line does. The sessions
+# run one after another.
+.NOTPARALLEL: handoff-trial
+handoff-trial: $(HANDOFF_TRIAL_TIMING) $(HANDOFF_TRIAL_SESSIONS) $(HANDOFF_TRIAL_OUT)/views.txt $(HANDOFF_TRIAL_OUT)/tables.txt
+	@echo "handoff trial: $(HANDOFF_TRIAL_OUT)/tables.txt and views.txt"
 
 # ----------------------------------------------------------------------
 # Project checks

@@ -69,10 +69,10 @@ BUDGET_FLOORPLAN_LOG := $(FLOW_BUILD)/llr_slice/logs/asap7/llr_slice/base/9_budg
 check-budgets: check-flat-timing check-clock-budget check-cell-budget
 
 # The platform's NLDM files for the flow's Vt set, and the store macro's
-# typical view, which serves both corners: $(1) slow or fast
+# typical view, which serves every corner: $(1) slow, typical or fast
 budget_libs = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/llr_port/config.mk WORK_HOME=$(FLOW_BUILD)/llr_port \
-    print-$(if $(filter slow,$(1)),WC,BC)_NLDM_LIB_FILES | sed 's/^[^:]*: //') \
+    print-$(if $(filter slow,$(1)),WC,$(if $(filter typical,$(1)),TC,BC))_NLDM_LIB_FILES | sed -n 's/^[^:]*: //p') \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 BUDGET_VIEWS         := LLR_STAGE=$(BUDGET_STAGE) \
