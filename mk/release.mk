@@ -190,11 +190,10 @@ handoff-slice: $(call handoff_files,llr_slice)
 HANDOFF_TRIAL_DIR        ?= $(BUILD)/handoff_trial
 HANDOFF_TRIAL_SIGNOFF    ?= $(BUILD)/signoff/llr_slice/timing/func
 
-# 'make handoff' logs its views sessions in the ORFS folder of each level.
-# By default they are taken from the run of the final databases, which
-# holds them when that run wrote the views.
-HANDOFF_TRIAL_SLICE_LOGS ?= $(subst /results/,/logs/,$(HANDOFF_SLICE_FROM))
-HANDOFF_TRIAL_PORT_LOGS  ?= $(subst /results/,/logs/,$(HANDOFF_PORT_FROM))
+# 'make handoff' logs its views sessions in this build's ORFS folder of
+# each level, also where the final databases come from another build.
+HANDOFF_TRIAL_SLICE_LOGS ?= $(FLOW_BUILD)/llr_slice/logs/asap7/llr_slice/base
+HANDOFF_TRIAL_PORT_LOGS  ?= $(FLOW_BUILD)/llr_port/logs/asap7/llr_port/base
 
 HANDOFF_TRIAL_OUT        := $(abspath $(HANDOFF_TRIAL_DIR))
 HANDOFF_TRIAL_VIEWS      := $(call handoff_files,llr_port) $(call handoff_files,llr_slice)
