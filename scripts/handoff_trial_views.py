@@ -119,7 +119,7 @@ def read_views_log(path, corner, level):
         stop(f"{path}: corners {others} are loaded too")
     summary = {}
     for key, pattern in (("replaced", r"Derated checks: (\d+) arcs replaced, (\d+) kept"),
-                         ("early", r"Clock-to-output tables: (\d+) early in the min view, (\d+) late"),
+                         ("shifted", r"Clock-to-output tables: (\d+) shifted in both views, (\d+) left as the model's"),
                          ("unlike", r"Clock-to-output tables unlike the late arrival: (\d+)"),
                          ("combinational", r"Combinational tables, late in both views: (\d+)")):
         found = re.search(pattern, text)
@@ -128,8 +128,8 @@ def read_views_log(path, corner, level):
         summary[key] = found.groups()
     kept = set(re.findall(r"^  kept: (\S+)", text, re.MULTILINE))
     print(f"  {level} {corner}: {len(reads)} libraries, all of corner {corner}; checks replaced "
-          f"{summary['replaced'][0]}, kept {summary['replaced'][1]} (pins {sorted(kept)}); early tables "
-          f"{summary['early'][0]}, late {summary['early'][1]}; unlike {summary['unlike'][0]}; "
+          f"{summary['replaced'][0]}, kept {summary['replaced'][1]} (pins {sorted(kept)}); shifted tables "
+          f"{summary['shifted'][0]}, left {summary['shifted'][1]}; unlike {summary['unlike'][0]}; "
           f"combinational {summary['combinational'][0]}")
     return summary
 

@@ -30,6 +30,7 @@ set handle [open $source/6_final.sdc]
 set lines  [split [read $handle] "\n"]
 close $handle
 set derates  [lsearch -all -inline -glob $lines "set_timing_derate *"]
+set drivers  [lsearch -all -inline -glob $lines "set_driving_cell *"]
 set view_sdc $out/${design}_views_$corner.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
@@ -234,9 +235,64 @@ set derated_clocks [clock_timing]
 # The outputs are measured without input delays, so that the clocks'
 # paths to them start at registers only, as in the model.
 unset_input_delay [all_inputs -no_clocks]
-set early_outputs [output_timing $clock_output_arcs min]
 unset_timing_derate
 set late_outputs  [output_timing $clock_output_arcs max]
+
+# Both views' clock-to-output tables are taken with the clock ports
+# driven as in sign-off. The tables have no clock slew axis, so the level
+# above cannot add the slew at the pin itself, and the ideal edge read
+# 7 to 9 ps early at SS. The level above adds its own driver's delay, so
+# the driver's delay here, the change of arrival at the clock port's
+# loads, is taken out again.
+proc clock_load_arrivals {} {
+  set arrivals [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set net  [[[ord::get_db_block] findBTerm $name] getNet]
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+          dict set arrivals $name [get_full_name $pin] $property [get_property $pin $property]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Largest change of arrival over the loads of each clock port
+proc driver_delays { before after } {
+  set delays [dict create]
+  dict for {port loads} $after {
+    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+      set delay ""
+      dict for {pin values} $loads {
+        set change [expr { [dict get $values $property] - [dict get $before $port $pin $property] }]
+        if { $delay eq "" || $change > $delay } {
+          set delay $change
+        }
+      }
+      dict set delays $port $property $delay
+    }
+  }
+  return $delays
+}
+
+foreach line $derates {
+  eval $line
+}
+report_worst_slack -max -digits 1
+set ideal_clocks [clock_load_arrivals]
+foreach line $drivers {
+  eval $line
+}
+set early_outputs  [output_timing $clock_output_arcs min]
+set driven_outputs [output_timing $clock_output_arcs max]
+set driven_clocks  [driver_delays $ideal_clocks [clock_load_arrivals]]
+dict for {port delays} $driven_clocks {
+  puts "Clock driver $port: [format {%.1f ps late, %.1f ps early} \
+      [dict get $delays arrival_max_rise] [dict get $delays arrival_min_rise]]"
+}
 
 # ======================================================================
 # Clock-to-output arcs
@@ -250,27 +306,26 @@ set late_outputs  [output_timing $clock_output_arcs max]
 # The model's table runs over the output load and gives the path delay at
 # the pin capacitance, the output net without set_load. That delay is
 # nonetheless the arrival with the set_load, so the level above counts
-# the load twice, once in the delay and once in the table. Each min view
-# table is therefore shifted to give the early arrival at the pin
-# capacitance plus the SDC's load. The level above derates the views'
-# delays again, so that figure is divided by the SDC's early derate.
+# the load twice, once in the delay and once in the table (28 ps on a
+# 10 fF slice output at SS). Each table is therefore shifted to give the
+# arrival at the pin capacitance plus the SDC's load, the late arrival
+# in the max view and the early one in the min view, both with the
+# derates in force. The level above derates the views' delays again, so
+# each figure is divided by the SDC's derate of its kind.
 #
-# The max view keeps the model's tables, which err long. Shifted alike,
-# they read 7 to 9 ps short of sign-off at SS, because the views are
-# taken with no slew at the clock ports, which sign-off drives.
-#
-# A table is checked against the late nominal arrival that this session
-# measures, which the model's table must give at the pin capacitance.
-# Tables that fail are listed in the log. Their min view is written all
-# the same, since the early arrival does not rest on the model's figure.
+# A table is checked against the late nominal arrival with ideal clock
+# ports, which the model's table must give at the pin capacitance.
+# Tables that fail are listed in the log and are written all the same,
+# since the shifted arrivals do not rest on the model's figure.
 
 set early_derate 1.0
+set late_derate  1.0
 foreach line $derates {
-  if { [regexp {^set_timing_derate (?:-cell_delay )?(?:-data )?-early ([0-9.]+)$} $line -> value] } {
-    set early_derate $value
+  if { [regexp {^set_timing_derate (?:-cell_delay )?(?:-data )?-(early|late) ([0-9.]+)$} $line -> kind value] } {
+    set ${kind}_derate $value
   }
 }
-puts "Early derate of the level above: $early_derate"
+puts "Derates of the level above: early $early_derate, late $late_derate"
 
 # Value of a table over load at a load, interpolated or extrapolated
 # along the nearest segment
@@ -347,11 +402,17 @@ foreach line $text {
     set sdc_load [expr { [dict exists $loads $pin_name] ? [dict get $loads $pin_name] : 0.0 }]
     set late     [dict get $late_outputs $arc $table]
     set early    [dict get $early_outputs $arc $table]
-    if { [llength $axis] != [llength $values] || [llength $axis] < 2 || $early eq "" } {
+    set driven   [dict get $driven_outputs $arc $table]
+    set clock_edge [expr { $kind eq "rising_edge" ? "rise" : "fall" }]
+    if { [llength $axis] != [llength $values] || [llength $axis] < 2 || $early eq "" || $driven eq ""
+         || ![dict exists $driven_clocks $related] } {
       lappend late_min "$arc $table"
     } else {
+      set clock_early [dict get $driven_clocks $related arrival_min_$clock_edge]
+      set clock_late  [dict get $driven_clocks $related arrival_max_$clock_edge]
       set reference [table_value $axis $values [expr { $pin_load + $sdc_load }]]
-      set min_line  [table_line $head $values [expr { $early / $early_derate - $reference }] $tail]
+      set min_line  [table_line $head $values [expr { ($early - $clock_early) / $early_derate - $reference }] $tail]
+      set line      [table_line $head $values [expr { ($driven - $clock_late) / $late_derate - $reference }] $tail]
       incr early_written
       if { $late eq "" || abs([table_value $axis $values $pin_load] - $late) >= 0.01 } {
         lappend unlike "$arc $table"
@@ -377,7 +438,7 @@ puts "Derated checks: $replaced arcs replaced, [llength $kept] kept"
 foreach arc $kept {
   puts "  kept: $arc"
 }
-puts "Clock-to-output tables: $early_written early in the min view, [llength $late_min] late"
+puts "Clock-to-output tables: $early_written shifted in both views, [llength $late_min] left as the model's"
 foreach arc $late_min {
   puts "  late: $arc"
 }
