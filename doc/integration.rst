@@ -17,10 +17,10 @@ SIGNOFF PASS and ``signoff run --release`` PASS, and so does the slice. Every pr
 layouts, flat timing of both modes among them. ``make handoff-port`` and ``make handoff-slice`` wrote both levels'
 views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Every table
 gives release run 3's figures, from its final layouts, its sign-off, its project checks and the hand-off views
-written from them. The exceptions are the trial of section 9.3 and two figures of section 9.2, which were measured
-on the views of release 1.0 (commit 342d476, records ``handoff_3`` and ``handoff_4``) and have not been measured
-again on release 1.2's. ``scripts/integration_figures.py`` prints every run figure of these tables from a build
-folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
+written from them. The views of section 9 are those of ``make handoff`` at commit ``c24a5fc`` from release run 3's
+final databases, which differ from the release clone's views in their clock-to-output tables (section 9.2), and
+their trial is record ``handoff_5``. ``scripts/integration_figures.py`` prints every run figure of these tables
+from a build folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
 
 1 Levels
 ========
@@ -255,8 +255,8 @@ Each corner has two Liberty views of the same cell, which are read together, for
 ``read_liberty -corner slow -max llr_slice_slow.lib`` and ``read_liberty -corner slow -min llr_slice_slow_min.lib``.
 The max view gives every clock-to-output arc from the longest path and the min view from the shortest, and both carry
 the same setup, hold, recovery and removal checks. A session that reads the max view alone times hold on the longest
-paths. The max view's clock-to-output arcs are up to 252.6 ps longer than the min view's on a partition output at
-SS, and up to 280.2 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
+paths. The max view's clock-to-output arcs are up to 240.7 ps longer than the min view's on a partition output at
+SS, and up to 241.9 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
 them as on every cell.
 
 For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
@@ -274,11 +274,13 @@ the three SPEF files of a level hold the same values, as do sign-off's. The Libe
 SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions
 of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section
 4 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates
-in force, since the derates of the level above do not act on check arcs. The min view's clock-to-output tables are
-shifted to give the level's early arrival at the pin capacitance plus the SDC's output load. The max view's tables
-are the timing model's own, which count that load twice and read up to 47 ps long at SS on a 20 fF output of the
-partition and 22 ps on the slice's 10 fF outputs. These two figures were measured on release 1.0's views (records
-``handoff_3`` and ``handoff_4``) and not again on release 1.2's. The slice's views are written on the partition's max
+in force, since the derates of the level above do not act on check arcs. The timing model's clock-to-output table
+gives at the pin capacitance the arrival with the SDC's output load, so the level above would count that load twice
+(28 ps on a 10 fF slice output at SS). Each table of both views is therefore shifted to give the level's arrival at
+the pin capacitance plus the SDC's load, late in the max view and early in the min view. The arrivals are measured
+with the SDC's derates, divided by them again, and with the SDC's driving cells, since the tables have no clock slew
+axis through which the die could add the slew at its clock pin. The driving cell's own delay at the clock port is
+taken out, because the die adds the delay of its own driver. The slice's views are written on the partition's max
 and min views. The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which
 names a reference register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum
 and early for minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free,
@@ -289,41 +291,39 @@ warning and no unconstrained endpoint in func.
 9.3 Trial
 ---------
 
-The views of run ``release_1`` were read as the die would read them (record ``handoff_4``). A fresh OpenSTA session
-with no project file read the kit's buffers for the port drivers, the slice's max view with ``-max`` and its min view
-with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were
-timed at SS, TT and FF. The following table compares the worst port of each interface with the slice's sign-off.
+The views of release 1.2, written again with the table shift of section 9.2 from release run 3's final databases,
+were read as the die would read them (record ``handoff_5``, ``make handoff-trial``). A fresh OpenSTA session with no
+project file read the kit's buffers for the port drivers, the slice's max view with ``-max`` and its min view with
+``-min``, a wrapper netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were timed
+at SS, TT and FF. The following table compares the worst port of each interface with the slice's sign-off.
 
 ======================  ==========================  ==========================
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       33.5, 4.9                   10.3, 1.0
-``sw_*_P`` outputs      65.0, 48.7                  110.3, 81.4
-``mac_tx_ready_P``      213.8, 183.3                72.6, 62.3
-``mac_tx_*_P`` outputs  3.2, -17.2                  163.7, 139.3
-``mac_rx_*_P``          414.3, 391.4                68.5, 58.5
-``apb_p*`` inputs       3,799.3, 3,799.9            25.9, 27.2
-``apb_p*`` outputs      4,999.0, 4,978.3            40.5, 38.4
-``scan_in``             284.1, 265.1                25.5, 16.7
-``scan_out``            362.4, 371.1                53.7, 53.5
+``sw_*_P`` inputs       83.1, 62.1                  9.1, 1.5
+``sw_*_P`` outputs      49.7, 95.9                  102.2, 76.4
+``mac_tx_ready_P``      219.9, 190.0                68.9, 58.3
+``mac_tx_*_P`` outputs  12.5, 20.5                  175.2, 144.3
+``mac_rx_*_P``          411.4, 388.8                65.6, 56.0
+``apb_p*`` inputs       3,769.3, 3,769.2            30.1, 31.1
+``apb_p*`` outputs      5,014.6, 5,014.6            30.8, 31.1
+``scan_in``             257.9, 242.7                20.2, 13.8
+``scan_out``            346.5, 346.5                58.5, 59.1
 ======================  ==========================  ==========================
 
-Against sign-off, the view errs on the safe side nearly everywhere, and most of the distance lies in the partition's
-views. Sign-off times the slice on the flow's partition views, whose checks are nominal and whose clock-to-output
-arcs are late only, while the slice's views are written on the partition's hand-off views, which are derated and
-carry the early arcs. Against a session on the slice's layout with those partition views, the trial reads the outputs
-up to 22 ps long on setup at SS and 13 ps at FF (the doubled output load of section 9.2), so the ``mac_tx_*_P``
-outputs miss by 17.2 ps in the view at SS where sign-off passes. The trial reads hold at the outputs 4 to 11 ps early
-at SS and within 2.1 ps at FF, and the MAC and APB inputs within 3.9 ps at every corner. Two cases read optimistic:
-hold on the ``sw_*_P`` and ``scan_in`` inputs by up to 9.9 ps at SS, from the port slew that the views leave out, and
-setup on ``scan_out[2]`` by 8.8 ps at SS. Flat timing reads ``sw_valid_0`` 19.3 ps short on setup at SS (section 10),
-where the trial reads 4.9 ps and sign-off 33.5 ps, so the view is 24.2 ps optimistic on that input. The partition's
-views take their inputs with ideal transitions, while the slice drives the partition pins through long wires, which
-is the likely cause, though it was not traced. The die should therefore allow 25 ps of further setup margin and 10 ps
-of hold margin at the ``sw_*_P`` inputs at SS, or time the slice flat. The reset pins' recovery and removal checks
-read within 5.7 ps of that session, the removal checks up to 5.3 ps optimistic at SS. The LEF's 4,895 signal pins
-match the Liberty view's, and its outline is 611.712 x 228.960 um.
+No port fails at any corner. Most of the distance from sign-off lies in the partition's views. Sign-off times the
+slice on the flow's partition views, whose checks are nominal, whose clock-to-output arcs are late only and whose
+tables still count the output load twice, while the slice's views are written on the partition's hand-off views.
+Against a session on the slice's layout with those partition views, the trial reads every output within 0.05 ps on
+setup and 0.3 to 1.4 ps optimistic on hold, the inputs within 2.8 ps on setup, and the inputs' hold up to 4.3 ps
+optimistic at SS (APB inputs, and 3.3 ps at the ``sw_*_P`` inputs), the port slew that the views leave out. Flat
+timing of both levels' netlists reads the ``sw_*_P`` outputs 6.7 ps better than the trial on setup at SS and 0.8 ps
+worse on hold, and the APB outputs equal on setup and 0.7 ps worse on hold. The die should therefore allow 5 ps of
+hold margin at the slice's pins at SS, or time the slice flat. The views hold 1.5 ps of hold at ``sw_data_4[35]`` at
+FF, where sign-off reads 9.1 ps, since the partition's hand-off view takes its hold check with derates. The reset
+pins' recovery and removal checks read within 4.3 ps of that session, the removal checks up to 4.3 ps optimistic at
+SS. Before the shift, the same trial failed setup at SS on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps.
 
 10 Known weaknesses
 ===================
@@ -336,9 +336,9 @@ record ``release_3``) unless another run is named.
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs; 7 of the 2,112 carry one from the
   ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
   reads hold at FF +8.9 ps over the whole slice.
-- Timed through the slice's Liberty views of release 1.0, the outputs read up to 22 ps long on setup, the
-  ``sw_*_P`` and ``scan_in`` inputs up to 9.9 ps optimistic on hold at SS, and ``sw_valid_0`` 24.2 ps optimistic on
-  setup at SS against flat timing (section 9.3). That trial was not repeated on release 1.2's views.
+- Timed through the slice's views, the inputs read up to 4.3 ps optimistic on hold at SS and the outputs up to
+  1.4 ps, against the slice's layout on the partition's views, and the ``sw_*_P`` outputs 0.8 ps optimistic on hold
+  against flat timing (section 9.3). The views of release run 4 were not tried.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the

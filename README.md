@@ -86,9 +86,11 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   library.
 - The partition's timing views used by the slice's flow and sign-off carry late clock-to-output arcs only. Flat
   timing of release run 3 reads hold at SS +26.7 ps and at FF +8.9 ps.
-- The hand-off views of release run 3 were written by `make handoff` and read clean in its plain OpenSTA checks,
-  but the trial of the slice's views as the die reads them (record `handoff_4`) was run on release 1.0's views
-  and not repeated.
+- The hand-off views' clock-to-output tables counted the SDC's output load twice, and the die would have seen 192
+  `mac_tx_*_P` outputs of release 1.2's views fail setup at SS by up to 9.5 ps. Commit `c24a5fc` shifts the tables,
+  and on the views written again from release run 3's databases `make handoff-trial` finds no port failing at any
+  corner (record `runs/handoff_5.rst`). The views still read the inputs up to 4.3 ps optimistic on hold at SS, the
+  port slew that they leave out.
 - The slice's DRC is judged on the windows that the sign-off deck draws, not on the whole layout.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
