@@ -33,9 +33,14 @@ PORT_ABSTRACT_FROM ?= 6_final
 # ORFS invocation
 # ----------------------------------------------------------------------
 # $(1) level, $(2) ORFS targets, $(3) further variables
+#
+# ORFS's do- targets name no prerequisites, so under make -j a list such
+# as 'do-5_3_fillcell do-5_route' ran both at once, and the copy to
+# 5_route.odb failed ahead of the fill (make signoff, release run 4). Its
+# targets are therefore made one after another.
 define orfs
 	mkdir -p $(FLOW_BUILD)/$(1)
-	cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	cd $(FLOW_BUILD)/$(1) && $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	    WORK_HOME=$(FLOW_BUILD)/$(1) \
 	    NUM_CORES=$(FLOW_CORES) \
