@@ -25,6 +25,15 @@ rule ran by hand in the same clone. Every figure below is from that run unless i
 (commit `019e5d9`, record `runs/release_2.rst`) passed at the partition and failed at the slice; release 1.0
 (commit `342d476`) failed at both levels.
 
+Release run 4 (record `runs/release_4.rst`) was one uninterrupted `make signoff` from a clean clone of commit
+`dae24f1`, which carries release 1.2's flow unchanged. It rebuilt the partition exactly as release run 3 and passed
+it (SIGNOFF PASS, and `signoff run --release` PASS). Its second step failed: under the rule's `make -j 2` the
+copy to the slice's `5_route.odb` ran ahead of the fill in ORFS's sub-make, and the next step ran the slice's ECO
+again, with the same result. That failure makes the run's exit a failure whatever its later steps give. Commit
+`111cb21` fixes the race, and a clean `make signoff` at the head has still to be run. The slice's sign-off of that run was still running at this commit, with every finished group
+passing, and every project check passes on its layouts but for the cell budget's IR line, which waits for the
+slice's report.
+
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port` | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
@@ -69,11 +78,9 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
 
 - Core skew across the hierarchy is 100.0 ps at SS against its 100 ps limit, so the die has no room to add skew at
   the slice's clock pin, and a rebuild that moves one register may miss it.
-- The release layouts were not built by one uninterrupted `make signoff`: the slice's ECO changed three times while
-  the run went on, and the ECO scripts' dates were set back by hand so that the partition's ECO result stayed up to
-  date (record, section 1). At the release commit a rebuild's first slice ECO round would also take the wires of
-  the nets round the pin where the router stops (commit `db0e456`), so its routing may differ from this run's; that
-  rebuild was not run.
+- No `make signoff` has yet passed as a whole. Release 1.2's layouts were built in parts, with the ECO scripts'
+  dates set back by hand (record `runs/release_3.rst`, section 1), and release run 4's one uninterrupted run failed
+  its second step on a make race, fixed in commit `111cb21` and not yet run.
 - The ECO's detailed routing can stop on DRT-1231 (a scan-enable pin of an unchanged flop without an access
   point). The ECO then routes on in a fresh session, at most three times, the third from the guides alone; the
   third session has not been met in a run.
