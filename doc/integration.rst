@@ -323,7 +323,9 @@ worse on hold, and the APB outputs equal on setup and 0.7 ps worse on hold. The 
 hold margin at the slice's pins at SS, or time the slice flat. The views hold 1.5 ps of hold at ``sw_data_4[35]`` at
 FF, where sign-off reads 9.1 ps, since the partition's hand-off view takes its hold check with derates. The reset
 pins' recovery and removal checks read within 4.3 ps of that session, the removal checks up to 4.3 ps optimistic at
-SS. Before the shift, the same trial failed setup at SS on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps.
+SS. Before the shift, the same trial failed setup at SS on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps. The views
+written from release run 4's databases read within 0.6 ps of these figures, with no port failing (record
+``release_4``, section 7).
 
 10 Known weaknesses
 ===================
