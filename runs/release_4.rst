@@ -21,14 +21,14 @@ Step                                                  Time                   Res
 ``gds-port abstract-port``                            12:08:28 to 13:21:14   partition GDS and views
 ``-j 2 -k signoff-port gds-slice``                    13:21:14 to 15:22      partition SIGNOFF PASS; the slice's
                                                                              ``5_route.odb`` failed (section 3)
-``signoff-slice``                                     from 15:22             slice ECO again, GDS at 16:30, sign-off
-                                                                             from 16:31 (section 4)
-``project-checks``                                    not begun              at this record
+``signoff-slice``                                     15:22 to 17:50         slice ECO again, GDS at 16:30;
+                                                                             SIGNOFF PASS (section 4)
+``project-checks``                                    from 17:50             running at this record
 ====================================================  =====================  =============================================
 
-The run fails as a whole whatever its later steps give, since its second step failed (section 3). The slice's
-sign-off was still running when this record was written, and the make's own project checks had not begun. The
-project checks were therefore also run on this run's layouts from a clone of their own (section 5).
+The run fails as a whole whatever its later steps give, since its second step failed (section 3). Both levels pass
+sign-off. The make's own project-checks step began at 17:50 and was still running when this record was written, so
+the project checks were also run on this run's layouts from a clone of their own (section 5), and pass.
 
 2 Partition
 ===========
@@ -113,18 +113,31 @@ router and the same figures after each round. The slice's GDS was written at 16:
 4 Slice sign-off
 ================
 
-The slice's sign-off began at 16:31 UTC. When this record was written every group that had finished had passed:
+The slice's sign-off ran from 16:31 to 17:50 UTC and passed:
 
 .. code-block:: text
 
-   PASS  lvs          7 of 7 items passed, 400 s
    PASS  slack        42 of 42 items passed, 1602 s
-   PASS  power        20 of 20 items passed, 2012 s
+   PASS  gatesim      22 of 22 items passed, 2625 s
+   PASS  mutants      2 of 2 items passed, 4103 s
+   PASS  drc          3 of 3 items passed, 4736 s
+   SIGNOFF PASS llr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its timing tables give setup +12.5 ps at SS, +135.4 ps at TT and +200.9 ps at FF, and hold +28.1 ps at SS,
-+17.5 ps at TT and +8.5 ps at FF (``u_port_4/sw_data[76]`` from ``sw_data_4[76]``), against +8.9 ps at FF in
-release run 3.  The groups ``equiv``, ``gatesim``, ``drc`` and ``mutants`` were still running, so no
-verdict of the slice is given here.
+===============================  ==========================================================
+Figure                           Release run 4 (release run 3)
+===============================  ==========================================================
+Placed cells, cell area          24,263, 3,675.9 um2 (24,260, 3,675.7 um2)
+Setup at SS, TT, FF (func)       +12.5 ps, +135.4 ps, +200.9 ps (same)
+Hold at SS, TT, FF               +28.1 ps, +17.5 ps, +8.5 ps (+27.7, +17.0, +8.9 ps)
+Clock slew at TT                 56.6 ps (same)
+Static IR drop                   1.62% (estimate, SRAM typical-only model) (same)
+Power at TT (workload)           203.6 mW (estimate), 195.1 mW of it in the SRAMs (same)
+Mutants                          28 of 30, 18 of 20 control (same)
+===============================  ==========================================================
+
+Its ``--record`` wrote the slice's figures to ``runs/signoff.csv``, which is committed with this record. The worst
+hold at FF is ``u_port_4/sw_data[76]`` from ``sw_data_4[76]``. The make then began its project-checks step, which
+was still running when this record was written.
 
 5 Project checks
 ================
@@ -153,8 +166,10 @@ Cell budget                            slice hold-buffer area 0.96% (482 buffers
 Each check's failing case              every budget script fails on its bad input                         PASS
 =====================================  =================================================================  ==========
 
-The cell budget's IR line reads the slice's sign-off report, which was not yet written. Every other project check
-passes on this run's layouts, with the figures of release run 3 but for the slice's hold buffers (482 against 480).
+The cell budget's IR line reads the slice's sign-off report, so ``make check-cell-budget`` ran again in the same
+clone once that report was written, and passed (IR drop 1.900% on VDD and 1.922% on VSS over both levels). Every
+project check then passes on this run's layouts, with the figures of release run 3 but for the slice's hold buffers
+(482 against 480).
 
 6 Release bars
 ==============
@@ -215,6 +230,6 @@ without. Flat timing of this run's netlists reads hold at FF +8.9 ps over the wh
 
 - The run failed its second step on the make race of section 3, so it is not the one passing ``make signoff`` that
   closure needs. The fix (``111cb21``) has not been through a whole run.
-- The make's own project-checks step had not run when this record was written; section 5 gives the same checks run
-  from another clone on the run's layouts.
+- The make's own project-checks step was running when this record was written; section 5 gives the same checks
+  run from another clone on the run's layouts.
 - The slice's ``signoff run --release`` was not run.

@@ -16,16 +16,16 @@ llr_port,timed_endpoints,44061
 llr_port,wire_length_um,228003
 llr_slice,bench_replay_tx_words_per_cycle,1
 llr_slice,bench_replay_words_per_cycle,1
-llr_slice,cell_area_um2,3675.66
+llr_slice,cell_area_um2,3675.88
 llr_slice,core_area_um2,139397
 llr_slice,die_area_um2,140058
 llr_slice,excepted_endpoints,4754
 llr_slice,exceptions,24
-llr_slice,hold_slack_ns,0.008935
+llr_slice,hold_slack_ns,0.008539
 llr_slice,max_delays_ns,12.28
 llr_slice,period_ns,1
-llr_slice,power_mw,203.647
+llr_slice,power_mw,203.649
 llr_slice,setup_slack_ns,0.01252
 llr_slice,synth_cells,15415
 llr_slice,timed_endpoints,45492
-llr_slice,wire_length_um,754780
+llr_slice,wire_length_um,754805

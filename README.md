@@ -30,9 +30,9 @@ Release run 4 (record `runs/release_4.rst`) was one uninterrupted `make signoff`
 it (SIGNOFF PASS, and `signoff run --release` PASS). Its second step failed: under the rule's `make -j 2` the
 copy to the slice's `5_route.odb` ran ahead of the fill in ORFS's sub-make, and the next step ran the slice's ECO
 again, with the same result. That failure makes the run's exit a failure whatever its later steps give. Commit
-`111cb21` fixes the race, and a clean `make signoff` at the head has still to be run. The slice's sign-off of that run was still running at this commit, with every finished group
-passing, and every project check passes on its layouts but for the cell budget's IR line, which waits for the
-slice's report.
+`111cb21` fixes the race, and a clean `make signoff` at the head has still to be run. Both levels of that run pass
+sign-off (slice SIGNOFF PASS, 29 groups), and every project check passes on its layouts, run from another clone
+beside the make, whose own project-checks step was still running at this commit.
 
 | Level | Verdict | Misses |
 |---|---|---|
