@@ -112,9 +112,9 @@ foreach line $text {
 # an input is therefore taken again from the port's own slacks, with the
 # derates in force.
 #
-# An arc is replaced only where the same measure without derates gives
-# the model's own value. The rest keep the model's value and are listed
-# in the log.
+# An arc is replaced only where the same measure with ideal edges and
+# without derates gives the model's own value. The rest keep the model's
+# value and are listed in the log.
 
 set_clock_uncertainty 0 [all_clocks]
 
@@ -229,8 +229,42 @@ set nominal_clocks [clock_timing]
 foreach line $derates {
   eval $line
 }
-set derated_ports  [port_timing]
 set derated_clocks [clock_timing]
+
+# Check tables over the port slews
+# Taken with ideal edges at the ports, the arcs missed the slew that the
+# level above drives into them. At SS a BUFx4 gives apb_clk 26 ps, which
+# delays the clock tree, and the hold arcs of the APB inputs read up to
+# 4.3 ps short. Each arc is therefore measured with a ramp of each slew at
+# the data ports and at the clock ports, and written as a table over both.
+# The level above adds its own driver's delay at the pin and looks the
+# arc up at the slews of its own nets, whatever its driving cell.
+set slews {5 10 20 40 80 160 320}
+set clock_ports [dict keys $derated_clocks]
+set slew_ports [dict create]
+puts "Check tables over slews of $slews ps, worst hold slack at each:"
+foreach clock_slew $slews {
+  set_input_transition $clock_slew [get_ports $clock_ports]
+  foreach data_slew $slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    dict set slew_ports $data_slew $clock_slew [port_timing]
+  }
+}
+set_input_transition 0 [all_inputs]
+
+# Load range of each input
+# The kit's input pins load less for early than for late delays, and the
+# model writes the late load alone. The level above then took its
+# driver's early delay at the late load, 1.1 ps long at core_clk at SS,
+# which hold at the outputs and setup at the inputs read on the wrong
+# side. Each input pin is given both loads of its net.
+set scene [sta::cmd_scene]
+set input_loads [dict create]
+foreach port [all_inputs] {
+  set net [[[sta::get_port_pin $port] term] net]
+  dict set input_loads [get_full_name $port] [list [expr { [$net capacitance $scene min] * 1e15 }] \
+      [expr { [$net capacitance $scene max] * 1e15 }]]
+}
 
 # The outputs are measured without input delays, so that the clocks'
 # paths to them start at registers only, as in the model.
@@ -358,10 +392,30 @@ proc table_line { head values shift tail } {
 # Rewrite of the views
 # ======================================================================
 
+# Rows by data slew and columns by clock slew, as in the kit's libraries
+proc check_table { indent ports clocks port clock_port kind edge } {
+  set rows {}
+  foreach data_slew $::slews {
+    set row {}
+    foreach clock_slew $::slews {
+      set value [margin [dict get $ports $data_slew $clock_slew] $clocks $port $clock_port $kind $edge]
+      if { $value eq "" } {
+        return ""
+      }
+      lappend row [format "%.5f" $value]
+    }
+    lappend rows "\"[join $row {, }]\""
+  }
+  set axis [join $::slews {, }]
+  return [join [list "${indent}index_1(\"$axis\");" "${indent}index_2(\"$axis\");" \
+      "${indent}values([join $rows ", \\\n$indent       "]);"] "\n"]
+}
+
 set max_text   {}
 set min_text   {}
 set replaced   0
 set kept       {}
+set loads_unlike {}
 set unlike     {}
 set early_written 0
 set late_min   {}
@@ -385,11 +439,24 @@ foreach line $text {
     set table ""
   } elseif { [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis_text] } {
     set axis [numbers $axis_text]
-  } elseif { [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail] && $kind in {hold_rising setup_rising} } {
+  } elseif { [regexp {^\s*bus\(} $line] } {
+    set pin_name ""
+  } elseif { [regexp {^(\s*)capacitance : ([-0-9.eE+]+);} $line -> indent load] && [dict exists $input_loads $pin_name] } {
+    lassign [dict get $input_loads $pin_name] early late
+    if { abs($late - $load) >= 0.001 } {
+      lappend loads_unlike "$pin_name $load $late"
+    }
+    foreach rf {rise fall} {
+      append line [format "\n%s%s_capacitance_range (%.4f, %.4f);" $indent $rf $early $late]
+    }
+    set min_line $line
+  } elseif { [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent value] && $kind in {hold_rising setup_rising} } {
     set nominal [margin $nominal_ports $nominal_clocks $pin_name $related $kind $edge]
-    set derated [margin $derated_ports $derated_clocks $pin_name $related $kind $edge]
-    if { $nominal ne "" && $derated ne "" && abs($nominal - $value) < 0.01 } {
-      set line [format "%s%.5f%s" $head $derated $tail]
+    set measured [check_table $indent $slew_ports $derated_clocks $pin_name $related $kind $edge]
+    if { $nominal ne "" && $measured ne "" && abs($nominal - $value) < 0.01 } {
+      lset max_text end [string map {(scalar) (check_slews)} [lindex $max_text end]]
+      lset min_text end [lindex $max_text end]
+      set line $measured
       set min_line $line
       incr replaced
     } else {
@@ -423,6 +490,17 @@ foreach line $text {
   lappend min_text $min_line
 }
 
+# Template of the check tables, ahead of the model's own
+set template [list "  lu_table_template(check_slews) \{" \
+    "    variable_1 : constrained_pin_transition;" \
+    "    variable_2 : related_pin_transition;" \
+    "    index_1(\"[join $slews {, }]\");" \
+    "    index_2(\"[join $slews {, }]\");" \
+    "  \}"]
+set first [lsearch -regexp $max_text {^\s*(lu_table_template|type|cell)\s*\(}]
+set max_text [linsert $max_text $first {*}$template]
+set min_text [linsert $min_text $first {*}$template]
+
 # The min view is a library of its own, with the same cell
 set min_view $out/${design}_${corner}_min.lib
 set min_text [lreplace $min_text 0 0 [regsub {^library \(([^)]+)\)} [lindex $min_text 0] {library (\1_min)}]]
@@ -437,6 +515,10 @@ close $handle
 puts "Derated checks: $replaced arcs replaced, [llength $kept] kept"
 foreach arc $kept {
   puts "  kept: $arc"
+}
+puts "Input loads unlike the model's: [llength $loads_unlike]"
+foreach load $loads_unlike {
+  puts "  load: $load"
 }
 puts "Clock-to-output tables: $early_written shifted in both views, [llength $late_min] left as the model's"
 foreach arc $late_min {
