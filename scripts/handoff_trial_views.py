@@ -119,6 +119,7 @@ def read_views_log(path, corner, level):
         stop(f"{path}: corners {others} are loaded too")
     summary = {}
     for key, pattern in (("replaced", r"Derated checks: (\d+) arcs replaced, (\d+) kept"),
+                         ("loads", r"Input loads unlike the model's: (\d+)"),
                          ("shifted", r"Clock-to-output tables: (\d+) shifted in both views, (\d+) left as the model's"),
                          ("unlike", r"Clock-to-output tables unlike the late arrival: (\d+)"),
                          ("combinational", r"Combinational tables, late in both views: (\d+)")):
@@ -128,7 +129,8 @@ def read_views_log(path, corner, level):
         summary[key] = found.groups()
     kept = set(re.findall(r"^  kept: (\S+)", text, re.MULTILINE))
     print(f"  {level} {corner}: {len(reads)} libraries, all of corner {corner}; checks replaced "
-          f"{summary['replaced'][0]}, kept {summary['replaced'][1]} (pins {sorted(kept)}); shifted tables "
+          f"{summary['replaced'][0]}, kept {summary['replaced'][1]} (pins {sorted(kept)}); input loads unlike "
+          f"the model's {summary['loads'][0]}; shifted tables "
           f"{summary['shifted'][0]}, left {summary['shifted'][1]}; unlike {summary['unlike'][0]}; "
           f"combinational {summary['combinational'][0]}")
     return summary

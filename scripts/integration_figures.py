@@ -470,7 +470,9 @@ def reset_figures(build, port_count):
                          if kind.startswith(check + "_") and other == related]
                 if len(found) != 1 or not found[0]:
                     fail(f"reset pin {pin} has {len(found)} {check} groups on {related} in {path}")
-                checks[check].append((max(max(values) for values in found[0].values()), pin))
+                # A table over the pins' slews is read at its first
+                # entry, the smallest slew at both pins
+                checks[check].append((max(values[0] for values in found[0].values()), pin))
         columns = []
         for check in ("recovery", "removal"):
             largest = max(checks[check])
