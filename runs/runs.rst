@@ -113,5 +113,5 @@ level have none.
 The hand-off views written from runs ``llr_port_route_4`` and ``llr_slice_route_4``, and their first trial as chip
 integration would read them, are recorded in ``handoff_1.rst``, and the views' later changes in records ``handoff_2``
 and ``handoff_3``. The trials of release 1.0's and release 1.2's views are records ``handoff_4`` and ``handoff_5``,
-the second with the rewrite of the views' clock-to-output tables. They are not a flow run, so the table has no row
-for them.
+the second with the rewrite of the views' clock-to-output tables. Record ``handoff_6`` gives the check tables over
+the port slews, tried on release run 4's views. They are not a flow run, so the table has no row for them.
