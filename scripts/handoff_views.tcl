@@ -255,9 +255,9 @@ set_input_transition 0 [all_inputs]
 # Load range of each input
 # The kit's input pins load less for early than for late delays, and the
 # model writes the late load alone. The level above then took its
-# driver's early delay at the late load, 1.1 ps long at core_clk at SS,
-# which hold at the outputs and setup at the inputs read on the wrong
-# side. Each input pin is given both loads of its net.
+# driver's early delay at the late load (1.1 ps long at core_clk at SS)
+# and read hold at the outputs and setup at the inputs optimistic. Each
+# input pin is given both loads of its net.
 set scene [sta::cmd_scene]
 set input_loads [dict create]
 foreach port [all_inputs] {
