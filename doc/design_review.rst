@@ -113,8 +113,8 @@ review worked cases through the plan without running anything. Its findings are 
 Id     Failing case                                        Severity  Fix                                 Covered by
 =====  ==================================================  ========  ==================================  ==========================
 R3-1   The partition's ``mac_tx_*`` output budget of       high      Output budget 820 ps: 640 ps, 25    Flat timing in ``func``
-       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on release run 3's
-       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts: setup +10.4 ps
+       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on release run 5's
+       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts: setup +10.7 ps
        partition that just meets it misses flat setup                section 3.2)                        over every path (pass)
 R3-2   A transmit reset cleared the restart count, so      high      Count kept through a core or a      ``protocol``
        after an overlapping core and transmit reset a                transmit reset alone and cleared    (overlapping resets with
@@ -123,8 +123,8 @@ R3-2   A transmit reset cleared the restart count, so      high      Count kept 
        frames                                                        cycles into the wait (interface,
                                                                      section 4.6)
 R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budget 650 ps                Flat timing in ``func``
-       the route whose input path measures 126 ps                                                        at SS on release run 3's
-                                                                                                         layouts: setup +10.4 ps
+       the route whose input path measures 126 ps                                                        at SS on release run 5's
+                                                                                                         layouts: setup +10.7 ps
                                                                                                          over every path (pass)
 R3-4   Nothing held the partition to its 40 ps share of    medium    Clock budget script judges the      Clock budget script,
        the core skew; at 80 ps the hierarchy reaches                 partition's core skew against 40    partition scope

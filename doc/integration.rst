@@ -12,26 +12,25 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-Release 1.2 (commit 4192455, record ``release_3``) rebuilt both levels, and both pass sign-off: the partition with
-SIGNOFF PASS and ``signoff run --release`` PASS, and so does the slice. Every project check passes on its
-layouts, flat timing of both modes among them. ``make handoff-port`` and ``make handoff-slice`` wrote both levels'
-views from those layouts in the release clone, and all twelve plain OpenSTA checks of the views pass. Every table
-gives release run 3's figures, from its final layouts, its sign-off, its project checks and the hand-off views
-written from them. The views of section 9 are those of ``make handoff`` at commit ``c24a5fc`` from release run 3's
-final databases, which differ from the release clone's views in their clock-to-output tables (section 9.2), and
-their trial is record ``handoff_5``. ``scripts/integration_figures.py`` prints every run figure of these tables
-from a build folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
+Release 1.3 (commit 0d82ff6, record ``release_5``) was made by one ``make signoff`` from a clean clone, and both
+levels pass sign-off and ``signoff run --release``. Every project check passes on its layouts, flat timing of both
+modes among them. Every table gives release run 5's figures, from its final layouts, its sign-off, its project
+checks and the hand-off views written from them. The views of section 9 are those of ``make handoff`` at commit
+``6fd9623`` from release run 5's final databases, which differ from the release commit's views in their check
+tables (section 9.2), and their trial is record ``release_5``, section 7. ``scripts/integration_figures.py`` prints
+every run figure of these tables from a build folder. Figures that rest on the SRAM's typical-only model are
+estimates and are marked so.
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (run ``release_3``).
+The following table gives the two levels as delivered (run ``release_5``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
 ``llr_port``     8 a slice   76.464 x 123.120     36,234           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 228.960    24,260           M2 to M7       M9 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,263           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
@@ -53,7 +52,7 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (hand-off LEF of run ``release_3``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_5``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
@@ -72,8 +71,8 @@ Pins                                          Edge   Layers    x (um)           
 ``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
-The exact positions are those of the hand-off LEF, and x is the centre of each pin. The slice's LEF of release 1.2
-is the same file as that of release 1.0, so no pin has moved between the releases. The layer of a pin alternates
+The exact positions are those of the hand-off LEF, and x is the centre of each pin. The slice's LEF of release 1.3
+is the same file as that of release 1.2, which was that of release 1.0, so no pin has moved between the releases. The layer of a pin alternates
 between M3 and M5 along a dense row, so the die must reach both.
 
 3 Clocks
@@ -82,18 +81,18 @@ between M3 and M5 along a dense row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (run ``release_3``).
+own registers. The following table gives each clock's entry and insertion (run ``release_5``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       500.0 ps to the      470.4 / 362.9 /
-                                                       partition flop    latest partition     300.1 ps
+``core_clk``    1.000        North, centre             595 ps to a       500.0 ps to the      470.8 / 363.2 /
+                                                       partition flop    latest partition     300.4 ps
                                                                          flop
 ``tx_clk_P``    1.280        South, under column P     350 ps            148.5 ps             no top register
 ``rx_clk_P``    1.280        South, under column P     350 ps            144.7 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              487.6 ps to the      372.5 / 278.5 /
+``apb_clk``     10.000       North, beside the APB     none              487.7 ps to the      372.4 / 278.4 /
                              pins                                        latest register      225.5 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
@@ -115,15 +114,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``release_3``).
+ports (run ``release_5``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          11.0                491.2
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -86.9               123.6
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -74.9               107.5
-``apb_rst_n``       200 ns          ``apb_clk``           -301.0              354.9
+``core_rst_n``      100 ns          ``core_clk``          77.2                491.2
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -84.2               123.2
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -71.2               106.8
+``apb_rst_n``       200 ns          ``apb_clk``           -300.8              354.9
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -154,14 +153,14 @@ the measured drops, each with its run.
 =============  ==========  ===================  ===========================================  ======================
 Level          Share       Measured, VDD        Power at TT                                  Run
 =============  ==========  ===================  ===========================================  ======================
-``llr_port``   0.5%        0.31%                10.7 mW a copy                               ``release_3``
-``llr_slice``  2.5%        1.59%                203.6 mW (estimate), 195.1 mW of it in the   ``release_3``
+``llr_port``   0.5%        0.31%                10.7 mW a copy                               ``release_5``
+``llr_slice``  2.5%        1.59%                203.6 mW (estimate), 195.1 mW of it in the   ``release_5``
                                                 store macros' typical-only model
-Both           3.0%        1.90%                                                             ``release_3``
+Both           3.0%        1.90%                                                             ``release_5``
 =============  ==========  ===================  ===========================================  ======================
 
-On VSS the drops of run ``release_3`` are 0.31%, 1.62% and 1.92%. The bump rows are centred on the height of run
-``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_3`` uses them unchanged.
+On VSS the drops of run ``release_5`` are 0.31%, 1.62% and 1.92%. The bump rows are centred on the height of run
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_5`` uses them unchanged.
 
 6 Port budgets
 ==============
@@ -192,7 +191,7 @@ are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so ea
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
 reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
-(run ``release_3``).
+(run ``release_5``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
@@ -256,11 +255,11 @@ Each corner has two Liberty views of the same cell, which are read together, for
 The max view gives every clock-to-output arc from the longest path and the min view from the shortest, and both carry
 the same setup, hold, recovery and removal checks. A session that reads the max view alone times hold on the longest
 paths. The max view's clock-to-output arcs are up to 240.7 ps longer than the min view's on a partition output at
-SS, and up to 241.9 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
+SS, and up to 242.2 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
 them as on every cell.
 
 For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
-its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_3`` is the
+its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_5`` is the
 flow's final netlist, which the project's flat timing check reads with every loaded net annotated, and none of the
 twelve plain OpenSTA checks reports a combinational loop. The store macros are timed by the kit's
 ``fakeram7_256x256`` Liberty, which has a typical view only.
@@ -274,7 +273,11 @@ the three SPEF files of a level hold the same values, as do sign-off's. The Libe
 SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions
 of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section
 4 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates
-in force, since the derates of the level above do not act on check arcs. The timing model's clock-to-output table
+in force, since the derates of the level above do not act on check arcs. Each is measured with ramps of 5 to 320 ps
+at the data ports and at the clock ports and written as a table over the constrained and related pins' transitions,
+so that the die looks it up at the slews that its own drivers give. A scalar arc taken with ideal edges read hold up
+to 4.3 ps optimistic at SS (record ``handoff_6``). Each input pin carries its net's early and late load as a
+capacitance range, because the kit's pins load less for early delays. The timing model's clock-to-output table
 gives at the pin capacitance the arrival with the SDC's output load, so the level above would count that load twice
 (28 ps on a 10 fF slice output at SS). Each table of both views is therefore shifted to give the level's arrival at
 the pin capacitance plus the SDC's load, late in the max view and early in the min view. The arrivals are measured
@@ -291,58 +294,60 @@ warning and no unconstrained endpoint in func.
 9.3 Trial
 ---------
 
-The views of release 1.2, written again with the table shift of section 9.2 from release run 3's final databases,
-were read as the die would read them (record ``handoff_5``, ``make handoff-trial``). A fresh OpenSTA session with no
-project file read the kit's buffers for the port drivers, the slice's max view with ``-max`` and its min view with
-``-min``, a wrapper netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were timed
-at SS, TT and FF. The following table compares the worst port of each interface with the slice's sign-off.
+The views of release 1.3, written by ``make handoff`` at commit ``6fd9623`` from release run 5's final databases,
+were read as the die would read them (record ``release_5``, ``make handoff-trial``; the method is record
+``handoff_5``). A fresh OpenSTA session with no project file read the kit's buffers for the port drivers, the
+slice's max view with ``-max`` and its min view with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the
+hand-off func SDC, and the slice's ports were timed at SS, TT and FF. The following table compares the worst port of
+each interface with the slice's sign-off.
 
 ======================  ==========================  ==========================
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       83.1, 62.1                  9.1, 1.5
-``sw_*_P`` outputs      49.7, 95.9                  102.2, 76.4
-``mac_tx_ready_P``      219.9, 190.0                68.9, 58.3
-``mac_tx_*_P`` outputs  12.5, 20.5                  175.2, 144.3
-``mac_rx_*_P``          411.4, 388.8                65.6, 56.0
-``apb_p*`` inputs       3,769.3, 3,769.2            30.1, 31.1
-``apb_p*`` outputs      5,014.6, 5,014.6            30.8, 31.1
-``scan_in``             257.9, 242.7                20.2, 13.8
-``scan_out``            346.5, 346.5                58.5, 59.1
+``sw_*_P`` inputs       82.7, 25.7                  8.5, 9.9
+``sw_*_P`` outputs      50.2, 96.4                  101.9, 75.1
+``mac_tx_ready_P``      219.9, 188.2                68.9, 57.2
+``mac_tx_*_P`` outputs  12.5, 20.5                  175.2, 143.7
+``mac_rx_*_P``          411.4, 386.0                65.6, 55.1
+``apb_p*`` inputs       3,769.1, 3,769.1            30.1, 29.9
+``apb_p*`` outputs      5,014.5, 5,014.5            30.8, 30.7
+``scan_in``             257.5, 205.2                20.5, 24.1
+``scan_out``            346.9, 346.9                58.1, 58.1
 ======================  ==========================  ==========================
 
-No port fails at any corner. Most of the distance from sign-off lies in the partition's views. Sign-off times the
-slice on the flow's partition views, whose checks are nominal, whose clock-to-output arcs are late only and whose
-tables still count the output load twice, while the slice's views are written on the partition's hand-off views.
-Against a session on the slice's layout with those partition views, the trial reads every output within 0.05 ps on
-setup and 0.3 to 1.4 ps optimistic on hold, the inputs within 2.8 ps on setup, and the inputs' hold up to 4.3 ps
-optimistic at SS (APB inputs, and 3.3 ps at the ``sw_*_P`` inputs), the port slew that the views leave out. Flat
-timing of both levels' netlists reads the ``sw_*_P`` outputs 6.7 ps better than the trial on setup at SS and 0.8 ps
-worse on hold, and the APB outputs equal on setup and 0.7 ps worse on hold. The die should therefore allow 5 ps of
-hold margin at the slice's pins at SS, or time the slice flat. The views hold 1.5 ps of hold at ``sw_data_4[35]`` at
-FF, where sign-off reads 9.1 ps, since the partition's hand-off view takes its hold check with derates. The reset
-pins' recovery and removal checks read within 4.3 ps of that session, the removal checks up to 4.3 ps optimistic at
-SS. Before the shift, the same trial failed setup at SS on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps. The views
-written from release run 4's databases read within 0.6 ps of these figures, with no port failing (record
-``release_4``, section 7).
+No port fails at any corner. The 26 APB data ports that the trial leaves unconstrained are the write-data bits that
+no register stores and the read-data bits that read as 0 (interface specification, APB section). Most of the
+distance from sign-off lies in the partition's views. Sign-off times the slice on the flow's partition views, whose
+checks are nominal and taken with ideal edges, whose clock-to-output arcs are late only and whose tables still count
+the output load twice, while the slice's views are written on the partition's hand-off views. Against a session on
+the slice's layout with those partition views, the trial reads every port within 0.6 ps at SS, TT and FF, and no
+interface more than 0.4 ps optimistic. The reset pins' recovery and removal checks read within 0.3 ps of that
+session. Against flat timing of both levels' netlists (scratch sessions of record ``handoff_6``), that session reads
+the ``sw_*_P`` inputs within 1.7 ps on setup and hold at SS, but the outputs that the partitions drive
+(``sw_*_P`` and ``mac_tx_*_P``) 1.8 to 7.9 ps optimistic on hold at SS. The die should therefore allow 8 ps of hold
+margin at those outputs at SS, or time the slice flat. Before the check tables of section 9.2, the inputs read up to
+4.3 ps optimistic on hold at SS (record ``handoff_6``), and before the table shift the same trial failed setup at SS
+on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps (record ``handoff_5``).
 
 10 Known weaknesses
 ===================
 
-Both levels pass sign-off. The following items bear on integration. Each comes from release run 3 (release 1.2,
-record ``release_3``) unless another run is named.
+Both levels pass sign-off. The following items bear on integration. Each comes from release run 5 (release 1.3,
+record ``release_5``) unless another run is named.
 
 - Core skew across the hierarchy is 100.0 ps at SS against 100 ps, from the store SRAM clock pins at 423.3 ps to
   ``g_store[0]`` capture registers at 523.3 ps, so the die has no room to add skew at the slice's clock pin.
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs; 7 of the 2,112 carry one from the
   ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
   reads hold at FF +8.9 ps over the whole slice.
-- Timed through the slice's views, the inputs read up to 4.3 ps optimistic on hold at SS and the outputs up to
-  1.4 ps, against the slice's layout on the partition's views, and the ``sw_*_P`` outputs 0.8 ps optimistic on hold
-  against flat timing (section 9.3). The views of release run 4 were not tried.
+- Timed through the slice's views, every port reads within 0.6 ps of the slice's layout on the partition's views,
+  but the outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against flat timing, in
+  the partition's clock-to-output tables (section 9.3, not traced). The clock-to-output tables have no clock slew
+  axis and hold the hand-off SDC's ``BUFx4_ASAP7_75t_R`` slew at the clock ports. With ``BUFx2_ASAP7_75t_R`` on
+  every input the outputs read 1.5 to 3.5 ps optimistic on setup at SS (record ``handoff_6``).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
   registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice, in the
-  shift checks at SS of ``make handoff`` on release 1.2's views). Sign-off times them.
+  shift checks at SS of ``make handoff`` on release 1.3's views, as on release 1.2's). Sign-off times them.

@@ -48,6 +48,8 @@ release_3          llr_port   sign-off [15]_  +3.8       0.0           +10.0    
 release_3          llr_slice  sign-off [16]_  +12.5      0.0           +8.9          0 edges       0          3,675.7          24,260        4192455
 release_4          llr_port   sign-off [17]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        dae24f1
 release_4          llr_slice  sign-off [18]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        dae24f1
+release_5          llr_port   sign-off [19]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        0d82ff6
+release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        0d82ff6
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -90,6 +92,11 @@ release_4          llr_slice  sign-off [18]_  +12.5      0.0           +8.5     
    signoff``, SIGNOFF PASS, then ``signoff run --release`` PASS; the layout equals release run 3's.
 .. [18] Whole ``signoff run --record`` of release run 4 (record ``release_4.rst``), SIGNOFF PASS, on the layout of
    the ECO's second attempt within that make; cells and area are sign-off's placed cells.
+.. [19] Whole ``signoff run --record`` of release run 5 (record ``release_5.rst``), one uninterrupted ``make
+   signoff`` whose every step passed, SIGNOFF PASS, then ``signoff run --release`` PASS; the layout equals release
+   run 3's.
+.. [20] Whole ``signoff run --record`` of release run 5 (record ``release_5.rst``), SIGNOFF PASS, then ``signoff run
+   --release`` PASS; the layout equals release run 4's; cells and area are sign-off's placed cells. Release 1.3.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

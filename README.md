@@ -9,30 +9,28 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice of release run 3 (record `runs/release_3.rst`): the bank pairs and their
+The picture shows the routed slice of release run 5 (record `runs/release_5.rst`): the bank pairs and their
 buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south
-edge. The routed partition of the same layout (release runs 2 and 3 built it alike) is in
+edge. The routed partition of the same release (release runs 2 to 5 built it alike) is in
 `doc/images/llr_port_routed.png`, with its placement density beside it. The pictures come from
 `make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
-**Both levels pass sign-off and its release bars.** Release 1.2 is commit `4192455`, made by release run 3 (record
-`runs/release_3.rst`): both levels rebuilt from the RTL in a clean clone, started at commit `9e7a7b4` and brought
-forward before each stage that reads a change, as the record lists. Its make was given in parts, the slice's ECO
-failed twice on a router stop before commit `194225b` let it route on in a fresh session, and the rest of the make
-rule ran by hand in the same clone. Every figure below is from that run unless it names another. Release 1.1
-(commit `019e5d9`, record `runs/release_2.rst`) passed at the partition and failed at the slice; release 1.0
-(commit `342d476`) failed at both levels.
+**Both levels pass sign-off and its release bars, from one `make signoff`.** Release 1.3 is commit `0d82ff6`,
+made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make signoff` from a clean clone with an
+empty build folder, with no file changed and no stage given by hand, whose every step passed. It rebuilt both
+levels from the RTL, and each level's flow logs equal release run 4's line for line but for run times, so the
+partition's layout is that of release runs 3 and 4, and the slice's that of release run 4. Both levels pass
+`signoff run --release` on them. Every figure below is
+from release run 5 unless it names another. The hand-off views are those of `make handoff` at commit `6fd9623`
+from release run 5's databases (record `runs/release_5.rst`, section 7); they differ from the release commit's in
+the check tables of record `runs/handoff_6.rst`.
 
-Release run 4 (record `runs/release_4.rst`) was one uninterrupted `make signoff` from a clean clone of commit
-`dae24f1`, which carries release 1.2's flow unchanged. It rebuilt the partition exactly as release run 3 and passed
-it (SIGNOFF PASS, and `signoff run --release` PASS). Its second step failed: under the rule's `make -j 2` the
-copy to the slice's `5_route.odb` ran ahead of the fill in ORFS's sub-make, and the next step ran the slice's ECO
-again, with the same result. That failure makes the run's exit a failure whatever its later steps give. Commit
-`111cb21` fixes the race, and a clean `make signoff` at the head has still to be run. Both levels of that run pass
-sign-off (slice SIGNOFF PASS, 29 groups), and every project check passes on its layouts, run from another clone
-beside the make, whose own project-checks step was still running at this commit.
+Release 1.2 (commit `4192455`, record `runs/release_3.rst`) passed at both levels with the same layouts, but its
+make was given in parts. Release run 4 (record `runs/release_4.rst`) failed its second step on a make race, fixed
+in commit `111cb21`. Release 1.1 (commit `019e5d9`) passed at the partition and failed at the slice, and release
+1.0 (commit `342d476`) failed at both levels.
 
 | Level | Verdict | Misses |
 |---|---|---|
@@ -42,35 +40,35 @@ beside the make, whose own project-checks step was still running at this commit.
 Every project check passes on the release layouts: scan shift at both levels, scan hops, the four-state run,
 flat timing in both modes, the clock budget and the cell budget, each with its failing case.
 
-The table gives the targets against the measured results of release run 3. Figures that rest on the SRAM's
+The table gives the targets against the measured results of release run 5 (release 1.3). Figures that rest on the SRAM's
 typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +3.8 ps at SS (func), +102.3 ps TT, +139.6 ps FF; slice +12.5 ps SS, +135.4 ps TT, +200.9 ps FF | sign-off, release run 3 |
-| Hold, both modes, SS and FF | no violation | partition +10.7 ps SS, +10.0 ps FF; slice +27.7 ps SS, +17.0 ps TT, +8.9 ps FF | sign-off, release run 3 |
-| Detailed routing | no marker | partition 0; slice 0, and 0 after each ECO round | flow, release run 3 |
-| DRC and LVS | clean | partition clean; slice clean (DRC on the windows that the deck draws; LVS traces metal and vias to the cell and partition pins) | sign-off, release run 3 |
-| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at both levels | bench `workload`, sign-off of release run 3 |
+| Setup, both modes, SS and FF | no violation | partition +3.8 ps at SS (func), +102.3 ps TT, +139.6 ps FF; slice +12.5 ps SS, +135.4 ps TT, +200.9 ps FF | sign-off, release run 5 |
+| Hold, both modes, SS and FF | no violation | partition +10.7 ps SS, +10.0 ps FF; slice +28.1 ps SS, +17.5 ps TT, +8.5 ps FF | sign-off, release run 5 |
+| Detailed routing | no marker | partition 0; slice 0, and 0 after each ECO round | flow, release run 5 |
+| DRC and LVS | clean | partition clean; slice clean (DRC on the windows that the deck draws; LVS traces metal and vias to the cell and partition pins) | sign-off, release run 5 |
+| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at both levels | bench `workload`, sign-off of release run 5 |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout` |
-| Partition utilization | 62% | 62% placed; 68.0% final | release run 3 |
-| Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um (140,058 um2, limit 146,665) | release run 3 |
-| Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script, release run 3 |
-| Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 0.95% slice (480 buffers) | cell budget script, release run 3 |
-| SLVT share | at most 35% per level | 4.17% partition, 1.55% slice | cell budget script, release run 3 |
-| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 30.9 ps at SS (sign-off); tx 20.7 ps, rx 19.5 ps at SS | sign-off and clock budget script, release run 3 |
-| Core skew across the hierarchy | at most 100 ps | 100.0 ps at SS, from the store SRAM clock pins at 423.3 ps to `g_store[0]` capture registers at 523.3 ps; 71.7 ps at FF | clock budget script, release run 3 |
+| Partition utilization | 62% | 62% placed; 68.0% final | release run 5 |
+| Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um (140,058 um2, limit 146,665) | release run 5 |
+| Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script, release run 5 |
+| Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 0.96% slice (482 buffers) | cell budget script, release run 5 |
+| SLVT share | at most 35% per level | 4.17% partition, 1.55% slice | cell budget script, release run 5 |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 30.9 ps at SS (sign-off); tx 20.7 ps, rx 19.5 ps at SS | sign-off and clock budget script, release run 5 |
+| Core skew across the hierarchy | at most 100 ps | 100.0 ps at SS, from the store SRAM clock pins at 423.3 ps to `g_store[0]` capture registers at 523.3 ps; 71.7 ps at FF | clock budget script, release run 5 |
 | Core insertion, slice root to partition flop | at most 595 ps | 500.0 ps at SS, 334.6 ps at FF | same |
 | MAC insertion | at most 350 ps | tx 148.5 ps, rx 144.7 ps at SS | same |
-| Clock slew at TT | at most 60 ps | partition 40.6 ps; slice 56.6 ps | sign-off, release run 3 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.31%; slice 1.62% (estimate: the SRAMs' currents come from their typical-only model); both levels 1.90% VDD, 1.92% VSS | sign-off and cell budget script, release run 3 |
-| Power at TT on the workload | reported | partition 10.66 mW; slice 203.6 mW, 195.1 mW of it in the SRAMs (estimate) | sign-off, release run 3 |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice 28 and 18 | sign-off, release run 3 |
-| Scan shift through every chain | every chain | partition passes (8 chains of up to 1,282 flops); slice passes (8 chains of up to 10,969 flops) | scan shift script, release run 3 |
-| Scan hops | none across the slice (175 um) | 152.6 um, none over | scan hop script, release run 3 |
-| Flat timing across the hierarchy | no violation | func at SS: setup +10.4 ps, hold +26.7 ps; func at FF: hold +8.9 ps; shift at SS: setup +741.3 ps, hold +31.4 ps; shift at FF: hold +10.6 ps | flat timing script, release run 3 |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS | release run 3 |
+| Clock slew at TT | at most 60 ps | partition 40.6 ps; slice 56.6 ps | sign-off, release run 5 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.31%; slice 1.62% (estimate: the SRAMs' currents come from their typical-only model); both levels 1.90% VDD, 1.92% VSS | sign-off and cell budget script, release run 5 |
+| Power at TT on the workload | reported | partition 10.66 mW; slice 203.6 mW, 195.1 mW of it in the SRAMs (estimate) | sign-off, release run 5 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice 28 and 18 | sign-off, release run 5 |
+| Scan shift through every chain | every chain | partition passes (8 chains of up to 1,282 flops); slice passes (8 chains of up to 10,969 flops) | scan shift script, release run 5 |
+| Scan hops | none across the slice (175 um) | 152.6 um, none over | scan hop script, release run 5 |
+| Flat timing across the hierarchy | no violation | func at SS: setup +10.7 ps, hold +26.7 ps; func at FF: hold +8.9 ps; shift at SS: setup +741.3 ps, hold +31.4 ps; shift at FF: hold +10.6 ps | flat timing script, release run 5 |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, both from one `make signoff` with exit status 0, and `signoff run --release` PASS at both | release run 5 |
 
 ## Known weaknesses
 
@@ -78,12 +76,10 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
 
 - Core skew across the hierarchy is 100.0 ps at SS against its 100 ps limit, so the die has no room to add skew at
   the slice's clock pin, and a rebuild that moves one register may miss it.
-- No `make signoff` has yet passed as a whole. Release 1.2's layouts were built in parts, with the ECO scripts'
-  dates set back by hand (record `runs/release_3.rst`, section 1), and release run 4's one uninterrupted run failed
-  its second step on a make race, fixed in commit `111cb21` and not yet run.
 - The ECO's detailed routing can stop on DRT-1231 (a scan-enable pin of an unchanged flop without an access
-  point). The ECO then routes on in a fresh session, at most three times, the third from the guides alone; the
-  third session has not been met in a run.
+  point). It stopped once on the same pin in release runs 3, 4 and 5, and the cause in the router was not traced.
+  The ECO then routes on in a fresh session, at most three times, the third from the guides alone; the third
+  session has not been met in a run.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
   the ECO's hold fix on the extraction buffers them: 7 of the 2,112 inputs carry one buffer at the partition's pin.
   Their hold at the slice rests on the partition's repair and on that fix.
@@ -91,13 +87,17 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   slew on the extraction first (driver resize, then a split of the loads), but it sizes nothing for setup on the
   extraction: its size trial is off, since `sta::make_equiv_cells` stopped openroad with signal 11 on the SLVT
   library.
-- The partition's timing views used by the slice's flow and sign-off carry late clock-to-output arcs only. Flat
-  timing of release run 3 reads hold at SS +26.7 ps and at FF +8.9 ps.
-- The hand-off views' clock-to-output tables counted the SDC's output load twice, and the die would have seen 192
-  `mac_tx_*_P` outputs of release 1.2's views fail setup at SS by up to 9.5 ps. Commit `c24a5fc` shifts the tables,
-  and on the views written again from release run 3's databases `make handoff-trial` finds no port failing at any
-  corner (record `runs/handoff_5.rst`). The views still read the inputs up to 4.3 ps optimistic on hold at SS, the
-  port slew that they leave out.
+- The partition's timing views used by the slice's flow and sign-off carry late clock-to-output arcs only, count
+  the output load twice and take their inputs with ideal edges. Sign-off therefore reads the `sw_*_P` inputs'
+  setup 17.2 to 69.7 ps optimistic and the `sw_*_P` outputs' hold up to 45.4 ps optimistic against flat timing at
+  SS (records `runs/handoff_5.rst` and `runs/handoff_6.rst`). Flat timing of release run 5, which times those
+  paths on both levels' netlists, passes: setup +10.7 ps and hold +26.7 ps at SS, hold +8.9 ps at FF.
+- The hand-off views now carry check tables over the port slews (commit `d1b0119`, record `runs/handoff_6.rst`),
+  and `make handoff-trial` reads every port within 0.6 ps of the slice's layout on the partition's hand-off views.
+  The outputs that the partitions drive still read 1.8 to 7.9 ps optimistic on hold at SS against flat timing,
+  in the partition's clock-to-output tables (not traced), and those tables hold the hand-off SDC's
+  `BUFx4_ASAP7_75t_R` slew at the clock ports. The release commit's own views lack the check tables; the views of
+  release 1.3 are written at commit `6fd9623`.
 - The slice's DRC is judged on the windows that the sign-off deck draws, not on the whole layout.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
