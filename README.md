@@ -129,7 +129,7 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
 | `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about four hours at 8 flow threads, and a level's FAIL does not stop the later steps |
 | `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing, clock budget and cell budget, each with its failing case |
-| `make handoff` | GDS, LEF, Liberty (a view and a min view) and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty (a view and a min view) and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
 | `make handoff-trial` | The slice's hand-off views timed in plain OpenSTA as the die reads them, and its final database on the partition's flow and hand-off views, at every corner; port-by-port tables against sign-off in `build/handoff_trial`, with no verdict on slack |
 
 ## Documents
