@@ -36,6 +36,23 @@ Level            Copies      Outline (um)         Own cells        Signal layers
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
 macros, which lie in one row above the partitions.
 
+The following table gives each level's figures from its signed-off netlist and sign-off (run ``release_5``). The
+hold-buffer area and SLVT share come from the project's cell budget check, the rest from sign-off. Figures marked
+estimate rest on the SRAM's typical-only model.
+
+=========================  ============================  ============================  ==========================
+Figure                     ``llr_port``                  ``llr_slice``                 Limit
+=========================  ============================  ============================  ==========================
+Cell area                  6,300.0 um2                   3,675.9 um2                   none
+Hold-buffer area           3.02% (2,609 buffers)         0.96% (482 buffers)           under 8% and under 10%
+SLVT share                 4.17% of the cells            1.55% of the cells            at most 35%
+Setup at SS (func)         +3.8 ps                       +12.5 ps                      no violation
+Hold at FF                 +10.0 ps                      +8.5 ps                       no violation
+Clock slew at TT           40.6 ps                       56.6 ps                       at most 60 ps
+Static IR drop             0.31%                         1.62% (estimate)              0.5% and 2.5%
+Power at TT (workload)     10.66 mW                      203.6 mW (estimate)           reported
+=========================  ============================  ============================  ==========================
+
 2 Physical
 ==========
 
