@@ -22,13 +22,12 @@ made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make sig
 empty build folder, with no file changed and no stage given by hand, whose every step passed. It rebuilt both
 levels from the RTL, and each level's flow logs equal release run 4's line for line but for run times, so the
 partition's layout is that of release runs 3 and 4, and the slice's that of release run 4. Both levels pass
-`signoff run --release` on them. Every figure below is
-from release run 5 unless it names another. The hand-off views are those of `make handoff` at commit `6fd9623`
+`signoff run --release` on them. Every figure below is from release run 5 unless it names another. The hand-off views are those of `make handoff` at commit `6fd9623`
 from release run 5's databases (record `runs/release_5.rst`, section 7); they differ from the release commit's in
 the check tables of record `runs/handoff_6.rst`.
 
-Release 1.2 (commit `4192455`, record `runs/release_3.rst`) passed at both levels with the same layouts, but its
-make was given in parts. Release run 4 (record `runs/release_4.rst`) failed its second step on a make race, fixed
+Release 1.2 (commit `4192455`, record `runs/release_3.rst`) passed at both levels with the same partition and a
+slice whose ECO added 97 cells in its second round against 100, but its make was given in parts. Release run 4 (record `runs/release_4.rst`) failed its second step on a make race, fixed
 in commit `111cb21`. Release 1.1 (commit `019e5d9`) passed at the partition and failed at the slice, and release
 1.0 (commit `342d476`) failed at both levels.
 
@@ -40,8 +39,8 @@ in commit `111cb21`. Release 1.1 (commit `019e5d9`) passed at the partition and 
 Every project check passes on the release layouts: scan shift at both levels, scan hops, the four-state run,
 flat timing in both modes, the clock budget and the cell budget, each with its failing case.
 
-The table gives the targets against the measured results of release run 5 (release 1.3). Figures that rest on the SRAM's
-typical-only model are estimates.
+The table gives the targets against the measured results of release run 5 (release 1.3, commit `0d82ff6`).
+Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
