@@ -214,3 +214,12 @@ and FF over every port, and within -0.3 and +0.2 ps on the reset checks, as in r
 - The flow's partition views, on which sign-off times the slice, take their inputs with ideal edges, and sign-off
   reads the ``sw_*_P`` inputs' setup 17.2 to 69.7 ps optimistic against flat timing at SS (record ``handoff_6``).
   The flat timing check of section 5 covers these paths.
+- The outputs that the partitions drive read hold 1.8 to 7.9 ps optimistic at SS in the slice's views against flat
+  timing (record ``handoff_6``). A scratch trace on this run's views and SPEF, not committed, split that at
+  ``mac_tx_data_0[48]`` (7.77 ps) into 3.2 ps from the partition's clock-to-output tables and 4.6 ps from the flat
+  session. The tables are measured with the partition SDC's ``BUFx4_ASAP7_75t_R`` edge at the clock ports, whose
+  slow edge delays ``clkbuf_0_tx_clk`` by 3.07 ps (28.2 against 14.6 ps of slew), and only the driver's own delay
+  is taken out. The flat session reads the partition's SPEF with ``read_spef -path``, which kept the ground
+  capacitance on the port nodes but not their coupling capacitance (1.21 of the 2.49 fF of wire on that net), so
+  the project's flat timing check under-loads the partition's boundary nets: up to 5.1 ps optimistic on setup and
+  4.65 ps pessimistic on hold at the ``mac_tx_*_P`` outputs at SS. Neither was fixed.

@@ -93,10 +93,22 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   paths on both levels' netlists, passes: setup +10.7 ps and hold +26.7 ps at SS, hold +8.9 ps at FF.
 - The hand-off views now carry check tables over the port slews (commit `d1b0119`, record `runs/handoff_6.rst`),
   and `make handoff-trial` reads every port within 0.6 ps of the slice's layout on the partition's hand-off views.
-  The outputs that the partitions drive still read 1.8 to 7.9 ps optimistic on hold at SS against flat timing,
-  in the partition's clock-to-output tables (not traced), and those tables hold the hand-off SDC's
-  `BUFx4_ASAP7_75t_R` slew at the clock ports. The release commit's own views lack the check tables; the views of
-  release 1.3 are written at commit `6fd9623`.
+  The outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against the flat timing
+  check, of which up to 4.65 ps is the flat check's own under-load and the rest the partition's clock-to-output
+  tables (the next two items). The release commit's own views lack the check tables; the views of release 1.3 are
+  written at commit `6fd9623`.
+- The project's flat timing check reads each partition's SPEF with `read_spef -path`, and that session keeps the
+  ground capacitance on the partition's port nodes but not their coupling capacitance (3,130 caps, 51.3 fF a
+  partition at SS; seen by the loads, not read in OpenSTA's source). The partition's boundary nets are therefore
+  under-loaded: at the `mac_tx_*_P` outputs flat timing reads setup up to 5.1 ps optimistic and hold up to 4.65 ps
+  pessimistic at SS, against a scratch session with those caps grounded (release run 5's views and SPEF). The
+  check's worst setup (+10.7 ps) is not at those outputs, and the scratch session reads their setup above +14 ps.
+- The partition's hand-off clock-to-output tables are measured with the partition SDC's `BUFx4_ASAP7_75t_R` edge
+  at its clock ports, less that driver's own delay. Its slow edge also slows the partition's first clock buffers
+  (3.1 ps at `clkbuf_0_tx_clk`), which stays in the tables, where the slice drives those pins from `BUFx24`. The
+  outputs that the partitions drive therefore read 1.7 to 5.0 ps (`sw_*_P`) and 2.7 to 3.6 ps (`mac_tx_*_P`)
+  optimistic on hold at SS, and 3.1 to 6.0 ps pessimistic on setup, in the slice's views and the stacked session.
+  A table over the clock pin's transition, as the check arcs have, would remove it; that is not done.
 - The slice's DRC is judged on the windows that the sign-off deck draws, not on the whole layout.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
