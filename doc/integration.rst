@@ -359,8 +359,11 @@ record ``release_5``) unless another run is named.
   ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
   reads hold at FF +8.9 ps over the whole slice.
 - Timed through the slice's views, every port reads within 0.6 ps of the slice's layout on the partition's views,
-  but the outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against flat timing, in
-  the partition's clock-to-output tables (section 9.3, not traced). The clock-to-output tables have no clock slew
+  but the outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against flat timing
+  (section 9.3). Traced on release run 5's views, 1.7 to 5.0 ps of it lies in the partition's clock-to-output
+  tables, which are measured with a ``BUFx4_ASAP7_75t_R`` edge at the partition's clock ports where the slice
+  drives them from ``BUFx24``, and the rest in the flat session, which drops the coupling capacitance on the
+  partition's port nodes. The 8 ps margin of section 9.3 covers both. The clock-to-output tables have no clock slew
   axis and hold the hand-off SDC's ``BUFx4_ASAP7_75t_R`` slew at the clock ports. With ``BUFx2_ASAP7_75t_R`` on
   every input the outputs read 1.5 to 3.5 ps optimistic on setup at SS (record ``handoff_6``).
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
