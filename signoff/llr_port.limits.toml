@@ -44,7 +44,7 @@ min = 1.0
 figure = "bench_replay_tx_words_per_cycle"
 min = 1.0
 
-# Partition outline at RTL freeze: 76.464 x 132.300 um at 62% utilization
+# Partition outline at window depth 32: 76.464 x 123.120 um at 62% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 10117
+max = 9415

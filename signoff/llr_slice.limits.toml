@@ -76,7 +76,7 @@ min = 1.0
 figure = "bench_replay_tx_words_per_cycle"
 min = 1.0
 
-# Slice outline at RTL freeze: 611.712 x 239.760 um, channels at most 10 um
+# Slice outline at window depth 32: 611.712 x 228.960 um, channels at most 10 um
 [[goal]]
 figure = "die_area_um2"
-max = 146665
+max = 140058
