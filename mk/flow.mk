@@ -23,10 +23,11 @@ LLR_SLICE_SDC      ?= $(CURDIR)/constraints/llr_slice.func.sdc
 LLR_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Stage of the partition that its views are written from. The slice's
-# layout takes them from the routed partition; the test command's early
-# check of the synthesized slice takes them from the placed one, in a
-# folder of their own.
+# layout and sign-off take the hand-off views of the routed partition;
+# the test command's early check of the synthesized slice takes views of
+# the placed one, in a folder of their own.
 PORT_ABSTRACT_FROM ?= 6_final
+HANDOFF            := $(CURDIR)/$(BUILD)/handoff
 
 
 # ----------------------------------------------------------------------
@@ -59,7 +60,9 @@ endef
 
 PORT_RESULTS       := $(FLOW_BUILD)/llr_port/results/asap7/llr_port/base
 SLICE_RESULTS      := $(FLOW_BUILD)/llr_slice/results/asap7/llr_slice/base
-PORT_VIEWS         := $(PORT_RESULTS)$(if $(filter 6_final,$(PORT_ABSTRACT_FROM)),,/views_$(PORT_ABSTRACT_FROM))
+PORT_VIEWS         := $(if $(filter 6_final,$(PORT_ABSTRACT_FROM)),$(HANDOFF)/llr_port,$(PORT_RESULTS)/views_$(PORT_ABSTRACT_FROM))
+PORT_VIEW_NEEDS    := $(addprefix $(PORT_VIEWS)/,llr_port.lef $(if $(filter 6_final,$(PORT_ABSTRACT_FROM)), \
+                      llr_port_latency.tcl $(foreach corner,slow typical fast,llr_port_$(corner).lib)))
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -96,7 +99,7 @@ endef
 synth-port: $(PORT_RESULTS)/1_synth.odb
 floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
 place-port: $(PORT_RESULTS)/3_place.odb check-setup-port
-abstract-port: $(PORT_VIEWS)/llr_port.lef
+abstract-port: $(PORT_VIEW_NEEDS)
 
 $(PORT_RESULTS)/1_synth.odb: $(PORT_STAMPS)/synth.sha
 	rm -f $(PORT_RESULTS)/1_*
@@ -158,14 +161,21 @@ images-port: $(PORT_RESULTS)/3_place.odb
 images-port-final: $(PORT_RESULTS)/6_final.odb
 	$(call flow_images,llr_port_final,$<)
 
-# One corner a session: with several loaded, the fast view would carry the
-# slow corner's clock-to-output. The typical view is for sign-off's power.
-# abstract_views.tcl then marks the reset pins' checks as recovery checks,
-# and leaves the clock tree paths out of views written before the tree.
+# The routed partition's views are its hand-off views (mk/release.mk),
+# with the mean clock latency at its registers for the slice's clock
+# balance. Before routing, views are written from the placed partition
+# with ideal clocks and no extraction, one corner a session, since with
+# several loaded the fast view would carry the slow corner's
+# clock-to-output. abstract_views.tcl then marks the reset pins' checks as
+# recovery checks and leaves the clock tree paths out.
 PORT_RESET_PINS    := core_rst_n tx_rst_n rx_rst_n
+
+ifeq ($(PORT_ABSTRACT_FROM),6_final)
+$(PORT_VIEWS)/llr_port_latency.tcl: $(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_$(corner).lib)
+	cat $(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_latency_$(corner).tcl) > $@
+else
 PORT_IDEAL_VIEWS   := $(if $(filter 1_% 2_% 3_%,$(PORT_ABSTRACT_FROM)),1,0)
 PORT_ABSTRACT_RUN  := RUN_SCRIPT=$(CURDIR)/scripts/flow_abstract.tcl ABSTRACT_SOURCE=$(PORT_ABSTRACT_FROM)
-
 PORT_VIEW_FILES    := llr_port.lef llr_port_views.sdc $(foreach corner,slow typical fast,llr_port_$(corner).lib)
 
 $(PORT_VIEWS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/flow_abstract.tcl \
@@ -175,13 +185,15 @@ $(PORT_VIEWS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/fl
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)')
 	$(call orfs,llr_port,run,$(PORT_ABSTRACT_RUN) RUN_LOG_NAME_STEM=generate_abstract_slow CORNERS=slow)
 	mkdir -p $(PORT_VIEWS)
-	$(if $(filter $(PORT_RESULTS),$(PORT_VIEWS)),,cd $(PORT_RESULTS) && mv $(PORT_VIEW_FILES) $(PORT_VIEWS)/)
+	cd $(PORT_RESULTS) && mv $(PORT_VIEW_FILES) $(PORT_VIEWS)/
 	if [ $(PORT_IDEAL_VIEWS) = 0 ]; then \
 	    cd $(PORT_RESULTS) && cat $(foreach corner,slow typical fast,llr_port_latency_$(corner).tcl) \
 	        > $(PORT_VIEWS)/llr_port_latency.tcl; fi
 	LLR_ABSTRACT_LIBS="$(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_$(corner).lib)" \
 	LLR_RESET_PINS="$(PORT_RESET_PINS)" LLR_IDEAL_CLOCK_VIEWS=$(PORT_IDEAL_VIEWS) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $@; exit 1; }
+
+endif
 
 check-floorplan-port: $(PORT_RESULTS)/3_place.odb
 	$(call orfs_run,llr_port,scripts/check_floorplan.py,3_9_check_floorplan)
@@ -193,7 +205,7 @@ synth-slice: $(SLICE_RESULTS)/1_synth.odb
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.odb check-setup-slice
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sha $(PORT_VIEWS)/llr_port.lef
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sha $(PORT_VIEW_NEEDS)
 	rm -f $(SLICE_RESULTS)/1_*
 	$(call orfs,llr_slice,synth)
 

@@ -2,8 +2,6 @@
 # release.mk    Full sign-off of both levels and the hand-off views
 # ----------------------------------------------------------------------
 
-HANDOFF         := $(CURDIR)/$(BUILD)/handoff
-
 .PHONY: signoff signoff-port signoff-slice project-checks handoff handoff-port handoff-slice handoff-trial
 
 # ----------------------------------------------------------------------
@@ -65,7 +63,9 @@ signoff-slice: $(SLICE_RESULTS)/6_final.gds signoff-port
 # modes' SDC, of each level from its final database. Every corner is
 # written in a session of its own: with several loaded, every view gets
 # the slow corner's clock-to-output. The SDCs carry the port budgets as
-# numbers, and each is read in plain sta with the netlist and SPEF.
+# numbers, and each is read in plain sta with the netlist and SPEF. The
+# partition's Liberty views and LEF are also those that the slice's flow
+# and sign-off read (mk/flow.mk).
 #
 # The views are written from the flow's own results unless these name the
 # folders of another run's final database.
@@ -77,23 +77,20 @@ HANDOFF_MODES        := func shift
 HANDOFF_PORT_RESETS  := core_rst_n tx_rst_n rx_rst_n
 HANDOFF_SLICE_RESETS := core_rst_n apb_rst_n $(foreach port,0 1 2 3 4 5 6 7,tx_rst_n_$(port) rx_rst_n_$(port))
 
-# The slice's views are written on the partition's hand-off views. They
-# are those that the slice was built on, with the removal checks of the
-# reset pins added, without which the slice's MAC resets would have none.
-# The partition's min views give the early paths through it (CORNER is
-# replaced by the corner of each session).
+# The slice's views are written on the partition's views, those that the
+# slice was built and signed off on. The partition's views also give the
+# mean clock latency at its registers.
 # ORFS expands the library lists in its own run, so they pass the template
 # escaped.
-HANDOFF_PORT_VARS      = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)'
+HANDOFF_PORT_VARS      = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES)' LLR_VIEWS_LATENCY=1
 HANDOFF_SLICE_VARS     = TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-    $(HANDOFF)/llr_port/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF)/llr_port \
-    LLR_MIN_LIB_FILES=$(HANDOFF)/llr_port/llr_port_CORNER_min.lib
+    $(HANDOFF)/llr_port/llr_port_typical.lib' LLR_PORT_VIEWS=$(HANDOFF)/llr_port
 HANDOFF_SLICE_NEEDS   := $(addprefix $(HANDOFF)/llr_port/,llr_port.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),llr_port_$(corner).lib llr_port_$(corner)_min.lib))
+    $(foreach corner,$(HANDOFF_CORNERS),llr_port_$(corner).lib))
 
 # Files of a level: $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner)_min.lib \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib \
         $(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode)_$(corner).sdc check_$(mode)_$(corner).log)))
 
 handoff_mode   = $(firstword $(subst _, ,$(1)))
@@ -125,20 +122,16 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
 	    LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D))
 	test -s $$@
 
-# Liberty for max and min analysis, whose reset pins' checks are then
+# Liberty with late and early arcs, whose reset pins' checks are then
 # marked as recovery and removal
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/handoff_views.tcl flow/tcl/abstract_views.tcl $(5)
-	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/timing_views.tcl flow/tcl/abstract_views.tcl $(5)
+	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
 	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D) LLR_RESET_PINS="$(3)")
-	LLR_ABSTRACT_LIBS="$$@ $$(@D)/$(1)_$$*_min.lib" LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@ $$(@D)/$(1)_$$*_min.lib; exit 1; }
-
-# Written with the max view. The shorter stem selects this rule.
-$(HANDOFF)/$(1)/$(1)_%_min.lib: $(HANDOFF)/$(1)/$(1)_%.lib
-	test -s $$@ && touch $$@
+	LLR_ABSTRACT_LIBS="$$@" LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@; exit 1; }
 
 # $* is the mode and corner, as in func_slow
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner)_min.lib) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
     scripts/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$* \
 	    CORNERS=$$(call handoff_corner,$$*) $(4) LLR_HANDOFF_MODE=$$(call handoff_mode,$$*) \
@@ -152,7 +145,7 @@ $(HANDOFF)/$(1)/check_%.log: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v s
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check_$$* \
 	    OPENROAD_EXE=sta CORNERS=$$(call handoff_corner,$$*) $(4) LLR_CHECK_DESIGN=$(1) LLR_CHECK_DIR=$$(@D) \
 	    LLR_CHECK_MODE=$$(call handoff_mode,$$*) LLR_CHECK_CORNER=$$(call handoff_corner,$$*) \
-	    LLR_CHECK_VIEWS="$$(@D)/$(1)_$$(call handoff_corner,$$*).lib $$(@D)/$(1)_$$(call handoff_corner,$$*)_min.lib" \
+	    LLR_CHECK_VIEWS="$$(@D)/$(1)_$$(call handoff_corner,$$*).lib" \
 	    LLR_RESET_PINS="$(3)") > $$@.run 2>&1 \
 	    || { cat $$@.run; exit 1; }
 	awk '/^SDC READ/ { on = 1 } /^SDC CHECKED/ { on = 0 } on && /^(Warning|Error)/ { print; bad = 1 } END { exit bad }' \
@@ -176,12 +169,12 @@ handoff-slice: $(call handoff_files,llr_slice)
 # Hand-off trial
 # ----------------------------------------------------------------------
 # The slice's hand-off views are read as chip integration reads them, in
-# a fresh sta with the kit's INVBUF cells for the port drivers, the max
-# and min views, a wrapper netlist written from the LEF and the func SDC.
-# The slice's final database is timed in OpenROAD on the partition's flow
-# views, as sign-off times it, and on the partition's hand-off views, on
-# which the slice's views are written. Every corner is a session of its
-# own, and each session is compared port by port with sign-off.
+# a fresh sta with the kit's INVBUF cells for the port drivers, the view
+# of the corner, a wrapper netlist written from the LEF and the func SDC.
+# The slice's final database is timed in OpenROAD on the partition's
+# views, on which sign-off times it and the slice's views are written
+# ("stacked"). Every corner is a session of its own, and each session is
+# compared port by port with sign-off.
 #
 # The trial writes below HANDOFF_TRIAL_DIR only. Views of another build,
 # linked in as build/handoff, are older than this checkout's scripts, and
@@ -198,7 +191,7 @@ HANDOFF_TRIAL_PORT_LOGS  ?= $(FLOW_BUILD)/llr_port/logs/asap7/llr_port/base
 HANDOFF_TRIAL_OUT        := $(abspath $(HANDOFF_TRIAL_DIR))
 HANDOFF_TRIAL_VIEWS      := $(call handoff_files,llr_port) $(call handoff_files,llr_slice)
 HANDOFF_TRIAL_SESSIONS   := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_TRIAL_OUT)/, \
-                            trial_$(corner).log flow_$(corner).log stacked_$(corner).log))
+                            trial_$(corner).log stacked_$(corner).log))
 HANDOFF_TRIAL_TIMING     := $(foreach kit,SS TT FF,$(HANDOFF_TRIAL_SIGNOFF)/$(kit)/sta.tsv)
 HANDOFF_TRIAL_RESETS     := core_rst_n core_clk apb_rst_n apb_clk \
                             $(foreach port,0 1 2 3 4 5 6 7,tx_rst_n_$(port) tx_clk_$(port) rx_rst_n_$(port) rx_clk_$(port))
@@ -231,19 +224,12 @@ $(HANDOFF_TRIAL_OUT)/trial_%.log: $(HANDOFF_TRIAL_VIEWS) scripts/handoff_trial.t
 	    LLR_TRIAL_SDC=$(HANDOFF)/llr_slice/llr_slice_func_$*.sdc LLR_TRIAL_RESETS="$(HANDOFF_TRIAL_RESETS)" \
 	    $(STA) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_trial.tcl)
 
-# Final database on the partition's flow views. These have no removal
-# check at the MAC resets, so no reset is compared here.
-$(HANDOFF_TRIAL_OUT)/flow_%.log: $(HANDOFF_TRIAL_VIEWS) $(HANDOFF_SLICE_FROM)/6_final.odb $(HANDOFF_PORT_FROM)/llr_port.lef \
-    scripts/handoff_stacked.tcl scripts/handoff_trial_lib.tcl
-	$(call handoff_trial_session,$(HANDOFF_TRIAL_STACKED) LLR_STACKED_PORT_MAX=$(HANDOFF_PORT_FROM)/llr_port_$*.lib \
-	    $(OPENROAD) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_stacked.tcl)
-
-# Final database on the partition's hand-off views ("stacked"). The trial
-# less this session is the error of the slice's views alone.
+# Final database on the partition's views ("stacked"). The trial less
+# this session is the error of the slice's views alone.
 $(HANDOFF_TRIAL_OUT)/stacked_%.log: $(HANDOFF_TRIAL_VIEWS) $(HANDOFF_SLICE_FROM)/6_final.odb \
     scripts/handoff_stacked.tcl scripts/handoff_trial_lib.tcl
-	$(call handoff_trial_session,$(HANDOFF_TRIAL_STACKED) LLR_STACKED_PORT_MAX=$(HANDOFF)/llr_port/llr_port_$*.lib \
-	    LLR_STACKED_PORT_MIN=$(HANDOFF)/llr_port/llr_port_$*_min.lib LLR_TRIAL_RESETS="$(HANDOFF_TRIAL_RESETS)" \
+	$(call handoff_trial_session,$(HANDOFF_TRIAL_STACKED) LLR_STACKED_PORT_VIEW=$(HANDOFF)/llr_port/llr_port_$*.lib \
+	    LLR_TRIAL_RESETS="$(HANDOFF_TRIAL_RESETS)" \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit $(CURDIR)/scripts/handoff_stacked.tcl)
 
 # The two readers stop with a FAIL line on a missing file or a line that

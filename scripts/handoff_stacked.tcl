@@ -6,35 +6,22 @@ source [file join [file dirname [info script]] handoff_trial_lib.tcl]
 
 set odb      [env_value LLR_STACKED_ODB]
 set libs     [env_value LLR_STACKED_LIBS]
-set port_max [env_value LLR_STACKED_PORT_MAX]
+set port_view [env_value LLR_STACKED_PORT_VIEW]
 set spef     [env_value LLR_STACKED_SPEF]
 set sdc      [env_value LLR_STACKED_SDC]
 set out      [env_value LLR_TRIAL_OUT]
 set tag      [env_value LLR_TRIAL_TAG]
-set port_min ""
-if { [info exists ::env(LLR_STACKED_PORT_MIN)] } {
-  set port_min $::env(LLR_STACKED_PORT_MIN)
-}
-need_files $odb {*}$libs $port_max $spef $sdc
-if { $port_min ne "" } {
-  need_files $port_min
-}
+need_files $odb {*}$libs $port_view $spef $sdc
 file mkdir $out
 
 # ======================================================================
 # Libraries and layout
 # ======================================================================
-# With a min view, the partition's max view serves max analysis only
 
 foreach lib $libs {
   read_liberty $lib
 }
-if { $port_min eq "" } {
-  read_liberty $port_max
-} else {
-  read_liberty -max $port_max
-  read_liberty -min $port_min
-}
+read_liberty $port_view
 read_db $odb
 
 # Scan outputs

@@ -13,9 +13,8 @@ set out    [env_value LLR_TRIAL_OUT]
 set tag    [env_value LLR_TRIAL_TAG]
 
 set lef      $views/$design.lef
-set max_view $views/${design}_$corner.lib
-set min_view $views/${design}_${corner}_min.lib
-need_files $lef $max_view $min_view $driver $sdc
+set view     $views/${design}_$corner.lib
+need_files $lef $view $driver $sdc
 file mkdir $out
 
 # ======================================================================
@@ -107,8 +106,7 @@ puts [format "LEF signal pins: %d inputs, %d outputs" [dict get $counts INPUT] [
 # ======================================================================
 
 read_liberty $driver
-read_liberty -max $max_view
-read_liberty -min $min_view
+read_liberty $view
 read_verilog $wrapper
 link_design ${design}_wrapper
 

@@ -14,7 +14,7 @@ import re
 import sys
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-SESSIONS = ("trial", "stacked", "flow")
+SESSIONS = ("trial", "stacked")
 INTERFACES = (
     ("sw_*_P inputs", r"sw_(valid|sop|eop|bytes|data)_[0-7]", "input"),
     ("sw_*_P outputs", r"sw_(ready|credit_valid|credit_words|nak_valid|nak_seq)_[0-7]", "output"),
@@ -180,30 +180,31 @@ def main():
             stop(f"sign-off {key[1]} has data ports that the trial lacks")
     labels = [label for label, _, _ in INTERFACES]
 
-    # Sign-off against the session on the flow's views
+    # Sign-off against the session on the partition's views, which are
+    # those that sign-off reads
     rows = []
     for label in labels:
         row = [label]
         for corner in ("slow", "fast"):
             for column in (1, 2):
                 first = worst_of(signoff[corner], label, column)[0]
-                second = worst_of(data["flow", corner], label, column)[0]
+                second = worst_of(data["stacked", corner], label, column)[0]
                 row.append(f"{figure(first)}, {figure(second)}")
         rows.append(row)
-    print_table("Worst slack per interface, sign-off and the session on the flow's partition views (ps)",
+    print_table("Worst slack per interface, sign-off and the stacked session (ps)",
                 ["Interface", "Setup SS", "Hold SS", "Setup FF", "Hold FF"], rows)
     for corner in CORNERS:
-        log = f"{out}/flow_{corner}.log"
+        log = f"{out}/stacked_{corner}.log"
         if not os.path.isfile(log):
             stop(f"missing file {log}")
         found = re.findall(r"^worst slack (max|min) (-?[0-9.]+)$", open(log).read(), re.MULTILINE)
         if len(found) != 2:
             stop(f"{log}: no worst slacks")
         print(f"  {corner}: sign-off worst setup {signoff_worst[corner]['max']:.2f}, hold "
-              f"{signoff_worst[corner]['min']:.2f}; flow views {dict(found)}")
+              f"{signoff_worst[corner]['min']:.2f}; stacked {dict(found)}")
     counts = {label: 0 for label in labels}
     totals = {label: 0 for label in labels}
-    for name, fields in data["flow", "slow"].items():
+    for name, fields in data["stacked", "slow"].items():
         if fields[0] in counts:
             totals[fields[0]] += 1
             if signoff["slow"][name][1] != math.inf:
@@ -213,11 +214,11 @@ def main():
     for corner in CORNERS:
         for column, check in ((1, "setup"), (2, "hold")):
             differences = sorted((abs(signoff[corner][n][column] - f[column]), n)
-                                 for n, f in data["flow", corner].items()
+                                 for n, f in data["stacked", corner].items()
                                  if f[0] in counts and signoff[corner][n][column] != math.inf)
             apart = [f"{n} {d:.2f}" for d, n in differences if d >= 0.05]
             print(f"  {corner} {check}: {len(differences)} ports with a sign-off figure, "
-                  f"{len(differences) - len(apart)} within 0.05 ps of the flow views; apart: {apart}")
+                  f"{len(differences) - len(apart)} within 0.05 ps of the stacked session; apart: {apart}")
 
     # Sign-off, stacked and trial
     rows = []
@@ -259,12 +260,6 @@ def main():
         rows.append([label] + [spread(data["trial", "typical"], data["stacked", "typical"], label, column)
                                for column in (1, 2)])
     print_table("Trial less stacked over every port, TT (ps)", ["Interface", "Setup TT", "Hold TT"], rows)
-    rows = []
-    for label in labels:
-        rows.append([label] + [spread(data["stacked", corner], data["flow", corner], label, column)
-                               for column, corner in ((1, "slow"), (1, "fast"), (2, "slow"), (2, "fast"))])
-    print_table("Stacked less flow views over every port (ps)",
-                ["Interface", "Setup SS", "Setup FF", "Hold SS", "Hold FF"], rows)
 
     # Trial against sign-off, port by port
     print("\nPorts that fail in the trial, and the other sessions' figures (ps)")
@@ -284,7 +279,6 @@ def main():
                     value, name = ports[0]
                     print(f"  {corner} {check} {label}: {len(ports)} ports, worst {name} trial {value:.1f}, "
                           f"stacked {data['stacked', corner][name][column]:.1f}, "
-                          f"flow {data['flow', corner][name][column]:.1f}, "
                           f"sign-off {figure(signoff[corner][name][column])}")
     for corner in CORNERS:
         rows = []
@@ -318,7 +312,7 @@ def main():
     # Hold behind the partitions' outputs
     for corner in CORNERS:
         print(f"\nHold, {corner}")
-        for session in ("flow", "stacked"):
+        for session in ("stacked",):
             table = read_table(f"{out}/{session}_{corner}_hold_paths.tsv",
                                ["slack", "endpoint", "startpoint", "start_clock"])
             paths = sorted((slack(r[0], r[1]), r[1], r[2], r[3]) for r in table)

@@ -84,14 +84,18 @@ def read_liberty(path):
     pins = re.findall(r'^\s*pin\("([^"]+)"\)', text, re.MULTILINE)
     buses = re.findall(r'^\s*bus\("([^"]+)"\)', text, re.MULTILINE)
     # Clock-to-output delays: the first value of every cell_rise table of a
-    # rising_edge arc
-    delays = []
+    # rising_edge arc, late where the arc holds while the clock is high and
+    # early where it holds while the clock is low
+    delays = {"late": [], "early": []}
     for arc in re.finditer(r"timing_type : rising_edge;(.*?)\n\s*\}\n\s*\}", text, re.DOTALL):
-        table = re.search(r'cell_rise\(\w+\) \{.*?values\("([^"]+)"\)', arc.group(1), re.DOTALL)
-        if table:
-            delays.append(float(table.group(1).split(",")[0]))
-    if not pins or not delays:
-        stop(f"{path}: no pins or no clock-to-output table")
+        group = text[text.rfind("timing()", 0, arc.start()):arc.end()]
+        when = re.search(r'when : "(!?)\w+";', group)
+        table = re.search(r'cell_rise\(\w+\) \{.*?values\("([^"]+)"', arc.group(1), re.DOTALL)
+        if not when or not table:
+            stop(f"{path}: a rising_edge arc without a condition or a cell_rise table")
+        delays["early" if when.group(1) else "late"].append(float(table.group(1).split(",")[0]))
+    if not pins or not delays["late"] or len(delays["late"]) != len(delays["early"]):
+        stop(f"{path}: no pins, or late and early clock-to-output tables unlike in number")
     return library.group(1), cell.group(1), voltage.group(1), temperature.group(1), pins, buses, delays
 
 
@@ -120,9 +124,9 @@ def read_views_log(path, corner, level):
     summary = {}
     for key, pattern in (("replaced", r"Derated checks: (\d+) arcs replaced, (\d+) kept"),
                          ("loads", r"Input loads unlike the model's: (\d+)"),
-                         ("shifted", r"Clock-to-output tables: (\d+) shifted in both views, (\d+) left as the model's"),
+                         ("shifted", r"Clock-to-output tables over \d+ clock slews: (\d+), in (\d+) groups written late and early"),
                          ("unlike", r"Clock-to-output tables unlike the late arrival: (\d+)"),
-                         ("combinational", r"Combinational tables, late in both views: (\d+)")):
+                         ("combinational", r"Combinational tables, late in both arcs: (\d+)")):
         found = re.search(pattern, text)
         if not found:
             stop(f"{path}: no line for {key}")
@@ -130,8 +134,8 @@ def read_views_log(path, corner, level):
     kept = set(re.findall(r"^  kept: (\S+)", text, re.MULTILINE))
     print(f"  {level} {corner}: {len(reads)} libraries, all of corner {corner}; checks replaced "
           f"{summary['replaced'][0]}, kept {summary['replaced'][1]} (pins {sorted(kept)}); input loads unlike "
-          f"the model's {summary['loads'][0]}; shifted tables "
-          f"{summary['shifted'][0]}, left {summary['shifted'][1]}; unlike {summary['unlike'][0]}; "
+          f"the model's {summary['loads'][0]}; clock-to-output tables "
+          f"{summary['shifted'][0]} in {summary['shifted'][1]} late and early groups; unlike {summary['unlike'][0]}; "
           f"combinational {summary['combinational'][0]}")
     return summary
 
@@ -192,18 +196,15 @@ def main():
     print("Liberty views")
     expected = set(pins)
     for corner, (kit, voltage, temperature) in CORNERS.items():
-        means = []
-        for suffix, library_name in (("", DESIGN), ("_min", f"{DESIGN}_min")):
-            path = f"{views}/{DESIGN}_{corner}{suffix}.lib"
-            library, cell, nominal, degrees, lib_pins, buses, delays = read_liberty(path)
-            if library != library_name or cell != DESIGN or nominal != voltage or degrees != temperature:
-                stop(f"{path}: library {library}, cell {cell}, {nominal} V, {degrees} C")
-            if set(lib_pins) != expected or len(lib_pins) != len(expected):
-                stop(f"{path}: pins unlike the LEF's ({len(lib_pins)} against {len(expected)})")
-            means.append(statistics.mean(delays))
-            print(f"  {path.rsplit('/', 1)[-1]}: library {library}, {nominal} V, {degrees} C, {len(lib_pins)} pins "
-                  f"({len(buses)} buses), the LEF's pins; {len(delays)} clock-to-output tables, mean first "
-                  f"value {statistics.mean(delays):.1f} ps")
+        path = f"{views}/{DESIGN}_{corner}.lib"
+        library, cell, nominal, degrees, lib_pins, buses, delays = read_liberty(path)
+        if library != DESIGN or cell != DESIGN or nominal != voltage or degrees != temperature:
+            stop(f"{path}: library {library}, cell {cell}, {nominal} V, {degrees} C")
+        if set(lib_pins) != expected or len(lib_pins) != len(expected):
+            stop(f"{path}: pins unlike the LEF's ({len(lib_pins)} against {len(expected)})")
+        print(f"  {path.rsplit('/', 1)[-1]}: library {library}, {nominal} V, {degrees} C, {len(lib_pins)} pins "
+              f"({len(buses)} buses), the LEF's pins; {len(delays['late'])} clock-to-output tables late and early, "
+              f"mean first value {statistics.mean(delays['late']):.1f} and {statistics.mean(delays['early']):.1f} ps")
 
     print("Views sessions, one corner each")
     for corner in CORNERS:

@@ -434,6 +434,10 @@ def liberty_arcs(path, pins=None):
             kind = re.search(r"timing_type\s*:\s*(\w+)", body)
             if not kind or (not related and "clock_tree_path" not in kind.group(1)):
                 fail(f"timing group of pin {name} without related pin or type in {path}")
+            # A clock-to-output arc is written late while the clock is high
+            # and early while it is low
+            when = re.search(r'when\s*:\s*"(!?)[^"]*"', body)
+            kind_name = kind.group(1) + (("/early" if when.group(1) else "/late") if when else "")
             tables = {}
             for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{"
                                      r"[^}]*?values\(([^)]*)\)", body):
@@ -442,7 +446,7 @@ def liberty_arcs(path, pins=None):
                 if not values:
                     fail(f"table {table.group(1)} of pin {name} has no values in {path}")
                 tables[table.group(1)] = values
-            arcs.setdefault(name, []).append((related.group(1) if related else None, kind.group(1), tables))
+            arcs.setdefault(name, []).append((related.group(1) if related else None, kind_name, tables))
     return arcs
 
 
@@ -615,7 +619,7 @@ def scan_figures(build):
 def handoff_files(level):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     for corner in CORNERS:
-        names += [f"{level}_{corner}.lib", f"{level}_{corner}_min.lib", f"{level}_{corner}.spef"]
+        names += [f"{level}_{corner}.lib", f"{level}_{corner}.spef"]
         names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES]
         names += [f"check_{mode}_{corner}.log" for mode in MODES]
     return names
@@ -630,20 +634,22 @@ def digest(path):
 
 
 def output_spread(build, level):
-    late = liberty_arcs(build.view(level, f"{level}_slow.lib"))
-    early = liberty_arcs(build.view(level, f"{level}_slow_min.lib"))
+    arcs = liberty_arcs(build.view(level, f"{level}_slow.lib"))
     widest = None
-    for pin, groups in late.items():
+    for pin, groups in arcs.items():
         for related, kind, tables in groups:
-            if not kind.endswith("_edge"):
+            if kind.endswith("_edge"):
+                fail(f"clock-to-output arc of {pin} from {related} in the {level} view is neither late nor early")
+            if not kind.endswith("_edge/late"):
                 continue
-            match = [other for other_related, other_kind, other in early.get(pin, [])
-                     if (other_related, other_kind) == (related, kind)]
+            early_kind = kind.replace("/late", "/early")
+            match = [other for other_related, other_kind, other in groups
+                     if (other_related, other_kind) == (related, early_kind)]
             if len(match) != 1:
-                fail(f"min view of {level} has {len(match)} arcs for {pin} from {related}")
+                fail(f"view of {level} has {len(match)} early arcs for {pin} from {related}")
             for table, values in tables.items():
                 if table not in match[0] or len(match[0][table]) != len(values):
-                    fail(f"min view of {level} lacks {table} of {pin} from {related}")
+                    fail(f"early arc of {level} lacks {table} of {pin} from {related}")
                 step = max(late_value - early_value for late_value, early_value in zip(values, match[0][table]))
                 if widest is None or step > widest[0]:
                     widest = (step, pin)
@@ -672,7 +678,7 @@ def view_figures(build):
             print(f"    {name:<28}{size:>14,} bytes")
         step, pin = output_spread(build, level)
         print(f"    {len(handoff_files(level))} files, {total / 1e6:.1f} MB; six plain sta checks PASS")
-        print(f"    max view less min view, clock to output at SS: up to {step:.1f} ps ({pin})")
+        print(f"    late less early arc, clock to output at SS: up to {step:.1f} ps ({pin})")
 
     netlist = build.view(SLICE, f"{SLICE}.v")
     final = os.path.join(build.results(SLICE), "6_final.v")

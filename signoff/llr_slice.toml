@@ -5,10 +5,10 @@
 include = ["signoff/llr_slice.limits.toml", "signoff/llr_slice.bumps.toml"]
 design  = "design.json"
 
-# The partition's views: from its routed layout, or from its placement
+# The partition's views: its hand-off views, or views of its placement
 # for the early check of the synthesized slice
 [vars]
-port_views = "build/flow/llr_port/results/asap7/llr_port/base"
+port_views = "build/handoff/llr_port"
 
 # ======================================================================
 # Modes

@@ -32,10 +32,10 @@ export LLR_ECO_HOLD_TARGET   = 8
 # ----------------------------------------------------------------------
 # Hardened partition and store banks
 # ----------------------------------------------------------------------
-# The partition's views come from its own run (LLR_PORT_VIEWS), written
+# The partition's views are its hand-off views (LLR_PORT_VIEWS), written
 # one corner a session. Synthesis keeps llr_port a black box: its RTL top
 # is left out, so the Liberty cell stands for it.
-LLR_PORT_VIEWS              ?= $(LLR_REPO_DIR)/build/flow/llr_port/results/asap7/llr_port/base
+LLR_PORT_VIEWS              ?= $(LLR_REPO_DIR)/build/handoff/llr_port
 export LLR_BANK_MASTER       = fakeram7_256x256
 export SYNTH_BLACKBOXES      = llr_port
 export ADDITIONAL_LEFS       = $(LLR_BANK_LEF) $(LLR_PORT_VIEWS)/llr_port.lef

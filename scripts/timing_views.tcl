@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------
-# handoff_views.tcl    Liberty views of one corner
+# timing_views.tcl    Liberty view of a level at one corner
 # ----------------------------------------------------------------------
 # Run by ORFS's 'make run' once for each corner (CORNERS holds one), after
 # handoff_extract.tcl. LLR_HANDOFF_SOURCE is the folder of the final
 # database and its SDC, LLR_HANDOFF_DIR the folder of the views and
-# LLR_RESET_PINS the level's reset ports. Writes LEVEL_CORNER.lib for
-# max analysis and LEVEL_CORNER_min.lib for min analysis.
+# LLR_RESET_PINS the level's reset ports. Writes LEVEL_CORNER.lib, which
+# serves the level above in its flow, its sign-off and chip integration,
+# and with LLR_VIEWS_LATENCY=1 the clock latency at the level's registers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -17,20 +18,12 @@ set source $::env(LLR_HANDOFF_SOURCE)
 set out    $::env(LLR_HANDOFF_DIR)
 set resets $::env(LLR_RESET_PINS)
 
-# Min views of the level below, for the early paths through it
-if { [info exists ::env(LLR_MIN_LIB_FILES)] } {
-  foreach lib $::env(LLR_MIN_LIB_FILES) {
-    read_liberty -corner $corner -min [string map [list CORNER $corner] $lib]
-  }
-}
-
 # write_timing_model counts each input's driving cell into the view, where
 # the level above adds its own, so the flow's SDC is read without it.
 set handle [open $source/6_final.sdc]
 set lines  [split [read $handle] "\n"]
 close $handle
 set derates  [lsearch -all -inline -glob $lines "set_timing_derate *"]
-set drivers  [lsearch -all -inline -glob $lines "set_driving_cell *"]
 set view_sdc $out/${design}_views_$corner.sdc
 set handle [open $view_sdc w]
 puts $handle [join [lsearch -all -inline -not -glob $lines "set_driving_cell *"] "\n"]
@@ -67,6 +60,27 @@ set_clock_latency -source 0 [all_clocks]
 # partition's clock-to-output came out 14 ps short at the slow corner.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Mean clock latency at the registers, which the clock balance of the
+# level above adds to the arrival at the level's clock pins
+if { [info exists ::env(LLR_VIEWS_LATENCY)] && $::env(LLR_VIEWS_LATENCY) } {
+  source /opt/signoff/sdc.tcl
+  set handle [open $out/${design}_latency_$corner.tcl w]
+  dict for {clock registers} [::clock_arrival::latencies] {
+    set sums {}
+    dict for {pin corners} $registers {
+      dict for {scene seconds} $corners {
+        dict lappend sums $scene $seconds
+      }
+    }
+    dict for {scene values} $sums {
+      set mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] * 1e12 }]
+      puts $handle [format "set ::%s_latency(%s,%s) %.1f" $design $clock $scene $mean]
+    }
+  }
+  close $handle
+}
+
 set view $out/${design}_$corner.lib
 write_timing_model -scene $corner $view
 
@@ -272,80 +286,47 @@ unset_input_delay [all_inputs -no_clocks]
 unset_timing_derate
 set late_outputs  [output_timing $clock_output_arcs max]
 
-# Both views' clock-to-output tables are taken with the clock ports
-# driven as in sign-off. The tables have no clock slew axis, so the level
-# above cannot add the slew at the pin itself, and the ideal edge read
-# 7 to 9 ps early at SS. The level above adds its own driver's delay, so
-# the driver's delay here, the change of arrival at the clock port's
-# loads, is taken out again.
-proc clock_load_arrivals {} {
-  set arrivals [dict create]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
-      set net  [[[ord::get_db_block] findBTerm $name] getNet]
-      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-        foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
-          dict set arrivals $name [get_full_name $pin] $property [get_property $pin $property]
-        }
-      }
-    }
-  }
-  return $arrivals
-}
-
-# Largest change of arrival over the loads of each clock port
-proc driver_delays { before after } {
-  set delays [dict create]
-  dict for {port loads} $after {
-    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
-      set delay ""
-      dict for {pin values} $loads {
-        set change [expr { [dict get $values $property] - [dict get $before $port $pin $property] }]
-        if { $delay eq "" || $change > $delay } {
-          set delay $change
-        }
-      }
-      dict set delays $port $property $delay
-    }
-  }
-  return $delays
-}
-
+# Clock-to-output over the clock pins' transitions
+# The tables are measured with a ramp of each slew at the clock ports and
+# written over the clock pin's transition and the output load, so that
+# the level above looks them up at the slew that its own tree drives into
+# the pin. With the SDC's BUFx4 edge at the clock ports, which the slice
+# drives from BUFx24, the partition's first clock buffer ran 3.1 ps slow
+# and the outputs read up to 5.0 ps optimistic on hold at SS.
 foreach line $derates {
   eval $line
 }
 report_worst_slack -max -digits 1
-set ideal_clocks [clock_load_arrivals]
-foreach line $drivers {
-  eval $line
+set clock_ports [lsort -unique [dict keys $derated_clocks]]
+set late_slews  [dict create]
+set early_slews [dict create]
+foreach clock_slew $slews {
+  set_input_transition $clock_slew [get_ports $clock_ports]
+  dict set late_slews  $clock_slew [output_timing $clock_output_arcs max]
+  dict set early_slews $clock_slew [output_timing $clock_output_arcs min]
 }
-set early_outputs  [output_timing $clock_output_arcs min]
-set driven_outputs [output_timing $clock_output_arcs max]
-set driven_clocks  [driver_delays $ideal_clocks [clock_load_arrivals]]
-dict for {port delays} $driven_clocks {
-  puts "Clock driver $port: [format {%.1f ps late, %.1f ps early} \
-      [dict get $delays arrival_max_rise] [dict get $delays arrival_min_rise]]"
-}
+set_input_transition 0 [get_ports $clock_ports]
 
 # ======================================================================
 # Clock-to-output arcs
 # ======================================================================
 # write_timing_model writes one clock-to-output arc per output and clock
 # edge, from the longest path only, and the level above took it for hold
-# as well (mac_tx_data[243] 500.6 ps at SS against 234.0 ps early). The
-# min view therefore holds the early arrivals, measured here with the
-# derates in force.
+# as well (mac_tx_data[243] 500.6 ps at SS against 234.0 ps early). Each
+# arc is therefore written twice, with the late and the early arrivals,
+# conditioned on the clock pin's level so that a reader keeps both. With
+# no case analysis on the clock, as in any timing run, the late arc then
+# serves max analysis and the early arc min analysis.
 #
 # The model's table runs over the output load and gives the path delay at
 # the pin capacitance, the output net without set_load. That delay is
 # nonetheless the arrival with the set_load, so the level above counts
 # the load twice, once in the delay and once in the table (28 ps on a
-# 10 fF slice output at SS). Each table is therefore shifted to give the
-# arrival at the pin capacitance plus the SDC's load, the late arrival
-# in the max view and the early one in the min view, both with the
-# derates in force. The level above derates the views' delays again, so
-# each figure is divided by the SDC's derate of its kind.
+# 10 fF slice output at SS). Each row is therefore shifted to give the
+# arrival at the pin capacitance plus the SDC's load, measured with the
+# derates in force at the row's clock slew. The level above derates the
+# view's delays again, so each figure is divided by the SDC's derate of
+# its kind.
 #
 # A table is checked against the late nominal arrival with ideal clock
 # ports, which the model's table must give at the pin capacitance.
@@ -380,12 +361,19 @@ proc numbers { text } {
   return [split [string map {" " ""} $text] ","]
 }
 
-proc table_line { head values shift tail } {
-  set shifted {}
-  foreach value $values {
-    lappend shifted [format "%.5f" [expr { $value + $shift }]]
+# Rows of a clock-to-output table, one for each clock slew: the model's
+# values moved to the measured arrival at the reference load
+proc table_rows { indent values reference arrivals arc rf derate } {
+  set rows {}
+  foreach clock_slew $::slews {
+    set arrival [dict get $arrivals $clock_slew $arc $rf]
+    if { $arrival eq "" } {
+      return ""
+    }
+    set shift [expr { $arrival / $derate - $reference }]
+    lappend rows "\"[join [lmap value $values { format "%.5f" [expr { $value + $shift }] }] {, }]\""
   }
-  return "$head[join $shifted ,]$tail"
+  return "${indent}values([join $rows ", \\\n$indent       "]);"
 }
 
 # ======================================================================
@@ -417,11 +405,14 @@ set replaced   0
 set kept       {}
 set loads_unlike {}
 set unlike     {}
-set early_written 0
-set late_min   {}
+set written    0
+set late_only  {}
 set combinational 0
 set table      ""
 set axis       {}
+set table_head -1
+set axis_line  -1
+set load_axes  [dict create]
 foreach line $text {
   set min_line $line
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name] } {
@@ -435,10 +426,12 @@ foreach line $text {
     if { $kind eq "combinational" && $table eq "rise" } {
       incr combinational
     }
+    set table_head [llength $max_text]
   } elseif { [regexp {^\s*(rise|fall)_transition\(} $line] } {
     set table ""
   } elseif { [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis_text] } {
     set axis [numbers $axis_text]
+    set axis_line [llength $max_text]
   } elseif { [regexp {^\s*bus\(} $line] } {
     set pin_name ""
   } elseif { [regexp {^(\s*)capacitance : ([-0-9.eE+]+);} $line -> indent load] && [dict exists $input_loads $pin_name] } {
@@ -462,54 +455,124 @@ foreach line $text {
     } else {
       lappend kept "$pin_name $kind $edge"
     }
-  } elseif { [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values_text tail] && $kind in {rising_edge falling_edge} && $table ne "" } {
+  } elseif { [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values_text] && $kind in {rising_edge falling_edge} && $table ne "" } {
     set arc      "$pin_name $related $kind"
     set values   [numbers $values_text]
     set pin_load [dict get $clock_output_arcs $arc]
     set sdc_load [expr { [dict exists $loads $pin_name] ? [dict get $loads $pin_name] : 0.0 }]
     set late     [dict get $late_outputs $arc $table]
-    set early    [dict get $early_outputs $arc $table]
-    set driven   [dict get $driven_outputs $arc $table]
-    set clock_edge [expr { $kind eq "rising_edge" ? "rise" : "fall" }]
-    if { [llength $axis] != [llength $values] || [llength $axis] < 2 || $early eq "" || $driven eq ""
-         || ![dict exists $driven_clocks $related] } {
-      lappend late_min "$arc $table"
-    } else {
-      set clock_early [dict get $driven_clocks $related arrival_min_$clock_edge]
-      set clock_late  [dict get $driven_clocks $related arrival_max_$clock_edge]
+    set reference ""
+    if { [llength $axis] == [llength $values] && [llength $axis] >= 2 && $table_head >= 0 && $axis_line > $table_head } {
       set reference [table_value $axis $values [expr { $pin_load + $sdc_load }]]
-      set min_line  [table_line $head $values [expr { ($early - $clock_early) / $early_derate - $reference }] $tail]
-      set line      [table_line $head $values [expr { ($driven - $clock_late) / $late_derate - $reference }] $tail]
-      incr early_written
+    }
+    set late_rows  [expr { $reference eq "" ? "" : [table_rows $indent $values $reference $late_slews $arc $table $late_derate] }]
+    set early_rows [expr { $reference eq "" ? "" : [table_rows $indent $values $reference $early_slews $arc $table $early_derate] }]
+    if { $late_rows eq "" || $early_rows eq "" } {
+      lappend late_only "$arc $table"
+    } else {
+      # Over the clock pin's transition, then the output load
+      set template "clock_output_[llength $axis]"
+      dict set load_axes [llength $axis] 1
+      regexp {^(\s*)} [lindex $max_text $axis_line] -> axis_indent
+      set axis_text "${axis_indent}index_1(\"[join $::slews {, }]\");\n${axis_indent}index_2(\"[join $axis {, }]\");"
+      foreach name {max_text min_text} {
+        upvar 0 $name lines
+        lset lines $table_head [regsub {\(\w+\)} [lindex $lines $table_head] "($template)"]
+        lset lines $axis_line $axis_text
+      }
+      set line     $late_rows
+      set min_line $early_rows
+      incr written
       if { $late eq "" || abs([table_value $axis $values $pin_load] - $late) >= 0.01 } {
         lappend unlike "$arc $table"
       }
     }
+    set table_head -1
   }
   lappend max_text $line
   lappend min_text $min_line
 }
 
-# Template of the check tables, ahead of the model's own
+# Every clock-to-output table must have its early and late rows
+if { [llength $late_only] } {
+  puts "Clock-to-output tables without both arrivals: [llength $late_only]"
+  foreach arc $late_only {
+    puts "  missing: $arc"
+  }
+  error "[llength $late_only] clock-to-output tables could not be measured"
+}
+
+# ======================================================================
+# One view with both arcs
+# ======================================================================
+# Each clock-to-output group is written with its late tables when the
+# clock pin is high and again with its early tables when it is low. Other
+# groups are alike in both texts.
+
+proc group_last { lines first } {
+  set depth 0
+  for { set i $first } { $i < [llength $lines] } { incr i } {
+    set item  [lindex $lines $i]
+    set depth [expr { $depth + [regexp -all {\{} $item] - [regexp -all {\}} $item] }]
+    if { $depth == 0 } {
+      return $i
+    }
+  }
+  error "timing group at line $first has no end"
+}
+
+proc conditioned { group clock level } {
+  set result {}
+  foreach item $group {
+    lappend result $item
+    if { [regexp {^(\s*)related_pin : } $item -> indent] } {
+      lappend result "${indent}when : \"$level$clock\";" "${indent}sdf_cond : \"$clock == 1'b[expr { $level eq "" ? 1 : 0 }]\";"
+    }
+  }
+  return $result
+}
+
+set view_text {}
+set doubled 0
+set i 0
+while { $i < [llength $max_text] } {
+  set item [lindex $max_text $i]
+  if { [regexp {^\s*timing\(\) \{} $item] } {
+    set last  [group_last $max_text $i]
+    set group [lrange $max_text $i $last]
+    if { [regexp {timing_type : (rising|falling)_edge;} [join $group "\n"]] } {
+      regexp {related_pin : "([^"]+)"} [join $group "\n"] -> clock
+      lappend view_text {*}[conditioned $group $clock ""]
+      lappend view_text {*}[conditioned [lrange $min_text $i $last] $clock "!"]
+      incr doubled
+      set i [expr { $last + 1 }]
+      continue
+    }
+  }
+  lappend view_text $item
+  incr i
+}
+
+# Templates of the tables, ahead of the model's own
 set template [list "  lu_table_template(check_slews) \{" \
     "    variable_1 : constrained_pin_transition;" \
     "    variable_2 : related_pin_transition;" \
     "    index_1(\"[join $slews {, }]\");" \
     "    index_2(\"[join $slews {, }]\");" \
     "  \}"]
-set first [lsearch -regexp $max_text {^\s*(lu_table_template|type|cell)\s*\(}]
-set max_text [linsert $max_text $first {*}$template]
-set min_text [linsert $min_text $first {*}$template]
-
-# The min view is a library of its own, with the same cell
-set min_view $out/${design}_${corner}_min.lib
-set min_text [lreplace $min_text 0 0 [regsub {^library \(([^)]+)\)} [lindex $min_text 0] {library (\1_min)}]]
+foreach size [lsort -integer [dict keys $load_axes]] {
+  lappend template "  lu_table_template(clock_output_$size) \{" \
+      "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" \
+      "    index_1(\"[join $slews {, }]\");" \
+      "    index_2(\"[join [lrange {1 2 4 8 16 32 64 128 256 512} 0 [expr { $size - 1 }]] {, }]\");" \
+      "  \}"
+}
+set first [lsearch -regexp $view_text {^\s*(lu_table_template|type|cell)\s*\(}]
+set view_text [linsert $view_text $first {*}$template]
 
 set handle [open $view w]
-puts -nonewline $handle [join $max_text "\n"]
-close $handle
-set handle [open $min_view w]
-puts -nonewline $handle [join $min_text "\n"]
+puts -nonewline $handle [join $view_text "\n"]
 close $handle
 
 puts "Derated checks: $replaced arcs replaced, [llength $kept] kept"
@@ -520,12 +583,9 @@ puts "Input loads unlike the model's: [llength $loads_unlike]"
 foreach load $loads_unlike {
   puts "  load: $load"
 }
-puts "Clock-to-output tables: $early_written shifted in both views, [llength $late_min] left as the model's"
-foreach arc $late_min {
-  puts "  late: $arc"
-}
+puts "Clock-to-output tables over [llength $slews] clock slews: $written, in $doubled groups written late and early"
 puts "Clock-to-output tables unlike the late arrival: [llength $unlike]"
 foreach arc $unlike {
   puts "  unlike: $arc"
 }
-puts "Combinational tables, late in both views: $combinational"
+puts "Combinational tables, late in both arcs: $combinational"
