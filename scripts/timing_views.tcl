@@ -475,11 +475,11 @@ foreach line $text {
       dict set load_axes [llength $axis] 1
       regexp {^(\s*)} [lindex $max_text $axis_line] -> axis_indent
       set axis_text "${axis_indent}index_1(\"[join $::slews {, }]\");\n${axis_indent}index_2(\"[join $axis {, }]\");"
-      foreach name {max_text min_text} {
-        upvar 0 $name lines
-        lset lines $table_head [regsub {\(\w+\)} [lindex $lines $table_head] "($template)"]
-        lset lines $axis_line $axis_text
-      }
+      set head [regsub {\(\w+\)} [lindex $max_text $table_head] "($template)"]
+      lset max_text $table_head $head
+      lset min_text $table_head $head
+      lset max_text $axis_line $axis_text
+      lset min_text $axis_line $axis_text
       set line     $late_rows
       set min_line $early_rows
       incr written
