@@ -251,8 +251,9 @@ frame must not exceed 288 words, since the ingress does not check its length.
 ---------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/llr_port`` and ``build/handoff/llr_slice``
-from each level's final database. The following table lists the files of a level, where CORNER is ``slow``,
-``typical`` or ``fast`` (SS, TT and FF) and MODE is ``func`` or ``shift``.
+from each level's final database. The partition's views are the same files that the slice's flow and sign-off read,
+so that the project times the partition on one model. The following table lists the files of a level, where CORNER
+is ``slow``, ``typical`` or ``fast`` (SS, TT and FF) and MODE is ``func`` or ``shift``.
 
 ==========================  ==============================================================================
 File                        Contents
@@ -261,24 +262,19 @@ File                        Contents
 ``LEVEL.lef``               Abstract: outline, signal pins, supply pins and obstructions of every
                             occupied layer
 ``LEVEL.v``                 Netlist without physical-only cells
-``LEVEL_CORNER.lib``        Timing view for max analysis, with the clock insertion inside its arcs
-``LEVEL_CORNER_min.lib``    Timing view for min analysis, with the early clock-to-output arcs
+``LEVEL_CORNER.lib``        Timing view, with the clock insertion inside its arcs
 ``LEVEL_CORNER.spef``       Parasitics of the routed layout
 ``LEVEL_MODE_CORNER.sdc``   Constraints of the mode, with the port budgets as numbers for the corner
 ==========================  ==============================================================================
 
-Each corner has two Liberty views of the same cell, which are read together, for example
-``read_liberty -corner slow -max llr_slice_slow.lib`` and ``read_liberty -corner slow -min llr_slice_slow_min.lib``.
-The max view gives every clock-to-output arc from the longest path and the min view from the shortest, and both carry
-the same setup, hold, recovery and removal checks. A session that reads the max view alone times hold on the longest
-paths. The max view's clock-to-output arcs are up to 240.7 ps longer than the min view's on a partition output at
-SS, and up to 242.2 ps on a slice output. The delay arcs are written for the hand-off SDC's derates, which act on
-them as on every cell.
+Each clock-to-output arc is written twice in the same timing view: with the late arrival under ``when`` set to
+the clock pin high, and with the early arrival under ``when`` set to the clock pin low. A timing run with no case
+analysis on the clock keeps both arcs, and max analysis takes the late arc and min analysis the early one, so one
+``read_liberty`` per corner serves setup and hold. A reader that drops conditional arcs, or that sets the clock
+pin by case analysis, loses one of them. Every check arc and combinational arc is written once.
 
 For a flat timing run, the slice's netlist is linked with the partition's netlist and each level's SPEF is read at
-its corner, the partition's once for each instance with ``-path``. The slice's netlist of run ``release_5`` is the
-flow's final netlist, which the project's flat timing check reads with every loaded net annotated, and none of the
-twelve plain OpenSTA checks reports a combinational loop. The store macros are timed by the kit's
+its corner, the partition's once for each instance with ``-path``. The store macros are timed by the kit's
 ``fakeram7_256x256`` Liberty, which has a typical view only.
 
 9.2 How the views are made
@@ -289,24 +285,29 @@ clock-to-output. Parasitics are extracted with the flow's rule set, which the ki
 the three SPEF files of a level hold the same values, as do sign-off's. The Liberty views are written from the flow's
 SDC without ``set_driving_cell``, because the timing model would count the driver into every arc. The hold exceptions
 of the reset pins are removed for the views, and each reset pin's checks are renamed recovery and removal, as section
-4 gives them. Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates
-in force, since the derates of the level above do not act on check arcs. Each is measured with ramps of 5 to 320 ps
-at the data ports and at the clock ports and written as a table over the constrained and related pins' transitions,
-so that the die looks it up at the slews that its own drivers give. A scalar arc taken with ideal edges read hold up
-to 4.3 ps optimistic at SS (record ``handoff_6``). Each input pin carries its net's early and late load as a
-capacitance range, because the kit's pins load less for early delays. The timing model's clock-to-output table
-gives at the pin capacitance the arrival with the SDC's output load, so the level above would count that load twice
-(28 ps on a 10 fF slice output at SS). Each table of both views is therefore shifted to give the level's arrival at
-the pin capacitance plus the SDC's load, late in the max view and early in the min view. The arrivals are measured
-with the SDC's derates, divided by them again, and with the SDC's driving cells, since the tables have no clock slew
-axis through which the die could add the slew at its clock pin. The driving cell's own delay at the clock port is
-taken out, because the die adds the delay of its own driver. The slice's views are written on the partition's max
-and min views. The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which
-names a reference register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum
-and early for minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free,
-because OpenSTA clocks no register behind a clock gate whose test enable is held at 1, and they are then those of
-sign-off in both modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no
-warning and no unconstrained endpoint in func.
+4 gives them.
+
+Every check arc, the reset pins' included, is taken again from the level's own slacks with its derates in force,
+since the derates of the level above do not act on check arcs. Each is measured with ramps of 5 to 320 ps at the data
+ports and at the clock ports and written as a table over the constrained and related pins' transitions, so that the
+die looks it up at the slews that its own drivers give. Each input pin carries its net's early and late load as a
+capacitance range, because the kit's pins load less for early delays.
+
+The clock-to-output arcs are measured the same way, with a ramp of each slew at the clock ports, and written as
+tables over the clock pin's transition and the output load. A level's first clock buffers are slower behind a slow
+edge, so a table taken at one driver's edge holds that driver's slew in every arc. The timing model's table gives at
+the pin capacitance the arrival with the SDC's output load, so the level above would count that load twice (28 ps on
+a 10 fF slice output at SS). Each row is therefore shifted to give the measured arrival at the pin capacitance plus
+the SDC's load, late in the arc for max analysis and early in the arc for min analysis. The arrivals are measured
+with the SDC's derates and divided by them again, since the level above derates the view's delays. The slice's
+views are written on the partition's views.
+
+The committed SDCs take their budgets from the sign-off installation's mean arrival helper, which names a reference
+register. The hand-off SDC carries that register's arrival at the corner instead, late for maximum and early for
+minimum delays, as OpenSTA applies a reference pin. The references are taken with ``scan_en`` free, because
+OpenSTA clocks no register behind a clock gate whose test enable is held at 1, and they are then those of sign-off
+in both modes. Each SDC is then read with the netlist and SPEF in plain OpenSTA, which must report no warning and no
+unconstrained endpoint in func.
 
 9.3 Trial
 ---------
