@@ -257,6 +257,36 @@ check-setup-slice: $(SLICE_RESULTS)/3_place.odb
 report-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call orfs_run,llr_slice,scripts/flow_place_report.tcl,3_9_place_report)
 
+# Own cells of the slice by role, at synthesis, placement and final. The
+# databases are read as they are, so that another build's results can be
+# named, and one that is missing fails the count.
+TOP_CELL_ODBS      ?= $(addprefix $(SLICE_RESULTS)/,1_synth.odb 3_place.odb 6_final.odb)
+TOP_CELL_OUT       := $(BUILD)/reports/top_cells
+TOP_CELL_COUNT     := $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/top_cell_count.tcl
+
+.PHONY: report-slice-cells report-slice-cells-fails
+
+report-slice-cells:
+	mkdir -p $(TOP_CELL_OUT)
+	LLR_CELL_ODBS="$(TOP_CELL_ODBS)" $(TOP_CELL_COUNT) 2>&1 | tee $(TOP_CELL_OUT)/top_cells.txt; \
+	    test $${PIPESTATUS[0]} = 0
+	grep -qx "TOP CELL COUNT DONE" $(TOP_CELL_OUT)/top_cells.txt
+
+# The count must reject an empty database, and a copy of the synthesized
+# slice with one buffer of no known role
+report-slice-cells-fails:
+	mkdir -p $(TOP_CELL_OUT)
+	: > $(TOP_CELL_OUT)/empty.odb
+	! LLR_CELL_ODBS=$(TOP_CELL_OUT)/empty.odb $(TOP_CELL_COUNT) > $(TOP_CELL_OUT)/fails_empty.log 2>&1
+	grep -q "^FAIL: .*empty.odb is empty" $(TOP_CELL_OUT)/fails_empty.log
+	LLR_STRAY_IN=$(firstword $(TOP_CELL_ODBS)) LLR_STRAY_OUT=$(TOP_CELL_OUT)/stray.odb \
+	    $(OPENROAD) -threads 1 -no_init -no_splash -exit tests/cases/stray_buffer.tcl > $(TOP_CELL_OUT)/stray.log 2>&1
+	! LLR_CELL_ODBS=$(TOP_CELL_OUT)/stray.odb $(TOP_CELL_COUNT) > $(TOP_CELL_OUT)/fails_stray.log 2>&1
+	grep -qx "  unclassified  stray_buffer (BUFx2_ASAP7_75t_R)" $(TOP_CELL_OUT)/fails_stray.log
+	grep -q "^FAIL: .*stray.odb: cells of no known role: 1$$" $(TOP_CELL_OUT)/fails_stray.log
+	grep -qx "TOP CELL COUNT FAIL" $(TOP_CELL_OUT)/fails_stray.log
+	@echo "top cell count rejects an empty database and a buffer of no known role"
+
 images-slice: $(SLICE_RESULTS)/3_place.odb
 	$(call flow_images,llr_slice,$<)
 
