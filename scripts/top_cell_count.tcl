@@ -50,9 +50,10 @@ set clock_names {
   {^clock_slew_copy_[0-9]+$}
 }
 
-# Buffers of the resizer's repairs and of the ECO's slew split
+# Buffers of the resizer's repairs and of the ECO's slew split. Those
+# that timing-driven global placement keeps are named place<N>.
 set repeater_names {
-  {^(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|buffer)[0-9]+$}
+  {^(wire|max_cap|max_length|load_slew|fanout|split|rebuffer|buffer|place)[0-9]+$}
   {^eco_slew_split_[0-9]+$}
 }
 
