@@ -14,26 +14,37 @@ proc stop { text } {
 # ----------------------------------------------------------------------
 # Roles
 # ----------------------------------------------------------------------
+# Groups of the summary, in its order
+set groups {
+  capture   "Capture registers"
+  select    "Read select"
+  write     "Write registers"
+  clock     "Clock tree"
+  hold      "Hold buffers"
+  repeater  "Repeaters"
+  rest      "Rest"
+}
+
 # Group, role key and label, in the order of the table
 set roles {
-  Capture    capture       "Capture registers"
-  Capture    select        "Bank select and read flags"
-  Capture    read_mux      "Read data select"
-  Write      write         "Write registers"
-  Clock      clock_buffer  "Clock tree buffers"
-  Clock      gate_copy     "Clock gate copies"
-  Hold       hold_flow     "Hold buffers, flow repair"
-  Hold       hold_eco      "Hold buffers, ECO"
-  Repeater   repeater      "Repair buffers"
-  Repeater   port_buffer   "Port buffers"
-  Rest       clock_gate    "Clock gates of the RTL"
-  Rest       sync          "Synchronizer stages"
-  Rest       transfer      "Configuration and status transfer"
-  Rest       apb           "APB registers"
-  Rest       timer         "Timer"
-  Rest       lockup        "Scan lockup latches"
-  Rest       tie           "Tie cells"
-  Rest       logic         "Other logic"
+  capture   capture       "Capture registers"
+  select    select        "Bank select and read flags"
+  select    read_mux      "Read data select"
+  write     write         "Write registers"
+  clock     clock_buffer  "Clock tree buffers"
+  clock     gate_copy     "Clock gate copies"
+  hold      hold_flow     "Hold buffers, flow repair"
+  hold      hold_eco      "Hold buffers, ECO"
+  repeater  repeater      "Repair buffers"
+  repeater  port_buffer   "Port buffers"
+  rest      clock_gate    "Clock gates of the RTL"
+  rest      sync          "Synchronizer stages"
+  rest      transfer      "Configuration and status transfer"
+  rest      apb           "APB registers"
+  rest      timer         "Timer"
+  rest      lockup        "Scan lockup latches"
+  rest      tie           "Tie cells"
+  rest      logic         "Other logic"
 }
 
 # Names given by the tree step (clock_tree.tcl, clock_balance.tcl), the
@@ -304,32 +315,54 @@ if { $faults > 0 } {
 # Table
 # ----------------------------------------------------------------------
 set last [lindex $stages end]
+foreach {group key label} $roles {
+  foreach stage $stages {
+    if { ![info exists count($stage,group_$group)] } {
+      set count($stage,group_$group) 0
+      set area($stage,group_$group)  0.0
+    }
+    incr count($stage,group_$group) $count($stage,$key)
+    set area($stage,group_$group) [expr { $area($stage,group_$group) + $area($stage,$key) }]
+  }
+}
+
+proc table_row { label key } {
+  upvar count count area area
+  set line [format "%-36s" $label]
+  foreach stage $::stages {
+    append line [format " %14d" $count($stage,$key)]
+  }
+  puts "$line [format %14.1f $area($::last,$key)]"
+}
+
+proc table_header { title } {
+  set line [format "%-36s" $title]
+  foreach stage $::stages {
+    append line [format " %14s" $stage]
+  }
+  puts "$line [format %14s "um2 $::last"]"
+}
+
 puts "Own cells of llr_slice: [join $::env(LLR_CELL_ODBS) {, }]"
 puts ""
-set header [format "%-10s %-36s" Group Role]
-foreach stage $stages {
-  append header [format " %10s" $stage]
-}
-puts "$header [format %14s "um2 $last"]"
-
+table_header Role
 foreach {group key label} $roles {
-  set line [format "%-10s %-36s" $group $label]
-  foreach stage $stages {
-    append line [format " %10d" $count($stage,$key)]
-  }
-  puts "$line [format %14.1f $area($last,$key)]"
+  table_row $label $key
 }
-set line [format "%-10s %-36s" Total ""]
-foreach stage $stages {
-  append line [format " %10d" $count($stage,total)]
+table_row Total total
+
+puts ""
+table_header Group
+foreach {group label} $groups {
+  table_row $label group_$group
 }
-puts "$line [format %14.1f $area($last,total)]"
+table_row Total total
 
 puts ""
 foreach {what label} {partitions Partitions macros "Store macros" taps "Tap cells" fill "Fill and decap cells"} {
-  set line [format "%-10s %-36s" Apart $label]
+  set line [format "%-36s" $label]
   foreach stage $stages {
-    append line [format " %10d" $apart($stage,$what)]
+    append line [format " %14d" $apart($stage,$what)]
   }
   puts $line
 }
