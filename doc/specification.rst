@@ -28,11 +28,40 @@ The design has two levels. The partition is placed eight times and abuts its nei
 Level       Module         Copies  Cells          Macros
 ==========  =============  ======  =============  =====================================================
 Partition   ``llr_port``   8       31,673         none
-Top         ``llr_slice``  1       15,000 own     16 ``fakeram7_256x256``, 8 ``llr_port``
+Top         ``llr_slice``  1       24,243 own     16 ``fakeram7_256x256``, 8 ``llr_port``
 ==========  =============  ======  =============  =====================================================
 
 The partition's count is the flow's synthesis at window depth 32, the depth in the accepted 32 to 96 that comes
-nearest the 26,000 cells first planned (run ``llr_port_synth_2``). The top's count is the plan's estimate.
+nearest the 26,000 cells first planned (run ``llr_port_synth_2``). The top's count is its own standard cells in
+the final layout, without the partitions, banks, taps and fill (run ``llr_slice_cells_1``, the flow's build of
+commit ``fdcc32a``). At synthesis the top had 15,415 cells, near the 15,000 first planned, and the rest was added
+by the flow as buffers.
+
+The top's own cells are made up as follows at synthesis, after placement and in the final layout of the same run.
+The counts come from ``make report-slice-cells``, which classifies each cell by the name that the RTL or the flow
+gave it.
+
+==============================  ==========  ==========  ==========  ====================
+Group                           Synthesis   Placement   Final       Final area (um2)
+==============================  ==========  ==========  ==========  ====================
+Capture registers               4,096       4,096       4,096       1,493.0
+Read select                     6,624       6,168       6,168       486.5
+Write registers                 0           0           0           0.0
+Clock tree                      0           0           1,104       182.2
+Hold buffers                    0           0           661         48.2
+Repeaters                       0           7,780       7,868       647.1
+Rest                            4,695       4,348       4,346       815.5
+Total                           15,415      22,392      24,243      3,672.5
+==============================  ==========  ==========  ==========  ====================
+
+The read select is the bank select and read flags (24 registers) and the 2:1 select of each ``st_rdata`` bit. The
+top has no write register: each bank's address, data and enables come straight from the partition's ``st_*``
+registers. The repeaters of the final layout are 4,844 port buffers, on all but 51 of the slice's 4,895 signal
+ports (the clocks, most scan outputs, ``test_mode`` and the unused or constant APB data bits), and 3,024 buffers
+of the flow's repairs, most of them kept by the timing-driven global placement. The hold buffers are 469 of the
+resizer's hold repair (tree step, global routing and both ECO rounds) and 192 of the ECO's own fix on the
+extraction. The rest holds the configuration and status transfer (1,342 registers), the APB registers, the timer,
+the synchronizers, the clock gates, the scan lockup latches, tie cells and their logic.
 
 1.2 Units
 ---------
