@@ -51,9 +51,10 @@ CHANNEL_UM = 10.0 * factor
 IR_DROP_PCT = 3.0 * factor
 PARTITIONS = 8
 
-# Hold repair in repair_timing names each buffer that it inserts hold<N>
-HOLD_NAME = re.compile(r"hold\d+")
-HOLD_LOG = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
+# Hold repair in repair_timing names each buffer that it inserts hold<N>,
+# and the ECO's own hold fix on the extraction eco_hold_<N>
+HOLD_NAME = re.compile(r"hold\d+|eco_hold_\d+")
+HOLD_LOG = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.|ECO: hold round \d+, (\d+) of \d+ endpoints buffered")
 # A stage's logs, the ECO's second round (5_2_eco_2.log) among them
 STAGE_LOG = re.compile(r"\d_\d_[a-z0-9_]+\.log")
 
@@ -115,8 +116,8 @@ for name, level in levels.items():
     for log in sorted(os.listdir(level["logs"])):
         if STAGE_LOG.fullmatch(log) and int(log[0]) <= last:
             with open(os.path.join(level["logs"], log), errors="replace") as handle:
-                logged += sum(int(count) for count in HOLD_LOG.findall(handle.read()))
-    judge(f"{name} hold buffers named hold<N>", f"{len(holds)}", f"logs report {logged}",
+                logged += sum(int(repair or eco) for repair, eco in HOLD_LOG.findall(handle.read()))
+    judge(f"{name} hold buffers named hold<N> or eco_hold_<N>", f"{len(holds)}", f"logs report {logged}",
           len(holds) <= logged and (len(holds) > 0) == (logged > 0))
 
     share = 100 * hold_area / logic_area
