@@ -34,7 +34,7 @@ Top         ``llr_slice``  1       24,243 own     16 ``fakeram7_256x256``, 8 ``l
 The partition's count is the flow's synthesis at window depth 32, the depth in the accepted 32 to 96 that comes
 nearest the 26,000 cells first planned (run ``llr_port_synth_2``). The top's count is its own standard cells in
 the final layout, without the partitions, banks, taps and fill (run ``llr_slice_cells_1``, the flow's build of
-commit ``fdcc32a``). At synthesis the top had 15,415 cells, near the 15,000 first planned, and the rest was added
+commit ``b1fdb66``). At synthesis the top had 15,415 cells, near the 15,000 first planned, and the rest was added
 by the flow as buffers.
 
 The top's own cells are made up as follows at synthesis, after placement and in the final layout of the same run.

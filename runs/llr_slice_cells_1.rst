@@ -16,9 +16,12 @@ specification's planned size can be corrected to measured counts with their make
 2 Build
 =======
 
-The databases are those of one build from a clean clone of commit ``fdcc32a`` with an empty build folder, ``make
-gds-port abstract-port`` and then ``make gds-slice``, at 8 flow threads. The counts were taken on copies of its
-``1_synth.odb``, ``3_place.odb`` and ``6_final.odb`` with ``make report-slice-cells`` at commit ``4ad7680``, and on
+The databases are those of one build of the scripts of commit ``b1fdb66`` with an empty build folder, ``make
+gds-port abstract-port`` and then ``make gds-slice``, at 8 flow threads. The build's clone held commit ``0d8e41c``
+with the changes of ``fdcc32a`` and ``b1fdb66`` in its work tree. Its first views step stopped on the script fault
+that ``b1fdb66`` fixes, and the views were then written again with the fixed script before the slice started. The
+counts were taken on copies of its ``1_synth.odb``, ``3_place.odb`` and ``6_final.odb`` with ``make
+report-slice-cells`` at commit ``6b137b4``, and on
 its ``4_cts.odb``, ``5_1_grt.odb`` and ``5_2_route_base.odb`` for the stages between. No sign-off ran on the
 build.
 

@@ -123,5 +123,5 @@ and ``handoff_3``. The trials of release 1.0's and release 1.2's views are recor
 the second with the rewrite of the views' clock-to-output tables. Record ``handoff_6`` gives the check tables over
 the port slews, tried on release run 4's views. They are not a flow run, so the table has no row for them.
 
-Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``fdcc32a``,
+Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``b1fdb66``,
 on which no sign-off ran, and has no row either.
