@@ -5,10 +5,11 @@
 # at the partition's pin, plus the partition's own tree as its run
 # measured, so that sum is the target of the column's own registers. The
 # bank clock pins lead it by LLR_BANK_LEAD ps, and the north registers
-# take the mean of the columns. Pads go on each leaf rather than on the
-# branch, because the tree builder puts the gated registers on a tree of
-# their own and one branch holds leaves far apart in time. A late leaf is
-# left as it is.
+# take the mean of the columns. A store branch is first padded as a whole,
+# until its latest leaf is within one pad of the target, and every leaf
+# then takes its own pads, because the tree builder puts the gated
+# registers on a tree of their own and one branch holds leaves far apart
+# in time. A late leaf is left as it is.
 
 set ::clock_tree_built 1
 source $::env(LLR_FLOW_SDC)
@@ -96,17 +97,14 @@ proc mean_arrival { iterms } {
 # padded together in a few rounds, since each round re-estimates the
 # whole slice: one pad each to measure a pad's delay, then the count that
 # the remaining gap asks for, then single pads added or taken out.
-proc add_pad { driver_name } {
-  set block  [ord::get_db_block]
-  set driver [$block findInst $driver_name]
-  set input  [$driver findITerm $::llr_input($driver_name)]
-  set count  [llength $::llr_pads($driver_name)]
-  set name   ${driver_name}_pad_$count
+proc pad_ahead { inst input_name name } {
+  set block [ord::get_db_block]
+  set input [$inst findITerm $input_name]
   while { [$block findInst $name] ne "NULL" } {
     append name _next
   }
   set pad [odb::dbInst_create $block $::llr_pad_master $name]
-  $pad setLocation {*}[$driver getLocation]
+  $pad setLocation {*}[$inst getLocation]
   $pad setPlacementStatus PLACED
   set net  [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -115,20 +113,28 @@ proc add_pad { driver_name } {
   [signal_pin $pad INPUT] connect $from
   [signal_pin $pad OUTPUT] connect $net
   $input connect $net
-  lappend ::llr_pads($driver_name) $pad
+  return $pad
 }
 
-proc remove_pad { driver_name } {
-  set block  [ord::get_db_block]
-  set driver [$block findInst $driver_name]
-  set input  [$driver findITerm $::llr_input($driver_name)]
-  set pad    [lindex $::llr_pads($driver_name) end]
-  set from   [[signal_pin $pad INPUT] getNet]
-  set net    [$input getNet]
+proc remove_pad_ahead { inst input_name pad } {
+  set input [$inst findITerm $input_name]
+  set from  [[signal_pin $pad INPUT] getNet]
+  set net   [$input getNet]
   $input disconnect
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $net
   $input connect $from
+}
+
+proc add_pad { driver_name } {
+  set driver [[ord::get_db_block] findInst $driver_name]
+  set count  [llength $::llr_pads($driver_name)]
+  lappend ::llr_pads($driver_name) [pad_ahead $driver $::llr_input($driver_name) ${driver_name}_pad_$count]
+}
+
+proc remove_pad { driver_name } {
+  set driver [[ord::get_db_block] findInst $driver_name]
+  remove_pad_ahead $driver $::llr_input($driver_name) [lindex $::llr_pads($driver_name) end]
   set ::llr_pads($driver_name) [lrange $::llr_pads($driver_name) 0 end-1]
 }
 
@@ -237,22 +243,105 @@ foreach branch [array names ::llr_branch_target] {
 }
 
 # ----------------------------------------------------------------------
+# Branch pads
+# ----------------------------------------------------------------------
+# A store branch reaches all its leaves through a clock gate and at most
+# three levels, from one strong driver, so they all come early. Pads
+# ahead of that driver first take its latest leaf to within one pad of
+# the target, and each leaf then takes only its own gap to that leaf.
+proc latest_leaf { branch } {
+  set latest ""
+  foreach driver_name [array names ::llr_target] {
+    if { $::llr_branch($driver_name) eq $branch && ($latest eq "" || $::llr_arrival($driver_name) > $latest) } {
+      set latest $::llr_arrival($driver_name)
+    }
+  }
+  return $latest
+}
+
+proc add_branch_pad { branch } {
+  set driver [[ord::get_db_block] findInst $branch]
+  set count  [llength $::llr_branch_pads($branch)]
+  set input  [[[signal_pin $driver INPUT] getMTerm] getName]
+  lappend ::llr_branch_pads($branch) [pad_ahead $driver $input ${branch}_pad_$count]
+}
+
+proc remove_branch_pad { branch } {
+  set driver [[ord::get_db_block] findInst $branch]
+  set input  [[[signal_pin $driver INPUT] getMTerm] getName]
+  remove_pad_ahead $driver $input [lindex $::llr_branch_pads($branch) end]
+  set ::llr_branch_pads($branch) [lrange $::llr_branch_pads($branch) 0 end-1]
+}
+
+set store_branches [lsort [array names ::llr_branch_target core_clock_store_*]]
+measure_leaves
+foreach branch $store_branches {
+  set ::llr_branch_pads($branch) {}
+  set latest_before($branch) [latest_leaf $branch]
+  if { $latest_before($branch) < $::llr_branch_target($branch) } {
+    add_branch_pad $branch
+  }
+}
+measure_leaves
+
+foreach branch $store_branches {
+  if { [llength $::llr_branch_pads($branch)] == 0 } {
+    continue
+  }
+  set latest      [latest_leaf $branch]
+  set branch_step [expr { max(5e-12, $latest - $latest_before($branch)) }]
+  set count       [expr { int(floor(($::llr_branch_target($branch) - $latest) / $branch_step)) }]
+  for { set index 0 } { $index < min($count, $::env(LLR_PAD_LIMIT)) } { incr index } {
+    add_branch_pad $branch
+  }
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  measure_leaves
+  set changed 0
+  foreach branch $store_branches {
+    if { [latest_leaf $branch] > $::llr_branch_target($branch) && [llength $::llr_branch_pads($branch)] > 0 } {
+      remove_branch_pad $branch
+      incr changed
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+}
+
+foreach branch $store_branches {
+  utl::info FLW 964 [format "%s: %d pads ahead of the branch, latest leaf at %.1f ps (%.1f ps unpadded) against %.1f ps" \
+    $branch [llength $::llr_branch_pads($branch)] [expr { [latest_leaf $branch] * 1e12 }] \
+    [expr { $latest_before($branch) * 1e12 }] [expr { $::llr_branch_target($branch) * 1e12 }]]
+}
+
+# ----------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------
 # Lockup latches sit on the leaves of their flops and are padded with them
 measure_leaves
+
+# Early shared leaves are split and measured before the first pad. A
+# split unloads the net above, which speeds up the leaves beside it, and
+# a pad's step taken across both fell short of a pad's delay, so that the
+# snapshot leaves of three columns took up to 7 pads and came 48 to 93 ps
+# late (run llr_slice_cts_5).
+set moved 0
+foreach driver_name [array names ::llr_target] {
+  if { $::llr_target($driver_name) > $::llr_arrival($driver_name) && $::llr_shared($driver_name) } {
+    split_leaf $driver_name
+    incr moved
+  }
+}
+if { $moved > 0 } {
+  measure_leaves
+}
+
 foreach driver_name [array names ::llr_target] {
   set before($driver_name) $::llr_arrival($driver_name)
   set step($driver_name)   5e-12
-  if { $::llr_target($driver_name) <= $::llr_arrival($driver_name) } {
-    continue
-  }
-  if { $::llr_shared($driver_name) } {
-    set leaf [split_leaf $driver_name]
-    set before($leaf) $before($driver_name)
-    set step($leaf)   5e-12
-    set padded($leaf) 1
-  } else {
+  if { $::llr_target($driver_name) > $::llr_arrival($driver_name) } {
     add_pad $driver_name
     set padded($driver_name) 1
   }

@@ -6,10 +6,10 @@
 # drives three branches: a drop to the partition's core_clk pin, the
 # column's own registers and clock gates, and the two bank clock pins
 # from a driver in the north strip beside them.
-# The tree builder then builds only the register branches and the gated
-# nets below them, so it neither buffers the trunk again nor puts banks
-# and partitions on a macro tree of its own. clock_balance.tcl pads the
-# clock leaves to the partition's flops after the tree.
+# The tree builder then builds only the gated nets and the north branch,
+# so it neither buffers the trunk again nor puts banks and partitions on
+# a macro tree of its own. clock_balance.tcl pads the clock leaves to the
+# partition's flops after the tree.
 
 source $::env(LLR_FLOW_TCL)/cts_pre.tcl
 set db     [ord::get_db]
@@ -17,6 +17,7 @@ set block  [ord::get_db_block]
 set trunk_master  [$db findMaster $::env(LLR_TRUNK_BUFFER)]
 set branch_master [$db findMaster $::env(LLR_BRANCH_BUFFER)]
 set bank_master   [$db findMaster $::env(LLR_BANK_BUFFER)]
+set store_master  [$db findMaster $::env(LLR_STORE_BUFFER)]
 
 # Bands from the placed partitions and banks
 set partition_top 0
@@ -284,6 +285,7 @@ set tap_nets [dict create {*}[concat {*}[trunk_level core_clock_trunk $trunk_mas
 # Column branches
 # ----------------------------------------------------------------------
 set register_nets {}
+set store_nets    {}
 dict for {column tap} $tap_nets {
   lassign [pin_centre $port_pin($column)] x pin_y
 
@@ -303,12 +305,23 @@ dict for {column tap} $tap_nets {
     $iterm connect $net
   }
 
-  # Capture registers and their clock gates
-  set net [drive_net core_clock_store_$column $branch_master $tap $x $channel_y]
+  # Capture registers and their clock gates, from a driver at their centre.
+  # They span the bank channel and the store channel, about 70 um, and a
+  # BUFx4 in the store channel drove them at 97 to 156 ps of clock slew at
+  # SS, so that each branch was split again (run llr_slice_cts_5).
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $store_sinks($column) {
+    lassign [pin_centre $iterm] sink_x sink_y
+    set sum_x [expr { $sum_x + $sink_x }]
+    set sum_y [expr { $sum_y + $sink_y }]
+  }
+  set count [llength $store_sinks($column)]
+  set net [drive_net core_clock_store_$column $store_master $tap [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
   foreach iterm $store_sinks($column) {
     $iterm connect $net
   }
-  lappend register_nets [$net getName]
+  lappend store_nets [$net getName]
 }
 
 # North strip registers, fed from the trunk's root
@@ -342,7 +355,7 @@ foreach term [$block getBTerms] {
 # ----------------------------------------------------------------------
 # Nets for the tree builder
 # ----------------------------------------------------------------------
-# The register branches, the gated nets below them, and the APB clock
+# The north branch, the gated nets below every branch, and the APB clock
 proc gated_nets { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -358,7 +371,15 @@ proc gated_nets { net } {
   return $found
 }
 
+# A store branch drives its clock gates and its three registers without a
+# tree of its own. The builder took the gates for macro sinks and put two
+# BUFx8 levels ahead of them, about 65 ps at SS, so the capture leaves
+# below came up to 27 ps past the column's target before any pad, and a
+# late leaf takes no pad (run llr_slice_cts_5).
 set tree_nets {}
+foreach name $store_nets {
+  lappend tree_nets {*}[gated_nets [$block findNet $name]]
+}
 foreach name [concat $register_nets apb_clk] {
   lappend tree_nets $name {*}[gated_nets [$block findNet $name]]
 }

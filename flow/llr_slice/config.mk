@@ -79,6 +79,7 @@ export POST_CTS_TCL          = $(LLR_LEVEL_DIR)/clock_balance.tcl
 export LLR_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
 export LLR_BRANCH_BUFFER     = BUFx4_ASAP7_75t_L
 export LLR_BANK_BUFFER       = BUFx12f_ASAP7_75t_L
+export LLR_STORE_BUFFER      = BUFx12f_ASAP7_75t_L
 export LLR_SPLIT_BUFFER      = BUFx12f_ASAP7_75t_L
 export LLR_SPLIT_SLEW        = 70
 export LLR_SPLIT_SPAN        = 40
