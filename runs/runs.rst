@@ -50,6 +50,7 @@ release_4          llr_port   sign-off [17]_  +3.8       0.0           +10.0    
 release_4          llr_slice  sign-off [18]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        dae24f1
 release_5          llr_port   sign-off [19]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        0d82ff6
 release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        0d82ff6
+llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21]_   0 edges       not run    3,712.6          24,683        77b96f8
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -97,6 +98,9 @@ release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5     
    run 3's.
 .. [20] Whole ``signoff run --record`` of release run 5 (record ``release_5.rst``), SIGNOFF PASS, then ``signoff run
    --release`` PASS; the layout equals release run 4's; cells and area are sign-off's placed cells. Release 1.3.
+.. [21] Trial ``fix4`` of record ``llr_slice_cts_5.rst``, from the placement of commit ``fdcc32a`` at 4 threads: setup
+   at SS and hold at FF on global-route parasitics, one corner a session; cells and area after global routing,
+   without taps and fill.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
@@ -113,6 +117,12 @@ gate copies through the whole flow from the RTL at window depth 32, and detailed
 seven passes; LVS, DRC, routing, clocks and slack pass at sign-off (``llr_port_route_5.rst``). Slice trial
 ``llr_slice_grt_5`` on its views needed 631 hold buffers through global routing against 3,025 in run 4
 (``llr_slice_grt_5.rst``).
+
+Trial ``llr_slice_cts_5`` took the slice's store branches away from the tree builder, which had put two
+``BUFx8`` levels ahead of their clock gates and left the capture leaves past their targets, and pads each branch
+as a whole before its leaves. On the same placement the core skew across the hierarchy at global routing fell from
+91.3 to 50.8 ps at SS and from 57.7 to 45.6 ps at FF, for 114 more hold buffers and 691 more clock pads
+(``llr_slice_cts_5.rst``).
 
 A run's record, where one was written, is the file of the run's name in this folder. The first runs of each
 level have none.
