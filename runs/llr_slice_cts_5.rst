@@ -12,10 +12,10 @@ llr_slice clock tree, run 5
 The clock budget script read 100.0 ps of core skew across the hierarchy at SS in release run 5, against the
 specification's 100 ps, from the store SRAM clock pins at 423.3 ps to the ``g_store[0]`` capture registers at
 523.3 ps. This run found why the capture leaves come late and rebuilt the store branches of the slice's tree. Every
-trial started from the placement of the baseline build at commit ``fdcc32a`` (partition views from that build's routed
+trial started from the placement of the baseline build at commit ``b1fdb66`` (partition views from that build's routed
 partition, mean core latency 191.2 ps at SS and 114.8 ps at FF) and ran the tree step and global routing at 4 threads,
 in build folder ``h4_build`` under variants ``base`` (the flow as committed) and ``fix1`` to ``fix4``. Trial ``fix4``
-is the flow of commit ``77b96f8``, and the reference is variant ``base``. Its tree database is the same as the
+is the flow of commit ``af82e86``, and the reference is variant ``base``. Its tree database is the same as the
 baseline build's at 8 threads (the same SHA-1), and its global routing differs from it only in the router's thread
 count.
 
@@ -110,7 +110,7 @@ now a partition flop at both stages and corners. The earliest are the SRAM clock
 where the north strip's reset synchronizer is 8 ps ahead of them.
 
 ==================================  ============================================  ============================================
-Figure                              ``base`` (commit ``fdcc32a``)                 ``fix4``
+Figure                              ``base`` (commit ``b1fdb66``)                 ``fix4``
 ==================================  ============================================  ============================================
 Skew, tree step, SS                 81.5 ps, ``g_store[7].u_bank_1`` 439.4 to     44.4 ps, ``g_store[7].u_bank_1`` 439.5 to
                                     ``g_store[6]`` capture 520.9                  ``u_port_0`` flop 483.9
@@ -152,7 +152,7 @@ now comes early as a whole, so every leaf takes pads up to its target, where bef
 =========
 
 The trials were not routed in detail, and neither the ECO nor sign-off ran on them. The baseline build itself, routed
-and through its two ECO rounds at commit ``fdcc32a``, reads 87.6 ps at SS (``g_store[6].u_bank_1`` at 411.5 ps to a
+and through its two ECO rounds at commit ``b1fdb66``, reads 87.6 ps at SS (``g_store[6].u_bank_1`` at 411.5 ps to a
 ``g_store[6]`` capture register at 499.1 ps, insertion 485.5 ps) and 64.5 ps at FF (SRAM clock pins at 255.2 ps to a
 partition flop at 319.8 ps) with the same script on its final netlist and SPEF. Against ``base`` at global routing,
 routing moved the SRAM clock pins 21.5 ps earlier at SS and about 17 ps earlier at FF, and the latest partition flop

@@ -50,7 +50,7 @@ release_4          llr_port   sign-off [17]_  +3.8       0.0           +10.0    
 release_4          llr_slice  sign-off [18]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        dae24f1
 release_5          llr_port   sign-off [19]_  +3.8       0.0           +10.0         0 edges       0          6,300.0          36,234        0d82ff6
 release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        0d82ff6
-llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21]_   0 edges       not run    3,712.6          24,683        77b96f8
+llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21]_   0 edges       not run    3,712.6          24,683        af82e86
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -98,7 +98,7 @@ llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21
    run 3's.
 .. [20] Whole ``signoff run --record`` of release run 5 (record ``release_5.rst``), SIGNOFF PASS, then ``signoff run
    --release`` PASS; the layout equals release run 4's; cells and area are sign-off's placed cells. Release 1.3.
-.. [21] Trial ``fix4`` of record ``llr_slice_cts_5.rst``, from the placement of commit ``fdcc32a`` at 4 threads: setup
+.. [21] Trial ``fix4`` of record ``llr_slice_cts_5.rst``, from the placement of the build of commit ``b1fdb66`` at 4 threads: setup
    at SS and hold at FF on global-route parasitics, one corner a session; cells and area after global routing,
    without taps and fill.
 

@@ -19,17 +19,13 @@ edge. The routed partition of the same release (release runs 2 to 5 built it ali
 
 **Both levels pass sign-off and its release bars, from one `make signoff`.** Release 1.3 is commit `0d82ff6`,
 made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make signoff` from a clean clone with an
-empty build folder, with no file changed and no stage given by hand, whose every step passed. It rebuilt both
-levels from the RTL, and each level's flow logs equal release run 4's line for line but for run times, so the
-partition's layout is that of release runs 3 and 4, and the slice's that of release run 4. Both levels pass
-`signoff run --release` on them. Every figure below is from release run 5 unless it names another. The hand-off views are those of `make handoff` at commit `6fd9623`
-from release run 5's databases (record `runs/release_5.rst`, section 7); they differ from the release commit's in
-the check tables of record `runs/handoff_6.rst`.
+empty build folder, whose every step passed, and `signoff run --release` passing at both levels. Every figure below
+is from release run 5 unless it names another run. Earlier releases are listed in `runs/runs.rst`.
 
-Release 1.2 (commit `4192455`, record `runs/release_3.rst`) passed at both levels with the same partition and a
-slice whose ECO added 97 cells in its second round against 100, but its make was given in parts. Release run 4 (record `runs/release_4.rst`) failed its second step on a make race, fixed
-in commit `111cb21`. Release 1.1 (commit `019e5d9`) passed at the partition and failed at the slice, and release
-1.0 (commit `342d476`) failed at both levels.
+Main has changed since release 1.3 in the partition's timing views, the cell budget script and the specification's
+planned size of the top, as listed under known weaknesses. These were judged on one build of commit `b1fdb66`
+(records `runs/llr_slice_cells_1.rst` and those named below), on which no sign-off has run. No release run has been
+made of main since release 1.3, so its verdicts below are release 1.3's.
 
 | Level | Verdict | Misses |
 |---|---|---|
