@@ -148,9 +148,12 @@ registers and their clock gates. These nets are typed CLOCK, since the parasitic
 figures only for such nets: as signal nets they were estimated at 32 ohm/um against the 19 of M5, which put the
 drops and the bank branch 60 to 125 ps later than the routed layout of run ``llr_slice_route_3`` had them. The north strip's own registers hang on
 a branch from the root. A clock gate whose registers lie in several columns is first copied into each of them, and
-each copy hangs on its column's branch, so that no gated tree spans the slice. The tree builder then builds only
-the register branches and the gated nets below them, from ``BUFx8`` and ``BUFx12f`` with leaf clusters of up to
-16 registers within 60 um, as in the partition. Before padding, ``clock_balance.tcl`` splits each clock net whose
+each copy hangs on its column's branch, so that no gated tree spans the slice. A column's capture registers and
+their clock gates are driven straight from a ``BUFx12f`` at the centre of their clock pins, since they span the bank
+and store channels (about 70 um). The tree builder then builds only the gated nets below the column branches and
+the north strip's branch, from ``BUFx8`` and ``BUFx12f`` with leaf clusters of up to 16 registers within 60 um, as
+in the partition. Given a column branch as well, it put two ``BUFx8`` levels (about 65 ps at SS) ahead of the clock
+gates, and the capture registers came up to 27 ps late (run ``llr_slice_cts_5``). Before padding, ``clock_balance.tcl`` splits each clock net whose
 register clock pins are estimated over 70 ps of slew at SS: its loads are halved along the longer side of their box
 until each group spans at most 40 um (width plus height), and each group gets a ``BUFx12f`` at its centre. The tree
 builder's APB leaves had taken registers from two bank channels, or from one channel 77 um from their buffer.
@@ -159,9 +162,12 @@ After the tree, ``flow/llr_slice/clock_balance.tcl`` pads each clock leaf, the n
 with buffers in series until its mean arrival matches its target at the slow corner. A leaf that is already late
 stays as it is. The target of a column's registers is the arrival at its partition pin plus the partition's own
 mean insertion delay, which the partition's run measures and writes beside its views. The bank clock pins are
-padded to 20 ps before that, and the north registers to the mean of the columns. Padding works on leaves and not
-on branches, because the tree builder puts a branch's gated and ungated registers on trees of their own, which in
-run ``llr_slice_route_2`` left the slice's own registers 274 ps apart.
+padded to 20 ps before that, and the north registers to the mean of the columns. A column's capture branch is
+first padded as a whole, ahead of its driver, until its latest leaf is within one pad of the target, and its leaves
+are then padded alone. Shared leaves are split before the first pad, so that each pad's step is measured on the
+leaf that it delays. Other branches are padded at their leaves only, because the tree builder puts a branch's gated
+and ungated registers on trees of their own, which in run ``llr_slice_route_2`` left the slice's own registers
+274 ps apart.
 
 =========  ==========  ============================  ==================  =================
 Clock      Period      Uncertainty, setup / hold     Insertion limit     Skew limit
