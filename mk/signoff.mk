@@ -61,6 +61,7 @@ CLOCK_RUNS           := flat-slow flat-fast partition-slow partition-fast
 BUDGET_FLOORPLAN_LOG := $(FLOW_BUILD)/llr_slice/logs/asap7/llr_slice/base/9_budget_floorplan.log
 
 .PHONY: check-budgets check-flat-timing check-clock-budget check-cell-budget check-budgets-fails budget-views
+.PHONY: boundary-views
 .PHONY: $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix clock-budget-,$(CLOCK_RUNS))
 
 # One sta or openroad session at a time, for the memory budget in
@@ -75,9 +76,17 @@ budget_libs = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
     print-$(if $(filter slow,$(1)),WC,$(if $(filter typical,$(1)),TC,BC))_NLDM_LIB_FILES | sed -n 's/^[^:]*: //p') \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
+# The budget sessions read the partition's SPEF as boundary-views writes
+# it, with the coupling on its port nodes grounded
+BOUNDARY_OUT         := $(BUDGET_OUT)/boundary
+BOUNDARY_PORT_SPEF   := $(BOUNDARY_OUT)/llr_port.spef
+BOUNDARY_LOADS       := $(BOUNDARY_OUT)/loads.txt
+BOUNDARY_INSTANCES   := $(foreach port,0 1 2 3 4 5 6 7,u_port_$(port))
+
 BUDGET_VIEWS         := LLR_STAGE=$(BUDGET_STAGE) \
-                        LLR_PORT_NETLIST=$(PORT_BUDGET_V) LLR_PORT_SPEF=$(PORT_BUDGET_SPEF) \
-                        LLR_SLICE_NETLIST=$(SLICE_BUDGET_V) LLR_SLICE_SPEF=$(SLICE_BUDGET_SPEF)
+                        LLR_PORT_NETLIST=$(PORT_BUDGET_V) LLR_PORT_SPEF=$(BOUNDARY_PORT_SPEF) \
+                        LLR_SLICE_NETLIST=$(SLICE_BUDGET_V) LLR_SLICE_SPEF=$(SLICE_BUDGET_SPEF) \
+                        LLR_BOUNDARY_LOADS=$(BOUNDARY_LOADS)
 
 # One sta session: $(1) script, $(2) log name, $(3) corner, $(4) further
 # variables. The exit status is kept beside the log, and the verdict
@@ -115,11 +124,21 @@ ifeq ($(BUDGET_STAGE),placed)
 	done
 endif
 
+# Partition SPEF with its port coupling grounded, and the wire load of
+# every slice net at a partition pin
+boundary-views: budget-views
+	@mkdir -p $(BOUNDARY_OUT)
+	@echo "scripts/boundary_spef.py $(PORT_BUDGET_SPEF)"
+	@python3 scripts/boundary_spef.py $(PORT_BUDGET_SPEF) $(SLICE_BUDGET_SPEF) $(BOUNDARY_PORT_SPEF) \
+	    $(BOUNDARY_LOADS) $(BOUNDARY_INSTANCES) > $(BOUNDARY_OUT)/boundary_spef.log 2>&1 || \
+	    { cat $(BOUNDARY_OUT)/boundary_spef.log; exit 1; }
+	@cat $(BOUNDARY_OUT)/boundary_spef.log
+
 # Flat timing, each mode at each corner in a session of its own
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 	$(call budget_verdict,FLAT TIMING,$(addprefix flat_,$(FLAT_RUNS)))
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: budget-views
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: boundary-views
 	$(call budget_sta,scripts/flat_timing.tcl,flat_$*,$(lastword $(subst -, ,$*)),\
 	    LLR_MODE=$(firstword $(subst -, ,$*)) LLR_REPORT_STEM=$(BUDGET_OUT)/flat_$*)
 
@@ -127,7 +146,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: budget-views
 check-clock-budget: $(addprefix clock-budget-,$(CLOCK_RUNS))
 	$(call budget_verdict,CLOCK BUDGET,$(addprefix clock_,$(CLOCK_RUNS)))
 
-$(addprefix clock-budget-,$(CLOCK_RUNS)): clock-budget-%: budget-views
+$(addprefix clock-budget-,$(CLOCK_RUNS)): clock-budget-%: boundary-views
 	$(call budget_sta,scripts/clock_budget.tcl,clock_$*,$(lastword $(subst -, ,$*)),\
 	    LLR_SCOPE=$(firstword $(subst -, ,$*)))
 
@@ -150,7 +169,7 @@ check-cell-budget:
 
 # Each script on one bad input: flat timing without the slice's SPEF,
 # and the others with their limits tightened a hundredfold
-check-budgets-fails: budget-views
+check-budgets-fails: boundary-views
 	$(call budget_sta,scripts/flat_timing.tcl,fails_flat,slow,\
 	    LLR_MODE=func LLR_REPORT_STEM=$(BUDGET_OUT)/fails_flat LLR_SLICE_SPEF=$(BUDGET_OUT)/absent.spef)
 	grep -q 'FAIL: missing file .*absent.spef' $(BUDGET_OUT)/fails_flat.log

@@ -143,6 +143,52 @@ proc check_annotation {} {
     puts "parasitics: every loaded net annotated"
 }
 
+# Every slice net at a partition pin must carry the wire capacitance of
+# both SPEFs, as scripts/boundary_spef.py totals it. OpenSTA drops the
+# coupling capacitors on a partition's port nodes under read_spef -path,
+# and such a loss shows here as a net below its total.
+proc check_boundary_loads {table} {
+    need_files $table
+    set scene [sta::cmd_scene]
+    set count 0
+    set short {}
+    set worst 0.0
+    set sum 0.0
+    set handle [open $table]
+    while {[gets $handle line] >= 0} {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 4 || ![string is double -strict [lindex $line 1]]} {
+            stop "unparsed line in the load table: $line"
+        }
+        lassign $line name expected
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            stop "load table names $name, which is no pin"
+        }
+        set read [expr {[[$pin net] wire_capacitance $scene max] * 1e15}]
+        set gap [expr {$read - $expected}]
+        if {abs($gap) > 0.01 + 0.005 * $expected} {
+            lappend short [format "%s %.3f fF of %.3f" $name $read $expected]
+        }
+        if {abs($gap) > abs($worst)} {
+            set worst $gap
+        }
+        set sum [expr {$sum + $gap}]
+        incr count
+    }
+    close $handle
+    if {!$count} {
+        stop "load table $table lists no net"
+    }
+    judge "loads at partition pins" "[llength $short] of $count" "SPEF totals" [expr {![llength $short]}]
+    puts [format "    largest gap %+.3f fF, sum of gaps %+.3f fF" $worst $sum]
+    foreach line [lrange $short 0 4] {
+        puts "    $line"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Clock arrivals at the sinks
 # ----------------------------------------------------------------------

@@ -60,6 +60,9 @@ check_annotation
 # figures are far over their limits, which is the truth of that layout.
 set ::clock_tree_built 1
 source $sdc
+if {$scope eq "flat"} {
+    check_boundary_loads [env_value LLR_BOUNDARY_LOADS]
+}
 
 # ----------------------------------------------------------------------
 # Sinks

@@ -11,6 +11,7 @@ set slice_netlist [env_value LLR_SLICE_NETLIST]
 set slice_spef    [env_value LLR_SLICE_SPEF]
 set port_netlist  [env_value LLR_PORT_NETLIST]
 set port_spef     [env_value LLR_PORT_SPEF]
+set loads         [env_value LLR_BOUNDARY_LOADS]
 set report_stem   [env_value LLR_REPORT_STEM]
 set sdc           [file join [file dirname [info script]] .. constraints llr_slice.$mode.sdc]
 set ports         {0 1 2 3 4 5 6 7}
@@ -18,7 +19,7 @@ set ports         {0 1 2 3 4 5 6 7}
 if {$mode ni {func shift} || $corner ni {slow fast} || $stage ni {final placed}} {
     stop "mode $mode, corner $corner or stage $stage is unknown"
 }
-need_files $slice_netlist $slice_spef $port_netlist $port_spef $sdc
+need_files $slice_netlist $slice_spef $port_netlist $port_spef $loads $sdc
 puts "Flat timing of llr_slice, $mode mode, $corner corner, $stage layout"
 
 # ----------------------------------------------------------------------
@@ -90,27 +91,47 @@ foreach port $ports {
 }
 
 # ----------------------------------------------------------------------
+# Boundary loads
+# ----------------------------------------------------------------------
+check_boundary_loads $loads
+
+# ----------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------
-set checks {hold}
-if {$corner eq "slow"} {
-    set checks {setup hold}
-}
-set side  [dict create setup max hold min]
-set paths $report_stem.paths
+set side   [dict create setup max hold min]
+set limit  "at least 0 ps"
+set paths  $report_stem.paths
 file mkdir [file dirname $paths]
 close [open $paths w]
 
+# Partition pins of the boundary groups
+proc partition_pins {pattern direction} {
+    set pins {}
+    foreach pin [get_pins $pattern] {
+        if {[get_property $pin direction] eq $direction} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        stop "no $direction pin matches $pattern"
+    }
+    return $pins
+}
+set groups [dict create \
+    "mac_tx outputs" [partition_pins u_port_*/mac_tx_* output] \
+    "sw inputs"      [partition_pins u_port_*/sw_* input] \
+    "sw outputs"     [partition_pins u_port_*/sw_* output]]
+
 puts ""
-foreach check $checks {
+foreach check {setup hold} {
     set ends [find_timing_paths -path_delay [dict get $side $check] -sort_by_slack -group_path_count 1]
     if {![llength $ends]} {
-        judge "$mode $corner $check" "no paths" "at least 0 ps" 0
+        judge "$mode $corner $check" "no paths" $limit 0
         continue
     }
     set worst [lindex $ends 0]
     set slack [sta::time_sta_ui [$worst slack]]
-    judge "$mode $corner $check" [format "%+.1f ps" $slack] "at least 0 ps" [expr {$slack >= 0}]
+    judge "$mode $corner $check" [format "%+.1f ps" $slack] $limit [expr {$slack >= 0}]
     puts "    worst endpoint [get_full_name [[$worst vertex] pin]]"
 
     set handle [open $paths a]
@@ -118,6 +139,24 @@ foreach check $checks {
     close $handle
     report_checks -path_delay [dict get $side $check] -group_path_count 10 -format end >> $paths
     report_checks -path_delay [dict get $side $check] -format full_clock_expanded >> $paths
+
+    # Worst path through each group of partition pins
+    dict for {group pins} $groups {
+        set ends [find_timing_paths -path_delay [dict get $side $check] -through $pins \
+            -sort_by_slack -group_path_count 1]
+        if {![llength $ends]} {
+            judge "$mode $corner $check $group" "no paths" $limit 0
+            continue
+        }
+        set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+        judge "$mode $corner $check $group" [format "%+.1f ps" $slack] $limit [expr {$slack >= 0}]
+        puts "    worst endpoint [get_full_name [[[lindex $ends 0] vertex] pin]]"
+
+        set handle [open $paths a]
+        puts $handle "==== $mode $corner $check through $group"
+        close $handle
+        report_checks -path_delay [dict get $side $check] -through $pins -format full_clock_expanded >> $paths
+    }
 }
 
 # ----------------------------------------------------------------------
