@@ -61,7 +61,7 @@ CLOCK_RUNS           := flat-slow flat-fast partition-slow partition-fast
 BUDGET_FLOORPLAN_LOG := $(FLOW_BUILD)/llr_slice/logs/asap7/llr_slice/base/9_budget_floorplan.log
 
 .PHONY: check-budgets check-flat-timing check-clock-budget check-cell-budget check-budgets-fails budget-views
-.PHONY: boundary-views
+.PHONY: boundary-views check-flat-loads-fails
 .PHONY: $(addprefix flat-timing-,$(FLAT_RUNS)) $(addprefix clock-budget-,$(CLOCK_RUNS))
 
 # One sta or openroad session at a time, for the memory budget in
@@ -183,6 +183,29 @@ check-budgets-fails: boundary-views
 	grep -Eq '^llr_port SLVT cells .*FAIL$$' $(BUDGET_OUT)/fails_cell.log
 	grep -qx 'CELL BUDGET FAIL' $(BUDGET_OUT)/fails_cell.log
 	@echo "budget scripts fail on a missing SPEF and on tightened limits"
+
+# Flat timing on the partition's SPEF as read before its port coupling
+# was grounded must fail the load check. The mac_tx pin with the most
+# coupling then gets a setup margin 1 ps under what that session reads
+# through it, which the loaded session must fail.
+FAILS_THROUGH = u_port_0/$$(grep -m 1 '^mac_tx_' $(BOUNDARY_LOADS).coupled | cut -d ' ' -f 1)
+
+check-flat-loads-fails: boundary-views
+	$(call budget_sta,scripts/flat_timing.tcl,fails_loads_raw,slow,\
+	    LLR_MODE=func LLR_REPORT_STEM=$(BUDGET_OUT)/fails_loads_raw LLR_PORT_SPEF=$(PORT_BUDGET_SPEF) \
+	    LLR_THROUGH=$(FAILS_THROUGH))
+	grep -Eq '^loads at partition pins .*FAIL$$' $(BUDGET_OUT)/fails_loads_raw.log
+	test "$$(cat $(BUDGET_OUT)/fails_loads_raw.status)" != 0
+	sed -n 's/^func slow setup through [^ ]* *\([-+0-9.]*\) ps .*PASS$$/\1/p' $(BUDGET_OUT)/fails_loads_raw.log | \
+	    awk '$$1 >= 1 {print $$1 - 1}' | grep . > $(BUDGET_OUT)/fails_loads.margin
+	$(call budget_sta,scripts/flat_timing.tcl,fails_loads_margin,slow,\
+	    LLR_MODE=func LLR_REPORT_STEM=$(BUDGET_OUT)/fails_loads_margin LLR_THROUGH=$(FAILS_THROUGH) \
+	    LLR_SLACK_MARGIN=$$(cat $(BUDGET_OUT)/fails_loads.margin))
+	grep -Eq '^loads at partition pins .*PASS$$' $(BUDGET_OUT)/fails_loads_margin.log
+	grep -Eq '^func slow setup through .*FAIL$$' $(BUDGET_OUT)/fails_loads_margin.log
+	test "$$(cat $(BUDGET_OUT)/fails_loads_margin.status)" != 0
+	@grep -hE '^(loads|func slow setup through)' $(BUDGET_OUT)/fails_loads_raw.log $(BUDGET_OUT)/fails_loads_margin.log
+	@echo "flat timing rejects the under-loaded partition SPEF, and the loaded path at the old reading's slack less 1 ps"
 
 # ----------------------------------------------------------------------
 # Scan shift simulation

@@ -37,6 +37,19 @@ proc limit_factor {} {
     return $factor
 }
 
+# Slack must reach this margin (ps) in a test of the checks, never less
+# than 0
+proc slack_margin {} {
+    set margin 0.0
+    if {[info exists ::env(LLR_SLACK_MARGIN)] && $::env(LLR_SLACK_MARGIN) ne ""} {
+        set margin $::env(LLR_SLACK_MARGIN)
+    }
+    if {![string is double -strict $margin] || $margin < 0.0} {
+        stop "LLR_SLACK_MARGIN $margin is not a margin of 0 ps or more"
+    }
+    return $margin
+}
+
 proc need_files {args} {
     foreach name $args {
         if {![file isfile $name] || ![file readable $name]} {

@@ -20,6 +20,7 @@ if {$mode ni {func shift} || $corner ni {slow fast} || $stage ni {final placed}}
     stop "mode $mode, corner $corner or stage $stage is unknown"
 }
 need_files $slice_netlist $slice_spef $port_netlist $port_spef $loads $sdc
+set margin [slack_margin]
 puts "Flat timing of llr_slice, $mode mode, $corner corner, $stage layout"
 
 # ----------------------------------------------------------------------
@@ -99,7 +100,7 @@ check_boundary_loads $loads
 # Slack
 # ----------------------------------------------------------------------
 set side   [dict create setup max hold min]
-set limit  "at least 0 ps"
+set limit  [format "at least %g ps" $margin]
 set paths  $report_stem.paths
 file mkdir [file dirname $paths]
 close [open $paths w]
@@ -122,6 +123,17 @@ set groups [dict create \
     "sw inputs"      [partition_pins u_port_*/sw_* input] \
     "sw outputs"     [partition_pins u_port_*/sw_* output]]
 
+# Single pins for a test of the check, each a group of its own
+if {[info exists ::env(LLR_THROUGH)]} {
+    foreach name $::env(LLR_THROUGH) {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            stop "LLR_THROUGH names $name, which is no pin"
+        }
+        dict set groups "through $name" $pin
+    }
+}
+
 puts ""
 foreach check {setup hold} {
     set ends [find_timing_paths -path_delay [dict get $side $check] -sort_by_slack -group_path_count 1]
@@ -131,7 +143,7 @@ foreach check {setup hold} {
     }
     set worst [lindex $ends 0]
     set slack [sta::time_sta_ui [$worst slack]]
-    judge "$mode $corner $check" [format "%+.1f ps" $slack] $limit [expr {$slack >= 0}]
+    judge "$mode $corner $check" [format "%+.1f ps" $slack] $limit [expr {$slack >= $margin}]
     puts "    worst endpoint [get_full_name [[$worst vertex] pin]]"
 
     set handle [open $paths a]
@@ -149,7 +161,7 @@ foreach check {setup hold} {
             continue
         }
         set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-        judge "$mode $corner $check $group" [format "%+.1f ps" $slack] $limit [expr {$slack >= 0}]
+        judge "$mode $corner $check $group" [format "%+.1f ps" $slack] $limit [expr {$slack >= $margin}]
         puts "    worst endpoint [get_full_name [[[lindex $ends 0] vertex] pin]]"
 
         set handle [open $paths a]
