@@ -12,6 +12,7 @@
 # partition's own session grounds it. OUT_LOADS gives, for every slice net
 # at a partition pin, the wire capacitance that the flat session must read:
 # the slice net's total plus the totals of the partition nets joined to it.
+# OUT_LOADS.coupled lists the ports by the coupling grounded on them.
 
 import re
 import sys
