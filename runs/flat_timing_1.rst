@@ -20,8 +20,8 @@ folder of this checkout: the partition's final layout and the slice's final layo
 ``6_final.spef`` of each). The check was tried first on the slice's detailed-routed layout ahead of its ECO
 (``5_2_route_base.odb``, with the SPEF that the ECO step extracts from it and a netlist written from it without
 physical cells), while the final one was being built. The count of section 2, sections 4 and 6, and the
-shift-mode and clock figures come from that layout. The old reading is the same check on the partition's SPEF as the flow wrote it. Each session ran
-in ``sta`` at 2 threads, at most two at a time, and took 7 to 10 min.
+shift-mode and clock figures come from that layout. The old reading is the same check on the partition's SPEF as
+the flow wrote it. Each session ran in ``sta`` at 2 threads, at most two at a time, and took 7 to 10 min.
 
 The following table lists the sessions.
 
