@@ -19,8 +19,8 @@ The figures come from the baseline build of commit ``fdcc32a`` (build folder ``b
 folder of this checkout: the partition's final layout and the slice's final layout (``6_final.v`` and
 ``6_final.spef`` of each). The check was tried first on the slice's detailed-routed layout ahead of its ECO
 (``5_2_route_base.odb``, with the SPEF that the ECO step extracts from it and a netlist written from it without
-physical cells), while the final one was being built. The count of section 2, sections 4 and 6, and the
-shift-mode and clock figures come from that layout. The old reading is the same check on the partition's SPEF as
+physical cells), while the final one was being built. The count of section 2, section 4 and the clock figures
+come from that layout. The old reading is the same check on the partition's SPEF as
 the flow wrote it. Each session ran in ``sta`` at 2 threads, at most two at a time, and took 7 to 10 min.
 
 The following table lists the sessions.
@@ -29,9 +29,10 @@ The following table lists the sessions.
 Session                              Slice layout, mode, corners     Partition SPEF
 ===================================  ==============================  ===============================
 Flat timing, new and old             final, func, SS and FF          loaded copy, and as written
+``make flat-timing-shift-*``         final, shift, SS and FF         loaded copy
+``make check-flat-loads-fails``      final and before ECO, func, SS  as written, then loaded copy
 ``make check-flat-timing`` targets   before ECO, both modes, SS, FF  loaded copy
 Old reading                          before ECO, func, SS and FF     as written by the flow
-``make check-flat-loads-fails``      before ECO, func, SS            as written, then loaded copy
 ``make clock-budget-flat-*``         before ECO, SS and FF           loaded copy
 Loads of named nets (section 4)      before ECO, no timing           both, and the partition alone
 ===================================  ==============================  ===============================
@@ -161,8 +162,8 @@ gives. The new check passes on the final layouts in func mode:
    func fast hold                                        +8.1 ps   at least 0 ps      PASS
        worst endpoint u_status_sync.status[139]$_SDFF_PN0_/SI
 
-On the slice before its ECO, the new check reads setup +741.3 ps and hold +31.4 ps at SS in shift mode, and hold
-+10.8 ps at FF. In func mode its hold at FF fails inside the slice (-10.7 ps at
+In shift mode it passes with setup +741.3 ps and hold +31.4 ps at SS, and hold +10.8 ps at FF. On the slice before
+its ECO the hold at FF in func mode fails inside the slice (-10.7 ps at
 ``g_store[3].u_capture.capture_1[137]$_DFF_P_/SI``), which the ECO repairs, and its boundary figures differ from
 the final ones by at most 4.0 ps.
 
@@ -177,20 +178,22 @@ thus passes a path that the loaded one fails:
 
 .. code-block:: text
 
-   loads at partition pins                          3429 of 9790   SPEF totals        FAIL
+   loads at partition pins                          3428 of 9790   SPEF totals        FAIL
    func slow setup through u_port_0/mac_tx_data[48]    +205.5 ps   at least 0 ps      PASS
    loads at partition pins                             0 of 9790   SPEF totals        PASS
    func slow setup through u_port_0/mac_tx_data[48]    +200.4 ps   at least 204.5 ps  FAIL
    flat timing rejects the under-loaded partition SPEF, and the loaded path at the old reading's slack less 1 ps
 
-The margin applies to every judged slack in the second run, so its other lines fail too. The two runs took about
-19 min. On the placed slice the same case read +212.6 ps and +207.6 ps.
+The lines are those of the final layouts. The margin applies to every judged slack in the second run, so its other
+lines fail too. The target took 18.5 min. On the slice before its ECO the case read the same two slacks with 3,429
+nets short, and on the placed slice +212.6 ps and +207.6 ps.
 
 7 Not done
 ==========
 
-- Shift mode, the failing case and the clock budget were run on the slice before its ECO, not on the final
-  layout, and ``make check-flat-timing`` as one target was not run on the final layout.
+- The clock budget was run on the slice before its ECO only, and ``make check-flat-timing`` and
+  ``make project-checks`` were not run as whole targets on the final layout. Its four flat timing sessions were run
+  one by one, and each passes.
 - ``make check-budgets-fails`` and ``make check-cell-budget`` were not run, since they need both levels' sign-off
   reports, and the clock budget's partition scope was not run. The partition scope reads the partition alone, where
   the copy and the original give the same loads (section 3).
