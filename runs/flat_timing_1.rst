@@ -12,10 +12,10 @@ Flat timing, run 1
 The project's flat timing check links the slice's netlist with the partition's and reads the partition's SPEF once
 for each of the eight instances with ``read_spef -path``. That session kept the ground capacitance of the
 partition's port nodes but not their coupling capacitance, so the nets at the partition's outputs were timed
-under-loaded. This run traces the loss in OpenSTA, fixes it in the check (commits ``fff5e41`` and ``05139d4``) and
+under-loaded. This run traces the loss in OpenSTA, fixes it in the check (commits ``5787f88`` and ``5975cda``) and
 compares the boundary slacks before and after.
 
-The figures come from the baseline build of commit ``fdcc32a`` (build folder ``bld_base``), copied into a build
+The figures come from the baseline build of commit ``b1fdb66`` (build folder ``bld_base``), copied into a build
 folder of this checkout: the partition's final layout and the slice's final layout (``6_final.v`` and
 ``6_final.spef`` of each). The check was tried first on the slice's detailed-routed layout ahead of its ECO
 (``5_2_route_base.odb``, with the SPEF that the ECO step extracts from it and a netlist written from it without
