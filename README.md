@@ -50,7 +50,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Partition utilization | 62% | 62% placed; 68.0% final | release run 5 |
 | Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um (140,058 um2, limit 146,665) | release run 5 |
 | Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script, release run 5 |
-| Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 0.96% slice (482 buffers) | cell budget script, release run 5 |
+| Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 0.96% slice (482 buffers, without the ECO's own; 1.31% with them on the build of `b1fdb66`) | cell budget script, release run 5 |
 | SLVT share | at most 35% per level | 4.17% partition, 1.55% slice | cell budget script, release run 5 |
 | Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 30.9 ps at SS (sign-off); tx 20.7 ps, rx 19.5 ps at SS | sign-off and clock budget script, release run 5 |
 | Core skew across the hierarchy | at most 100 ps | 100.0 ps at SS, from the store SRAM clock pins at 423.3 ps to `g_store[0]` capture registers at 523.3 ps; 71.7 ps at FF | clock budget script, release run 5 |
@@ -67,44 +67,40 @@ Figures that rest on the SRAM's typical-only model are estimates.
 
 ## Known weaknesses
 
-These were found by reasoning, in reviews or in runs, and are not covered by a passing check yet.
+These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- Core skew across the hierarchy is 100.0 ps at SS against its 100 ps limit, so the die has no room to add skew at
-  the slice's clock pin, and a rebuild that moves one register may miss it.
-- The ECO's detailed routing can stop on DRT-1231 (a scan-enable pin of an unchanged flop without an access
-  point). It stopped once on the same pin in release runs 3, 4 and 5, and the cause in the router was not traced.
-  The ECO then routes on in a fresh session, at most three times, the third from the guides alone; the third
-  session has not been met in a run.
+- Core skew across the hierarchy is 100.0 ps at SS in release 1.3, against its 100 ps limit, so the die has no
+  room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
+  centre without the tree builder's two extra levels, and padded as a whole (commit `af82e86`). On the placement of
+  the build of commit `b1fdb66` this gives 50.8 ps at SS and 45.6 ps at FF at global routing, against 91.3 and
+  57.7 ps before, for 114 more hold buffers (record `runs/llr_slice_cts_5.rst`). It has not been routed. In that
+  build, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps.
+- The ECO's detailed routing stopped on DRT-1231 at a scan-enable pin of an unchanged flop in release runs 3, 4 and
+  5, and then routed on in a fresh session. The build of commit `b1fdb66` routed both ECO rounds in one session.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
-  the ECO's hold fix on the extraction buffers them: 7 of the 2,112 inputs carry one buffer at the partition's pin.
-  Their hold at the slice rests on the partition's repair and on that fix.
-- The ECO's repair commands time the global-route estimate once `repair_design` has run. It now mends hold and
-  slew on the extraction first (driver resize, then a split of the loads), but it sizes nothing for setup on the
+  the ECO's hold fix on the extraction buffers them. Their hold at the slice rests on the partition's repair and on
+  that fix.
+- The ECO's repair commands time the global-route estimate once `repair_design` has run. It mends hold and slew on
+  the extraction first (driver resize, then a split of the loads), but it sizes nothing for setup on the
   extraction: its size trial is off, since `sta::make_equiv_cells` stopped openroad with signal 11 on the SLVT
   library.
-- The partition's timing views used by the slice's flow and sign-off carry late clock-to-output arcs only, count
-  the output load twice and take their inputs with ideal edges. Sign-off therefore reads the `sw_*_P` inputs'
-  setup 17.2 to 69.7 ps optimistic and the `sw_*_P` outputs' hold up to 45.4 ps optimistic against flat timing at
-  SS (records `runs/handoff_5.rst` and `runs/handoff_6.rst`). Flat timing of release run 5, which times those
-  paths on both levels' netlists, passes: setup +10.7 ps and hold +26.7 ps at SS, hold +8.9 ps at FF.
-- The hand-off views now carry check tables over the port slews (commit `d1b0119`, record `runs/handoff_6.rst`),
-  and `make handoff-trial` reads every port within 0.6 ps of the slice's layout on the partition's hand-off views.
-  The outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against the flat timing
-  check, of which up to 4.65 ps is the flat check's own under-load and the rest the partition's clock-to-output
-  tables (the next two items). The release commit's own views lack the check tables; the views of release 1.3 are
-  written at commit `6fd9623`.
-- The project's flat timing check reads each partition's SPEF with `read_spef -path`, and that session keeps the
-  ground capacitance on the partition's port nodes but not their coupling capacitance (3,130 caps, 51.3 fF a
-  partition at SS; seen by the loads, not read in OpenSTA's source). The partition's boundary nets are therefore
-  under-loaded: at the `mac_tx_*_P` outputs flat timing reads setup up to 5.1 ps optimistic and hold up to 4.65 ps
-  pessimistic at SS, against a scratch session with those caps grounded (release run 5's views and SPEF). The
-  check's worst setup (+10.7 ps) is not at those outputs, and the scratch session reads their setup above +14 ps.
-- The partition's hand-off clock-to-output tables are measured with the partition SDC's `BUFx4_ASAP7_75t_R` edge
-  at its clock ports, less that driver's own delay. Its slow edge also slows the partition's first clock buffers
-  (3.1 ps at `clkbuf_0_tx_clk`), which stays in the tables, where the slice drives those pins from `BUFx24`. The
-  outputs that the partitions drive therefore read 1.7 to 5.0 ps (`sw_*_P`) and 2.7 to 3.6 ps (`mac_tx_*_P`)
-  optimistic on hold at SS, and 3.1 to 6.0 ps pessimistic on setup, in the slice's views and the stacked session.
-  A table over the clock pin's transition, as the check arcs have, would remove it; that is not done.
+- Release 1.3's slice flow and sign-off timed the partitions on views with late clock-to-output arcs only, the
+  output load counted twice and ideal input edges, so its sign-off read the `sw_*_P` inputs' setup 17.2 to 69.7 ps
+  optimistic and the `sw_*_P` outputs' hold up to 45.4 ps optimistic against flat timing at SS (records
+  `runs/handoff_5.rst` and `runs/handoff_6.rst`). Main writes the partition's views for the slice's flow, sign-off
+  and hand-off from one script, with early and late clock-to-output arcs over the clock pin's transition and the
+  load, and check tables over the pins' transitions (commits `fdcc32a` and `b1fdb66`, integration notes section
+  9). The slice of the build of commit `b1fdb66` reached GDS on them with no routing marker.
+- Release 1.3's flat timing check dropped the coupling capacitance on the partitions' port nodes (OpenSTA's
+  `read_spef -path` keeps a coupling cap only on a node of the net being read), 52.7 fF a partition on the outputs.
+  Main grounds those caps in a copy of the partition's SPEF and checks the load at every partition pin (commit
+  `5787f88`, record `runs/flat_timing_1.rst`). On the build of commit `b1fdb66`, the worst path through the most
+  coupled output moves from +205.5 to +200.4 ps of setup at SS, and the whole slice's figures by 0.2 ps at most.
+  Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
+  session sees it.
+- Release 1.3's cell budget counted only the repair's `hold<N>` buffers, so its slice figure (0.96%, 482 buffers)
+  leaves out the ECO's own `eco_hold_<N>` buffers. Main counts both: 1.31% (661 buffers) on the build of commit
+  `b1fdb66`.
 - The slice's DRC is judged on the windows that the sign-off deck draws, not on the whole layout.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
@@ -130,13 +126,14 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 |---|---|
 | `make model` | Murphi models of the retry protocol (rumur), outside CI |
 | `make place-port`, `make place-slice` | Flow of a level through detailed placement |
-| `make abstract-port` | Partition LEF and Liberty views for the top, one corner a session |
+| `make abstract-port` | Partition LEF, Liberty views and clock latency for the slice's flow and sign-off, one corner a session |
+| `make report-slice-cells` | The slice's own cells by role at synthesis, placement and final; `make report-slice-cells-fails` shows it failing |
 | `make check-floorplan-port`, `make check-floorplan-slice` | Floorplan and scan targets on a placed level |
 | `make report-port`, `make report-slice` | Cells, area, utilization, SLVT share and slack of a placed level |
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
 | `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about four hours at 8 flow threads, and a level's FAIL does not stop the later steps |
-| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing, clock budget and cell budget, each with its failing case |
-| `make handoff` | GDS, LEF, Liberty (a view and a min view) and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
+| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget and cell budget, each with its failing case |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
 | `make handoff-trial` | The slice's hand-off views timed in plain OpenSTA as the die reads them, and its final database on the partition's flow and hand-off views, at every corner; port-by-port tables against sign-off in `build/handoff_trial`, with no verdict on slack |
 
 ## Documents
