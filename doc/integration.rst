@@ -312,8 +312,9 @@ unconstrained endpoint in func.
 9.3 Trial
 ---------
 
-The views of release 1.3, written by ``make handoff`` at commit ``6fd9623`` from release run 5's final databases,
-were read as the die would read them (record ``release_5``, ``make handoff-trial``; the method is record
+The views of release 1.3, written by ``make handoff`` at commit ``6fd9623`` from release run 5's final databases
+before the method of section 9.2 had one view per corner and clock-to-output tables over the clock pin's
+transition, were read as the die would read them (record ``release_5``, ``make handoff-trial``; the method is record
 ``handoff_5``). A fresh OpenSTA session with no project file read the kit's buffers for the port drivers, the
 slice's max view with ``-max`` and its min view with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the
 hand-off func SDC, and the slice's ports were timed at SS, TT and FF. The following table compares the worst port of
@@ -355,7 +356,11 @@ Both levels pass sign-off. The following items bear on integration. Each comes f
 record ``release_5``) unless another run is named.
 
 - Core skew across the hierarchy is 100.0 ps at SS against 100 ps, from the store SRAM clock pins at 423.3 ps to
-  ``g_store[0]`` capture registers at 523.3 ps, so the die has no room to add skew at the slice's clock pin.
+  ``g_store[0]`` capture registers at 523.3 ps, so the die has no room to add skew at the slice's clock pin. The
+  slice's tree of commit ``af82e86`` gives 50.8 ps at SS and 45.6 ps at FF at global routing on the placement of
+  the build of commit ``b1fdb66`` (record ``llr_slice_cts_5``), which would leave the die 49.2 ps at SS and 54.4 ps
+  at FF. In that build routing moved the SRAM clock pins about 21 ps earlier at SS and 17 ps at FF, which would
+  leave about 26 ps at SS and 34 ps at FF. Neither figure is from a routed or signed-off layout.
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs; 7 of the 2,112 carry one from the
   ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
   reads hold at FF +8.9 ps over the whole slice.
@@ -366,7 +371,9 @@ record ``release_5``) unless another run is named.
   drives them from ``BUFx24``, and the rest in the flat session, which drops the coupling capacitance on the
   partition's port nodes. The 8 ps margin of section 9.3 covers both. The clock-to-output tables have no clock slew
   axis and hold the hand-off SDC's ``BUFx4_ASAP7_75t_R`` slew at the clock ports. With ``BUFx2_ASAP7_75t_R`` on
-  every input the outputs read 1.5 to 3.5 ps optimistic on setup at SS (record ``handoff_6``).
+  every input the outputs read 1.5 to 3.5 ps optimistic on setup at SS (record ``handoff_6``). The views of section
+  9.2 carry tables over the clock pin's transition, and the flat check grounds the port nodes' coupling (record
+  ``flat_timing_1``). Neither is part of a release yet.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
