@@ -28,10 +28,11 @@ BOUNDARY_STAGE      ?= final
 BOUNDARY_AIM        ?= 2
 BOUNDARY_GATE       ?=
 
-# Two sessions at once, at two threads each. A flat session at FF takes
-# about 5 GB.
-BOUNDARY_JOBS       := 2
-BOUNDARY_THREADS    := 2
+# Four sessions at once, at one thread each. A flat session spends most
+# of its 9 min in the SDC's mean clock arrivals, which run on one thread,
+# and takes about 5 GB.
+BOUNDARY_JOBS       := 4
+BOUNDARY_THREADS    := 1
 
 # The flat check reads each partition's SPEF with read_spef -path, which
 # drops the coupling capacitance on the partition's port nodes. Flat
