@@ -51,6 +51,27 @@ BOUNDARY_SESSIONS   := $(foreach run,$(BOUNDARY_RUNS),$(BOUNDARY_VIEWS_OUT)/$(ru
 BOUNDARY_SCRIPTS    := scripts/boundary_slack.tcl scripts/budget_lib.tcl \
                        constraints/llr_slice.func.sdc constraints/llr_slice.shift.sdc
 
+# The shift sessions read copies of the kit's sequential libraries whose
+# clock gates' clock arcs carry no when condition. Held at 1 by scan_en,
+# the condition on SE passes no edge in OpenSTA, so the registers behind
+# every gate went untimed in shift, and sign-off, which times them, read
+# 7,026 slacks at partition pins and slice ports that the views session
+# did not. In func the condition is not constant and the kit's files
+# serve.
+BOUNDARY_LIBERTY    := $(BOUNDARY_OUT)/liberty
+BOUNDARY_SEQ_LIBS    = $(foreach corner,slow fast,$(filter %.lib,$(foreach lib,$(call budget_libs,$(corner)),\
+                       $(if $(findstring _SEQ_,$(notdir $(lib))),$(BOUNDARY_LIBERTY)/$(notdir $(lib))))))
+boundary_libs        = $(foreach lib,$(call budget_libs,$(call boundary_corner,$(1))),$(if $(and \
+                       $(filter shift,$(call boundary_mode,$(1))),$(findstring _SEQ_,$(notdir $(lib)))),\
+                       $(BOUNDARY_LIBERTY)/$(notdir $(lib)),$(lib)))
+
+$(BOUNDARY_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && previous ~ /timing_type : combinational/ \
+	    { sub(/when.*/, ""); print; previous = $$0; next } { print; previous = $$0 }' $< > $@.run
+	test $$(grep -c 'when : "(ENA)' $@.run) -lt $$(grep -c 'when : "(ENA)' $<)
+	mv $@.run $@
+
 boundary_mode        = $(firstword $(subst _, ,$(1)))
 boundary_corner      = $(lastword $(subst _, ,$(1)))
 boundary_view        = $(abspath $(BOUNDARY_PORT_VIEWS))/llr_port_$(1).lib
@@ -90,7 +111,7 @@ define boundary_session
 	mkdir -p $(@D)
 	env -i PATH="$$PATH" HOME=$(@D) LLR_BOUNDARY_SESSION=$(1) LLR_BOUNDARY_TAG=$* \
 	    LLR_BOUNDARY_TABLE=$(@D)/$*.tsv LLR_MODE=$(call boundary_mode,$*) LLR_CORNER=$(call boundary_corner,$*) \
-	    LLR_STAGE=$(BOUNDARY_STAGE) LLR_LIBS="$(call budget_libs,$(call boundary_corner,$*))" \
+	    LLR_STAGE=$(BOUNDARY_STAGE) LLR_LIBS="$(call boundary_libs,$*)" \
 	    $(2) $(CURDIR)/scripts/boundary_slack.tcl > $@.run 2>&1 \
 	    || { tail -3 $@.run; echo "FAIL: $(1) session $*, see $@.run"; exit 1; }
 	grep -qx 'BOUNDARY DONE $*' $@.run || { echo "FAIL: $(1) session $* did not finish"; exit 1; }
@@ -98,7 +119,7 @@ define boundary_session
 endef
 
 # Slice on the partition's views
-$(BOUNDARY_VIEWS_OUT)/%.log: $(BOUNDARY_VIEWS_OUT)/inputs.txt $(BOUNDARY_SCRIPTS)
+$(BOUNDARY_VIEWS_OUT)/%.log: $(BOUNDARY_VIEWS_OUT)/inputs.txt $(BOUNDARY_SCRIPTS) | $(BOUNDARY_SEQ_LIBS)
 	$(call boundary_session,views,LLR_SLICE_ODB=$(abspath $(BOUNDARY_SLICE_FROM))/6_final.odb \
 	    LLR_SLICE_SPEF=$(call boundary_spef,$(call boundary_corner,$*)) LLR_PORT_LIB=$(call boundary_view,$(call boundary_corner,$*)) \
 	    $(OPENROAD) -no_init -no_splash -threads $(BOUNDARY_THREADS) -exit)
@@ -110,7 +131,7 @@ boundary_flat = $(call boundary_session,flat,LLR_SLICE_NETLIST=$(abspath $(BOUND
     LLR_PORT_NETLIST=$(abspath $(BOUNDARY_PORT_FROM))/6_final.v LLR_PORT_SPEF=$(1) \
     $(STA) -no_init -no_splash -threads $(BOUNDARY_THREADS) -exit)
 
-$(BOUNDARY_FLAT_OUT)/%.log: $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/flat_session.tcl $(BOUNDARY_SCRIPTS)
+$(BOUNDARY_FLAT_OUT)/%.log: $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/flat_session.tcl $(BOUNDARY_SCRIPTS) | $(BOUNDARY_SEQ_LIBS)
 	$(call boundary_flat,$(abspath $(BOUNDARY_PORT_FROM))/6_final.spef)
 
 $(BOUNDARY_GROUNDED_SPEF): $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/spef_ground_ports.py

@@ -55,6 +55,9 @@ SLICE = (
 )
 LEVELS = {"partition": PARTITION, "slice": SLICE}
 
+# The shift SDC's names of the same clocks
+SHIFT_CLOCKS = {"core_clk": "scan_clk", "apb_clk": "scan_clk_apb"}
+
 
 def stop(text):
     print(f"FAIL: {text}")
@@ -259,12 +262,14 @@ def compare(views, flat, grounded, signoff, mode, corner, aim, rows_shown, show)
         if flat_direction != direction:
             stop(f"{tag}: {name} is {direction} in the views and {flat_direction} flat")
         level, label, arc, clock = interface(name, direction)
+        if mode == "shift" and clock is not None:
+            clock = SHIFT_CLOCKS.get(clock) or "scan_clk_" + clock.replace("_clk", "")
         row = {"name": name, "level": level, "arc": arc}
         for check, column in CHECKS:
             first, second = view[column], flat_slacks[column]
             # A scan chain carries a budget only where it runs to a slice port
             if label in ("scan_in", "scan_out") and level == "partition":
-                clock = "core_clk" if view[2 + column] != "-" else None
+                clock = None if view[2 + column] == "-" else "scan_clk" if mode == "shift" else "core_clk"
             offset = reference_offset(view_references, flat_references, clock, direction, check)
             difference = math.inf if math.inf in (first, second) else first - second
             row[check] = (first, second, difference, offset, difference - offset)
