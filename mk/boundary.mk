@@ -59,8 +59,6 @@ BOUNDARY_SCRIPTS    := scripts/boundary_slack.tcl scripts/budget_lib.tcl \
 # did not. In func the condition is not constant and the kit's files
 # serve.
 BOUNDARY_LIBERTY    := $(BOUNDARY_OUT)/liberty
-BOUNDARY_SEQ_LIBS    = $(foreach corner,slow fast,$(filter %.lib,$(foreach lib,$(call budget_libs,$(corner)),\
-                       $(if $(findstring _SEQ_,$(notdir $(lib))),$(BOUNDARY_LIBERTY)/$(notdir $(lib))))))
 boundary_libs        = $(foreach lib,$(call budget_libs,$(call boundary_corner,$(1))),$(if $(and \
                        $(filter shift,$(call boundary_mode,$(1))),$(findstring _SEQ_,$(notdir $(lib)))),\
                        $(BOUNDARY_LIBERTY)/$(notdir $(lib)),$(lib)))
@@ -109,6 +107,8 @@ $(BOUNDARY_FLAT_OUT)/inputs.txt: boundary-inputs
 # failed session runs again.
 define boundary_session
 	mkdir -p $(@D)
+	$(if $(filter $(BOUNDARY_LIBERTY)/%,$(call boundary_libs,$*)),$(MAKE) --no-print-directory \
+	    $(filter $(BOUNDARY_LIBERTY)/%,$(call boundary_libs,$*)))
 	env -i PATH="$$PATH" HOME=$(@D) LLR_BOUNDARY_SESSION=$(1) LLR_BOUNDARY_TAG=$* \
 	    LLR_BOUNDARY_TABLE=$(@D)/$*.tsv LLR_MODE=$(call boundary_mode,$*) LLR_CORNER=$(call boundary_corner,$*) \
 	    LLR_STAGE=$(BOUNDARY_STAGE) LLR_LIBS="$(call boundary_libs,$*)" \
@@ -119,7 +119,7 @@ define boundary_session
 endef
 
 # Slice on the partition's views
-$(BOUNDARY_VIEWS_OUT)/%.log: $(BOUNDARY_VIEWS_OUT)/inputs.txt $(BOUNDARY_SCRIPTS) | $(BOUNDARY_SEQ_LIBS)
+$(BOUNDARY_VIEWS_OUT)/%.log: $(BOUNDARY_VIEWS_OUT)/inputs.txt $(BOUNDARY_SCRIPTS)
 	$(call boundary_session,views,LLR_SLICE_ODB=$(abspath $(BOUNDARY_SLICE_FROM))/6_final.odb \
 	    LLR_SLICE_SPEF=$(call boundary_spef,$(call boundary_corner,$*)) LLR_PORT_LIB=$(call boundary_view,$(call boundary_corner,$*)) \
 	    $(OPENROAD) -no_init -no_splash -threads $(BOUNDARY_THREADS) -exit)
@@ -131,7 +131,7 @@ boundary_flat = $(call boundary_session,flat,LLR_SLICE_NETLIST=$(abspath $(BOUND
     LLR_PORT_NETLIST=$(abspath $(BOUNDARY_PORT_FROM))/6_final.v LLR_PORT_SPEF=$(1) \
     $(STA) -no_init -no_splash -threads $(BOUNDARY_THREADS) -exit)
 
-$(BOUNDARY_FLAT_OUT)/%.log: $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/flat_session.tcl $(BOUNDARY_SCRIPTS) | $(BOUNDARY_SEQ_LIBS)
+$(BOUNDARY_FLAT_OUT)/%.log: $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/flat_session.tcl $(BOUNDARY_SCRIPTS)
 	$(call boundary_flat,$(abspath $(BOUNDARY_PORT_FROM))/6_final.spef)
 
 $(BOUNDARY_GROUNDED_SPEF): $(BOUNDARY_FLAT_OUT)/inputs.txt scripts/spef_ground_ports.py
@@ -151,6 +151,7 @@ $(BOUNDARY_VIEWS_OUT)/table.txt: $(BOUNDARY_SESSIONS) scripts/boundary_table.py
 # Sign-off's tables are read each time, since they come from its own run
 .NOTPARALLEL: boundary-table boundary-table-fails
 boundary-table:
+	$(MAKE) --no-print-directory $(sort $(foreach run,$(BOUNDARY_RUNS),$(filter $(BOUNDARY_LIBERTY)/%,$(call boundary_libs,$(run)))))
 	$(MAKE) --no-print-directory -j $(BOUNDARY_JOBS) $(BOUNDARY_SESSIONS)
 	rm -f $(BOUNDARY_VIEWS_OUT)/table.txt
 	$(MAKE) --no-print-directory $(BOUNDARY_VIEWS_OUT)/table.txt

@@ -293,13 +293,19 @@ def compare(views, flat, grounded, signoff, mode, corner, aim, rows_shown, show)
             if one_sided:
                 cell += f" ({one_sided} in one only)"
             cells += [cell, spread([figure[4] for figure in timed])]
+            if grounded_rows is not None:
+                cells.append(spread([figure[5] for figure in timed if figure[5] != math.inf]))
         for check, _ in CHECKS:
             cells.append(f"{text(min(member[check][0] for member in members))}, "
                          f"{text(min(member[check][1] for member in members))}")
         table.append(cells)
     print("\n  Views less flat over the pins of each interface, and the same less the references' share (ps):")
-    print_table(["Level", "Interface", "Pins", "Setup", "Less ref.", "Hold", "Less ref.",
-                 "Worst setup: views, flat", "Worst hold: views, flat"], table)
+    head = ["Level", "Interface", "Pins", "Setup", "Less ref.", "Hold", "Less ref.",
+            "Worst setup: views, flat", "Worst hold: views, flat"]
+    if grounded_rows is not None:
+        head[5:5] = ["With ports' coupling"]
+        head.insert(8, "With ports' coupling")
+    print_table(head, table)
 
     # Worst partition pins of each check
     summary = []
