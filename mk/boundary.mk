@@ -182,7 +182,7 @@ boundary-table-fails: $(BOUNDARY_SESSIONS)
 	! python3 scripts/boundary_table.py --views $(BOUNDARY_SHIFTED) --flat $(BOUNDARY_FLAT_OUT) --show 'u_port_[0-7]/sw_ready' --gate \
 	    > $(BOUNDARY_BAD)/shifted.txt
 	grep -q '^BOUNDARY AIM FAIL' $(BOUNDARY_BAD)/shifted.txt
-	test $$(grep -cE '^  u_port_[0-7]/sw_ready +\S+ +\S+ +-(19|2[0-3])\.[0-9]+ +clock-to-output arc$$' $(BOUNDARY_BAD)/shifted.txt) = 8
+	test $$(grep -cE '^  u_port_[0-7]/sw_ready +\S+ +\S+ +-(19|2[0-3])\.[0-9]+ .*clock-to-output arc$$' $(BOUNDARY_BAD)/shifted.txt) = 8
 	@tail -3 $(BOUNDARY_BAD)/missing.txt
 	@grep -E 'u_port_[0-7]/sw_ready|^BOUNDARY' $(BOUNDARY_BAD)/shifted.txt
 	@echo "boundary table rejects a missing view and a view with a shifted arc"
