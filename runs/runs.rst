@@ -131,7 +131,9 @@ The hand-off views written from runs ``llr_port_route_4`` and ``llr_slice_route_
 integration would read them, are recorded in ``handoff_1.rst``, and the views' later changes in records ``handoff_2``
 and ``handoff_3``. The trials of release 1.0's and release 1.2's views are records ``handoff_4`` and ``handoff_5``,
 the second with the rewrite of the views' clock-to-output tables. Record ``handoff_6`` gives the check tables over
-the port slews, tried on release run 4's views. They are not a flow run, so the table has no row for them.
+the port slews, tried on release run 4's views. Record ``boundary_1`` compares the partition's views of commit
+``b1fdb66`` with flat timing at every partition pin of the build of that commit. They are not a flow run, so the
+table has no row for them.
 
 Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``b1fdb66``,
 on which no sign-off ran, and has no row either.
