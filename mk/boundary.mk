@@ -57,8 +57,9 @@ BOUNDARY_SCRIPTS    := scripts/boundary_slack.tcl scripts/budget_lib.tcl \
 # every gate went untimed in shift, and sign-off, which times them, read
 # 7,026 slacks at partition pins and slice ports that the views session
 # did not. In func the condition is not constant and the kit's files
-# serve.
+# serve. This file is read ahead of mk/flow.mk, hence FLOW_HOME here.
 BOUNDARY_LIBERTY    := $(BOUNDARY_OUT)/liberty
+FLOW_HOME           ?= /opt/orfs/flow
 boundary_libs        = $(foreach lib,$(call budget_libs,$(call boundary_corner,$(1))),$(if $(and \
                        $(filter shift,$(call boundary_mode,$(1))),$(findstring _SEQ_,$(notdir $(lib)))),\
                        $(BOUNDARY_LIBERTY)/$(notdir $(lib)),$(lib)))
