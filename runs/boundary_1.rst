@@ -12,11 +12,12 @@ Partition boundary table, run 1
 The slice is signed off on the partition's Liberty views, which ``scripts/timing_views.tcl`` writes since commit
 ``fdcc32a`` (clock-to-output tables over the clock pin's slew and the load, late and early arcs in one view). This
 run holds those views to flat timing at every data pin of the eight partitions. It used the baseline build of commit
-``fdcc32a`` (build folder ``bld_base``): the partition's views and routed database of 09:48 UTC and the slice's
+``b1fdb66`` (build folder ``bld_base``): the partition's views and routed database of 09:48 UTC and the slice's
 final database of 12:31 UTC. ``signoff run signoff/llr_slice.toml --only timing -j 4`` timed that slice on those
 views from 12:43 UTC, and ``make boundary-table BOUNDARY_SIGNOFF=build/signoff_slice`` compared it with flat
-timing from 12:32 to 13:18 UTC, at four threads. The table and its failing cases are those of commit ``4f1779f``;
-the func flat sessions ran at commit ``7b55367``, whose session scripts are the same.
+timing from 12:32 to 13:18 UTC, at four threads. The table and its failing cases are those of commit ``424525f``;
+the func flat sessions ran at commit ``754b016``, whose session scripts are the same. The flat sessions read the
+partition's SPEF as the flow wrote it, ahead of the flat check's grounded copy of record ``flat_timing_1``.
 
 2 Method
 ========
