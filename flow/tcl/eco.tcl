@@ -14,7 +14,7 @@ foreach {name value} {LLR_ECO_PAD_SITES 1 LLR_ECO_ROUTE_ROUNDS 3 LLR_ECO_ROUTE_I
                     LLR_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R LLR_ECO_HOLD_TARGET 2
                     LLR_ECO_HOLD_SETUP_ROOM 40 LLR_ECO_SIZE_TRIAL 0 LLR_ECO_SPLIT 1
                     LLR_ECO_HOLD_ROUNDS 8 LLR_ECO_SLEW_BUFFER BUFx8_ASAP7_75t_L
-                    LLR_SPLIT_SPAN 40 LLR_ECO_ACCESS_REACH 3} {
+                    LLR_SPLIT_SPAN 40} {
   if { ![env_var_exists_and_non_empty $name] } {
     set ::env($name) $value
   }
@@ -508,14 +508,12 @@ mark_stream 0
 # ----------------------------------------------------------------------
 # Legalization with pin access
 # ----------------------------------------------------------------------
-# Only new and resized cells may move. Abutted to routed cells, the ECO's
-# hold buffers left a capture register's SE pin without an access point,
-# and the router stopped with DRT-1231 and started again from its first
-# pass (run llr_slice_route_4). New cells therefore keep
-# LLR_ECO_PAD_SITES free sites on each side, and
-# pin access is computed on the legalized layout: a moved cell where its
-# own pin or a neighbour's has no preferred access point is legalized
-# again with one site more.
+# Only new and resized cells may move, each with LLR_ECO_PAD_SITES free
+# sites on either side, and pin access is computed on the legalized
+# layout: a moved cell where its own pin or a neighbour's has no
+# preferred access point is legalized again with one site more. The
+# router's DRT-1231 stop of release runs 3 to 5 came from a routed wire
+# end, not from these cells (wire_ends.tcl).
 set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -689,6 +687,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets whose routed wire ends on one of their own pins at a gcell line
+# are routed again too, since the router stops with DRT-1231 on such an
+# end (wire_ends.tcl). In release runs 3 to 5 it stopped so in its first
+# pass at g_store[5].u_capture.capture_1[43]/SE, whose scan-enable wire
+# the ECO had left as it was.
+source $::env(LLR_FLOW_TCL)/wire_ends.tcl
+set micron   [expr { 1.0 / [$block getDbUnitsPerMicron] }]
+set cut_nets {}
+foreach end [gcell_line_pin_ends $block] {
+  lassign $end name pin layer x y
+  if { ![dict exists $touched $name] } {
+    dict set cut_nets $name 1
+  }
+  utl::report [format "ECO: wire of %s ends on %s at a gcell line (%s, %.3f %.3f um)" \
+    $name $pin $layer [expr { $x * $micron }] [expr { $y * $micron }]]
+}
+foreach name [dict keys $cut_nets] {
+  dict set touched $name 1
+}
+utl::report "ECO: [dict size $cut_nets] nets with a wire end on a pin at a gcell line"
 
 foreach name [dict keys $touched] {
   destroy_wire [$block findNet $name]
@@ -700,5 +718,4 @@ log_cmd global_route -end_incremental
 # ----------------------------------------------------------------------
 # Detailed routing, antennas and the timing after the ECO
 # ----------------------------------------------------------------------
-set ::eco_odb $eco_odb
 source $::env(LLR_FLOW_TCL)/eco_route.tcl

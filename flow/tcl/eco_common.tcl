@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
 # eco_common.tcl    Procedures of the ECO's sessions
 # ----------------------------------------------------------------------
-# Sourced by eco.tcl and by eco_route.tcl when that runs in a session of
-# its own.
 
 # ----------------------------------------------------------------------
 # Clock-pin slew of the routed tree
