@@ -135,5 +135,9 @@ the port slews, tried on release run 4's views. Record ``boundary_1`` compares t
 ``b1fdb66`` with flat timing at every partition pin of the build of that commit. They are not a flow run, so the
 table has no row for them.
 
-Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``b1fdb66``,
-on which no sign-off ran, and has no row either.
+Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``b1fdb66``
+and has no row either.
+
+The slice ECO's router stop of release runs 3 to 5 (DRT-1231 on a scan-enable pin) is traced in record
+``llr_slice_eco_2``, with its fix tried on the routed partition and slice of the build of commit ``b1fdb66``.
+Those trials rerouted routed bases only, so the table has no row for them either.
