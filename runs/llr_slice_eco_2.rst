@@ -129,23 +129,24 @@ Threads                                     8                     4             
 Cells added, resized                        214, 5                214, 5                76, 0                 78, 0
 Nets with a wire end on a pin, gcell line   not searched          134                   not searched          124
 Nets routed again                           437                   571                   240                   366
-Router sessions, DRT-1231 stops             1, none               1, none               1, none               none so far   
-Markers after each pass                     1653, 93, 53, 15, 0   2030, 179, 74, 18,    614, 40, 24, 1, 1, 0  987, ...
+Router sessions, DRT-1231 stops             1, none               1, none               1, none               1, none
+Markers after each pass                     1653, 93, 53, 15, 0   2030, 179, 74, 18,    614, 40, 24, 1, 1, 0  987, 116, 36, 1, 1, 0
                                                                   3, 0
-Markers left                                0                     0                     0                     not finished
-detailed_route                              2,481 s               4,226 s               2,180 s               not finished
-Whole round                                 48 min                79 min                41 min                not finished
-Setup, SS                                   +23.2                 +23.2                 +23.2                 not finished
-Hold, SS                                    -22.8                 -23.0                 +26.9                 not finished
-Hold, FF (failing endpoints)                -43.9 (18)            -44.1 (19)            +8.1 (0)              not finished
-Slew misses, SS                             1                     1                     1                     not finished
-Clock-pin slew at TT, worst (pins > 60 ps)  60.97 ps (4)          60.97 ps (4)          60.97 ps (4)          not finished
+Markers left                                0                     0                     0                     0
+detailed_route                              2,481 s               4,226 s               2,180 s               2,696 s
+Whole round                                 48 min                79 min                41 min                51 min
+Setup, SS                                   +23.2                 +23.2                 +23.2                 +23.2
+Hold, SS                                    -22.8                 -23.0                 +26.9                 +27.0
+Hold, FF (failing endpoints)                -43.9 (18)            -44.1 (19)            +8.1 (0)              +8.3 (0)
+Slew misses, SS                             1                     1                     1                     1
+Clock-pin slew at TT, worst (pins > 60 ps)  60.97 ps (4)          60.97 ps (4)          60.97 ps (4)          60.97 ps (4)
 ==========================================  ====================  ====================  ====================  ====================
 
 The first round of ``1cccabf`` ran at 4 threads beside the other build's runs, its second round at 8, so the run
-times compare only roughly. The second round of ``1cccabf`` was still routing when this record was written, in its
-second pass with no stop, so its figures are not given. Its first round reads the same SS setup as that of
-``fdcc32a`` and 0.2 ps worse FF hold, on a layout whose hold the second round mends.
+times compare only roughly. Each round of ``1cccabf`` routed in one session to no marker. After its first round it
+reads the same SS setup as ``fdcc32a`` and 0.2 ps worse FF hold, which the second round mends: after both rounds SS
+setup is the same (+23.2 ps), and SS and FF hold read 0.1 and 0.2 ps better (+27.0 and +8.3 ps). The search costs
+134 and 126 more nets routed again, and about 9 more minutes of detailed routing in the second round at 8 threads.
 
 Under both scripts four registers of ``u_config_sync.config_hold`` read 60.34 to 60.97 ps of clock-pin slew at TT
 after the ECO, over the 60 ps limit. The first round's leaf split left their net
@@ -161,6 +162,5 @@ belongs to the layout of ``bld_base`` and is not changed by the fix.
 - The search covers wire ends on gcell lines only. A wire end on a pin that is neither an access point nor on a
   gcell line would stop the router the same way; none was seen.
 - The partition's ECO runs the same script and now routes its 35 nets with such ends again; that ECO was not run.
-- The second ECO round of ``1cccabf`` had not finished, so its markers, run time and slack, and whether the
-  slack after the ECO is as good as that of ``fdcc32a`` (SS setup +23.2 ps, FF hold +8.1 ps), are not shown.
+- The ECO's result was not taken through fill, the final report or GDS.
 - No sign-off run was made on the ECO's result.
