@@ -13,10 +13,10 @@ In release runs 3 to 5 the slice ECO's first round stopped once in detailed rout
 ``g_store[5].u_capture.capture_1[43]/SE``, and routed on in a fresh session after 725 nets had lost their wires.
 The release runs' databases were not kept, so the stop was traced on other routed databases of the same flow:
 
-- the partition's routed base of build folder ``bld_base`` (commit ``fdcc32a``), copied into build folder
+- the partition's routed base of build folder ``bld_base`` (commit ``b1fdb66``), copied into build folder
   ``h5_build``, routed again with 20 of its nets unrouted and no cell changed (section 2);
-- the slice's routed base of the same build, on which ``bld_base`` ran the ECO of commit ``fdcc32a`` at 8 threads
-  and ``h5_build`` ran the ECO of commit ``1cccabf`` (section 4).
+- the slice's routed base of the same build, on which ``bld_base`` ran the ECO of commit ``b1fdb66`` at 8 threads
+  and ``h5_build`` ran the ECO of commit ``70220b2`` (section 4).
 
 Every run in ``h5_build`` had 4 threads unless its line says otherwise, and a guard would have ended any process
 that passed 14 GB (16 GB at 8 threads). None was ended.
@@ -75,7 +75,7 @@ Slice                               142              134
 In the slice 21 of the ends lie on scan flops' M2 pins (10 D, 8 SI, 3 SE), 80 on bank pins (M4) and 41 on partition
 pins (M5). ``capture_1[43]`` is not among them in this build: its scan-enable wire meets the strip with a via at
 x 421.209 um, off every gcell line. The layout of ``bld_base`` is not that of the release runs (its first ECO round
-added 214 cells where release run 5's added 168), and its ECO of commit ``fdcc32a`` routed without a stop.
+added 214 cells where release run 5's added 168), and its ECO of commit ``b1fdb66`` routed without a stop.
 
 3 Fix
 =====
@@ -116,14 +116,14 @@ line lists both and fails it.
 ==============================
 
 Both scripts ran the slice's two ECO rounds of ``mk/flow.mk`` on the same routed base of ``bld_base``. The ECO of
-``fdcc32a`` did not stop on this layout either, so the comparison shows what the search costs and that the new
+``b1fdb66`` did not stop on this layout either, so the comparison shows what the search costs and that the new
 script routes in one session. The first round made the same edits under both scripts (214 cells added, 5 resized).
 The second round's edits differ a little (76 and 78 cells added), since the nets that the first round routed again
 changed the hold that the second mends. The figures of each round are given in the following table (slack in ps,
 from the ECO's own extraction after routing).
 
 ==========================================  ====================  ====================  ====================  ====================
-Figure                                      Round 1, ``fdcc32a``  Round 1, ``1cccabf``  Round 2, ``fdcc32a``  Round 2, ``1cccabf``
+Figure                                      Round 1, ``b1fdb66``  Round 1, ``70220b2``  Round 2, ``b1fdb66``  Round 2, ``70220b2``
 ==========================================  ====================  ====================  ====================  ====================
 Threads                                     8                     4                     8                     8
 Cells added, resized                        214, 5                214, 5                76, 0                 78, 0
@@ -142,9 +142,9 @@ Slew misses, SS                             1                     1             
 Clock-pin slew at TT, worst (pins > 60 ps)  60.97 ps (4)          60.97 ps (4)          60.97 ps (4)          60.97 ps (4)
 ==========================================  ====================  ====================  ====================  ====================
 
-The first round of ``1cccabf`` ran at 4 threads beside the other build's runs, its second round at 8, so the run
-times compare only roughly. Each round of ``1cccabf`` routed in one session to no marker. After its first round it
-reads the same SS setup as ``fdcc32a`` and 0.2 ps worse FF hold, which the second round mends: after both rounds SS
+The first round of ``70220b2`` ran at 4 threads beside the other build's runs, its second round at 8, so the run
+times compare only roughly. Each round of ``70220b2`` routed in one session to no marker. After its first round it
+reads the same SS setup as ``b1fdb66`` and 0.2 ps worse FF hold, which the second round mends: after both rounds SS
 setup is the same (+23.2 ps), and SS and FF hold read 0.1 and 0.2 ps better (+27.0 and +8.3 ps). The search costs
 134 and 126 more nets routed again, and about 9 more minutes of detailed routing in the second round at 8 threads.
 
