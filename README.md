@@ -76,7 +76,17 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   57.7 ps before, for 114 more hold buffers (record `runs/llr_slice_cts_5.rst`). It has not been routed. In that
   build, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps.
 - The ECO's detailed routing stopped on DRT-1231 at a scan-enable pin of an unchanged flop in release runs 3, 4 and
-  5, and then routed on in a fresh session. The build of commit `b1fdb66` routed both ECO rounds in one session.
+  5, and then routed on in a fresh session. The stop comes from routed wire ends that the router cut on their own
+  pins at gcell lines, not from an ECO cell. Main routes those nets again with the changed ones and has no fresh
+  session, so a router stop fails the stage (commit `70220b2`, record `runs/llr_slice_eco_2.rst`). The cause was
+  reproduced on the partition's routed base, not on release run 5's pin, whose databases were not kept. On the
+  slice of the build of commit `b1fdb66` both rounds routed in one session to no marker, with 134 more nets
+  rerouted in the first round and its routing 29 minutes longer at 4 threads.
+- The slice of the build of commit `b1fdb66`, the first on main's views, fails sign-off's `clocks` and
+  `electrical` groups on clock slew (its timing groups only were run, in record `runs/boundary_1.rst`):
+  `clock_slew_copy_37/A` reads 323.8 ps against 320 ps at SS, and four `u_config_sync.config_hold` clock pins up
+  to 60.97 ps against 60 ps at TT. The ECO's leaf split skipped their net. Setup and hold pass there. Release 1.4
+  cannot be made until this is fixed.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
   the ECO's hold fix on the extraction buffers them. Their hold at the slice rests on the partition's repair and on
   that fix.
@@ -90,7 +100,13 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   `runs/handoff_5.rst` and `runs/handoff_6.rst`). Main writes the partition's views for the slice's flow, sign-off
   and hand-off from one script, with early and late clock-to-output arcs over the clock pin's transition and the
   load, and check tables over the pins' transitions (commits `fdcc32a` and `b1fdb66`, integration notes section
-  9). The slice of the build of commit `b1fdb66` reached GDS on them with no routing marker.
+  9). The slice of the build of commit `b1fdb66` reached GDS on them with no routing marker, and sign-off reads
+  them as a session on the same views does, within 0.001 ps at every partition pin. Against flat timing the aim of
+  2 ps at every partition pin is missed (record `runs/boundary_1.rst`): most pins differ by the port budgets'
+  references (the MAC budgets count from the ideal edge at the slice, and from a partition register flat, 146.2 ps
+  at SS) and by the reset pins' bounds, which the views' recovery arcs hold with the partition's clock latency.
+  Once those are taken out, the `sw_*` and MAC pins read within 1.6 ps, but the `st_*` pins read up to 6.3 ps
+  pessimistic on setup and 4.2 ps optimistic on hold, and the scan pins differ by up to 4.3 ps, not traced.
 - Release 1.3's flat timing check dropped the coupling capacitance on the partitions' port nodes (OpenSTA's
   `read_spef -path` keeps a coupling cap only on a node of the net being read), 52.7 fF a partition on the outputs.
   Main grounds those caps in a copy of the partition's SPEF and checks the load at every partition pin (commit
@@ -101,6 +117,9 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
 - Release 1.3's cell budget counted only the repair's `hold<N>` buffers, so its slice figure (0.96%, 482 buffers)
   leaves out the ECO's own `eco_hold_<N>` buffers. Main counts both: 1.31% (661 buffers) on the build of commit
   `b1fdb66`.
+- The flat timing check reads the kit's sequential libraries, whose clock gates carry a `when` condition on their
+  test enable, so in shift, where `scan_en` is held at 1, OpenSTA leaves every register behind a clock gate
+  untimed there. Sign-off times them. The boundary table's shift sessions read copies without that condition.
 - The slice's DRC is judged on the windows that the sign-off deck draws, not on the whole layout.
 - Verilator simulates two states, so unknowns are judged only by the four-state run, which covers reset and one
   short frame.
