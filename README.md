@@ -81,7 +81,7 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   session, so a router stop fails the stage (commit `70220b2`, record `runs/llr_slice_eco_2.rst`). The cause was
   reproduced on the partition's routed base, not on release run 5's pin, whose databases were not kept. On the
   slice of the build of commit `b1fdb66` both rounds routed in one session to no marker, with 134 more nets
-  rerouted in the first round and its routing 29 minutes longer at 4 threads.
+  rerouted in the first round, whose routing took 4,226 s at 4 threads against 2,481 s at 8 before.
 - The slice of the build of commit `b1fdb66`, the first on main's views, fails sign-off's `clocks` and
   `electrical` groups on clock slew (its timing groups only were run, in record `runs/boundary_1.rst`):
   `clock_slew_copy_37/A` reads 323.8 ps against 320 ps at SS, and four `u_config_sync.config_hold` clock pins up
