@@ -64,12 +64,12 @@ R12    One-cycle ACK path crosses the partition from       medium    Receive FIF
                                                                                                          sign-off setup +10.3 ps
                                                                                                          (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
-       skew window                                                                                       release run 2: core skew
-                                                                                                         99.4 ps at SS (pass), from
-                                                                                                         the store SRAM clock pins
-                                                                                                         at 404.7 ps to g_store[0]
-                                                                                                         capture registers at 504.0
-                                                                                                         ps; 71.7 ps at FF
+       skew window                                                                                       release run 5: core skew
+                                                                                                         100.0 ps at SS (pass),
+                                                                                                         71.7 ps at FF; run
+                                                                                                         ``llr_slice_cts_5``: 50.8
+                                                                                                         ps at SS and 45.6 ps at FF
+                                                                                                         at global route (estimate)
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition
