@@ -157,11 +157,11 @@ reason = "lockup latches DLLx1 of the scan chains, one at each change of clock d
 
 [[allow]]
 what   = "constant_output"
-names  = ["apb_prdata*"]
-reason = "no register is wider than the bits that these read-data bits leave out, and unused bits read as 0 (interface specification, APB section)"
+names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "only the ID register reaches read-data bits 16 to 31, and these bits are 0 in its value 0x4C4C5231, so they read as 0 at every address (interface specification, section 6)"
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pwdata*"]
-reason = "write-data bits above every register's width are not stored (interface specification, APB section)"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register is at most 16 bits wide and takes its value from write-data bits 0 to 15, so bits 16 to 31 are not stored (interface specification, section 6)"
 
