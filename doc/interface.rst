@@ -69,14 +69,17 @@ when it leaves reset, so the ports run on the written configuration again.
 A **transmit reset** of port P flushes the transmit FIFO of that port at both ends. ``mac_tx_valid_P`` is 0 while it
 lasts. The MAC is reset with it, so no error marker is sent. ``mac_tx_restart_P`` is 0 while it lasts, and a request
 in progress shows again with the same count once the transmit side has left reset. The restart count is kept, unless
-the transmit reset overlaps a core reset (section 4.6). At the core side, the frame whose words were being written
+the transmit reset overlaps a core reset (section 4.6). The FIFO's core end leaves its hold at most 13 core cycles
+after ``tx_rst_n_P`` rises. Replayed frames that reach the FIFO before then are discarded whole and stay held.
+At the core side, the frame whose words were being written
 to the FIFO at the flush is abandoned on the wire: its remaining words are still stored, and it stays in the store until an ACK, a NAK or the timeout deals with it. The core side
 resumes sending at the next frame boundary. A replay in progress goes on, and its words up to the next frame start
 are discarded. While the FIFO is held in reset, a live frame cannot start, so ``sw_ready_P`` is 0 at a sop for a
 frame that would be live.
 
 A **receive reset** of port P flushes the receive FIFO at both ends. Control words in flight and words presented on
-``mac_rx_*_P`` while it lasts are lost. A later cumulative ACK, a NAK or the timeout recovers the frames that they
+``mac_rx_*_P`` while it lasts and at the first 6 ``rx_clk`` edges after it ends are lost, and words at the 7th and
+8th edges may be lost. A later cumulative ACK, a NAK or the timeout recovers the frames that they
 named, and a lost restart confirmation is recovered by the repeated request (section 4.6). Nothing else changes.
 
 An **APB reset** restores the register defaults. ``apb_pready`` falls to 0 when ``apb_rst_n`` is asserted and stays 0
@@ -264,7 +267,8 @@ NAK(s) retires every frame before s, as an ACK of s minus 1 would, and then:
   frame is then live. ``REPLAYS_P`` counts each start.
 
 The first replay read of a NAK that starts a replay is presented to the store at most 4 core cycles after the NAK
-leaves the receive FIFO, so its data is captured at the top within 6 core cycles. When a write and a replay read want
+leaves the receive FIFO (at the 5th or 6th core edge after the ``rx_clk`` edge that samples it on ``mac_rx_*_P``),
+so its data is captured at the top within 6 core cycles. When a write and a replay read want
 the same bank, the read goes first unless the write buffer is full, and neither the ingress nor the replay loses
 rate.
 
@@ -273,7 +277,10 @@ rate.
 
 The timeout counter of a port clears whenever an ACK or NAK in the window is acted on, and whenever the port holds
 no frame outside a walk. Otherwise it counts timer ticks (section 6). When it reaches ``TIMEOUT_P`` (not 0), a walk
-starts and the counter clears. ``TIMEOUT_P`` at 0 disables the timeout.
+starts and the counter clears. A count that reaches ``TIMEOUT_P`` during a walk starts the next walk at the edge
+after the running walk ends, as for an oversize frame (section 4.9). ``TIMEOUT_P`` at 0 disables the timeout. Frames
+whose ACK or NAK is lost then stay held until a later control word, the walk of an oversize frame or a core reset,
+so a silent peer stops admission once the window or the store is full.
 
 The edge at which a walk starts is its start edge. The walk takes a snapshot of every frame whose sop has been
 taken on ``sw_*_P`` up to and including the start edge, one still arriving among them, and visits them oldest first,
@@ -431,7 +438,9 @@ Address         Name                 Access  Reset         Fields
 ==============  ===================  ======  ============  =====================================================
 
 A write to ``TICK``, ``ENABLE`` or a ``TIMEOUT_P`` register starts a configuration transfer of all of them to the
-core domain. The new values take effect there within 200 ns of the write's access phase. Clearing an ``ENABLE`` bit
+core domain. The new values take effect there within 200 ns of the write's access phase. When an APB reset follows
+a write within 200 ns, the core domain may run on the written values until the defaults arrive, or not at all.
+Clearing an ``ENABLE`` bit
 stops admission at the next sop. A frame already admitted completes, and ACKs, NAKs, replays and timeouts go on.
 
 The counters live in the core domain, count on core reset from 0 and wrap. The APB side holds a snapshot that is
