@@ -242,7 +242,9 @@ The switch core starts with 512 words of credit per port after a core reset, spe
 sends without credit (section 4.1). It must accept ``sw_credit_*_P`` and ``sw_nak_*_P`` in every cycle, since they
 have no ready. A ``sw_nak_valid_P`` tells the core that the frame with that sequence was given up by the timeout walk
 (section 4.5). The core may receive it for a frame that it is still sending, and must still finish that frame. A
-frame must not exceed 288 words, since the ingress does not check its length.
+given-up frame may still have been delivered when its ACK was late or lost, or when all its words were in the
+transmit FIFO at the walk's start edge. A frame must not exceed 288 words. A longer one is given up at its word 289
+(interface specification, section 4.9).
 
 9 Views
 =======
