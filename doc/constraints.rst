@@ -255,10 +255,10 @@ full false paths are used. The exceptions are listed below.
      - func
      - 1000
      - Receive control FIFO, as above.
-   * - ``tx_clk`` and ``rx_clk``, both ways
+   * - ``rx_clk`` to ``tx_clk``
      - func
      - 1280
-     - No function crosses. Scan chains do, through a lockup latch, and the SI check stays in force while ``scan_en`` is 0.
+     - No function crosses. Scan chains do, through a lockup latch, and the SI check stays in force while ``scan_en`` is 0. The chains take the smaller MAC domain (``rx_clk``) first, so no path runs from ``tx_clk`` to ``rx_clk``.
    * - ``core_clk`` and ``apb_clk``, both ways
      - func
      - 1000
