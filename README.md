@@ -48,7 +48,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout` |
 | Partition utilization | 62% | 62% placed; 68.0% final | release run 5 |
-| Outline | at most the RTL-freeze outline | partition 76.464 x 123.120 um (9,414 um2, limit 10,117); slice 611.712 x 228.960 um (140,058 um2, limit 146,665) | release run 5 |
+| Outline | at most 9,415 um2 partition, 140,058 um2 slice (the RTL-freeze outlines) | partition 76.464 x 123.120 um (9,414 um2); slice 611.712 x 228.960 um (140,058 um2); both outlines are at their limits | release run 5 |
 | Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script, release run 5 |
 | Hold-buffer area | under 8% partition, 10% top | 3.02% partition (2,609 buffers); 0.96% slice (482 buffers, without the ECO's own; 1.31% with them on the build of `b1fdb66`) | cell budget script, release run 5 |
 | SLVT share | at most 35% per level | 4.17% partition, 1.55% slice | cell budget script, release run 5 |
