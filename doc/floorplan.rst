@@ -30,11 +30,11 @@ The following table gives the outline of the current netlist.
 ==============================  ==================
 Item                            Value
 ==============================  ==================
-Scan netlist cell area          6,121.6 um2
-Core rows                       486 of 0.27 um
-Core                            76.464 x 131.22 um
-Outline                         76.464 x 132.30 um
-Utilization when placed         61.5%, taps included
+Scan netlist cell area          5,694.1 um2
+Core rows                       452 of 0.27 um
+Core                            76.464 x 122.04 um
+Outline                         76.464 x 123.120 um
+Utilization when placed         62%, taps included
 ==============================  ==================
 
 The partition holds no macro. Its routing uses M2 to M6.
@@ -55,13 +55,13 @@ The following table gives the bands from south to north.
 Band                Height (um)  Contents
 ==================  ===========  ========================================================================
 South strip         8.640        ``mac_*`` port buffers, ``tx_clk_P`` and ``rx_clk_P`` entry
-Partition row       132.300      ``u_port_0`` to ``u_port_7``, abutting
-Store channel       8.100        Fan-out of ``st_*``, ``cfg_*`` and ``timer_tick``
+Partition row       123.120      ``u_port_0`` to ``u_port_7``, abutting
+Store channel       6.480        Fan-out of ``st_*``, ``cfg_*`` and ``timer_tick``
 Store row           84.000       Bank pairs, with the capture registers in each bank channel
 North strip         6.720        ``sw_*`` port buffers, APB block, timer and synchronizers at the centre
 ==================  ===========  ========================================================================
 
-The slice is 611.712 um wide (eight partitions, no east or west strip) and 239.760 um high. Every strip and
+The slice is 611.712 um wide (eight partitions, no east or west strip) and 228.960 um high. Every strip and
 channel is at most 10 um. Rows are cut 2 um around each macro and partition.
 
 3 Pin plan
