@@ -198,6 +198,7 @@ package llr_ref_pkg;
     bit    injected      = 0;
     bit    stale         = 0;
     real   not_before    = 0.0;
+    real   t_reply       = -1.0;
     real   t_present     = NEVER;
     int    fate          = FATE_OPEN;
   endclass
@@ -416,6 +417,8 @@ package llr_ref_pkg;
     int        delivered_count  = 0;
     int        given_up_count   = 0;
     int        expected_jumps   = 0;
+    real       reply_ns         = 0.0;
+    int        delivery_order[$];
     llr_control queue[$];
     llr_control words[$];
     int        classified       = 0;
@@ -1655,7 +1658,7 @@ package llr_ref_pkg;
         f.lose       = 0;
       end else begin
         rx_receiving = 0;
-        if (f.idx > expected) begin
+        if (f.idx > expected && reply_ns == 0.0) begin
           peer_nak(now, 0);
         end
       end
@@ -1667,6 +1670,9 @@ package llr_ref_pkg;
         span_end();
       end
       if (!rx_receiving || f.idx != rx_frame_idx) begin
+        if (reply_ns > 0.0 && f.idx >= expected) begin
+          peer_reply(1, expected, now);
+        end
         return;
       end
       rx_receiving = 0;
@@ -1680,7 +1686,11 @@ package llr_ref_pkg;
         if (measured) begin
           measure_hold = 1;
         end
-        peer_nak(now, measured);
+        if (reply_ns > 0.0) begin
+          peer_reply(1, expected, now);
+        end else begin
+          peer_nak(now, measured);
+        end
         return;
       end
       f.delivered   = 1;
@@ -1693,7 +1703,10 @@ package llr_ref_pkg;
       last_delivered = f.idx;
       expected  = f.idx + 1;
       nak_armed = 1;
-      if (auto_ack) begin
+      delivery_order.push_back(f.idx);
+      if (reply_ns > 0.0) begin
+        peer_reply(0, f.idx, now);
+      end else if (auto_ack) begin
         if (!ack_pending) begin
           ack_due = now + ack_holdoff_ns;
         end
@@ -1706,9 +1719,24 @@ package llr_ref_pkg;
       if (idx == rx_frame_idx) begin
         rx_receiving = 0;
       end
-      if (idx >= expected) begin
+      if (idx >= expected && reply_ns > 0.0) begin
+        peer_reply(1, expected, now);
+      end else if (idx >= expected) begin
         peer_nak(now, 0);
       end
+    endfunction
+
+    // Reply of the peer with one fixed latency, from the tx_clk edge that
+    // took the word to the rx_clk edge that puts the reply on mac_rx_*. The
+    // port samples it one rx_clk cycle later.
+    function void peer_reply(int kind, int idx, real now);
+      llr_control word;
+      word            = new();
+      word.kind       = kind;
+      word.seq        = seq_of(idx);
+      word.t_reply    = now + reply_ns;
+      word.not_before = word.t_reply - 0.0005;
+      queue.push_back(word);
     endfunction
 
     function void peer_nak(real now, bit measure);
@@ -1811,6 +1839,9 @@ package llr_ref_pkg;
         return;
       end
       word = queue.pop_front();
+      if (word.t_reply >= 0.0 && now > word.t_reply + MAC_NS - 0.001) begin
+        fail($sformatf("%s peer reply put on mac_rx_* %0.3f ns late", tag(), now - word.t_reply));
+      end
       if (!word.injected && loss_permille > 0 && rng.chance(loss_permille)) begin
         measure_hold = 0;
         return;

@@ -2895,6 +2895,100 @@ module llr_slice_tb;
   endtask
 
   // ====================================================================
+  // Peer with one fixed reply latency
+  // ====================================================================
+
+  function automatic string case_name(int p, int length, real reply_ns);
+    return $sformatf("port %0d, %0d-word frames, replies %0.1f ns after the word:", p, length, reply_ns);
+  endfunction
+
+  // Frames s to s + 4 back to back, s damaged once, and the peer of
+  // interface section 4.7 answering every eop and every marker after one
+  // fixed latency. Each NAK(s) that the peer sends is decided before it
+  // has seen the replay's copy of s, and that copy answers it, so the
+  // first replay must deliver s. REPLAYS may rise by 1 only.
+  task automatic fixed_latency_case(int p, int length, real reply_ns);
+    int       s;
+    int       earlier;
+    int       later;
+    int       copies;
+    real      start;
+    real      limit;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    #(450.0);
+    read_counter(p, REPLAYS, earlier);
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    env[p].reply_ns = reply_ns;
+    env[p].delivery_order.delete();
+    s = env[p].next_idx;
+    env[p].corrupt_next = 1;
+    for (int i = 0; i < 5; i++) begin
+      env[p].queued_lengths.push_back(length);
+    end
+
+    // Seven frames on the wire at half the MAC rate, and a reply per frame
+    limit = 14.0 * real'(length) * MAC_NS + 6.0 * reply_ns + 1000.0;
+    start = $realtime;
+    copies = 0;
+    while (env[p].delivery_order.size() < 5 && copies <= 2 && $realtime - start < limit) begin
+      #(5.0);
+      f = env[p].frame(s);
+      copies = (f == null) ? 0 : f.mac_sops;
+    end
+    if (env[p].delivery_order.size() < 5 || copies > 2) begin
+      #(1000.0);
+      read_counter(p, REPLAYS, later);
+      f = env[p].frame(s);
+      fail($sformatf("%s frame %0d sent %0d times, %0d of 5 frames delivered in %0.0f ns, REPLAYS up %0d, bound 1",
+                     case_name(p, length, reply_ns), seq_of(s), (f == null) ? 0 : f.mac_sops,
+                     env[p].delivery_order.size(), $realtime - start, (later - earlier) & 16'hFFFF));
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (env[p].delivery_order[i] != s + i) begin
+          fail($sformatf("%s frame %0d delivered as number %0d of 5", case_name(p, length, reply_ns),
+                         seq_of(env[p].delivery_order[i]), i + 1));
+        end
+      end
+      if (copies != 2) begin
+        fail($sformatf("%s frame %0d delivered after %0d copies, the first replay must deliver it",
+                       case_name(p, length, reply_ns), seq_of(s), copies));
+      end
+      wait_quiet(p, 3000.0);
+      #(450.0);
+      read_counter(p, REPLAYS, later);
+      note($sformatf("%s REPLAYS rose by %0d", case_name(p, length, reply_ns), (later - earlier) & 16'hFFFF));
+      if (((later - earlier) & 16'hFFFF) != 1) begin
+        fail($sformatf("%s REPLAYS rose by %0d, the bound is 1", case_name(p, length, reply_ns),
+                       (later - earlier) & 16'hFFFF));
+      end
+    end
+    env[p].reply_ns = 0.0;
+    env[p].auto_ack = 1;
+    env[p].auto_nak = 1;
+  endtask
+
+  // Frame lengths and latencies at which the replay of its own cut once
+  // restarted without end
+  task automatic run_nak_fixed_latency();
+    int  lengths [PORTS] = '{64, 288, 288, 128, 200, 32, 64, 32};
+    real replies [PORTS] = '{52.0, 337.0, 340.0, 134.0, 227.0, 12.0, 55.0, 10.0};
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          fixed_latency_case(q, lengths[q], replies[q]);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+    settle_and_count();
+  endtask
+
+  // ====================================================================
   // Registers
   // ====================================================================
 
@@ -3172,6 +3266,7 @@ module llr_slice_tb;
       "registers":          run_registers();
       "window":             run_window();
       "protocol":           run_protocol();
+      "nak_fixed_latency":  run_nak_fixed_latency();
       default:              fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
