@@ -369,6 +369,7 @@ package llr_ref_pkg;
     real       t_restart_rise   = NEVER;
     real       t_restart_fall   = NEVER;
     bit        fall_pending     = 0;
+    bit        restart_reshow   = 0;
     int        restart_count    = -1;
     int        confirmed_count  = -1;
     int        count_clear      = 2;
@@ -686,6 +687,9 @@ package llr_ref_pkg;
       end
       rx_receiving       = 0;
       tx_reset_since_sop = 1;
+      if (restart_level && !core_reset) begin
+        restart_reshow = 1;
+      end
       judge_clear();
       span_armed         = 0;
       span_active        = 0;
@@ -1298,9 +1302,28 @@ package llr_ref_pkg;
         if (now > t_core_assert + 16.0 && now > t_tx_release + 16.0 && restart === 1'b1) begin
           fail($sformatf("%s mac_tx_restart is 1 during core reset", tag()));
         end
-        restart_level = 0;
-        fall_pending  = 0;
+        restart_level  = 0;
+        fall_pending   = 0;
+        restart_reshow = 0;
         return;
+      end
+
+      // A transmit reset alone hides a request in progress. It shows again
+      // with the same count, unless its confirmation arrived meanwhile.
+      if (restart_reshow && restart === 1'b1) begin
+        restart_reshow = 0;
+        if (seq != restart_count) begin
+          fail($sformatf("%s restart request %0d shown again after a transmit reset with mac_tx_seq 0x%03h", tag(),
+                         restart_count, seq));
+        end
+        peer_forget();
+        queue_confirm(restart_count, now + real'(confirm_delay_cycles) * MAC_NS);
+        t_confirm_next = now + confirm_repeat_ns;
+      end else if (restart_reshow && confirm_presented && now > t_confirm + 20.0) begin
+        restart_reshow = 0;
+        restart_level  = 0;
+        t_restart_fall = now;
+        fall_pending   = 1;
       end
 
       if (restart === 1'b1 && !restart_level) begin
@@ -1372,7 +1395,7 @@ package llr_ref_pkg;
           queue_confirm(restart_count, now + real'(confirm_delay_cycles) * MAC_NS);
         end
         t_confirm_next = now + confirm_repeat_ns;
-      end else if (restart === 1'b0 && restart_level) begin
+      end else if (restart === 1'b0 && restart_level && !restart_reshow) begin
         restart_level  = 0;
         t_restart_fall = now;
         fall_pending   = 1;

@@ -338,6 +338,15 @@ module llr_slice_tb;
   int              apb_edges_released = -1;
   real             t_apb_release = 0.0;
   real             t_core_event  = 0.0;
+  bit              core_edge_watch  = 0;
+  int              core_edge_count  = 0;
+  real             core_edge_offset = 0.0;
+  bit              apb_edge_watch   = 0;
+  int              apb_edge_count   = 0;
+  real             apb_edge_offset  = 0.0;
+  bit              tx_edge_watch  [PORTS];
+  int              tx_edge_count  [PORTS];
+  real             tx_edge_offset [PORTS];
 
   // ====================================================================
   // Clocks
@@ -393,6 +402,20 @@ module llr_slice_tb;
       end
     end
 
+    // Transmit outputs at every edge of a reset asserted between two edges
+    always @(posedge tx_clk[p]) begin
+      if (tx_edge_watch[p] && tx_rst_n[p] === 1'b0) begin
+        tx_edge_count[p]++;
+        if (mac_tx_valid[p] === 1'b1 && mac_tx_ready[p] === 1'b1) begin
+          fail($sformatf("port %0d: mac_tx_valid is 1 and the MAC took a word at tx_clk edge %0d of tx_rst_n asserted %0.3f ns before edge 1",
+                         p, tx_edge_count[p], tx_edge_offset[p]));
+        end else if (mac_tx_valid[p] !== 1'b0 || mac_tx_restart[p] !== 1'b0) begin
+          fail($sformatf("port %0d: mac_tx_valid %0b and mac_tx_restart %0b at tx_clk edge %0d of tx_rst_n asserted %0.3f ns before edge 1",
+                         p, mac_tx_valid[p], mac_tx_restart[p], tx_edge_count[p], tx_edge_offset[p]));
+        end
+      end
+    end
+
     always @(posedge rx_clk[p]) begin
       if (bench_ready) begin
         env[p].rx_edge();
@@ -429,6 +452,36 @@ module llr_slice_tb;
     end
   end
 
+  // sw_ready and apb_pready at every edge of a reset asserted between two
+  // edges
+  always @(posedge core_clk) begin
+    if (core_edge_watch && core_rst_n === 1'b0) begin
+      core_edge_count++;
+      for (int p = 0; p < PORTS; p++) begin
+        if (sw_ready[p] === 1'b1 && sw_valid[p] === 1'b1) begin
+          fail($sformatf("port %0d: sw_ready is 1 and a word was taken at core_clk edge %0d of core_rst_n asserted %0.3f ns before edge 1",
+                         p, core_edge_count, core_edge_offset));
+        end else if (sw_ready[p] !== 1'b0) begin
+          fail($sformatf("port %0d: sw_ready is %0b at core_clk edge %0d of core_rst_n asserted %0.3f ns before edge 1",
+                         p, sw_ready[p], core_edge_count, core_edge_offset));
+        end
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_edge_watch && apb_rst_n === 1'b0) begin
+      apb_edge_count++;
+      if (apb_pready === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1) begin
+        fail($sformatf("apb_pready is 1 and an access completed at apb_clk edge %0d of apb_rst_n asserted %0.3f ns before edge 1",
+                       apb_edge_count, apb_edge_offset));
+      end else if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready is %0b at apb_clk edge %0d of apb_rst_n asserted %0.3f ns before edge 1", apb_pready,
+                       apb_edge_count, apb_edge_offset));
+      end
+    end
+  end
+
   // ====================================================================
   // Waiting in constant steps
   // ====================================================================
@@ -439,7 +492,9 @@ module llr_slice_tb;
   // Parallel cases run under join_none and are counted off here. Verilator
   // splits a long initial block between a fork's join and its sync flag when
   // it builds with split functions, so the bench uses no fork-join.
-  int branches_left = 0;
+  int branches_left  = 0;
+  int resets_left    = 0;
+  int tx_resets_left = 0;
 
   task automatic wait_branches();
     while (branches_left > 0) begin
@@ -2989,6 +3044,248 @@ module llr_slice_tb;
   endtask
 
   // ====================================================================
+  // Resets asserted between two edges
+  // ====================================================================
+
+  function automatic real next_tx_edge(int p, real t);
+    real first;
+    real count;
+    first = TX_PHASE + TX_STEP * real'(p) + MAC_NS / 2.0;
+    if (t <= first) begin
+      return first;
+    end
+    count = $ceil((t - first) / MAC_NS - 1.0e-6);
+    return first + count * MAC_NS;
+  endfunction
+
+  // Offsets before a tx_clk edge, 595 to 1,224 ps
+  function automatic real tx_offset(int p, int round);
+    return 0.595 + 0.629 * real'((p + 3 * round) % PORTS) / 7.0;
+  endfunction
+
+  // Core reset offset ns before a core_clk edge, while port 0 has a word on
+  // offer with sw_ready at 1
+  task automatic core_reset_between_edges(real offset);
+    logic ready_after [PORTS];
+    real  start;
+    start = $realtime;
+    forever begin
+      @(posedge core_clk);
+      #0.05;
+      if (sw_valid[0] === 1'b1 && sw_ready[0] === 1'b1) begin
+        break;
+      end
+      if ($realtime - start > 2000.0) begin
+        fail("port 0 offered no word with sw_ready at 1 before the core reset");
+        return;
+      end
+    end
+    wait_ns(CORE_NS - 0.05 - offset);
+    core_edge_offset = offset;
+    core_edge_count  = 0;
+    core_edge_watch  = 1;
+    resets_left++;
+    fork
+      begin
+        pulse_core_reset(100.3);
+        resets_left--;
+      end
+    join_none
+    #0.01;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_after[p] = sw_ready[p];
+    end
+    while (core_edge_count == 0) begin
+      #0.1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ready_after[p] !== 1'b0) begin
+        fail($sformatf("port %0d: sw_ready is %0b 10 ps after core_rst_n was asserted", p, ready_after[p]));
+      end
+    end
+    while (resets_left > 0) begin
+      #1.0;
+    end
+    core_edge_watch = 0;
+  endtask
+
+  function automatic string tx_output_name(bit restart);
+    if (restart) begin
+      return "mac_tx_restart";
+    end
+    return "mac_tx_valid";
+  endfunction
+
+  // Transmit reset of one port offset ns before a tx_clk edge, once the
+  // output is 1 there
+  task automatic tx_reset_between_edges(int p, real offset, bit restart);
+    real  edge_time;
+    real  start;
+    logic value;
+    logic value_after;
+    start = $realtime;
+    forever begin
+      edge_time = next_tx_edge(p, $realtime + offset + 0.01);
+      wait_ns(edge_time - offset - $realtime);
+      value = restart ? mac_tx_restart[p] : mac_tx_valid[p];
+      if (value === 1'b1 && mac_tx_ready[p] === 1'b1) begin
+        break;
+      end
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("port %0d: %s never 1 with mac_tx_ready at 1 before the transmit reset", p,
+                       tx_output_name(restart)));
+        return;
+      end
+    end
+    tx_edge_offset[p] = offset;
+    tx_edge_count[p]  = 0;
+    tx_edge_watch[p]  = 1;
+    tx_rst_n[p] = 1'b0;
+    env[p].on_tx_reset_assert();
+    #0.01;
+    value_after = restart ? mac_tx_restart[p] : mac_tx_valid[p];
+    wait_ns(offset + 0.1);
+    if (value_after !== 1'b0) begin
+      fail($sformatf("port %0d: %s is %0b 10 ps after tx_rst_n was asserted", p, tx_output_name(restart),
+                     value_after));
+    end
+    wait_ns(50.0 - offset - 0.11);
+    tx_rst_n[p] = 1'b1;
+    env[p].on_tx_reset_release();
+    tx_edge_watch[p] = 0;
+  endtask
+
+  // APB reset offset ns before the apb_clk edge that would complete a write
+  // in its access phase
+  task automatic apb_reset_between_edges(real offset);
+    while (apb_busy) begin
+      @(posedge apb_clk);
+    end
+    apb_busy = 1;
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = ADDR_TICK;
+    apb_pwdata  = 32'h0000_0123;
+    @(posedge apb_clk);
+    #0.1;
+    apb_penable = 1'b1;
+    if (apb_pready !== 1'b1) begin
+      fail("apb_pready is not 1 in the access phase before the APB reset");
+    end
+    wait_ns(APB_NS - 0.1 - offset);
+    apb_edge_offset = offset;
+    apb_edge_count  = 0;
+    apb_edge_watch  = 1;
+    resets_left++;
+    fork
+      begin
+        pulse_apb_reset(200.3 + offset);
+        resets_left--;
+      end
+    join_none
+    @(posedge apb_clk);
+    #0.1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    while (resets_left > 0) begin
+      #1.0;
+    end
+    apb_edge_watch = 0;
+    apb_busy       = 0;
+    t_apb_done     = -1.0;
+  endtask
+
+  task automatic run_reset_edge();
+    real         core_offsets [4] = '{0.131, 0.382, 0.633, 0.884};
+    real         apb_offsets [4]  = '{0.131, 2.5, 5.0, 9.7};
+    logic [31:0] data;
+    int          counts [PORTS];
+
+    // Core reset with sw_ready at 1, then a transmit reset of every port
+    // under the restart request that follows it
+    for (int p = 0; p < PORTS; p++) begin
+      start_traffic(p, 4, 40);
+      env[p].confirm_delay_cycles = 80;
+    end
+    for (int round = 0; round < 4; round++) begin
+      #(100.0);
+      core_reset_between_edges(core_offsets[round]);
+      branches_left = PORTS;
+      for (int p = 0; p < PORTS; p++) begin
+        fork
+          automatic int q = p;
+          begin
+            while (mac_tx_restart[q] !== 1'b1) begin
+              @(posedge core_clk);
+            end
+            #(2.0);
+            tx_reset_between_edges(q, tx_offset(q, round), 1);
+            branches_left--;
+          end
+        join_none
+      end
+      wait_branches();
+      wait_handshakes(3000.0);
+      for (int p = 0; p < PORTS; p++) begin
+        wait_delivered(p, 0, 3000.0);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      env[p].confirm_delay_cycles = 4;
+    end
+
+    // Transmit resets with the MAC taking words, and beside them APB resets
+    // in the access phase of a write, each followed by an access in its
+    // first cycle and the defaults read back
+    branches_left = 2;
+    fork
+      begin
+        for (int round = 0; round < 2; round++) begin
+          #(100.0);
+          tx_resets_left = PORTS;
+          for (int p = 0; p < PORTS; p++) begin
+            fork
+              automatic int q = p;
+              begin
+                tx_reset_between_edges(q, tx_offset(q, round + 4), 0);
+                tx_resets_left--;
+              end
+            join_none
+          end
+          while (tx_resets_left > 0) begin
+            #1.0;
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            counts[p] = env[p].delivered_count;
+          end
+          #(350.0);
+          for (int p = 0; p < PORTS; p++) begin
+            if (env[p].delivered_count == counts[p]) begin
+              fail($sformatf("port %0d: no frame delivered in the 350 ns after a transmit reset", p));
+            end
+          end
+        end
+        branches_left--;
+      end
+      begin
+        for (int round = 0; round < 4; round++) begin
+          reg_write(ADDR_TICK, 32'h0000_03E8);
+          reg_write(ADDR_TIMEOUT + 12'(4 * round), 32'h0000_0777);
+          apb_reset_between_edges(apb_offsets[round]);
+          reg_read(ADDR_TICK, data);
+          reg_read(ADDR_TIMEOUT + 12'(4 * round), data);
+        end
+        branches_left--;
+      end
+    join_none
+    wait_branches();
+    settle_and_count();
+  endtask
+
+  // ====================================================================
   // Registers
   // ====================================================================
 
@@ -3229,6 +3526,9 @@ module llr_slice_tb;
     for (int p = 0; p < PORTS; p++) begin
       tx_rst_n[p]       = 1'b1;
       rx_rst_n[p]       = 1'b1;
+      tx_edge_watch[p]  = 1'b0;
+      tx_edge_count[p]  = 0;
+      tx_edge_offset[p] = 0.0;
     end
 
     void'($value$plusargs("test=%s", test_name));
@@ -3267,6 +3567,7 @@ module llr_slice_tb;
       "window":             run_window();
       "protocol":           run_protocol();
       "nak_fixed_latency":  run_nak_fixed_latency();
+      "reset_edge":         run_reset_edge();
       default:              fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
