@@ -78,6 +78,7 @@
       "+test=registers",
       "+test=window",
       "+test=protocol",
+      "+test=nak_fixed_latency,reset_edge",
       "+test=reset_core +verilator+rand+reset+2"
     ]
   },

@@ -328,6 +328,7 @@ module llr_slice_tb;
   llr_regs_model   regs;
   llr_random       rng;
   string           test_name     = "workload";
+  string           run_names[$];
   longint unsigned seed          = 1;
   real             scale         = 1.0;
   real             watchdog_ns   = 100000.0;
@@ -3555,21 +3556,34 @@ module llr_slice_tb;
       first_frames_nak();
     end
     measure_window_depth();
-    case (test_name)
-      "workload":           run_workload();
-      "acknak":             run_acknak();
-      "timeout":            run_timeout();
-      "reset_core":         run_reset_core();
-      "reset_port":         run_reset_port();
-      "reset_sweep_fifo":   run_reset_sweep_fifo();
-      "reset_sweep_config": run_reset_sweep_config();
-      "registers":          run_registers();
-      "window":             run_window();
-      "protocol":           run_protocol();
-      "nak_fixed_latency":  run_nak_fixed_latency();
-      "reset_edge":         run_reset_edge();
-      default:              fail($sformatf("unknown run %s", test_name));
-    endcase
+
+    // Runs named in a list separated by commas follow each other after one
+    // start-up, because sign-off takes at most twelve runs of a bench
+    run_names.push_back("");
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        run_names.push_back("");
+      end else begin
+        run_names[run_names.size() - 1] = {run_names[run_names.size() - 1], test_name.substr(i, i)};
+      end
+    end
+    foreach (run_names[i]) begin
+      case (run_names[i])
+        "workload":           run_workload();
+        "acknak":             run_acknak();
+        "timeout":            run_timeout();
+        "reset_core":         run_reset_core();
+        "reset_port":         run_reset_port();
+        "reset_sweep_fifo":   run_reset_sweep_fifo();
+        "reset_sweep_config": run_reset_sweep_config();
+        "registers":          run_registers();
+        "window":             run_window();
+        "protocol":           run_protocol();
+        "nak_fixed_latency":  run_nak_fixed_latency();
+        "reset_edge":         run_reset_edge();
+        default:              fail($sformatf("unknown run %s", run_names[i]));
+      endcase
+    end
     finish_run();
   end
 
