@@ -176,6 +176,17 @@ Run                           Cases                                             
                               open at the MAC, its marker held back by ``mac_tx_ready``.
 ``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   10.8 us   2.4 s
                               confirmation and oversize frames, as listed below.                  F6
+``test=nak_fixed_latency``    Five frames back to back on each port, the first damaged once,      S4, D4,   see 3.3   see
+                              with the peer of interface section 4.7 replying to every eop and    F1                  3.3
+                              marker after one fixed latency, at eight pairs of frame length and
+                              latency. Every frame delivered once and in order, and REPLAYS
+                              up by exactly 1 (section 3.3).
+``test=reset_edge``           Each reset asserted between two edges of its clock while the        none      see 3.4   see
+                              output that it must hold at 0 is 1: ``sw_ready`` with the core                          3.4
+                              reset, ``mac_tx_valid`` and ``mac_tx_restart`` with the transmit
+                              reset, ``apb_pready`` with the APB reset. The output is 0 from
+                              the first edge on and no transfer is taken, then the port
+                              recovers (section 3.4).
 ``test=reset_core``,          The core reset run with every register and memory bit of the        R6        6.6 us    not
 ``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
                               its write pointer in ``W_DONE``, the state in which it could
@@ -183,7 +194,9 @@ Run                           Cases                                             
 ============================  ==================================================================  ========  ========  =====
 
 Each run ends with ``BENCH PASS`` as its last line only when every check passed. Every run begins with the depth
-measurement of section 1.2, which takes about 0.1 us.
+measurement of section 1.2, which takes about 0.1 us. Sign-off takes at most twelve runs of a bench, so it runs
+``nak_fixed_latency`` and ``reset_edge`` as one, ``+test=nak_fixed_latency,reset_edge``. Runs named in a list
+separated by commas follow each other in that order after one start-up.
 
 3.1 Protocol run
 ----------------
@@ -245,6 +258,8 @@ Run                           Depth 32    Depth 64    Depth 96
 ``test=registers``            pass        pass        pass
 ``test=window``               pass        pass        pass
 ``test=protocol``             pass        pass        pass
+``test=nak_fixed_latency``    fail        fail        fail
+``test=reset_edge``           fail        fail        fail
 ============================  ==========  ==========  ==========
 
 Each depth was run with ``signoff run signoff/llr_slice.toml --only design,bench`` on the RTL of commit ``5ef8c1e``,
@@ -252,6 +267,86 @@ and the bench measured the depth it was built at. On earlier RTL the protocol ru
 live oversize frame (section 8), and a build of the RTL from before the restart count was put on ``mac_tx_seq``
 failed four runs at 64 and 96 on ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0``. A
 span stop without a restart, seen once at 64, was not seen on the RTL of ``5ef8c1e``; its cause was not traced.
+The fixed latency and reset edge runs were run alone at each depth on the RTL of commit ``4889583``, with the
+bench built directly by Verilator, and section 3.4 gives their failures.
+
+3.3 Fixed latency run
+---------------------
+
+In this run the peer of each port behaves exactly as interface section 4.7 states, without the repeat limits of
+section 1.1. It answers every frame's eop and every error marker after one fixed latency, counted from the
+``tx_clk`` edge at which the MAC takes the word to the ``rx_clk`` edge that puts the reply on ``mac_rx_*``. The
+port samples the reply one ``rx_clk`` cycle later. The reply is a cumulative ACK of a frame delivered whole at the
+expected sequence e, and NAK(e) for a damaged frame, a later frame and a marker. Frames and markers before e get
+no reply. The bench fails if a reply is put on ``mac_rx_*`` more than one cycle after its time.
+
+Each port sends frames s to s + 4 back to back after the depth measurement, and the peer damages frame s once. The
+pairs of frame length and latency are listed below, one a port, all eight at once.
+
+======  ===========  ==========
+Port    Frame words  Latency
+======  ===========  ==========
+0       64           52.0 ns
+1       288          337.0 ns
+2       288          340.0 ns
+3       128          134.0 ns
+4       200          227.0 ns
+5       32           12.0 ns
+6       64           55.0 ns
+7       32           10.0 ns
+======  ===========  ==========
+
+Every latency is shorter than the time that the MAC takes to send one frame. The replay therefore starts before
+frame s + 1 ends, and the only NAK after the first is that of the marker which cuts s + 1. The peer decides it
+before it has seen the replay's copy of s, and it reaches the port while that copy is still going out. The copy
+answers it (interface specification, section 4.4), so the first replay must deliver s and ``REPLAYS_P`` must rise
+by exactly 1. The run checks that the five frames are delivered once each and in order, that s is sent exactly
+twice, and that ``REPLAYS_P`` read before and after the case differs by 1, and it prints that difference for each
+port. A case fails when s is sent a third time or when its frames are not delivered within the time of seven frames
+at half the MAC rate and six replies, plus 1 us. It then runs on for 1 us and reports the copies of s, the frames
+delivered and the rise of ``REPLAYS_P``.
+
+3.4 Reset edge run
+------------------
+
+The reset edge run asserts each reset between two edges of its clock while the output that interface section 2.1
+holds at 0 during that reset is 1. From the first edge after the assertion until the release, the bench checks
+the output at every edge, before the edge changes it, and fails if the other side of a transfer (``sw_valid``,
+``mac_tx_ready``, or ``apb_psel`` with ``apb_penable``) was 1 there too. It also checks the output 10 ps after the
+assertion. The cases below run in this order.
+
+=================  ==========================================================================================
+Case               Stimulus and check
+=================  ==========================================================================================
+Core reset         Four rounds in traffic of 4 to 40 words. ``core_rst_n`` falls 131, 382, 633 and 884 ps
+                   before a ``core_clk`` edge at which port 0 offers a word with ``sw_ready`` at 1, for
+                   100.3 ns. ``sw_ready`` of every port must be 0. After the release ``sw_ready`` stays 0 until
+                   the restart confirmation, and frame 0 of every port must be delivered.
+Transmit reset     In each of those rounds, once ``mac_tx_restart`` of a port has risen after the core reset,
+under the request  ``tx_rst_n`` of that port falls 595 to 1,224 ps before a ``tx_clk`` edge, at four offsets
+                   per port over the rounds, for 50 ns. The peer confirms 80 MAC cycles after a rise, so the
+                   request is still up. ``mac_tx_valid`` and ``mac_tx_restart`` must be 0. The request must
+                   show again with the same count on ``mac_tx_seq``, and the handshake must end on its
+                   confirmation.
+Transmit reset     Two rounds on every port, each at its own offset of 595 to 1,224 ps before a ``tx_clk`` edge
+with words         at which ``mac_tx_valid`` and ``mac_tx_ready`` are 1. The outputs must be 0, and every port
+                   must deliver a frame within 350 ns of its release.
+APB reset          Beside the transmit resets, four rounds in which ``apb_rst_n`` falls 0.131, 2.5, 5.0 and
+                   9.7 ns before the ``apb_clk`` edge that would complete a write in its access phase, for
+                   200.3 ns plus that offset. ``apb_pready`` must be 0 and the write must not complete. A read
+                   with its setup phase after edge 1 follows the release, with one wait state, and ``TICK``
+                   and ``TIMEOUT_P`` read their defaults.
+=================  ==========================================================================================
+
+The bench's own reset check of section 2 begins at the second edge of each reset, as every other run has it. Only
+this run checks the first.
+
+Both runs fail on the RTL of commit ``4889583``, and their entry stands in the pending list of sign-off at both
+levels. The fixed latency run fails first on ``port 0, 64-word frames, replies 52.0 ns after the word: frame 33
+sent 16 times, 0 of 5 frames delivered in 1280 ns, REPLAYS up 14, bound 1``, and at depth 32 every pair fails in
+the same way but 288 words at 337 ns, which this bench's clock phases deliver after one replay. The reset edge run fails first on ``port 0: sw_ready is 1 and a word was taken at
+core_clk edge 1 of core_rst_n asserted 0.131 ns before edge 1``, and the transmit outputs fail in the same way at
+every offset. Their lengths and wall times are therefore not given in the table above.
 
 4 Throughput figures
 ====================
@@ -285,7 +380,7 @@ The plusargs below are accepted.
 =================  ==========  ===========================================================
 Plusarg            Default     Meaning
 =================  ==========  ===========================================================
-``+test=NAME``     workload    Run of section 3
+``+test=NAME``     workload    Run of section 3, or several separated by commas
 ``+seed=N``        1           Seed of the frame data, lengths, gaps and loss
 ``+scale=X``       1.0         Factor on the traffic time of the longer cases
 ``+errors=N``      1           Errors printed before the run stops
