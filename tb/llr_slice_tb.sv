@@ -3025,8 +3025,8 @@ module llr_slice_tb;
     env[p].auto_nak = 1;
   endtask
 
-  // Frame lengths and latencies at which the replay of its own cut once
-  // restarted without end
+  // One pair of frame length and reply latency a port, every latency below
+  // the time of one frame on the wire
   task automatic run_nak_fixed_latency();
     int  lengths [PORTS] = '{64, 288, 288, 128, 200, 32, 64, 32};
     real replies [PORTS] = '{52.0, 337.0, 340.0, 134.0, 227.0, 12.0, 55.0, 10.0};
