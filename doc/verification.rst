@@ -341,8 +341,8 @@ APB reset          Beside the transmit resets, four rounds in which ``apb_rst_n`
 The bench's own reset check of section 2 begins at the second edge of each reset, as every other run has it. Only
 this run checks the first.
 
-Both runs fail on the RTL of commit ``4889583``, and their entry stands in the pending list of sign-off at both
-levels. The fixed latency run fails first on ``port 0, 64-word frames, replies 52.0 ns after the word: frame 33
+Both runs fail on the RTL of commit ``4889583``. Their entry stands in the pending list of sign-off at both levels,
+with coverage and mutants, which need every run to pass. The fixed latency run fails first on ``port 0, 64-word frames, replies 52.0 ns after the word: frame 33
 sent 16 times, 0 of 5 frames delivered in 1280 ns, REPLAYS up 14, bound 1``, and at depth 32 every pair fails in
 the same way but 288 words at 337 ns, which this bench's clock phases deliver after one replay. The reset edge run fails first on ``port 0: sw_ready is 1 and a word was taken at
 core_clk edge 1 of core_rst_n asserted 0.131 ns before edge 1``, and the transmit outputs fail in the same way at
