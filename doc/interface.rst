@@ -259,12 +259,24 @@ continues with the oldest frame still held. Words of retired frames already read
 
 NAK(s) retires every frame before s, as an ACK of s minus 1 would, and then:
 
-* when a replay is active and the reader has not yet read the eop of frame s, the replay goes on as it is, because the
-  copy of s that it sends answers the NAK;
+* when a replay is active and it has not yet written the whole of frame s to the transmit FIFO, the replay goes on
+  as it is, because the copy of s that it sends answers the NAK;
 * otherwise a replay starts from s. The stream ends the frame that it was sending with an error marker unless its
   eop was already sent, discards every replayed word in flight, and sends frame s and every later frame from the
   store. The replay ends when every stored word has been sent and no frame is arriving at the ingress. The next
   frame is then live. ``REPLAYS_P`` counts each start.
+
+A replay start cuts the stream behind the words already in the transmit FIFO, which holds 16 words, so a copy
+written whole to the FIFO reaches ``mac_tx_*_P`` whole unless a reset flushes the FIFO. A NAK received during a
+replay therefore never cuts the replay's copy of the frame that the NAK names. With the peer of section 4.7 and no
+further loss, that frame is then delivered by that copy, or was delivered before, so the replays without a delivery
+are bounded, and every frame is delivered after a bounded number of replays or given up by a walk.
+
+At the ports the rule reads as follows. During a replay, a NAK(s) that is not dropped and is presented on
+``mac_rx_*_P`` after the MAC has taken the eop of that replay's copy of s starts a replay again. One presented while
+at least 24 words of the replay's transmit stream, up to and including that eop, are still to be taken does not, and
+words that the replay has yet to send count too. Between the two cases, either outcome can happen. The transmit
+stream counts every word on ``mac_tx_*_P``, error markers included.
 
 The first replay read of a NAK that starts a replay is presented to the store at most 4 core cycles after the NAK
 leaves the receive FIFO (at the 5th or 6th core edge after the ``rx_clk`` edge that samples it on ``mac_rx_*_P``),
@@ -395,7 +407,8 @@ Requests                               Outcome
 =====================================  ===================================================================
 ACK and timeout walk in one cycle      The walk wins. The control word is dropped and counted.
 ACK or NAK during a walk               Dropped and counted.
-NAK and replay of the same frame       As section 4.4: no restart while the reader has not read its eop.
+NAK and replay of the same frame       As section 4.4: no restart until the replay has written the frame whole
+                                       to the transmit FIFO.
 NAK while a replay is active           Frames before s retire first, then the rule above decides.
 ACK of the frame being replayed        Reader stops on that edge; marker unless its eop was sent.
 Write and replay read on one bank      The read goes first while the write buffer has room. Data read is

@@ -187,6 +187,8 @@ module llr_port #(
   logic [4:0]       tx_write_free;
   logic             tx_write_flush;
   logic             marker_owed;
+  logic             frame_sent;
+  logic [11:0]      frame_sent_seq;
 
   // ======================================================================
   // Configuration input registers
@@ -270,6 +272,8 @@ module llr_port #(
     .commit_bytes     (word_bytes),
     .frame_end        (frame_end),
     .ingress_drop     (ingress_drop),
+    .frame_sent       (frame_sent),
+    .frame_sent_seq   (frame_sent_seq),
     .replay_active    (replay_active),
     .read_seq         (read_seq),
     .read_slot        (read_slot),
@@ -367,31 +371,33 @@ module llr_port #(
   );
 
   llr_tx_mux u_tx_mux (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .live_write    (live_write),
-    .live_data     (word_data),
-    .live_sop      (word_sop),
-    .live_eop      (word_eop),
-    .live_bytes    (word_bytes),
-    .live_seq      (word_seq),
-    .queue_valid   (queue_valid),
-    .queue_data    (queue_data),
-    .queue_sop     (queue_sop),
-    .queue_eop     (queue_eop),
-    .queue_bytes   (queue_bytes),
-    .queue_seq     (queue_seq),
-    .queue_pop     (queue_pop),
-    .head_seq      (head_seq),
-    .first_base    (first_base),
-    .replay_start  (resolve_restart),
-    .replay_cut    (replay_cut),
-    .live_cut      (oversize_live),
-    .fifo_valid    (tx_write_valid),
-    .fifo_data     (tx_write_data),
-    .fifo_free     (tx_write_free),
-    .fifo_flush    (tx_write_flush),
-    .marker_owed   (marker_owed)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .live_write     (live_write),
+    .live_data      (word_data),
+    .live_sop       (word_sop),
+    .live_eop       (word_eop),
+    .live_bytes     (word_bytes),
+    .live_seq       (word_seq),
+    .queue_valid    (queue_valid),
+    .queue_data     (queue_data),
+    .queue_sop      (queue_sop),
+    .queue_eop      (queue_eop),
+    .queue_bytes    (queue_bytes),
+    .queue_seq      (queue_seq),
+    .queue_pop      (queue_pop),
+    .head_seq       (head_seq),
+    .first_base     (first_base),
+    .replay_start   (resolve_restart),
+    .replay_cut     (replay_cut),
+    .live_cut       (oversize_live),
+    .fifo_valid     (tx_write_valid),
+    .fifo_data      (tx_write_data),
+    .fifo_free      (tx_write_free),
+    .fifo_flush     (tx_write_flush),
+    .frame_sent     (frame_sent),
+    .frame_sent_seq (frame_sent_seq),
+    .marker_owed    (marker_owed)
   );
 
   // Nothing arriving, replayed or owed to the transmit FIFO, which is empty

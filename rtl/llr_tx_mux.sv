@@ -36,6 +36,10 @@ module llr_tx_mux (
   input  logic [4:0]   fifo_free,
   input  logic         fifo_flush,
 
+  // Frame written whole since the last replay start
+  output logic         frame_sent,
+  output logic [11:0]  frame_sent_seq,
+
   output logic         marker_owed
 );
 
@@ -142,6 +146,19 @@ module llr_tx_mux (
   end
 
   assign fifo_valid = out_valid;
+
+  // Whole frames
+  // The word chosen on a replay start's edge belongs to the stream that the
+  // start cuts, so its eop does not count for the new one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= word_load && word_eop && !word_error && !replay_start;
+    end
+  end
+
+  assign frame_sent_seq = fifo_data[275:264];
 
   // ======================================================================
   // Wire state

@@ -24,6 +24,10 @@ module llr_window #(
   input  logic                    frame_end,
   input  logic                    ingress_drop,
 
+  // Frame written whole to the transmit FIFO
+  input  logic                    frame_sent,
+  input  logic [11:0]             frame_sent_seq,
+
   // Reader position and its descriptor
   input  logic                    replay_active,
   input  logic [11:0]             read_seq,
@@ -190,6 +194,7 @@ module llr_window #(
   // with the sequence compares, which only gate the result.
 
   logic [11:0]      done_seq;
+  logic [11:0]      sent_seq;
   logic             walk_active;
   logic [11:0]      walk_end_seq;
   logic [DEPTH-1:0] key_match;
@@ -198,6 +203,7 @@ module llr_window #(
   logic [11:0]      seq_plus;
   logic             in_window;
   logic             seq_is_last;
+  logic             sent_whole;
   logic             reader_not_past;
   logic             reader_before;
   logic             reader_retired;
@@ -228,6 +234,12 @@ module llr_window #(
                        && (rx_nak ? seq_before(rx_seq, next_seq) : seq_before(rx_seq, done_seq));
   assign seq_is_last = (seq_plus == next_seq);
 
+  // During a replay a NAK restarts only a frame that the replay has written
+  // whole to the transmit FIFO. A start cuts the stream at the FIFO's write
+  // end, so a restart for a frame short of it would cut the copy that
+  // answers the NAK, and the peer would answer that cut with the same NAK.
+  assign sent_whole      = seq_before(rx_seq, sent_seq);
+
   assign reader_not_past = !seq_before(rx_seq, read_seq);
   assign reader_before   = reader_not_past && (rx_seq != read_seq);
   assign reader_retired  = rx_nak ? reader_before : reader_not_past;
@@ -238,7 +250,7 @@ module llr_window #(
                         && (rx_seq == {8'd0, restart_count});
   assign dropped      = rx_valid && !acted && !confirm;
 
-  assign resolve_restart = acted && rx_nak && !(replay_active && reader_not_past);
+  assign resolve_restart = acted && rx_nak && !(replay_active && !sent_whole);
   assign resolve_cut     = resolve_restart || (acted && replay_active && reader_retired);
   assign resolve_addr    = (!rx_nak && seq_is_last) ? alloc_addr : select_start;
   assign resolve_seq     = rx_nak ? rx_seq : seq_plus;
@@ -350,6 +362,18 @@ module llr_window #(
       done_seq <= '0;
     end else if (frame_end) begin
       done_seq <= commit_start ? (next_seq + 12'd1) : next_seq;
+    end
+  end
+
+  // Sequence after the newest frame written whole to the transmit FIFO
+  // since the last replay start
+  always_ff @(posedge clk) begin
+    if (window_clear) begin
+      sent_seq <= '0;
+    end else if (resolve_restart) begin
+      sent_seq <= rx_seq;
+    end else if (frame_sent) begin
+      sent_seq <= frame_sent_seq + 12'd1;
     end
   end
 
