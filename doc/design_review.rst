@@ -92,8 +92,11 @@ S2     An ACK still on the link across a core reset        high      D2, restart
 S3     Asynchronous assertion of another domain's reset    medium    D3, synchronized assertion and      ``reset_core``,
        leaves the MAC with a frame open and no marker                pointers held until the other end   ``reset_sweep_fifo``;
                                                                      has stopped                         crossings check
-S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, no restart while the reader     ``acknak``, message model
-       and restarts s without end                                    has not read the eop of s
+S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, during a replay no restart      ``nak_fixed_latency``
+       and restarts s without end                                    until the replay has written s      (64-word frames at 52 ns,
+                                                                     whole to the transmit FIFO          288-word frames at 337
+                                                                                                         ns), message model with
+                                                                                                         the reader's lead
 S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``acknak`` (``mac_tx_ready``
        FIFO                                                          never wait for a FIFO slot          low 20 cycles), RTL
                                                                                                          latency assertion

@@ -98,10 +98,15 @@ var
   in_live     : boolean;
   in_drop     : boolean;
 
-  -- replay reader
+  -- replay reader, and the word that it has read and the transmit FIFO
+  -- has yet to take (the word just before the reader)
   replay      : boolean;
   rd_seq      : Seq;
   rd_word     : WordIdx;
+  queued      : boolean;
+
+  -- held frames, from the oldest, that the replay has written whole
+  whole_n     : Held;
 
   -- transmit stream
   wire_open   : boolean;
@@ -387,6 +392,8 @@ end;
 procedure StopReplay();
 begin
   replay := false;
+  queued := false;
+  whole_n := 0;
   undefine rd_seq;
   undefine rd_word;
 end;
@@ -399,7 +406,7 @@ begin
     arriving := !in_drop;
   end;
   if replay then
-    if SeqDist(base, rd_seq) = held & !arriving then
+    if SeqDist(base, rd_seq) = held & !arriving & !queued then
       StopReplay();
     end;
   end;
@@ -425,10 +432,17 @@ begin
     end;
   end;
   if replay then
+    if queued & rd_word = 0 & rd_seq = SeqAdd(base, 1) then
+      queued := false;
+    end;
     if rd_seq = base then
+      queued := false;
       rd_seq := SeqAdd(base, 1);
       rd_word := 0;
     end;
+  end;
+  if whole_n > 0 then
+    whole_n := whole_n - 1;
   end;
   for i : Slot do
     if i < WINDOW - 1 then
@@ -453,6 +467,8 @@ procedure StartReplay();
 begin
   CutWire();
   replay := true;
+  queued := false;
+  whole_n := 0;
   rd_seq := base;
   rd_word := 0;
   if in_open then
@@ -565,13 +581,11 @@ begin
 end;
 
 rule "replay read"
-  replay & !wire_marker & link_n < LINK_WORDS
-  & SeqDist(base, rd_seq) < held
+  replay & !queued & SeqDist(base, rd_seq) < held
 ==>
 var i : Slot;
     d : Descriptor;
     a : Addr;
-    w : LinkWord;
 begin
   i := SeqDist(base, rd_seq);
   d := win[i];
@@ -579,34 +593,64 @@ begin
     a := (d.start + rd_word) % STORE;
     assert !isundefined(store[a].owner) "replay reads a free store word";
     assert store[a].owner = d.id & store[a].idx = rd_word "replay reads a word of another frame";
-    undefine w;
-    w.kind := DATA;
-    w.id := store[a].owner;
-    w.idx := store[a].idx;
-    w.last := (rd_word = d.len - 1);
-    w.seq := rd_seq;
-    w.bad := false;
-    w.lost := false;
-    if rd_word = 0 then
-      assert !wire_open "replay starts a frame inside another frame";
-      w.first := FirstSeq(i);
-      wire_open := true;
-      wire_id := d.id;
-      wire_seq := rd_seq;
-    else
-      assert wire_open "replay continues a frame not on the wire";
-      assert wire_id = d.id "replay word inside another frame";
-    end;
-    Push(w);
-    if w.last then
-      CloseWire();
+    queued := true;
+    if rd_word = d.len - 1 then
       rd_seq := SeqAdd(rd_seq, 1);
       rd_word := 0;
     else
       rd_word := rd_word + 1;
     end;
-    EndReplayIfDone();
   end;
+end;
+
+-- The transmit mux writes the queued word into the FIFO, where a replay
+-- start can no longer cut it.
+rule "replay write"
+  queued & !wire_marker & link_n < LINK_WORDS
+==>
+var q : Seq;
+    k : WordIdx;
+    i : Slot;
+    d : Descriptor;
+    w : LinkWord;
+begin
+  if rd_word > 0 then
+    q := rd_seq;
+    k := rd_word - 1;
+  else
+    q := SeqAdd(rd_seq, SEQ_SLOTS - 1);
+  end;
+  assert SeqDist(base, q) < held "queued word of a frame that is not held";
+  i := SeqDist(base, q);
+  d := win[i];
+  if rd_word = 0 then
+    k := d.len - 1;
+  end;
+  undefine w;
+  w.kind := DATA;
+  w.id := d.id;
+  w.idx := k;
+  w.last := (k = d.len - 1);
+  w.seq := q;
+  w.bad := false;
+  w.lost := false;
+  if k = 0 then
+    assert !wire_open "replay starts a frame inside another frame";
+    w.first := FirstSeq(i);
+    wire_open := true;
+    wire_id := d.id;
+    wire_seq := q;
+  else
+    assert wire_open "replay continues a frame not on the wire";
+    assert wire_id = d.id "replay word inside another frame";
+  end;
+  Push(w);
+  queued := false;
+  if w.last then
+    CloseWire();
+    whole_n := i + 1;
+  end;
+  EndReplayIfDone();
 end;
 
 rule "error marker"
@@ -630,7 +674,6 @@ rule "port takes control word"
 ==>
 var c : CtrlWord;
     i : Seq;
-    r : Seq;
     resume : boolean;
 begin
   c := ctrl[0];
@@ -653,11 +696,8 @@ begin
         end;
         floor := SeqAdd(c.seq, 1);
       else
-        resume := false;
-        if replay then
-          r := SeqDist(base, rd_seq);
-          resume := (r <= i);
-        end;
+        -- during a replay, only a frame that it has written whole restarts it
+        resume := replay & i >= whole_n;
         for j : Seq do
           if j < i then
             RetireOldest();
@@ -898,6 +938,8 @@ begin
   walk_left := 0;
   in_open := false;
   replay := false;
+  queued := false;
+  whole_n := 0;
   wire_open := false;
   wire_marker := false;
   link_n := 0;

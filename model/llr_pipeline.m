@@ -620,11 +620,10 @@ ruleset core : 0 .. MAX_LEN; control : 0 .. 2 * WINDOW + 1; drain : boolean do
             end;
           end;
         else
+          -- during a replay, only a frame that it has written whole restarts it
           keep := false;
           if replay then
-            if !rd_end then
-              keep := SlotOf(rd_id) <= i;
-            end;
+            keep := !win[i].sent;
           end;
           for j : Slot do
             if j < i then RetireOldest(); end;
