@@ -276,6 +276,14 @@ full false paths are used. The exceptions are listed below.
      - 10000
      - The ``test_mode`` bypass takes the port straight to the flops, and the tester changes a reset only between shifts at 100 MHz. One functional period left the slice's reset port and a partition's bypass 158 ps short in flat timing of the placed levels.
 
+The ports ``sw_ready``, ``mac_tx_valid`` and ``mac_tx_restart`` of the
+partition, and ``apb_pready`` of the slice, are gated with their domain's
+synchronized reset. The path from each synchronizer's second stage to the port
+is an ordinary path of that clock, held to the port's output budget, and needs
+no exception. The reset port reaches the gate only through the synchronizer's
+asynchronous clear and, in shift, through the ``test_mode`` bypass, and the
+reset ports' bounds above cover both.
+
 At the slice only ``core_clk`` and ``apb_clk`` reach the top's own registers.
 The MAC clocks reach only the partition pins, and every crossing between them
 lies inside a partition.

@@ -59,20 +59,22 @@ Reset             Minimum length  Derivation
 ------------------------------
 
 A **core reset** empties every window, restarts each port's sequence at 0, discards all stored frames and flushes
-both FIFOs of every port at both ends. ``sw_ready_P`` is 0 while it lasts and stays 0 until the configuration
-transfer and the restart handshake (section 4.6) have completed. The core must treat its credit as 512 words per
-port again when it releases ``core_rst_n``. The transmit side of each port, which is not reset, ends an open frame
-with an error marker (section 4.3) and then sends nothing until the core side runs again. Control words received
-meanwhile are lost. The APB registers keep their values, and the core side requests a full configuration transfer
-when it leaves reset, so the ports run on the written configuration again.
+both FIFOs of every port at both ends. ``sw_ready_P`` falls to 0 when ``core_rst_n`` is asserted, so that no word is
+taken at the next edge, and stays 0 until the configuration transfer and the restart handshake (section 4.6) have
+completed. The core must treat its credit as 512 words per port again when it releases ``core_rst_n``. The transmit
+side of each port, which is not reset, ends an open frame with an error marker (section 4.3) and then sends nothing
+until the core side runs again. Control words received meanwhile are lost. The APB registers keep their values, and
+the core side requests a full configuration transfer when it leaves reset, so the ports run on the written
+configuration again.
 
-A **transmit reset** of port P flushes the transmit FIFO of that port at both ends. ``mac_tx_valid_P`` is 0 while it
-lasts. The MAC is reset with it, so no error marker is sent. ``mac_tx_restart_P`` is 0 while it lasts, and a request
-in progress shows again with the same count once the transmit side has left reset. The restart count is kept, unless
-the transmit reset overlaps a core reset (section 4.6). The FIFO's core end leaves its hold at most 13 core cycles
-after ``tx_rst_n_P`` rises. Replayed frames that reach the FIFO before then are discarded whole and stay held.
-At the core side, the frame whose words were being written
-to the FIFO at the flush is abandoned on the wire: its remaining words are still stored, and it stays in the store until an ACK, a NAK or the timeout deals with it. The core side
+A **transmit reset** of port P flushes the transmit FIFO of that port at both ends. ``mac_tx_valid_P`` and
+``mac_tx_restart_P`` fall to 0 when ``tx_rst_n_P`` is asserted and stay 0 while it lasts. The MAC is reset with it,
+so no error marker is sent. A restart request in progress shows again with the same count once the transmit side has
+left reset. The restart count is kept, unless the transmit reset overlaps a core reset (section 4.6). The FIFO's core
+end leaves its hold at most 13 core cycles after ``tx_rst_n_P`` rises. Replayed frames that reach the FIFO before
+then are discarded whole and stay held. At the core side, the frame whose words were being written to the FIFO at
+the flush is abandoned on the wire: its remaining words are still stored, and it stays in the store until an ACK, a
+NAK or the timeout deals with it. The core side
 resumes sending at the next frame boundary. A replay in progress goes on, and its words up to the next frame start
 are discarded. While the FIFO is held in reset, a live frame cannot start, so ``sw_ready_P`` is 0 at a sop for a
 frame that would be live.
@@ -140,9 +142,9 @@ Port                       Dir    Width  Meaning
 ``mac_tx_restart_P``       out    1      Restart request, a level (section 4.6)
 =========================  =====  =====  ==============================================================
 
-``mac_tx_ready_P`` has 576 ps of input delay and the outputs 640 ps of output delay. Once ``mac_tx_valid_P`` is 1 it
-stays 1, with every other transmit output unchanged, ``mac_tx_restart_P`` and ``mac_tx_seq_P`` included, until the
-word is taken.
+``mac_tx_ready_P`` has 576 ps of input delay and the outputs 640 ps of output delay. Outside a transmit reset, once
+``mac_tx_valid_P`` is 1 it stays 1, with every other transmit output unchanged, ``mac_tx_restart_P`` and
+``mac_tx_seq_P`` included, until the word is taken.
 
 3.3 MAC receive control (``rx_clk_P``)
 --------------------------------------

@@ -99,6 +99,9 @@ Unit                   Level      Clock     Function
 
 The wrappers and the FIFO are used by several units. Their ports are fixed as follows. Every reset input named
 ``rst_n`` is a synchronized, active-low reset of the module's own domain, used as a synchronous reset, unless stated.
+The outputs that must be 0 while their domain's reset lasts (``sw_ready``, ``mac_tx_valid``, ``mac_tx_restart`` and
+``pready``) are also gated with it, because the synchronizer's output falls at the assertion and a synchronous reset
+acts only at the next edge.
 
 ``llr_sync #(WIDTH = 1, RESET_VALUE = 0)``: ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. Two flip-flops
 per bit. The first stage takes nothing but ``d``, and the second feeds nothing but ``q``. Both stages load
@@ -213,7 +216,8 @@ arrival of its own tree, and chain hops between domains are timed as synchronous
 -------------------
 
 Each domain's reset port enters a reset synchronizer in every partition and at the top. Functional flip-flops use
-the synchronizer's output as a synchronous reset. A reset taken from another domain passes through a plain
+the synchronizer's output as a synchronous reset. The four outputs of section 1.3 that must be 0 in reset are gated
+with it too, which adds a path from the synchronizer's second stage to each of those ports. A reset taken from another domain passes through a plain
 ``llr_sync`` of the other domain's synchronized reset, so its assertion is synchronous too. A running domain never
 sees another domain's reset arrive between two of its own edges.
 
@@ -367,7 +371,7 @@ with it ``sw_ready``. The registers that ``mac_tx_ready`` reaches are listed bel
 ==================================  ==================  =====
 Register                            Unit                Bits
 ==================================  ==================  =====
-``mac_tx_valid``                    ``llr_tx_side``     1
+``offer_valid``                     ``llr_tx_side``     1
 ``word_loaded``, ``marker_loaded``  ``llr_tx_side``     2
 ``marker_owed``                     ``llr_tx_side``     1
 ``rd_valid_q``, ``rd_fresh_q``      ``llr_async_fifo``  2
@@ -399,13 +403,13 @@ confirmation later than 1 us after the transmit reset is asserted, so a duplicat
 count 1.
 
 In the transmit domain ``llr_port`` synchronizes the request with ``u_restart_sync`` and registers it as
-``restart_shown``, which drives ``mac_tx_restart``. The register follows the synchronized request only at an edge at
-which no word stays on offer (``mac_tx_valid`` at 0 or ``mac_tx_ready`` at 1), and ``restart_shown_count`` loads the
-count at the edge where it rises. The count crosses as held data: the core changes it only on the edge that raises
-the request, at least two ``tx_clk`` edges before that load, and clears it only while the core side is in reset and
-the request is low. A multiplexer after ``u_tx_side`` drives ``mac_tx_seq`` from the count while ``mac_tx_restart``
-is 1, and from the transmit side otherwise. Because ``restart_shown`` never changes under a held word, neither does
-``mac_tx_seq``.
+``restart_shown``, which drives ``mac_tx_restart`` through the gate of the transmit reset. The register follows the
+synchronized request only at an edge at which no word stays on offer (``mac_tx_valid`` at 0 or ``mac_tx_ready`` at
+1), and ``restart_shown_count`` loads the count at the edge where it rises. The count crosses as held data: the core
+changes it only on the edge that raises the request, at least two ``tx_clk`` edges before that load, and clears it
+only while the core side is in reset and the request is low. A multiplexer after ``u_tx_side`` drives ``mac_tx_seq``
+from the count while ``mac_tx_restart`` is 1, and from the transmit side otherwise. Because ``restart_shown`` never
+changes under a held word, neither does ``mac_tx_seq``.
 
 4 Memories
 ==========

@@ -62,6 +62,7 @@ module llr_ingress (
 
   localparam logic [8:0] FRAME_WORDS = 9'd288;
 
+  logic ready_q;
   logic accept_open;
   logic accept_live;
   logic accept_start;
@@ -82,7 +83,7 @@ module llr_ingress (
   logic [8:0]  current_length;
   logic        visited;
 
-  assign accept       = sw_valid && sw_ready;
+  assign accept       = sw_valid && ready_q;
   assign accept_start = sw_sop && !accept_open;
 
   // A walk of the open frame ends its live sending. A replay start or a
@@ -167,11 +168,16 @@ module llr_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sw_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      sw_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // The synchronized reset falls at the assertion but reaches the register
+  // only at the next edge, so it also gates the port. No word is then taken
+  // at that edge.
+  assign sw_ready = ready_q && rst_n;
 
   // ======================================================================
   // Stream register

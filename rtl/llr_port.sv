@@ -524,7 +524,8 @@ module llr_port #(
     end
   end
 
-  assign mac_tx_restart = restart_shown;
+  // Gated like mac_tx_valid, so that it is 0 from a reset's assertion on
+  assign mac_tx_restart = restart_shown && tx_reset_n;
   assign mac_tx_seq     = restart_shown ? {8'd0, restart_shown_count} : side_seq;
 
   // The core side clears the count while the transmit end is in reset.

@@ -24,6 +24,7 @@ module llr_tx_side (
   output logic [11:0]  mac_tx_first_seq
 );
 
+  logic        offer_valid;
   logic        slot_free;
   logic        load_word;
   logic        load_marker;
@@ -31,7 +32,7 @@ module llr_tx_side (
   logic        marker_owed;
   logic        marker_wanted;
 
-  assign slot_free     = !mac_tx_valid || mac_tx_ready;
+  assign slot_free     = !offer_valid || mac_tx_ready;
   assign marker_wanted = frame_open && (fifo_flush || marker_owed);
   assign fifo_ready    = slot_free && !marker_wanted;
   assign load_word     = slot_free && fifo_valid && !marker_wanted;
@@ -62,13 +63,17 @@ module llr_tx_side (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mac_tx_valid <= 1'b0;
+      offer_valid <= 1'b0;
     end else if (load_word || load_marker) begin
-      mac_tx_valid <= 1'b1;
+      offer_valid <= 1'b1;
     end else if (mac_tx_ready) begin
-      mac_tx_valid <= 1'b0;
+      offer_valid <= 1'b0;
     end
   end
+
+  // The synchronized reset gates the offer from the assertion on, one edge
+  // before the register clears
+  assign mac_tx_valid = offer_valid && rst_n;
 
   // The data fields load during a reset too, as the flags do not
   always_ff @(posedge clk) begin
