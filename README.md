@@ -27,6 +27,11 @@ planned size of the top, as listed under known weaknesses. These were judged on 
 (records `runs/llr_slice_cells_1.rst` and those named below), on which no sign-off has run. No release run has been
 made of main since release 1.3, so its verdicts below are release 1.3's.
 
+Main has also changed the partition's RTL since that build. During a replay a NAK restarts only a frame that the
+replay has written whole to the transmit FIFO, and `sw_ready`, `mac_tx_valid` and `mac_tx_restart` are 0 from the
+assertion of their reset (interface specification, sections 4.4 and 2.1). The bench passes at both levels on it, and
+its synthesis has 31,992 cells, 242 more than that build's RTL. No layout of this RTL has been built.
+
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port` | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
@@ -68,6 +73,10 @@ Figures that rest on the SRAM's typical-only model are estimates.
 ## Known weaknesses
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
+
+- No bench run yet has a peer with one fixed reply latency, the case of review row S4, nor asserts a reset between
+  two edges while `sw_ready`, `mac_tx_valid` or `mac_tx_restart` is 1. S4 rests on the message model until the run
+  `nak_fixed_latency` is in the bench.
 
 - Core skew across the hierarchy is 100.0 ps at SS in release 1.3, against its 100 ps limit, so the die has no
   room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
