@@ -30,12 +30,13 @@ sees.
 
 The replay reader runs ahead of the link. A word that it has read waits in a queue of one word until the transmit
 mux writes it onto the link, and a replay start or a walk empties that queue, as the design's replay queue is
-flushed. The link stands for the transmit FIFO and the wire, which a replay start does not cut. The link carries
-words one way and control words the other, both in order. Loss and corruption may hit any frame and any control word
-until a free choice stops them for good. A message that a state does not expect is an assertion: a word outside a
-frame, a sop inside a frame, a marker or restart request inside no frame or inside a frame, an ACK of a frame still
-arriving. A book of the frames that the core has sent records which were delivered and which were given up, and
-every delivery and every retirement is checked against it.
+flushed. The link stands for the transmit FIFO and the wire, which a replay start does not cut. A replay start that
+cuts a frame remembers it, and the first NAK of that frame in the replay is taken as the peer's answer to the cut.
+The link carries words one way and control words the other, both in order. Loss and corruption may hit any frame and
+any control word until a free choice stops them for good. A message that a state does not expect is an assertion: a
+word outside a frame, a sop inside a frame, a marker or restart request inside no frame or inside a frame, an ACK of
+a frame still arriving. A book of the frames that the core has sent records which were delivered and which were
+given up, and every delivery and every retirement is checked against it.
 
 1.2 Pipeline model
 ------------------
@@ -65,11 +66,11 @@ The sizes below are the smallest at which the requests of sections 3 and 5 meet.
 ===================  ====================================================  ===========  ========
 Model                Size                                                  States       Run time
 ===================  ====================================================  ===========  ========
-``llr_messages``     4 sequence numbers, window 2, store 4 words, frames   8,669,536    280 s
+``llr_messages``     4 sequence numbers, window 2, store 4 words, frames   9,485,920    281 s
                      of 1 or 2 words, 1 replay word queued, 2 words and
                      2 control words in flight, 1 core reset, 4 restart
                      tags, 5 frame ids
-``llr_pipeline``     window 2, store 6 words in 2 banks, frames of 1 to    2,079,810    183 s
+``llr_pipeline``     window 2, store 6 words in 2 banks, frames of 1 to    2,746,236    235 s
                      3 words, replay queue 6, 2 transmit FIFO slots,
                      5 frame ids
 ===================  ====================================================  ===========  ========
@@ -118,10 +119,10 @@ Every frame outside a replay and a walk is sent   pipeline   Sop at the walk's e
                                                              still queued
 ================================================  =========  ==============================================
 
-The variant that judges decision 4 by the reader's position fails the restart bound within 6 s on 3 threads, after
-310,000 to 425,000 states in four runs. In the shortest trace, of 27 steps, frame 0 of 2 words is hit, and the peer
-NAKs it and the later frame 1. The replay has read both words of frame 0 and written one to the link when the second
-NAK(0) restarts it and cuts the copy, and the peer NAKs the marker.
+The variant that judges decision 4 by the reader's position fails the restart bound after 343,334 states and 5 s on
+3 threads, with a trace of 27 steps. Frame 0 of 2 words is hit, and the peer NAKs it and the later frame 1. The
+replay has read both words of frame 0 and written one to the link when the second NAK(0) restarts it and cuts the
+copy, and the peer NAKs the marker.
 
 4 What the models leave out
 ===========================
@@ -133,9 +134,10 @@ transfers, the counters and the ``bytes`` field are not modelled.
 The message model allows one core reset per run, and any number of restarts after a sequence span stall. Its reader
 runs at most one word ahead of the transmit FIFO's write end, where the design's replay queue and reads in flight
 allow six. One word is the least lead at which a NAK can meet a frame whose eop the reader has read and the mux has
-not yet written to the FIFO. Longer queues are not checked. Loss and corruption hit the sop word of a frame only,
-since the peer judges a frame at its end. Error markers and restart requests are never lost. Credit is returned in
-the step that frees it.
+not yet written to the FIFO. Longer queues are not checked. The model checks that the rule for the answer to a
+replay start's cut keeps every property, but it does not count the replays that the rule saves. Loss and corruption
+hit the sop word of a frame only, since the peer judges a frame at its end. Error markers and restart requests are
+never lost. Credit is returned in the step that frees it.
 
 The pipeline model has no peer: any held frame can be named by an ACK or a NAK, an ACK only after the frame's eop.
 Control words outside the window are not offered, and frames are named by identity instead of sequence number. The
@@ -155,10 +157,10 @@ Id     Finding                                             Rule
 =====  ==================================================  ==============================================================
 F1     A NAK of the frame being replayed that arrives      During a replay, a NAK(s) restarts it only once the replay has
        before the frame's eop is written to the transmit   written s whole to the transmit FIFO (decision 4), so a replay
-       FIFO cuts the copy. The peer NAKs the marker, and   start never cuts the copy that its NAK names. After loss stops
-       the replay restarts forever. Judged by the          at most 3 restarts follow at the model's size, one per stale
-       reader's position, which runs ahead of the FIFO,    NAK or bad frame still in flight.
-       decision 4 still lets the NAK in once the reader
+       FIFO cuts the copy. The peer NAKs the marker, and   start never cuts the copy that its NAK names. The first NAK of
+       the replay restarts forever. Judged by the          the frame that the start cut answers that cut and restarts
+       reader's position, which runs ahead of the FIFO,    nothing. After loss stops at most 3 restarts follow at the
+       decision 4 still lets the NAK in once the reader    model's size, one per stale NAK or bad frame still in flight.
        has read the eop.
 F2     A frame admitted during a walk carries              The frames of a snapshot are given up at the walk's start.
        ``mac_tx_first_seq`` past the snapshot, so the      The order of ``sw_nak_valid`` for a snapshot frame against the
@@ -215,9 +217,10 @@ T1 (F1)
   With ``mac_tx_ready`` held at 1, send frames s to s + 4 back to back and damage frame s once. Let a peer as the
   interface specification, section 4.7, assumes answer every eop and every error marker after one fixed latency,
   counted from the ``tx_clk`` edge that takes the word: 64-word frames at 52 ns, and 288-word frames at 337 ns.
-  Every frame must be delivered, frame s by the first replay. In a replay of 288-word frames, present NAK(s) again
-  while at least 24 words of the replay's copy of s are still to be taken, which must not restart it, and once
-  more after its eop has been taken, which must.
+  Every frame must be delivered, frame s by the first replay. With 64-word frames at 150 ns sent back to back for
+  20 us, every frame must be delivered and the replays must not grow with the frames sent. In a replay of 288-word
+  frames, present NAK(s) again while at least 24 words of the replay's copy of s are still to be taken, which must
+  not restart it, and once more after its eop has been taken, which must.
 
 T2 (F2)
   Send frame 0 and hold every control word. Let the timeout start a walk, and offer frame 1 (1 word) in the cycle

@@ -269,13 +269,14 @@ position. Lookups do not rely on a power of two.
 ACK(s) and NAK(s) are resolved in one core cycle from the receive FIFO's core-side register: the position of s, the
 store space freed, whether the reader's current frame is retired, and, for a NAK during a replay, whether s lies
 before ``sent_seq``. That register holds the sequence after the newest frame that the running replay has written
-whole to the transmit FIFO, so its compare with s is a difference of two registers, as the reader's is. The result
-ends at the reader's address register, which sits beside the window, and at the window's own registers. No read of
-freed space is issued after that edge. Reads already issued, at most three (the ``st_*`` stage, the SRAM and the
-capture register), carry a valid bit and a cut bit to the replay queue, which discards cut words. New credit reaches
-the core one cycle after the edge and the earliest new write reaches an SRAM four cycles later, so freed words are
-not overwritten before those reads complete. This path fans in from every descriptor and is the partition's main
-timing risk.
+whole to the transmit FIFO, so its compare with s is a difference of two registers, as the reader's is. An equality
+compare in parallel finds the first NAK of ``owed_seq``, the frame that the replay's start cut, which is the peer's
+answer to that cut. The result ends at the reader's address register, which sits beside the window, and at the
+window's own registers. No read of freed space is issued after that edge. Reads already issued, at most three (the
+``st_*`` stage, the SRAM and the capture register), carry a valid bit and a cut bit to the replay queue, which
+discards cut words. New credit reaches the core one cycle after the edge and the earliest new write reaches an SRAM
+four cycles later, so freed words are not overwritten before those reads complete. This path fans in from every
+descriptor and is the partition's main timing risk.
 
 3.3 Replay
 ----------
@@ -306,9 +307,9 @@ Edge    Event
 
 ``llr_tx_mux`` writes the transmit FIFO from the live ingress word, the replay queue, or an error marker. It keeps a
 frame-open flag from the words that it has written, and reports each eop that ends a whole frame to the window for
-``sent_seq``. The word chosen on a replay start's edge is not reported, since it belongs to the stream that the
-start cuts. The FIFO word is 288 bits: data (256), sop, eop, bytes (5), error, sequence (12) and first sequence
-(12).
+``sent_seq``, and one edge after a replay start the frame that the start cut, for ``owed_seq``. The word chosen on a
+replay start's edge is not reported, since it belongs to the stream that the start cuts. The FIFO word is 288 bits:
+data (256), sop, eop, bytes (5), error, sequence (12) and first sequence (12).
 
 The FIFO depth follows from the replay loop. A slot freed at the MAC side reaches the core side after the two
 synchronizer stages and a register, about 3 core cycles. The mux writes a queued word in the next cycle, and that
@@ -439,7 +440,8 @@ D2     After a core reset the port and the peer exchange a restart request and c
 D3     A reset taken from another domain is synchronized on assertion as well as release, and a FIFO
        end keeps its pointer until the other end has stopped.
 D4     During a replay, a NAK(s) restarts it only once the replay has written frame s whole to the
-       transmit FIFO, behind which a restart cuts the stream.
+       transmit FIFO, behind which a restart cuts the stream. The first NAK of the frame that the
+       replay's start cut is the peer's answer to that cut and restarts nothing.
 D5     Replay reads do not wait for a transmit FIFO slot. A 6-entry replay queue holds their words.
 D6     An open live frame becomes a store frame when a NAK starts a replay.
 D7     ``sw_nak`` is driven by walks alone. Peer NAKs are answered by the replay.

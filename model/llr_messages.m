@@ -105,8 +105,11 @@ var
   rd_word     : WordIdx;
   queued      : boolean;
 
-  -- held frames, from the oldest, that the replay has written whole
+  -- held frames, from the oldest, that the replay has written whole, and
+  -- the frame whose cut by the replay's start the peer has yet to answer
   whole_n     : Held;
+  owed        : boolean;
+  owed_seq    : Seq;
 
   -- transmit stream
   wire_open   : boolean;
@@ -394,6 +397,8 @@ begin
   replay := false;
   queued := false;
   whole_n := 0;
+  owed := false;
+  undefine owed_seq;
   undefine rd_seq;
   undefine rd_word;
 end;
@@ -444,6 +449,12 @@ begin
   if whole_n > 0 then
     whole_n := whole_n - 1;
   end;
+  if owed then
+    if owed_seq = base then
+      owed := false;
+      undefine owed_seq;
+    end;
+  end;
   for i : Slot do
     if i < WINDOW - 1 then
       win[i] := win[i + 1];
@@ -465,6 +476,16 @@ end;
 
 procedure StartReplay();
 begin
+  -- a marker still to be written ends a frame too, which may be retired
+  owed := false;
+  if wire_open | wire_marker then
+    owed := SeqDist(base, wire_seq) < held;
+  end;
+  if owed then
+    owed_seq := wire_seq;
+  else
+    undefine owed_seq;
+  end;
   CutWire();
   replay := true;
   queued := false;
@@ -674,6 +695,7 @@ rule "port takes control word"
 ==>
 var c : CtrlWord;
     i : Seq;
+    answer : boolean;
     resume : boolean;
 begin
   c := ctrl[0];
@@ -696,8 +718,17 @@ begin
         end;
         floor := SeqAdd(c.seq, 1);
       else
-        -- during a replay, only a frame that it has written whole restarts it
-        resume := replay & i >= whole_n;
+        -- during a replay, only a frame that it has written whole restarts it,
+        -- and the first NAK of the frame that its start cut answers that cut
+        answer := false;
+        if replay & owed then
+          answer := c.seq = owed_seq;
+        end;
+        if answer then
+          owed := false;
+          undefine owed_seq;
+        end;
+        resume := replay & (i >= whole_n | answer);
         for j : Seq do
           if j < i then
             RetireOldest();
@@ -940,6 +971,8 @@ begin
   replay := false;
   queued := false;
   whole_n := 0;
+  owed := false;
+  undefine owed_seq;
   wire_open := false;
   wire_marker := false;
   link_n := 0;

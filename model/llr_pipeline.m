@@ -124,6 +124,10 @@ var
   wire_next  : WordIdx;
   marker     : boolean;
 
+  -- frame whose cut by the replay's start the peer has yet to answer
+  owed       : boolean;
+  owed_id    : FrameId;
+
   -- NAK latency
   nak_wait   : boolean;
   nak_age    : Age;
@@ -277,6 +281,8 @@ end;
 procedure StopReader();
 begin
   replay := false;
+  owed := false;
+  undefine owed_id;
   undefine rd_end;
   ReaderIdle();
   nak_wait := false;
@@ -330,6 +336,12 @@ var d : Descriptor;
     a : Addr;
 begin
   d := win[0];
+  if owed then
+    if owed_id = d.id then
+      owed := false;
+      undefine owed_id;
+    end;
+  end;
   nak_wait := false;
   undefine nak_age;
   for k : WordIdx do
@@ -620,15 +632,32 @@ ruleset core : 0 .. MAX_LEN; control : 0 .. 2 * WINDOW + 1; drain : boolean do
             end;
           end;
         else
-          -- during a replay, only a frame that it has written whole restarts it
+          -- during a replay, only a frame that it has written whole restarts it,
+          -- and the first NAK of the frame that its start cut answers that cut
           keep := false;
           if replay then
             keep := !win[i].sent;
+            if owed then
+              if win[i].id = owed_id then
+                keep := true;
+                owed := false;
+                undefine owed_id;
+              end;
+            end;
           end;
           for j : Slot do
             if j < i then RetireOldest(); end;
           end;
           if !keep then
+            owed := false;
+            if wire_open then
+              owed := SlotOf(wire_id) < held;
+            end;
+            if owed then
+              owed_id := wire_id;
+            else
+              undefine owed_id;
+            end;
             CutWire();
             CutAll();
             FlushQueue();
@@ -792,6 +821,8 @@ begin
   tx_free := TX_SLOTS;
   wire_open := false;
   marker := false;
+  owed := false;
+  undefine owed_id;
   nak_wait := false;
 end;
 

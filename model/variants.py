@@ -16,10 +16,10 @@ VARIANTS = [
     # message model
     ("no_decision_4", "llr_messages",
      'invariant "replay restarts without progress are bounded" failed',
-     [("resume := replay & i >= whole_n;", "resume := false;")]),
+     [("resume := replay & (i >= whole_n | answer);", "resume := false;")]),
     ("decision_4_by_reader", "llr_messages",
      'invariant "replay restarts without progress are bounded" failed',
-     [("resume := replay & i >= whole_n;", "resume := replay & SeqDist(base, rd_seq) <= i;")]),
+     [("resume := replay & (i >= whole_n | answer);", "resume := replay & SeqDist(base, rd_seq) <= i;")]),
     ("retire_keeps_words", "llr_messages",
      'invariant "credit equals free store words" failed',
      [("      undefine store[a];\n      credit := credit + 1;",

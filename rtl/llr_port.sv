@@ -189,6 +189,8 @@ module llr_port #(
   logic             marker_owed;
   logic             frame_sent;
   logic [11:0]      frame_sent_seq;
+  logic             restart_cut;
+  logic [11:0]      cut_seq;
 
   // ======================================================================
   // Configuration input registers
@@ -274,6 +276,8 @@ module llr_port #(
     .ingress_drop     (ingress_drop),
     .frame_sent       (frame_sent),
     .frame_sent_seq   (frame_sent_seq),
+    .restart_cut      (restart_cut),
+    .cut_seq          (cut_seq),
     .replay_active    (replay_active),
     .read_seq         (read_seq),
     .read_slot        (read_slot),
@@ -397,6 +401,8 @@ module llr_port #(
     .fifo_flush     (tx_write_flush),
     .frame_sent     (frame_sent),
     .frame_sent_seq (frame_sent_seq),
+    .restart_cut    (restart_cut),
+    .cut_seq        (cut_seq),
     .marker_owed    (marker_owed)
   );
 

@@ -36,9 +36,12 @@ module llr_tx_mux (
   input  logic [4:0]   fifo_free,
   input  logic         fifo_flush,
 
-  // Frame written whole since the last replay start
+  // Frame written whole since the last replay start, and the frame that a
+  // replay start cut
   output logic         frame_sent,
   output logic [11:0]  frame_sent_seq,
+  output logic         restart_cut,
+  output logic [11:0]  cut_seq,
 
   output logic         marker_owed
 );
@@ -184,6 +187,7 @@ module llr_tx_mux (
       wire_live      <= 1'b0;
       marker_pending <= 1'b0;
       resync         <= 1'b0;
+      restart_cut    <= 1'b0;
     end else begin
       wire_open      <= wire_open_next;
       wire_live      <= wire_live_next;
@@ -193,8 +197,11 @@ module llr_tx_mux (
                             || (replay_cut && !wire_live_next)
                             || live_cut);
       resync         <= fifo_flush || (resync && !(write_queue && queue_sop));
+      restart_cut    <= replay_start && wire_open_next;
     end
   end
+
+  assign cut_seq = wire_seq;
 
   always_ff @(posedge clk) begin
     if (word_load) begin

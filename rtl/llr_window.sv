@@ -24,9 +24,12 @@ module llr_window #(
   input  logic                    frame_end,
   input  logic                    ingress_drop,
 
-  // Frame written whole to the transmit FIFO
+  // Frame written whole to the transmit FIFO, and the frame that a replay
+  // start cut with an error marker
   input  logic                    frame_sent,
   input  logic [11:0]             frame_sent_seq,
+  input  logic                    restart_cut,
+  input  logic [11:0]             cut_seq,
 
   // Reader position and its descriptor
   input  logic                    replay_active,
@@ -195,6 +198,8 @@ module llr_window #(
 
   logic [11:0]      done_seq;
   logic [11:0]      sent_seq;
+  logic             owed;
+  logic [11:0]      owed_seq;
   logic             walk_active;
   logic [11:0]      walk_end_seq;
   logic [DEPTH-1:0] key_match;
@@ -204,6 +209,8 @@ module llr_window #(
   logic             in_window;
   logic             seq_is_last;
   logic             sent_whole;
+  logic             owed_hit;
+  logic             owed_taken;
   logic             reader_not_past;
   logic             reader_before;
   logic             reader_retired;
@@ -240,6 +247,13 @@ module llr_window #(
   // answers the NAK, and the peer would answer that cut with the same NAK.
   assign sent_whole      = seq_before(rx_seq, sent_seq);
 
+  // The peer answers the marker of a replay start's cut with a NAK sent
+  // before it sees the replay, which names the cut frame once every frame
+  // before it is delivered. The first NAK of that frame in the replay is
+  // taken as the answer, since restarting on it would cut the next frame and
+  // be answered alike.
+  assign owed_hit        = owed && (rx_seq == owed_seq);
+
   assign reader_not_past = !seq_before(rx_seq, read_seq);
   assign reader_before   = reader_not_past && (rx_seq != read_seq);
   assign reader_retired  = rx_nak ? reader_before : reader_not_past;
@@ -250,7 +264,8 @@ module llr_window #(
                         && (rx_seq == {8'd0, restart_count});
   assign dropped      = rx_valid && !acted && !confirm;
 
-  assign resolve_restart = acted && rx_nak && !(replay_active && !sent_whole);
+  assign resolve_restart = acted && rx_nak && !(replay_active && (!sent_whole || owed_hit));
+  assign owed_taken      = acted && rx_nak && replay_active && owed_hit;
   assign resolve_cut     = resolve_restart || (acted && replay_active && reader_retired);
   assign resolve_addr    = (!rx_nak && seq_is_last) ? alloc_addr : select_start;
   assign resolve_seq     = rx_nak ? rx_seq : seq_plus;
@@ -374,6 +389,22 @@ module llr_window #(
       sent_seq <= rx_seq;
     end else if (frame_sent) begin
       sent_seq <= frame_sent_seq + 12'd1;
+    end
+  end
+
+  // Answer owed by the peer. The mux reports the cut one edge after the
+  // start, before any NAK can answer its marker.
+  always_ff @(posedge clk) begin
+    if (window_clear || resolve_restart || owed_taken) begin
+      owed <= 1'b0;
+    end else if (restart_cut) begin
+      owed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart_cut) begin
+      owed_seq <= cut_seq;
     end
   end
 
