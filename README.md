@@ -28,9 +28,10 @@ planned size of the top, as listed under known weaknesses. These were judged on 
 made of main since release 1.3, so its verdicts below are release 1.3's.
 
 Main has also changed the partition's RTL since that build. During a replay a NAK restarts only a frame that the
-replay has written whole to the transmit FIFO, and `sw_ready`, `mac_tx_valid` and `mac_tx_restart` are 0 from the
-assertion of their reset (interface specification, sections 4.4 and 2.1). The bench passes at both levels on it, and
-its synthesis has 31,992 cells, 242 more than that build's RTL. No layout of this RTL has been built.
+replay has written whole to the transmit FIFO, the first NAK of the frame that the replay's start cut restarts
+nothing, and `sw_ready`, `mac_tx_valid` and `mac_tx_restart` are 0 from the assertion of their reset (interface
+specification, sections 4.4 and 2.1). The bench passes at both levels on it, and its synthesis has 32,214 cells, 464
+more than that build's RTL. No layout of this RTL has been built.
 
 | Level | Verdict | Misses |
 |---|---|---|
@@ -77,6 +78,15 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
 - No bench run yet has a peer with one fixed reply latency, the case of review row S4, nor asserts a reset between
   two edges while `sw_ready`, `mac_tx_valid` or `mac_tx_restart` is 1. S4 rests on the message model until the run
   `nak_fixed_latency` is in the bench.
+- The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
+  not answer every error marker, as the bench's peer does not (it leaves out a repeated NAK of one sequence within
+  1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or the
+  timeout.
+- The synthesized partition of this RTL, timed without placement, misses setup by 42 ps on the path from `sw_valid`
+  to the `sw_ready` register and by 1 ps at the `sw_ready` port, which the reset synchronizer now gates. ABC maps
+  without the 630 ps input delay, and the same RTL with the answer term of the NAK rule removed meets the first path
+  by 45 ps, so the figure moves with the mapping of that cone. The placed flow, which repairs such paths, has not
+  been run on this RTL.
 
 - Core skew across the hierarchy is 100.0 ps at SS in release 1.3, against its 100 ps limit, so the die has no
   room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
