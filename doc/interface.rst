@@ -281,6 +281,10 @@ are bounded, and every frame is delivered after a bounded number of replays or g
 not answer every marker makes the second rule take a later NAK of the cut frame for the answer, and the peer's next
 NAK or the timeout then starts the replay.
 
+A transmit reset breaks the first two rules, since the FIFO's flush and hold discard the replayed words (section
+2.1). While the FIFO's core end is held, every frame up to the one that the reader is in counts as written whole,
+and no answer to a marker is owed, so a NAK of such a frame starts a replay.
+
 At the ports the rule reads as follows. During a replay, a NAK(s) that is not dropped and is presented on
 ``mac_rx_*_P`` after the MAC has taken the eop of that replay's copy of s starts a replay again, unless s is the
 frame that the replay's start cut and the NAK is the first NAK(s) since that start. One presented while at least 24

@@ -278,6 +278,7 @@ module llr_port #(
     .frame_sent_seq   (frame_sent_seq),
     .restart_cut      (restart_cut),
     .cut_seq          (cut_seq),
+    .fifo_flush       (tx_write_flush),
     .replay_active    (replay_active),
     .read_seq         (read_seq),
     .read_slot        (read_slot),

@@ -30,6 +30,7 @@ module llr_window #(
   input  logic [11:0]             frame_sent_seq,
   input  logic                    restart_cut,
   input  logic [11:0]             cut_seq,
+  input  logic                    fifo_flush,
 
   // Reader position and its descriptor
   input  logic                    replay_active,
@@ -381,12 +382,16 @@ module llr_window #(
   end
 
   // Sequence after the newest frame written whole to the transmit FIFO
-  // since the last replay start
+  // since the last replay start. While the FIFO's core end is held the mux
+  // discards replayed words, so no frame up to the reader's own is then
+  // kept from a restart: its copy will not reach the peer.
   always_ff @(posedge clk) begin
     if (window_clear) begin
       sent_seq <= '0;
     end else if (resolve_restart) begin
       sent_seq <= rx_seq;
+    end else if (fifo_flush) begin
+      sent_seq <= read_seq + 12'd1;
     end else if (frame_sent) begin
       sent_seq <= frame_sent_seq + 12'd1;
     end
@@ -395,7 +400,7 @@ module llr_window #(
   // Answer owed by the peer. The mux reports the cut one edge after the
   // start, before any NAK can answer its marker.
   always_ff @(posedge clk) begin
-    if (window_clear || resolve_restart || owed_taken) begin
+    if (window_clear || resolve_restart || owed_taken || fifo_flush) begin
       owed <= 1'b0;
     end else if (restart_cut) begin
       owed <= 1'b1;
