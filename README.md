@@ -17,7 +17,8 @@ edge. The routed partition of the same release (release runs 2 to 5 built it ali
 
 ## Status
 
-**Both levels pass sign-off and its release bars, from one `make signoff`.** Release 1.3 is commit `0d82ff6`,
+**Release 1.3 passes sign-off and its release bars at both levels, from one `make signoff`. Main has no signed-off
+layout.** Release 1.3 is commit `0d82ff6`,
 made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make signoff` from a clean clone with an
 empty build folder, whose every step passed, and `signoff run --release` passing at both levels. Every figure below
 is from release run 5 unless it names another run. Earlier releases are listed in `runs/runs.rst`.
@@ -27,11 +28,16 @@ planned size of the top, as listed under known weaknesses. These were judged on 
 (records `runs/llr_slice_cells_1.rst` and those named below), on which no sign-off has run. No release run has been
 made of main since release 1.3, so its verdicts below are release 1.3's.
 
-Main has also changed the partition's RTL since that build. During a replay a NAK restarts only a frame that the
-replay has written whole to the transmit FIFO, the first NAK of the frame that the replay's start cut restarts
-nothing, and `sw_ready`, `mac_tx_valid` and `mac_tx_restart` are 0 from the assertion of their reset (interface
-specification, sections 4.4 and 2.1). The bench passes at both levels on it, and its synthesis has 32,214 cells, 464
-more than that build's RTL. No layout of this RTL has been built.
+Main has also changed the partition's RTL since that build, so release 1.3's layouts are of an RTL with two known
+defects. A replay restarted on the NAK that its own cut provoked, without end, with a peer that replies after one
+fixed latency. `sw_ready`, `mac_tx_valid` and `mac_tx_restart` were still 1 at the first edge after their reset's
+assertion. During a replay a NAK now restarts only a frame that the replay has written whole to the transmit FIFO
+(every frame up to the reader's while a transmit reset holds the FIFO), the first NAK of the frame that the
+replay's start cut restarts nothing, and the three outputs are 0 from the assertion of their reset (interface
+specification, sections 4.4 and 2.1). The bench passes at both levels on this RTL, with the runs
+`nak_fixed_latency` and `reset_edge` that fail on the RTL before, and both protocol models pass. Its partition,
+built once through global routing, misses setup by 36.3 ps on the path from `sw_valid` to the ready register
+(record `runs/llr_port_grt_3.rst`), so no layout of this RTL can pass sign-off yet.
 
 | Level | Verdict | Misses |
 |---|---|---|
@@ -75,18 +81,17 @@ Figures that rest on the SRAM's typical-only model are estimates.
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- No bench run yet has a peer with one fixed reply latency, the case of review row S4, nor asserts a reset between
-  two edges while `sw_ready`, `mac_tx_valid` or `mac_tx_restart` is 1. S4 rests on the message model until the run
-  `nak_fixed_latency` is in the bench.
+- The partition of main's RTL misses setup by 36.3 ps at global routing on the path from `sw_valid` to
+  `u_ingress.ready_q` (record `runs/llr_port_grt_3.rst`), where the RTL before read +0.3 ps. `sw_valid` enters
+  every candidate of the next ready value through the replay's end, and ABC maps that cone without the 630 ps input
+  delay. The routed ECO does not repair setup, so sign-off of this partition is expected to fail on this path until
+  the ready logic is restructured.
 - The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
-  not answer every error marker, as the bench's peer does not (it leaves out a repeated NAK of one sequence within
-  1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or the
-  timeout.
-- The synthesized partition of this RTL, timed without placement, misses setup by 42 ps on the path from `sw_valid`
-  to the `sw_ready` register and by 1 ps at the `sw_ready` port, which the reset synchronizer now gates. ABC maps
-  without the 630 ps input delay, and the same RTL with the answer term of the NAK rule removed meets the first path
-  by 45 ps, so the figure moves with the mapping of that cone. The placed flow, which repairs such paths, has not
-  been run on this RTL.
+  not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
+  within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
+  the timeout.
+- The sustained workload and the other bench runs were run on the final RTL of main at window depth 32 only. The
+  new runs at depths 64 and 96 were run on the RTL before the transmit-reset case of the NAK rule.
 
 - Core skew across the hierarchy is 100.0 ps at SS in release 1.3, against its 100 ps limit, so the die has no
   room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
