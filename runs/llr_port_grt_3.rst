@@ -57,6 +57,6 @@ deep in that cone. The mended NAK rule made the cone larger, and the synthesized
 4 Not checked
 =============
 
-- The run continued through detailed routing and the ECO, whose figures are not in this record. The ECO does not
-  repair setup, so the path is expected to fail the partition's sign-off.
+- The run was stopped in its first pass of detailed routing, so it has no routed figures, no ECO and no sign-off.
+  The ECO does not repair setup, so the path is expected to fail the partition's sign-off.
 - No restructure of the ready logic was laid out.
