@@ -19,7 +19,8 @@ module llr_ingress (
   input  logic         restart_wait,
   input  logic [7:0]   free_count,
   input  logic         live_mode,
-  input  logic         live_next,
+  input  logic         live_next_idle,
+  input  logic         live_next_taken,
   input  logic         replay_start,
   input  logic [4:0]   fifo_free,
   input  logic         fifo_flush,
@@ -115,8 +116,12 @@ module llr_ingress (
   logic [8:0] descriptors_held;
   logic       descriptor_room;
   logic       descriptor_room_start;
-  logic       boundary_open;
-  logic       boundary_ready;
+  logic       live_room;
+  logic       boundary_enable;
+  logic       boundary_open_idle;
+  logic       boundary_open_taken;
+  logic       boundary_ready_idle;
+  logic       boundary_ready_taken;
   logic       boundary_ready_start;
   logic       boundary_ready_limit;
   logic       frame_ready_hold;
@@ -135,36 +140,49 @@ module llr_ingress (
   assign descriptor_room       = ({1'b0, free_count} >= 9'd1 + descriptors_held);
   assign descriptor_room_start = ({1'b0, free_count} >= 9'd2 + descriptors_held);
 
-  assign boundary_open        = cfg_enable && !restart_wait
-                                && (!live_next || (fifo_room && !fifo_flush && !marker_owed && !oversize_live));
-  assign boundary_ready       = boundary_open && descriptor_room;
-  assign boundary_ready_start = boundary_open && descriptor_room_start;
-  assign boundary_ready_limit = boundary_ready && !(live_next && live_limit);
+  // Boundary room without and with a word taken
+  assign live_room       = fifo_room && !fifo_flush && !marker_owed && !oversize_live;
+  assign boundary_enable = cfg_enable && !restart_wait;
+
+  assign boundary_open_idle   = boundary_enable && (!live_next_idle || live_room);
+  assign boundary_open_taken  = boundary_enable && (!live_next_taken || live_room);
+  assign boundary_ready_idle  = boundary_open_idle && descriptor_room;
+  assign boundary_ready_taken = boundary_open_taken && descriptor_room;
+  assign boundary_ready_start = boundary_open_taken && descriptor_room_start;
+  assign boundary_ready_limit = boundary_ready_taken && !(live_next_taken && live_limit);
   assign frame_ready_hold     = !live_hold || fifo_room;
   assign frame_ready_start    = !live_start || fifo_room;
 
   // Next ready per outcome
-  logic ready_idle;
-  logic ready_end;
-  logic ready_start;
-  logic ready_single;
-  logic ready_next;
+  // The candidates are kept as nets, so that sw_valid, sw_sop and sw_eop
+  // meet them only in the final select. The mapper sees no input delay and
+  // would otherwise fold these inputs deep into the cone.
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_middle;
+  (* keep *) logic ready_end;
+  (* keep *) logic ready_start;
+  (* keep *) logic ready_single;
+  logic            ready_taken;
+  logic            ready_next;
 
-  assign ready_idle   = accept_open ? frame_ready_hold : boundary_ready;
+  assign ready_idle   = accept_open ? frame_ready_hold : boundary_ready_idle;
+  assign ready_middle = accept_open ? frame_ready_hold : boundary_ready_taken;
   assign ready_end    = boundary_ready_limit;
   assign ready_start  = accept_open ? frame_ready_hold : frame_ready_start;
   assign ready_single = accept_open ? boundary_ready_limit : boundary_ready_start;
 
-  // A word without sop or eop leaves the frame state as it is, so it
-  // shares the idle value (a stray word stays outside a frame).
+  // An accepted word without sop or eop leaves the frame state as it is
+  // (a stray word stays outside a frame).
   always_comb begin
-    case ({accept, sw_sop, sw_eop})
-      3'b101:  ready_next = ready_end;
-      3'b110:  ready_next = ready_start;
-      3'b111:  ready_next = ready_single;
-      default: ready_next = ready_idle;
+    case ({sw_sop, sw_eop})
+      2'b01:   ready_taken = ready_end;
+      2'b10:   ready_taken = ready_start;
+      2'b11:   ready_taken = ready_single;
+      default: ready_taken = ready_middle;
     endcase
   end
+
+  assign ready_next = accept ? ready_taken : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -170,7 +170,8 @@ module llr_port #(
   logic [9:0]       read_addr;
   logic             read_grant;
   logic             replay_active;
-  logic             live_next;
+  logic             live_next_idle;
+  logic             live_next_taken;
   logic             replay_cut;
   logic             queue_valid;
   logic [255:0]     queue_data;
@@ -219,42 +220,43 @@ module llr_port #(
   // ======================================================================
 
   llr_ingress u_ingress (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .sw_valid       (sw_valid),
-    .sw_ready       (sw_ready),
-    .sw_data        (sw_data),
-    .sw_sop         (sw_sop),
-    .sw_eop         (sw_eop),
-    .sw_bytes       (sw_bytes),
-    .cfg_enable     (cfg_enable_q),
-    .restart_wait   (restart_wait),
-    .free_count     (free_count),
-    .live_mode      (!replay_active && !walk_start),
-    .live_next      (live_next),
-    .replay_start   (resolve_restart),
-    .fifo_free      (tx_write_free),
-    .fifo_flush     (tx_write_flush),
-    .marker_owed    (marker_owed || replay_cut),
-    .next_seq       (next_seq),
-    .visit_valid    (visit_valid),
-    .head_seq       (head_seq),
-    .word_data      (word_data),
-    .word_sop       (word_sop),
-    .word_eop       (word_eop),
-    .word_bytes     (word_bytes),
-    .word_seq       (word_seq),
-    .live_write     (live_write),
-    .commit         (commit),
-    .commit_start   (commit_start),
-    .commit_eop     (commit_eop),
-    .commit_offset  (commit_offset),
-    .frame_end      (frame_end),
-    .drop           (ingress_drop),
-    .oversize       (oversize),
-    .oversize_live  (oversize_live),
-    .accept         (ingress_accept),
-    .busy           (ingress_busy)
+    .clk              (core_clk),
+    .rst_n            (core_reset_n),
+    .sw_valid         (sw_valid),
+    .sw_ready         (sw_ready),
+    .sw_data          (sw_data),
+    .sw_sop           (sw_sop),
+    .sw_eop           (sw_eop),
+    .sw_bytes         (sw_bytes),
+    .cfg_enable       (cfg_enable_q),
+    .restart_wait     (restart_wait),
+    .free_count       (free_count),
+    .live_mode        (!replay_active && !walk_start),
+    .live_next_idle   (live_next_idle),
+    .live_next_taken  (live_next_taken),
+    .replay_start     (resolve_restart),
+    .fifo_free        (tx_write_free),
+    .fifo_flush       (tx_write_flush),
+    .marker_owed      (marker_owed || replay_cut),
+    .next_seq         (next_seq),
+    .visit_valid      (visit_valid),
+    .head_seq         (head_seq),
+    .word_data        (word_data),
+    .word_sop         (word_sop),
+    .word_eop         (word_eop),
+    .word_bytes       (word_bytes),
+    .word_seq         (word_seq),
+    .live_write       (live_write),
+    .commit           (commit),
+    .commit_start     (commit_start),
+    .commit_eop       (commit_eop),
+    .commit_offset    (commit_offset),
+    .frame_end        (frame_end),
+    .drop             (ingress_drop),
+    .oversize         (oversize),
+    .oversize_live    (oversize_live),
+    .accept           (ingress_accept),
+    .busy             (ingress_busy)
   );
 
   llr_window #(
@@ -364,7 +366,8 @@ module llr_port #(
     .read_grant       (read_grant),
     .st_rdata         (st_rdata),
     .replay_active    (replay_active),
-    .live_next        (live_next),
+    .live_next_idle   (live_next_idle),
+    .live_next_taken  (live_next_taken),
     .replay_cut       (replay_cut),
     .queue_valid      (queue_valid),
     .queue_data       (queue_data),

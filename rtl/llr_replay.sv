@@ -40,7 +40,8 @@ module llr_replay #(
 
   // Mode
   output logic                    replay_active,
-  output logic                    live_next,
+  output logic                    live_next_idle,
+  output logic                    live_next_taken,
   output logic                    replay_cut,
 
   // Queue head to the transmit mux
@@ -120,18 +121,24 @@ module llr_replay #(
   // word's frame was classed while the replay was active. A walk ends it at
   // once, since the walk gives up every frame taken up to its start edge.
 
+  logic replay_drained;
   logic replay_end;
 
-  assign replay_end = replay_active
-                      && (read_addr == written_addr)
-                      && (alloc_addr == written_addr)
-                      && !ingress_busy
-                      && !ingress_accept
-                      && (inflight == 2'd0)
-                      && (queue_count == '0)
-                      && !marker_owed;
+  assign replay_drained = replay_active
+                          && (read_addr == written_addr)
+                          && (alloc_addr == written_addr)
+                          && !ingress_busy
+                          && (inflight == 2'd0)
+                          && (queue_count == '0)
+                          && !marker_owed;
 
-  assign live_next = !replay_active || replay_end || walk_start;
+  assign replay_end = replay_drained && !ingress_accept;
+
+  // Next mode without and with a word taken
+  // The ingress picks one by its accept, which keeps sw_valid out of the
+  // logic in front of sw_ready.
+  assign live_next_idle  = !replay_active || replay_drained || walk_start;
+  assign live_next_taken = !replay_active || walk_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
