@@ -225,12 +225,13 @@ Input             Registers     Levels        Slack (ps)       Worst register
 ``sw_data``       1 / 1         0 / 0         432.8 / 432.8    ``word_data``
 ================  ============  ============  ===============  ===============
 
-Synthesis maps the select together with the logic before it, so ``sw_valid`` and ``sw_sop`` still pass through
-more levels than the RTL shows. ``sw_valid`` also reaches ``replay_active`` in ``llr_replay`` (7 levels, 174.6 ps)
-and feeds ``live_next`` back into the boundary room of ``sw_ready``, through the replay end condition. The
-``mac_tx_ready`` figure before the change has no fanout tree yet, which placement adds for the 612 enables. The
-``mac_tx_*`` outputs now leave through the select, and their worst slack at the 680 ps budget falls from 450.1 to
-297.3 ps in the same netlists.
+Synthesis maps a select together with the logic before it, so the candidates of ``sw_ready`` are kept as nets
+(specification, section 3.6). In the synthesized netlist of the current RTL at the 630 ps budget, ``sw_valid``
+reaches the ``sw_ready`` register through 4 levels with 199.5 ps of slack, ``sw_sop`` with 193.7 ps, and
+``replay_active`` in ``llr_replay`` with 205.1 ps. After detailed placement the ``sw_ready`` register keeps 103.6 ps
+from ``sw_valid``. The ``mac_tx_ready`` figure before the change has no fanout tree yet, which placement adds for
+the 612 enables. The ``mac_tx_*`` outputs now leave through the select, and their worst slack at the 680 ps budget
+falls from 450.1 to 297.3 ps in the same netlists.
 
 4 Exceptions
 ============

@@ -343,11 +343,12 @@ The handshake inputs ``sw_valid``, ``sw_sop``, ``sw_eop`` and ``mac_tx_ready`` s
 they arrive behind the top's share of the path. Each reaches only a few registers, and through a final select.
 
 In ``llr_ingress`` the next values of ``sw_ready``, ``accept_open`` and ``accept_live`` are prepared from registers
-for every outcome of the word on the port, and the inputs choose among them last. Synthesis maps the select
-together with the logic ahead of it, so ``sw_valid`` and ``sw_sop`` still pass several levels (constraints,
-section 3.3). The outcomes for ``sw_ready`` are
-listed below. Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a
-live frame, FIFO room). Frame room is FIFO room while the frame is live.
+for every outcome of the word on the port, and the inputs choose among them last. The replay mode that boundary room
+depends on is also prepared twice in ``llr_replay``, because an accepted word keeps a replay running
+(``live_next_idle`` and ``live_next_taken``). The candidates of ``sw_ready`` are kept as nets through synthesis,
+which would otherwise merge the select into the logic ahead of it. The outcomes for ``sw_ready`` are listed below.
+Boundary room is the admission condition at a frame boundary (enable, restart, descriptors and, for a live frame,
+FIFO room). Frame room is FIFO room while the frame is live.
 
 ==========  ==============================  ============================================================
 Outcome     Word accepted                   Next ``sw_ready``
