@@ -54,7 +54,22 @@ deep in that cone. The mended NAK rule made the cone larger, and the synthesized
 -42.5 ps where the RTL before read +28 ps. An experiment that kept the four candidate values as nets
 (``(* keep *)``) moved the synthesis figure to -10.2 ps only, because of the ``live_next`` term.
 
-4 Not checked
+4 Outline
+=========
+
+The floorplan sized the outline from the scan netlist at 62% utilization, so the 50.8 um2 that the mends add to
+the scan netlist added four rows:
+
+.. code-block:: text
+
+   4889583  [INFO FLW-0910] Partition outline 76.464 x 123.120 um, 452 rows, scan cell area 5694.1 um2 at 62%.
+   f6ceca0  [INFO FLW-0910] Partition outline 76.464 x 124.200 um, 456 rows, scan cell area 5744.9 um2 at 62%.
+
+That outline is 9,496.8 um2, over the specification's limit of 9,415 um2, and it would have made the slice 1.08 um
+higher than its own limit allows. The floorplan now takes at most the 452 rows of the frozen outline
+(``LLR_FROZEN_ROWS``), and places a larger netlist denser in it.
+
+5 Not checked
 =============
 
 - The run was stopped in its first pass of detailed routing, so it has no routed figures, no ECO and no sign-off.

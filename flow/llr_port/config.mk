@@ -17,8 +17,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ----------------------------------------------------------------------
 # The outline is the bank pair's width by the height that puts the scan
-# netlist at this utilization (floorplan.tcl).
+# netlist at this utilization (floorplan.tcl), and at most the rows of the
+# outline frozen with the RTL (76.464 x 123.120 um).
 export LLR_UTILIZATION       = 0.62
+export LLR_FROZEN_ROWS       = 452
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -39,7 +39,15 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set height [expr { ($cell_area + $rows * $taps_per_row * $tap_area) / ($::env(LLR_UTILIZATION) * $width) }]
 }
 set rows   [expr { 2 * int(ceil($height / (2.0 * $row_height))) }]
+
+# The outline froze with the RTL at LLR_FROZEN_ROWS rows, the
+# specification's area limit, so a netlist that would need more rows at
+# the target utilization is placed denser within the frozen outline.
+if { $rows > $::env(LLR_FROZEN_ROWS) } {
+  set rows $::env(LLR_FROZEN_ROWS)
+}
 set height [expr { $rows * $row_height }]
+set placed_utilization [expr { ($cell_area + $rows * $taps_per_row * $tap_area) / (double($width) * $height) }]
 
 # Two spare rows' height above and below keep the edge rails inside the
 # outline. East and west edges abut the neighbouring copies directly.
@@ -50,5 +58,5 @@ set um_margin [expr { double($margin) / $dbu }]
 set ::env(DIE_AREA)  "0 0 $um_width $um_height"
 set ::env(CORE_AREA) "0 $um_margin $um_width [expr { $um_height - $um_margin }]"
 
-utl::info FLW 910 [format "Partition outline %.3f x %.3f um, %d rows, scan cell area %.1f um2 at %.0f%%." \
-  $um_width $um_height $rows [expr { $cell_area / $dbu / $dbu }] [expr { 100 * $::env(LLR_UTILIZATION) }]]
+utl::info FLW 910 [format "Partition outline %.3f x %.3f um, %d rows, scan cell area %.1f um2 at %.1f%%." \
+  $um_width $um_height $rows [expr { $cell_area / $dbu / $dbu }] [expr { 100 * $placed_utilization }]]

@@ -35,9 +35,11 @@ assertion. During a replay a NAK now restarts only a frame that the replay has w
 (every frame up to the reader's while a transmit reset holds the FIFO), the first NAK of the frame that the
 replay's start cut restarts nothing, and the three outputs are 0 from the assertion of their reset (interface
 specification, sections 4.4 and 2.1). The bench passes at both levels on this RTL, with the runs
-`nak_fixed_latency` and `reset_edge` that fail on the RTL before, and both protocol models pass. Its partition,
-built once through global routing, misses setup by 36.3 ps on the path from `sw_valid` to the ready register
-(record `runs/llr_port_grt_3.rst`), so no layout of this RTL can pass sign-off yet.
+`nak_fixed_latency` and `reset_edge` that fail on the RTL before, and both protocol models pass. A partition of
+these mends without the ready restructure below, built once through global routing, missed setup by 36.3 ps on the
+path from `sw_valid` to the ready register and grew its outline past the specification's limit (record
+`runs/llr_port_grt_3.rst`). The ready value is now selected last by `sw_valid`, `sw_sop` and `sw_eop` (commit
+`6441d01`), and the floorplan keeps the frozen outline. No layout of main has been routed or signed off.
 
 | Level | Verdict | Misses |
 |---|---|---|
@@ -81,11 +83,12 @@ Figures that rest on the SRAM's typical-only model are estimates.
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- The partition of main's RTL misses setup by 36.3 ps at global routing on the path from `sw_valid` to
-  `u_ingress.ready_q` (record `runs/llr_port_grt_3.rst`), where the RTL before read +0.3 ps. `sw_valid` enters
-  every candidate of the next ready value through the replay's end, and ABC maps that cone without the 630 ps input
-  delay. The routed ECO does not repair setup, so sign-off of this partition is expected to fail on this path until
-  the ready logic is restructured.
+- The ready restructure reads +199.5 ps of setup on the synthesized partition and +103.6 ps after detailed
+  placement on the path from `sw_valid` to `u_ingress.ready_q`, where the RTL before it read -42.5 and -98.2 ps. It
+  has not been taken through the clock tree or routing. An equivalence run outside the project matched every
+  register and output of the partition before and after it.
+- The partition's outline stays at the 452 rows frozen with the RTL. Main's scan netlist fills it to 62.4% at the
+  floorplan, where the target is 62%.
 - The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
   within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
