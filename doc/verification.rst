@@ -176,8 +176,8 @@ Run                           Cases                                             
                               open at the MAC, its marker held back by ``mac_tx_ready``.
 ``test=protocol``             Traces T6, T4 and T3 of the protocol models, the lost               F3, F4,   10.8 us   2.4 s
                               confirmation and oversize frames, as listed below.                  F6
-``test=nak_fixed_latency``    Five frames back to back on each port, the first damaged once,      S4, D4,   see 3.3   see
-                              with the peer of interface section 4.7 replying to every eop and    F1                  3.3
+``test=nak_fixed_latency``    Five frames back to back on each port, the first damaged once,      S4, D4,   7.7 us    3.8 s
+                              with the peer of interface section 4.7 replying to every eop and    F1
                               marker after one fixed latency, at eight pairs of frame length and
                               latency. Every frame delivered once and in order, and REPLAYS
                               up by exactly 1 (section 3.3).
@@ -241,9 +241,12 @@ the handshake.
 3.2 Window depth
 ----------------
 
-The bench was run at depths 32, 64 and 96. For 64 and 96 the RTL was copied to a scratch folder under the build
-folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench was built on the copy.
-The committed design stays at 32. The table below gives the result of each run at each depth.
+The bench is run at depths 32, 64 and 96. For 64 and 96 the RTL is copied to a scratch folder under the build
+folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench is built on the copy.
+The committed design stays at 32. Each depth was run on commit ``f6ceca0`` with ``signoff run
+signoff/llr_slice.toml --only design,bench``, and the bench measured the depth it was built at. The fixed latency
+and reset edge runs were also run alone on the same builds. The table below gives the result of each run at each
+depth.
 
 ============================  ==========  ==========  ==========
 Run                           Depth 32    Depth 64    Depth 96
@@ -258,17 +261,15 @@ Run                           Depth 32    Depth 64    Depth 96
 ``test=registers``            pass        pass        pass
 ``test=window``               pass        pass        pass
 ``test=protocol``             pass        pass        pass
-``test=nak_fixed_latency``    fail        fail        fail
+``test=nak_fixed_latency``    pass        pass        pass
 ``test=reset_edge``           fail        fail        fail
 ============================  ==========  ==========  ==========
 
-Each depth was run with ``signoff run signoff/llr_slice.toml --only design,bench`` on the RTL of commit ``5ef8c1e``,
-and the bench measured the depth it was built at. On earlier RTL the protocol run failed at every depth on the
-live oversize frame (section 8), and a build of the RTL from before the restart count was put on ``mac_tx_seq``
-failed four runs at 64 and 96 on ``port 4: mac_tx_seq 0x044 with a restart request, bits 11 to 4 must be 0``. A
-span stop without a restart, seen once at 64, was not seen on the RTL of ``5ef8c1e``; its cause was not traced.
-The fixed latency and reset edge runs were run alone at each depth on the RTL of commit ``4889583``, with the
-bench built directly by Verilator, and section 3.4 gives their failures.
+The reset edge run fails alone at every depth, as section 3.4 describes. The sign-off entry
+``test=nak_fixed_latency,reset_edge`` fails at depths 32 and 96 in the same case, and it passes at 64, where
+the reset edge run starts from the traffic state that the fixed latency run leaves. At depth 32 the partition's
+sign-off bench fails on that entry with the same line as the slice's. A span stop without a restart was seen once
+at depth 64 on earlier RTL and not since, and its cause was not traced.
 
 3.3 Fixed latency run
 ---------------------
@@ -280,31 +281,48 @@ port samples the reply one ``rx_clk`` cycle later. The reply is a cumulative ACK
 expected sequence e, and NAK(e) for a damaged frame, a later frame and a marker. Frames and markers before e get
 no reply. The bench fails if a reply is put on ``mac_rx_*`` more than one cycle after its time.
 
-Each port sends frames s to s + 4 back to back after the depth measurement, and the peer damages frame s once. The
-pairs of frame length and latency are listed below, one a port, all eight at once.
+Each port sends frames s to s + 4 back to back after the depth measurement, and the peer damages frame s once.
+Every latency is shorter than the time that the MAC takes to send one frame, so the replay starts while s + 1 is
+going out and its start cuts s + 1 with a marker. The peer answers that marker with NAK(s), because it has not yet
+received s, and it decides that NAK before it has seen the replay's copy of s. This NAK does not name the frame
+that the start cut, so the second rule of interface section 4.4 never acts in this run, and the first rule decides
+it. When the NAK reaches the port the replay has not written the copy of s whole, so the replay goes on, the copy
+delivers s and ``REPLAYS_P`` rises by exactly 1.
 
-======  ===========  ==========
-Port    Frame words  Latency
-======  ===========  ==========
-0       64           52.0 ns
-1       288          337.0 ns
-2       288          340.0 ns
-3       128          134.0 ns
-4       200          227.0 ns
-5       32           12.0 ns
-6       64           55.0 ns
-7       32           10.0 ns
-======  ===========  ==========
+The pairs of frame length and latency are listed below, one a port, all eight at once. The last column gives the
+words of the replay's stream, up to and including the eop of the copy of s, that the MAC has still to take at the
+``rx_clk`` edge that puts the marker's NAK(s) on ``mac_rx_*``. The figures were read from a scratch copy of the
+bench that logs every word and reply, and they are the same at depths 32, 64 and 96.
 
-Every latency is shorter than the time that the MAC takes to send one frame. The replay therefore starts before
-frame s + 1 ends, and the only NAK after the first is that of the marker which cuts s + 1. The peer decides it
-before it has seen the replay's copy of s, and it reaches the port while that copy is still going out. The copy
-answers it (interface specification, section 4.4), so the first replay must deliver s and ``REPLAYS_P`` must rise
-by exactly 1. The run checks that the five frames are delivered once each and in order, that s is sent exactly
-twice, and that ``REPLAYS_P`` read before and after the case differs by 1, and it prints that difference for each
-port. A case fails when s is sent a third time or when its frames are not delivered within the time of seven frames
-at half the MAC rate and six replies, plus 1 us. It then runs on for 1 us and reports the copies of s, the frames
-delivered and the rise of ``REPLAYS_P``.
+======  ===========  ==========  ==========
+Port    Frame words  Latency     Words left
+======  ===========  ==========  ==========
+0       64           52.0 ns     23
+1       288          337.0 ns    26
+2       288          340.0 ns    24
+3       128          134.0 ns    23
+4       200          227.0 ns    22
+5       32           12.0 ns     22
+6       64           55.0 ns     21
+7       32           10.0 ns     24
+======  ===========  ==========  ==========
+
+Interface section 4.4 keeps the replay going when at least 24 words are left, and it leaves the outcome free below
+that. On ports 0 and 3 to 6 the run therefore holds the port to the outcome without a restart, which this RTL gives
+and the specification does not require. A design that restarted there would deliver s, send it a third time and
+fail the run while meeting the specification.
+
+The run checks that the five frames are delivered once each and in order, that s is sent exactly twice, and that
+``REPLAYS_P`` read before and after the case differs by 1, and it prints that difference for each port. A case
+fails when s is sent a third time or when its frames are not delivered within the time of seven frames at half the
+MAC rate and six replies, plus 1 us. It then runs on for 1 us and reports the copies of s, the frames delivered and
+the rise of ``REPLAYS_P``.
+
+On commit ``f6ceca0`` the run passes at depths 32, 64 and 96, and ``REPLAYS_P`` rises by exactly 1 on every port.
+It simulates 7.7 us at each depth. Run alone, two runs at a time on the shared machine with a load of about 13, it
+takes 3.8 s at depth 32, 4.7 s at 64 and 6.9 s at 96. On the RTL of commit ``4c0dc5e``, which judged a NAK during
+a replay by the reader's position, it fails first with ``port 0, 64-word frames, replies 52.0 ns after the word:
+frame 33 sent 16 times, 0 of 5 frames delivered in 1280 ns, REPLAYS up 14, bound 1``.
 
 3.4 Reset edge run
 ------------------
@@ -330,7 +348,7 @@ under the request  ``tx_rst_n`` of that port falls 595 to 1,224 ps before a ``tx
                    confirmation.
 Transmit reset     Two rounds on every port, each at its own offset of 595 to 1,224 ps before a ``tx_clk`` edge
 with words         at which ``mac_tx_valid`` and ``mac_tx_ready`` are 1. The outputs must be 0, and every port
-                   must deliver a frame within 350 ns of its release.
+                   must deliver a frame within 350 ns after the last port's release.
 APB reset          Beside the transmit resets, four rounds in which ``apb_rst_n`` falls 0.131, 2.5, 5.0 and
                    9.7 ns before the ``apb_clk`` edge that would complete a write in its access phase, for
                    200.3 ns plus that offset. ``apb_pready`` must be 0 and the write must not complete. A read
@@ -341,12 +359,21 @@ APB reset          Beside the transmit resets, four rounds in which ``apb_rst_n`
 The bench's own reset check of section 2 begins at the second edge of each reset, as every other run has it. Only
 this run checks the first.
 
-Both runs fail on the RTL of commit ``4889583``. Their entry stands in the pending list of sign-off at both levels,
-with coverage and mutants, which need every run to pass. The fixed latency run fails first on ``port 0, 64-word frames, replies 52.0 ns after the word: frame 33
-sent 16 times, 0 of 5 frames delivered in 1280 ns, REPLAYS up 14, bound 1``, and at depth 32 every pair fails in
-the same way but 288 words at 337 ns, which this bench's clock phases deliver after one replay. The reset edge run fails first on ``port 0: sw_ready is 1 and a word was taken at
-core_clk edge 1 of core_rst_n asserted 0.131 ns before edge 1``, and the transmit outputs fail in the same way at
-every offset. Their lengths and wall times are therefore not given in the table above.
+On commit ``f6ceca0`` the run fails at depths 32, 64 and 96 in the transmit reset with words case, after every
+check of the earlier cases has passed. At depth 32 it fails first with ``port 5: no frame delivered in the 350 ns
+after a transmit reset`` at 5,144 ns, and at 64 and 96 on ports 4 and 2 near 5.2 us. In the failing cases traced
+with a scratch copy of the bench that logs every word (ports 0 and 5 at depth 32, port 6 at 96), the transmit
+reset falls while a replay is running, and the replay goes on as long as frames keep arriving. The frame that was
+going to the transmit FIFO at the flush is abandoned on the wire, and the replayed frames that reach the FIFO
+before its core end leaves its hold are discarded. The peer answers the first frame after the release with a NAK of the abandoned
+frame. That NAK restarts nothing, because the replay has not written the frame whole (interface specification,
+section 4.4, first rule), and the replay goes on with later frames without sending it. The peer of section 1.1
+does not repeat the NAK within the 350 ns. Interface section 2.1 has the abandoned frame dealt with by an ACK, a
+NAK or the timeout.
+
+On the RTL of commit ``4c0dc5e``, whose three outputs fell only at the first edge after the assertion of their
+reset, the run fails first with ``port 0: sw_ready is 1 and a word was taken at core_clk edge 1 of core_rst_n
+asserted 0.131 ns before edge 1``.
 
 4 Throughput figures
 ====================
