@@ -95,8 +95,12 @@ S3     Asynchronous assertion of another domain's reset    medium    D3, synchro
 S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, during a replay no restart      ``nak_fixed_latency``
        and restarts s without end                                    until the replay has written s      (64-word frames at 52 ns,
                                                                      whole to the transmit FIFO          288-word frames at 337
-                                                                                                         ns), message model with
-                                                                                                         the reader's lead
+                                                                                                         and 340 ns, of which
+                                                                                                         only 340 ns loops
+                                                                                                         without the fix at the
+                                                                                                         bench's clock phases),
+                                                                                                         message model with the
+                                                                                                         reader's lead
 S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``acknak`` (``mac_tx_ready``
        FIFO                                                          never wait for a FIFO slot          low 20 cycles), RTL
                                                                                                          latency assertion
