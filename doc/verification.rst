@@ -245,8 +245,9 @@ The bench is run at depths 32, 64 and 96. For 64 and 96 the RTL is copied to a s
 folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench is built on the copy.
 The committed design stays at 32. Each depth was run on commit ``f6ceca0`` with ``signoff run
 signoff/llr_slice.toml --only design,bench``, and the bench measured the depth it was built at. The fixed latency
-and reset edge runs were also run alone on the same builds. The table below gives the result of each run at each
-depth.
+and reset edge runs were also run alone on the same builds. The reset edge run failed there at every depth, as
+section 3.4 describes, and its row gives the result on commit ``695ddda``, which mends that case. The table below
+gives the result of each run at each depth.
 
 ============================  ==========  ==========  ==========
 Run                           Depth 32    Depth 64    Depth 96
@@ -262,13 +263,11 @@ Run                           Depth 32    Depth 64    Depth 96
 ``test=window``               pass        pass        pass
 ``test=protocol``             pass        pass        pass
 ``test=nak_fixed_latency``    pass        pass        pass
-``test=reset_edge``           fail        fail        fail
+``test=reset_edge``           pass        not run     not run
 ============================  ==========  ==========  ==========
 
-The reset edge run fails alone at every depth, as section 3.4 describes. The sign-off entry
-``test=nak_fixed_latency,reset_edge`` fails at depths 32 and 96 in the same case, and it passes at 64, where
-the reset edge run starts from the traffic state that the fixed latency run leaves. At depth 32 the partition's
-sign-off bench fails on that entry with the same line as the slice's. A span stop without a restart was seen once
+On commit ``695ddda`` the sign-off bench passes the entry ``test=nak_fixed_latency,reset_edge`` at depth 32 at
+both levels, with every other run. Depths 64 and 96 were not run again on that commit. A span stop without a restart was seen once
 at depth 64 on earlier RTL and not since, and its cause was not traced.
 
 3.3 Fixed latency run
@@ -369,7 +368,8 @@ before its core end leaves its hold are discarded. The peer answers the first fr
 frame. That NAK restarts nothing, because the replay has not written the frame whole (interface specification,
 section 4.4, first rule), and the replay goes on with later frames without sending it. The peer of section 1.1
 does not repeat the NAK within the 350 ns. Interface section 2.1 has the abandoned frame dealt with by an ACK, a
-NAK or the timeout.
+NAK or the timeout. Commit ``695ddda`` counts every frame up to the reader's as written whole while the FIFO's core
+end is held (interface specification, section 4.4), and on it the run passes at depth 32 at both levels.
 
 On the RTL of commit ``4c0dc5e``, whose three outputs fell only at the first edge after the assertion of their
 reset, the run fails first with ``port 0: sw_ready is 1 and a word was taken at core_clk edge 1 of core_rst_n
