@@ -93,8 +93,15 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
   within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
   the timeout.
-- The sustained workload and the other bench runs were run on the final RTL of main at window depth 32 only. The
-  new runs at depths 64 and 96 were run on the RTL before the transmit-reset case of the NAK rule.
+- The bench runs at window depths 64 and 96 were made on commit `f6ceca0`, before the transmit-reset case of the
+  NAK rule and the ready restructure. There the reset edge run failed at every depth, and it was not run again at
+  64 and 96 (`doc/verification.rst`, section 3.2).
+- The answer rule's flag stays set for the rest of a replay when the peer answers the start's marker with a NAK of
+  an earlier frame, as in the fixed latency run. A later NAK of the cut frame in that replay is then taken for the
+  answer and restarts nothing, so the peer's next NAK or the timeout recovers it. No run covers that case.
+- The fixed latency run checks that the damaged frame is sent exactly twice. On five of its eight ports the peer's
+  answer to the marker arrives with 21 to 26 words of the copy left, where interface section 4.4 leaves the outcome
+  free below 24, so the run is stricter than the specification there.
 
 - Core skew across the hierarchy is 100.0 ps at SS in release 1.3, against its 100 ps limit, so the die has no
   room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
