@@ -52,6 +52,7 @@ release_5          llr_port   sign-off [19]_  +3.8       0.0           +10.0    
 release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5          0 edges       0          3,675.9          24,263        0d82ff6
 llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21]_   0 edges       not run    3,712.6          24,683        af82e86
 llr_port_grt_3     llr_port   global route    -36.3      -36.3         not recorded  0 edges       not run    not recorded     36,841        f6ceca0
+llr_slice_route_7  llr_slice  detailed route  +22.7      0.0           -1.9          0 edges       0          not recorded     not recorded  4889583
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).

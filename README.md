@@ -107,8 +107,10 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   room to add skew at the slice's clock pin. The capture branches of the slice's tree are now driven from their
   centre without the tree builder's two extra levels, and padded as a whole (commit `af82e86`). On the placement of
   the build of commit `b1fdb66` this gives 50.8 ps at SS and 45.6 ps at FF at global routing, against 91.3 and
-  57.7 ps before, for 114 more hold buffers (record `runs/llr_slice_cts_5.rst`). It has not been routed. In that
-  build, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps.
+  57.7 ps before, for 114 more hold buffers (record `runs/llr_slice_cts_5.rst`). The slice of the build of commit
+  `4889583` routed this tree to no marker, with +22.7 ps of setup and -1.9 ps of hold (one endpoint) at SS ahead of
+  its ECO (record `runs/llr_slice_route_7.rst`), but its skew after routing has not been measured. In the build of
+  `b1fdb66`, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps.
 - The ECO's detailed routing stopped on DRT-1231 at a scan-enable pin of an unchanged flop in release runs 3, 4 and
   5, and then routed on in a fresh session. The stop comes from routed wire ends that the router cut on their own
   pins at gcell lines, not from an ECO cell. Main routes those nets again with the changed ones and has no fresh
@@ -119,8 +121,11 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
 - The slice of the build of commit `b1fdb66`, the first on main's views, fails sign-off's `clocks` and
   `electrical` groups on clock slew (its timing groups only were run, in record `runs/boundary_1.rst`):
   `clock_slew_copy_37/A` reads 323.8 ps against 320 ps at SS, and four `u_config_sync.config_hold` clock pins up
-  to 60.97 ps against 60 ps at TT. The ECO's leaf split skipped their net. Setup and hold pass there. Release 1.4
-  cannot be made until this is fixed.
+  to 60.97 ps against 60 ps at TT. The ECO's leaf split skipped their net. Setup and hold pass there. On the routed
+  slice of commit `4889583`, 17 clock pins read up to 66.23 ps at TT before the ECO, on capture and status leaves,
+  and the ECO split every net that holds them (record `runs/llr_slice_route_7.rst`). Whether that slice meets the
+  slew limits after the ECO is not known, and the SS slew at the inputs of the ECO's split buffers is still judged
+  only by sign-off.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
   the ECO's hold fix on the extraction buffers them. Their hold at the slice rests on the partition's repair and on
   that fix.
