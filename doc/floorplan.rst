@@ -22,19 +22,20 @@ keeps the same site and track phase. This gives 76.464 um and a bank channel of 
 
 The height puts the scan netlist at 62% utilization. ``flow/llr_port/floorplan.tcl`` sums the cell area of the
 synthesized netlist with each flop already counted as its scan twin, adds the tap cells of each row, divides by
-0.62 and by the width, and rounds up to whole row pairs. Two spare rows above and below keep the edge rails inside
-the outline. The east and west edges carry no margin, since the copies abut there.
+0.62 and by the width, and rounds up to whole row pairs. The outline froze with the RTL at 452 core rows, the
+specification's area limit, so a netlist that would need more rows is placed denser in those. Two spare rows above
+and below keep the edge rails inside the outline. The east and west edges carry no margin, since the copies abut there.
 
 The following table gives the outline of the current netlist.
 
 ==============================  ==================
 Item                            Value
 ==============================  ==================
-Scan netlist cell area          5,694.1 um2
+Scan netlist cell area          5,730.5 um2
 Core rows                       452 of 0.27 um
 Core                            76.464 x 122.04 um
 Outline                         76.464 x 123.120 um
-Utilization when placed         62%, taps included
+Utilization when placed         62.3%, taps included
 ==============================  ==================
 
 The partition holds no macro. Its routing uses M2 to M6.
