@@ -87,7 +87,7 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   placement on the path from `sw_valid` to `u_ingress.ready_q`, where the RTL before it read -42.5 and -98.2 ps. It
   has not been taken through the clock tree or routing. An equivalence run outside the project matched every
   register and output of the partition before and after it.
-- The partition's outline stays at the 452 rows frozen with the RTL. Main's scan netlist fills it to 62.4% at the
+- The partition's outline stays at the 452 rows frozen with the RTL. Main's scan netlist fills it to 62.3% at the
   floorplan, where the target is 62%.
 - The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
