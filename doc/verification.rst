@@ -241,13 +241,13 @@ the handshake.
 3.2 Window depth
 ----------------
 
-The bench is run at depths 32, 64 and 96. For 64 and 96 the RTL is copied to a scratch folder under the build
-folder with the default of ``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench is built on the copy.
-The committed design stays at 32. Each depth was run on commit ``f6ceca0`` with ``signoff run
-signoff/llr_slice.toml --only design,bench``, and the bench measured the depth it was built at. The fixed latency
-and reset edge runs were also run alone on the same builds. The reset edge run failed there at every depth, as
-section 3.4 describes, and its row gives the result on commit ``695ddda``, which mends that case. The table below
-gives the result of each run at each depth.
+The bench is run at depths 32, 64 and 96. For 64 and 96 a scratch clone of the commit has the default of
+``WINDOW_DEPTH`` in ``rtl/llr_port.sv`` changed, and the bench is built on the clone.
+The committed design stays at 32. Each depth was run on commit ``e1db89b`` with ``signoff run
+signoff/llr_slice.toml -j 2 --only design,bench``, and the bench measured the depth it was built at (``window depth
+64, measured at every port`` and ``window depth 96``). Both runs passed, 32 of 32 bench items each, in 801 s and
+795 s. The table below gives the result of each run at each depth. At depth 32 it gives the sign-off bench of the
+test command, which passed in the CI dry run of commit ``fe91034``, whose RTL and bench are those of ``e1db89b``.
 
 ============================  ==========  ==========  ==========
 Run                           Depth 32    Depth 64    Depth 96
@@ -263,12 +263,13 @@ Run                           Depth 32    Depth 64    Depth 96
 ``test=window``               pass        pass        pass
 ``test=protocol``             pass        pass        pass
 ``test=nak_fixed_latency``    pass        pass        pass
-``test=reset_edge``           pass        not run     not run
+``test=reset_edge``           pass        pass        pass
 ============================  ==========  ==========  ==========
 
-On commit ``695ddda`` the sign-off bench passes the entry ``test=nak_fixed_latency,reset_edge`` at depth 32 at
-both levels, with every other run. Depths 64 and 96 were not run again on that commit. A span stop without a restart was seen once
-at depth 64 on earlier RTL and not since, and its cause was not traced.
+The fixed latency and reset edge runs are one bench entry, ``test=nak_fixed_latency,reset_edge``, and its row
+pair gives that entry's result. On commit ``f6ceca0``, before the transmit-reset case of the NAK rule, the reset
+edge run failed at every depth, as section 3.4 describes. A span stop without a restart was seen once at depth 64
+on earlier RTL and not since, and its cause was not traced.
 
 3.3 Fixed latency run
 ---------------------

@@ -60,7 +60,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | DRC and LVS | clean | partition clean; slice clean (DRC on the windows that the deck draws; LVS traces metal and vias to the cell and partition pins) | sign-off, release run 5 |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at both levels | bench `workload`, sign-off of release run 5 |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
-| Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout` |
+| Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout`; depths 64 and 96 on commit `e1db89b` (`doc/verification.rst`, section 3.2) |
 | Partition utilization | 62% | 62% placed; 68.0% final | release run 5 |
 | Outline | at most 9,415 um2 partition, 140,058 um2 slice (the RTL-freeze outlines) | partition 76.464 x 123.120 um (9,414 um2); slice 611.712 x 228.960 um (140,058 um2); both outlines are at their limits | release run 5 |
 | Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script, release run 5 |
@@ -93,9 +93,6 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
   within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
   the timeout.
-- The bench runs at window depths 64 and 96 were made on commit `f6ceca0`, before the transmit-reset case of the
-  NAK rule and the ready restructure. There the reset edge run failed at every depth, and it was not run again at
-  64 and 96 (`doc/verification.rst`, section 3.2).
 - The answer rule's flag stays set for the rest of a replay when the peer answers the start's marker with a NAK of
   an earlier frame, as in the fixed latency run. A later NAK of the cut frame in that replay is then taken for the
   answer and restarts nothing, so the peer's next NAK or the timeout recovers it. No run covers that case.
