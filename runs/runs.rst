@@ -53,6 +53,8 @@ release_5          llr_slice  sign-off [20]_  +12.5      0.0           +8.5     
 llr_slice_cts_5    llr_slice  global route    +19.1      0.0           +10.1 [21]_   0 edges       not run    3,712.6          24,683        af82e86
 llr_port_grt_3     llr_port   global route    -36.3      -36.3         not recorded  0 edges       not run    not recorded     36,841        f6ceca0
 llr_slice_route_7  llr_slice  detailed route  +22.7      0.0           -1.9          0 edges       0          not recorded     not recorded  4889583
+release_6          llr_port   sign-off [22]_  +28.4      0.0           +10.0         0 edges       0          6,364.1          36,705        e1db89b
+release_6          llr_slice  routed [23]_    +41.0      0.0           -10.9         0 edges       0          not recorded     not recorded  e1db89b
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -103,6 +105,10 @@ llr_slice_route_7  llr_slice  detailed route  +22.7      0.0           -1.9     
 .. [21] Trial ``fix4`` of record ``llr_slice_cts_5.rst``, from the placement of the build of commit ``b1fdb66`` at 4 threads: setup
    at SS and hold at FF on global-route parasitics, one corner a session; cells and area after global routing,
    without taps and fill.
+.. [22] Whole ``signoff run --record`` of release run 6 (record ``release_6.rst``), SIGNOFF PASS, beside the slice's
+   flow; cells and area are sign-off's placed cells. A scratch run of the clock budget script on this layout fails
+   the partition's share of the core skew (63.2 ps at SS against 40 ps).
+.. [23] Release run 6's slice (record ``release_6.rst``): slack at SS on the routed base ahead of the ECO, from the ECO's own timing; the ECO, the slice's sign-off and the project checks had not ended when the record was written.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

@@ -1,19 +1,19 @@
 name,figure,value
 llr_port,bench_replay_tx_words_per_cycle,1
 llr_port,bench_replay_words_per_cycle,1
-llr_port,cell_area_um2,6300.02
+llr_port,cell_area_um2,6364.11
 llr_port,core_area_um2,9331.67
 llr_port,die_area_um2,9414.25
-llr_port,excepted_endpoints,4870
+llr_port,excepted_endpoints,4994
 llr_port,exceptions,30
-llr_port,hold_slack_ns,0.010012
+llr_port,hold_slack_ns,0.010003
 llr_port,max_delays_ns,12.28
 llr_port,period_ns,1
-llr_port,power_mw,10.6587
-llr_port,setup_slack_ns,0.003845
-llr_port,synth_cells,31750
-llr_port,timed_endpoints,44061
-llr_port,wire_length_um,228003
+llr_port,power_mw,10.8296
+llr_port,setup_slack_ns,0.028437
+llr_port,synth_cells,32013
+llr_port,timed_endpoints,44251
+llr_port,wire_length_um,232155
 llr_slice,bench_replay_tx_words_per_cycle,1
 llr_slice,bench_replay_words_per_cycle,1
 llr_slice,cell_area_um2,3675.88

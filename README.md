@@ -11,42 +11,46 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 The picture shows the routed slice of release run 5 (record `runs/release_5.rst`): the bank pairs and their
 buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south
-edge. The routed partition of the same release (release runs 2 to 5 built it alike) is in
+edge. The routed partition of main (commit `e1db89b`, release run 6, record `runs/release_6.rst`) is in
 `doc/images/llr_port_routed.png`, with its placement density beside it. The pictures come from
 `make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
-**Release 1.3 passes sign-off and its release bars at both levels, from one `make signoff`. Main has no signed-off
-layout.** Release 1.3 is commit `0d82ff6`,
+**Release 1.3 passes sign-off and its release bars at both levels, from one `make signoff`. On main, the partition
+passes sign-off in release run 6; main's slice is laid out but not signed off.** Release 1.3 is commit `0d82ff6`,
 made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make signoff` from a clean clone with an
 empty build folder, whose every step passed, and `signoff run --release` passing at both levels. Every figure below
 is from release run 5 unless it names another run. Earlier releases are listed in `runs/runs.rst`.
 
-Main has changed since release 1.3 in the partition's timing views, the cell budget script and the specification's
-planned size of the top, as listed under known weaknesses. These were judged on one build of commit `b1fdb66`
-(records `runs/llr_slice_cells_1.rst` and those named below), on which no sign-off has run. No release run has been
-made of main since release 1.3, so its verdicts below are release 1.3's.
+Main has changed since release 1.3 in the partition's RTL, the partition's timing views, the slice's capture-branch
+tree, the partition's floorplan, the cell budget script, the slice's APB allowances and the specification's planned
+size of the top. Two defects of release 1.3's RTL are mended. A replay restarted on the NAK that its own cut
+provoked, without end, with a peer that replies after one fixed latency. `sw_ready`, `mac_tx_valid` and
+`mac_tx_restart` were still 1 at the first edge after their reset's assertion. During a replay a NAK now restarts
+only a frame that the replay has written whole to the transmit FIFO (every frame up to the reader's while a
+transmit reset holds the FIFO), the first NAK of the frame that the replay's start cut restarts nothing, and the
+three outputs are 0 from the assertion of their reset (interface specification, sections 4.4 and 2.1). The bench
+passes at both levels on this RTL, at window depths 32, 64 and 96, with the runs `nak_fixed_latency` and
+`reset_edge` that fail on the RTL before, and both protocol models pass. The ready value is selected last by
+`sw_valid`, `sw_sop` and `sw_eop` (commit `6441d01`), and the floorplan keeps the frozen outline.
 
-Main has also changed the partition's RTL since that build, so release 1.3's layouts are of an RTL with two known
-defects. A replay restarted on the NAK that its own cut provoked, without end, with a peer that replies after one
-fixed latency. `sw_ready`, `mac_tx_valid` and `mac_tx_restart` were still 1 at the first edge after their reset's
-assertion. During a replay a NAK now restarts only a frame that the replay has written whole to the transmit FIFO
-(every frame up to the reader's while a transmit reset holds the FIFO), the first NAK of the frame that the
-replay's start cut restarts nothing, and the three outputs are 0 from the assertion of their reset (interface
-specification, sections 4.4 and 2.1). The bench passes at both levels on this RTL, with the runs
-`nak_fixed_latency` and `reset_edge` that fail on the RTL before, and both protocol models pass. A partition of
-these mends without the ready restructure below, built once through global routing, missed setup by 36.3 ps on the
-path from `sw_valid` to the ready register and grew its outline past the specification's limit (record
-`runs/llr_port_grt_3.rst`). The ready value is now selected last by `sw_valid`, `sw_sop` and `sw_eop` (commit
-`6441d01`), and the floorplan keeps the frozen outline. No layout of main has been routed or signed off.
+Release run 6 (record `runs/release_6.rst`) is one `make signoff` of commit `e1db89b` from a clean clone with an
+empty build folder. Its partition passes sign-off, with +28.4 ps of setup and +10.0 ps of hold, and
+`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and its ECO had not ended when the record was written. The make's slice sign-off and project checks had not ended when
+the record was written, so main's slice has no verdict and no project check has a result on main's layouts. A
+scratch run of the clock budget script on the partition fails the partition's 40 ps share of the core skew across
+the hierarchy: 63.2 ps at SS, set by one register that the tree builder hung on a branch buffer (listed in
+`signoff/pending` and below).
 
 | Level | Verdict | Misses |
 |---|---|---|
-| `llr_port` | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
-| `llr_slice` | SIGNOFF PASS (29 groups); `signoff run --release` PASS (30 groups, the record compared) | none |
+| `llr_port`, release 1.3 | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
+| `llr_slice`, release 1.3 | SIGNOFF PASS (29 groups); `signoff run --release` PASS (30 groups, the record compared) | none |
+| `llr_port` on main (`e1db89b`, release run 6) | SIGNOFF PASS (26 groups); `signoff run --release` PASS (28 groups, the record compared) | project clock budget: partition core skew 63.2 ps at SS against a 40 ps share (scratch run) |
+| `llr_slice` on main (`e1db89b`, release run 6) | no verdict: the slice's ECO and sign-off had not ended when the record was written | project checks not run |
 
-Every project check passes on the release layouts: scan shift at both levels, scan hops, the four-state run,
+Every project check passes on release 1.3's layouts: scan shift at both levels, scan hops, the four-state run,
 flat timing in both modes, the clock budget and the cell budget, each with its failing case.
 
 The table gives the targets against the measured results of release run 5 (release 1.3, commit `0d82ff6`).
@@ -79,16 +83,41 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Flat timing across the hierarchy | no violation | func at SS: setup +10.7 ps, hold +26.7 ps; func at FF: hold +8.9 ps; shift at SS: setup +741.3 ps, hold +31.4 ps; shift at FF: hold +10.6 ps | flat timing script, release run 5 |
 | Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, both from one `make signoff` with exit status 0, and `signoff run --release` PASS at both | release run 5 |
 
+The next table gives the figures of main's layouts that release run 6 measured (commit `e1db89b`, record
+`runs/release_6.rst`). Targets that only the slice's sign-off or the project checks measure have no figure on main.
+
+| Target | Limit | Measured on main | Run |
+|---|---|---|---|
+| Setup, both modes | no violation | partition +28.4 ps SS (func), +135.4 ps TT, +181.3 ps FF, +564.7 ps SS (shift); slice +41.0 ps SS and +249.2 ps FF before its ECO | partition sign-off, release run 6; slice flow |
+| Hold, both modes | no violation | partition +11.0 ps SS, +13.1 ps TT, +10.0 ps FF; slice -10.9 ps SS and -16.2 ps FF before its ECO, whose hold fix reads +25.6 and +8.2 ps on the estimate | partition sign-off, release run 6; slice flow |
+| Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0 before its ECO | flow, release run 6 |
+| DRC and LVS | clean | partition clean | partition sign-off, release run 6 |
+| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at the partition | bench `workload`, partition sign-off, release run 6 |
+| Partition utilization | 62% | 62.3% at the floorplan; 68.7% final | release run 6 |
+| Outline | at most 9,415 um2 partition | 76.464 x 123.120 um (9,414 um2), 452 rows | release run 6 |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 63.2 ps at SS, over its share; tx 19.0 ps, rx 20.1 ps at SS | clock budget script, scratch run on release run 6's partition |
+| Clock slew at TT | at most 60 ps | partition 40.1 ps; slice 69.38 ps before its ECO (21 pins over 60 ps), whose result is not known | partition sign-off, release run 6; slice ECO |
+| Static IR drop | 0.5% partition | partition 0.35% (VSS), 0.31% (VDD) | partition sign-off, release run 6 |
+| Power at TT on the workload | reported | partition 10.83 mW | partition sign-off, release run 6 |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20 | partition sign-off, release run 6 |
+
 ## Known weaknesses
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- The ready restructure reads +199.5 ps of setup on the synthesized partition and +103.6 ps after detailed
-  placement on the path from `sw_valid` to `u_ingress.ready_q`, where the RTL before it read -42.5 and -98.2 ps. It
-  has not been taken through the clock tree or routing. An equivalence run outside the project matched every
-  register and output of the partition before and after it.
+- The partition's core skew at SS is 63.2 ps in release run 6, over the 40 ps share of the core skew across the
+  hierarchy that the clock budget gives the partition (80 ps per domain is met). One register sets it:
+  `u_rx_fifo.rd_gray_q[0]` hangs on the net of the tree's third-level buffer `clkbuf_3_1__f_core_clk_regs` with
+  ten leaf buffers, 27.6 ps ahead of the next register; without it the skew is 35.6 ps. The tree builder placed it
+  there, and the flow neither checks nor mends where a sink hangs. Only a scratch run of the clock budget script
+  has read this layout; the make's project checks have not.
+- The ready restructure passed through routing: the path from `sw_eop` to `u_ingress.ready_q` reads +135.4 ps at
+  TT and +186.8 ps at FF at the partition's sign-off, and is not the worst at SS. An equivalence run outside the
+  project matched every register and output of the partition before and after it; the sign-off's own equivalence
+  group compares the RTL with the netlist.
 - The partition's outline stays at the 452 rows frozen with the RTL. Main's scan netlist fills it to 62.3% at the
-  floorplan, where the target is 62%.
+  floorplan, where the target is 62%, and 68.7% final. The routed base of release run 6 missed setup by 14.3 ps on
+  the `mac_tx_*` outputs before the ECO's resize closed them (+19.0 ps after).
 - The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
   within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
