@@ -136,7 +136,18 @@ The ECO's first round read on the routed base:
 It split 13 clock nets, one capture leaf and twelve status leaves. The slew counts are of pins over the limit on the
 estimate before the ECO's repair.
 
-The ECO's routing had not ended when this record was written.
+The first round's routing ended with no marker, at 09:31 UTC. It met the clock slew limit at TT and left the
+status registers' scan inputs short of hold, as the split leaves of release run 2 did:
+
+.. code-block:: text
+
+   ECO: routing round 1 ends with no marker
+   ECO after slow: setup worst 41.0 ps, total 0.0 ps, 0 failing; hold worst -33.1 ps, total -87.3 ps, 3 failing; slew 0
+   ECO after fast: setup worst 249.2 ps, total 0.0 ps, 0 failing; hold worst -47.6 ps, total -295.8 ps, 22 failing; slew 0
+   u_status_sync.status[407]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  335.93  288.33  -47.60 (VIOLATED)
+   CLOCK SLEW after: worst 53.20 ps at u_status_sync.snapshot[347]$_DFF_P_/CLK, 0 of 5758 clock pins over 60 ps
+
+The ECO's second round, which mends hold on the first round's extraction, had not ended when this record was written.
 
 4 Slice sign-off
 ================

@@ -37,7 +37,7 @@ passes at both levels on this RTL, at window depths 32, 64 and 96, with the runs
 
 Release run 6 (record `runs/release_6.rst`) is one `make signoff` of commit `e1db89b` from a clean clone with an
 empty build folder. Its partition passes sign-off, with +28.4 ps of setup and +10.0 ps of hold, and
-`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and its ECO had not ended when the record was written. The make's slice sign-off and project checks had not ended when
+`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and the first round of its ECO met the clock slew limit at TT (53.2 ps) with 22 hold misses at FF on status scan inputs for its second round to mend; had not ended when this record was written_SHORT. The make's slice sign-off and project checks had not ended when
 the record was written, so main's slice has no verdict and no project check has a result on main's layouts. A
 scratch run of the clock budget script on the partition fails the partition's 40 ps share of the core skew across
 the hierarchy: 63.2 ps at SS, set by one register that the tree builder hung on a branch buffer (listed in
@@ -89,14 +89,14 @@ The next table gives the figures of main's layouts that release run 6 measured (
 | Target | Limit | Measured on main | Run |
 |---|---|---|---|
 | Setup, both modes | no violation | partition +28.4 ps SS (func), +135.4 ps TT, +181.3 ps FF, +564.7 ps SS (shift); slice +41.0 ps SS and +249.2 ps FF before its ECO | partition sign-off, release run 6; slice flow |
-| Hold, both modes | no violation | partition +11.0 ps SS, +13.1 ps TT, +10.0 ps FF; slice -10.9 ps SS and -16.2 ps FF before its ECO, whose hold fix reads +25.6 and +8.2 ps on the estimate | partition sign-off, release run 6; slice flow |
+| Hold, both modes | no violation | partition +11.0 ps SS, +13.1 ps TT, +10.0 ps FF; slice -33.1 ps SS and -47.6 ps FF after the ECO's first round (status scan inputs; the second round mends hold) | partition sign-off, release run 6; slice flow |
 | Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0 before its ECO | flow, release run 6 |
 | DRC and LVS | clean | partition clean | partition sign-off, release run 6 |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at the partition | bench `workload`, partition sign-off, release run 6 |
 | Partition utilization | 62% | 62.3% at the floorplan; 68.7% final | release run 6 |
 | Outline | at most 9,415 um2 partition | 76.464 x 123.120 um (9,414 um2), 452 rows | release run 6 |
 | Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 63.2 ps at SS, over its share; tx 19.0 ps, rx 20.1 ps at SS | clock budget script, scratch run on release run 6's partition |
-| Clock slew at TT | at most 60 ps | partition 40.1 ps; slice 69.38 ps before its ECO (21 pins over 60 ps), whose result is not known | partition sign-off, release run 6; slice ECO |
+| Clock slew at TT | at most 60 ps | partition 40.1 ps; slice 53.2 ps after the ECO's first round (69.38 ps before it) | partition sign-off, release run 6; slice ECO |
 | Static IR drop | 0.5% partition | partition 0.35% (VSS), 0.31% (VDD) | partition sign-off, release run 6 |
 | Power at TT on the workload | reported | partition 10.83 mW | partition sign-off, release run 6 |
 | Mutants | 26 of 30, 14 of 20 control | partition 28 and 20 | partition sign-off, release run 6 |
@@ -136,7 +136,7 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   57.7 ps before, for 114 more hold buffers (record `runs/llr_slice_cts_5.rst`). The slice of the build of commit
   `4889583` routed this tree to no marker, with +22.7 ps of setup and -1.9 ps of hold (one endpoint) at SS ahead of
   its ECO (record `runs/llr_slice_route_7.rst`), but its skew after routing has not been measured. In the build of
-  `b1fdb66`, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps.
+  `b1fdb66`, routing moved the SRAM clock pins 21.5 ps earlier at SS, which would leave about 74 ps. Release run 6's slice, with this tree, has not been measured after routing.
 - The ECO's detailed routing stopped on DRT-1231 at a scan-enable pin of an unchanged flop in release runs 3, 4 and
   5, and then routed on in a fresh session. The stop comes from routed wire ends that the router cut on their own
   pins at gcell lines, not from an ECO cell. Main routes those nets again with the changed ones and has no fresh
@@ -151,7 +151,7 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   slice of commit `4889583`, 17 clock pins read up to 66.23 ps at TT before the ECO, on capture and status leaves,
   and the ECO split every net that holds them (record `runs/llr_slice_route_7.rst`). Whether that slice meets the
   slew limits after the ECO is not known, and the SS slew at the inputs of the ECO's split buffers is still judged
-  only by sign-off.
+  only by sign-off. On release run 6's routed slice, 21 clock pins read up to 69.38 ps at TT before the ECO; the ECO split the 13 nets that hold them, and after its first round the worst is 53.2 ps (record `runs/release_6.rst`). The SS slew at the split buffers' inputs has no sign-off reading on that slice yet.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
   the ECO's hold fix on the extraction buffers them. Their hold at the slice rests on the partition's repair and on
   that fix.
@@ -215,7 +215,7 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 | `make check-floorplan-port`, `make check-floorplan-slice` | Floorplan and scan targets on a placed level |
 | `make report-port`, `make report-slice` | Cells, area, utilization, SLVT share and slack of a placed level |
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
-| `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about four hours at 8 flow threads, and a level's FAIL does not stop the later steps |
+| `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about five hours at 8 flow threads (release run 5: 4 h 52 min), and a level's FAIL does not stop the later steps |
 | `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget and cell budget, each with its failing case |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
 | `make handoff-trial` | The slice's hand-off views timed in plain OpenSTA as the die reads them, and its final database on the partition's flow and hand-off views, at every corner; port-by-port tables against sign-off in `build/handoff_trial`, with no verdict on slack |
