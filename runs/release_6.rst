@@ -16,15 +16,15 @@ the mends of the replay loop and of the outputs at reset, the ready restructure 
 floorplan that stops the partition at the 452 frozen rows, the slice's capture-branch tree of commit ``af82e86``,
 the partition views with early and late arcs, and the narrowed APB allowances of the slice's sign-off.
 
-The make had not ended when this record was written: the slice's sign-off and the project checks, its last two
-steps, had not ended. The steps and their times (UTC) were:
+The make had not ended when this record was written: the slice's ECO was in its second round, and the slice's
+sign-off and the project checks, the make's last two steps, had not begun. The steps and their times (UTC) were:
 
 ====================================================  =====================  =============================================
 Step                                                  Time                   Result
 ====================================================  =====================  =============================================
 ``gds-port abstract-port``                            03:38:04 to 06:09      partition GDS and views
-``-j 2 -k signoff-port gds-slice``                    06:09 to not ended     partition SIGNOFF PASS (08:37); slice ECO running
-``signoff-slice``                                     not ended              see section 4
+``-j 2 -k signoff-port gds-slice``                    06:09 to not ended     partition SIGNOFF PASS (08:37); slice in its ECO
+``signoff-slice``                                     not begun              see section 4
 ``project-checks``                                    not run                see section 5
 ====================================================  =====================  =============================================
 
@@ -147,12 +147,20 @@ status registers' scan inputs short of hold, as the split leaves of release run 
    u_status_sync.status[407]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  335.93  288.33  -47.60 (VIOLATED)
    CLOCK SLEW after: worst 53.20 ps at u_status_sync.snapshot[347]$_DFF_P_/CLK, 0 of 5758 clock pins over 60 ps
 
-The ECO's second round, which mends hold on the first round's extraction, had not ended when this record was written.
+The ECO's second round, which mends hold on the first round's extraction, buffered 77 endpoints' paths on the estimate (hold +22.4 ps at SS and +8.4 ps at FF there, setup unchanged at
++41.0 ps) and began routing 325 nets at 09:50 UTC. Its routing had not ended when this record was written (1,061
+markers in its first pass at 10:08), so the slice has no final database, GDS or sign-off in this run:
+
+.. code-block:: text
+
+   ECO hold slow: setup worst 41.0 ps, total 0.0 ps, 0 failing; hold worst 22.4 ps, total 0.0 ps, 0 failing; slew 0
+   ECO hold fast: setup worst 249.2 ps, total 0.0 ps, 0 failing; hold worst 8.4 ps, total 0.0 ps, 0 failing; slew 0
+   ECO: 77 cells added, 0 resized, 325 nets to reroute
 
 4 Slice sign-off
 ================
 
-The slice's sign-off had not begun when this record was written.
+The slice's sign-off had not begun when this record was written, since the ECO's second round was still routing.
 
 5 Project checks
 ================
@@ -179,8 +187,8 @@ The slice's release bar run was not made.
 7 Not done
 ==========
 
-- The slice's sign-off, the project checks and the slice's release bars have no result on this run (sections 4 to
-  6). The layouts of both levels of the replay mends are made, and only the partition is signed off.
+- The slice's final database, GDS, sign-off, the project checks and the slice's release bars have no result on
+  this run (sections 3 to 6). The layouts of both levels of the replay mends are made, and only the partition is signed off.
 - The partition's core skew at SS misses the project's 40 ps share of the hierarchy's skew (section 2), on one
   register that the tree builder hung on a branch buffer. The flow has no check of that and no fix.
 - ``make handoff`` and ``make handoff-trial`` were not run on this run's databases.

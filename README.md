@@ -37,8 +37,8 @@ passes at both levels on this RTL, at window depths 32, 64 and 96, with the runs
 
 Release run 6 (record `runs/release_6.rst`) is one `make signoff` of commit `e1db89b` from a clean clone with an
 empty build folder. Its partition passes sign-off, with +28.4 ps of setup and +10.0 ps of hold, and
-`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and the first round of its ECO met the clock slew limit at TT (53.2 ps) with 22 hold misses at FF on status scan inputs for its second round to mend; had not ended when this record was written_SHORT. The make's slice sign-off and project checks had not ended when
-the record was written, so main's slice has no verdict and no project check has a result on main's layouts. A
+`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and the first round of its ECO met the clock slew limit at TT (53.2 ps) and left 22 hold misses at FF on status scan inputs for its second round to mend. The slice's ECO was still routing, and the make's slice sign-off and
+project checks had not begun, when the record was written, so main's slice has no verdict and no project check has a result on main's layouts. A
 scratch run of the clock budget script on the partition fails the partition's 40 ps share of the core skew across
 the hierarchy: 63.2 ps at SS, set by one register that the tree builder hung on a branch buffer (listed in
 `signoff/pending` and below).
@@ -90,7 +90,7 @@ The next table gives the figures of main's layouts that release run 6 measured (
 |---|---|---|---|
 | Setup, both modes | no violation | partition +28.4 ps SS (func), +135.4 ps TT, +181.3 ps FF, +564.7 ps SS (shift); slice +41.0 ps SS and +249.2 ps FF before its ECO | partition sign-off, release run 6; slice flow |
 | Hold, both modes | no violation | partition +11.0 ps SS, +13.1 ps TT, +10.0 ps FF; slice -33.1 ps SS and -47.6 ps FF after the ECO's first round (status scan inputs; the second round mends hold) | partition sign-off, release run 6; slice flow |
-| Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0 before its ECO | flow, release run 6 |
+| Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0 before its ECO, and 0 after its first round; the second round's routing had not ended | flow, release run 6 |
 | DRC and LVS | clean | partition clean | partition sign-off, release run 6 |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at the partition | bench `workload`, partition sign-off, release run 6 |
 | Partition utilization | 62% | 62.3% at the floorplan; 68.7% final | release run 6 |
