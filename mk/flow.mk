@@ -138,7 +138,7 @@ $(PORT_RESULTS)/5_2_route_base.odb: $(PORT_RESULTS)/5_1_grt.odb $(PORT_STAMPS)/r
 	$(call orfs,llr_port,do-5_2_route)
 	mv $(PORT_RESULTS)/5_2_route.odb $@
 
-$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_2_route_base.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl \
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_2_route_base.odb $(PORT_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_hang.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl \
     flow/tcl/eco_common.tcl flow/tcl/eco_route.tcl flow/tcl/stream_nets.tcl flow/tcl/wire_ends.tcl
 	$(call orfs_run,llr_port,flow/tcl/eco.tcl,5_2_eco)
 	$(call orfs,llr_port,do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -237,7 +237,7 @@ $(SLICE_RESULTS)/5_2_route_base.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS
 # so a second round mends hold on the first round's extraction. It splits
 # no leaf: a split of its own left its hold fix 42.7 ps short on the
 # estimate of the unrouted leaf.
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_base.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl \
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_base.odb $(SLICE_STAMPS)/route.sha flow/tcl/eco.tcl flow/tcl/clock_hang.tcl flow/tcl/clock_slew.tcl flow/tcl/clock_split.tcl \
     flow/tcl/eco_common.tcl flow/tcl/eco_route.tcl flow/tcl/stream_nets.tcl flow/tcl/wire_ends.tcl
 	$(call orfs_run,llr_slice,flow/tcl/eco.tcl,5_2_eco)
 	mv $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco_1.odb

@@ -77,7 +77,12 @@ source $::env(LLR_FLOW_SDC)
 # ----------------------------------------------------------------------
 # Timing figures
 # ----------------------------------------------------------------------
-set missed [expr { [report_figures before] + [llength $slew_nets] }]
+# Register clock pins that the tree left on a branch net (clock_hang.tcl)
+source $::env(LLR_FLOW_TCL)/clock_hang.tcl
+set branch_sinks [llength [hang_branch_sinks [ord::get_db_block]]]
+utl::report "ECO: $branch_sinks register clock pins on branch nets of the tree"
+
+set missed [expr { [report_figures before] + [llength $slew_nets] + $branch_sinks }]
 if { $missed == 0 } {
   utl::report "ECO: no corner misses a target, 5_2_route.odb is the routed base unchanged"
   file copy -force $base_odb $eco_odb
@@ -208,6 +213,12 @@ foreach {layer reserve} $::env(LLR_GRT_RESERVE) {
   set_global_routing_layer_adjustment $layer $reserve
 }
 log_cmd global_route -start_incremental
+
+# Registers on branch nets go to the nearest leaf below, ahead of the
+# leaf splits and the repair, which then see their arrivals
+if { [hang_move_branch_sinks $block] != $branch_sinks || [llength [hang_branch_sinks $block]] != 0 } {
+  utl::error FLW 965 "ECO: register clock pins are left on branch nets of the tree"
+}
 
 # Long leaves split by place ahead of the repair, each group driven by a
 # copy of the leaf's buffer, so that the tree keeps its stages and the
