@@ -140,7 +140,11 @@ and of 8 gate copies within 40 um. Left to itself, the builder moved every gate 
 and rooted a ``BUFx24`` tree there, and the window's slots, whose registers share nearly one box centre, stacked
 their gates and roots in one spot at 90 to 95% of its area (run ``llr_port_cts_4``). After the tree,
 ``flow/llr_port/clock_balance.tcl`` aligns the mean arrival of each clock's gated and free registers with
-``BUFx4`` pads on the earlier side.
+``BUFx4`` pads on the earlier side. The builder can leave a register's clock pin on a net that also drives its leaf
+buffers, one stage short of its neighbours: in release run 6 one such register set the partition's core skew at
+63.2 ps at SS, against 35.6 ps without it. The ECO of each level (``flow/tcl/clock_hang.tcl``) moves every such pin
+to the leaf net below that branch whose driver is nearest, passing only buffers, so that the register stays on its
+side of any clock gate, and stops if one is left.
 
 At the slice the trunk is built by script before the tree builder runs (``flow/llr_slice/clock_tree.tcl``). It is a
 binary tree of ``BUFx24`` buffers in the north strip. Each level halves the columns and sits at their midpoint, so
