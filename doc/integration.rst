@@ -21,9 +21,9 @@ tables (section 9.2), and their trial is record ``release_5``, section 7. ``scri
 every run figure of these tables from a build folder. Figures that rest on the SRAM's typical-only model are
 estimates and are marked so.
 
-Main has changed since release 1.3, in the partition's RTL among others (README, status). Its partition passes
-sign-off in release run 6 (record ``release_6``), but its slice has no sign-off verdict and no hand-off views have
-been written from its layouts, so these notes keep release 1.3's figures. On main, ``sw_ready``, ``mac_tx_valid``
+Main has changed since release 1.3, in the partition's RTL among others (README, status). Its partition passes sign-off in release run 7 (record ``release_7``), but its slice has
+no sign-off verdict and no hand-off views have been written from its layouts, so these notes keep release 1.3's
+figures. On main, ``sw_ready``, ``mac_tx_valid``
 and ``mac_tx_restart`` are 0 from the assertion of their reset, as interface specification section 2.1 states,
 and a NAK during a replay follows the rule of interface specification section 4.4.
 

@@ -55,6 +55,8 @@ llr_port_grt_3     llr_port   global route    -36.3      -36.3         not recor
 llr_slice_route_7  llr_slice  detailed route  +22.7      0.0           -1.9          0 edges       0          not recorded     not recorded  4889583
 release_6          llr_port   sign-off [22]_  +28.4      0.0           +10.0         0 edges       0          6,364.1          36,705        e1db89b
 release_6          llr_slice  routed [23]_    +41.0      0.0           -10.9         0 edges       0          not recorded     not recorded  e1db89b
+release_7          llr_port   sign-off [24]_  +28.4      0.0           +9.9          0 edges       0          6,364.2          not recorded  7ce3538
+release_7          llr_slice  routed [25]_    +28.4      0.0           +8.4          0 edges       0          not recorded     not recorded  7ce3538
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -109,6 +111,10 @@ release_6          llr_slice  routed [23]_    +41.0      0.0           -10.9    
    flow; cells and area are sign-off's placed cells. A scratch run of the clock budget script on this layout fails
    the partition's share of the core skew (63.2 ps at SS against 40 ps).
 .. [23] Release run 6's slice (record ``release_6.rst``): slack at SS on the routed base ahead of the ECO, from the ECO's own timing; the ECO, the slice's sign-off and the project checks had not ended when the record was written.
+.. [24] Whole ``signoff run --record`` of release run 7 (record ``release_7.rst``), SIGNOFF PASS with the locked
+   limits compared, then ``signoff run --release`` PASS; cell area is sign-off's record figure.
+.. [25] Release run 7's slice (record ``release_7.rst``): slack after the ECO's second round, from the ECO's own
+   timing; the slice's sign-off and the project checks had not ended when the record was written.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

@@ -11,14 +11,14 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 The picture shows the routed slice of release run 5 (record `runs/release_5.rst`): the bank pairs and their
 buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the south
-edge. The routed partition of main (commit `e1db89b`, release run 6, record `runs/release_6.rst`) is in
+edge. The routed partition of main (commit `7ce3538`, release run 7, record `runs/release_7.rst`) is in
 `doc/images/llr_port_routed.png`, with its placement density beside it. The pictures come from
 `make images-slice-final` and `make images-port-final`, scaled down.
 
 ## Status
 
 **Release 1.3 passes sign-off and its release bars at both levels, from one `make signoff`. On main, the partition
-passes sign-off in release run 6; main's slice is laid out but not signed off.** Release 1.3 is commit `0d82ff6`,
+passes sign-off in release run 7; main's slice is not signed off.** Release 1.3 is commit `0d82ff6`,
 made by release run 5 (record `runs/release_5.rst`): one uninterrupted `make signoff` from a clean clone with an
 empty build folder, whose every step passed, and `signoff run --release` passing at both levels. Every figure below
 is from release run 5 unless it names another run. Earlier releases are listed in `runs/runs.rst`.
@@ -35,20 +35,25 @@ passes at both levels on this RTL, at window depths 32, 64 and 96, with the runs
 `reset_edge` that fail on the RTL before, and both protocol models pass. The ready value is selected last by
 `sw_valid`, `sw_sop` and `sw_eop` (commit `6441d01`), and the floorplan keeps the frozen outline.
 
-Release run 6 (record `runs/release_6.rst`) is one `make signoff` of commit `e1db89b` from a clean clone with an
-empty build folder. Its partition passes sign-off, with +28.4 ps of setup and +10.0 ps of hold, and
-`signoff run --release` passes on it (28 groups, the locked limits and the record compared). Its slice routed to no marker, and the first round of its ECO met the clock slew limit at TT (53.2 ps) and left 22 hold misses at FF on status scan inputs for its second round to mend. The slice's ECO was still routing, and the make's slice sign-off and
-project checks had not begun, when the record was written, so main's slice has no verdict and no project check has a result on main's layouts. A
-scratch run of the clock budget script on the partition fails the partition's 40 ps share of the core skew across
-the hierarchy: 63.2 ps at SS, set by one register that the tree builder hung on a branch buffer (listed in
-`signoff/pending` and below).
+Release run 7 (record `runs/release_7.rst`) is one `make signoff` from a clean clone with an empty build folder,
+at commit `7ce3538`: the clone was made at `8f3e595`, whose code is release run 6's (`e1db89b`), and moved to
+`7ce3538` while the partition routed, before its ECO, the one stage that the change reads. Its partition passes
+sign-off, with +28.4 ps of setup and +14.3 ps of hold at SS, and `signoff run --release` passes on it (28 groups, the locked limits and the record compared). The ECO now moves
+a register clock pin that the tree builder left on a net that drives the tree's leaf buffers to the nearest leaf
+below it (`flow/tcl/clock_hang.tcl`). It moved the one register that set the partition's core skew in release run 6,
+and the clock budget script's partition scope, run by hand on the final netlist and SPEF, reads 35.6 ps at SS
+against the 40 ps share (63.2 ps in release run 6). The slice routed to no marker, and both rounds of its ECO routed to no marker (setup +28.4 ps at SS, hold +29.5 ps at SS and +8.4 ps at FF, clock slew 54.99 ps at TT, on the ECO's own timing); its GDS was written, but its sign-off had not ended when this was written. So main's slice has no verdict, and the make's
+project checks have no result on main's layouts.
+
+Release run 6 (record `runs/release_6.rst`, commit `e1db89b`) signed off the partition before that change; its
+slice's ECO was still routing when its session ended.
 
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port`, release 1.3 | SIGNOFF PASS (27 groups); `signoff run --release` PASS (28 groups, the record compared) | none |
 | `llr_slice`, release 1.3 | SIGNOFF PASS (29 groups); `signoff run --release` PASS (30 groups, the record compared) | none |
-| `llr_port` on main (`e1db89b`, release run 6) | SIGNOFF PASS (26 groups); `signoff run --release` PASS (28 groups, the record compared) | project clock budget: partition core skew 63.2 ps at SS against a 40 ps share (scratch run) |
-| `llr_slice` on main (`e1db89b`, release run 6) | no verdict: the slice's ECO and sign-off had not ended when the record was written | project checks not run |
+| `llr_port` on main (`7ce3538`, release run 7) | SIGNOFF PASS (27 groups, the locked limits compared); `signoff run --release` PASS (28 groups, the record compared) | none read; the make's project checks have not run (the clock budget's partition scope passes by hand, 35.6 ps) |
+| `llr_slice` on main (`7ce3538`, release run 7) | no verdict: GDS written; its sign-off had not ended when the record was written | project checks not run |
 
 Every project check passes on release 1.3's layouts: scan shift at both levels, scan hops, the four-state run,
 flat timing in both modes, the clock budget and the cell budget, each with its failing case.
@@ -83,41 +88,41 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | Flat timing across the hierarchy | no violation | func at SS: setup +10.7 ps, hold +26.7 ps; func at FF: hold +8.9 ps; shift at SS: setup +741.3 ps, hold +31.4 ps; shift at FF: hold +10.6 ps | flat timing script, release run 5 |
 | Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, both from one `make signoff` with exit status 0, and `signoff run --release` PASS at both | release run 5 |
 
-The next table gives the figures of main's layouts that release run 6 measured (commit `e1db89b`, record
-`runs/release_6.rst`). Targets that only the slice's sign-off or the project checks measure have no figure on main.
+The next table gives the figures of main's layouts that release run 7 measured (commit `7ce3538`, record
+`runs/release_7.rst`). Targets that only the slice's sign-off or the project checks measure have no figure on main.
 
 | Target | Limit | Measured on main | Run |
 |---|---|---|---|
-| Setup, both modes | no violation | partition +28.4 ps SS (func), +135.4 ps TT, +181.3 ps FF, +564.7 ps SS (shift); slice +41.0 ps SS and +249.2 ps FF before its ECO | partition sign-off, release run 6; slice flow |
-| Hold, both modes | no violation | partition +11.0 ps SS, +13.1 ps TT, +10.0 ps FF; slice -33.1 ps SS and -47.6 ps FF after the ECO's first round (status scan inputs; the second round mends hold) | partition sign-off, release run 6; slice flow |
-| Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0 before its ECO, and 0 after its first round; the second round's routing had not ended | flow, release run 6 |
-| DRC and LVS | clean | partition clean | partition sign-off, release run 6 |
-| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at the partition | bench `workload`, partition sign-off, release run 6 |
-| Partition utilization | 62% | 62.3% at the floorplan; 68.7% final | release run 6 |
-| Outline | at most 9,415 um2 partition | 76.464 x 123.120 um (9,414 um2), 452 rows | release run 6 |
-| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 63.2 ps at SS, over its share; tx 19.0 ps, rx 20.1 ps at SS | clock budget script, scratch run on release run 6's partition |
-| Clock slew at TT | at most 60 ps | partition 40.1 ps; slice 53.2 ps after the ECO's first round (69.38 ps before it) | partition sign-off, release run 6; slice ECO |
-| Static IR drop | 0.5% partition | partition 0.35% (VSS), 0.31% (VDD) | partition sign-off, release run 6 |
-| Power at TT on the workload | reported | partition 10.83 mW | partition sign-off, release run 6 |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20 | partition sign-off, release run 6 |
+| Setup, both modes | no violation | partition +28.4 ps SS (func), +135.7 ps TT, +181.0 ps FF, +564.7 ps SS (shift); slice +28.4 ps SS and +248.8 ps FF after its ECO (the ECO's own timing) | partition sign-off, release run 7; slice flow |
+| Hold, both modes | no violation | partition +14.3 ps SS, +13.3 ps TT, +9.9 ps FF; slice +29.5 ps SS and +8.4 ps FF after its ECO (the ECO's own timing) | partition sign-off, release run 7 |
+| Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0, and 0 after each of its two ECO rounds | flow, release run 7 |
+| DRC and LVS | clean | partition clean | partition sign-off, release run 7 |
+| Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | the `bench` group passes (figure not read into this table) at the partition | bench `workload`, partition sign-off, release run 7 |
+| Partition utilization | 62% | 62.3% at the floorplan; not read in release run 7 (68.7% in release run 6) final | release run 7 |
+| Outline | at most 9,415 um2 partition | 76.464 x 123.120 um (9,414 um2), 452 rows | release run 7 |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 35.6 ps at SS; tx 18.9 ps, rx 20.1 ps at SS | clock budget script, partition scope, by hand on release run 7's partition |
+| Clock slew at TT | at most 60 ps | partition within the limit (`electrical` passes; figure not read) | partition sign-off, release run 7 |
+| Static IR drop | 0.5% partition | partition 0.35% (VSS), 0.31% (VDD) | partition sign-off, release run 7 |
+| Power at TT on the workload | reported | partition 10.83 mW | partition sign-off, release run 7 |
+| Mutants | 26 of 30, 14 of 20 control | partition the `mutants` group passes (counts not read) | partition sign-off, release run 7 |
 
 ## Known weaknesses
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- The partition's core skew at SS is 63.2 ps in release run 6, over the 40 ps share of the core skew across the
-  hierarchy that the clock budget gives the partition (80 ps per domain is met). One register sets it:
-  `u_rx_fifo.rd_gray_q[0]` hangs on the net of the tree's third-level buffer `clkbuf_3_1__f_core_clk_regs` with
-  ten leaf buffers, 27.6 ps ahead of the next register; without it the skew is 35.6 ps. The tree builder placed it
-  there, and the flow neither checks nor mends where a sink hangs. Only a scratch run of the clock budget script
-  has read this layout; the make's project checks have not.
+- The partition's core skew on main's layout has been read only by a run by hand of the clock budget script's
+  partition scope (35.6 ps at SS in release run 7, against the 40 ps share), not by the make's project checks,
+  which run after the slice's sign-off. In release run 6 one register that the tree builder hung on a branch net
+  set it at 63.2 ps; the ECO now moves such pins to a leaf (`flow/tcl/clock_hang.tcl`), which delays the moved
+  register by one leaf stage, and its hold is mended by the ECO's hold rounds. Only the partition's tree has been
+  searched on a routed layout; the slice's tree step of release run 7 had none.
 - The ready restructure passed through routing: the path from `sw_eop` to `u_ingress.ready_q` reads +135.4 ps at
-  TT and +186.8 ps at FF at the partition's sign-off, and is not the worst at SS. An equivalence run outside the
+  TT and +186.8 ps at FF at the partition's sign-off of release run 6, and is not the worst at SS. An equivalence run outside the
   project matched every register and output of the partition before and after it; the sign-off's own equivalence
   group compares the RTL with the netlist.
 - The partition's outline stays at the 452 rows frozen with the RTL. Main's scan netlist fills it to 62.3% at the
-  floorplan, where the target is 62%, and 68.7% final. The routed base of release run 6 missed setup by 14.3 ps on
-  the `mac_tx_*` outputs before the ECO's resize closed them (+19.0 ps after).
+  floorplan, where the target is 62%, and not read in release run 7 (68.7% in release run 6) final. The routed base of release runs 6 and 7 missed setup by
+  14.3 ps on the `mac_tx_*` outputs before the ECO's resize closed them (+19.8 ps after, release run 7).
 - The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
   not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
   within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
