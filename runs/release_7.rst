@@ -135,7 +135,25 @@ The slice's final database and GDS were written before 18:35 UTC.
 4 Slice sign-off
 ================
 
-The slice's sign-off had begun after its GDS and had not ended when this record was written.
+The slice's sign-off had begun after its GDS and had not ended when this record was written. Its groups that had
+ended by 18:35 UTC had passed, the locked limits' group and the structure group (which judges the narrowed APB
+allowances) among them:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  lvs          7 of 7 items passed, 363 s
+   PASS  equiv        6 of 6 items passed, 925 s
+   PASS  crossings    8 of 8 items passed, 954 s
+   PASS  power        20 of 20 items passed, 1877 s
+   PASS  macros       11 of 11 items passed, 1888 s
+   PASS  bench        32 of 32 items passed, 2000 s
+   PASS  electrical   13 of 13 items passed, 2211 s
+   PASS  slack        42 of 42 items passed, 2211 s
+   PASS  corners      11 of 11 items passed, 2211 s
+
+The groups still running then (the mutants and DRC among them) have no result, so the slice has no verdict.
 
 5 Project checks
 ================

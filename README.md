@@ -42,7 +42,7 @@ sign-off, with +28.4 ps of setup and +14.3 ps of hold at SS, and `signoff run --
 a register clock pin that the tree builder left on a net that drives the tree's leaf buffers to the nearest leaf
 below it (`flow/tcl/clock_hang.tcl`). It moved the one register that set the partition's core skew in release run 6,
 and the clock budget script's partition scope, run by hand on the final netlist and SPEF, reads 35.6 ps at SS
-against the 40 ps share (63.2 ps in release run 6). The slice routed to no marker, and both rounds of its ECO routed to no marker (setup +28.4 ps at SS, hold +29.5 ps at SS and +8.4 ps at FF, clock slew 54.99 ps at TT, on the ECO's own timing); its GDS was written, but its sign-off had not ended when this was written. So main's slice has no verdict, and the make's
+against the 40 ps share (63.2 ps in release run 6). The slice routed to no marker, and both rounds of its ECO routed to no marker (setup +28.4 ps at SS, hold +29.5 ps at SS and +8.4 ps at FF, clock slew 54.99 ps at TT, on the ECO's own timing); its GDS was written, and every group of its sign-off that had ended by then passed (slack, electrical, structure, LVS, bench among them), but the sign-off had not ended when this was written. So main's slice has no verdict, and the make's
 project checks have no result on main's layouts.
 
 Release run 6 (record `runs/release_6.rst`, commit `e1db89b`) signed off the partition before that change; its
