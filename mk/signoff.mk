@@ -151,7 +151,9 @@ $(addprefix clock-budget-,$(CLOCK_RUNS)): clock-budget-%: boundary-views
 	    LLR_SCOPE=$(firstword $(subst -, ,$*)))
 
 # Cell budgets of both levels. The top channels are read from the
-# floorplan check, run here on the slice's budget database.
+# floorplan check, run here on the slice's budget database. The failing
+# case below logs under its own name, so that it leaves the check's log.
+CELL_BUDGET_LOG      ?= $(BUDGET_OUT)/cell_budget.log
 check-cell-budget: export LLR_CHECK_ODB := $(abspath $(SLICE_BUDGET_ODB))
 check-cell-budget: NUM_CORES := $(BUDGET_THREADS)
 check-cell-budget:
@@ -165,7 +167,7 @@ check-cell-budget:
 	LLR_PORT_REPORT=$(PORT_SIGNOFF_REPORT) LLR_SLICE_REPORT=$(SLICE_SIGNOFF_REPORT) \
 	LLR_FLOORPLAN_LOG=$(BUDGET_OUT)/floorplan_llr_slice.log \
 	    $(OPENROAD) -threads $(BUDGET_THREADS) -no_init -no_splash -exit -python scripts/cell_budget.py \
-	    2>&1 | tee $(BUDGET_OUT)/cell_budget.log; exit $${PIPESTATUS[0]}
+	    2>&1 | tee $(CELL_BUDGET_LOG); exit $${PIPESTATUS[0]}
 
 # Each script on one bad input: flat timing without the slice's SPEF,
 # and the others with their limits tightened a hundredfold
@@ -178,7 +180,8 @@ check-budgets-fails: boundary-views
 	grep -Eq '^slow skew core_clk .*FAIL$$' $(BUDGET_OUT)/fails_clock.log
 	grep -qx 'CLOCK BUDGET FAIL' $(BUDGET_OUT)/fails_clock.log
 	test "$$(cat $(BUDGET_OUT)/fails_clock.status)" != 0
-	$(MAKE) --no-print-directory check-cell-budget LLR_LIMIT_FACTOR=0.01 > $(BUDGET_OUT)/fails_cell.log 2>&1; \
+	$(MAKE) --no-print-directory check-cell-budget LLR_LIMIT_FACTOR=0.01 CELL_BUDGET_LOG=$(BUDGET_OUT)/fails_cell_budget.log \
+	    > $(BUDGET_OUT)/fails_cell.log 2>&1; \
 	    test $$? != 0
 	grep -Eq '^llr_port SLVT cells .*FAIL$$' $(BUDGET_OUT)/fails_cell.log
 	grep -qx 'CELL BUDGET FAIL' $(BUDGET_OUT)/fails_cell.log
