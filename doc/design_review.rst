@@ -64,12 +64,9 @@ R12    One-cycle ACK path crosses the partition from       medium    Receive FIF
                                                                                                          sign-off setup +10.3 ps
                                                                                                          (``llr_port_route_4``)
 R13    SRAM clocks 60 ps early use the whole 100 ps core   medium    SRAM clocks 15 to 30 ps early       Clock budget script on
-       skew window                                                                                       release run 5: core skew
-                                                                                                         100.0 ps at SS (pass),
-                                                                                                         71.7 ps at FF; run
-                                                                                                         ``llr_slice_cts_5``: 50.8
-                                                                                                         ps at SS and 45.6 ps at FF
-                                                                                                         at global route (estimate)
+       skew window                                                                                       release run 7: core skew
+                                                                                                         80.6 ps at SS and 67.1 ps
+                                                                                                         at FF (pass)
 R14    Crossing D pins need about 190 ps of hold delay at  medium    Crossing exceptions stand in        Sign-off hold in
        FF in shift                                                   ``shift``                           ``shift`` passes in the
                                                                                                          partition
@@ -120,8 +117,8 @@ review worked cases through the plan without running anything. Its findings are 
 Id     Failing case                                        Severity  Fix                                 Covered by
 =====  ==================================================  ========  ==================================  ==========================
 R3-1   The partition's ``mac_tx_*`` output budget of       high      Output budget 820 ps: 640 ps, 25    Flat timing in ``func``
-       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on release run 5's
-       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts: setup +10.7 ps
+       680 ps counts from its registers, which clock                 ps of strip path and the            at SS on release run 7's
+       about 155 ps after the slice's port edge, so a                partition's 155 ps (constraints,    layouts: setup +18.8 ps
        partition that just meets it misses flat setup                section 3.2)                        over every path (pass)
 R3-2   A transmit reset cleared the restart count, so      high      Count kept through a core or a      ``protocol``
        after an overlapping core and transmit reset a                transmit reset alone and cleared    (overlapping resets with
@@ -130,14 +127,14 @@ R3-2   A transmit reset cleared the restart count, so      high      Count kept 
        frames                                                        cycles into the wait (interface,
                                                                      section 4.6)
 R3-3   The ``sw_*`` outputs kept a 70 ps allowance on      medium    Output budget 650 ps                Flat timing in ``func``
-       the route whose input path measures 126 ps                                                        at SS on release run 5's
-                                                                                                         layouts: setup +10.7 ps
+       the route whose input path measures 126 ps                                                        at SS on release run 7's
+                                                                                                         layouts: setup +18.8 ps
                                                                                                          over every path (pass)
 R3-4   Nothing held the partition to its 40 ps share of    medium    Clock budget script judges the      Clock budget script,
        the core skew; at 80 ps the hierarchy reaches                 partition's core skew against 40    partition scope
-       about 113 ps                                                  ps at SS and FF                     28.7 ps at SS and 16.1
-                                                                                                         ps at FF on run
-                                                                                                         ``llr_port_route_5``
+       about 113 ps                                                  ps at SS and FF                     35.6 ps at SS and 21.4
+                                                                                                         ps at FF on release run
+                                                                                                         7
 R3-5   The -80 ps MAC input minimum left out the slice's   low       Minimum -110 ps                     Boundary hold count
        strip buffer, so the slice would still repair                                                     (``scripts/
        about 15 ps of hold                                                                               boundary_hold_count.tcl``)

@@ -12,51 +12,50 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-Release 1.3 (commit 0d82ff6, record ``release_5``) was made by one ``make signoff`` from a clean clone, and both
-levels pass sign-off and ``signoff run --release``. Every project check passes on its layouts, flat timing of both
-modes among them. Every table gives release run 5's figures, from its final layouts, its sign-off, its project
-checks and the hand-off views written from them. The views of section 9 are those of ``make handoff`` at commit
-``6fd9623`` from release run 5's final databases, which differ from the release commit's views in their check
-tables (section 9.2), and their trial is record ``release_5``, section 7. ``scripts/integration_figures.py`` prints
-every run figure of these tables from a build folder. Figures that rest on the SRAM's typical-only model are
-estimates and are marked so.
+Release 1.4 (commit 7ce3538, record ``release_7``) was made by one ``make signoff`` from a clean clone, whose last
+two steps were started by hand after the session that ran it ended, and both levels pass sign-off and ``signoff run
+--release``. Every project check passes on its layouts, flat timing of both modes among them. Every table gives
+release run 7's figures, from its final layouts, its sign-off, its project checks and the hand-off views written from
+them. The views of section 9 are those of ``make handoff`` in a clone of commit ``d47c3f1``, whose hand-off scripts
+are those of the release commit, from release run 7's final databases, and their trial is record ``release_7``,
+section 7. ``scripts/integration_figures.py`` prints every run figure of these tables from a build folder. Figures
+that rest on the SRAM's typical-only model are estimates and are marked so.
 
-Main has changed since release 1.3, in the partition's RTL among others (README, status). Its partition passes sign-off in release run 7 (record ``release_7``), but its slice has
-no sign-off verdict and no hand-off views have been written from its layouts, so these notes keep release 1.3's
-figures. On main, ``sw_ready``, ``mac_tx_valid``
-and ``mac_tx_restart`` are 0 from the assertion of their reset, as interface specification section 2.1 states,
-and a NAK during a replay follows the rule of interface specification section 4.4.
+Release 1.4 mends two defects of release 1.3. ``sw_ready``, ``mac_tx_valid`` and ``mac_tx_restart`` are 0 from the
+assertion of their reset, as interface specification section 2.1 states, and a NAK during a replay follows the rule
+of interface specification section 4.4, so a peer with one fixed reply latency no longer holds a replay in a loop.
+Several slice pins have moved and the scan chains have changed since release 1.3 (sections 2.2 and 7).
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (run ``release_5``).
+The following table gives the two levels as delivered (run ``release_7``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
-``llr_port``     8 a slice   76.464 x 123.120     36,234           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 228.960    24,263           M2 to M7       M9 straps
+``llr_port``     8 a slice   76.464 x 123.120     36,706           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,853           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
 macros, which lie in one row above the partitions.
 
-The following table gives each level's figures from its signed-off netlist and sign-off (run ``release_5``). The
+The following table gives each level's figures from its signed-off netlist and sign-off (run ``release_7``). The
 hold-buffer area and SLVT share come from the project's cell budget check, the rest from sign-off. Figures marked
 estimate rest on the SRAM's typical-only model.
 
 =========================  ============================  ============================  ==========================
 Figure                     ``llr_port``                  ``llr_slice``                 Limit
 =========================  ============================  ============================  ==========================
-Cell area                  6,300.0 um2                   3,675.9 um2                   none
-Hold-buffer area           3.02% (2,609 buffers)         0.96% (482 buffers)           under 8% and under 10%
-SLVT share                 4.17% of the cells            1.55% of the cells            at most 35%
-Setup at SS (func)         +3.8 ps                       +12.5 ps                      no violation
-Hold at FF                 +10.0 ps                      +8.5 ps                       no violation
-Clock slew at TT           40.6 ps                       56.6 ps                       at most 60 ps
-Static IR drop             0.31%                         1.62% (estimate)              0.5% and 2.5%
-Power at TT (workload)     10.66 mW                      203.6 mW (estimate)           reported
+Cell area                  6,364.2 um2                   3,738.3 um2                   none
+Hold-buffer area           3.11% (2,719 buffers)         1.37% (700 buffers)           under 8% and under 10%
+SLVT share                 3.86% of the cells            1.51% of the cells            at most 35%
+Setup at SS (func)         +28.4 ps                      +27.7 ps                      no violation
+Hold at FF                 +9.9 ps                       +8.5 ps                       no violation
+Clock slew at TT           40.1 ps                       55.0 ps                       at most 60 ps
+Static IR drop             0.31%                         1.82% (estimate)              0.5% and 2.5%
+Power at TT (workload)     10.83 mW                      204.8 mW (estimate)           reported
 =========================  ============================  ============================  ==========================
 
 2 Physical
@@ -75,28 +74,31 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (hand-off LEF of run ``release_5``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_7``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
 ============================================  =====  ========  ==================  ==========
-``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    2.75 to 31.98       265 a port
+``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    6.25 to 31.98       265 a port
 ``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    53.29 to 59.96      24 a port
-``mac_tx_*_P``                                South  M3, M5    35.15 to 74.82      291 a port
+``mac_tx_*_P``                                South  M3, M5    34.64 to 74.82      291 a port
 ``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
 ``tx_clk_P``                                  South  M3, M5    35.29               1 a port
 ``rx_clk_P``                                  South  M3, M5    40.26 to 40.28      1 a port
-``tx_rst_n_P``                                South  M3        33.63               1 a port
+``tx_rst_n_P``                                South  M5        30.40 to 30.44      1 a port
 ``core_clk``                                  North  M3        306.15              1
-``apb_clk``                                   North  M3        318.11              1
+``apb_clk``                                   North  M3        318.03              1
 ``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.89 to 320.84    83
-``test_mode``, ``scan_en``                    North  M3        315.51 to 315.59    2
+``test_mode``, ``scan_en``                    North  M3        315.44 to 315.51    2
 ``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
-The exact positions are those of the hand-off LEF, and x is the centre of each pin. The slice's LEF of release 1.3
-is the same file as that of release 1.2, which was that of release 1.0, so no pin has moved between the releases. The layer of a pin alternates
-between M3 and M5 along a dense row, so the die must reach both.
+The exact positions are those of the hand-off LEF, and x is the centre of each pin. Against release 1.3, whose LEF
+was that of releases 1.2 and 1.0, the stream inputs' span starts 3.5 um further east, the MAC transmit span starts
+0.51 um further west, ``tx_rst_n_P`` has moved from M3 at 33.63 um to M5 at 30.40 to 30.44 um, and ``apb_clk``,
+``test_mode`` and ``scan_en`` have moved by up to 0.08 um. Pins inside the spans may have moved too, since release
+1.3's LEF was not compared pin by pin, so the die must take every position from release 1.4's LEF. The layer of a
+pin alternates between M3 and M5 along a dense row, so the die must reach both.
 
 3 Clocks
 ========
@@ -104,31 +106,31 @@ between M3 and M5 along a dense row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (run ``release_5``).
+own registers. The following table gives each clock's entry and insertion (run ``release_7``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       500.0 ps to the      470.8 / 363.2 /
-                                                       partition flop    latest partition     300.4 ps
+``core_clk``    1.000        North, centre             595 ps to a       491.6 ps to the      454.7 / 349.0 /
+                                                       partition flop    latest partition     287.5 ps
                                                                          flop
-``tx_clk_P``    1.280        South, under column P     350 ps            148.5 ps             no top register
-``rx_clk_P``    1.280        South, under column P     350 ps            144.7 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              487.7 ps to the      372.4 / 278.4 /
-                             pins                                        latest register      225.5 ps
+``tx_clk_P``    1.280        South, under column P     350 ps            145.8 ps             no top register
+``rx_clk_P``    1.280        South, under column P     350 ps            143.1 ps             no top register
+``apb_clk``     10.000       North, beside the APB     none              477.3 ps to the      358.2 / 266.7 /
+                             pins                                        latest register      215.4 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
 The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
 ``apb_clk``), at which the port budgets of section 6 count. The insertion of ``core_clk`` and of the MAC clocks
 comes from the project's flat clock check at SS, which times the final netlists and parasitics of both levels
-together and passes. The insertion of ``apb_clk`` is its latest sink in the slice's sign-off at SS, the lockup
-latch ``scan_lockup_5_7``. Core skew across the hierarchy is 100.0 ps in the flat check, from the store SRAM clock
-pins (423.3 ps) to the ``g_store[0]`` capture registers (523.3 ps), against a limit of 100 ps (section 10). At FF
-the core insertion is 334.6 ps and the core skew across the hierarchy 71.7 ps. Skew inside a partition is 30.9 ps
-on ``core_clk``, 20.7 ps on ``tx_clk`` and 19.5 ps on ``rx_clk`` at SS. The MAC clocks reach only the partitions,
-whose own mean arrivals in the partition's sign-off are 114.1 / 86.1 / 71.0 ps (tx) and 126.6 / 90.5 / 71.2 ps
-(rx) at SS, TT and FF from the partition pin.
+together and passes. The insertion of ``apb_clk`` is its latest register in the slice's sign-off at SS,
+``u_status_sync.status[134]``. Core skew across the hierarchy is 80.6 ps in the flat check, from the store SRAM
+clock pins (411.1 ps) to a window register of ``u_port_7`` (491.6 ps), against a limit of 100 ps, which leaves 19.4 ps
+of the limit at SS. At FF the core insertion is 322.9 ps and the core skew across
+the hierarchy 67.1 ps. Skew inside a partition is 35.9 ps on ``core_clk``, 19.0 ps on ``tx_clk`` and 20.2 ps on
+``rx_clk`` at SS. The MAC clocks reach only the partitions, whose own mean arrivals in the partition's sign-off are
+114.9 / 85.6 / 69.9 ps (tx) and 123.3 / 88.2 / 69.2 ps (rx) at SS, TT and FF from the partition pin.
 
 4 Resets
 ========
@@ -137,15 +139,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``release_5``).
+ports (run ``release_7``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          77.2                491.2
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -84.2               123.2
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -71.2               106.8
-``apb_rst_n``       200 ns          ``apb_clk``           -300.8              354.9
+``core_rst_n``      100 ns          ``core_clk``          90.3                491.8
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -83.6               122.2
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -75.5               110.6
+``apb_rst_n``       200 ns          ``apb_clk``           -303.5              358.1
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -176,14 +178,14 @@ the measured drops, each with its run.
 =============  ==========  ===================  ===========================================  ======================
 Level          Share       Measured, VDD        Power at TT                                  Run
 =============  ==========  ===================  ===========================================  ======================
-``llr_port``   0.5%        0.31%                10.7 mW a copy                               ``release_5``
-``llr_slice``  2.5%        1.59%                203.6 mW (estimate), 195.1 mW of it in the   ``release_5``
+``llr_port``   0.5%        0.31%                10.8 mW a copy                               ``release_7``
+``llr_slice``  2.5%        1.82%                204.8 mW (estimate), 196.4 mW of it in the   ``release_7``
                                                 store macros' typical-only model
-Both           3.0%        1.90%                                                             ``release_5``
+Both           3.0%        2.14%                                                             ``release_7``
 =============  ==========  ===================  ===========================================  ======================
 
-On VSS the drops of run ``release_5`` are 0.31%, 1.62% and 1.92%. The bump rows are centred on the height of run
-``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_5`` uses them unchanged.
+On VSS the drops of run ``release_7`` are 0.35%, 1.61% and 1.97%. The bump rows are centred on the height of run
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_7`` uses them unchanged.
 
 6 Port budgets
 ==============
@@ -214,26 +216,28 @@ are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so ea
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
 reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
-(run ``release_5``).
+(run ``release_7``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
 =======  ===========  ========  =====================
-0        10,965       24        ``scan_in``, inverted
-1        10,957       32        ``scan_in``, inverted
-2        10,968       24        ``scan_in``, true
-3        10,969       24        ``scan_in``, inverted
-4        10,960       24        ``scan_in``, true
-5        10,961       24        ``scan_in``, inverted
-6        10,968       24        ``scan_in``, true
-7        10,862       24        ``scan_in``, true
+0        10,995       24        ``scan_in``, inverted
+1        10,992       32        ``scan_in``, true
+2        10,997       24        ``scan_in``, inverted
+3        10,997       24        ``scan_in``, inverted
+4        11,000       24        ``scan_in``, true
+5        10,992       24        ``scan_in``, true
+6        10,996       24        ``scan_in``, true
+7        10,857       24        ``scan_in``, inverted
 =======  ===========  ========  =====================
 
-Each partition holds 1,282 flip-flops of chains 0 to 6 and 1,270 of chain 7, with two lockups in each chain and
-three in chain 1. The top adds 701 to 713 flip-flops and eight lockups to each chain, since its part alternates
+Each partition holds 1,286 flip-flops of chains 0 to 6 and 1,269 of chain 7, with two lockups in each chain and
+three in chain 1. The top adds 704 to 712 flip-flops and eight lockups to each chain, since its part alternates
 between ``core_clk`` and ``apb_clk``. Each chain starts and ends on a ``core_clk`` register. The shift path lasts
-10,969 cycles, 109.7 us at 100 MHz. The top's counts are those of the floorplan check on the slice's final
-database, and the scan shift simulation of both levels passes through every chain.
+11,000 cycles, 110.0 us at 100 MHz. The top's counts are those of the floorplan check on the slice's final
+database, and the scan shift simulation of both levels passes through every chain. Against release 1.3 every
+chain's length has changed, and the polarity at ``scan_out`` of chains 1, 2, 5 and 7, so test patterns of release
+1.3 do not apply.
 
 8 Link and core obligations
 ===========================
@@ -320,70 +324,57 @@ unconstrained endpoint in func.
 9.3 Trial
 ---------
 
-The views of release 1.3, written by ``make handoff`` at commit ``6fd9623`` from release run 5's final databases
-before the method of section 9.2 had one view per corner and clock-to-output tables over the clock pin's
-transition, were read as the die would read them (record ``release_5``, ``make handoff-trial``; the method is record
-``handoff_5``). A fresh OpenSTA session with no project file read the kit's buffers for the port drivers, the
-slice's max view with ``-max`` and its min view with ``-min``, a wrapper netlist with one ``llr_slice`` cell, and the
-hand-off func SDC, and the slice's ports were timed at SS, TT and FF. The following table compares the worst port of
-each interface with the slice's sign-off.
+The views of release 1.4, written by ``make handoff`` from release run 7's final databases, were read as the die
+would read them (record ``release_7``, ``make handoff-trial``; the method is record ``handoff_5``). A fresh OpenSTA
+session with no project file read the kit's buffers for the port drivers, the slice's view of the corner, a wrapper
+netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were timed at SS, TT and FF,
+one corner a session. The following table compares the worst port of each interface with the slice's sign-off.
 
 ======================  ==========================  ==========================
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       82.7, 25.7                  8.5, 9.9
-``sw_*_P`` outputs      50.2, 96.4                  101.9, 75.1
-``mac_tx_ready_P``      219.9, 188.2                68.9, 57.2
-``mac_tx_*_P`` outputs  12.5, 20.5                  175.2, 143.7
-``mac_rx_*_P``          411.4, 386.0                65.6, 55.1
-``apb_p*`` inputs       3,769.1, 3,769.1            30.1, 29.9
-``apb_p*`` outputs      5,014.5, 5,014.5            30.8, 30.7
-``scan_in``             257.5, 205.2                20.5, 24.1
-``scan_out``            346.9, 346.9                58.1, 58.1
+``sw_*_P`` inputs       27.7, 27.8                  8.5, 8.3
+``sw_*_P`` outputs      150.4, 150.1                93.1, 93.2
+``mac_tx_ready_P``      201.8, 201.9                54.4, 54.2
+``mac_tx_*_P`` outputs  41.6, 41.2                  141.5, 141.6
+``mac_rx_*_P``          384.5, 384.5                62.7, 62.5
+``apb_p*`` inputs       3,742.4, 3,742.4            25.9, 25.4
+``apb_p*`` outputs      4,936.9, 4,936.5            41.4, 41.8
+``scan_in``             143.8, 143.9                24.1, 23.9
+``scan_out``            330.2, 329.9                62.3, 62.5
 ======================  ==========================  ==========================
 
 No port fails at any corner. The 26 APB data ports that the trial leaves unconstrained are the write-data bits that
-no register stores and the read-data bits that read as 0 (interface specification, APB section). Most of the
-distance from sign-off lies in the partition's views. Sign-off times the slice on the flow's partition views, whose
-checks are nominal and taken with ideal edges, whose clock-to-output arcs are late only and whose tables still count
-the output load twice, while the slice's views are written on the partition's hand-off views. Against a session on
-the slice's layout with those partition views, the trial reads every port within 0.6 ps at SS, TT and FF, and no
-interface more than 0.4 ps optimistic. The reset pins' recovery and removal checks read within 0.3 ps of that
-session. Against flat timing of both levels' netlists (scratch sessions of record ``handoff_6``), that session reads
-the ``sw_*_P`` inputs within 1.7 ps on setup and hold at SS, but the outputs that the partitions drive
-(``sw_*_P`` and ``mac_tx_*_P``) 1.8 to 7.9 ps optimistic on hold at SS. The die should therefore allow 8 ps of hold
-margin at those outputs at SS, or time the slice flat. Before the check tables of section 9.2, the inputs read up to
-4.3 ps optimistic on hold at SS (record ``handoff_6``), and before the table shift the same trial failed setup at SS
-on 192 ``mac_tx_*_P`` outputs by up to 9.5 ps (record ``handoff_5``).
+no register stores and the read-data bits that read as 0 (interface specification, APB section). Sign-off now times
+the slice on the same partition views as the slice's views are written on, and a session on the slice's layout with
+those views reads every port's slack within 0.05 ps of sign-off, but for one or two APB address and write ports in
+each check, which are not their interface's worst. Against that session the trial reads every port
+within -0.9 and +0.7 ps at SS, TT and FF, and the reset pins' recovery and removal checks within 0.4 ps.
+
+Against flat timing of both levels' netlists, the partition's views of the build of commit ``b1fdb66`` read the
+``sw_*`` and MAC pins within 1.6 ps once the port budgets' references are taken out (record ``boundary_1``). That
+comparison has not been made on release 1.4's views. The project's flat timing check passes on release 1.4's layouts,
+with hold at FF of +10.0 ps over the whole slice and +63.6 ps at the ``mac_tx_*_P`` outputs. The die should keep
+2 ps of hold margin at the outputs that the partitions drive (``sw_*_P`` and ``mac_tx_*_P``), or time the slice
+flat. Release 1.3's views read those outputs 1.8 to 7.9 ps optimistic on hold at SS (record ``handoff_6``).
 
 10 Known weaknesses
 ===================
 
-Both levels pass sign-off. The following items bear on integration. Each comes from release run 5 (release 1.3,
-record ``release_5``) unless another run is named.
+Both levels pass sign-off. The following items bear on integration. Each comes from release run 7 (release 1.4,
+record ``release_7``) unless another run is named.
 
-- Core skew across the hierarchy is 100.0 ps at SS against 100 ps, from the store SRAM clock pins at 423.3 ps to
-  ``g_store[0]`` capture registers at 523.3 ps, so the die has no room to add skew at the slice's clock pin. The
-  slice's tree of commit ``af82e86`` gives 50.8 ps at SS and 45.6 ps at FF at global routing on the placement of
-  the build of commit ``b1fdb66`` (record ``llr_slice_cts_5``), which would leave the die 49.2 ps at SS and 54.4 ps
-  at FF. In that build routing moved the SRAM clock pins about 21 ps earlier at SS and 17 ps at FF, which would
-  leave about 26 ps at SS and 34 ps at FF. Neither figure is from a routed or signed-off layout.
-- The slice's core stream inputs carry no hold buffer of the slice's own repairs; 7 of the 2,112 carry one from the
-  ECO's fix on the extraction, at the partition's pin. Their hold rests on the partition's own repair. Flat timing
-  reads hold at FF +8.9 ps over the whole slice.
-- Timed through the slice's views, every port reads within 0.6 ps of the slice's layout on the partition's views,
-  but the outputs that the partitions drive read 1.8 to 7.9 ps optimistic on hold at SS against flat timing
-  (section 9.3). Traced on release run 5's views, 1.7 to 5.0 ps of it lies in the partition's clock-to-output
-  tables, which are measured with a ``BUFx4_ASAP7_75t_R`` edge at the partition's clock ports where the slice
-  drives them from ``BUFx24``, and the rest in the flat session, which drops the coupling capacitance on the
-  partition's port nodes. The 8 ps margin of section 9.3 covers both. The clock-to-output tables have no clock slew
-  axis and hold the hand-off SDC's ``BUFx4_ASAP7_75t_R`` slew at the clock ports. With ``BUFx2_ASAP7_75t_R`` on
-  every input the outputs read 1.5 to 3.5 ps optimistic on setup at SS (record ``handoff_6``). The views of section
-  9.2 carry tables over the clock pin's transition, and the flat check grounds the port nodes' coupling (record
-  ``flat_timing_1``). Neither is part of a release yet.
+- Core skew across the hierarchy is 80.6 ps at SS and 67.1 ps at FF against 100 ps (section 3). Release 1.3 had
+  reached the limit, at 100.0 ps.
+- The slice's core stream inputs carry no hold buffer of the slice's own repairs, only those of the ECO's fix on
+  the extraction. Their hold rests on the partition's own repair. Flat timing reads hold at FF +10.0 ps over the
+  whole slice.
+- The views' accuracy against flat timing was measured on the build of commit ``b1fdb66``, not on release 1.4's
+  views (section 9.3). Neither level's SPEF holds the coupling between the slice's wires and the partition's inner
+  wires, so no flat session sees it.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the
   registers behind the clock gates untimed in shift (7,862 endpoints in the partition and 6,227 in the slice, in the
-  shift checks at SS of ``make handoff`` on release 1.3's views, as on release 1.2's). Sign-off times them.
+  shift checks at SS of ``make handoff`` on release 1.4's views, as on release 1.3's). Sign-off times them.

@@ -18,24 +18,37 @@ The clone was made at commit ``8f3e595`` (the code of release run 6, commit ``e1
 ``flow/tcl/clock_hang.tcl`` to the ECO (``flow/tcl/eco.tcl``, and the file among the ECO rules' prerequisites in
 ``mk/flow.mk``) and changes nothing else. No stage before the ECO reads those files, their content stamps are those of
 ``8f3e595``, and the stages are repeatable at the fixed thread count, so the run's results are those of a clean run
-of ``7ce3538``. No other file of the clone was changed and no stage was given by hand.
+of ``7ce3538``. No other file of the clone was changed and no stage was given by hand while the make ran.
 
-The make had not ended when this record was written, since the session that ran it ended first. The steps and
-their times (UTC) were:
+The session that ran the make ended during the slice's sign-off, after the slice's GDS was written, and the make
+ended with it. In the next session the make's last two steps ran in the same clone and build folder, as the make
+runs them but started by hand, with the sign-off at six threads instead of four:
+
+.. code-block:: text
+
+   make -o signoff-port SIGNOFF_CORES=6 signoff-slice
+   make -o signoff-port -o signoff-slice project-checks
+
+Before they ran, the clone was moved on to commit ``d47c3f1``, which changes only records, documents, the routed
+partition's picture and the project's own pending row. The slice's flow rebuilt nothing (its content stamps were
+unchanged), so both steps read the databases of section 3. The slice's sign-off is one whole run, since every run
+empties its folder first. The steps and their times (UTC) were:
 
 ====================================================  =====================  =============================================
 Step                                                  Time                   Result
 ====================================================  =====================  =============================================
 ``gds-port abstract-port``                            14:29:41 to 15:45      partition GDS and views
-``-j 2 -k signoff-port gds-slice``                    15:45 to not ended     partition SIGNOFF PASS; slice GDS
-``signoff-slice``                                     not begun              see section 4
-``project-checks``                                    not run                see section 5
+``-j 2 -k signoff-port gds-slice``                    15:45 to 17:57         partition SIGNOFF PASS; slice GDS
+``signoff-slice``, first session                      17:58 to session end   ended with the session, no verdict
+``signoff-slice``, next session                       19:25 to 20:33         slice SIGNOFF PASS (section 4)
+``project-checks``                                    20:33 to 21:26         every check PASS (section 5)
 ====================================================  =====================  =============================================
 
 The machine also ran, beside the make, the partition's ``signoff run --release`` from 16:01 UTC (section 6), the
-clock budget run and the ECO search of section 2, and the partition's pictures. The run was about twice as fast as
-release run 6, whose machine also ran a bench and a scratch ECO beside it: the partition reached its views in 1 h
-16 min, against 2 h 31 min.
+clock budget run and the ECO search of section 2, and the partition's pictures. In the next session it ran the
+slice's ``signoff run --release`` (section 6), and ``make handoff`` and ``make handoff-trial`` in a clone of their
+own (section 7). The partition reached its views in 1 h 16 min, against 2 h 31 min in release run 6, whose machine
+also ran a bench and a scratch ECO beside it.
 
 2 Partition
 ===========
@@ -130,37 +143,80 @@ fix buffered endpoints in several rounds on the estimate. Its second round mende
    ECO after fast: setup worst 248.8 ps, total 0.0 ps, 0 failing; hold worst 8.4 ps, total 0.0 ps, 0 failing; slew 0, capacitance 0, fanout 0
    CLOCK SLEW after: worst 54.99 ps at u_status_sync.status[82]$_SDFF_PN0_/CLK, 0 of 5758 clock pins over 60 ps
 
-The slice's final database and GDS were written before 18:35 UTC.
+The slice's final database and GDS were written at 17:57 UTC.
 
 4 Slice sign-off
 ================
 
-The slice's sign-off had begun after its GDS and had not ended when this record was written. Its groups that had
-ended by 18:35 UTC had passed, the locked limits' group and the structure group (which judges the narrowed APB
-allowances) among them:
+The slice's sign-off of the first session ended with that session, and its groups that had ended then had passed.
+The sign-off of the next session ran from 19:25 to 20:33 UTC on the same layout, with the locked limits compared, and
+passed:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  structure    7 of 7 items passed, 29 s
-   PASS  lvs          7 of 7 items passed, 363 s
-   PASS  equiv        6 of 6 items passed, 925 s
-   PASS  crossings    8 of 8 items passed, 954 s
-   PASS  power        20 of 20 items passed, 1877 s
-   PASS  macros       11 of 11 items passed, 1888 s
-   PASS  bench        32 of 32 items passed, 2000 s
-   PASS  electrical   13 of 13 items passed, 2211 s
-   PASS  slack        42 of 42 items passed, 2211 s
-   PASS  corners      11 of 11 items passed, 2211 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  slack        42 of 42 items passed, 311 s
+   PASS  lvs          7 of 7 items passed, 473 s
+   PASS  ir           2 of 2 items passed, 1631 s
+   PASS  clocks       16 of 16 items passed, 1735 s
+   PASS  mutants      2 of 2 items passed, 3565 s
+   PASS  drc          3 of 3 items passed, 3926 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS llr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The groups still running then (the mutants and DRC among them) have no result, so the slice has no verdict.
+Its report reads setup +27.7 ps at SS, +174.4 ps at TT and +248.8 ps at FF in func, and +738.2 ps at SS in shift,
+and hold +29.5 ps at SS, +17.2 ps at TT and +8.5 ps at FF. Clock slew is 54.99 ps at TT, static IR drop 1.82%, and
+power at TT 204.8 mW, 196.4 mW of it in the SRAMs (an estimate, from their typical-only model). The mutants group
+caught 27 of 30 mutants and 18 of 20 in control logic, and the partition's 28 of 30 and 20 of 20. The structure
+group judged the narrowed APB allowances on the final netlist. Its ``--record`` wrote the slice's figures to
+``runs/signoff.csv``, which is committed with this record together with the partition's.
 
 5 Project checks
 ================
 
-The make's ``project-checks`` step had not begun when this record was written, so no project check has a result on
-this run's layouts. The clock budget run by hand of section 2 is the only one read, and it passes the partition's
-share of the core skew.
+``make project-checks`` ran as the make's last step, from 20:33 to 21:26 UTC, and every check passed:
+
+=====================================  =================================================================  ==========
+Check                                  Result                                                             Verdict
+=====================================  =================================================================  ==========
+Scan shift, partition and slice        every chain, and the cut chains 3 and 5 rejected                   PASS
+Scan hops                              longest 147.5 um, none over 175 um, and a 1 um limit rejected      PASS
+Four-state run                         no control output unknown after reset, and the RTL without the     PASS
+                                       reset rejected
+Flat timing, func at SS                setup +18.8 ps (``u_port_0/u_ingress.ready_q``), hold +24.0 ps     PASS
+Flat timing, func at FF                hold +10.0 ps (``u_port_6/u_tx_fifo.g_row[4].row_data[53]/SI``)    PASS
+Flat timing, shift at SS and FF        setup +790.4 ps, hold +32.9 ps at SS; hold +10.1 ps at FF          PASS
+Flat timing, loads                     0 of 9,790 partition pins off the SPEF totals, and the partition   PASS
+                                       SPEF without its grounded port coupling rejected
+Clock budget                           core skew across the hierarchy 80.6 ps at SS (limit 100 ps),       PASS
+                                       67.1 ps at FF; core insertion 491.6 ps at SS; partition core skew
+                                       35.6 ps at SS (share 40 ps), 21.4 ps at FF; MAC insertion
+                                       145.8 ps and 143.1 ps
+Cell budget                            slice hold-buffer area 1.37% (700 buffers), partition 3.11%        PASS
+                                       (2,719); SLVT 1.51% and 3.86%; partition utilization 68.7%;
+                                       widest channel 9.96 um; IR drop 2.140% on VDD and 1.966% on VSS
+                                       over both levels
+Each check's failing case              every budget script fails on a missing SPEF and on tightened       PASS
+                                       limits
+=====================================  =================================================================  ==========
+
+.. code-block:: text
+
+   slow skew core_clk across the hierarchy               80.6 ps   at most 100.0 ps   PASS
+       78588 sinks (16 store clock pins), 411.1 ps at g_store[0].u_bank_1.u_ram/clk to 491.6 ps at u_port_7/u_window.g_slot[22].start[5]$_DFF_P_/CLK
+   slow skew core_clk, share of the hierarchy            35.6 ps   at most 40.0 ps    PASS
+   llr_slice hold-buffer area                             1.37 %   under 10 %         PASS
+   CELL BUDGET PASS
+
+The partition's share of the core skew, which release run 6 missed at 63.2 ps, reads 35.6 ps as the run by hand of
+section 2 did, so the project's pending row for it is removed. The core skew across the hierarchy, 100.0 ps in
+release run 5, is 80.6 ps with the slice's capture-branch tree of commit ``af82e86``.
+
+The failing case of the cell budget ran the cell budget target again with its limits tightened, and its output
+replaced ``build/checks/budgets/cell_budget.log``, so after the make that file holds the tightened run's FAIL lines.
+The make's own log holds the check's PASS lines, which are quoted here. Commit ``dc51e0f`` gives the failing case a
+log of its own.
 
 6 Release bars
 ==============
@@ -175,13 +231,61 @@ partition sign-off had not yet written its own. It passed:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS llr_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The slice's release bar run was not made.
+On the slice it ran in the next session, at commit ``d47c3f1``, from 19:34 to 21:10 UTC, beside the make's slice
+sign-off and project checks. Its record group ran after the make's slice sign-off had written the slice's figures,
+so it compared the run with its own record. It passed:
 
-7 Not done
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS llr_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+7 Hand-off views
+================
+
+``make handoff`` is not a step of ``make signoff``. It ran in a clean clone at commit ``d47c3f1``, whose hand-off
+scripts and constraints are those of ``7ce3538``, with ``HANDOFF_PORT_FROM`` and ``HANDOFF_SLICE_FROM`` naming this
+run's final databases, at four flow threads, from 19:37 to 20:20 UTC. All twelve plain OpenSTA checks passed. The
+partition's LEF, Liberty views and latency files equal byte for byte those that the make wrote for the slice's flow
+and sign-off, and its SPEF files differ from those only in their date line. ``make handoff-trial`` then read the
+slice's views with this run's sign-off timing, and ended at 20:35:
+
+======================  ===========================  ============================  ============================
+Interface               Worst ports                  Setup at SS: sign-off,        Hold at FF: sign-off,
+                                                     stacked, trial                stacked, trial
+======================  ===========================  ============================  ============================
+``sw_*_P`` inputs       ``sw_eop_0``,                27.7, 27.7, 27.8              8.5, 8.5, 8.3
+                        ``sw_data_7[225]``
+``sw_*_P`` outputs      ``sw_ready_1``,              150.4, 150.4, 150.1           93.1, 93.1, 93.2
+                        ``sw_nak_valid_0``
+``mac_tx_ready_P``      ``mac_tx_ready_3``,          201.8, 201.8, 201.9           54.4, 54.4, 54.2
+                        ``mac_tx_ready_2``
+``mac_tx_*_P`` outputs  ``mac_tx_first_seq_1[9]``,   41.6, 41.6, 41.2              141.5, 141.5, 141.6
+                        ``mac_tx_data_3[85]``
+``mac_rx_*_P``          ``mac_rx_valid_2``,          384.5, 384.5, 384.5           62.7, 62.6, 62.5
+                        ``mac_rx_valid_4``
+``apb_p*`` inputs       ``apb_paddr[3]``,            3,742.4, 3,742.4, 3,742.4     25.9, 25.9, 25.4
+                        ``apb_pwdata[7]``
+``apb_p*`` outputs      ``apb_pready``,              4,936.9, 4,936.9, 4,936.5     41.4, 41.4, 41.8
+                        ``apb_pslverr``
+``scan_in``             ``scan_in[0]``,              143.8, 143.8, 143.9           24.1, 24.1, 23.9
+                        ``scan_in[7]``
+``scan_out``            ``scan_out[2]``,             330.2, 330.2, 329.9           62.3, 62.4, 62.5
+                        ``scan_out[4]``
+======================  ===========================  ============================  ============================
+
+No port fails in the trial at any corner. The trial less the stacked session lies within -0.9 and +0.7 ps at SS, TT
+and FF over every port, and within -0.4 and +0.2 ps on the reset checks. Sign-off and the stacked session now agree
+within 0.05 ps at every port but one or two APB address and write ports in each check, where release run 5's
+sign-off, on the flow's former partition views, read the ``sw_*_P`` inputs' setup 57 ps above its stacked session.
+
+8 Not done
 ==========
 
-- The slice's sign-off, the project checks and the slice's release bars have no result
-  on this run (sections 3 to 6), since the session that ran the make ended first. Main's partition is the only level
-  of the replay mends with a sign-off verdict.
-- The make's clock budget check has not read main's partition; the run by hand of section 2 passes.
-- ``make handoff`` and ``make handoff-trial`` were not run on this run's databases.
+- The make was not one uninterrupted run: its last two steps were started by hand in the next session (section 1),
+  at six sign-off threads instead of four.
+- The slice's release bar run compared the slice's figures with the record that the same run's sign-off had just
+  written, so its record group shows only that the two sign-off runs agree.
+- The comparison of the partition's views with flat timing at every partition pin (record ``boundary_1``) was not
+  made on this run's layouts.
+- ``make signoff`` was not timed as a whole in this run.

@@ -55,8 +55,8 @@ llr_port_grt_3     llr_port   global route    -36.3      -36.3         not recor
 llr_slice_route_7  llr_slice  detailed route  +22.7      0.0           -1.9          0 edges       0          not recorded     not recorded  4889583
 release_6          llr_port   sign-off [22]_  +28.4      0.0           +10.0         0 edges       0          6,364.1          36,705        e1db89b
 release_6          llr_slice  routed [23]_    +41.0      0.0           -10.9         0 edges       0          not recorded     not recorded  e1db89b
-release_7          llr_port   sign-off [24]_  +28.4      0.0           +9.9          0 edges       0          6,364.2          not recorded  7ce3538
-release_7          llr_slice  routed [25]_    +28.4      0.0           +8.4          0 edges       0          not recorded     not recorded  7ce3538
+release_7          llr_port   sign-off [24]_  +28.4      0.0           +9.9          0 edges       0          6,364.2          36,706        7ce3538
+release_7          llr_slice  sign-off [25]_  +27.7      0.0           +8.5          0 edges       0          3,738.3          24,853        7ce3538
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -112,9 +112,10 @@ release_7          llr_slice  routed [25]_    +28.4      0.0           +8.4     
    the partition's share of the core skew (63.2 ps at SS against 40 ps).
 .. [23] Release run 6's slice (record ``release_6.rst``): slack at SS on the routed base ahead of the ECO, from the ECO's own timing; the ECO, the slice's sign-off and the project checks had not ended when the record was written.
 .. [24] Whole ``signoff run --record`` of release run 7 (record ``release_7.rst``), SIGNOFF PASS with the locked
-   limits compared, then ``signoff run --release`` PASS; cell area is sign-off's record figure.
-.. [25] Release run 7's slice (record ``release_7.rst``): slack after the ECO's second round, from the ECO's own
-   timing; the slice's sign-off and the project checks had not ended when the record was written.
+   limits compared, then ``signoff run --release`` PASS; cells and area are sign-off's placed cells.
+.. [25] Whole ``signoff run --record`` of release run 7's slice (record ``release_7.rst``), SIGNOFF PASS with the
+   locked limits compared, in the session after the one that routed it, then ``signoff run --release`` PASS; cells
+   and area are sign-off's placed cells. Release 1.4.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even
@@ -144,7 +145,8 @@ level have none.
 The hand-off views written from runs ``llr_port_route_4`` and ``llr_slice_route_4``, and their first trial as chip
 integration would read them, are recorded in ``handoff_1.rst``, and the views' later changes in records ``handoff_2``
 and ``handoff_3``. The trials of release 1.0's and release 1.2's views are records ``handoff_4`` and ``handoff_5``,
-the second with the rewrite of the views' clock-to-output tables. Record ``handoff_6`` gives the check tables over
+the second with the rewrite of the views' clock-to-output tables. Release 1.3's and release 1.4's views and their
+trials are in records ``release_5`` and ``release_7``. Record ``handoff_6`` gives the check tables over
 the port slews, tried on release run 4's views. Record ``boundary_1`` compares the partition's views of commit
 ``b1fdb66`` with flat timing at every partition pin of the build of that commit. They are not a flow run, so the
 table has no row for them.
