@@ -216,7 +216,9 @@ release run 5, is 80.6 ps with the slice's capture-branch tree of commit ``af82e
 The failing case of the cell budget ran the cell budget target again with its limits tightened, and its output
 replaced ``build/checks/budgets/cell_budget.log``, so after the make that file holds the tightened run's FAIL lines.
 The make's own log holds the check's PASS lines, which are quoted here. Commit ``dc51e0f`` gives the failing case a
-log of its own.
+log of its own. In the release clone, moved on to commit ``5620196`` after the make, ``make -o boundary-views
+check-cell-budget check-budgets-fails`` passed at 21:38 UTC, and ``cell_budget.log`` then kept the check's PASS
+lines, with the make's figures, while ``fails_cell_budget.log`` holds the tightened run's FAIL lines.
 
 6 Release bars
 ==============
