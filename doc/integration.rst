@@ -352,12 +352,14 @@ those views reads every port's slack within 0.05 ps of sign-off, but for one or 
 each check, which are not their interface's worst. Against that session the trial reads every port
 within -0.9 and +0.7 ps at SS, TT and FF, and the reset pins' recovery and removal checks within 0.4 ps.
 
-Against flat timing of both levels' netlists, the partition's views of the build of commit ``b1fdb66`` read the
-``sw_*`` and MAC pins within 1.6 ps once the port budgets' references are taken out (record ``boundary_1``). That
-comparison has not been made on release 1.4's views. The project's flat timing check passes on release 1.4's layouts,
-with hold at FF of +10.0 ps over the whole slice and +63.6 ps at the ``mac_tx_*_P`` outputs. The die should keep
-2 ps of hold margin at the outputs that the partitions drive (``sw_*_P`` and ``mac_tx_*_P``), or time the slice
-flat. Release 1.3's views read those outputs 1.8 to 7.9 ps optimistic on hold at SS (record ``handoff_6``).
+Against flat timing of both levels' netlists on release 1.4's layouts (record ``boundary_2``), with the port
+budgets' references and the flat session's under-load taken out, the slice's ports read as follows in sign-off,
+whose timing the views carry. The MAC ports read within 1.8 ps on setup and hold. The ``sw_*_P`` inputs read up to
+4.0 ps optimistic on hold and 1.9 ps on setup, and the ``sw_*_P`` outputs up to 1.6 ps optimistic on hold, but the
+``sw_ready_P`` outputs up to 18.6 ps optimistic on setup at SS and 13.3 ps at FF, for a cause not traced. The die
+should therefore keep 5 ps of hold margin at the ``sw_*_P`` inputs, 2 ps at the outputs, and 20 ps of setup margin
+at ``sw_ready_P``, or time the slice flat. The project's flat timing check passes on release 1.4's layouts, with
++143.0 ps of setup at ``sw_ready_P`` at SS and hold at FF of +10.0 ps over the whole slice.
 
 10 Known weaknesses
 ===================
@@ -370,9 +372,10 @@ record ``release_7``) unless another run is named.
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs, only those of the ECO's fix on
   the extraction. Their hold rests on the partition's own repair. Flat timing reads hold at FF +10.0 ps over the
   whole slice.
-- The views' accuracy against flat timing was measured on the build of commit ``b1fdb66``, not on release 1.4's
-  views (section 9.3). Neither level's SPEF holds the coupling between the slice's wires and the partition's inner
-  wires, so no flat session sees it.
+- The views read the ``sw_ready_P`` outputs' setup up to 18.6 ps optimistic and the ``sw_*_P`` inputs' hold up to
+  4.0 ps optimistic against flat timing (section 9.3, record ``boundary_2``), and the causes were not traced.
+  Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
+  session sees it.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates
   them by 10%.
 - OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so plain OpenSTA leaves the

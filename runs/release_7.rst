@@ -288,6 +288,7 @@ sign-off, on the flow's former partition views, read the ``sw_*_P`` inputs' setu
   at six sign-off threads instead of four.
 - The slice's release bar run compared the slice's figures with the record that the same run's sign-off had just
   written, so its record group shows only that the two sign-off runs agree.
-- The comparison of the partition's views with flat timing at every partition pin (record ``boundary_1``) was not
-  made on this run's layouts.
+- The comparison of the partition's views with flat timing at every partition pin was made on this run's layouts
+  after the run (record ``boundary_2``). It misses its 2 ps aim, as on the build of commit ``b1fdb66``, and three of
+  its findings were not traced.
 - ``make signoff`` was not timed as a whole in this run.

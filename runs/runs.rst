@@ -148,7 +148,8 @@ and ``handoff_3``. The trials of release 1.0's and release 1.2's views are recor
 the second with the rewrite of the views' clock-to-output tables. Release 1.3's and release 1.4's views and their
 trials are in records ``release_5`` and ``release_7``. Record ``handoff_6`` gives the check tables over
 the port slews, tried on release run 4's views. Record ``boundary_1`` compares the partition's views of commit
-``b1fdb66`` with flat timing at every partition pin of the build of that commit. They are not a flow run, so the
+``b1fdb66`` with flat timing at every partition pin of the build of that commit, and record ``boundary_2`` those of
+release 1.4 on release run 7's layouts. They are not a flow run, so the
 table has no row for them.
 
 Record ``llr_slice_cells_1`` counts the slice's own cells by role at each stage of a build of commit ``b1fdb66``

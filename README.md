@@ -119,13 +119,14 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   library.
 - The slice's flow, sign-off and hand-off read the partition's views from one script, with early and late
   clock-to-output arcs over the clock pin's transition and the load, and check tables over the pins' transitions
-  (integration notes, section 9). Against flat timing, on the build of commit `b1fdb66`, the aim of 2 ps at every
-  partition pin is missed (record `runs/boundary_1.rst`). Most pins differ by the port budgets' references (the MAC
-  budgets count from the ideal edge at the slice, and from a partition register flat, 146.2 ps at SS) and by the
-  reset pins' bounds, which the views' recovery arcs hold with the partition's clock latency. Once those are taken
-  out, the `sw_*` and MAC pins read within 1.6 ps, but the `st_*` pins read up to 6.3 ps pessimistic on setup and
-  4.2 ps optimistic on hold, and the scan pins differ by up to 4.3 ps, not traced. That comparison has not been
-  made on release 1.4's layouts, where the project's flat timing check passes.
+  (integration notes, section 9). Against flat timing on release 1.4's layouts, the aim of 2 ps at every partition
+  pin is missed (record `runs/boundary_2.rst`), as on the build of commit `b1fdb66` (record `runs/boundary_1.rst`).
+  Most pins differ by the port budgets' references (the MAC budgets count from the ideal edge at the slice, and
+  from a partition register flat, 146 ps at SS) and by the reset pins' bounds, which the views' recovery arcs hold
+  with the partition's clock latency. Once those and the flat session's under-load are taken out, the MAC ports
+  read within 1.8 ps, but the `sw_ready` outputs read up to 18.6 ps optimistic on setup at SS, the `sw_*_P` inputs
+  up to 4.0 ps optimistic on hold, and the partitions' `scan_in` pins up to 64.2 ps optimistic on setup, none of
+  them traced. The project's flat timing check passes on those layouts, with +143.0 ps of setup at `sw_ready`.
 - Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
   session sees it. The flat timing check grounds the coupling on the partitions' port nodes, which OpenSTA's
   `read_spef -path` would drop, and checks the load at every partition pin (commit `5787f88`, record
