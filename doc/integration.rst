@@ -14,12 +14,13 @@ specification, and the design in the design specification.
 
 Release 1.4 (commit 7ce3538, record ``release_7``) was made by one ``make signoff`` from a clean clone, whose last
 two steps were started by hand after the session that ran it ended, and both levels pass sign-off and ``signoff run
---release``. Every project check passes on its layouts, flat timing of both modes among them. Every table gives
-release run 7's figures, from its final layouts, its sign-off, its project checks and the hand-off views written from
-them. The views of section 9 are those of ``make handoff`` in a clone of commit ``d47c3f1``, whose hand-off scripts
-are those of the release commit, from release run 7's final databases, and their trial is record ``release_7``,
-section 7. ``scripts/integration_figures.py`` prints every run figure of these tables from a build folder. Figures
-that rest on the SRAM's typical-only model are estimates and are marked so.
+--release``. Every project check of the run passes on its layouts, flat timing of both modes among them, but a check
+added after it finds 18 of the partitions' input pins driven beyond the kit's slew limit (section 10). Every table
+gives release run 7's figures, from its final layouts, its sign-off, its project checks and the hand-off views
+written from them. The views of section 9 are those of ``make handoff`` in a clone of commit ``d47c3f1``, whose
+hand-off scripts are those of the release commit, from release run 7's final databases, and their trial is record
+``release_7``, section 7. ``scripts/integration_figures.py`` prints every run figure of these tables from a build
+folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
 
 Release 1.4 mends two defects of release 1.3. ``sw_ready``, ``mac_tx_valid`` and ``mac_tx_restart`` are 0 from the
 assertion of their reset, as interface specification section 2.1 states, and a NAK during a replay follows the rule
@@ -356,10 +357,10 @@ Against flat timing of both levels' netlists on release 1.4's layouts (record ``
 budgets' references and the flat session's under-load taken out, the slice's ports read as follows in sign-off,
 whose timing the views carry. The MAC ports read within 1.8 ps on setup and hold. The ``sw_*_P`` inputs read up to
 4.0 ps optimistic on hold and 1.9 ps on setup, and the ``sw_*_P`` outputs up to 1.6 ps optimistic on hold, but the
-``sw_ready_P`` outputs up to 18.6 ps optimistic on setup at SS and 13.3 ps at FF, for a cause not traced. The die
-should therefore keep 5 ps of hold margin at the ``sw_*_P`` inputs, 2 ps at the outputs, and 20 ps of setup margin
-at ``sw_ready_P``, or time the slice flat. The project's flat timing check passes on release 1.4's layouts, with
-+143.0 ps of setup at ``sw_ready_P`` at SS and hold at FF of +10.0 ps over the whole slice.
+``sw_ready_P`` outputs up to 18.6 ps optimistic on setup at SS and 13.3 ps at FF, from the slow ``test_mode`` edge
+of section 10. The die should therefore keep 5 ps of hold margin at the ``sw_*_P`` inputs, 2 ps at the outputs, and
+20 ps of setup margin at ``sw_ready_P``, or time the slice flat. The project's flat timing check passes on release
+1.4's layouts, with +143.0 ps of setup at ``sw_ready_P`` at SS and hold at FF of +10.0 ps over the whole slice.
 
 10 Known weaknesses
 ===================
@@ -367,13 +368,22 @@ at ``sw_ready_P``, or time the slice flat. The project's flat timing check passe
 Both levels pass sign-off. The following items bear on integration. Each comes from release run 7 (release 1.4,
 record ``release_7``) unless another run is named.
 
+- Inside the slice, the nets that carry ``test_mode``, ``core_rst_n`` and the timer tick to the partitions reach
+  up to 1,435.7, 855.4 and 524.5 ps of slew at SS, beyond the kit's 320 ps, on 18 of the partitions' input pins
+  (record ``boundary_2``, section 5). Neither level's sign-off judges these pins, and the project's check of them
+  fails on release 1.4. ``test_mode`` is constant in each mode, the reset reaches only the synchronizers' clear,
+  and flat timing passes the timer tick's paths, but the cells behind those pins are used beyond their
+  characterised range.
+
 - Core skew across the hierarchy is 80.6 ps at SS and 67.1 ps at FF against 100 ps (section 3). Release 1.3 had
   reached the limit, at 100.0 ps.
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs, only those of the ECO's fix on
   the extraction. Their hold rests on the partition's own repair. Flat timing reads hold at FF +10.0 ps over the
   whole slice.
 - The views read the ``sw_ready_P`` outputs' setup up to 18.6 ps optimistic and the ``sw_*_P`` inputs' hold up to
-  4.0 ps optimistic against flat timing (section 9.3, record ``boundary_2``), and the causes were not traced.
+  4.0 ps optimistic against flat timing (section 9.3, record ``boundary_2``). The first comes from the slow
+  ``test_mode`` edge of the item above, which flat timing carries into the reset path to ``sw_ready``. The second
+  was not traced.
   Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
   session sees it.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates

@@ -61,9 +61,9 @@ Ports               Setup SS        Hold SS         Setup FF        Hold FF     
 - The ``sw_ready`` outputs read up to 10.4 ps optimistic on setup at SS as measured (``u_port_7/sw_ready``: views
   177.32, flat 166.93 ps), and 18.6 ps once the core reference's share is taken out. On the build of commit
   ``b1fdb66`` these outputs read within 0.0 ps. Their worst setup is +150.4 ps in sign-off and +143.0 ps flat, so
-  neither check is near its limit. The cause was not traced. Release 1.4's ``sw_ready`` is the ready register
-  gated by the core reset's synchronized level (``rtl/llr_ingress.sv``), which gives the output a second
-  clock-to-output path, from the synchronizer's register.
+  neither check is near its limit. Release 1.4's ``sw_ready`` is the ready register gated by the core reset's
+  synchronized level (``rtl/llr_ingress.sv``), and the worst path starts at the synchronizer's second stage in
+  both sessions. Section 5 traces the difference.
 - The ``sw_*_P`` inputs read up to 4.0 ps optimistic on hold at SS (3.5 ps as measured, at ``u_port_4/sw_sop``),
   against 1.1 ps on the build of commit ``b1fdb66``. The worst input hold is +79.7 ps in sign-off and +81.2 ps flat
   at SS, and +8.5 and +19.2 ps at FF.
@@ -75,7 +75,32 @@ Ports               Setup SS        Hold SS         Setup FF        Hold FF     
   differ by amounts close to that record's: the ``st_*`` outputs up to 11.5 ps optimistic on setup at FF (9.9 ps
   in that record) and 7.5 ps pessimistic on hold at SS (4.7 ps).
 
-5 Not done
+5 Trace of ``sw_ready``
+=======================
+
+Scratch sessions after the table (views and flat at func SS, on the same inputs, not committed) reported the path
+through ``u_port_7/sw_ready``. Flat, the path from ``u_core_reset.stage_second`` passes the AOI21 that joins the
+synchronized reset with the inverted ``test_mode``, and takes that gate's worst output slew:
+
+.. code-block:: text
+
+   1.71   37.75   75.19  566.00 v u_port_7/u_core_reset.stage_second$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_L)
+   1.24  163.32   16.99  583.00 ^ u_port_7/_30120_/Y (AOI21x1_ASAP7_75t_SL)
+   9.06   81.59   88.37  671.37 ^ u_port_7/_51500_/Y (AND2x2_ASAP7_75t_R)
+   pin u_port_7/_30120_/A1 net u_port_7/_11999_ slew_max_rise 587.641663 slew_max_fall 536.004089
+   pin u_port_7/_30120_/A2 net u_port_7/_10009_ slew_max_rise 36.543507 slew_max_fall 37.748104
+
+``_11999_`` is the inverter output of the partition's ``test_mode`` input. OpenSTA keeps one worst slew at a pin,
+so the slow ``test_mode`` edge sets the gate's output slew for the reset path too, and the AND2 after it sees a
+163 ps input edge. The view's arc was measured with the partition's own input drive. The views session arrives at
+``u_port_7/sw_ready`` at 713.14 ps, the flat session at 730.47 ps. That led to the slew at every
+partition input pin in the views session: the slice drives ``test_mode`` with up to 1,435.7 ps at SS,
+``core_rst_n`` with up to 855.4 ps and ``timer_tick`` with up to 524.5 ps, beyond the kit's 320 ps, and no check
+saw it, since the partition's views carry no transition limit on their inputs. ``make check-partition-slew``
+now judges those pins (commit ``e9e9eff``) and fails on release 1.4.
+
+6 Not done
 ==========
 
-The causes of the three findings of section 4 were not traced, and no view or script was changed.
+The ``sw_*_P`` inputs' hold and the partitions' ``scan_in`` pins of section 4 were not traced, and no view or flow
+script was changed.

@@ -292,3 +292,7 @@ sign-off, on the flow's former partition views, read the ``sw_*_P`` inputs' setu
   after the run (record ``boundary_2``). It misses its 2 ps aim, as on the build of commit ``b1fdb66``, and three of
   its findings were not traced.
 - ``make signoff`` was not timed as a whole in this run.
+- After the run, the slice was found to drive 18 of the partitions' input pins beyond the kit's 320 ps slew limit
+  at SS (record ``boundary_2``, section 5). The check added for it, ``make check-partition-slew`` (commit
+  ``e9e9eff``), fails on this run's layouts and is not part of the run's project checks; its row stands in
+  ``signoff/pending``.

@@ -17,9 +17,12 @@ beside it. The pictures come from the script of `make images-slice-final` and `m
 
 ## Status
 
-**Release 1.4 passes sign-off and its release bars at both levels, and every project check passes on its layouts.**
-Release 1.4 is commit `7ce3538`, made by release run 7 (record `runs/release_7.rst`). Main differs from it in
-records and documents, and in the file name under which one project check's failing case logs (commit `dc51e0f`).
+**Release 1.4 passes sign-off and its release bars at both levels, and every project check of its release run
+passes on its layouts. One item is open: a check added after the run finds 18 of the partitions' input pins driven
+beyond the kit's 320 ps slew limit, which neither level's sign-off judges (`signoff/pending`).** Release 1.4 is
+commit `7ce3538`, made by release run 7 (record `runs/release_7.rst`). Main differs from it in records and
+documents, in the file name under which one project check's failing case logs (commit `dc51e0f`), and in that
+slew check (commit `e9e9eff`), with which `make project-checks` fails on release 1.4's layouts.
 Every figure below is from release run 7 unless it names another run. Earlier releases are listed in
 `runs/runs.rst`.
 
@@ -46,10 +49,14 @@ slice's outline are those frozen with the RTL, but several slice pins have moved
 | Level | Verdict | Misses |
 |---|---|---|
 | `llr_port`, release 1.4 | SIGNOFF PASS (27 groups, the locked limits compared); `signoff run --release` PASS (28 groups, the record compared) | none |
-| `llr_slice`, release 1.4 | SIGNOFF PASS (29 groups, the locked limits compared); `signoff run --release` PASS (30 groups, the record compared) | none |
+| `llr_slice`, release 1.4 | SIGNOFF PASS (29 groups, the locked limits compared); `signoff run --release` PASS (30 groups, the record compared) | none in sign-off; the project's slew check at the partitions' inputs, added after the run, fails (pending) |
 
-Every project check passes on release 1.4's layouts: scan shift at both levels, scan hops, the four-state run, flat
-timing in both modes with its load check, the clock budget and the cell budget, each with its failing case. The
+Every project check of release run 7 passes on release 1.4's layouts: scan shift at both levels, scan hops, the
+four-state run, flat timing in both modes with its load check, the clock budget and the cell budget, each with its
+failing case. The slew check at the partitions' input pins, added after the run (`make check-partition-slew`),
+fails on them at SS: `test_mode` on 8 of 8 partitions up to 1,435.7 ps, `core_rst_n` on 5 up to 855.4 ps and
+`timer_tick` on 5 up to 524.5 ps, against 320 ps. The partition's views carry no transition limit on their inputs,
+so the slice's repair never buffered these nets and its sign-off's `electrical` group does not see them. The
 hand-off views of both levels were written from the run's final databases, and `make handoff-trial` reads no
 failing port at any corner (integration notes, section 9.3).
 
@@ -81,11 +88,19 @@ typical-only model are estimates.
 | Scan shift through every chain | every chain | partition passes (8 chains of up to 1,286 flops); slice passes (8 chains of up to 11,000 flops) | scan shift script |
 | Scan hops | none across the slice (175 um) | 147.5 um, none over | scan hop script |
 | Flat timing across the hierarchy | no violation | func at SS: setup +18.8 ps, hold +24.0 ps; func at FF: hold +10.0 ps; shift at SS: setup +790.4 ps, hold +32.9 ps; shift at FF: hold +10.1 ps | flat timing script |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, every project check PASS, and `signoff run --release` PASS at both | release run 7 |
+| Slew at the partitions' input pins | at most the kit's 320 ps | 18 of 4,560 pins over at SS, worst 1,435.7 ps at `u_port_7/test_mode`; the stream inputs up to 313.8 ps | slew check at partition inputs, after release run 7 |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, every project check of the run PASS, and `signoff run --release` PASS at both | release run 7 |
 
 ## Known weaknesses
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
+
+- The slice drives the partitions' `test_mode`, `core_rst_n` and `timer_tick` pins with up to 1,435.7, 855.4 and
+  524.5 ps of slew at SS, beyond the kit's 320 ps, and the stream inputs with up to 313.8 ps, where the partition
+  was signed off with a `BUFx4_ASAP7_75t_R` at each input. The partition's views carry no transition limit on
+  their inputs, so the slice's repair left these nets unbuffered and neither level's sign-off judges them. The
+  partition's check tables stop at 320 ps and are extrapolated beyond it. `test_mode` is constant in each mode. The
+  fix is a transition limit on the views' inputs and a new slice layout (`signoff/pending`).
 
 - The partition's outline stays at the 452 rows frozen with the RTL. Release 1.4's scan netlist fills it to 62.3% at
   the floorplan, where the target is 62%, and to 68.7% final. Its routed base missed setup by 14.3 ps at SS on the
@@ -125,8 +140,12 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   from a partition register flat, 146 ps at SS) and by the reset pins' bounds, which the views' recovery arcs hold
   with the partition's clock latency. Once those and the flat session's under-load are taken out, the MAC ports
   read within 1.8 ps, but the `sw_ready` outputs read up to 18.6 ps optimistic on setup at SS, the `sw_*_P` inputs
-  up to 4.0 ps optimistic on hold, and the partitions' `scan_in` pins up to 64.2 ps optimistic on setup, none of
-  them traced. The project's flat timing check passes on those layouts, with +143.0 ps of setup at `sw_ready`.
+  up to 4.0 ps optimistic on hold, and the partitions' `scan_in` pins up to 64.2 ps optimistic on setup. The
+  `sw_ready` figure comes from the slow `test_mode` net of the first item: flat, OpenSTA takes the worst slew at
+  the gate that joins `test_mode` with the synchronized core reset (587.6 ps at its input, 163.3 ps at its output)
+  into the path from the reset synchronizer, while the view's arc was measured with the partition's own input
+  drive. The other two were not traced. The project's flat timing check passes on those layouts, with +143.0 ps of
+  setup at `sw_ready`.
 - Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
   session sees it. The flat timing check grounds the coupling on the partitions' port nodes, which OpenSTA's
   `read_spef -path` would drop, and checks the load at every partition pin (commit `5787f88`, record
@@ -165,7 +184,7 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 | `make report-port`, `make report-slice` | Cells, area, utilization, SLVT share and slack of a placed level |
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
 | `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about five hours at 8 flow threads (release run 5: 4 h 52 min), and a level's FAIL does not stop the later steps |
-| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget and cell budget, each with its failing case |
+| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget, cell budget and slew at the partitions' input pins, each with its failing case |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
 | `make handoff-trial` | The slice's hand-off views timed in plain OpenSTA as the die reads them, and its final database on the partition's flow and hand-off views, at every corner; port-by-port tables against sign-off in `build/handoff_trial`, with no verdict on slack |
 
