@@ -263,9 +263,9 @@ NAK(s) retires every frame before s, as an ACK of s minus 1 would, and then:
 
 * when a replay is active and it has not yet written the whole of frame s to the transmit FIFO, the replay goes on
   as it is, because the copy of s that it sends answers the NAK;
-* when a replay is active, its start cut frame s with an error marker, and this is the first NAK(s) since that
-  start, the replay goes on as it is too, because the NAK is the peer's answer to that marker, sent before the peer
-  saw the replay;
+* when a replay is active, its start cut frame s with an error marker, and no NAK of s or of an earlier frame has
+  been acted on since that start, the replay goes on as it is too, because the NAK is the peer's answer to that
+  marker, sent before the peer saw the replay;
 * otherwise a replay starts from s. The stream ends the frame that it was sending with an error marker unless its
   eop was already sent, discards every replayed word in flight, and sends frame s and every later frame from the
   store. The replay ends when every stored word has been sent and no frame is arriving at the ingress. The next
@@ -275,11 +275,13 @@ A replay start cuts the stream behind the words already in the transmit FIFO, wh
 written whole to the FIFO reaches ``mac_tx_*_P`` whole unless a reset flushes the FIFO. A NAK received during a
 replay therefore never cuts the replay's copy of the frame that it names. The peer's answer to the marker of a
 replay's start names the cut frame once the peer has every frame before it, and by the second rule it does not cut
-the next frame either, which the peer would answer alike. With the peer of section 4.7 and no further loss, the
+the next frame either, which the peer would answer alike. While the peer lacks an earlier frame, its answer names
+that frame instead and the first rule decides it. A later NAK of the cut frame then answers the replay's own copy,
+and it starts a replay as the first rule allows. With the peer of section 4.7 and no further loss, the
 frame that a replay start names is delivered by its copy, or was delivered before, so the replays without a delivery
 are bounded, and every frame is delivered after a bounded number of replays or given up by a walk. A peer that does
-not answer every marker makes the second rule take a later NAK of the cut frame for the answer, and the peer's next
-NAK or the timeout then starts the replay.
+not answer every marker makes the second rule take a later NAK, of the cut frame or an earlier one, for the answer.
+When that NAK names the cut frame, the peer's next NAK or the timeout starts the replay.
 
 A transmit reset breaks the first two rules, since the FIFO's flush and hold discard the replayed words (section
 2.1). While the FIFO's core end is held, every frame up to the one that the reader is in counts as written whole,
@@ -287,9 +289,9 @@ and no answer to a marker is owed, so a NAK of such a frame starts a replay.
 
 At the ports the rule reads as follows. During a replay, a NAK(s) that is not dropped and is presented on
 ``mac_rx_*_P`` after the MAC has taken the eop of that replay's copy of s starts a replay again, unless s is the
-frame that the replay's start cut and the NAK is the first NAK(s) since that start. One presented while at least 24
-words of the replay's transmit stream, up to and including that eop, are still to be taken does not, and words that
-the replay has yet to send count too. Between the two cases, either outcome can happen. The transmit stream counts
+frame that the replay's start cut and no NAK of s or of an earlier frame has been acted on since that start. One
+presented while at least 24 words of the replay's transmit stream, up to and including that eop, are still to be
+taken does not, and words that the replay has yet to send count too. Between the two cases, either outcome can happen. The transmit stream counts
 every word on ``mac_tx_*_P``, error markers included. The frame that a replay's start cut is the one whose error
 marker follows the words sent before that start.
 
@@ -423,8 +425,8 @@ Requests                               Outcome
 ACK and timeout walk in one cycle      The walk wins. The control word is dropped and counted.
 ACK or NAK during a walk               Dropped and counted.
 NAK and replay of the same frame       As section 4.4: no restart until the replay has written the frame whole
-                                       to the transmit FIFO, nor for the first NAK of the frame that the
-                                       replay's start cut.
+                                       to the transmit FIFO, nor for the frame that the replay's start cut
+                                       while no NAK of it or of an earlier frame has been acted on.
 NAK while a replay is active           Frames before s retire first, then the rule above decides.
 ACK of the frame being replayed        Reader stops on that edge; marker unless its eop was sent.
 Write and replay read on one bank      The read goes first while the write buffer has room. Data read is

@@ -170,6 +170,10 @@ images-port-final: $(PORT_RESULTS)/6_final.odb
 # recovery checks and leaves the clock tree paths out.
 PORT_RESET_PINS    := core_rst_n tx_rst_n rx_rst_n
 
+# Every view input takes the kit's transition limit
+KIT_SLEW_LIMIT      = $(shell zcat -f $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz | \
+    sed -n 's/^ *default_max_transition *: *\([0-9.]*\).*/\1/p' | head -1)
+
 ifeq ($(PORT_ABSTRACT_FROM),6_final)
 $(PORT_VIEWS)/llr_port_latency.tcl: $(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_$(corner).lib)
 	cat $(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_latency_$(corner).tcl) > $@
@@ -190,7 +194,7 @@ $(PORT_VIEWS)/llr_port.lef: $(PORT_RESULTS)/$(PORT_ABSTRACT_FROM).odb scripts/fl
 	    cd $(PORT_RESULTS) && cat $(foreach corner,slow typical fast,llr_port_latency_$(corner).tcl) \
 	        > $(PORT_VIEWS)/llr_port_latency.tcl; fi
 	LLR_ABSTRACT_LIBS="$(foreach corner,slow typical fast,$(PORT_VIEWS)/llr_port_$(corner).lib)" \
-	LLR_RESET_PINS="$(PORT_RESET_PINS)" LLR_IDEAL_CLOCK_VIEWS=$(PORT_IDEAL_VIEWS) \
+	LLR_RESET_PINS="$(PORT_RESET_PINS)" LLR_IDEAL_CLOCK_VIEWS=$(PORT_IDEAL_VIEWS) LLR_INPUT_SLEW_LIMIT=$(KIT_SLEW_LIMIT) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $@; exit 1; }
 
 endif

@@ -127,7 +127,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(2)/6_final.gds scripts/handoff_extract.tcl
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef scripts/timing_views.tcl flow/tcl/abstract_views.tcl $(5)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/scripts/timing_views.tcl RUN_LOG_NAME_STEM=handoff_views_$$* \
 	    CORNERS=$$* $(4) LLR_HANDOFF_SOURCE=$(2) LLR_HANDOFF_DIR=$$(@D) LLR_RESET_PINS="$(3)")
-	LLR_ABSTRACT_LIBS="$$@" LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 \
+	LLR_ABSTRACT_LIBS="$$@" LLR_RESET_PINS="$(3)" LLR_IDEAL_CLOCK_VIEWS=0 LLR_INPUT_SLEW_LIMIT=$(KIT_SLEW_LIMIT) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/tcl/abstract_views.tcl || { rm -f $$@; exit 1; }
 
 # $* is the mode and corner, as in func_slow

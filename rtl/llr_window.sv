@@ -211,6 +211,7 @@ module llr_window #(
   logic             seq_is_last;
   logic             sent_whole;
   logic             owed_hit;
+  logic             owed_reply;
   logic             owed_taken;
   logic             reader_not_past;
   logic             reader_before;
@@ -249,11 +250,15 @@ module llr_window #(
   assign sent_whole      = seq_before(rx_seq, sent_seq);
 
   // The peer answers the marker of a replay start's cut with a NAK sent
-  // before it sees the replay, which names the cut frame once every frame
-  // before it is delivered. The first NAK of that frame in the replay is
-  // taken as the answer, since restarting on it would cut the next frame and
-  // be answered alike.
+  // before it sees the replay. It names the frame that the peer expects,
+  // which is the cut frame or an earlier one. The first NAK in the replay
+  // that names the cut frame or an earlier frame is taken as the answer.
+  // When it names the cut frame it restarts nothing, since restarting on it
+  // would cut the next frame and be answered alike. When it names an earlier
+  // frame the first rule alone decides it, and a later NAK of the cut frame
+  // is the peer's own request.
   assign owed_hit        = owed && (rx_seq == owed_seq);
+  assign owed_reply      = owed && !seq_before(owed_seq, rx_seq);
 
   assign reader_not_past = !seq_before(rx_seq, read_seq);
   assign reader_before   = reader_not_past && (rx_seq != read_seq);
@@ -266,7 +271,7 @@ module llr_window #(
   assign dropped      = rx_valid && !acted && !confirm;
 
   assign resolve_restart = acted && rx_nak && !(replay_active && (!sent_whole || owed_hit));
-  assign owed_taken      = acted && rx_nak && replay_active && owed_hit;
+  assign owed_taken      = acted && rx_nak && replay_active && owed_reply;
   assign resolve_cut     = resolve_restart || (acted && replay_active && reader_retired);
   assign resolve_addr    = (!rx_nak && seq_is_last) ? alloc_addr : select_start;
   assign resolve_seq     = rx_nak ? rx_seq : seq_plus;

@@ -66,6 +66,7 @@ export LLR_SUPPLY_PIN_LAYER  = M9
 # Placement
 # ----------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+export PRE_RESIZE_TCL        = $(LLR_LEVEL_DIR)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL  = $(LLR_LEVEL_DIR)/strip_cells.tcl
 
 # ----------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# abstract_views.tcl    Reset checks and pre-tree clocks of the views
+# abstract_views.tcl    Reset checks, input limits and clocks of views
 # ----------------------------------------------------------------------
 # LLR_ABSTRACT_LIBS names the Liberty views, LLR_RESET_PINS the reset pins.
-# LLR_IDEAL_CLOCK_VIEWS is 1 for views written before the clock tree.
+# LLR_IDEAL_CLOCK_VIEWS is 1 for views written before the clock tree, and
+# LLR_INPUT_SLEW_LIMIT is the kit's transition limit in the views' unit.
 #
 # write_timing_model writes the recovery check of each reset pin, which
 # reaches only the asynchronous clear of an llr_reset_sync flop, as a
@@ -67,6 +68,12 @@ proc drop_clock_tree_paths { lines count_name } {
   return $kept
 }
 
+set input_limit $::env(LLR_INPUT_SLEW_LIMIT)
+if { ![string is double -strict $input_limit] || $input_limit <= 0 } {
+  puts "ABSTRACT VIEWS FAILED: LLR_INPUT_SLEW_LIMIT '$input_limit' is not a slew"
+  exit 1
+}
+
 set failed 0
 set edited [dict create]
 foreach lib $::env(LLR_ABSTRACT_LIBS) {
@@ -119,6 +126,26 @@ foreach lib $::env(LLR_ABSTRACT_LIBS) {
     }
     puts "$lib: $dropped clock tree paths left out"
   }
+
+  # Input transition limit
+  # write_timing_model gives the inputs no max_transition, so the level
+  # above would neither repair nor judge the slew that it drives into
+  # them. Each input takes the kit's limit, which the cells behind it carry.
+  set limited {}
+  set inputs  0
+  foreach line $lines {
+    lappend limited $line
+    if { [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+      lappend limited "${indent}max_transition : $input_limit;"
+      incr inputs
+    }
+  }
+  if { $inputs == 0 } {
+    puts "FAULT: $lib has no input pin"
+    incr failed
+  }
+  set lines $limited
+  puts "$lib: max_transition $input_limit on $inputs input pins and buses"
 
   dict set edited $lib [join $lines "\n"]
 }
