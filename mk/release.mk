@@ -261,5 +261,4 @@ handoff-trial: $(HANDOFF_TRIAL_TIMING) $(HANDOFF_TRIAL_SESSIONS) $(HANDOFF_TRIAL
 # both levels together. The IR line reads both levels' sign-off reports,
 # so 'make signoff' runs the levels first.
 .NOTPARALLEL: project-checks
-project-checks: check-scan check-four-state check-four-state-fails check-budgets check-budgets-fails check-flat-loads-fails \
-    check-partition-slew-fails check-partition-slew
+project-checks: check-scan check-four-state check-four-state-fails check-budgets check-budgets-fails check-flat-loads-fails

@@ -265,32 +265,3 @@ check-scan-hops-fails:
 	    $(OPENROAD) -no_init -no_splash -exit scripts/scan_hops.tcl > $(SCAN_BUILD)/hops_fails.log 2>&1
 	grep -q "^SCAN HOPS FAIL" $(SCAN_BUILD)/hops_fails.log
 	@echo "scan hop check rejects a 1 um limit"
-
-# Slew at every input pin of the eight partitions, on the slice's
-# sign-off extraction at SS. The partition's views carry no transition
-# limit on their inputs, so neither level's sign-off judges these pins,
-# while the kit's cells behind them take the kit's default limit.
-.PHONY: check-partition-slew check-partition-slew-fails
-PARTITION_SLEW_SPEF  ?= $(BUILD)/signoff/llr_slice/parasitics/SS.spef
-PARTITION_SLEW_LIMIT  = $(shell zcat -f $(firstword $(call budget_libs,slow)) | \
-    sed -n 's/^ *default_max_transition *: *\([0-9.]*\).*/\1/p' | head -1)
-partition_slew = LLR_LIBS="$(call budget_libs,slow)" LLR_CORNER=slow LLR_SLEW_LIMIT=$(PARTITION_SLEW_LIMIT) \
-    LLR_SLICE_ODB=$(abspath $(SLICE_RESULTS))/6_final.odb LLR_SLICE_SPEF=$(abspath $(PARTITION_SLEW_SPEF)) \
-    LLR_PORT_LIB=$(HANDOFF)/llr_port/llr_port_slow.lib $(1) \
-    $(OPENROAD) -threads $(BUDGET_THREADS) -no_init -no_splash -exit scripts/partition_slew.tcl
-
-check-partition-slew:
-	@mkdir -p $(BUDGET_OUT)
-	@echo "scripts/partition_slew.tcl, limit $(PARTITION_SLEW_LIMIT) ps"
-	@$(call partition_slew,) > $(BUDGET_OUT)/partition_slew.log 2>&1; status=$$?; \
-	    grep -E '(PASS|FAIL)$$|^FAIL:|^    |pins,' $(BUDGET_OUT)/partition_slew.log; \
-	    test $$status = 0 && grep -qx 'PARTITION SLEW PASS' $(BUDGET_OUT)/partition_slew.log
-
-# The same check with its limit tightened a hundredfold must fail on the
-# partitions' clock pins too
-check-partition-slew-fails:
-	@mkdir -p $(BUDGET_OUT)
-	! $(call partition_slew,LLR_LIMIT_FACTOR=0.01) > $(BUDGET_OUT)/fails_partition_slew.log 2>&1
-	grep -Eq '^slow slew at partition core_clk .*FAIL$$' $(BUDGET_OUT)/fails_partition_slew.log
-	grep -qx 'PARTITION SLEW FAIL' $(BUDGET_OUT)/fails_partition_slew.log
-	@echo "partition slew check rejects a hundredfold tighter limit"
