@@ -78,7 +78,7 @@
       "+test=registers",
       "+test=window",
       "+test=protocol",
-      "+test=nak_fixed_latency,reset_edge",
+      "+test=nak_fixed_latency,reset_edge,nak_cut_answer",
       "+test=reset_core +verilator+rand+reset+2"
     ]
   },

@@ -97,7 +97,10 @@ S4     The marker that ends s + 1 provokes another NAK(s)  high      D4, during 
                                                                                                          without the fix at the
                                                                                                          bench's clock phases),
                                                                                                          message model with the
-                                                                                                         reader's lead
+                                                                                                         reader's lead,
+                                                                                                         ``nak_cut_answer`` (the
+                                                                                                         cut answered with a NAK
+                                                                                                         of an earlier frame)
 S5     NAK latency waits for a slot in a full transmit     medium    D5, 6-entry replay queue; reads     ``acknak`` (``mac_tx_ready``
        FIFO                                                          never wait for a FIFO slot          low 20 cycles), RTL
                                                                                                          latency assertion

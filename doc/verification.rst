@@ -187,6 +187,12 @@ Run                           Cases                                             
                               reset, ``apb_pready`` with the APB reset. The output is 0 from
                               the first edge on and no transfer is taken, then the port
                               recovers (section 3.4).
+``test=nak_cut_answer``       Two 4-word frames and six of 288 words on each port with TIMEOUT    D4        9.3 us    2.6 s
+                              0, the peer of interface section 4.7 replying after one fixed
+                              latency of 64 to 300 ns. The first copy of frame s + 3 and the
+                              first whole copy of s + 4 are damaged. Every frame delivered once
+                              and in order within a derived bound, no walk, and REPLAYS up by
+                              exactly 2 (section 3.5).
 ``test=reset_core``,          The core reset run with every register and memory bit of the        R6        6.6 us    not
 ``verilator+rand+reset+2``    design started at random. It failed before the async FIFO cleared                       timed
                               its write pointer in ``W_DONE``, the state in which it could
@@ -195,8 +201,9 @@ Run                           Cases                                             
 
 Each run ends with ``BENCH PASS`` as its last line only when every check passed. Every run begins with the depth
 measurement of section 1.2, which takes about 0.1 us. Sign-off takes at most twelve runs of a bench, so it runs
-``nak_fixed_latency`` and ``reset_edge`` as one, ``+test=nak_fixed_latency,reset_edge``. Runs named in a list
-separated by commas follow each other in that order after one start-up.
+``nak_fixed_latency``, ``reset_edge`` and ``nak_cut_answer`` as one,
+``+test=nak_fixed_latency,reset_edge,nak_cut_answer``. Runs named in a list separated by commas follow each other in
+that order after one start-up.
 
 3.1 Protocol run
 ----------------
@@ -264,12 +271,16 @@ Run                           Depth 32    Depth 64    Depth 96
 ``test=protocol``             pass        pass        pass
 ``test=nak_fixed_latency``    pass        pass        pass
 ``test=reset_edge``           pass        pass        pass
+``test=nak_cut_answer``       pass        pass        pass
 ============================  ==========  ==========  ==========
 
-The fixed latency and reset edge runs are one bench entry, ``test=nak_fixed_latency,reset_edge``, and its row
-pair gives that entry's result. On commit ``f6ceca0``, before the transmit-reset case of the NAK rule, the reset
-edge run failed at every depth, as section 3.4 describes. A span stop without a restart was seen once at depth 64
-on earlier RTL and not since, and its cause was not traced.
+The fixed latency, reset edge and cut answer runs are one bench entry,
+``test=nak_fixed_latency,reset_edge,nak_cut_answer``, and its three rows give that entry's result. The cut answer
+run came after the depth runs of ``e1db89b``. On the RTL of commit ``4328e4f`` it was run on its own scratch builds
+at each depth, alone and as part of the entry, and passed each time. At depth 96 it fails on the RTL of commit
+``8ebb3d6``, as at depth 32 (section 3.5), with ``frames 101 to 104 not delivered in 6.41 us``. On commit ``f6ceca0``, before the
+transmit-reset case of the NAK rule, the reset edge run failed at every depth, as section 3.4 describes. A span
+stop without a restart was seen once at depth 64 on earlier RTL and not since, and its cause was not traced.
 
 3.3 Fixed latency run
 ---------------------
@@ -284,9 +295,9 @@ no reply. The bench fails if a reply is put on ``mac_rx_*`` more than one cycle 
 Each port sends frames s to s + 4 back to back after the depth measurement, and the peer damages frame s once.
 Every latency is shorter than the time that the MAC takes to send one frame, so the replay starts while s + 1 is
 going out and its start cuts s + 1 with a marker. The peer answers that marker with NAK(s), because it has not yet
-received s, and it decides that NAK before it has seen the replay's copy of s. This NAK does not name the frame
-that the start cut, so the second rule of interface section 4.4 never acts in this run, and the first rule decides
-it. When the NAK reaches the port the replay has not written the copy of s whole, so the replay goes on, the copy
+received s, and it decides that NAK before it has seen the replay's copy of s. This NAK names a frame before the
+one that the start cut, so it is the answer to the cut but does not hold the replay by the second rule of interface
+section 4.4, and the first rule decides it. When the NAK reaches the port the replay has not written the copy of s whole, so the replay goes on, the copy
 delivers s and ``REPLAYS_P`` rises by exactly 1.
 
 The pairs of frame length and latency are listed below, one a port, all eight at once. The last column gives the
@@ -375,6 +386,57 @@ end is held (interface specification, section 4.4), and on it the run passes at 
 On the RTL of commit ``4c0dc5e``, whose three outputs fell only at the first edge after the assertion of their
 reset, the run fails first with ``port 0: sw_ready is 1 and a word was taken at core_clk edge 1 of core_rst_n
 asserted 0.131 ns before edge 1``.
+
+3.5 Cut answer run
+------------------
+
+In this run the peer of each port replies as in the fixed latency run (section 3.3), ``TIMEOUT_P`` is 0, so no walk
+can recover a frame, and ``mac_tx_ready`` stays at 1. The core offers a word whenever it has credit and keeps within
+its 512 words. Each port sends frames s and s + 1 of 4 words and frames s + 2 to s + 7 of 288 words back to back.
+The peer damages the first copy of s + 3 and the first copy of s + 4 that reaches it whole at the expected
+sequence.
+
+Every latency is shorter than the 368.6 ns that one 288-word frame takes on the MAC, so NAK(s + 3) starts a replay
+while s + 4 is going out, and the replay's start cuts s + 4 with a marker. The peer answers that marker with
+NAK(s + 3), because it still lacks s + 3. The replay's copy of s + 3 is delivered. Frame s + 5 stops after 224
+words for want of credit, since s + 4 still holds 288 words of the store. The replay's copy of s + 4 is damaged, and
+the peer sends NAK(s + 4). By interface section 4.4 the NAK(s + 3) was the answer to the cut, so NAK(s + 4) must
+start a replay, and its copy of s + 4 delivers the frame.
+
+The time allowed for a case is derived from the words that the MAC must take. Frames s to s + 7 hold 1,736 words.
+Each of the two replays sends the store again, at most 512 words, and the frame that its start cut may have lost up
+to 288 words, so at most 3,336 words are taken, 4.27 us at the MAC rate. Each of the eight frames and each of the two
+NAKs may wait for one reply, with 50 ns for the transfers between clocks. With 1 us of margin the bound is 6.41 us
+at a latency of 64 ns and 8.77 us at 300 ns. A port whose frames are not all delivered by then fails the run with
+the first frame missing, the time at which the MAC last took a word and the rise of ``REPLAYS_P``. Once the port
+has settled, the run checks that the eight frames were delivered once each and in order, that no ``sw_nak_valid``
+pulse came and ``TIMEOUTS_P`` did not rise, and that ``REPLAYS_P`` rose by exactly 2, one for each damaged copy.
+``TIMEOUT_P`` returns to its default after the last port.
+
+The latencies are listed below, one a port, all eight at once, with the results of the run alone on the RTL of
+commit ``4328e4f`` at depth 32. The delivery time runs from the sop of frame s on ``sw_*`` to the delivery of s + 7.
+On every port s + 3 was sent twice and s + 4 three times, its first copy cut by the replay's start.
+
+======  ==========  ===============  ==============  ==========
+Port    Latency     REPLAYS rise     Last delivery   Bound
+======  ==========  ===============  ==============  ==========
+0       64 ns       2                3,143.5 ns      6.41 us
+1       100 ns      2                3,214.2 ns      6.77 us
+2       160 ns      2                3,334.8 ns      7.37 us
+3       220 ns      2                3,454.2 ns      7.97 us
+4       300 ns      2                3,768.1 ns      8.77 us
+5       80 ns       2                3,175.7 ns      6.57 us
+6       130 ns      2                3,278.5 ns      7.07 us
+7       260 ns      2                3,538.6 ns      8.37 us
+======  ==========  ===============  ==============  ==========
+
+The run alone simulates 9.3 us and takes 2.6 s on the shared machine with a load of about 12. The whole entry
+simulates 19.6 us, inside the watchdog's 25 us, and takes 5.3 s. On the RTL of commit ``8ebb3d6``, which took only
+a NAK of the cut frame for the answer to the cut, the run fails. Run alone, it stops at the first failing port with
+``port 0, replies 64.0 ns after the word: frames 37 to 40 not delivered in 6.41 us, mac_tx_valid idle since
+5123.3 ns, REPLAYS up 1``, and in the entry with the same message for frames 69 to 72 at 19,907 ns. The other ports
+are not reported, since the run stops at the first failure. The fixed latency and reset edge runs pass on that
+commit.
 
 4 Throughput figures
 ====================

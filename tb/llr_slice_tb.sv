@@ -3045,6 +3045,143 @@ module llr_slice_tb;
   endtask
 
   // ====================================================================
+  // Peer answers to the marker of a replay's cut
+  // ====================================================================
+
+  function automatic string cut_case_name(int p, real reply_ns);
+    return $sformatf("port %0d, replies %0.1f ns after the word:", p, reply_ns);
+  endfunction
+
+  // Two short frames and six of 288 words with TIMEOUT 0. The peer damages
+  // the first copy of frame s + 3 and the first copy of s + 4 that reaches
+  // it whole, which is the replay's copy, since the replay's start cuts the
+  // first. The answer to that cut names s + 3, and NAK(s + 4) must then
+  // start a replay of its own.
+  task automatic cut_answer_case(int p, real reply_ns);
+    int       s;
+    int       words;
+    int       walks;
+    int       replays_before;
+    int       replays_after;
+    int       timeouts_before;
+    int       timeouts_after;
+    int       missing;
+    bit       marked [2];
+    real      start;
+    real      limit;
+    real      idle;
+    llr_frame f;
+    wait_quiet(p, 3000.0);
+    #(450.0);
+    read_counter(p, REPLAYS, replays_before);
+    read_counter(p, TIMEOUTS, timeouts_before);
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    env[p].reply_ns = reply_ns;
+    env[p].delivery_order.delete();
+    s     = env[p].next_idx;
+    walks = env[p].pulse_times.size();
+    words = 0;
+    for (int i = 0; i < 8; i++) begin
+      env[p].queued_lengths.push_back(i < 2 ? 4 : FRAME_WORDS);
+      words += (i < 2) ? 4 : FRAME_WORDS;
+    end
+
+    // Every word once, and for each of the two replays the store again and
+    // the frame that its start cut, at the MAC rate. Each of the eight
+    // frames may wait for a reply, and so may each NAK, with 50 ns of
+    // transfers between clocks each time.
+    limit = real'(words + 2 * (STORE_WORDS + FRAME_WORDS)) * MAC_NS + 10.0 * (reply_ns + 50.0) + 1000.0;
+    start = $realtime;
+    marked = '{0, 0};
+    while (env[p].delivery_order.size() < 8 && $realtime - start < limit) begin
+      #(5.0);
+      for (int k = 0; k < 2; k++) begin
+        f = env[p].frame(s + 3 + k);
+        if (!marked[k] && f != null) begin
+          f.corrupt = 1;
+          marked[k] = 1;
+        end
+      end
+    end
+
+    if (env[p].delivery_order.size() < 8) begin
+      read_counter(p, REPLAYS, replays_after);
+      missing = s;
+      while (missing < s + 8 && env[p].frame(missing) != null && env[p].frame(missing).delivered) begin
+        missing++;
+      end
+      idle = $realtime - env[p].t_last_tx_word;
+      fail($sformatf("%s frames %0d to %0d not delivered in %0.2f us, %s, REPLAYS up %0d",
+                     cut_case_name(p, reply_ns), seq_of(missing), seq_of(s + 7), limit / 1000.0,
+                     (idle > 100.0) ? $sformatf("mac_tx_valid idle since %0.1f ns", env[p].t_last_tx_word) :
+                                      "mac_tx_valid still busy",
+                     (replays_after - replays_before) & 16'hFFFF));
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (env[p].delivery_order[i] != s + i) begin
+          fail($sformatf("%s frame %0d delivered as number %0d of 8", cut_case_name(p, reply_ns),
+                         seq_of(env[p].delivery_order[i]), i + 1));
+        end
+      end
+      note($sformatf("%s frames %0d to %0d delivered, the last %0.1f ns after the first sop, %0d sent %0d times, %0d %0d times",
+                     cut_case_name(p, reply_ns), seq_of(s), seq_of(s + 7),
+                     env[p].frame(s + 7).t_delivered - env[p].frame(s).t_sop_in, seq_of(s + 3),
+                     env[p].frame(s + 3).mac_sops, seq_of(s + 4), env[p].frame(s + 4).mac_sops));
+    end
+
+    wait_quiet(p, 3000.0);
+    #(450.0);
+    read_counter(p, REPLAYS, replays_after);
+    read_counter(p, TIMEOUTS, timeouts_after);
+    note($sformatf("%s REPLAYS rose by %0d", cut_case_name(p, reply_ns), (replays_after - replays_before) & 16'hFFFF));
+    if (env[p].delivery_order.size() != 8) begin
+      fail($sformatf("%s %0d deliveries of 8 frames", cut_case_name(p, reply_ns), env[p].delivery_order.size()));
+    end
+    if (env[p].pulse_times.size() != walks || timeouts_after != timeouts_before) begin
+      fail($sformatf("%s a walk ran with TIMEOUT at 0 (%0d sw_nak pulses, TIMEOUTS up %0d)", cut_case_name(p, reply_ns),
+                     env[p].pulse_times.size() - walks, (timeouts_after - timeouts_before) & 16'hFFFF));
+    end
+    if (((replays_after - replays_before) & 16'hFFFF) != 2) begin
+      fail($sformatf("%s REPLAYS rose by %0d, one for each of the two damaged copies", cut_case_name(p, reply_ns),
+                     (replays_after - replays_before) & 16'hFFFF));
+    end
+    env[p].reply_ns = 0.0;
+    env[p].auto_ack = 1;
+    env[p].auto_nak = 1;
+  endtask
+
+  // One reply latency a port, all below the time of one 288-word frame on
+  // the wire, so that the replay's start always cuts frame s + 4
+  task automatic run_nak_cut_answer();
+    real replies [PORTS] = '{64.0, 100.0, 160.0, 220.0, 300.0, 80.0, 130.0, 260.0};
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'h0);
+    end
+
+    // A written TIMEOUT reaches the core domain within 200 ns
+    #(250.0);
+
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          cut_answer_case(q, replies[q]);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+
+    // Default TIMEOUT back
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(ADDR_TIMEOUT + 12'(4 * p), 32'h40);
+    end
+    settle_and_count();
+  endtask
+
+  // ====================================================================
   // Resets asserted between two edges
   // ====================================================================
 
@@ -3581,6 +3718,7 @@ module llr_slice_tb;
         "protocol":           run_protocol();
         "nak_fixed_latency":  run_nak_fixed_latency();
         "reset_edge":         run_reset_edge();
+        "nak_cut_answer":     run_nak_cut_answer();
         default:              fail($sformatf("unknown run %s", run_names[i]));
       endcase
     end

@@ -110,13 +110,14 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   delays that register by one leaf stage, and the ECO's hold rounds then mend its hold. The tree builder still hangs
   such pins. Only release run 7's trees have been searched on a routed layout (one pin in the partition, none in the
   slice).
-- The first NAK of the frame that a replay's start cut is taken as the peer's answer to that cut. A peer that does
-  not answer every error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence
-  within 1.5 us), has a later NAK of that frame taken instead, and the replay then waits for the peer's next NAK or
-  the timeout.
-- The answer rule's flag stays set for the rest of a replay when the peer answers the start's marker with a NAK of
-  an earlier frame, as in the fixed latency run. A later NAK of the cut frame in that replay is then taken for the
-  answer and restarts nothing, so the peer's next NAK or the timeout recovers it. No run covers that case.
+- During a replay, the first NAK of the frame that the replay's start cut, or of an earlier frame, is taken as the
+  peer's answer to that cut, and it holds the replay when it names the cut frame. A peer that does not answer every
+  error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence within 1.5 us),
+  has a later NAK taken for the answer instead. When that NAK names the cut frame, the replay waits for the peer's
+  next NAK or the timeout.
+- The cut answer run, in which the peer answers a replay's cut with a NAK of an earlier frame, sends frames of 4
+  and 288 words at eight reply latencies from 64 to 300 ns. Other frame lengths and latencies of that pattern are
+  left to the message model, whose frames are one or two words long.
 - The fixed latency run checks that the damaged frame is sent exactly twice. On five of its eight ports the peer's
   answer to the marker arrives with 21 to 26 words of the copy left, where interface section 4.4 leaves the outcome
   free below 24, so the run is stricter than the specification there.
