@@ -5,7 +5,7 @@
 const
   SEQ_SLOTS     : 4;
   WINDOW        : 2;
-  STORE         : 4;
+  STORE         : 3;
   MAX_LEN       : 2;
   LINK_WORDS    : 2;
   CTRL_WORDS    : 2;
@@ -14,6 +14,7 @@ const
   RESTART_TAGS  : 4;
   CORE_RESETS   : 1;
   RESTART_LIMIT : 3;
+  RUNNING_LIMIT : 4;
 
 type
   Seq       : 0 .. SEQ_SLOTS - 1;
@@ -77,6 +78,9 @@ type
   end;
 
 var
+  -- peer timeout enabled (TIMEOUT_P not 0)
+  timer       : boolean;
+
   -- port, core side
   mode        : Mode;
   tag         : Tag;
@@ -135,7 +139,7 @@ var
   book        : array [BookIdx] of BookEntry;
   book_n      : BookCount;
   lossless    : boolean;
-  restarts    : 0 .. RESTART_LIMIT + 1;
+  restarts    : 0 .. RUNNING_LIMIT + 1;
 
 -- ----------------------------------------------------------------------
 -- Sequence arithmetic
@@ -274,7 +278,7 @@ end;
 
 procedure Progress();
 begin
-  if lossless then
+  if lossless & timer then
     restarts := 0;
   end;
 end;
@@ -476,6 +480,15 @@ end;
 
 procedure StartReplay();
 begin
+  -- Without the timeout only restarts of a running replay are counted, and
+  -- deliveries do not clear the count. A replay that ends before the answer
+  -- to its cut arrives is restarted by that answer, once for each frame.
+  if lossless & (timer | replay) then
+    if restarts <= RUNNING_LIMIT then
+      restarts := restarts + 1;
+    end;
+  end;
+
   -- a marker still to be written ends a frame too, which may be retired
   owed := false;
   if wire_open | wire_marker then
@@ -495,11 +508,6 @@ begin
   if in_open then
     if !in_drop & in_live then
       in_live := false;
-    end;
-  end;
-  if lossless then
-    if restarts <= RESTART_LIMIT then
-      restarts := restarts + 1;
     end;
   end;
 end;
@@ -603,6 +611,7 @@ end;
 
 rule "replay read"
   replay & !queued & SeqDist(base, rd_seq) < held
+  & rd_word < win[SeqDist(base, rd_seq)].wr
 ==>
 var i : Slot;
     d : Descriptor;
@@ -610,17 +619,15 @@ var i : Slot;
 begin
   i := SeqDist(base, rd_seq);
   d := win[i];
-  if rd_word < d.wr then
-    a := (d.start + rd_word) % STORE;
-    assert !isundefined(store[a].owner) "replay reads a free store word";
-    assert store[a].owner = d.id & store[a].idx = rd_word "replay reads a word of another frame";
-    queued := true;
-    if rd_word = d.len - 1 then
-      rd_seq := SeqAdd(rd_seq, 1);
-      rd_word := 0;
-    else
-      rd_word := rd_word + 1;
-    end;
+  a := (d.start + rd_word) % STORE;
+  assert !isundefined(store[a].owner) "replay reads a free store word";
+  assert store[a].owner = d.id & store[a].idx = rd_word "replay reads a word of another frame";
+  queued := true;
+  if rd_word = d.len - 1 then
+    rd_seq := SeqAdd(rd_seq, 1);
+    rd_word := 0;
+  else
+    rd_word := rd_word + 1;
   end;
 end;
 
@@ -718,15 +725,16 @@ begin
         end;
         floor := SeqAdd(c.seq, 1);
       else
-        -- during a replay, only a frame that it has written whole restarts it,
-        -- and the first NAK of the frame that its start cut answers that cut
+        -- During a replay only a frame that it has written whole restarts it.
+        -- The first NAK of the cut frame or of an earlier one answers the
+        -- cut, and it restarts nothing when it names the cut frame.
         answer := false;
         if replay & owed then
-          answer := c.seq = owed_seq;
-        end;
-        if answer then
-          owed := false;
-          undefine owed_seq;
+          if i <= SeqDist(base, owed_seq) then
+            answer := c.seq = owed_seq;
+            owed := false;
+            undefine owed_seq;
+          end;
         end;
         resume := replay & (i >= whole_n | answer);
         for j : Seq do
@@ -745,7 +753,7 @@ begin
 end;
 
 rule "timeout"
-  mode = RUN & walk_left = 0 & held > 0
+  timer & mode = RUN & walk_left = 0 & held > 0
 ==>
 begin
   for i : Slot do
@@ -917,10 +925,12 @@ end;
 -- ----------------------------------------------------------------------
 
 -- Corruption and loss act on the sop, because the peer judges a frame
--- at its end and a hit on any other word has the same outcome.
+-- at its end and a hit on any other word has the same outcome. Without
+-- the timeout only corruption is modelled, since a lost frame or control
+-- word may then leave the port waiting for good.
 ruleset erase : boolean do
   rule "frame hit on the link"
-    !lossless & link_n > 0
+    !lossless & link_n > 0 & (timer | !erase)
     & link[0].kind = DATA & link[0].idx = 0 & !link[0].bad & !link[0].lost
   ==>
   begin
@@ -933,7 +943,7 @@ ruleset erase : boolean do
 end;
 
 rule "control word lost"
-  !lossless & ctrl_n > 0
+  timer & !lossless & ctrl_n > 0
 ==>
 begin
   PopCtrl();
@@ -951,8 +961,12 @@ end;
 -- Start
 -- ----------------------------------------------------------------------
 
+-- The run without the timeout has no core reset either, because a reset
+-- would end any wait of the port as a walk does.
+ruleset timeout_on : boolean do
 startstate "link up"
 begin
+  timer := timeout_on;
   undefine store;
   undefine win;
   undefine link;
@@ -960,7 +974,11 @@ begin
   undefine book;
   mode := RUN;
   tag := 0;
-  resets_left := CORE_RESETS;
+  if timer then
+    resets_left := CORE_RESETS;
+  else
+    resets_left := 0;
+  end;
   base := 0;
   held := 0;
   wptr := 0;
@@ -982,6 +1000,7 @@ begin
   book_n := 0;
   lossless := false;
   undefine restarts;
+end;
 end;
 
 -- ----------------------------------------------------------------------
@@ -1060,8 +1079,8 @@ invariant "only frames in a walk's snapshot are given up"
     i >= held | i < walk_left | !GivenUp(win[i].id)
   end;
 
-invariant "replay restarts without progress are bounded"
-  !lossless | restarts <= RESTART_LIMIT;
+invariant "replay restarts after loss stops are bounded"
+  !lossless | restarts <= (timer ? RESTART_LIMIT : RUNNING_LIMIT);
 
 liveness "every frame is delivered or given up"
   mode = RUN & AllResolved();

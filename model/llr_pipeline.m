@@ -632,14 +632,17 @@ ruleset core : 0 .. MAX_LEN; control : 0 .. 2 * WINDOW + 1; drain : boolean do
             end;
           end;
         else
-          -- during a replay, only a frame that it has written whole restarts it,
-          -- and the first NAK of the frame that its start cut answers that cut
+          -- During a replay only a frame that it has written whole restarts
+          -- it. The first NAK of the cut frame or of an earlier one answers
+          -- the cut, and it restarts nothing when it names the cut frame.
           keep := false;
           if replay then
             keep := !win[i].sent;
             if owed then
-              if win[i].id = owed_id then
-                keep := true;
+              if i <= SlotOf(owed_id) then
+                if win[i].id = owed_id then
+                  keep := true;
+                end;
                 owed := false;
                 undefine owed_id;
               end;

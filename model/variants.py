@@ -11,14 +11,20 @@ import sys
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
 
-# name, model, text the checker must report, replacements (old, new)
+# name, model, text the checker must report (or one of several), replacements (old, new)
 VARIANTS = [
     # message model
     ("no_decision_4", "llr_messages",
-     'invariant "replay restarts without progress are bounded" failed',
+     'invariant "replay restarts after loss stops are bounded" failed',
      [("resume := replay & (i >= whole_n | answer);", "resume := false;")]),
+    ("no_cut_answer", "llr_messages",
+     'invariant "replay restarts after loss stops are bounded" failed',
+     [("resume := replay & (i >= whole_n | answer);", "resume := replay & i >= whole_n;")]),
+    ("cut_answer_exact_frame", "llr_messages",
+     "deadlock",
+     [("          if i <= SeqDist(base, owed_seq) then", "          if c.seq = owed_seq then")]),
     ("decision_4_by_reader", "llr_messages",
-     'invariant "replay restarts without progress are bounded" failed',
+     'invariant "replay restarts after loss stops are bounded" failed',
      [("resume := replay & (i >= whole_n | answer);", "resume := replay & SeqDist(base, rd_seq) <= i;")]),
     ("retire_keeps_words", "llr_messages",
      'invariant "credit equals free store words" failed',
@@ -54,7 +60,7 @@ VARIANTS = [
      [("  return SeqDist(floor, NextSeq()) < SEQ_SLOTS / 2;", "  return true;")]),
     ("no_timeout", "llr_messages",
      "deadlock",
-     [("  mode = RUN & walk_left = 0 & held > 0\n", "  mode = RUN & walk_left = 0 & held > 0 & false\n")]),
+     [("  timer & mode = RUN & walk_left = 0 & held > 0\n", "  timer & mode = RUN & walk_left = 0 & held > 0 & false\n")]),
     ("confirmation_ignored", "llr_messages",
      'liveness property "every frame is delivered or given up" violated',
      [("if c.kind = CONFIRM & c.seq = tag then", "if false then")]),
@@ -64,7 +70,7 @@ VARIANTS = [
      "reader register",
      [("        ReaderTo(1);", "        rd_idx := rd_idx;")]),
     ("reads_not_cut", "llr_pipeline",
-     "replay word read from free store space",
+     ("replay word read from free store space", "word outside a frame"),
      [("      r.cut := true;", "      r.cut := false;")]),
     ("marker_always", "llr_pipeline",
      "error marker after a frame that ended",
@@ -131,7 +137,8 @@ def run(variant, build, rumur, cc, timeout):
         except subprocess.TimeoutExpired:
             status = None
     text = log.read_text()
-    caught = status not in (0, None) and expect in text
+    expects = (expect,) if isinstance(expect, str) else expect
+    caught = status not in (0, None) and any(text_expected in text for text_expected in expects)
     states = [line.strip() for line in text.splitlines() if "states," in line]
     rules = [line.split(" fired")[0].strip() for line in text.splitlines() if line.startswith("Rule ")]
     return caught, states[-1] if states else "no count", len(rules)
