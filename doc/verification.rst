@@ -135,9 +135,11 @@ depth 32. The wall times are single runs, four at a time, on a shared machine wi
 ============================  ==================================================================  ========  ========  =====
 Run                           Cases                                                               Covers    Sim time  Wall
 ============================  ==================================================================  ========  ========  =====
-``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9.0 us    2.3 s
+``test=workload``             All eight ports loaded for 7 us with NAKs, measured replays,        R1, R3,   9.3 us    3.5 s
                               gapped and paused ingress, ``mac_tx_ready`` gaps. Prints the        R10, R11
-                              throughput figures and gives the activity for power.
+                              throughput figures and gives the activity for power. Then on
+                              every port six 4-word store frames back to back during a replay,
+                              each sop taken in the cycle after the eop before it (section 4).
 ``test=acknak``               ACK of the replayed frame at 24 positions and lengths, repeated     R1, R2,   5.3 us    1.6 s
                               NAK during a replay, NAK of a frame already read, back-to-back      R4, R9,
                               frames across replay ends, gapped ingress, replays across the       R10, D4,
@@ -453,6 +455,13 @@ of the frame still arriving. Its NAK waits until no frame is part way in at the 
 288 words long, so credit and descriptors cannot run out and the replay stays active for the whole span. A frame
 still arriving would otherwise hold the reader to the ingress rate, which the specification allows.
 
+The measured replays never see a frame boundary at the ingress, so the run ends with a case for it on every port.
+Each port sends two 20-word frames, and the peer NAKs the first while ``mac_tx_ready`` is held low for 100 MAC
+cycles. The replay of 40 words cannot drain into the 16-word transmit FIFO and stays active, and six 4-word frames
+are then offered back to back as store frames. Interface section 4.1 has store frames accepted at one word per
+cycle, so the sop of each frame after the first must be taken in the cycle after the eop before it. A late sop fails
+the run with the port, the frame and the cycles that it waited.
+
 5 Running
 =========
 
@@ -490,8 +499,8 @@ four-state simulation.
 ======================
 
 The figures below are from ``signoff run --only lock,design,bench,mutants,coverage`` at each level at depth 32,
-as the test command runs it, on commit ``a997644`` (the RTL and testbench of commit ``171014e``, a CI dry run from a
-clean clone). The partition is counted where it stands in the slice. At the partition level a mutant sits in every
+as the test command runs it, on commit ``d60914f`` (a CI dry run from a clean clone). The release run's sign-off
+of the same commit drew the same mutants with the same verdicts at both levels. The partition is counted where it stands in the slice. At the partition level a mutant sits in every
 copy of ``llr_port``, and at the slice in one port's copy only.
 
 The table below gives coverage. The limit is 90% of lines and of branches.
@@ -499,8 +508,8 @@ The table below gives coverage. The limit is 90% of lines and of branches.
 =========  ======================  ======================
 Level      Lines                   Branches
 =========  ======================  ======================
-slice      100% (759 of 759)       100% (307 of 307)
-port       100% (635 of 635)       100% (252 of 252)
+slice      100% (785 of 785)       100% (323 of 323)
+port       100% (661 of 661)       100% (268 of 268)
 =========  ======================  ======================
 
 The ``test_mode`` arm of ``llr_reset_sync`` passes the reset port straight to the scan tester and is reached only
@@ -513,13 +522,14 @@ Level    Draw      Caught        Bar
 =======  ========  ============  ==============
 port     all       28 of 30      85%
 port     control   20 of 20      70%
-slice    all       28 of 30      85%
+slice    all       26 of 30      85%
 slice    control   18 of 20      70%
 =======  ========  ============  ==============
 
 The survivors of that run and of the runs before it are listed below as the tool printed them. Where a reason is
 given, no check at the slice ports can see the change. The two rows marked as caught since survived the run on
-commit ``8cf583f`` and were caught in the run above by the cases named.
+commit ``8cf583f`` and were caught in the run above by the cases named. The last two rows survived the run above.
+The workload run's case for back-to-back store frames came after it, and catches the last one.
 
 =======  ==========================================================  ============================================
 Level    Survivor as printed                                         Reason
@@ -559,6 +569,19 @@ slice    ``llr_async_fifo.sv:203: 'wr_room == '0' stuck at 0``       The full fl
 slice    ``llr_async_fifo.sv:156: bit 0 after 'wr_state_next =``     The write end falls back from its flush
          ``W_DONE' stuck at 0 (u_port_1.u_rx_fifo)``                 state until it sees the acknowledge, and the
                                                                      flush masks a stale word before it leaves.
+slice    ``llr_read_capture.sv:37: u_port_3.u_store_ctrl.st_we_0``   A write of bank 0 also loads its capture
+         ``stuck at 0 in '!st_we_0' (g_store[3].u_capture.``         register and selects it, one cycle after
+         ``read_done_0)``                                            the write. The replay queue samples
+                                                                     ``st_rdata`` at the edge after the capture
+                                                                     loads, the same edge at which the write's
+                                                                     load and select take effect, so the read's
+                                                                     word is taken before it changes.
+slice    ``llr_ingress.sv:152: '!(live_next_taken && live_limit)'``  ``sw_ready`` falls for one cycle after every
+         ``inverted in 'boundary_ready_taken &&``                    eop of a frame of two or more words, so a
+         ``!(live_next_taken && live_limit)', in the logic of``      sop right behind it waits. Caught since by
+         ``u_port_7.u_ingress.boundary_ready_limit``                 the ``workload`` run, in which every port
+                                                                     offers six 4-word store frames back to back
+                                                                     during a replay (section 4).
 =======  ==========================================================  ============================================
 
 8 Protocol run

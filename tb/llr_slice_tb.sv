@@ -1021,6 +1021,79 @@ module llr_slice_tb;
     if (tx_words < tx_ready) begin
       fail($sformatf("replays sent %0d words in %0d MAC cycles with mac_tx_ready high", tx_words, tx_ready));
     end
+
+    // Store frames back to back on every port
+    branches_left = PORTS;
+    for (int p = 0; p < PORTS; p++) begin
+      fork
+        automatic int q = p;
+        begin
+          case_store_frames_back_to_back(q);
+          branches_left--;
+        end
+      join_none
+    end
+    wait_branches();
+  endtask
+
+  // Store frames of four words offered back to back during a replay
+  task automatic case_store_frames_back_to_back(int p);
+    int       a;
+    int       naks;
+    int       cycles;
+    real      start;
+    llr_frame f;
+    llr_frame g;
+    wait_quiet(p, 3000.0);
+    env[p].auto_ack = 0;
+    env[p].auto_nak = 0;
+    env[p].gap_mode = 0;
+    a = env[p].next_idx;
+    env[p].queued_lengths.push_back(20);
+    env[p].queued_lengths.push_back(20);
+    wait_delivered(p, a + 1, 2000.0);
+
+    // mac_tx_ready is held low for 100 MAC cycles from the NAK. The replay
+    // of 40 words then cannot drain into the 16-word FIFO, so it is still
+    // active when the last frame below is in and every one is a store frame.
+    env[p].hold_ready_on_nak = 100;
+    naks = env[p].nak_times.size();
+    env[p].inject(1, a, 0.0, 0);
+    while (env[p].nak_times.size() == naks) begin
+      @(posedge core_clk);
+    end
+    #(40.0);
+    for (int i = 0; i < 6; i++) begin
+      env[p].queued_lengths.push_back(4);
+    end
+    start = $realtime;
+    forever begin
+      f = env[p].frame(a + 7);
+      if ((f != null && f.eop_in) || $realtime - start > 200.0) begin
+        break;
+      end
+      @(posedge core_clk);
+    end
+
+    // Each sop must be taken in the cycle after the previous eop
+    for (int i = 3; i < 8; i++) begin
+      f = env[p].frame(a + i);
+      g = env[p].frame(a + i - 1);
+      if (f == null || g == null || !g.eop_in) begin
+        fail($sformatf("port %0d: store frame %0d not taken within 200 ns during a replay", p, seq_of(a + i)));
+        break;
+      end
+      cycles = int'((f.t_sop_in - g.t_eop_in) / CORE_NS);
+      if (cycles != 1) begin
+        fail($sformatf("port %0d: sop of store frame %0d taken %0d cycles after the eop of frame %0d, not in the next cycle",
+                       p, seq_of(a + i), cycles, seq_of(a + i - 1)));
+        break;
+      end
+    end
+    env[p].hold_ready_on_nak = 0;
+    env[p].auto_ack          = 1;
+    env[p].auto_nak          = 1;
+    wait_quiet(p, 3000.0);
   endtask
 
   // ====================================================================
