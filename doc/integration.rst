@@ -12,51 +12,52 @@ SRAMs, the shared timeout timer and the APB3 register block. Both levels are har
 views, the partition so that the die can time the slice flat. Ports and behaviour are given in the interface
 specification, and the design in the design specification.
 
-Release 1.4 (commit 7ce3538, record ``release_7``) was made by one ``make signoff`` from a clean clone, whose last
-two steps were started by hand after the session that ran it ended, and both levels pass sign-off and ``signoff run
---release``. Every project check of the run passes on its layouts, flat timing of both modes among them, but a check
-added after it finds 18 of the partitions' input pins driven beyond the kit's slew limit (section 10). Every table
-gives release run 7's figures, from its final layouts, its sign-off, its project checks and the hand-off views
-written from them. The views of section 9 are those of ``make handoff`` in a clone of commit ``d47c3f1``, whose
-hand-off scripts are those of the release commit, from release run 7's final databases, and their trial is record
-``release_7``, section 7. ``scripts/integration_figures.py`` prints every run figure of these tables from a build
-folder. Figures that rest on the SRAM's typical-only model are estimates and are marked so.
+Release 1.5 (commit d60914f, record ``release_8``) was made by release run 8, whose last steps were started by hand
+in the same clone, and both levels pass sign-off. Every project check of the run passes on its layouts but the
+scan hop check, which finds one hop of 226.9 um in the slice against 175 um (section 7). Every table gives release
+run 8's figures, from its final layouts, its sign-off, its project checks and the hand-off views written from them.
+The views of section 9 are those of ``make handoff`` in a clean clone of commit ``d60914f``, from release run 8's
+final databases, and their trial is record ``release_8``, section 6. ``scripts/integration_figures.py`` prints
+every run figure of these tables from a build folder. Figures that rest on the SRAM's typical-only model are
+estimates and are marked so.
 
-Release 1.4 mends two defects of release 1.3. ``sw_ready``, ``mac_tx_valid`` and ``mac_tx_restart`` are 0 from the
-assertion of their reset, as interface specification section 2.1 states, and a NAK during a replay follows the rule
-of interface specification section 4.4, so a peer with one fixed reply latency no longer holds a replay in a loop.
-Several slice pins have moved and the scan chains have changed since release 1.3 (sections 2.2 and 7).
+Release 1.5 mends a defect of release 1.4. During a replay the first NAK of the frame that the replay's start cut, or
+of an earlier frame, is the peer's answer to that cut, and only one that names the cut frame holds the replay
+(interface specification, section 4.4). With release 1.4 a port could wait for good when the peer answered the cut
+with a NAK of an earlier frame and ``TIMEOUT_P`` was 0. The partition's views carry the kit's 320 ps transition
+limit on every input, so the slice drives every partition input within it. The outlines are those of release 1.4,
+but most pins have moved within their groups and the scan chains have changed (sections 2.2 and 7).
 
 1 Levels
 ========
 
-The following table gives the two levels as delivered (run ``release_7``).
+The following table gives the two levels as delivered (run ``release_8``).
 
 ===============  ==========  ===================  ===============  =============  ========================
 Level            Copies      Outline (um)         Own cells        Signal layers  Supply pins
 ===============  ==========  ===================  ===============  =============  ========================
-``llr_port``     8 a slice   76.464 x 123.120     36,706           M2 to M6       M6 straps
-``llr_slice``    32 a die    611.712 x 228.960    24,853           M2 to M7       M9 straps
+``llr_port``     8 a slice   76.464 x 123.120     36,929           M2 to M6       M6 straps
+``llr_slice``    32 a die    611.712 x 228.960    24,942           M2 to M7       M9 straps
 ===============  ==========  ===================  ===============  =============  ========================
 
 Cell counts leave out taps and fill. The slice's count leaves out the partitions and the 16 ``fakeram7_256x256``
 macros, which lie in one row above the partitions.
 
-The following table gives each level's figures from its signed-off netlist and sign-off (run ``release_7``). The
+The following table gives each level's figures from its signed-off netlist and sign-off (run ``release_8``). The
 hold-buffer area and SLVT share come from the project's cell budget check, the rest from sign-off. Figures marked
 estimate rest on the SRAM's typical-only model.
 
 =========================  ============================  ============================  ==========================
 Figure                     ``llr_port``                  ``llr_slice``                 Limit
 =========================  ============================  ============================  ==========================
-Cell area                  6,364.2 um2                   3,738.3 um2                   none
-Hold-buffer area           3.11% (2,719 buffers)         1.37% (700 buffers)           under 8% and under 10%
-SLVT share                 3.86% of the cells            1.51% of the cells            at most 35%
-Setup at SS (func)         +28.4 ps                      +27.7 ps                      no violation
-Hold at FF                 +9.9 ps                       +8.5 ps                       no violation
-Clock slew at TT           40.1 ps                       55.0 ps                       at most 60 ps
-Static IR drop             0.31%                         1.82% (estimate)              0.5% and 2.5%
-Power at TT (workload)     10.83 mW                      204.8 mW (estimate)           reported
+Cell area                  6,389.1 um2                   3,740.3 um2                   none
+Hold-buffer area           3.17% (2,779 buffers)         1.15% (591 buffers)           under 8% and under 10%
+SLVT share                 3.75% of the cells            1.50% of the cells            at most 35%
+Setup at SS (func)         +2.2 ps                       +24.2 ps                      no violation
+Hold at FF                 +8.0 ps                       +6.4 ps                       no violation
+Clock slew at TT           33.2 ps                       54.9 ps                       at most 60 ps
+Static IR drop             0.32%                         1.95% (estimate)              0.5% and 2.5%
+Power at TT (workload)     10.95 mW                      205.8 mW (estimate)           reported
 =========================  ============================  ============================  ==========================
 
 2 Physical
@@ -75,18 +76,18 @@ in it. Columns of the partitions repeat every 76.464 um from the west edge, and 
 
 Every signal pin is on M3 or M5 and lies on the north or south edge. The following table gives the pins by
 interface, with x measured from the west edge of column P (76.464 P um from the slice's west edge) for per-port
-pins, and from the slice's west edge for the others (hand-off LEF of run ``release_7``).
+pins, and from the slice's west edge for the others (hand-off LEF of run ``release_8``).
 
 ============================================  =====  ========  ==================  ==========
 Pins                                          Edge   Layers    x (um)              Count
 ============================================  =====  ========  ==================  ==========
-``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    6.25 to 31.98       265 a port
+``sw_*_P`` stream in and ``sw_ready_P``       North  M3, M5    3.39 to 31.98       265 a port
 ``sw_credit_*_P``, ``sw_nak_*_P``             North  M3, M5    53.29 to 59.96      24 a port
 ``mac_tx_*_P``                                South  M3, M5    34.64 to 74.82      291 a port
 ``mac_rx_*_P``, ``rx_rst_n_P``                South  M3        4.04 to 5.12        16 a port
 ``tx_clk_P``                                  South  M3, M5    35.29               1 a port
 ``rx_clk_P``                                  South  M3, M5    40.26 to 40.28      1 a port
-``tx_rst_n_P``                                South  M5        30.40 to 30.44      1 a port
+``tx_rst_n_P``                                South  M5        31.26 to 31.31      1 a port
 ``core_clk``                                  North  M3        306.15              1
 ``apb_clk``                                   North  M3        318.03              1
 ``apb_p*``, ``core_rst_n``, ``apb_rst_n``     North  M3        290.89 to 320.84    83
@@ -94,12 +95,11 @@ Pins                                          Edge   Layers    x (um)           
 ``scan_in``, ``scan_out``                     North  M3        70.86 to 71.94      16
 ============================================  =====  ========  ==================  ==========
 
-The exact positions are those of the hand-off LEF, and x is the centre of each pin. Against release 1.3, whose LEF
-was that of releases 1.2 and 1.0, the stream inputs' span starts 3.5 um further east, the MAC transmit span starts
-0.51 um further west, ``tx_rst_n_P`` has moved from M3 at 33.63 um to M5 at 30.40 to 30.44 um, and ``apb_clk``,
-``test_mode`` and ``scan_en`` have moved by up to 0.08 um. Pins inside the spans may have moved too, since release
-1.3's LEF was not compared pin by pin, so the die must take every position from release 1.4's LEF. The layer of a
-pin alternates between M3 and M5 along a dense row, so the die must reach both.
+The exact positions are those of the hand-off LEF, and x is the centre of each pin. Against release 1.4, the
+stream inputs' span starts 2.86 um further west and ``tx_rst_n_P`` lies 0.86 um further east, and most pins inside
+the spans have moved, by their pin placement, within the same edges and layers. The die must take every position
+from release 1.5's LEF. The layer of a pin alternates between M3 and M5 along a dense row, so the die must reach
+both.
 
 3 Clocks
 ========
@@ -107,31 +107,30 @@ pin alternates between M3 and M5 along a dense row, so the die must reach both.
 Every clock is asynchronous to every other, and the slice needs no phase relation between them. Each clock's tree
 starts at its slice pin, and the slice's Liberty views carry the insertion delay inside their arcs, so the die treats
 each clock pin as one sink. The die's own tree must balance the 32 slices' pins against each other and against its
-own registers. The following table gives each clock's entry and insertion (run ``release_7``).
+own registers. The following table gives each clock's entry and insertion (run ``release_8``).
 
 ==============  ===========  ========================  ================  ===================  =====================
 Clock           Period (ns)  Entry                     Insertion limit   Insertion, SS        Mean arrival at slice
                                                                                               registers, SS/TT/FF
 ==============  ===========  ========================  ================  ===================  =====================
-``core_clk``    1.000        North, centre             595 ps to a       491.6 ps to the      454.7 / 349.0 /
-                                                       partition flop    latest partition     287.5 ps
+``core_clk``    1.000        North, centre             595 ps to a       478.1 ps to the      445.5 / 341.3 /
+                                                       partition flop    latest partition     280.7 ps
                                                                          flop
-``tx_clk_P``    1.280        South, under column P     350 ps            145.8 ps             no top register
+``tx_clk_P``    1.280        South, under column P     350 ps            151.4 ps             no top register
 ``rx_clk_P``    1.280        South, under column P     350 ps            143.1 ps             no top register
-``apb_clk``     10.000       North, beside the APB     none              477.3 ps to the      358.2 / 266.7 /
-                             pins                                        latest register      215.4 ps
+``apb_clk``     10.000       North, beside the APB     none              470.1 ps to the      361.7 / 268.6 /
+                             pins                                        latest register      216.4 ps
 ==============  ===========  ========================  ================  ===================  =====================
 
 The mean arrivals are those of the slice's sign-off over its own registers (4,844 on ``core_clk`` and 882 on
 ``apb_clk``), at which the port budgets of section 6 count. The insertion of ``core_clk`` and of the MAC clocks
 comes from the project's flat clock check at SS, which times the final netlists and parasitics of both levels
 together and passes. The insertion of ``apb_clk`` is its latest register in the slice's sign-off at SS,
-``u_status_sync.status[134]``. Core skew across the hierarchy is 80.6 ps in the flat check, from the store SRAM
-clock pins (411.1 ps) to a window register of ``u_port_7`` (491.6 ps), against a limit of 100 ps, which leaves 19.4 ps
-of the limit at SS. At FF the core insertion is 322.9 ps and the core skew across
-the hierarchy 67.1 ps. Skew inside a partition is 35.9 ps on ``core_clk``, 19.0 ps on ``tx_clk`` and 20.2 ps on
-``rx_clk`` at SS. The MAC clocks reach only the partitions, whose own mean arrivals in the partition's sign-off are
-114.9 / 85.6 / 69.9 ps (tx) and 123.3 / 88.2 / 69.2 ps (rx) at SS, TT and FF from the partition pin.
+the scan lockup latch ``scan_lockup_3_7``. Core skew across the hierarchy is 77.1 ps in the flat check, from the
+store SRAM clock pins (410.6 ps) to a capture register of ``g_store[7]`` (487.7 ps), against a limit of 100 ps, which
+leaves 22.9 ps of the limit at SS. At FF the core insertion is 313.2 ps and the core skew across the hierarchy
+59.0 ps. Skew inside a partition is 31.1 ps on ``core_clk``, 15.3 ps on ``tx_clk`` and 16.2 ps on ``rx_clk`` at SS. The MAC clocks reach only the partitions, whose own mean arrivals in the partition's sign-off are
+123.2 / 91.4 / 74.0 ps (tx) and 127.7 / 91.3 / 72.0 ps (rx) at SS, TT and FF from the partition pin.
 
 4 Resets
 ========
@@ -140,15 +139,15 @@ Each clock domain has its own active-low reset, which may be asserted at any tim
 through a reset synchronizer at the top and in every partition. Every clock must run while a reset is asserted.
 Resets may overlap and be released in any order. The following table gives the minimum lengths of the interface
 specification, section 2, and the reset pins' checks in the hand-off Liberty at SS, the largest over the eight
-ports (run ``release_7``).
+ports (run ``release_8``).
 
 ==================  ==============  ====================  ==================  ==================
 Reset               Minimum length  Clock of its checks   Recovery, SS (ps)   Removal, SS (ps)
 ==================  ==============  ====================  ==================  ==================
-``core_rst_n``      100 ns          ``core_clk``          90.3                491.8
-``tx_rst_n_P``      50 ns           ``tx_clk_P``          -83.6               122.2
-``rx_rst_n_P``      50 ns           ``rx_clk_P``          -75.5               110.6
-``apb_rst_n``       200 ns          ``apb_clk``           -303.5              358.1
+``core_rst_n``      100 ns          ``core_clk``          -6.3                491.4
+``tx_rst_n_P``      50 ns           ``tx_clk_P``          -95.2               132.2
+``rx_rst_n_P``      50 ns           ``rx_clk_P``          -77.6               112.9
+``apb_rst_n``       200 ns          ``apb_clk``           -300.4              355.1
 ==================  ==============  ====================  ==================  ==================
 
 The recovery and removal checks matter only where the die releases a reset on the slice's clock. A reset released
@@ -179,14 +178,14 @@ the measured drops, each with its run.
 =============  ==========  ===================  ===========================================  ======================
 Level          Share       Measured, VDD        Power at TT                                  Run
 =============  ==========  ===================  ===========================================  ======================
-``llr_port``   0.5%        0.31%                10.8 mW a copy                               ``release_7``
-``llr_slice``  2.5%        1.82%                204.8 mW (estimate), 196.4 mW of it in the   ``release_7``
+``llr_port``   0.5%        0.32%                11.0 mW a copy                               ``release_8``
+``llr_slice``  2.5%        1.95%                205.8 mW (estimate), 197.4 mW of it in the   ``release_8``
                                                 store macros' typical-only model
-Both           3.0%        2.14%                                                             ``release_7``
+Both           3.0%        2.27%                                                             ``release_8``
 =============  ==========  ===================  ===========================================  ======================
 
-On VSS the drops of run ``release_7`` are 0.35%, 1.61% and 1.97%. The bump rows are centred on the height of run
-``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_7`` uses them unchanged.
+On VSS the drops of run ``release_8`` are 0.37%, 1.62% and 1.98%. The bump rows are centred on the height of run
+``llr_slice_route_4`` (239.760 um), and the sign-off of run ``release_8`` uses them unchanged.
 
 6 Port budgets
 ==============
@@ -217,28 +216,29 @@ are 0 in functional mode. Scan flip-flops are ``SDFH`` cells with only QN, so ea
 ``DLLx1_ASAP7_75t_R`` lockup latch sits at each change of clock domain. Chain i enters at ``scan_in[i]`` and runs
 through chain i of ``u_port_0`` to ``u_port_7`` and then through the top's own flip-flops to ``scan_out[i]``. The
 reset synchronizers are not scanned. The following table gives the chains, from the stitch order of both levels
-(run ``release_7``).
+(run ``release_8``).
 
 =======  ===========  ========  =====================
 Chain    Flip-flops   Lockups   ``scan_out`` carries
 =======  ===========  ========  =====================
-0        10,995       24        ``scan_in``, inverted
-1        10,992       32        ``scan_in``, true
+0        10,998       24        ``scan_in``, true
+1        10,993       32        ``scan_in``, inverted
 2        10,997       24        ``scan_in``, inverted
-3        10,997       24        ``scan_in``, inverted
+3        10,991       24        ``scan_in``, inverted
 4        11,000       24        ``scan_in``, true
 5        10,992       24        ``scan_in``, true
-6        10,996       24        ``scan_in``, true
-7        10,857       24        ``scan_in``, inverted
+6        10,995       24        ``scan_in``, inverted
+7        10,860       24        ``scan_in``, true
 =======  ===========  ========  =====================
 
 Each partition holds 1,286 flip-flops of chains 0 to 6 and 1,269 of chain 7, with two lockups in each chain and
-three in chain 1. The top adds 704 to 712 flip-flops and eight lockups to each chain, since its part alternates
+three in chain 1. The top adds 703 to 712 flip-flops and eight lockups to each chain, since its part alternates
 between ``core_clk`` and ``apb_clk``. Each chain starts and ends on a ``core_clk`` register. The shift path lasts
 11,000 cycles, 110.0 us at 100 MHz. The top's counts are those of the floorplan check on the slice's final
-database, and the scan shift simulation of both levels passes through every chain. Against release 1.3 every
-chain's length has changed, and the polarity at ``scan_out`` of chains 1, 2, 5 and 7, so test patterns of release
-1.3 do not apply.
+database, and the scan shift simulation of both levels passes through every chain. Against release 1.4 the
+lengths of chains 0, 1, 3, 6 and 7 have changed, and the polarity at ``scan_out`` of chains 0, 1, 6 and 7, so test
+patterns of release 1.4 do not apply. Chain 3 hops 226.9 um in the slice, from ``u_config_sync.config_hold[0]`` to
+``u_status_sync.status[99]``, beyond the 175 um of the scan hop target, and shift timing passes at sign-off.
 
 8 Link and core obligations
 ===========================
@@ -325,8 +325,8 @@ unconstrained endpoint in func.
 9.3 Trial
 ---------
 
-The views of release 1.4, written by ``make handoff`` from release run 7's final databases, were read as the die
-would read them (record ``release_7``, ``make handoff-trial``; the method is record ``handoff_5``). A fresh OpenSTA
+The views of release 1.5, written by ``make handoff`` from release run 8's final databases, were read as the die
+would read them (record ``release_8``, ``make handoff-trial``; the method is record ``handoff_5``). A fresh OpenSTA
 session with no project file read the kit's buffers for the port drivers, the slice's view of the corner, a wrapper
 netlist with one ``llr_slice`` cell, and the hand-off func SDC, and the slice's ports were timed at SS, TT and FF,
 one corner a session. The following table compares the worst port of each interface with the slice's sign-off.
@@ -335,55 +335,52 @@ one corner a session. The following table compares the worst port of each interf
 Interface               Setup at SS (ps):           Hold at FF (ps):
                         sign-off, trial             sign-off, trial
 ======================  ==========================  ==========================
-``sw_*_P`` inputs       27.7, 27.8                  8.5, 8.3
-``sw_*_P`` outputs      150.4, 150.1                93.1, 93.2
-``mac_tx_ready_P``      201.8, 201.9                54.4, 54.2
-``mac_tx_*_P`` outputs  41.6, 41.2                  141.5, 141.6
-``mac_rx_*_P``          384.5, 384.5                62.7, 62.5
-``apb_p*`` inputs       3,742.4, 3,742.4            25.9, 25.4
-``apb_p*`` outputs      4,936.9, 4,936.5            41.4, 41.8
-``scan_in``             143.8, 143.9                24.1, 23.9
-``scan_out``            330.2, 329.9                62.3, 62.5
+``sw_*_P`` inputs       51.1, 51.2                  11.4, 11.1
+``sw_*_P`` outputs      134.3, 134.0                99.6, 99.8
+``mac_tx_ready_P``      180.3, 180.4                53.6, 53.4
+``mac_tx_*_P`` outputs  24.2, 23.9                  149.0, 149.1
+``mac_rx_*_P``          382.3, 382.4                59.8, 59.6
+``apb_p*`` inputs       3,852.7, 3,852.4            21.8, 21.4
+``apb_p*`` outputs      4,946.7, 4,946.5            40.3, 40.6
+``scan_in``             256.4, 256.6                20.8, 20.5
+``scan_out``            325.2, 324.9                52.0, 52.2
 ======================  ==========================  ==========================
 
 No port fails at any corner. The 26 APB data ports that the trial leaves unconstrained are the write-data bits that
 no register stores and the read-data bits that read as 0 (interface specification, APB section). Sign-off now times
 the slice on the same partition views as the slice's views are written on, and a session on the slice's layout with
-those views reads every port's slack within 0.05 ps of sign-off, but for one or two APB address and write ports in
-each check, which are not their interface's worst. Against that session the trial reads every port
-within -0.9 and +0.7 ps at SS, TT and FF, and the reset pins' recovery and removal checks within 0.4 ps.
+those views reads every port's slack within 0.05 ps of sign-off, but for two APB address ports in each setup check,
+which are not their interface's worst. Against that session the trial reads every port within -0.6 and +0.4 ps at
+SS, TT and FF.
 
 Against flat timing of both levels' netlists on release 1.4's layouts (record ``boundary_2``), with the port
 budgets' references and the flat session's under-load taken out, the slice's ports read as follows in sign-off,
 whose timing the views carry. The MAC ports read within 1.8 ps on setup and hold. The ``sw_*_P`` inputs read up to
 4.0 ps optimistic on hold and 1.9 ps on setup, and the ``sw_*_P`` outputs up to 1.6 ps optimistic on hold, but the
-``sw_ready_P`` outputs up to 18.6 ps optimistic on setup at SS and 13.3 ps at FF, from the slow ``test_mode`` edge
-of section 10. The die should therefore keep 5 ps of hold margin at the ``sw_*_P`` inputs, 2 ps at the outputs, and
-20 ps of setup margin at ``sw_ready_P``, or time the slice flat. The project's flat timing check passes on release
-1.4's layouts, with +143.0 ps of setup at ``sw_ready_P`` at SS and hold at FF of +10.0 ps over the whole slice.
+``sw_ready_P`` outputs up to 18.6 ps optimistic on setup at SS and 13.3 ps at FF, from release 1.4's slow
+``test_mode`` net, which release 1.5 buffers. The comparison has not been made on release 1.5's layouts, so the die
+should keep 5 ps of hold margin at the ``sw_*_P`` inputs, 2 ps at the outputs, and 20 ps of setup margin at
+``sw_ready_P``, or time the slice flat. The project's flat timing check passes on release 1.5's layouts, with
++142.7 ps of setup at the ``sw_*_P`` outputs at SS and hold at FF of +6.4 ps over the whole slice.
 
 10 Known weaknesses
 ===================
 
-Both levels pass sign-off. The following items bear on integration. Each comes from release run 7 (release 1.4,
-record ``release_7``) unless another run is named.
+Both levels pass sign-off. The following items bear on integration. Each comes from release run 8 (release 1.5,
+record ``release_8``) unless another run is named.
 
-- Inside the slice, the nets that carry ``test_mode``, ``core_rst_n`` and the timer tick to the partitions reach
-  up to 1,435.7, 855.4 and 524.5 ps of slew at SS, beyond the kit's 320 ps, on 18 of the partitions' input pins
-  (record ``boundary_2``, section 5). Neither level's sign-off judges these pins, and the project's check of them
-  fails on release 1.4. ``test_mode`` is constant in each mode, the reset reaches only the synchronizers' clear,
-  and flat timing passes the timer tick's paths, but the cells behind those pins are used beyond their
-  characterised range.
-
-- Core skew across the hierarchy is 80.6 ps at SS and 67.1 ps at FF against 100 ps (section 3). Release 1.3 had
-  reached the limit, at 100.0 ps.
+- Chain 3 hops 226.9 um in the slice against the scan hop target of 175 um (section 7). Shift timing passes at
+  sign-off, and the project's scan hop check fails.
+- The partition's setup at SS is +2.2 ps after its ECO, on clock-gate copies of the transmit FIFO behind the core
+  reset synchronizer.
+- Core skew across the hierarchy is 77.1 ps at SS and 59.0 ps at FF against 100 ps (section 3).
 - The slice's core stream inputs carry no hold buffer of the slice's own repairs, only those of the ECO's fix on
-  the extraction. Their hold rests on the partition's own repair. Flat timing reads hold at FF +10.0 ps over the
+  the extraction. Their hold rests on the partition's own repair. Flat timing reads hold at FF +6.4 ps over the
   whole slice.
 - The views read the ``sw_ready_P`` outputs' setup up to 18.6 ps optimistic and the ``sw_*_P`` inputs' hold up to
-  4.0 ps optimistic against flat timing (section 9.3, record ``boundary_2``). The first comes from the slow
-  ``test_mode`` edge of the item above, which flat timing carries into the reset path to ``sw_ready``. The second
-  was not traced.
+  4.0 ps optimistic against flat timing on release 1.4's layouts (section 9.3, record ``boundary_2``). The first
+  comes from release 1.4's slow ``test_mode`` edge, which flat timing carries into the reset path to ``sw_ready``.
+  The second was not traced. Neither has been measured on release 1.5's layouts.
   Neither level's SPEF holds the coupling between the slice's wires and the partition's inner wires, so no flat
   session sees it.
 - The store macros have a typical view only, so every figure through them is an estimate, and sign-off derates

@@ -57,6 +57,8 @@ release_6          llr_port   sign-off [22]_  +28.4      0.0           +10.0    
 release_6          llr_slice  routed [23]_    +41.0      0.0           -10.9         0 edges       0          not recorded     not recorded  e1db89b
 release_7          llr_port   sign-off [24]_  +28.4      0.0           +9.9          0 edges       0          6,364.2          36,706        7ce3538
 release_7          llr_slice  sign-off [25]_  +27.7      0.0           +8.5          0 edges       0          3,738.3          24,853        7ce3538
+release_8          llr_port   sign-off [26]_  +2.2       0.0           +6.3          0 edges       0          6,389.1          36,929        d60914f
+release_8          llr_slice  sign-off [27]_  +24.2      0.0           +6.4          0 edges       0          3,740.3          24,942        d60914f
 =================  =========  ==============  =========  ============  ============  ============  =========  ===============  ============  ===========
 
 .. [1] The flow check after placement failed on 24 unconstrained endpoints (record ``llr_slice_place_2.rst``).
@@ -116,6 +118,12 @@ release_7          llr_slice  sign-off [25]_  +27.7      0.0           +8.5     
 .. [25] Whole ``signoff run --record`` of release run 7's slice (record ``release_7.rst``), SIGNOFF PASS with the
    locked limits compared, in the session after the one that routed it, then ``signoff run --release`` PASS; cells
    and area are sign-off's placed cells. Release 1.4.
+.. [26] Whole ``signoff run --record`` of release run 8 (record ``release_8.rst``), SIGNOFF PASS with the locked
+   limits compared, the second of two on the same layout, with the bench run ``nak_cut_answer``; its layout was built
+   at ``4328e4f``, whose flow inputs are those of ``d60914f``; cells and area are sign-off's placed cells.
+.. [27] Whole ``signoff run --record`` of release run 8's slice (record ``release_8.rst``), SIGNOFF PASS with the
+   locked limits compared, its layout built on the views with the kit's input transition limit; cells and area are
+   sign-off's placed cells. Release 1.5.
 
 The partition's detailed routing did not converge in runs 1 to 4. Run ``llr_port_route_1`` stopped after passes 0 to
 2 with 9,512 markers and went through a whole sign-off run. Runs 2 and 3 took a smaller clock tree, an even

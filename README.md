@@ -9,7 +9,7 @@ in ASAP7 at a 1.0 GHz core clock with OpenROAD-flow-scripts.
 
 ![Routed slice](doc/images/llr_slice_routed.png)
 
-The picture shows the routed slice of release 1.4 (release run 7, record `runs/release_7.rst`): the bank pairs and
+The picture shows the routed slice of release 1.5 (release run 8, record `runs/release_8.rst`): the bank pairs and
 their buses in the upper row, the eight partitions as hardened blocks below, and the MAC connections along the
 south edge. The routed partition of the same run is in `doc/images/llr_port_routed.png`, with its placement density
 beside it. The pictures come from the script of `make images-slice-final` and `make images-port-final`
@@ -17,99 +17,94 @@ beside it. The pictures come from the script of `make images-slice-final` and `m
 
 ## Status
 
-**Release 1.4 passes sign-off and its release bars at both levels, and every project check of its release run
-passes on its layouts. One item is open: a check added after the run finds 18 of the partitions' input pins driven
-beyond the kit's 320 ps slew limit, which neither level's sign-off judges (`signoff/pending`).** Release 1.4 is
-commit `7ce3538`, made by release run 7 (record `runs/release_7.rst`). Main differs from it in records and
-documents, in the file name under which one project check's failing case logs (commit `dc51e0f`), and in that
-slew check (commit `e9e9eff`), with which `make project-checks` fails on release 1.4's layouts.
-Every figure below is from release run 7 unless it names another run. Earlier releases are listed in
-`runs/runs.rst`.
+**Release 1.5 passes sign-off at both levels, and every project check of its release run passes on its layouts but
+the scan hop check, which finds one hop of 226.9 um in the slice against 175 um (`signoff/pending`).** Release 1.5 is commit `d60914f`, made by release
+run 8 (record `runs/release_8.rst`). Main differs from it in records and documents, and in a case of the bench's
+workload run that catches a slice mutant which survived the run's sign-off (commit `36e6560`). Every figure below is from
+release run 8 unless it names another run. Earlier releases are listed in `runs/runs.rst`.
 
-Release run 7 is one `make signoff` from a clean clone with an empty build folder, but not one uninterrupted run as
-release run 5 (release 1.3) was. The clone was made at `8f3e595`, whose code is release run 6's, and moved to
-`7ce3538` while the partition routed, before its ECO, the one stage that the change reads. The session that ran the
-make ended during the slice's sign-off, after the slice's GDS was written. The make's last two steps, the slice's
-sign-off and the project checks, then ran as the make runs them, started by hand in the same clone and build folder,
-and rebuilt nothing. `signoff run --release` passes on both levels' layouts of the run.
+Release run 8 began as one `make signoff` from a clean clone with an empty build folder, but it is not one
+uninterrupted run. The partition's layout and views were built at commit `4328e4f`, whose flow inputs are those of
+`d60914f`. The make was started again at `2de5ef7` and rebuilt nothing of the partition, and the slice's flow ran
+beside the partition's sign-off. That sign-off read the bench of `2de5ef7`, so the make was stopped once the slice's
+GDS was written, and its last steps were started by hand at `d60914f`: the partition's sign-off again, with the
+bench run `nak_cut_answer`, then the slice's sign-off and the project checks. No layout was rebuilt by hand.
 
-Release 1.4 mends two defects of release 1.3's RTL. A replay restarted on the NAK that its own cut provoked, without
-end, with a peer that replies after one fixed latency. `sw_ready`, `mac_tx_valid` and `mac_tx_restart` were still 1
-at the first edge after their reset's assertion. During a replay a NAK now restarts only a frame that the replay has
-written whole to the transmit FIFO (every frame up to the reader's while a transmit reset holds the FIFO), the first
-NAK of the frame that the replay's start cut restarts nothing, and the three outputs are 0 from the assertion of
-their reset (interface specification, sections 4.4 and 2.1). The bench passes at both levels on this RTL, at window
-depths 32, 64 and 96, with the runs `nak_fixed_latency` and `reset_edge` that fail on the RTL before, and both
-protocol models pass. Release 1.4 also changes the partition's timing views, its floorplan and pins, the slice's
-capture-branch tree, the ECO's handling of clock pins that the tree builder leaves on a branch net
-(`flow/tcl/clock_hang.tcl`), the cell budget script and the slice's APB allowances. The partition's outline and the
-slice's outline are those frozen with the RTL, but several slice pins have moved and the scan chains have changed
-(integration notes, sections 2.2 and 7).
+Release 1.5 mends a defect of release 1.4's RTL. During a replay the first NAK of the frame that the replay's start
+cut was taken for the peer's answer to the cut, even after the peer had answered the cut with a NAK of an earlier
+frame. A later NAK of the cut frame then started no replay, and with a 288-word frame, the store full and the
+timeout at 0 the port waited for good. The first NAK of the cut frame or of an earlier frame now answers the cut,
+and only one that names the cut frame holds the replay (interface specification, section 4.4). The bench run
+`nak_cut_answer` fails on release 1.4's RTL and passes on this one at window depths 32, 64 and 96, and the message
+model fails the old rule in its start state without the timeout (protocol models, section 3). Release 1.5 also puts
+the kit's 320 ps transition limit on every input of the partition's views, so the slice's repairs buffer the
+`test_mode`, `core_rst_n` and `timer_tick` nets and its sign-off judges the partitions' input pins. The outlines are
+those of release 1.4. The pins keep their edges and layers, but most have moved within their groups, and the scan
+chains have changed (integration notes, sections 2.2 and 7).
 
 | Level | Verdict | Misses |
 |---|---|---|
-| `llr_port`, release 1.4 | SIGNOFF PASS (27 groups, the locked limits compared); `signoff run --release` PASS (28 groups, the record compared) | none |
-| `llr_slice`, release 1.4 | SIGNOFF PASS (29 groups, the locked limits compared); `signoff run --release` PASS (30 groups, the record compared) | none in sign-off; the project's slew check at the partitions' inputs, added after the run, fails (pending) |
+| `llr_port`, release 1.5 | SIGNOFF PASS (27 groups, the locked limits compared); `signoff run --release` PASS (28 groups, the record compared) | none |
+| `llr_slice`, release 1.5 | SIGNOFF PASS (29 groups, the locked limits compared); `signoff run --release` started, its verdict not recorded (every group up to `sdc` passed) | none in sign-off; the project's scan hop check fails (pending) |
 
-Every project check of release run 7 passes on release 1.4's layouts: scan shift at both levels, scan hops, the
-four-state run, flat timing in both modes with its load check, the clock budget and the cell budget, each with its
-failing case. The slew check at the partitions' input pins, added after the run (`make check-partition-slew`),
-fails on them at SS: `test_mode` on 8 of 8 partitions up to 1,435.7 ps, `core_rst_n` on 5 up to 855.4 ps and
-`timer_tick` on 5 up to 524.5 ps, against 320 ps. The partition's views carry no transition limit on their inputs,
-so the slice's repair never buffered these nets and its sign-off's `electrical` group does not see them. The
-hand-off views of both levels were written from the run's final databases, and `make handoff-trial` reads no
-failing port at any corner (integration notes, section 9.3).
+The project checks of release run 8 pass on release 1.5's layouts: scan shift at both levels, the four-state run,
+flat timing in both modes with its load check, the clock budget and the cell budget, each with its failing case.
+The scan hop check fails: chain 3 of the slice hops 226.9 um from `u_config_sync.config_hold[0]` in the north
+strip to `u_status_sync.status[99]` in a bank channel. The placed database reads 147.3 um at most and the tree
+step's database already holds the hop, so it comes from the reorder by clock leaf, whose cause was not traced.
+Shift timing passes at sign-off (+689.8 ps of setup at SS). The slice's sign-off judges the partitions' input pins against the kit's 320 ps, now that the views
+carry that limit, and passes. Read on its SS extraction, the worst of them are the stream inputs at 266.4 ps
+(`u_port_1/sw_data[109]`), `timer_tick` at 237.6 ps, `core_rst_n` at 165.1 ps and `test_mode` at 120.2 ps, where
+release 1.4 drove `test_mode` with 1,435.7 ps. The hand-off views of both levels were written from the run's final
+databases, and `make handoff-trial` reads no failing port at any corner (integration notes, section 9.3).
 
-The table gives the targets against the measured results of release run 7. Figures that rest on the SRAM's
+The table gives the targets against the measured results of release run 8. Figures that rest on the SRAM's
 typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS and FF | no violation | partition +28.4 ps at SS (func), +135.7 ps TT, +181.0 ps FF, +564.7 ps SS (shift); slice +27.7 ps SS, +174.4 ps TT, +248.8 ps FF, +738.2 ps SS (shift) | sign-off |
-| Hold, both modes, SS and FF | no violation | partition +14.3 ps SS, +13.3 ps TT, +9.9 ps FF; slice +29.5 ps SS, +17.2 ps TT, +8.5 ps FF | sign-off |
+| Setup, both modes, SS and FF | no violation | partition +2.2 ps at SS (func), +129.2 ps TT, +167.3 ps FF, +546.5 ps SS (shift); slice +24.2 ps SS, +166.8 ps TT, +231.2 ps FF, +689.8 ps SS (shift) | sign-off |
+| Hold, both modes, SS and FF | no violation | partition +6.3 ps SS, +9.6 ps TT, +8.0 ps FF; slice +18.4 ps SS, +14.5 ps TT, +6.4 ps FF | sign-off |
 | Detailed routing | no marker | partition 0, and 0 after its ECO; slice 0, and 0 after each of its two ECO rounds | flow |
 | DRC and LVS | clean | partition clean; slice clean (DRC on the windows that the deck draws; LVS traces metal and vias to the cell and partition pins) | sign-off |
 | Replay throughput at `sw_*` and `mac_tx_*` | at least 1.0 | 1.0000 and 1.0000 at both levels | bench `workload`, sign-off |
 | NAK to first replay read capture | at most 6 core cycles | 4 to 5 by construction; model worst case 5 | bench runs, protocol model |
 | Full window walk | at most depth + 8 cycles | within the bench's check at depths 32, 64 and 96 | bench `timeout`; depths 64 and 96 on commit `e1db89b` (`doc/verification.rst`, section 3.2) |
-| Partition utilization | 62% | 62.3% at the floorplan; 68.7% final | flow and cell budget script |
+| Delivery with TIMEOUT 0 when the peer answers a cut with a NAK of an earlier frame | every frame, no walk | every frame delivered at eight latencies from 64 to 300 ns, at depths 32, 64 and 96 | bench `nak_cut_answer` |
+| Partition utilization | 62% | 62.4% at the floorplan; 69.0% final | flow and cell budget script |
 | Outline | at most 9,415 um2 partition, 140,058 um2 slice (the RTL-freeze outlines) | partition 76.464 x 123.120 um (9,414 um2), 452 rows; slice 611.712 x 228.960 um (140,058 um2); both outlines are at their limits | sign-off |
 | Top channels and strips | at most 10 um | widest 9.96 um (bank channel of `u_port_0`), of 20 measured | cell budget script |
-| Hold-buffer area | under 8% partition, 10% top | 3.11% partition (2,719 buffers); 1.37% slice (700 buffers, the ECO's own included) | cell budget script |
-| SLVT share | at most 35% per level | 3.86% partition, 1.51% slice | cell budget script |
-| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 35.6 ps at SS, 21.4 ps at FF; tx 18.9 ps, rx 20.1 ps at SS | clock budget script, partition scope |
-| Core skew across the hierarchy | at most 100 ps | 80.6 ps at SS, from the store SRAM clock pins at 411.1 ps to a `u_port_7` window register at 491.6 ps; 67.1 ps at FF | clock budget script, flat scope |
-| Core insertion, slice root to partition flop | at most 595 ps | 491.6 ps at SS, 322.9 ps at FF | same |
-| MAC insertion | at most 350 ps | tx 145.8 ps, rx 143.1 ps at SS | same |
-| Clock slew at TT | at most 60 ps | partition 40.1 ps; slice 55.0 ps | sign-off |
-| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.31% (VDD), 0.35% (VSS); slice 1.82% (VDD), 1.61% (VSS) (estimate: the SRAMs' currents come from their typical-only model); both levels 2.14% VDD, 1.97% VSS | sign-off and cell budget script |
-| Power at TT on the workload | reported | partition 10.83 mW; slice 204.8 mW, 196.4 mW of it in the SRAMs (estimate) | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice 27 and 18 | sign-off |
+| Hold-buffer area | under 8% partition, 10% top | 3.17% partition (2,779 buffers); 1.15% slice (591 buffers, the ECO's own included) | cell budget script |
+| SLVT share | at most 35% per level | 3.75% partition, 1.50% slice | cell budget script |
+| Skew per domain in the partition | at most 80 ps (core share 40 ps) | core 31.1 ps at SS, 19.8 ps at FF; tx 15.3 ps, rx 15.8 ps at SS | clock budget script, partition scope |
+| Core skew across the hierarchy | at most 100 ps | 77.1 ps at SS, from the store SRAM clock pins at 410.6 ps to a `g_store[7]` capture register at 487.7 ps; 59.0 ps at FF | clock budget script, flat scope |
+| Core insertion, slice root to partition flop | at most 595 ps | 478.1 ps at SS, 313.2 ps at FF | same |
+| MAC insertion | at most 350 ps | tx 151.4 ps, rx 143.1 ps at SS | same |
+| Clock slew at TT | at most 60 ps | partition 33.2 ps; slice 54.9 ps | sign-off |
+| Static IR drop | 0.5% partition, 2.5% top, 3% both | partition 0.32% (VDD), 0.37% (VSS); slice 1.95% (VDD), 1.62% (VSS) (estimate: the SRAMs' currents come from their typical-only model); both levels 2.27% VDD, 1.98% VSS | sign-off and cell budget script |
+| Power at TT on the workload | reported | partition 10.95 mW; slice 205.8 mW, 197.4 mW of it in the SRAMs (estimate) | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 and 20, slice 26 and 18 | sign-off |
 | Scan shift through every chain | every chain | partition passes (8 chains of up to 1,286 flops); slice passes (8 chains of up to 11,000 flops) | scan shift script |
-| Scan hops | none across the slice (175 um) | 147.5 um, none over | scan hop script |
-| Flat timing across the hierarchy | no violation | func at SS: setup +18.8 ps, hold +24.0 ps; func at FF: hold +10.0 ps; shift at SS: setup +790.4 ps, hold +32.9 ps; shift at FF: hold +10.1 ps | flat timing script |
-| Slew at the partitions' input pins | at most the kit's 320 ps | 18 of 4,560 pins over at SS, worst 1,435.7 ps at `u_port_7/test_mode`; the stream inputs up to 313.8 ps | slew check at partition inputs, after release run 7 |
-| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, every project check of the run PASS, and `signoff run --release` PASS at both | release run 7 |
+| Scan hops | none across the slice (175 um) | 226.9 um in chain 3, one hop over (miss, pending) | scan hop script |
+| Flat timing across the hierarchy | no violation | func at SS: setup +5.8 ps, hold +18.4 ps; func at FF: hold +6.4 ps; shift at SS: setup +758.7 ps, hold +30.4 ps; shift at FF: hold +10.0 ps | flat timing script |
+| Slew at the partitions' input pins | at most the kit's 320 ps | within the limit, worst 266.4 ps at SS (`u_port_1/sw_data[109]`) | sign-off `electrical` (judged); figure read on the sign-off extraction |
+| Whole sign-off run, both modes | SIGNOFF PASS at every level | partition PASS, slice PASS, every project check of the run PASS but the scan hops, and `signoff run --release` PASS at the partition, not recorded at the slice | release run 8 |
 
 ## Known weaknesses
 
 These were found by reasoning, in reviews or in runs, and are not covered by a passing check of a release yet.
 
-- The slice drives the partitions' `test_mode`, `core_rst_n` and `timer_tick` pins with up to 1,435.7, 855.4 and
-  524.5 ps of slew at SS, beyond the kit's 320 ps, and the stream inputs with up to 313.8 ps, where the partition
-  was signed off with a `BUFx4_ASAP7_75t_R` at each input. The partition's views carry no transition limit on
-  their inputs, so the slice's repair left these nets unbuffered and neither level's sign-off judges them. The
-  partition's check tables stop at 320 ps and are extrapolated beyond it. `test_mode` is constant in each mode. The
-  fix is a transition limit on the views' inputs and a new slice layout (`signoff/pending`).
-
-- The partition's outline stays at the 452 rows frozen with the RTL. Release 1.4's scan netlist fills it to 62.3% at
-  the floorplan, where the target is 62%, and to 68.7% final. Its routed base missed setup by 14.3 ps at SS on the
-  `mac_tx_*` outputs, and the ECO's resize closed them (+19.8 ps after it, release run 7), so the partition's setup
-  closure rests on the ECO.
+- The slice drives the partitions' stream inputs with up to 266.4 ps of slew at SS, within the kit's 320 ps that
+  the views now carry, where the partition was signed off with a `BUFx4_ASAP7_75t_R` at each input. The partition
+  is timed at the slice by its views, whose check tables span those slews, and flat timing covers its inner paths.
+- The partition's outline stays at the 452 rows frozen with the RTL. Release 1.5's scan netlist fills it to 62.4% at
+  the floorplan, where the target is 62%. Its routed base missed setup by 15.4 ps at SS on the `mac_tx_*` outputs,
+  and the ECO's resize closed them to +2.2 ps (release run 8), so the partition's setup closure rests on the ECO and
+  its margin at SS is thin.
 - The ECO moves a register clock pin that the tree builder left on a branch net to the nearest leaf below it, which
   delays that register by one leaf stage, and the ECO's hold rounds then mend its hold. The tree builder still hangs
-  such pins. Only release run 7's trees have been searched on a routed layout (one pin in the partition, none in the
-  slice).
+  such pins. Only release runs 7 and 8's trees have been searched on a routed layout (one pin in the partition in run
+  7, none in run 8, none in the slice in either).
 - During a replay, the first NAK of the frame that the replay's start cut, or of an earlier frame, is taken as the
   peer's answer to that cut, and it holds the replay when it names the cut frame. A peer that does not answer every
   error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence within 1.5 us),
@@ -125,7 +120,7 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   5, and then routed on in a fresh session. The stop comes from routed wire ends that the router cut on their own
   pins at gcell lines, not from an ECO cell. The ECO now routes those nets again with the changed ones and has no
   fresh session, so a router stop fails the stage (commit `70220b2`, record `runs/llr_slice_eco_2.rst`). Both
-  rounds of release run 7's slice ECO routed in one session to no marker. The cause in the router was not traced.
+  rounds of the slice ECO in release runs 7 and 8 routed in one session to no marker. The cause in the router was not traced.
 - The slice's core stream nets are kept from the estimate repairs of its tree and global-routing steps, and only
   the ECO's hold fix on the extraction buffers them. Their hold at the slice rests on the partition's repair and on
   that fix.
@@ -137,12 +132,13 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   clock-to-output arcs over the clock pin's transition and the load, and check tables over the pins' transitions
   (integration notes, section 9). Against flat timing on release 1.4's layouts, the aim of 2 ps at every partition
   pin is missed (record `runs/boundary_2.rst`), as on the build of commit `b1fdb66` (record `runs/boundary_1.rst`).
+  The comparison has not been made on release 1.5's layouts.
   Most pins differ by the port budgets' references (the MAC budgets count from the ideal edge at the slice, and
   from a partition register flat, 146 ps at SS) and by the reset pins' bounds, which the views' recovery arcs hold
   with the partition's clock latency. Once those and the flat session's under-load are taken out, the MAC ports
   read within 1.8 ps, but the `sw_ready` outputs read up to 18.6 ps optimistic on setup at SS, the `sw_*_P` inputs
   up to 4.0 ps optimistic on hold, and the partitions' `scan_in` pins up to 64.2 ps optimistic on setup. The
-  `sw_ready` figure comes from the slow `test_mode` net of the first item: flat, OpenSTA takes the worst slew at
+  `sw_ready` figure comes from release 1.4's slow `test_mode` net, which release 1.5 buffers: flat, OpenSTA takes the worst slew at
   the gate that joins `test_mode` with the synchronized core reset (587.6 ps at its input, 163.3 ps at its output)
   into the path from the reset synchronizer, while the view's arc was measured with the partition's own input
   drive. The other two were not traced. The project's flat timing check passes on those layouts, with +143.0 ps of
@@ -185,7 +181,7 @@ flow's setup check, and `signoff run --early` on the placed partition and on the
 | `make report-port`, `make report-slice` | Cells, area, utilization, SLVT share and slack of a placed level |
 | `make gds-port`, `make gds-slice` | Flow of a level through the clock tree, routing, final report and GDS |
 | `make signoff` | Both levels from a clean checkout, `signoff run --record` on each (the partition's beside the slice's flow), then `make project-checks`; about five hours at 8 flow threads (release run 5: 4 h 52 min), and a level's FAIL does not stop the later steps |
-| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget, cell budget and slew at the partitions' input pins, each with its failing case |
+| `make project-checks` | Scan shift simulation and scan hop check, four-state run, flat timing with its load check, clock budget and cell budget, each with its failing case |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and numeric SDC of both levels in `build/handoff`, from this build's final databases or from the results folders that `HANDOFF_PORT_FROM` and `HANDOFF_SLICE_FROM` name |
 | `make handoff-trial` | The slice's hand-off views timed in plain OpenSTA as the die reads them, and its final database on the partition's flow and hand-off views, at every corner; port-by-port tables against sign-off in `build/handoff_trial`, with no verdict on slack |
 
