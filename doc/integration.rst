@@ -22,8 +22,8 @@ every run figure of these tables from a build folder. Figures that rest on the S
 estimates and are marked so.
 
 Release 1.5 mends a defect of release 1.4. During a replay the first NAK of the frame that the replay's start cut, or
-of an earlier frame, is the peer's answer to that cut, and only one that names the cut frame holds the replay
-(interface specification, section 4.4). With release 1.4 a port could wait for good when the peer answered the cut
+of an earlier frame, after the edge that follows the start is the peer's answer to that cut, and only one that names
+the cut frame holds the replay (interface specification, section 4.4). With release 1.4 a port could wait for good when the peer answered the cut
 with a NAK of an earlier frame and ``TIMEOUT_P`` was 0. The partition's views carry the kit's 320 ps transition
 limit on every input, so the slice drives every partition input within it. The outlines are those of release 1.4,
 but most pins have moved within their groups and the scan chains have changed (sections 2.2 and 7).

@@ -263,9 +263,9 @@ NAK(s) retires every frame before s, as an ACK of s minus 1 would, and then:
 
 * when a replay is active and it has not yet written the whole of frame s to the transmit FIFO, the replay goes on
   as it is, because the copy of s that it sends answers the NAK;
-* when a replay is active, its start cut frame s with an error marker, and no NAK of s or of an earlier frame has
-  been acted on since that start, the replay goes on as it is too, because the NAK is the peer's answer to that
-  marker, sent before the peer saw the replay;
+* when a replay is active, its start cut frame s with an error marker, and no NAK of s or of an earlier frame has been
+  acted on after the core edge that follows that start, the replay goes on as it is too, because the NAK is the peer's
+  answer to that marker, sent before the peer saw the replay;
 * otherwise a replay starts from s. The stream ends the frame that it was sending with an error marker unless its
   eop was already sent, discards every replayed word in flight, and sends frame s and every later frame from the
   store. The replay ends when every stored word has been sent and no frame is arriving at the ingress. The next
@@ -288,12 +288,14 @@ A transmit reset breaks the first two rules, since the FIFO's flush and hold dis
 and no answer to a marker is owed, so a NAK of such a frame starts a replay.
 
 At the ports the rule reads as follows. During a replay, a NAK(s) that is not dropped and is presented on
-``mac_rx_*_P`` after the MAC has taken the eop of that replay's copy of s starts a replay again, unless s is the
-frame that the replay's start cut and no NAK of s or of an earlier frame has been acted on since that start. One
-presented while at least 24 words of the replay's transmit stream, up to and including that eop, are still to be
-taken does not, and words that the replay has yet to send count too. Between the two cases, either outcome can happen. The transmit stream counts
-every word on ``mac_tx_*_P``, error markers included. The frame that a replay's start cut is the one whose error
-marker follows the words sent before that start.
+``mac_rx_*_P`` after the MAC has taken the eop of that replay's copy of s starts a replay again, unless s is the frame
+that the replay's start cut and no NAK of s or of an earlier frame has been acted on after the core edge that follows
+that start. Either outcome can happen for a NAK sampled at the ``rx_clk`` edge right after the one that sampled the
+NAK that started the replay. A NAK sampled later is counted. A NAK(s) presented while at least 24 words of the
+replay's transmit stream, up to and including that eop, are still to be taken does not, and words that the replay has
+yet to send count too. Between the two cases, either outcome can happen. The transmit stream counts every word on
+``mac_tx_*_P``, error markers included. The frame that a replay's start cut is the one whose error marker follows the
+words sent before that start.
 
 The first replay read of a NAK that starts a replay is presented to the store at most 4 core cycles after the NAK
 leaves the receive FIFO (at the 5th or 6th core edge after the ``rx_clk`` edge that samples it on ``mac_rx_*_P``),
@@ -426,7 +428,8 @@ ACK and timeout walk in one cycle      The walk wins. The control word is droppe
 ACK or NAK during a walk               Dropped and counted.
 NAK and replay of the same frame       As section 4.4: no restart until the replay has written the frame whole
                                        to the transmit FIFO, nor for the frame that the replay's start cut
-                                       while no NAK of it or of an earlier frame has been acted on.
+                                       while no NAK of it or of an earlier frame has been acted on after
+                                       the edge that follows the start.
 NAK while a replay is active           Frames before s retire first, then the rule above decides.
 ACK of the frame being replayed        Reader stops on that edge; marker unless its eop was sent.
 Write and replay read on one bank      The read goes first while the write buffer has room. Data read is

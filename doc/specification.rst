@@ -272,15 +272,17 @@ position. Lookups do not rely on a power of two.
 
 ACK(s) and NAK(s) are resolved in one core cycle from the receive FIFO's core-side register: the position of s, the
 store space freed, whether the reader's current frame is retired, and, for a NAK during a replay, whether s lies
-before ``sent_seq``. That register holds the sequence after the newest frame that the running replay has written
-whole to the transmit FIFO, so its compare with s is a difference of two registers, as the reader's is. The first NAK
-of ``owed_seq`` or of an earlier frame, ``owed_seq`` being the frame that the replay's start cut, is the peer's answer
-to that cut, and an equality compare in parallel keeps it from restarting the replay when it names ``owed_seq``. The result ends at the reader's address register, which sits beside the window, and at the
-window's own registers. No read of freed space is issued after that edge. Reads already issued, at most three (the
-``st_*`` stage, the SRAM and the capture register), carry a valid bit and a cut bit to the replay queue, which
-discards cut words. New credit reaches the core one cycle after the edge and the earliest new write reaches an SRAM
-four cycles later, so freed words are not overwritten before those reads complete. This path fans in from every
-descriptor and is the partition's main timing risk.
+before ``sent_seq``. That register holds the sequence after the newest frame that the running replay has written whole
+to the transmit FIFO, so its compare with s is a difference of two registers, as the reader's is. The first NAK of
+``owed_seq`` or of an earlier frame after the edge that follows the start, ``owed_seq`` being the frame that the
+replay's start cut, is the peer's answer to that cut (``owed`` is set from the transmit mux's cut report at that
+edge), and an equality compare in parallel keeps it from restarting the replay when it names ``owed_seq``. The result
+ends at the reader's address register, which sits beside the window, and at the window's own registers. No read of
+freed space is issued after that edge. Reads already issued, at most three (the ``st_*`` stage, the SRAM and the
+capture register), carry a valid bit and a cut bit to the replay queue, which discards cut words. New credit reaches
+the core one cycle after the edge and the earliest new write reaches an SRAM four cycles later, so freed words are not
+overwritten before those reads complete. This path fans in from every descriptor and is the partition's main timing
+risk.
 
 3.3 Replay
 ----------
@@ -446,8 +448,9 @@ D3     A reset taken from another domain is synchronized on assertion as well as
        end keeps its pointer until the other end has stopped.
 D4     During a replay, a NAK(s) restarts it only once the replay has written frame s whole to the
        transmit FIFO, behind which a restart cuts the stream. The first NAK of the frame that the
-       replay's start cut, or of an earlier frame, is the peer's answer to that cut. It restarts
-       nothing when it names the cut frame, and the first rule decides it otherwise.
+       replay's start cut, or of an earlier frame, after the edge that follows the start is the
+       peer's answer to that cut. It restarts nothing when it names the cut frame, and the first
+       rule decides it otherwise.
 D5     Replay reads do not wait for a transmit FIFO slot. A 6-entry replay queue holds their words.
 D6     An open live frame becomes a store frame when a NAK starts a replay.
 D7     ``sw_nak`` is driven by walks alone. Peer NAKs are answered by the replay.

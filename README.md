@@ -105,11 +105,11 @@ These were found by reasoning, in reviews or in runs, and are not covered by a p
   delays that register by one leaf stage, and the ECO's hold rounds then mend its hold. The tree builder still hangs
   such pins. Only release runs 7 and 8's trees have been searched on a routed layout (one pin in the partition in run
   7, none in run 8, none in the slice in either).
-- During a replay, the first NAK of the frame that the replay's start cut, or of an earlier frame, is taken as the
-  peer's answer to that cut, and it holds the replay when it names the cut frame. A peer that does not answer every
-  error marker, as the bench's random peer does not (it leaves out a repeated NAK of one sequence within 1.5 us),
-  has a later NAK taken for the answer instead. When that NAK names the cut frame, the replay waits for the peer's
-  next NAK or the timeout.
+- During a replay, the first NAK of the frame that the replay's start cut, or of an earlier frame, after the edge
+  that follows the start is taken as the peer's answer to that cut, and it holds the replay when it names the cut
+  frame. A peer that does not answer every error marker, as the bench's random peer does not (it leaves out a
+  repeated NAK of one sequence within 1.5 us), has a later NAK taken for the answer instead. When that NAK names the
+  cut frame, the replay waits for the peer's next NAK or the timeout.
 - The cut answer run, in which the peer answers a replay's cut with a NAK of an earlier frame, sends frames of 4
   and 288 words at eight reply latencies from 64 to 300 ns. Other frame lengths and latencies of that pattern are
   left to the message model, whose frames are one or two words long.
